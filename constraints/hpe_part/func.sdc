@@ -1,0 +1,6 @@
+# ---------------------------------------------------------------
+# func.sdc : partition constraints in mode func
+# ---------------------------------------------------------------
+
+set sdc_mode func
+source [file join [file dirname [info script]] hpe_part.sdc]

@@ -1,0 +1,6 @@
+# ---------------------------------------------------------------
+# mbist.sdc : partition constraints in mode mbist
+# ---------------------------------------------------------------
+
+set sdc_mode mbist
+source [file join [file dirname [info script]] hpe_part.sdc]

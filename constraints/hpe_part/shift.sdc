@@ -1,0 +1,6 @@
+# ---------------------------------------------------------------
+# shift.sdc : partition constraints in mode shift
+# ---------------------------------------------------------------
+
+set sdc_mode shift
+source [file join [file dirname [info script]] hpe_part.sdc]

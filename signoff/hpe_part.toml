@@ -1,0 +1,52 @@
+# ---------------------------------------------------------------
+# hpe_part.toml : partition sign-off configuration
+# ---------------------------------------------------------------
+
+include = "signoff/hpe_part.limits.toml"
+design  = "designs/hpe_part.json"
+
+[files]
+synth = "build/hpe_part/synth/hpe_part.v"
+def   = "build/hpe_part/final/hpe_part.def"
+gds   = "build/hpe_part/final/hpe_part.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/hpe_part/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/hpe_part/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hpe_part/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# ---------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "asserted asynchronously, released through the partition's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizer so that scan controls every reset"
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"

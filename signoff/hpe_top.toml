@@ -1,0 +1,61 @@
+# ---------------------------------------------------------------
+# hpe_top.toml : block sign-off configuration
+# ---------------------------------------------------------------
+
+include = "signoff/hpe_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/hpe_top/synth/hpe_top.v"
+def   = "build/hpe_top/final/hpe_top.def"
+gds   = "build/hpe_top/final/hpe_top.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/hpe_top/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/hpe_top/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hpe_top/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "hpe_part"
+lef  = "build/hpe_part/views/hpe_part.lef"
+gds  = "build/hpe_part/final/hpe_part.gds"
+lib  = { slow = "build/hpe_part/views/hpe_part_slow.lib", typical = "build/hpe_part/views/hpe_part_typ.lib", fast = "build/hpe_part/views/hpe_part_fast.lib" }
+
+# ---------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "apb_presetn", "jtag_trst_n"]
+modes  = ["func", "mbist"]
+reason = "each reset is asserted asynchronously and released through its own domain's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "apb_presetn", "jtag_trst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers so that scan controls every reset"
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
