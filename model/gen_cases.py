@@ -110,28 +110,39 @@ def pack_weights(per_channel):
 # Case writer
 # ---------------------------------------------------------------
 
+class Case:
+    def __init__(self, name, description, region, carriers, weights, frames, truth=None):
+        self.name = name
+        self.description = description
+        self.region = region
+        self.carriers = [model.encode_carrier(cu, cv) for cu, cv in carriers]
+        self.weights = weights
+        self.frames = frames
+        self.truth = truth
+
+
 def write_lines(path, values, digits):
     with open(path, "w", newline="\n") as handle:
         for value in values:
             handle.write(f"{value:0{digits}x}\n")
 
 
-def write_case(name, description, region, carriers, weights, frames, root=CASES_DIR):
-    folder = os.path.join(root, name)
+def write_case(case, root=CASES_DIR):
+    folder = os.path.join(root, case.name)
     os.makedirs(folder, exist_ok=True)
     for entry in os.listdir(folder):
         if entry.startswith(("frame_", "expect_")):
             os.remove(os.path.join(folder, entry))
 
-    write_lines(os.path.join(folder, "config.hex"), [region] + list(carriers), 8)
-    write_lines(os.path.join(folder, "weights.hex"), weights, 8)
-    for k, frame in enumerate(frames):
+    write_lines(os.path.join(folder, "config.hex"), [case.region] + case.carriers, 8)
+    write_lines(os.path.join(folder, "weights.hex"), case.weights, 8)
+    for k, frame in enumerate(case.frames):
         write_lines(os.path.join(folder, f"frame_{k}.hex"), model.frame_pairs(frame), 6)
         write_lines(os.path.join(folder, f"expect_{k}.hex"),
-                    model.frame_records(frame, weights, region, carriers), 8)
+                    model.frame_records(frame, case.weights, case.region, case.carriers), 8)
     with open(os.path.join(folder, "case.txt"), "w", newline="\n") as handle:
-        handle.write(f"frames = {len(frames)}\n")
-        handle.write(f"description = {description}\n")
+        handle.write(f"frames = {len(case.frames)}\n")
+        handle.write(f"description = {case.description}\n")
 
 
 # ---------------------------------------------------------------
@@ -142,6 +153,10 @@ WORKLOAD_CARRIERS = [(8, 8), (7, 8), (8, 7), (9, 8),
                      (8, 9), (8, 8), (7, 9), (9, 7),
                      (8, 8), (9, 9), (7, 7), (8, 8),
                      (8, 10), (10, 8), (6, 8), (8, 8)]
+
+
+def apodized_weights():
+    return pack_weights([raised_cosine_weights()] * 16)
 
 
 def workload_channels(rng, spread=0.9):
@@ -155,13 +170,15 @@ def workload_channels(rng, spread=0.9):
     return channels
 
 
-def workload_case(root):
+def workload_case():
     rng = random.Random(1001)
-    frames = [synth_frame(workload_channels(rng), rng) for _ in range(4)]
-    carriers = [model.encode_carrier(cu, cv) for cu, cv in WORKLOAD_CARRIERS]
-    weights = pack_weights([raised_cosine_weights()] * 16)
-    write_case("workload", "16 lit channels, random pistons and tilts, pixel noise",
-               WORKLOAD_REGION, carriers, weights, frames, root)
+    truth = []
+    frames = []
+    for _ in range(4):
+        truth.append(workload_channels(rng))
+        frames.append(synth_frame(truth[-1], rng))
+    return Case("workload", "16 lit channels, random pistons and tilts, pixel noise",
+                WORKLOAD_REGION, WORKLOAD_CARRIERS, apodized_weights(), frames, truth)
 
 
 def tilt_sweep_channels(step, steps=8):
@@ -173,15 +190,15 @@ def tilt_sweep_channels(step, steps=8):
     return channels
 
 
-def tilt_sweep_case(root):
+def tilt_sweep_case():
+    truth = []
     frames = []
     for step in range(8):
         rng = random.Random(2100 + step)
-        frames.append(synth_frame(tilt_sweep_channels(step), rng))
-    carriers = [model.encode_carrier(cu, cv) for cu, cv in WORKLOAD_CARRIERS]
-    weights = pack_weights([raised_cosine_weights()] * 16)
-    write_case("tilt_sweep", "channel 5 x tilt stepped from -0.7 to -0.3 bin, others fixed",
-               WORKLOAD_REGION, carriers, weights, frames, root)
+        truth.append(tilt_sweep_channels(step))
+        frames.append(synth_frame(truth[-1], rng))
+    return Case("tilt_sweep", "channel 5 x tilt stepped from -0.7 to -0.3 bin, others fixed",
+                WORKLOAD_REGION, WORKLOAD_CARRIERS, apodized_weights(), frames, truth)
 
 
 def dark_channels(rng):
@@ -191,16 +208,18 @@ def dark_channels(rng):
     return channels
 
 
-def dark_case(root):
+def dark_case():
     rng = random.Random(3003)
-    frames = [synth_frame(dark_channels(rng), rng) for _ in range(2)]
-    carriers = [model.encode_carrier(cu, cv) for cu, cv in WORKLOAD_CARRIERS]
-    weights = pack_weights([raised_cosine_weights()] * 16)
-    write_case("dark", "channel 5 all zero, channel 10 flat without fringes",
-               WORKLOAD_REGION, carriers, weights, frames, root)
+    truth = []
+    frames = []
+    for _ in range(2):
+        truth.append(dark_channels(rng))
+        frames.append(synth_frame(truth[-1], rng))
+    return Case("dark", "channel 5 all zero, channel 10 flat without fringes",
+                WORKLOAD_REGION, WORKLOAD_CARRIERS, apodized_weights(), frames, truth)
 
 
-def extremes_case(root):
+def extremes_case():
     rng = random.Random(4004)
     clipped = workload_channels(rng)
     for channel in clipped:
@@ -221,10 +240,9 @@ def extremes_case(root):
             per_channel.append([32767 if s % 2 else -32768 for s in range(64)])
         else:
             per_channel.append([(-1) ** s for s in range(64)])
-    carriers = [model.encode_carrier(cu, cv) for cu, cv in WORKLOAD_CARRIERS]
-    write_case("extremes", "saturated frame, clipped high-contrast fringes, zero frame, "
-               "full-scale and tiny weights",
-               WORKLOAD_REGION, carriers, pack_weights(per_channel), frames, root)
+    return Case("extremes", "saturated frame, clipped high-contrast fringes, zero frame, "
+                "full-scale and tiny weights",
+                WORKLOAD_REGION, WORKLOAD_CARRIERS, pack_weights(per_channel), frames)
 
 
 EDGE_CARRIERS = [(0, 24), (31, 24), (1, 28), (30, 28),
@@ -233,8 +251,9 @@ EDGE_CARRIERS = [(0, 24), (31, 24), (1, 28), (30, 28),
                  (8, 24), (24, 24), (0, 31), (31, 31)]
 
 
-def edges_case(root):
+def edges_case():
     rng = random.Random(5005)
+    truth = []
     frames = []
     for _ in range(2):
         channels = []
@@ -245,23 +264,23 @@ def edges_case(root):
                                     piston=rng.uniform(-math.pi, math.pi),
                                     bias=300.0, beam=300.0, contrast=600.0,
                                     waist=rng.uniform(4.0, 12.0), noise=8.0))
+        truth.append(channels)
         frames.append(synth_frame(channels, rng))
 
     per_channel = [raised_cosine_weights(peak=rng.choice([1, 3, 100, 32767, -32768]))
                    for _ in range(16)]
-    carriers = [model.encode_carrier(cu, cv) for cu, cv in EDGE_CARRIERS]
-    write_case("edges", "carriers at the spectrum edges, wrapped crops, mixed weight scales",
-               model.encode_region(0, 31, 16, 31), carriers, pack_weights(per_channel),
-               frames, root)
+    return Case("edges", "carriers at the spectrum edges, wrapped crops, mixed weight scales",
+                model.encode_region(0, 31, 16, 31), EDGE_CARRIERS, pack_weights(per_channel),
+                frames, truth)
 
 
-def empty_region_case(root):
+def empty_region_case():
     rng = random.Random(6006)
-    frames = [synth_frame(workload_channels(rng), rng)]
-    carriers = [model.encode_carrier(cu, cv) for cu, cv in WORKLOAD_CARRIERS]
-    weights = pack_weights([raised_cosine_weights()] * 16)
-    write_case("empty_region", "u_min above u_max, so every window is dark",
-               model.encode_region(20, 10, 3, 13), carriers, weights, frames, root)
+    truth = [workload_channels(rng)]
+    frames = [synth_frame(truth[0], rng)]
+    return Case("empty_region", "u_min above u_max, so every window is dark",
+                model.encode_region(20, 10, 3, 13), WORKLOAD_CARRIERS, apodized_weights(),
+                frames, truth)
 
 
 CASES = {
@@ -281,7 +300,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     for name in args.cases or list(CASES):
-        CASES[name](args.out)
+        write_case(CASES[name](), args.out)
         print(f"wrote {os.path.join(args.out, name)}")
     return 0
 

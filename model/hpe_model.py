@@ -170,7 +170,7 @@ def encode_carrier(cu, cv):
 # Window spectrum
 # ---------------------------------------------------------------
 
-def window_spectrum(window, T=TWIDDLE_WIDTH):
+def row_pass(window, T=TWIDDLE_WIDTH):
     rows = []
     for r in range(32):
         out = fft32([(int(window[r][n]) << 3, 0) for n in range(32)], T)
@@ -178,13 +178,20 @@ def window_spectrum(window, T=TWIDDLE_WIDTH):
         for p in range(32):
             natural[bitrev(p, 5)] = out[p]
         rows.append(natural)
+    return rows
 
+
+def column_pass(rows, T=TWIDDLE_WIDTH):
     spectrum = [[None] * 32 for _ in range(32)]
     for u in range(32):
         out = fft32([rows[r][u] for r in range(32)], T)
         for p in range(32):
             spectrum[bitrev(p, 5)][u] = out[p]
     return spectrum
+
+
+def window_spectrum(window, T=TWIDDLE_WIDTH):
+    return column_pass(row_pass(window, T), T)
 
 
 def magnitude2(value):
@@ -266,6 +273,10 @@ def peak_beats(result):
 
 def field_beats(result):
     return [((im & 0xFFFF) << 16) | (re & 0xFFFF) for re, im in result["field"]]
+
+
+def field_stream(result):
+    return field_beats(result) + peak_beats(result)
 
 
 # ---------------------------------------------------------------
@@ -444,6 +455,8 @@ def main(argv=None):
     parser.add_argument("--channel", type=int, default=0)
     parser.add_argument("--twiddle-width", type=int, default=TWIDDLE_WIDTH)
     parser.add_argument("--twiddles", action="store_true", help="print the twiddle table")
+    parser.add_argument("--stream", action="store_true",
+                        help="print only the 69 field stream beats in hex")
     args = parser.parse_args(argv)
 
     if args.twiddles:
@@ -456,6 +469,10 @@ def main(argv=None):
     weights = read_hex(os.path.join(args.case, "weights.hex"))
     frame = read_frame(os.path.join(args.case, f"frame_{args.frame}.hex"))
     result = channel_result(frame, weights, region, carriers, args.channel, args.twiddle_width)
+    if args.stream:
+        for word in field_stream(result):
+            print(f"{word:08x}")
+        return 0
     print_channel(result)
 
     expect_path = os.path.join(args.case, f"expect_{args.frame}.hex")

@@ -157,13 +157,17 @@ def test_ifft8_against_numpy(T):
         assert np.abs(got - reference).max() <= ifft8_bound(T)
 
 
-def test_ifft8_widths_wrap():
-    # Two equal points at 45-degree spacing give a 17-bit stage 0 product
-    # that exceeds the stated register width, so the model wraps it.
-    block = [(32767, -32768)] + [(0, 0)] * 3 + [(-32768, 32767)] + [(0, 0)] * 3
-    out = model.ifft8_pass(block)
-    assert len(out) == 8
-    assert all(-32768 <= value <= 32767 for pair in out for value in pair)
+def test_ifft8_stage0_wraps_at_17_bits(monkeypatch):
+    # Opposite full-scale corners one 45-degree product apart give a stage 0
+    # value of about 92,700, beyond the 17-bit register, so it wraps.
+    block = [(0, 0), (32767, -32768), (0, 0), (0, 0),
+             (0, 0), (-32768, 32767), (0, 0), (0, 0)]
+    held = model.ifft8_pass(block)
+    inside = [(v[0] // 4, v[1] // 4) for v in block]
+    inside_held = model.ifft8_pass(inside)
+    monkeypatch.setattr(model, "wrap", lambda value, bits: value)
+    assert model.ifft8_pass(block) != held
+    assert model.ifft8_pass(inside) == inside_held
 
 
 # ---------------------------------------------------------------
@@ -420,3 +424,81 @@ def test_cli_matches_expect(capsys):
     case = os.path.join(gen_cases.CASES_DIR, "workload")
     assert model.main(["--case", case, "--frame", "0", "--channel", "5"]) == 0
     assert "(match)" in capsys.readouterr().out
+
+
+# ---------------------------------------------------------------
+# Committed vectors against the synthesized truth
+# ---------------------------------------------------------------
+
+def expected_records(name, k):
+    words = model.read_hex(os.path.join(gen_cases.CASES_DIR, name, f"expect_{k}.hex"))
+    assert len(words) == 64
+    records = []
+    for ch in range(16):
+        magnitude_piston, tilts, position, peak = words[4 * ch:4 * ch + 4]
+        records.append({
+            "piston": model.wrap(magnitude_piston, 16),
+            "magnitude": magnitude_piston >> 16,
+            "tilt_x": model.wrap(tilts, 16),
+            "tilt_y": model.wrap(tilts >> 16, 16),
+            "frame": position >> 20,
+            "ch": (position >> 16) & 15,
+            "flags": (position >> 10) & 0x3F,
+            "v_p": (position >> 5) & 31,
+            "u_p": position & 31,
+            "m": peak,
+        })
+    return records
+
+
+def test_expect_files_leave_bench_fields_zero():
+    for name in gen_cases.CASES:
+        with open(os.path.join(gen_cases.CASES_DIR, name, "case.txt")) as handle:
+            frames = int(handle.readline().split("=")[1])
+        for k in range(frames):
+            for ch, record in enumerate(expected_records(name, k)):
+                assert record["frame"] == 0 and record["ch"] == ch
+                assert record["flags"] & 0b111101 == 0
+
+
+def test_workload_vectors_recover_truth():
+    case = gen_cases.workload_case()
+    for k, channels in enumerate(case.truth):
+        for record, channel in zip(expected_records("workload", k), channels):
+            tolerance = BIAS_DEGREES + 5.0 * piston_noise_degrees(channel)
+            assert record["flags"] == 0
+            assert abs(degrees_between(record["piston"], channel.piston)) < tolerance
+            assert abs(record["tilt_x"] / 256 - channel.offset_x) < 0.1
+            assert abs(record["tilt_y"] / 256 - channel.offset_y) < 0.1
+
+
+def test_tilt_sweep_vectors_continuous():
+    records = [expected_records("tilt_sweep", k)[5] for k in range(8)]
+    assert {record["u_p"] for record in records} == {7, 8}
+    assert largest_step([record["piston"] for record in records]) < STEP_LIMIT_DEGREES
+    for record in records:
+        assert abs(degrees_between(record["piston"], 1.0)) < 1.0
+
+
+def test_dark_vectors():
+    for k in range(2):
+        records = expected_records("dark", k)
+        zero, flat = records[5], records[10]
+        assert zero["flags"] == 2 and flat["flags"] == 2
+        assert (zero["piston"], zero["magnitude"], zero["m"]) == (0, 0, 0)
+        assert (zero["u_p"], zero["v_p"]) == (3, 3)
+        assert (zero["tilt_x"], zero["tilt_y"]) == (-5 * 256, -5 * 256)
+        assert (flat["tilt_x"], flat["tilt_y"]) == (-4 * 256, -4 * 256)
+        assert all(r["flags"] == 0 for ch, r in enumerate(records) if ch not in (5, 10))
+
+
+def test_empty_region_vectors():
+    for record in expected_records("empty_region", 0):
+        assert record["flags"] == 2
+        assert (record["u_p"], record["v_p"], record["m"]) == (20, 3, 0)
+
+
+def test_extremes_zero_frame():
+    for record in expected_records("extremes", 2):
+        assert record["flags"] == 2
+        assert (record["piston"], record["magnitude"], record["m"]) == (0, 0, 0)
