@@ -1,0 +1,98 @@
+// ---------------------------------------------------------------
+// fft_sdf_stage.sv : radix-2 delay-feedback butterfly stage
+// ---------------------------------------------------------------
+
+module fft_sdf_stage #(
+  parameter int SPAN           = 16,
+  parameter int DATA_WIDTH     = 16,
+  parameter int POSITION_WIDTH = 5
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         in_valid,
+  input  logic [POSITION_WIDTH-1:0]    in_position,
+  input  logic signed [DATA_WIDTH-1:0] in_re,
+  input  logic signed [DATA_WIDTH-1:0] in_im,
+  output logic [POSITION_WIDTH-1:0]    next_position,
+  output logic                         out_valid,
+  output logic [POSITION_WIDTH-1:0]    out_position,
+  output logic signed [DATA_WIDTH:0]   out_re,
+  output logic signed [DATA_WIDTH:0]   out_im
+);
+
+  localparam int SPAN_BIT = $clog2(SPAN);
+  localparam logic [POSITION_WIDTH-1:0] LAST = '1;
+
+  // ---------------------------------------------------------------
+  // Butterfly
+  // ---------------------------------------------------------------
+
+  // The delay line shifts on every clock, valid or not. An input taken in a
+  // gap only pushes out differences that are still due, so the output block
+  // keeps its fixed offset of SPAN + 1 cycles from the input block.
+  logic signed [DATA_WIDTH:0] delay_re [SPAN];
+  logic signed [DATA_WIDTH:0] delay_im [SPAN];
+  logic                       butterfly;
+  logic signed [DATA_WIDTH:0] sum_re;
+  logic signed [DATA_WIDTH:0] sum_im;
+  logic signed [DATA_WIDTH:0] difference_re;
+  logic signed [DATA_WIDTH:0] difference_im;
+  logic signed [DATA_WIDTH:0] push_re;
+  logic signed [DATA_WIDTH:0] push_im;
+
+  assign butterfly     = in_valid & in_position[SPAN_BIT];
+  assign sum_re        = delay_re[0] + (DATA_WIDTH+1)'(in_re);
+  assign sum_im        = delay_im[0] + (DATA_WIDTH+1)'(in_im);
+  assign difference_re = delay_re[0] - (DATA_WIDTH+1)'(in_re);
+  assign difference_im = delay_im[0] - (DATA_WIDTH+1)'(in_im);
+  assign push_re       = butterfly ? difference_re : (DATA_WIDTH+1)'(in_re);
+  assign push_im       = butterfly ? difference_im : (DATA_WIDTH+1)'(in_im);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < SPAN; i++) begin
+        delay_re[i] <= '0;
+        delay_im[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < SPAN - 1; i++) begin
+        delay_re[i] <= delay_re[i+1];
+        delay_im[i] <= delay_im[i+1];
+      end
+      delay_re[SPAN-1] <= push_re;
+      delay_im[SPAN-1] <= push_im;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_re <= '0;
+      out_im <= '0;
+    end else begin
+      out_re <= butterfly ? sum_re : delay_re[0];
+      out_im <= butterfly ? sum_im : delay_im[0];
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Output position
+  // ---------------------------------------------------------------
+
+  logic start;
+  logic next_valid;
+
+  assign start         = in_valid & (in_position == POSITION_WIDTH'(SPAN));
+  assign next_valid    = start | (out_valid & (out_position != LAST));
+  assign next_position = start ? '0 : out_position + POSITION_WIDTH'(out_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid    <= 1'b0;
+      out_position <= '0;
+    end else begin
+      out_valid    <= next_valid;
+      out_position <= next_position;
+    end
+  end
+
+endmodule
