@@ -121,7 +121,7 @@ module mbist_engine #(
                 state <= DRAIN;
               end else begin
                 element <= element + 3'd1;
-                address <= (element == 3'd2) ? LAST_ADDRESS : FIRST_ADDRESS;
+                address <= (element >= 3'd2) ? LAST_ADDRESS : FIRST_ADDRESS;
               end
             end else if (element_down) begin
               address <= address - 1'b1;
