@@ -102,7 +102,8 @@ def ifft8_pass(block, T=TWIDDLE_WIDTH):
     data = [(int(re), int(im)) for re, im in block]
     assert len(data) == 8
 
-    # Stage 0 and 1 keep full precision, held in 17 and 18 bits
+    # Stages 0 and 1 are not scaled. Their outputs are held in 17 and 18
+    # bits, and a 45-degree product of a full-scale difference wraps there.
     for s, width in ((0, 17), (1, 18)):
         h = 4 >> s
         out = []
@@ -204,6 +205,8 @@ def magnitude2(value):
 
 def peak_search(spectrum, region):
     u_min, u_max, v_min, v_max = decode_region(region)
+
+    # An empty or all-zero region leaves the peak at (u_min, v_min) with m = 0
     u_peak, v_peak, m_peak = u_min, v_min, 0
     for v in range(v_min, v_max + 1):
         for u in range(u_min, u_max + 1):
@@ -237,17 +240,24 @@ def crop_rotated(spectrum, u_peak, v_peak, cu, cv):
     return grid
 
 
-def field_from_crop(grid, T=TWIDDLE_WIDTH):
+def inverse_row_pass(grid, T=TWIDDLE_WIDTH):
     pass1 = [[None] * 8 for _ in range(8)]
     for b in range(8):
         out = ifft8_pass(grid[b], T)
         for p in range(8):
             pass1[b][bitrev(p, 3)] = out[p]
+    return pass1
 
+
+def inverse_column_pass(pass1, T=TWIDDLE_WIDTH):
     stream = []
     for x in range(8):
         stream.extend(ifft8_pass([pass1[b][x] for b in range(8)], T))
     return stream
+
+
+def field_from_crop(grid, T=TWIDDLE_WIDTH):
+    return inverse_column_pass(inverse_row_pass(grid, T), T)
 
 
 # ---------------------------------------------------------------
@@ -259,8 +269,10 @@ def window_field(window, region, carrier, T=TWIDDLE_WIDTH):
     spectrum = window_spectrum(window, T)
     peak = peak_search(spectrum, region)
     grid = crop_rotated(spectrum, peak["u_p"], peak["v_p"], cu, cv)
+    pass1 = inverse_row_pass(grid, T)
     result = dict(peak)
-    result.update(cu=cu, cv=cv, field=field_from_crop(grid, T), spectrum=spectrum)
+    result.update(cu=cu, cv=cv, spectrum=spectrum, crop=grid, pass1=pass1,
+                  field=inverse_column_pass(pass1, T))
     return result
 
 
@@ -308,6 +320,7 @@ CORDIC_ANGLES = [math.floor(math.atan(2.0 ** -i) * 32768 / math.pi + 0.5) for i 
 
 
 def cordic(xin, yin):
+    # Forced zero, because the iterations would return the sum of the angles
     if xin == 0 and yin == 0:
         return 0, 0
 
@@ -422,12 +435,24 @@ def frame_pairs(frame_pixels):
 # Debug listing of one channel
 # ---------------------------------------------------------------
 
-def print_channel(result):
+def print_grid(title, grid, row_name, column_name):
+    print(title)
+    for row in range(8):
+        cells = "  ".join(f"{re:6d} {im:6d}" for re, im in grid[row])
+        print(f"  {row_name} {row}  {cells}")
+    print(f"  (columns {column_name} 0..7, each re im)")
+    print()
+
+
+def print_channel(result, details=False):
     print(f"channel {result['ch']}  carrier (cu, cv) = ({result['cu']}, {result['cv']})")
     print(f"peak (u_p, v_p) = ({result['u_p']}, {result['v_p']})  m = {result['m']}  "
           f"dark = {result['dark']}")
     print(f"den = {result['den']}  numx = {result['numx']}  numy = {result['numy']}")
     print()
+    if details:
+        print_grid("crop at ifft8 positions", result["crop"], "b'", "a'")
+        print_grid("row pass output", result["pass1"], "b", "x")
     print("peak record")
     for beat, word in zip(range(64, 69), peak_beats(result)):
         print(f"  beat {beat:2d}  {word:08x}")
@@ -455,6 +480,8 @@ def main(argv=None):
     parser.add_argument("--channel", type=int, default=0)
     parser.add_argument("--twiddle-width", type=int, default=TWIDDLE_WIDTH)
     parser.add_argument("--twiddles", action="store_true", help="print the twiddle table")
+    parser.add_argument("--crop", action="store_true",
+                        help="also print the rotated crop and the inverse row pass")
     parser.add_argument("--stream", action="store_true",
                         help="print only the 69 field stream beats in hex")
     args = parser.parse_args(argv)
@@ -473,7 +500,7 @@ def main(argv=None):
         for word in field_stream(result):
             print(f"{word:08x}")
         return 0
-    print_channel(result)
+    print_channel(result, args.crop)
 
     expect_path = os.path.join(args.case, f"expect_{args.frame}.hex")
     if os.path.exists(expect_path):
