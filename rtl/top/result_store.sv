@@ -1,0 +1,289 @@
+// ---------------------------------------------------------------
+// result_store.sv : result slots and port A of u_results
+// ---------------------------------------------------------------
+
+module result_store (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        frame_accepted,
+  input  logic        framer_idle,
+  input  logic        camera_hold,
+  input  logic        bist_flush,
+
+  input  logic        rec_start,
+  input  logic [11:0] rec_frame,
+  input  logic [3:0]  rec_channel,
+  input  logic [5:0]  rec_flags,
+  input  logic [4:0]  rec_peak_u,
+  input  logic [4:0]  rec_peak_v,
+  input  logic [31:0] rec_peak_m,
+  input  logic        cordic_valid,
+  input  logic [15:0] piston,
+  input  logic [15:0] magnitude,
+  input  logic        tilt_done,
+  input  logic [15:0] tilt_x,
+  input  logic [15:0] tilt_y,
+  output logic        rec_done,
+
+  output logic        results_enable,
+  output logic        results_write,
+  output logic [7:0]  results_address,
+  output logic [31:0] results_write_data,
+  input  logic [31:0] results_read_data,
+
+  output logic        slot_available,
+  output logic [1:0]  slot_index,
+  input  logic        slot_read_done,
+  input  logic        stream_read_request,
+  input  logic [7:0]  stream_read_address,
+  output logic        stream_read_accept,
+  output logic        stream_read_valid,
+  output logic [31:0] stream_read_data,
+  input  logic        packet_sent,
+
+  output logic [2:0]  slot_taken,
+  output logic [2:0]  slot_completed,
+  output logic [2:0]  slot_sent,
+  output logic [2:0]  taken_gray,
+  output logic [2:0]  completed_gray,
+  output logic [11:0] last_frame,
+  output logic        frame_dropped,
+  output logic        pipeline_idle
+);
+
+  // ---------------------------------------------------------------
+  // Frames in flight
+  // ---------------------------------------------------------------
+
+  // One entry per accepted frame: {has_slot, slot, discard}
+  logic [3:0] frame_entry [4];
+  logic [1:0] frame_write;
+  logic [1:0] frame_read;
+  logic [2:0] frame_count;
+  logic [3:0] record_count;
+  logic [3:0] head;
+  logic       head_writes;
+  logic       frame_end;
+  logic       has_slot;
+
+  logic [2:0] taken;
+  logic [2:0] completed;
+  logic [2:0] read_count;
+  logic [2:0] sent;
+  logic [2:0] occupied;
+
+  assign head        = frame_entry[frame_read];
+  assign head_writes = head[3] & ~head[0];
+  assign occupied    = taken - sent;
+  assign has_slot    = (occupied != 3'd4);
+
+  // ---------------------------------------------------------------
+  // Record writer
+  // ---------------------------------------------------------------
+
+  logic       record_active;
+  logic       cordic_seen;
+  logic       tilt_seen;
+  logic       writing;
+  logic [1:0] word;
+  logic       write_now;
+
+  assign write_now = writing & head_writes;
+  assign frame_end = writing & (word == 2'd3) & (record_count == 4'd15);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_active <= 1'b0;
+      cordic_seen   <= 1'b0;
+      tilt_seen     <= 1'b0;
+      writing       <= 1'b0;
+      word          <= '0;
+      rec_done      <= 1'b0;
+      record_count  <= '0;
+    end else if (bist_flush) begin
+      record_active <= 1'b0;
+      cordic_seen   <= 1'b0;
+      tilt_seen     <= 1'b0;
+      writing       <= 1'b0;
+      word          <= '0;
+      rec_done      <= 1'b0;
+      record_count  <= '0;
+    end else begin
+      rec_done <= 1'b0;
+      if (rec_start) begin
+        record_active <= 1'b1;
+        cordic_seen   <= 1'b0;
+        tilt_seen     <= 1'b0;
+      end else begin
+        if (cordic_valid) begin
+          cordic_seen <= 1'b1;
+        end
+        if (tilt_done) begin
+          tilt_seen <= 1'b1;
+        end
+      end
+      if (record_active && cordic_seen && tilt_seen && !writing) begin
+        writing <= 1'b1;
+        word    <= 2'd0;
+      end
+      if (writing) begin
+        word <= word + 2'd1;
+        if (word == 2'd3) begin
+          writing       <= 1'b0;
+          record_active <= 1'b0;
+          rec_done      <= 1'b1;
+          record_count  <= record_count + 4'd1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Port A, writer first
+  // ---------------------------------------------------------------
+
+  logic [31:0] record_word;
+
+  always_comb begin
+    case (word)
+      2'd0:    record_word = {magnitude, piston};
+      2'd1:    record_word = {tilt_y, tilt_x};
+      2'd2:    record_word = {rec_frame, rec_channel, rec_flags, rec_peak_v, rec_peak_u};
+      default: record_word = rec_peak_m;
+    endcase
+  end
+
+  assign stream_read_accept = stream_read_request & ~write_now;
+  assign results_enable     = write_now | stream_read_accept;
+  assign results_write      = write_now;
+  assign results_address    = write_now ? {head[2:1], rec_channel, word} : stream_read_address;
+  assign results_write_data = record_word;
+
+  logic read_issued;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued       <= 1'b0;
+      stream_read_valid <= 1'b0;
+    end else begin
+      read_issued       <= stream_read_accept;
+      stream_read_valid <= read_issued;
+    end
+  end
+
+  // Macro output lands here with no logic ahead
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_read_data <= '0;
+    end else if (read_issued) begin
+      stream_read_data <= results_read_data;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Frame queue and slot counters
+  // ---------------------------------------------------------------
+
+  logic [2:0] taken_next;
+  logic [2:0] completed_next;
+
+  always_comb begin
+    taken_next     = taken;
+    completed_next = completed;
+    if (bist_flush) begin
+      completed_next = taken;
+    end else begin
+      if (frame_accepted & has_slot) begin
+        taken_next = taken + 3'd1;
+      end
+      if (frame_end & head_writes) begin
+        completed_next = completed + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        frame_entry[i] <= '0;
+      end
+      frame_write    <= '0;
+      frame_read     <= '0;
+      frame_count    <= '0;
+      taken          <= '0;
+      completed      <= '0;
+      read_count     <= '0;
+      sent           <= '0;
+      taken_gray     <= '0;
+      completed_gray <= '0;
+      last_frame     <= '0;
+      frame_dropped  <= 1'b0;
+      pipeline_idle  <= 1'b0;
+    end else begin
+      taken          <= taken_next;
+      completed      <= completed_next;
+      taken_gray     <= taken_next ^ (taken_next >> 1);
+      completed_gray <= completed_next ^ (completed_next >> 1);
+      frame_dropped  <= 1'b0;
+
+      // Frames in flight when BIST is requested lose their records
+      if (camera_hold) begin
+        for (int i = 0; i < 4; i++) begin
+          frame_entry[i][0] <= 1'b1;
+        end
+      end
+
+      if (bist_flush) begin
+        frame_write <= '0;
+        frame_read  <= '0;
+        frame_count <= '0;
+        read_count  <= taken;
+        sent        <= taken;
+      end else begin
+        if (frame_accepted) begin
+          frame_entry[frame_write] <= {has_slot, taken[1:0], 1'b0};
+          frame_write              <= frame_write + 2'd1;
+          frame_dropped            <= ~has_slot;
+        end
+        if (frame_end) begin
+          frame_read <= frame_read + 2'd1;
+          if (head_writes) begin
+            last_frame <= rec_frame;
+          end
+          if (head[3] & head[0]) begin
+            frame_dropped <= 1'b1;
+          end
+        end
+        frame_count <= frame_count + 3'(frame_accepted) - 3'(frame_end);
+        if (slot_read_done) begin
+          read_count <= read_count + 3'd1;
+        end
+        if (packet_sent) begin
+          sent <= sent + 3'd1;
+        end
+      end
+
+      // Asserted only under camera_hold, so a frame accepted in the
+      // cycle before the hold can never be missed
+      pipeline_idle <= camera_hold & framer_idle & ~frame_accepted & (frame_count == 3'd0) & ~record_active;
+    end
+  end
+
+  assign slot_available = (read_count != completed);
+  assign slot_index     = read_count[1:0];
+  assign slot_taken     = taken;
+  assign slot_completed = completed;
+  assign slot_sent      = sent;
+
+  // ---------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------
+
+  // Every record belongs to an accepted frame
+  assert property (@(posedge clk) disable iff (!rst_n) rec_start |-> (frame_count != 3'd0));
+
+  // A record is never started while the previous one is being written
+  assert property (@(posedge clk) disable iff (!rst_n) rec_start |-> !record_active);
+
+endmodule
