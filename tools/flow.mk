@@ -1,0 +1,35 @@
+# ---------------------------------------------------------------
+# flow.mk : synthesis, layout and equivalence tool commands
+# ---------------------------------------------------------------
+
+# ---------------------------------------------------------------
+# Tools
+# ---------------------------------------------------------------
+SYNTH_TOOL     ?= gatesyn
+LAYOUT_TOOL    ?= laypnr
+SYNTH_THREADS  ?= 4
+LAYOUT_THREADS ?= 8
+
+# ---------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------
+# $(1) top module, $(2) output folder, $(3) constraints,
+# $(4) Liberty files, $(5) LEF files, $(6) black boxes
+define run_synthesis
+	mkdir -p $(2)
+	SYNTH_TOP='$(1)' SYNTH_OUT_DIR='$(2)' SYNTH_SDC='$(3)' \
+	SYNTH_LIBS='$(4)' SYNTH_LEFS='$(5)' SYNTH_BLACKBOXES='$(6)' \
+	SYNTH_FILE_LIST='$(RTL_FILE_LIST)' SYNTH_SDC_DIR='$(SIGNOFF_SDC_DIR)' \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1
+endef
+
+# ---------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------
+# $(1) level, $(2) stage script, $(3) log file; the stage's other
+# settings come from the environment that the Makefile exports.
+define run_layout
+	mkdir -p $(dir $(3))
+	FLOW_LEVEL=$(1) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit $(2) > $(3) 2>&1
+endef
