@@ -94,13 +94,12 @@ module fft32 #(
     localparam int SPAN     = 16 >> s;
     localparam int SPAN_BIT = $clog2(SPAN);
 
-    logic [4:0]         next_position;
     logic               raw_valid;
     logic [4:0]         raw_position;
     logic signed [16:0] raw_re;
     logic signed [16:0] raw_im;
-    logic [3:0]         next_k;
-    logic               next_difference;
+    logic [3:0]         raw_k;
+    logic               raw_difference;
 
     fft_sdf_stage #(
       .SPAN           (SPAN),
@@ -113,16 +112,14 @@ module fft32 #(
       .in_position   (stage_position[s]),
       .in_re         (stage_re[s]),
       .in_im         (stage_im[s]),
-      .next_position (next_position),
       .out_valid     (raw_valid),
       .out_position  (raw_position),
       .out_re        (raw_re),
       .out_im        (raw_im)
     );
 
-    // Twiddle index of the value entering the raw register next cycle
-    assign next_difference = next_position[SPAN_BIT];
-    assign next_k          = 4'((next_position & 5'(SPAN - 1)) << s);
+    assign raw_difference = raw_position[SPAN_BIT];
+    assign raw_k          = 4'((raw_position & 5'(SPAN - 1)) << s);
 
     if (s < MULTIPLIED) begin : g_multiply
       logic signed [TWIDDLE_WIDTH-1:0] twiddle_re;
@@ -135,24 +132,21 @@ module fft32 #(
       twiddle_rom #(
         .TWIDDLE_WIDTH (TWIDDLE_WIDTH)
       ) u_twiddle (
-        .index      (next_k),
+        .index      (raw_k),
         .twiddle_re (twiddle_re),
         .twiddle_im (twiddle_im)
       );
 
-      always_ff @(posedge datapath_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          coeff_re <= '0;
-          coeff_im <= '0;
-        end else if (!next_difference || next_k == 4'd0) begin
-          coeff_re <= UNIT;
-          coeff_im <= '0;
-        end else if (next_k == 4'd8) begin
-          coeff_re <= '0;
-          coeff_im <= -UNIT;
+      always_comb begin
+        if (!raw_difference || raw_k == 4'd0) begin
+          coeff_re = UNIT;
+          coeff_im = '0;
+        end else if (raw_k == 4'd8) begin
+          coeff_re = '0;
+          coeff_im = -UNIT;
         end else begin
-          coeff_re <= COEFF_WIDTH'(twiddle_re);
-          coeff_im <= COEFF_WIDTH'(twiddle_im);
+          coeff_re = COEFF_WIDTH'(twiddle_re);
+          coeff_im = COEFF_WIDTH'(twiddle_im);
         end
       end
 
@@ -196,13 +190,7 @@ module fft32 #(
       logic signed [17:0] round_re;
       logic signed [17:0] round_im;
 
-      always_ff @(posedge datapath_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          swap <= 1'b0;
-        end else begin
-          swap <= next_difference & (next_k == 4'd8);
-        end
-      end
+      assign swap = raw_difference & (raw_k == 4'd8);
 
       // Multiply by -i: re = rnd(d.im, 1), im = rnd(-d.re, 1) = (~d.re + 2) >>> 1
       assign round_re = 18'(swap ? raw_im : raw_re) + 18'sd1;

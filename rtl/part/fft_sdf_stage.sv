@@ -13,7 +13,6 @@ module fft_sdf_stage #(
   input  logic [POSITION_WIDTH-1:0]    in_position,
   input  logic signed [DATA_WIDTH-1:0] in_re,
   input  logic signed [DATA_WIDTH-1:0] in_im,
-  output logic [POSITION_WIDTH-1:0]    next_position,
   output logic                         out_valid,
   output logic [POSITION_WIDTH-1:0]    out_position,
   output logic signed [DATA_WIDTH:0]   out_re,
@@ -78,8 +77,9 @@ module fft_sdf_stage #(
   // Output position
   // ---------------------------------------------------------------
 
-  logic start;
-  logic next_valid;
+  logic                      start;
+  logic                      next_valid;
+  logic [POSITION_WIDTH-1:0] next_position;
 
   assign start         = in_valid & (in_position == POSITION_WIDTH'(SPAN));
   assign next_valid    = start | (out_valid & (out_position != LAST));

@@ -135,7 +135,7 @@ module fft32_tb #(
       if (want[48] !== 1'b0) begin
         errors++;
         $display("BENCH FAIL: output %0d beyond the expected list", outputs);
-      end else if (out_tag !== want[47:40] || out_index !== want[36:32] ||
+      end else if (out_tag !== want[47:40] || {3'd0, out_index} !== want[39:32] ||
                    out_re !== want[31:16] || out_im !== want[15:0] ||
                    out_first !== (want[36:32] == 5'd0)) begin
         errors++;
