@@ -33,6 +33,10 @@ module hpe_part #(
   localparam int TAG_WIDTH   = 7;
   localparam int QUEUE_DEPTH = 2;
 
+  // A sideband read in cycle t returns its data in cycle t + 4: command
+  // register, macro, bank output register, select register.
+  localparam int SB_READ_LATENCY = 4;
+
   // Chains are stitched by the flow
   assign scan_out = 20'd0;
 
@@ -353,7 +357,8 @@ module hpe_part #(
   logic [31:0] sb_fld_data;
 
   sideband #(
-    .TWIDDLE_WIDTH (TWIDDLE_WIDTH)
+    .TWIDDLE_WIDTH   (TWIDDLE_WIDTH),
+    .SB_READ_LATENCY (SB_READ_LATENCY)
   ) u_sideband (
     .clk           (clk),
     .rst_n         (reset_n),

@@ -226,24 +226,18 @@ module hpe_part_tb;
   int grant_cycle = 0;
   int requests = 0;
 
-  // Grant each request after a short wait and check the beat latency
+  // Grant each request after a short wait
   initial begin
     forever begin
       @(posedge clk);
       if (rst_n && fld_request && !fld_valid) begin
         repeat ($urandom_range(0, 6)) @(posedge clk);
-        fld_grant   <= 1'b1;
-        grant_cycle  = cycle;
+        fld_grant <= 1'b1;
         requests++;
         @(posedge clk);
         fld_grant <= 1'b0;
         while (!fld_valid) begin
           @(posedge clk);
-          if (cycle - grant_cycle > 8) begin
-            $display("no field beat 8 cycles after the grant");
-            errors++;
-            break;
-          end
         end
         while (fld_valid) begin
           @(posedge clk);
@@ -252,11 +246,23 @@ module hpe_part_tb;
     end
   end
 
+  // The partition registers the grant at the edge that samples it and
+  // must start beat 0 one to three cycles later.
+  always @(posedge clk) begin
+    if (rst_n && fld_grant) begin
+      grant_cycle = cycle;
+    end
+    if (rst_n && fld_valid && (field_beat == 0)) begin
+      if ((cycle - grant_cycle < 2) || (cycle - grant_cycle > 4)) begin
+        $display("window %0d: beat 0 %0d cycles after the grant was registered",
+                 field_window, cycle - grant_cycle - 1);
+        errors++;
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (rst_n && fld_valid) begin
-      if (field_beat == 0) begin
-        $display("window %0d: beat 0 at %0d cycles after the grant", field_window, cycle - grant_cycle);
-      end
       if (fld_data !== field[BEATS * field_window + field_beat]) begin
         errors++;
         if (errors < 40) begin
