@@ -22,7 +22,6 @@ module reg_file (
   output logic [19:0]  region,
   output logic [159:0] carriers,
   output logic         settings_index,
-  output logic         commit_pending,
 
   // Events from the datapath
   input  logic         frame_accepted,
@@ -86,6 +85,7 @@ module reg_file (
   // CTRL
   // ---------------------------------------------------------------
   logic ctrl_write;
+  logic commit_pending;
 
   assign ctrl_write = register_write && (word == ADDR_CTRL);
 
