@@ -1,0 +1,1805 @@
+// ---------------------------------------------------------------
+// hpe_tb.sv : self-checking top-level testbench
+// ---------------------------------------------------------------
+`timescale 1ns/1ps
+
+module hpe_tb;
+
+  // ---------------------------------------------------------------
+  // Constants
+  // ---------------------------------------------------------------
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_CTRL       = 12'h004;
+  localparam logic [11:0] ADDR_STATUS     = 12'h008;
+  localparam logic [11:0] ADDR_ACCEPTED   = 12'h00C;
+  localparam logic [11:0] ADDR_REFUSED    = 12'h010;
+  localparam logic [11:0] ADDR_DROPPED    = 12'h014;
+  localparam logic [11:0] ADDR_ERRORS     = 12'h018;
+  localparam logic [11:0] ADDR_SLOTS      = 12'h01C;
+  localparam logic [11:0] ADDR_BIST       = 12'h020;
+  localparam logic [11:0] ADDR_INDEX      = 12'h024;
+  localparam logic [11:0] ADDR_REGION     = 12'h028;
+  localparam logic [11:0] ADDR_CARRIER    = 12'h040;
+  localparam logic [11:0] ADDR_RESULTS    = 12'h400;
+  localparam logic [11:0] ADDR_WEIGHTS    = 12'h800;
+
+  localparam logic [31:0] ID_VALUE        = 32'h4850_4501;
+  localparam logic [31:0] IDCODE_VALUE    = 32'h1485_0001;
+  localparam logic [31:0] REGION_RESET    = 32'h0007_85E1;
+  localparam logic [31:0] CARRIER_RESET   = 32'h0000_0108;
+
+  localparam logic [3:0]  IR_IDCODE       = 4'b0001;
+  localparam logic [3:0]  IR_BIST_CTRL    = 4'b1000;
+  localparam logic [3:0]  IR_BIST_STATUS  = 4'b1001;
+  localparam logic [3:0]  IR_BYPASS       = 4'b1111;
+
+  localparam int          MAX_IMAGES      = 8;
+  localparam int          LINE_PAIRS      = 64;
+  localparam int          FRAME_LINES     = 128;
+  localparam int          FRAME_PERIOD    = 9216;
+  localparam int          LATENCY_LIMIT   = 2800;
+  localparam int          APB_TIMEOUT     = 400;
+  localparam int          ERROR_PRINTS    = 40;
+
+  // The accumulation of a window row lies between the row's last pair and
+  // the latency limit after it, so a flag level that changes inside that
+  // span is not checked.
+  localparam int          COMBINE_SPAN    = LATENCY_LIMIT;
+
+  // A tilt step of 0.4/7 bin between frames turns the field's phase ramp
+  // by 2*pi*0.057 = 20.6 degrees (3745 of 65536) across the whole window,
+  // so no honest piston step can exceed that; a piston referenced to the
+  // peak bin jumps by about 158 degrees at the half-bin crossing.
+  localparam int          PISTON_STEP_MAX = 4096;
+
+  localparam int          READY_ALWAYS    = 0;
+  localparam int          READY_HOLD      = 1;
+  localparam int          READY_WAIT      = 2;
+  localparam int          READY_PATTERN   = 3;
+  localparam int          READY_HOLD_AT   = 4;
+
+  // ---------------------------------------------------------------
+  // Clocks and resets
+  // ---------------------------------------------------------------
+  real         clk_period  = 8.47;
+  logic        clk         = 1'b0;
+  logic        apb_pclk    = 1'b0;
+  logic        jtag_tck    = 1'b0;
+  logic        rst_n       = 1'b0;
+  logic        apb_presetn = 1'b0;
+  logic        jtag_trst_n = 1'b0;
+  longint      cycle       = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 8.47;
+    #2.1;
+    forever begin
+      clk = 1'b1;
+      #(clk_period / 2.0);
+      clk = 1'b0;
+      #(clk_period / 2.0);
+    end
+  end
+
+  initial begin
+    #5.3;
+    forever begin
+      apb_pclk = 1'b1;
+      #10.0;
+      apb_pclk = 1'b0;
+      #10.0;
+    end
+  end
+
+  initial begin
+    #13.7;
+    forever begin
+      jtag_tck = 1'b1;
+      #25.0;
+      jtag_tck = 1'b0;
+      #25.0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ---------------------------------------------------------------
+  // Design
+  // ---------------------------------------------------------------
+  logic        pix_frame   = 1'b0;
+  logic        pix_line    = 1'b0;
+  logic        pix_valid   = 1'b0;
+  logic [23:0] pix_data    = 24'h0;
+  wire  [31:0] axis_tdata;
+  wire         axis_tvalid;
+  wire         axis_tlast;
+  logic        axis_tready = 1'b0;
+  logic        apb_psel    = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite  = 1'b0;
+  logic [11:0] apb_paddr   = 12'h0;
+  logic [31:0] apb_pwdata  = 32'h0;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+  logic        jtag_tms    = 1'b1;
+  logic        jtag_tdi    = 1'b0;
+  wire         jtag_tdo;
+  wire         jtag_tdo_en;
+  logic        test_mode   = 1'b0;
+  logic        scan_en     = 1'b0;
+  logic [91:0] scan_in     = 92'h0;
+  wire  [91:0] scan_out;
+
+  hpe_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pix_frame   (pix_frame),
+    .pix_line    (pix_line),
+    .pix_valid   (pix_valid),
+    .pix_data    (pix_data),
+    .axis_tdata  (axis_tdata),
+    .axis_tvalid (axis_tvalid),
+    .axis_tlast  (axis_tlast),
+    .axis_tready (axis_tready),
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .jtag_tck    (jtag_tck),
+    .jtag_trst_n (jtag_trst_n),
+    .jtag_tms    (jtag_tms),
+    .jtag_tdi    (jtag_tdi),
+    .jtag_tdo    (jtag_tdo),
+    .jtag_tdo_en (jtag_tdo_en),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ---------------------------------------------------------------
+  // Verdict
+  // ---------------------------------------------------------------
+  int     errors        = 0;
+  longint watchdog_end  = 400000;
+  string  test_name     = "workload";
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= ERROR_PRINTS)
+      $display("ERROR %s: cycle %0d (%0.1f ns): %s", test_name, cycle, $realtime, message);
+    if (errors == ERROR_PRINTS)
+      $display("ERROR %s: further errors not printed", test_name);
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $error("%s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk)
+    if (cycle >= watchdog_end) begin
+      fail($sformatf("watchdog after %0d cycles", watchdog_end));
+      finish_run();
+    end
+
+  task automatic check_equal(input string label, input logic [31:0] seen, input logic [31:0] expected);
+    if (seen !== expected)
+      fail($sformatf("%s: seen %08h, expected %08h", label, seen, expected));
+  endtask
+
+  // ---------------------------------------------------------------
+  // Case files
+  // ---------------------------------------------------------------
+  logic [24:0] pixels        [0:MAX_IMAGES*8192-1];
+  logic [32:0] expect_words  [0:MAX_IMAGES*64-1];
+  logic [32:0] case_config   [0:16];
+  logic [32:0] case_weights  [0:511];
+  int          case_frames   = 0;
+  string       case_name     = "";
+
+  // Every entry starts with bit 24 (bit 32) set, so a missing or short
+  // file shows as an entry that $readmemh did not overwrite.
+  task automatic load_case(input string name, input int frames);
+    string path;
+    case_name   = name;
+    case_frames = frames;
+    for (int i = 0; i < MAX_IMAGES * 8192; i++)
+      pixels[i] = 25'h100_0000;
+    for (int i = 0; i < MAX_IMAGES * 64; i++)
+      expect_words[i] = 33'h1_0000_0000;
+    for (int i = 0; i < 17; i++)
+      case_config[i] = 33'h1_0000_0000;
+    for (int i = 0; i < 512; i++)
+      case_weights[i] = 33'h1_0000_0000;
+
+    path = $sformatf("tests/cases/%s/config.hex", name);
+    $readmemh(path, case_config);
+    path = $sformatf("tests/cases/%s/weights.hex", name);
+    $readmemh(path, case_weights);
+    for (int k = 0; k < frames; k++) begin
+      path = $sformatf("tests/cases/%s/frame_%0d.hex", name, k);
+      $readmemh(path, pixels, k * 8192, k * 8192 + 8191);
+      path = $sformatf("tests/cases/%s/expect_%0d.hex", name, k);
+      $readmemh(path, expect_words, k * 64, k * 64 + 63);
+    end
+
+    for (int i = 0; i < 17; i++)
+      if (case_config[i][32])
+        fail($sformatf("case %s: config.hex short or missing", name));
+    for (int i = 0; i < 512; i++)
+      if (case_weights[i][32])
+        fail($sformatf("case %s: weights.hex short or missing", name));
+    for (int k = 0; k < frames; k++) begin
+      if (pixels[k * 8192][24] || pixels[k * 8192 + 8191][24])
+        fail($sformatf("case %s: frame_%0d.hex short or missing", name, k));
+      if (expect_words[k * 64][32] || expect_words[k * 64 + 63][32])
+        fail($sformatf("case %s: expect_%0d.hex short or missing", name, k));
+    end
+    if (errors != 0)
+      finish_run();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Register and settings model
+  // ---------------------------------------------------------------
+  logic [19:0] shadow_region           = REGION_RESET[19:0];
+  logic [9:0]  shadow_carrier    [16];
+  logic [19:0] committed_region        = REGION_RESET[19:0];
+  logic [9:0]  committed_carrier [16];
+  bit          settings_index          = 1'b0;
+  bit          commit_pending          = 1'b0;
+  bit          weights_loaded          = 1'b0;
+  longint      wu_cycle          [$];
+  int          wu_value          [$];
+
+  function automatic void model_core_reset();
+    shadow_region    = REGION_RESET[19:0];
+    committed_region = REGION_RESET[19:0];
+    for (int ch = 0; ch < 16; ch++) begin
+      shadow_carrier[ch]    = CARRIER_RESET[9:0];
+      committed_carrier[ch] = CARRIER_RESET[9:0];
+    end
+    settings_index = 1'b0;
+    commit_pending = 1'b0;
+    wu_cycle.push_back(cycle);
+    wu_value.push_back(1);
+  endfunction
+
+  // Level of CTRL.weight_update over [first, last]: 0, 1, or 2 when it
+  // changed or was unknown inside.
+  function automatic int wu_level(input longint first, input longint last);
+    int level;
+    level = 1;
+    for (int i = 0; i < wu_cycle.size(); i++)
+      if (wu_cycle[i] <= first)
+        level = wu_value[i];
+    for (int i = 0; i < wu_cycle.size(); i++)
+      if (wu_cycle[i] > first && wu_cycle[i] <= last && wu_value[i] != level)
+        level = 2;
+    return level;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Frame table
+  // ---------------------------------------------------------------
+  int          frame_image       [4096];
+  logic [3:0]  frame_bad         [4096];
+  bit          frame_index       [4096];
+  logic [19:0] frame_region      [4096];
+  logic [9:0]  frame_carrier     [4096][16];
+  bit          frame_weights     [4096];
+  longint      frame_start       [4096];
+  longint      frame_last_pair   [4096];
+  longint      frame_row_end     [4096][4];
+  bit          frame_delivered   [4096];
+  bit          frame_droppable   [4096];
+  longint      frame_packet_end  [4096];
+  int          next_frame        = 0;
+  int          last_delivered    = -1;
+  bit          allow_drop        = 1'b0;
+  int          frames_missing    = 0;
+  logic [31:0] received          [256][64];
+
+  function automatic void clear_frames();
+    for (int f = 0; f < 4096; f++) begin
+      frame_image[f]      = -1;
+      frame_bad[f]        = 4'b0;
+      frame_delivered[f]  = 1'b0;
+      frame_droppable[f]  = 1'b0;
+      frame_packet_end[f] = 0;
+      frame_start[f]      = 0;
+      frame_last_pair[f]  = 0;
+    end
+    next_frame     = 0;
+    last_delivered = -1;
+  endfunction
+
+  function automatic int register_frame(input int image);
+    int f;
+    f = next_frame;
+    next_frame++;
+    if (commit_pending) begin
+      committed_region = shadow_region;
+      for (int ch = 0; ch < 16; ch++)
+        committed_carrier[ch] = shadow_carrier[ch];
+      settings_index = !settings_index;
+      commit_pending = 1'b0;
+    end
+    frame_image[f]     = image;
+    frame_bad[f]       = 4'b0;
+    frame_index[f]     = settings_index;
+    frame_region[f]    = committed_region;
+    for (int ch = 0; ch < 16; ch++)
+      frame_carrier[f][ch] = committed_carrier[ch];
+    frame_weights[f]   = weights_loaded;
+    frame_start[f]     = cycle;
+    frame_delivered[f] = 1'b0;
+    frame_droppable[f] = allow_drop;
+    return f;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Expected result words
+  // ---------------------------------------------------------------
+  function automatic logic [31:0] filler_word(input int index);
+    logic [3:0] ch;
+    ch = 4'(index / 4);
+    if (index % 4 == 2)
+      return {12'h000, ch, 6'b010001, 10'b0};
+    return 32'h0;
+  endfunction
+
+  function automatic bit region_empty(input logic [19:0] region);
+    return (region[4:0] > region[9:5]) || (region[14:10] > region[19:15]);
+  endfunction
+
+  function automatic logic signed [15:0] tilt_offset(input logic [4:0] peak, input logic [4:0] carrier);
+    logic [4:0] wrapped;
+    wrapped = peak - carrier + 5'd16;
+    return 16'(($signed({11'b0, wrapped}) - 16) * 256);
+  endfunction
+
+  function automatic void expected_word(input int f, input int index,
+                                        output logic [31:0] value, output logic [31:0] mask);
+    int          ch;
+    int          j;
+    int          row;
+    int          level;
+    logic [32:0] word;
+    logic [9:0]  case_carrier;
+    logic [9:0]  used_carrier;
+    logic [15:0] tilt_x;
+    logic [15:0] tilt_y;
+    logic [9:0]  peak;
+
+    ch   = index / 4;
+    j    = index % 4;
+    row  = ch / 4;
+    word = expect_words[frame_image[f] * 64 + index];
+    value = word[31:0];
+    mask  = 32'hFFFF_FFFF;
+
+    if (j == 2) begin
+      level        = wu_level(frame_row_end[f][row], frame_row_end[f][row] + COMBINE_SPAN);
+      value[31:20] = 12'(f);
+      value[10]    = frame_bad[f][row];
+      value[12]    = (level == 1);
+      value[13]    = frame_index[f];
+      value[14]    = 1'b0;
+      if (level == 2)
+        mask[12] = 1'b0;
+    end
+
+    if (frame_bad[f][row]) begin
+      if (j == 2)
+        mask = mask & 32'hFFFF_F400;
+      else
+        mask = 32'h0;
+      return;
+    end
+
+    if (frame_region[f] != case_config[0][19:0]) begin
+      if (region_empty(frame_region[f])) begin
+        case (j)
+          0, 1: mask = 32'h0;
+          2: begin
+            value[11]  = 1'b1;
+            value[4:0] = frame_region[f][4:0];
+            value[9:5] = frame_region[f][14:10];
+          end
+          3: value = 32'h0;
+        endcase
+      end else begin
+        mask = (j == 2) ? (mask & 32'hFFFF_F400) : 32'h0;
+      end
+      return;
+    end
+
+    case_carrier = case_config[1 + ch][9:0];
+    used_carrier = frame_carrier[f][ch];
+    if (used_carrier != case_carrier) begin
+      if (used_carrier[2:0] == case_carrier[2:0] && used_carrier[7:5] == case_carrier[7:5]) begin
+        if (j == 1) begin
+          peak   = expect_words[frame_image[f] * 64 + 4 * ch + 2][9:0];
+          tilt_x = value[15:0] - tilt_offset(peak[4:0], case_carrier[4:0]) + tilt_offset(peak[4:0], used_carrier[4:0]);
+          tilt_y = value[31:16] - tilt_offset(peak[9:5], case_carrier[9:5]) + tilt_offset(peak[9:5], used_carrier[9:5]);
+          value  = {tilt_y, tilt_x};
+        end
+      end else if (j < 2) begin
+        mask = 32'h0;
+      end
+    end
+
+    if (!frame_weights[f] && j == 0)
+      mask = 32'h0;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Camera driver
+  // ---------------------------------------------------------------
+  int cam_lines       = FRAME_LINES;
+  int cam_short_line  = -1;
+  int cam_long_line   = -1;
+  int cam_early_line  = -1;
+  bit cam_gaps        = 1'b0;
+  int cam_frames_sent = 0;
+  int reset_generation = 0;
+
+  function automatic logic [23:0] idle_data();
+    return 24'(32'hA5C3_96E1 ^ (cycle * 32'h9E37_79B9));
+  endfunction
+
+  // One frame: pix_frame rises two cycles ahead of line 0 and falls at
+  // the first idle cycle of the last line, so back-to-back calls give
+  // lines exactly 72 cycles apart.
+  task automatic camera_frame(input int image, input bit accept, output int number);
+    int     pairs;
+    int     idle;
+    int     error_line;
+    longint line_start;
+    longint previous_start;
+    int     generation;
+
+    number     = -1;
+    generation = reset_generation;
+    error_line = FRAME_LINES;
+    if (cam_lines < FRAME_LINES)
+      error_line = cam_lines;
+    if (cam_short_line >= 0 && cam_short_line < error_line)
+      error_line = cam_short_line;
+    if (cam_long_line >= 0 && cam_long_line < error_line)
+      error_line = cam_long_line;
+    if (cam_early_line >= 0 && cam_early_line < error_line)
+      error_line = cam_early_line;
+
+    @(posedge clk);
+    pix_frame <= 1'b1;
+    pix_line  <= 1'b0;
+    pix_valid <= 1'b0;
+    pix_data  <= idle_data();
+    if (accept) begin
+      number = register_frame(image);
+      for (int row = 0; row < 4; row++)
+        if (error_line < 32 * row + 32)
+          frame_bad[number][row] = 1'b1;
+    end
+    @(posedge clk);
+    pix_data <= idle_data();
+
+    previous_start = cycle;
+    for (int line = 0; line < cam_lines; line++) begin
+      pairs = LINE_PAIRS;
+      idle  = 8;
+      if (line == cam_short_line) begin
+        pairs = 50;
+        idle  = 22;
+      end
+      if (line == cam_long_line)
+        pairs = 65;
+      if (line + 1 == cam_early_line)
+        idle = 6;
+
+      for (int p = 0; p < pairs; p++) begin
+        if (cam_gaps && (p == 20 || p == 41)) begin
+          @(posedge clk);
+          pix_line  <= 1'b1;
+          pix_valid <= 1'b0;
+          pix_data  <= idle_data();
+        end
+        @(posedge clk);
+        if (p == 0)
+          line_start = cycle;
+        pix_line  <= 1'b1;
+        pix_valid <= 1'b1;
+        pix_data  <= pixels[image * 8192 + (line % FRAME_LINES) * 64 + (p % 64)][23:0];
+      end
+
+      if (number >= 0 && generation != reset_generation)
+        number = -1;
+      if (number >= 0) begin
+        if (line == FRAME_LINES - 1)
+          frame_last_pair[number] = cycle;
+        if (line % 32 == 31 && line < FRAME_LINES)
+          frame_row_end[number][line / 32] = cycle;
+        if (line < error_line)
+          previous_start = line_start;
+      end
+
+      for (int i = 0; i < idle; i++) begin
+        @(posedge clk);
+        pix_line  <= 1'b0;
+        pix_valid <= 1'b0;
+        pix_data  <= idle_data();
+        if (line == cam_lines - 1 && i == 0)
+          pix_frame <= 1'b0;
+        if (line == cam_lines - 1 && i == 5)
+          break;
+      end
+    end
+
+    // padded rows end on the nominal line grid after the last good line
+    if (number >= 0 && error_line < FRAME_LINES) begin
+      for (int row = 0; row < 4; row++)
+        if (32 * row + 31 >= error_line - 1)
+          frame_row_end[number][row] = previous_start + (32 * row + 31 - (error_line - 1)) * 72 + 63;
+      frame_last_pair[number] = frame_row_end[number][3];
+    end
+
+    cam_lines      = FRAME_LINES;
+    cam_short_line = -1;
+    cam_long_line  = -1;
+    cam_early_line = -1;
+    cam_frames_sent++;
+  endtask
+
+  task automatic camera_idle(input int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge clk);
+      pix_frame <= 1'b0;
+      pix_line  <= 1'b0;
+      pix_valid <= 1'b0;
+      pix_data  <= idle_data();
+    end
+  endtask
+
+  task automatic camera_run(input int first, input int count);
+    int number;
+    for (int k = 0; k < count; k++)
+      camera_frame((first + k) % case_frames, 1'b1, number);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Stream sink
+  // ---------------------------------------------------------------
+  int          ready_mode        = READY_ALWAYS;
+  int          ready_hold_at     = 64;
+  int          stall_left        = 0;
+  int          stalled_at        = -1;
+  logic [31:0] packet_words      [64];
+  int          packet_count      = 0;
+  int          packets_seen      = 0;
+  int          packet_filler_min = 64;
+  int          packet_filler_max = 64;
+  int          words_accepted    = 0;
+  int          fillers_seen      = 0;
+  longint      worst_latency     = 0;
+  int          reset_cycles      = 0;
+  bit          stream_quiet      = 1'b0;
+
+  function automatic int next_expected_frame();
+    for (int f = last_delivered + 1; f < next_frame; f++)
+      if (frame_image[f] >= 0 && !frame_delivered[f])
+        return f;
+    return -1;
+  endfunction
+
+  task automatic finish_packet();
+    int          f;
+    bit          filler;
+    int          shown;
+    logic [31:0] value;
+    logic [31:0] mask;
+    longint      latency;
+
+    if (packet_filler_min <= 2 && packet_words[2] == filler_word(2))
+      f = next_expected_frame();
+    else
+      f = int'(packet_words[2][31:20]);
+
+    if (f < 0 || f >= next_frame || frame_image[f] < 0) begin
+      fail($sformatf("packet %0d carries frame %0d, which the bench did not have accepted (word 2 %08h)",
+                     packets_seen, f, packet_words[2]));
+      packets_seen++;
+      return;
+    end
+    if (frame_delivered[f] || f <= last_delivered)
+      fail($sformatf("packet %0d repeats or reorders frame %0d (last delivered %0d)", packets_seen, f, last_delivered));
+    for (int g = last_delivered + 1; g < f; g++)
+      if (frame_image[g] >= 0 && !frame_delivered[g]) begin
+        if (frame_droppable[g])
+          frames_missing++;
+        else
+          fail($sformatf("frame %0d never delivered, packet of frame %0d came first", g, f));
+      end
+
+    filler = 1'b0;
+    shown  = 0;
+    for (int i = 0; i < 64; i++) begin
+      if (i > packet_filler_max)
+        filler = 1'b1;
+      expected_word(f, i, value, mask);
+      if (!filler && i >= packet_filler_min && packet_words[i] == filler_word(i)
+          && (packet_words[i] & mask) != (value & mask))
+        filler = 1'b1;
+      if (filler) begin
+        if (packet_words[i] != filler_word(i)) begin
+          if (shown++ < 4)
+            fail($sformatf("frame %0d word %0d: seen %08h, expected filler %08h", f, i, packet_words[i], filler_word(i)));
+        end else begin
+          fillers_seen++;
+        end
+      end else if ((packet_words[i] & mask) != (value & mask)) begin
+        if (shown++ < 4)
+          fail($sformatf("frame %0d (image %0d) word %0d: seen %08h, expected %08h under mask %08h",
+                         f, frame_image[f], i, packet_words[i], value, mask));
+      end
+    end
+    if (shown > 4)
+      fail($sformatf("frame %0d: %0d mismatching words in all", f, shown));
+
+    for (int i = 0; i < 64; i++)
+      received[f % 256][i] = packet_words[i];
+    frame_delivered[f]  = 1'b1;
+    frame_packet_end[f] = cycle;
+    last_delivered      = f;
+    packets_seen++;
+    packet_filler_min   = 64;
+    packet_filler_max   = 64;
+    if (frame_last_pair[f] != 0 && frame_bad[f] == 4'b0) begin
+      latency = cycle - 1 - frame_last_pair[f];
+      if (latency > worst_latency)
+        worst_latency = latency;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    int next_count;
+
+    if (!rst_n) begin
+      reset_cycles++;
+      if (reset_cycles > 1 && axis_tvalid === 1'b1)
+        fail("axis_tvalid high while rst_n is asserted");
+      packet_count = 0;
+    end else begin
+      reset_cycles = 0;
+      if (axis_tvalid === 1'b1 && axis_tready === 1'b1) begin
+        if (stream_quiet)
+          fail($sformatf("word %08h delivered while the stream must stay quiet", axis_tdata));
+        packet_words[packet_count] = axis_tdata;
+        words_accepted++;
+        if (axis_tlast !== (packet_count == 63))
+          fail($sformatf("axis_tlast %b on word %0d of packet %0d", axis_tlast, packet_count, packets_seen));
+        packet_count++;
+        if (packet_count == 64 || axis_tlast === 1'b1) begin
+          if (packet_count == 64)
+            finish_packet();
+          else
+            fail($sformatf("packet %0d ended after %0d words", packets_seen, packet_count));
+          packet_count = 0;
+          stalled_at   = -1;
+        end
+      end else if (axis_tvalid !== 1'b1 && axis_tvalid !== 1'b0) begin
+        fail("axis_tvalid unknown after reset");
+      end
+    end
+
+    next_count = packet_count;
+    case (ready_mode)
+      READY_ALWAYS:
+        axis_tready <= 1'b1;
+      READY_HOLD:
+        axis_tready <= 1'b0;
+      READY_WAIT:
+        axis_tready <= (axis_tvalid === 1'b1) && !(axis_tready === 1'b1);
+      READY_HOLD_AT:
+        axis_tready <= (next_count < ready_hold_at);
+      READY_PATTERN: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          axis_tready <= 1'b0;
+        end else if (next_count % 4 == packets_seen % 4 && stalled_at != next_count) begin
+          if (next_count == 0 && axis_tvalid !== 1'b1) begin
+            axis_tready <= 1'b0;
+          end else begin
+            stalled_at  = next_count;
+            stall_left  = (next_count / 4) % 3;
+            axis_tready <= 1'b0;
+          end
+        end else begin
+          axis_tready <= 1'b1;
+        end
+      end
+      default:
+        axis_tready <= 1'b1;
+    endcase
+  end
+
+  task automatic wait_delivered(input int f, input int limit);
+    longint give_up;
+    give_up = cycle + limit;
+    while (!frame_delivered[f] && cycle < give_up)
+      @(posedge clk);
+    if (!frame_delivered[f])
+      fail($sformatf("frame %0d not delivered within %0d cycles", f, limit));
+  endtask
+
+  task automatic wait_all_delivered(input int limit);
+    longint give_up;
+    int     f;
+    give_up = cycle + limit;
+    f = next_expected_frame();
+    while (f >= 0 && cycle < give_up) begin
+      if (frame_droppable[f] && cycle > give_up - limit / 2)
+        break;
+      @(posedge clk);
+      f = next_expected_frame();
+    end
+    for (int g = last_delivered + 1; g < next_frame; g++)
+      if (frame_image[g] >= 0 && !frame_delivered[g] && !frame_droppable[g])
+        fail($sformatf("frame %0d accepted but never delivered", g));
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // ---------------------------------------------------------------
+  // APB master
+  // ---------------------------------------------------------------
+  bit     apb_abort       = 1'b0;
+  bit     apb_aborted     = 1'b0;
+  bit     apb_aligned     = 1'b0;
+  int     apb_waits       = 0;
+  longint apb_start_cycle = 0;
+  longint apb_end_cycle   = 0;
+
+  // Setup phase on the next rising edge, or on this one when the caller
+  // sets apb_aligned right after an edge.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error);
+    if (!apb_aligned)
+      @(posedge apb_pclk);
+    apb_aligned     = 1'b0;
+    apb_aborted     = 1'b0;
+    apb_start_cycle = cycle;
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= write;
+    apb_paddr   <= address;
+    apb_pwdata  <= data;
+    @(posedge apb_pclk);
+    if (!apb_abort)
+      apb_penable <= 1'b1;
+    apb_waits = 0;
+    while (!apb_abort) begin
+      @(posedge apb_pclk);
+      apb_waits++;
+      if (apb_pready === 1'b1 || apb_waits >= APB_TIMEOUT)
+        break;
+    end
+    read_data = apb_prdata;
+    error     = (apb_pslverr === 1'b1);
+    if (!apb_abort) begin
+      apb_psel    <= 1'b0;
+      apb_penable <= 1'b0;
+      apb_pwrite  <= 1'b0;
+    end
+    apb_end_cycle = cycle;
+    if (apb_abort) begin
+      apb_aborted = 1'b1;
+      error       = 1'b1;
+    end else if (apb_waits >= APB_TIMEOUT) begin
+      fail($sformatf("APB %s at %03h never completed", write ? "write" : "read", address));
+      error = 1'b1;
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          error;
+    apb_access(1'b1, address, data, unused, error);
+    if (error)
+      fail($sformatf("APB write %08h to %03h answered with pslverr", data, address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_access(1'b0, address, 32'h0, data, error);
+    if (error)
+      fail($sformatf("APB read of %03h answered with pslverr", address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %03h: seen %08h, expected %08h under mask %08h", address, data, expected, mask));
+  endtask
+
+  task automatic write_ctrl(input logic [31:0] value);
+    wu_cycle.push_back(cycle);
+    wu_value.push_back(2);
+    apb_write(ADDR_CTRL, value);
+    wu_cycle.push_back(cycle);
+    wu_value.push_back(value[2]);
+    if (value[1])
+      commit_pending = 1'b1;
+  endtask
+
+  task automatic write_region(input logic [31:0] value);
+    apb_write(ADDR_REGION, value);
+    shadow_region = value[19:0];
+  endtask
+
+  task automatic write_carrier(input int ch, input logic [31:0] value);
+    apb_write(ADDR_CARRIER + 12'(4 * ch), value);
+    shadow_carrier[ch] = value[9:0];
+  endtask
+
+  task automatic write_weights();
+    for (int i = 0; i < 512; i++)
+      apb_write(ADDR_WEIGHTS + 12'(4 * i), case_weights[i][31:0]);
+    weights_loaded = 1'b1;
+  endtask
+
+  task automatic configure(input bit weights, input logic [31:0] ctrl);
+    write_region(case_config[0][31:0]);
+    for (int ch = 0; ch < 16; ch++)
+      write_carrier(ch, case_config[1 + ch][31:0]);
+    if (weights)
+      write_weights();
+    write_ctrl(ctrl);
+  endtask
+
+  // ---------------------------------------------------------------
+  // JTAG driver
+  // ---------------------------------------------------------------
+  task automatic jtag_step(input bit tms, input bit tdi, output bit tdo);
+    @(negedge jtag_tck);
+    jtag_tms <= tms;
+    jtag_tdi <= tdi;
+    @(posedge jtag_tck);
+    tdo = jtag_tdo;
+  endtask
+
+  task automatic jtag_reset_tms();
+    bit unused;
+    repeat (5) jtag_step(1'b1, 1'b0, unused);
+    jtag_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic jtag_shift(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit tdo;
+    data_out = 64'h0;
+    for (int i = 0; i < length; i++) begin
+      jtag_step(i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+      if (jtag_tdo_en !== 1'b1)
+        fail($sformatf("jtag_tdo_en low in a shift state (bit %0d)", i));
+    end
+  endtask
+
+  // From Run-Test/Idle back to Run-Test/Idle
+  task automatic jtag_ir(input logic [3:0] code, output logic [3:0] captured);
+    bit          unused;
+    logic [63:0] data_out;
+    jtag_step(1'b1, 1'b0, unused);
+    jtag_step(1'b1, 1'b0, unused);
+    jtag_step(1'b0, 1'b0, unused);
+    jtag_step(1'b0, 1'b0, unused);
+    jtag_shift(4, {60'h0, code}, data_out);
+    captured = data_out[3:0];
+    jtag_step(1'b1, 1'b0, unused);
+    jtag_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic jtag_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit unused;
+    jtag_step(1'b1, 1'b0, unused);
+    jtag_step(1'b0, 1'b0, unused);
+    jtag_step(1'b0, 1'b0, unused);
+    jtag_shift(length, data_in, data_out);
+    jtag_step(1'b1, 1'b0, unused);
+    jtag_step(1'b0, 1'b0, unused);
+    @(posedge jtag_tck);
+    if (jtag_tdo_en !== 1'b0)
+      fail("jtag_tdo_en high in Run-Test/Idle");
+  endtask
+
+  task automatic jtag_check_idcode(input string label);
+    logic [63:0] data_out;
+    jtag_dr(32, 64'h0, data_out);
+    check_equal({label, ": IDCODE"}, data_out[31:0], IDCODE_VALUE);
+  endtask
+
+  task automatic jtag_bist_status(output logic [19:0] status);
+    logic [3:0]  captured;
+    logic [63:0] data_out;
+    jtag_ir(IR_BIST_STATUS, captured);
+    check_equal("IR capture", {28'h0, captured}, 32'h1);
+    jtag_dr(20, 64'h0, data_out);
+    status = data_out[19:0];
+  endtask
+
+  // ---------------------------------------------------------------
+  // Common sequences
+  // ---------------------------------------------------------------
+  task automatic power_up();
+    clear_frames();
+    model_core_reset();
+    rst_n       = 1'b0;
+    apb_presetn = 1'b0;
+    jtag_trst_n = 1'b0;
+    #57.3;
+    rst_n = 1'b1;
+    #3.9;
+    apb_presetn = 1'b1;
+    #6.1;
+    jtag_trst_n = 1'b1;
+    wait_cycles(16);
+  endtask
+
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    reset_generation++;
+    clear_frames();
+    model_core_reset();
+  endtask
+
+  task automatic check_counts(input int accepted, input int refused, input int dropped, input int frame_errors);
+    if (accepted >= 0)
+      apb_expect(ADDR_ACCEPTED, accepted, 32'hFFFF_FFFF);
+    if (refused >= 0)
+      apb_expect(ADDR_REFUSED, refused, 32'hFFFF_FFFF);
+    if (dropped >= 0)
+      apb_expect(ADDR_DROPPED, dropped, 32'hFFFF_FFFF);
+    if (frame_errors >= 0)
+      apb_expect(ADDR_ERRORS, frame_errors, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic check_slots(input int completed, input int last_frame);
+    logic [31:0] expected;
+    expected = {4'h0, 12'(last_frame), 5'h0, 3'(completed), 1'b0, 3'(completed), 1'b0, 3'(completed)};
+    apb_expect(ADDR_SLOTS, expected, 32'h0FFF_0777);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: workload
+  // ---------------------------------------------------------------
+  task automatic test_workload();
+    // checks: ID and reset values, unmapped and RESULTS writes, shadow read-back,
+    // weight read-back, every word of six full-rate frames, FRAMES_ACCEPTED,
+    // SLOTS, SETTINGS_INDEX, frame_cycles <= 9216, latency_cycles <= 2800
+    logic [31:0] data;
+    bit          error;
+    int          frames;
+    longint      span;
+
+    frames = 6;
+    watchdog_end = 180000;
+    load_case("workload", 4);
+    power_up();
+
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    apb_expect(ADDR_CTRL, 32'h4, 32'hFFFF_FFFF);
+    apb_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF);
+    apb_expect(ADDR_REGION, REGION_RESET, 32'hFFFF_FFFF);
+    apb_expect(ADDR_CARRIER + 12'd60, CARRIER_RESET, 32'hFFFF_FFFF);
+    apb_expect(ADDR_SLOTS, 32'h0, 32'hFFFF_FFFF);
+    apb_expect(ADDR_BIST, 32'h0, 32'hFFFF_FFFF);
+    apb_write(12'h030, 32'hFFFF_FFFF);
+    apb_expect(12'h030, 32'h0, 32'hFFFF_FFFF);
+    apb_access(1'b1, ADDR_RESULTS + 12'h10, 32'h1234_5678, data, error);
+    if (!error)
+      fail("write to RESULTS answered without pslverr");
+
+    configure(1'b1, 32'h3);
+    apb_expect(ADDR_REGION, case_config[0][31:0], 32'hFFFF_FFFF);
+    for (int ch = 0; ch < 16; ch++)
+      apb_expect(ADDR_CARRIER + 12'(4 * ch), case_config[1 + ch][31:0], 32'hFFFF_FFFF);
+    for (int i = 0; i < 512; i += 73)
+      apb_expect(ADDR_WEIGHTS + 12'(4 * i), case_weights[i][31:0], 32'hFFFF_FFFF);
+    apb_expect(ADDR_CTRL, 32'h3, 32'hFFFF_FFFF);
+
+    camera_run(0, frames);
+    wait_all_delivered(LATENCY_LIMIT + 2000);
+
+    check_counts(frames, 0, 0, 0);
+    check_slots(frames % 8, frames - 1);
+    apb_expect(ADDR_INDEX, 32'h1, 32'hFFFF_FFFF);
+    apb_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF);
+    apb_expect(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF);
+
+    span = 0;
+    if (frame_delivered[1] && frame_delivered[frames - 1])
+      span = (frame_packet_end[frames - 1] - frame_packet_end[1] + (frames - 2) / 2) / (frames - 2);
+    else
+      fail("no steady-state packets to measure");
+    $display("FIGURE frame_cycles %0d", span);
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    if (span > FRAME_PERIOD || span == 0)
+      fail($sformatf("frame_cycles %0d above %0d", span, FRAME_PERIOD));
+    if (worst_latency > LATENCY_LIMIT || worst_latency == 0)
+      fail($sformatf("latency_cycles %0d above %0d", worst_latency, LATENCY_LIMIT));
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: backpressure
+  // ---------------------------------------------------------------
+  task automatic test_backpressure();
+    // checks: every word of every delivered packet, axis_tlast on word 63 only,
+    // no word lost or repeated, axis_tready dropped at beat positions 0..63,
+    // two frames without a free slot dropped, SLOTS while held, FRAMES_DROPPED,
+    // STATUS.dropped and its clear
+    int number;
+
+    watchdog_end = 130000;
+    load_case("workload", 4);
+    power_up();
+    configure(1'b1, 32'h3);
+    ready_mode = READY_HOLD;
+
+    fork
+      begin
+        camera_run(0, 4);
+        allow_drop = 1'b1;
+        camera_frame(0, 1'b1, number);
+        camera_frame(1, 1'b1, number);
+        allow_drop = 1'b0;
+        camera_run(2, 3);
+      end
+      begin
+        wait (next_frame == 6);
+        wait_cycles(4600);
+        check_slots(4, 3);
+        apb_expect(ADDR_SLOTS, 32'h0003_0044, 32'h0FFF_0777);
+        apb_expect(ADDR_STATUS, 32'h4, 32'h3F);
+        ready_mode = READY_PATTERN;
+      end
+    join
+    wait_all_delivered(LATENCY_LIMIT + 2000);
+
+    if (frames_missing != 2)
+      fail($sformatf("%0d frames missing from the stream, expected 2", frames_missing));
+    check_counts(9, 0, 2, 0);
+    check_slots(7, 8);
+    apb_expect(ADDR_STATUS, 32'h4, 32'h3F);
+    apb_write(ADDR_STATUS, 32'h4);
+    apb_expect(ADDR_STATUS, 32'h0, 32'h3F);
+    if (packets_seen < 4)
+      fail("fewer than four packets, so not every beat position was stalled");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: tvalid_wait
+  // ---------------------------------------------------------------
+  task automatic test_tvalid_wait();
+    // checks: packets complete with a sink that raises axis_tready only after
+    // axis_tvalid, every word, no packet missing
+    watchdog_end = 60000;
+    load_case("workload", 4);
+    power_up();
+    configure(1'b1, 32'h3);
+    ready_mode = READY_WAIT;
+    camera_run(0, 3);
+    wait_all_delivered(LATENCY_LIMIT + 2000);
+    check_counts(3, 0, 0, 0);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: settings
+  // ---------------------------------------------------------------
+  task automatic test_settings();
+    // checks: CTRL.weight_update set at reset and flagged until cleared,
+    // shadow writes without effect until the next frame start after commit,
+    // CTRL.commit pending read-back, SETTINGS_INDEX and the index flag,
+    // empty region gives dark records at (u_min, v_min) with zero m,
+    // carriers moved by 8 bins shift tilt by 8 bins only,
+    // weight_update flag while weights are rewritten under traffic
+    logic [31:0] empty_region;
+
+    watchdog_end = 100000;
+    load_case("workload", 4);
+    power_up();
+    apb_expect(ADDR_CTRL, 32'h4, 32'hFFFF_FFFF);
+    configure(1'b1, 32'h7);
+    apb_expect(ADDR_CTRL, 32'h7, 32'hFFFF_FFFF);
+    empty_region = {12'h0, case_config[0][19:10], 5'd10, 5'd20};
+
+    fork
+      camera_run(0, 6);
+      begin
+        wait (next_frame == 2);
+        wait_cycles(2000);
+        write_ctrl(32'h1);
+        apb_expect(ADDR_INDEX, 32'h1, 32'hFFFF_FFFF);
+        write_region(empty_region);
+        for (int ch = 0; ch < 16; ch += 2)
+          write_carrier(ch, case_config[1 + ch][31:0] ^ 32'h8);
+        apb_expect(ADDR_REGION, empty_region, 32'hFFFF_FFFF);
+        write_ctrl(32'h3);
+        apb_expect(ADDR_CTRL, 32'h3, 32'hFFFF_FFFF);
+
+        wait (next_frame == 3);
+        wait_cycles(300);
+        apb_expect(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF);
+        apb_expect(ADDR_INDEX, 32'h0, 32'hFFFF_FFFF);
+        write_region(case_config[0][31:0]);
+        write_ctrl(32'h3);
+
+        wait (next_frame == 4);
+        wait_cycles(300);
+        apb_expect(ADDR_INDEX, 32'h1, 32'hFFFF_FFFF);
+        write_ctrl(32'h5);
+        write_weights();
+        write_ctrl(32'h1);
+        apb_expect(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF);
+      end
+    join
+    wait_all_delivered(LATENCY_LIMIT + 2000);
+    check_counts(6, 0, 0, 0);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: reset_core
+  // ---------------------------------------------------------------
+  task automatic core_reset_access(input bit write, input logic [11:0] address);
+    logic [31:0] data;
+    bit          error;
+    apb_access(write, address, 32'h0000_0155, data, error);
+    if (!error)
+      fail($sformatf("APB %s of %03h during rst_n answered without pslverr", write ? "write" : "read", address));
+    if (apb_waits > 2)
+      fail($sformatf("APB access during rst_n took %0d wait cycles", apb_waits - 1));
+  endtask
+
+  task automatic apb_until_idle(input logic [11:0] address, output logic [31:0] data, output int tries);
+    bit error;
+    tries = 0;
+    do begin
+      apb_access(1'b0, address, 32'h0, data, error);
+      tries++;
+    end while (error && tries < 40);
+    if (error)
+      fail($sformatf("APB still answers pslverr after %0d tries", tries));
+  endtask
+
+  task automatic test_reset_core();
+    // checks: axis_tvalid low during rst_n, open packet abandoned, APB accesses
+    // during rst_n complete at once with pslverr, frame running at release
+    // ignored, weights kept, next frame numbered 0 and correct, CTRL read-back
+    // after a write in the first APB cycle after release, frame starting in
+    // the first cycle after release not accepted, FRAMES_ACCEPTED
+    logic [31:0] data;
+    bit          error;
+    int          number;
+    int          tries;
+
+    watchdog_end = 90000;
+    load_case("workload", 4);
+    power_up();
+    configure(1'b1, 32'h3);
+
+    fork
+      begin
+        camera_run(0, 3);
+        camera_frame(3, 1'b1, number);
+        camera_idle(20);
+      end
+      begin
+        wait_delivered(0, 3 * FRAME_PERIOD);
+        ready_hold_at = 10;
+        ready_mode    = READY_HOLD_AT;
+        while (packet_count != 10)
+          @(posedge clk);
+        wait_cycles(20);
+        #(clk_period * 0.3);
+        core_reset_assert();
+        stream_quiet = 1'b1;
+        ready_mode   = READY_ALWAYS;
+        repeat (5) @(posedge apb_pclk);
+        core_reset_access(1'b0, ADDR_CTRL);
+        core_reset_access(1'b1, ADDR_REGION);
+        wait_cycles(100);
+        #(clk_period * 0.6);
+        rst_n = 1'b1;
+        stream_quiet = 1'b0;
+        apb_until_idle(ADDR_ID, data, tries);
+        check_equal("ID after rst_n", data, ID_VALUE);
+        apb_expect(ADDR_CTRL, 32'h4, 32'hFFFF_FFFF);
+        configure(1'b0, 32'h3);
+      end
+    join
+
+    wait_all_delivered(LATENCY_LIMIT + 2000);
+    check_counts(1, -1, 0, 0);
+
+    // reset again while idle, then a frame and an access right at release
+    #(clk_period * 0.3);
+    core_reset_assert();
+    wait_cycles(50);
+    fork
+      camera_frame(0, 1'b0, number);
+      begin
+        @(posedge clk);
+        rst_n <= 1'b1;
+        @(posedge apb_pclk);
+        apb_aligned = 1'b1;
+        apb_access(1'b1, ADDR_CTRL, 32'h3, data, error);
+        apb_until_idle(ADDR_CTRL, data, tries);
+        if (error)
+          check_equal("CTRL after a refused write", data, 32'h4);
+        else
+          check_equal("CTRL after an accepted write", data, 32'h3);
+        configure(1'b0, 32'h3);
+      end
+    join
+    camera_frame(1, 1'b1, number);
+    camera_idle(20);
+    wait_all_delivered(LATENCY_LIMIT + 2000);
+    check_counts(1, -1, 0, 0);
+    apb_expect(ADDR_INDEX, 32'h1, 32'hFFFF_FFFF);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: reset_apb
+  // ---------------------------------------------------------------
+  bit apb_busy = 1'b0;
+
+  task automatic test_reset_apb();
+    // checks: apb_presetn at four points of a write (setup, access, wait,
+    // weight write), abandoned transfer, pslverr until idle then normal after
+    // release, written register old or new, no other register changed,
+    // traffic words and flags unchanged throughout
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [11:0] address;
+    bit          error;
+    int          tries;
+    bit          normal;
+
+    watchdog_end = 60000;
+    load_case("workload", 4);
+    power_up();
+    configure(1'b1, 32'h3);
+
+    fork
+      camera_run(0, 4);
+      begin
+        wait (next_frame == 2);
+        wait_cycles(500);
+        for (int point = 0; point < 4; point++) begin
+          address   = (point == 3) ? ADDR_WEIGHTS + 12'd4 : ADDR_CARRIER + 12'd20;
+          old_value = (point == 3) ? case_weights[1][31:0] : {22'h0, shadow_carrier[5]};
+          new_value = (point == 3) ? case_weights[1][31:0] : 32'h0000_0200 + 32'(point * 37 + 3);
+          fork
+            begin
+              apb_busy = 1'b1;
+              apb_access(1'b1, address, new_value, data, error);
+              apb_busy = 1'b0;
+            end
+            begin
+              @(posedge apb_pclk);
+              if (point == 1 || point == 3)
+                @(posedge apb_pclk);
+              if (point == 2)
+                repeat (3) @(posedge apb_pclk);
+              #4.0;
+              apb_abort   = 1'b1;
+              apb_presetn = 1'b0;
+              apb_psel    = 1'b0;
+              apb_penable = 1'b0;
+              wait (!apb_busy);
+              repeat (3) @(posedge apb_pclk);
+              apb_presetn <= 1'b1;
+              apb_abort   = 1'b0;
+            end
+          join
+          apb_aligned = 1'b1;
+          normal = 1'b0;
+          tries  = 0;
+          do begin
+            apb_access(1'b0, address, 32'h0, data, error);
+            tries++;
+            if (!error)
+              normal = 1'b1;
+          end while (error && tries < 40);
+          if (!normal)
+            fail("APB never answers normally after apb_presetn");
+          if (data != old_value && data != new_value)
+            fail($sformatf("register %03h holds %08h after apb_presetn, expected %08h or %08h",
+                           address, data, old_value, new_value));
+          if (point != 3)
+            shadow_carrier[5] = data[9:0];
+          apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+          apb_expect(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF);
+          apb_expect(ADDR_REGION, case_config[0][31:0], 32'hFFFF_FFFF);
+          for (int ch = 0; ch < 16; ch++)
+            apb_expect(ADDR_CARRIER + 12'(4 * ch), {22'h0, shadow_carrier[ch]}, 32'hFFFF_FFFF);
+          apb_expect(ADDR_WEIGHTS, case_weights[0][31:0], 32'hFFFF_FFFF);
+          apb_expect(ADDR_WEIGHTS + 12'd4, case_weights[1][31:0], 32'hFFFF_FFFF);
+          wait_cycles(1500);
+        end
+      end
+    join
+    wait_all_delivered(LATENCY_LIMIT + 2000);
+    check_counts(4, 0, 0, 0);
+    apb_expect(ADDR_INDEX, 32'h1, 32'hFFFF_FFFF);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: reset_jtag
+  // ---------------------------------------------------------------
+  task automatic test_reset_jtag();
+    // checks: IDCODE after TMS reset, IR capture 0001, jtag_tdo_en low in
+    // reset, TAP in Test-Logic-Reset with IDCODE after jtag_trst_n, access
+    // from the third rising edge of jtag_tck after release, traffic unaffected
+    logic [3:0]  captured;
+    logic [63:0] data_out;
+    bit          unused;
+
+    watchdog_end = 50000;
+    load_case("workload", 4);
+    power_up();
+    configure(1'b1, 32'h3);
+
+    fork
+      camera_run(0, 3);
+      begin
+        wait (next_frame == 2);
+        wait_cycles(300);
+        jtag_reset_tms();
+        jtag_check_idcode("after TMS reset");
+        jtag_ir(IR_BYPASS, captured);
+        check_equal("IR capture", {28'h0, captured}, 32'h1);
+        jtag_step(1'b1, 1'b0, unused);
+        jtag_step(1'b0, 1'b0, unused);
+        jtag_step(1'b0, 1'b0, unused);
+        repeat (5) jtag_step(1'b0, 1'b1, unused);
+
+        @(negedge jtag_tck);
+        #13.0;
+        jtag_trst_n = 1'b0;
+        repeat (2) @(posedge jtag_tck);
+        #1.0;
+        if (jtag_tdo_en !== 1'b0)
+          fail("jtag_tdo_en high while jtag_trst_n is asserted");
+        @(posedge jtag_tck);
+        #7.0;
+        jtag_trst_n = 1'b1;
+        repeat (3) jtag_step(1'b0, 1'b0, unused);
+        jtag_check_idcode("first access after jtag_trst_n");
+        jtag_ir(IR_BYPASS, captured);
+        check_equal("IR capture after jtag_trst_n", {28'h0, captured}, 32'h1);
+        jtag_dr(8, 64'h00A5, data_out);
+        check_equal("BYPASS after jtag_trst_n", {24'h0, data_out[7:0]}, 32'h4A);
+      end
+    join
+    wait_all_delivered(LATENCY_LIMIT + 2000);
+    check_counts(3, 0, 0, 0);
+  endtask
+  // ---------------------------------------------------------------
+  // Test: apb_results
+  // ---------------------------------------------------------------
+  int poll_errors_seen = 0;
+  int poll_data_seen   = 0;
+
+  task automatic poll_record(input int slot, input int record);
+    logic [11:0] base;
+    logic [31:0] words [5];
+    bit          errs  [5];
+    int          order [5];
+    longint      first;
+    longint      last;
+    bit          must_error;
+    int          must_frame;
+    int          f;
+    logic [31:0] value;
+    logic [31:0] mask;
+
+    order = '{2, 0, 1, 3, 2};
+    base  = ADDR_RESULTS + 12'((64 * slot + 4 * record) * 4);
+    first = cycle;
+    for (int i = 0; i < 5; i++)
+      apb_access(1'b0, base + 12'(4 * order[i]), 32'h0, words[i], errs[i]);
+    last = cycle;
+
+    must_error = 1'b0;
+    must_frame = -1;
+    for (int m = 0; m < next_frame; m++) begin
+      if (frame_image[m] < 0 || m % 4 != slot)
+        continue;
+      if (frame_start[m] + 100 <= first && (frame_last_pair[m] == 0 || last <= frame_last_pair[m] + 1000))
+        must_error = 1'b1;
+      if (frame_delivered[m] && frame_packet_end[m] < first && (m + 4 >= next_frame || frame_start[m + 4] > last))
+        must_frame = m;
+    end
+
+    if (must_error) begin
+      for (int i = 0; i < 5; i++)
+        if (!errs[i])
+          fail($sformatf("RESULTS read of slot %0d word %0d, which is being written, answered %08h without pslverr",
+                         slot, 4 * record + order[i], words[i]));
+      poll_errors_seen++;
+      return;
+    end
+
+    f = must_frame;
+    if (f < 0) begin
+      if (errs[0] || errs[4] || words[0] != words[4])
+        return;
+      f = int'(words[0][31:20]);
+      if (f >= next_frame || frame_image[f] < 0 || f % 4 != slot || frame_last_pair[f] == 0
+          || first < frame_last_pair[f] + 1000)
+        return;
+    end
+
+    for (int i = 0; i < 5; i++) begin
+      if (errs[i]) begin
+        if (must_frame >= 0)
+          fail($sformatf("RESULTS read of completed slot %0d word %0d answered pslverr", slot, 4 * record + order[i]));
+        continue;
+      end
+      expected_word(f, 4 * record + order[i], value, mask);
+      if ((words[i] & mask) != (value & mask))
+        fail($sformatf("RESULTS slot %0d word %0d (frame %0d): seen %08h, expected %08h",
+                       slot, 4 * record + order[i], f, words[i], value));
+    end
+    poll_data_seen++;
+  endtask
+
+  task automatic test_apb_results();
+    // checks: RESULTS reads of a slot whose frame is not complete answer
+    // pslverr, reads of delivered slots equal the stream's words until the
+    // slot is taken again, records never mix frames, both cases seen
+    bit polling;
+    int count;
+
+    watchdog_end = 75000;
+    load_case("workload", 4);
+    power_up();
+    configure(1'b1, 32'h3);
+
+    polling = 1'b1;
+    count   = 0;
+    fork
+      begin
+        camera_run(0, 6);
+        polling = 1'b0;
+      end
+      while (polling) begin
+        poll_record(count % 4, (count / 4 + count / 16) % 16);
+        count++;
+      end
+    join
+    wait_all_delivered(LATENCY_LIMIT + 2000);
+    for (int slot = 0; slot < 4; slot++)
+      poll_record(slot, 15);
+    $display("apb_results: %0d record reads, %0d refused while written, %0d compared", count,
+             poll_errors_seen, poll_data_seen);
+    if (poll_errors_seen == 0 || poll_data_seen == 0)
+      fail("polling saw no refused or no compared record");
+    check_counts(6, 0, 0, 0);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: bist
+  // ---------------------------------------------------------------
+  task automatic wait_bist_apb(input int limit);
+    logic [31:0] data;
+    int          polls;
+    polls = 0;
+    do begin
+      apb_read(ADDR_BIST, data);
+      polls++;
+    end while (!data[31] && polls < limit);
+    if (!data[31])
+      fail("BIST_STATUS.done never set");
+  endtask
+
+  task automatic test_bist();
+    // checks: BIST from APB with a packet held open, open packet completed
+    // with filler words, frame in flight dropped and counted, frame start
+    // during BIST refused, RESULTS read during BIST refused, BIST_STATUS pass,
+    // STATUS bist bits, weight_update set by hardware and flagged until
+    // cleared, frames accepted and correct after done, BIST from the TAP,
+    // TAP and APB status agree, FRAMES_DROPPED and FRAMES_REFUSED
+    logic [31:0] data;
+    logic [19:0] tap_status;
+    logic [3:0]  captured;
+    logic [63:0] data_out;
+    bit          error;
+    bit          resume;
+    int          number;
+    int          polls;
+
+    watchdog_end = 250000;
+    load_case("workload", 4);
+    power_up();
+    configure(1'b1, 32'h3);
+    apb_expect(ADDR_BIST, 32'h0, 32'hFFFF_FFFF);
+    ready_hold_at = 20;
+    ready_mode    = READY_HOLD_AT;
+    resume        = 1'b0;
+
+    fork
+      begin
+        camera_run(0, 2);
+        camera_frame(2, 1'b0, number);
+        wait (resume);
+        camera_run(2, 3);
+        camera_frame(1, 1'b0, number);
+        wait (!resume);
+        camera_run(1, 2);
+      end
+      begin
+        while (packet_count != 20)
+          @(posedge clk);
+        packet_filler_min = 20;
+        packet_filler_max = 21;
+        frame_droppable[1] = 1'b1;
+        write_ctrl(32'h9);
+        wu_cycle.push_back(cycle);
+        wu_value.push_back(2);
+        weights_loaded = 1'b0;
+        polls = 0;
+        do begin
+          apb_read(ADDR_BIST, data);
+          polls++;
+        end while (!data[30] && !data[31] && polls < 2000);
+        if (!data[30])
+          fail("BIST_STATUS.busy not seen after the APB start");
+        apb_access(1'b0, ADDR_RESULTS, 32'h0, data, error);
+        if (!error)
+          fail("RESULTS read during BIST answered without pslverr");
+        ready_mode = READY_ALWAYS;
+        wait_bist_apb(20000);
+        wu_cycle.push_back(cycle);
+        wu_value.push_back(1);
+        apb_expect(ADDR_BIST, 32'h8000_0000, 32'hFFFF_FFFF);
+        apb_expect(ADDR_STATUS, 32'h16, 32'h3F);
+        apb_expect(ADDR_CTRL, 32'h5, 32'hFFFF_FFFF);
+        jtag_reset_tms();
+        jtag_bist_status(tap_status);
+        check_equal("TAP BIST status after the APB start", {12'h0, tap_status}, 32'h8_0000);
+        check_counts(2, 1, 1, 0);
+        if (fillers_seen < 40)
+          fail($sformatf("open packet completed with %0d filler words", fillers_seen));
+        write_weights();
+        resume = 1'b1;
+
+        wait (next_frame == 4);
+        wait_cycles(200);
+        write_ctrl(32'h1);
+        wait (next_frame == 5);
+        wait_cycles(4000);
+        jtag_ir(IR_BIST_CTRL, captured);
+        check_equal("IR capture", {28'h0, captured}, 32'h1);
+        frame_droppable[4] = 1'b1;
+        wu_cycle.push_back(cycle);
+        wu_value.push_back(2);
+        jtag_dr(1, 64'h1, data_out);
+        weights_loaded = 1'b0;
+        polls = 0;
+        do begin
+          jtag_bist_status(tap_status);
+          polls++;
+        end while (!tap_status[19] && polls < 400);
+        if (!tap_status[19])
+          fail("TAP BIST status never done");
+        check_equal("TAP BIST status", {12'h0, tap_status}, 32'h8_0000);
+        wu_cycle.push_back(cycle);
+        wu_value.push_back(1);
+        apb_expect(ADDR_BIST, 32'h8000_0000, 32'hFFFF_FFFF);
+        apb_expect(ADDR_CTRL, 32'h5, 32'hFFFF_FFFF);
+        write_weights();
+        resume = 1'b0;
+        wait (next_frame == 6);
+        wait_cycles(200);
+        write_ctrl(32'h1);
+      end
+    join
+    wait_all_delivered(LATENCY_LIMIT + 2000);
+    if (frames_missing != 2)
+      fail($sformatf("%0d frames missing from the stream, expected 2", frames_missing));
+    check_counts(7, 2, 2, 0);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: bad_frames
+  // ---------------------------------------------------------------
+  task automatic check_errors_at(input int sent, input int accepted, input int refused, input int frame_errors,
+                                 input logic [31:0] status);
+    wait (cam_frames_sent == sent);
+    wait_cycles(1500);
+    check_counts(accepted, refused, 0, frame_errors);
+    apb_expect(ADDR_STATUS, status, 32'h3F);
+  endtask
+
+  task automatic test_bad_frames();
+    // checks: short frame padded and row 3 flagged bad, frame start during
+    // padding refused and counted, long frame counted without flags, short
+    // line, long line and early line pad from their row on, good rows exact,
+    // 16 records per accepted frame, FRAME_ERRORS, FRAMES_REFUSED, STATUS bits
+    // and their clear, frame running at rst_n release ignored
+    int number;
+
+    watchdog_end = 110000;
+    load_case("workload", 4);
+    power_up();
+    configure(1'b1, 32'h3);
+
+    fork
+      begin
+        cam_lines = 101;
+        camera_frame(0, 1'b1, number);
+        camera_frame(1, 1'b0, number);
+        camera_frame(2, 1'b1, number);
+        cam_lines = 129;
+        camera_frame(3, 1'b1, number);
+        cam_short_line = 40;
+        camera_frame(0, 1'b1, number);
+        cam_long_line = 70;
+        camera_frame(1, 1'b1, number);
+        cam_early_line = 100;
+        camera_frame(2, 1'b1, number);
+        camera_frame(3, 1'b1, number);
+      end
+      begin
+        check_errors_at(1, 1, 1, 1, 32'h3);
+        check_errors_at(3, 3, 1, 1, 32'h3);
+        check_errors_at(4, 4, 1, 2, 32'hB);
+        check_errors_at(5, 5, 1, 3, 32'hB);
+        check_errors_at(6, 6, 1, 4, 32'hB);
+        check_errors_at(7, 7, 1, 5, 32'hB);
+      end
+    join
+    wait_all_delivered(LATENCY_LIMIT + 2000);
+    check_counts(7, 1, 0, 5);
+    apb_write(ADDR_STATUS, 32'hF);
+    apb_expect(ADDR_STATUS, 32'h0, 32'h3F);
+
+    // rst_n released in the middle of a frame
+    fork
+      camera_frame(0, 1'b0, number);
+      begin
+        wait_cycles(300);
+        core_reset_assert();
+        wait_cycles(1000);
+        #(clk_period * 0.4);
+        rst_n = 1'b1;
+        apb_until_idle(ADDR_ID, number, number);
+        configure(1'b0, 32'h3);
+      end
+    join
+    camera_frame(1, 1'b1, number);
+    camera_idle(10);
+    wait_all_delivered(LATENCY_LIMIT + 2000);
+    check_counts(1, 0, 0, 0);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: tilt_sweep
+  // ---------------------------------------------------------------
+  task automatic test_tilt_sweep();
+    // checks: every word of eight frames, piston step between neighbouring
+    // frames of every channel below 4096 (22.5 degrees)
+    logic signed [15:0] step;
+
+    watchdog_end = 100000;
+    load_case("tilt_sweep", 8);
+    power_up();
+    configure(1'b1, 32'h3);
+    camera_run(0, 8);
+    wait_all_delivered(LATENCY_LIMIT + 2000);
+    check_counts(8, 0, 0, 0);
+    for (int f = 1; f < 8; f++)
+      for (int ch = 0; ch < 16; ch++) begin
+        step = received[f][4 * ch][15:0] - received[f - 1][4 * ch][15:0];
+        if (step > PISTON_STEP_MAX || step < -PISTON_STEP_MAX)
+          fail($sformatf("channel %0d piston steps by %0d from frame %0d to %0d", ch, step, f - 1, f));
+      end
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: dark_jtag
+  // ---------------------------------------------------------------
+  task automatic test_dark_jtag();
+    // checks: every word of the dark case with pix_valid gaps, dark flag with
+    // zero piston and magnitude on channels 5 and 10, IDCODE at
+    // Test-Logic-Reset and by IR, IR capture, BYPASS with IR 1111 and with an
+    // unused code, TAP BIST status idle, jtag_tdo_en only in shift states
+    logic [3:0]  captured;
+    logic [63:0] data_out;
+
+    watchdog_end = 50000;
+    load_case("dark", 2);
+    power_up();
+    configure(1'b1, 32'h3);
+    cam_gaps = 1'b1;
+
+    fork
+      camera_run(0, 2);
+      begin
+        jtag_reset_tms();
+        jtag_check_idcode("at Test-Logic-Reset");
+        jtag_ir(IR_IDCODE, captured);
+        check_equal("IR capture", {28'h0, captured}, 32'h1);
+        jtag_check_idcode("by IR");
+        jtag_ir(IR_BYPASS, captured);
+        jtag_dr(40, 64'h00C3_A55A_3CF0, data_out);
+        check_equal("BYPASS low", data_out[31:0], 32'h4AB4_79E0);
+        check_equal("BYPASS high", {24'h0, data_out[39:32]}, 32'h87);
+        jtag_ir(4'b0101, captured);
+        jtag_dr(8, 64'h00A5, data_out);
+        check_equal("unused code as BYPASS", {24'h0, data_out[7:0]}, 32'h4A);
+        jtag_bist_status(data_out[19:0]);
+        check_equal("TAP BIST status idle", {12'h0, data_out[19:0]}, 32'h0);
+      end
+    join
+    wait_all_delivered(LATENCY_LIMIT + 2000);
+    check_counts(2, 0, 0, 0);
+    for (int f = 0; f < 2; f++)
+      for (int ch = 5; ch <= 10; ch += 5) begin
+        if (!received[f][4 * ch + 2][11])
+          fail($sformatf("frame %0d channel %0d not flagged dark", f, ch));
+        if (received[f][4 * ch] != 32'h0)
+          fail($sformatf("frame %0d dark channel %0d piston and magnitude %08h", f, ch, received[f][4 * ch]));
+      end
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test selection
+  // ---------------------------------------------------------------
+  initial begin
+    for (int ch = 0; ch < 16; ch++) begin
+      shadow_carrier[ch]    = CARRIER_RESET[9:0];
+      committed_carrier[ch] = CARRIER_RESET[9:0];
+    end
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    case (test_name)
+      "workload":     test_workload();
+      "backpressure": test_backpressure();
+      "tvalid_wait":  test_tvalid_wait();
+      "settings":     test_settings();
+      "reset_core":   test_reset_core();
+      "reset_apb":    test_reset_apb();
+      "reset_jtag":   test_reset_jtag();
+      "apb_results":  test_apb_results();
+      "bist":         test_bist();
+      "bad_frames":   test_bad_frames();
+      "tilt_sweep":   test_tilt_sweep();
+      "dark_jtag":    test_dark_jtag();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
