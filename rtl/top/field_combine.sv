@@ -185,7 +185,7 @@ module field_combine (
       host_stage1 <= host_issue;
       host_ack    <= host_stage1;
       read_issued <= combine_read | (host_issue & ~host_write);
-      if (host_ack) begin
+      if (host_ack & host_request) begin
         host_wait_low <= 1'b1;
       end else if (!host_request) begin
         host_wait_low <= 1'b0;

@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------
+# gen_topdp_cases.py : vectors for the combine, CORDIC and tilt bench
+# ---------------------------------------------------------------
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import hpe_model as model
+
+REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_DIR = os.path.join(REPO, "tests", "cases", "topdp")
+WORKLOAD_DIR = os.path.join(REPO, "tests", "cases", "workload")
+
+FRAMES = 6
+SEED = 20261
+
+
+# ---------------------------------------------------------------
+# Partition results
+# ---------------------------------------------------------------
+
+def peak(u_p=8, v_p=8, cu=8, cv=8, dark=0, m=0, den=0, numx=0, numy=0):
+    return dict(u_p=u_p, v_p=v_p, cu=cu, cv=cv, dark=dark, m=m, den=den, numx=numx, numy=numy)
+
+
+def random_peak(rng):
+    den = rng.choice([0, 1, rng.randrange(1, 1 << 21)])
+    # The centroid sums never exceed den, and stay below 2^19 in size
+    limit = min(den, (1 << 19) - 1)
+    numx = rng.randint(-limit, limit)
+    numy = rng.randint(-limit, limit)
+    return peak(rng.randrange(32), rng.randrange(32), rng.randrange(32), rng.randrange(32),
+                rng.randrange(2), rng.randrange(1 << 32), den, numx, numy)
+
+
+def random_field(rng, scale=32768):
+    return [(rng.randrange(-scale, scale), rng.randrange(-scale, scale)) for _ in range(64)]
+
+
+def constant_field(re, im):
+    return [(re, im)] * 64
+
+
+def corner_results(rng):
+    # Zero input, the three pre-rotation cases, full scale and tilt limits
+    full = -32768
+    results = [
+        dict(peak(), field=constant_field(0, 0)),
+        dict(peak(u_p=0, cu=31, v_p=31, cv=0, den=100, numx=100, numy=-100), field=constant_field(-20000, 300)),
+        dict(peak(u_p=15, cu=31, v_p=16, cv=0, den=7, numx=-7, numy=7), field=constant_field(-20000, -300)),
+        dict(peak(u_p=31, cu=15, den=(1 << 21) - 1, numx=(1 << 19) - 1, numy=-((1 << 19) - 1)),
+             field=constant_field(full, full)),
+        dict(peak(den=3, numx=1, numy=-2), field=constant_field(32767, 0)),
+        dict(peak(den=0, numx=5, numy=-5, dark=1), field=constant_field(0, 1)),
+        dict(peak(den=255, numx=-1, numy=1), field=constant_field(1, 0)),
+        dict(peak(den=1, numx=-1, numy=1), field=constant_field(-1, -1)),
+    ]
+    while len(results) < 16:
+        results.append(dict(random_peak(rng), field=random_field(rng)))
+    return results
+
+
+def workload_results():
+    config = model.read_config(os.path.join(WORKLOAD_DIR, "config.hex"))
+    frame = model.read_frame(os.path.join(WORKLOAD_DIR, "frame_0.hex"))
+    region, carriers = config
+    results = []
+    for ch in range(16):
+        result = model.window_field(model.window_of(frame, ch), region, carriers[ch])
+        results.append(result)
+    return results
+
+
+# ---------------------------------------------------------------
+# Weights
+# ---------------------------------------------------------------
+
+def make_weights(rng):
+    weights = []
+    for address in range(512):
+        row = address >> 7
+        if row == 3:
+            low = rng.choice([0x8000, 0x7FFF])
+            high = rng.choice([0x8000, 0x7FFF])
+        else:
+            low = rng.randrange(1 << 16)
+            high = rng.randrange(1 << 16)
+        weights.append((high << 16) | low)
+    return weights
+
+
+# ---------------------------------------------------------------
+# Records
+# ---------------------------------------------------------------
+
+def record_words(result, weights, ch, frame, flags):
+    xin, yin = model.combine(result["field"], model.channel_weights(weights, ch))
+    piston, magnitude = model.cordic(xin, yin)
+    tilt_x, tilt_y = model.tilt(result["u_p"], result["v_p"], result["cu"], result["cv"],
+                                result["den"], result["numx"], result["numy"])
+    flags |= result["dark"] << 1
+    return [
+        ((magnitude & 0xFFFF) << 16) | (piston & 0xFFFF),
+        ((tilt_y & 0xFFFF) << 16) | (tilt_x & 0xFFFF),
+        (frame << 20) | (ch << 16) | (flags << 10) | (result["v_p"] << 5) | result["u_p"],
+        result["m"] & 0xFFFFFFFF,
+    ]
+
+
+def write_hex(path, words, digits=8):
+    with open(path, "w") as handle:
+        for word in words:
+            handle.write(f"{word:0{digits}x}\n")
+
+
+def main():
+    rng = random.Random(SEED)
+    weights = make_weights(rng)
+
+    streams = []
+    tags = []
+    expect = []
+    for frame in range(FRAMES):
+        if frame == 0:
+            results = workload_results()
+        elif frame == 2:
+            results = corner_results(rng)
+        else:
+            results = [dict(random_peak(rng), field=random_field(rng)) for _ in range(16)]
+
+        frame_number = (frame * 1367 + 5) & 0xFFF
+        frame_expect = [0] * 64
+        for row in range(4):
+            bad = rng.randrange(2)
+            settings = rng.randrange(2)
+            update = rng.randrange(2)
+            tags.append((update << 14) | (frame_number << 2) | (bad << 1) | settings)
+            for c in range(4):
+                ch = 4 * row + c
+                result = results[ch]
+                streams.extend(model.field_stream(result))
+                flags = bad | (update << 2) | (settings << 3)
+                frame_expect[4 * ch:4 * ch + 4] = record_words(result, weights, ch, frame_number, flags)
+        expect.extend(frame_expect)
+
+    os.makedirs(CASE_DIR, exist_ok=True)
+    write_hex(os.path.join(CASE_DIR, "weights.hex"), weights)
+    write_hex(os.path.join(CASE_DIR, "streams.hex"), streams)
+    write_hex(os.path.join(CASE_DIR, "tags.hex"), tags, 4)
+    write_hex(os.path.join(CASE_DIR, "expect.hex"), expect)
+    with open(os.path.join(CASE_DIR, "case.txt"), "w") as handle:
+        handle.write(f"frames = {FRAMES}\n")
+        handle.write("combine, CORDIC and tilt records: workload, random and corner channels\n")
+
+
+if __name__ == "__main__":
+    main()
