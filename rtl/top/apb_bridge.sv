@@ -71,9 +71,12 @@ module apb_bridge (
 
   logic acknowledge;
   logic acknowledge_apb;
+  logic request_clk_seen;
+  logic clk_side_busy;
 
-  // Reset high, so after apb_presetn the handshake counts as busy until
-  // the clk side's acknowledge is seen low.
+  // Both reset high, so after apb_presetn the handshake counts as busy
+  // until the clk side is seen idle. The busy flag covers a request the
+  // clk side caught but has not yet acknowledged.
   sync_2ff #(
     .RESET_VALUE (1'b1)
   ) u_ack_sync (
@@ -81,6 +84,15 @@ module apb_bridge (
     .rst_n    (apb_rst_n),
     .data_in  (acknowledge),
     .data_out (acknowledge_apb)
+  );
+
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) u_busy_sync (
+    .clk      (apb_pclk),
+    .rst_n    (apb_rst_n),
+    .data_in  (request_clk_seen),
+    .data_out (clk_side_busy)
   );
 
   logic block_apb;
@@ -166,7 +178,7 @@ module apb_bridge (
   assign results_region = (apb_paddr[11:10] == 2'b01);
 
   always_comb begin
-    refuse = !clk_side_ready || acknowledge_apb;
+    refuse = !clk_side_ready || acknowledge_apb || clk_side_busy;
     if (results_region) begin
       refuse = refuse || apb_pwrite || block_apb || slot_busy;
     end
@@ -223,7 +235,7 @@ module apb_bridge (
         end
 
         CROSS_RELEASE: begin
-          if (!acknowledge_apb) begin
+          if (!acknowledge_apb && !clk_side_busy) begin
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b0;
             state       <= RESPOND;
@@ -304,7 +316,6 @@ module apb_bridge (
   // clk side of the crossing
   // ---------------------------------------------------------------
   logic request_clk;
-  logic request_clk_seen;
   logic waiting;
 
   sync_2ff u_request_sync (
