@@ -27,9 +27,9 @@ endef
 # ---------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------
-# $(1) level, $(2) stage script, $(3) log file; the stage's other
-# settings come from the environment that the Makefile exports.
+# $(1) level, $(2) stage script, $(3) log file, $(4) settings of
+# the stage as VARIABLE=value words
 define run_layout
 	mkdir -p $(dir $(3))
-	FLOW_LEVEL=$(1) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit $(2) > $(3) 2>&1
+	FLOW_LEVEL=$(1) $(4) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit $(2) > $(3) 2>&1
 endef
