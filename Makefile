@@ -1,0 +1,150 @@
+# ---------------------------------------------------------------
+# Makefile : synthesis and layout of the partition and the top
+# ---------------------------------------------------------------
+
+SHELL := /bin/bash
+
+PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LIBS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_1P   := RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_2P   := RM_IHPSG13_2P_256x32_c2_bm_bist
+
+RTL_FILE_LIST   ?= rtl/files.f
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+PART := build/hpe_part
+TOP  := build/hpe_top
+PHYS := build/phys
+
+include tools/flow.mk
+
+# ---------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------
+# Each level reads its functional SDC; until that exists, a scratch
+# file with the clocks alone stands in.
+PART_SDC ?= $(if $(wildcard constraints/hpe_part/func.sdc),constraints/hpe_part/func.sdc,$(PHYS)/clocks_hpe_part.sdc)
+TOP_SDC  ?= $(if $(wildcard constraints/hpe_top/func.sdc),constraints/hpe_top/func.sdc,$(PHYS)/clocks_hpe_top.sdc)
+
+$(PHYS)/clocks_hpe_part.sdc:
+	mkdir -p $(@D)
+	printf '%s\n' \
+	  'create_clock -name clk -period 8.47 [get_ports clk]' \
+	  'set_clock_uncertainty -setup 0.25 [get_clocks clk]' \
+	  'set_clock_uncertainty -hold 0.05 [get_clocks clk]' > $@
+
+$(PHYS)/clocks_hpe_top.sdc:
+	mkdir -p $(@D)
+	printf '%s\n' \
+	  'create_clock -name clk -period 8.47 [get_ports clk]' \
+	  'create_clock -name apb_pclk -period 20.0 [get_ports apb_pclk]' \
+	  'create_clock -name jtag_tck -period 50.0 [get_ports jtag_tck]' \
+	  'set_clock_groups -asynchronous -group clk -group apb_pclk -group jtag_tck' \
+	  'set_clock_uncertainty -setup 0.25 [all_clocks]' \
+	  'set_clock_uncertainty -hold 0.05 [all_clocks]' > $@
+
+# ---------------------------------------------------------------
+# Views for synthesis
+# ---------------------------------------------------------------
+CELL_LIB_SLOW := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF      := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF      := $(PLATFORM)/lef/sg13g2_stdcell.lef
+
+PART_LIBS := $(CELL_LIB_SLOW) $(KIT_LIBS)/sg13g2_sram/lib/$(SRAM_1P)_slow_1p08V_125C.lib
+PART_LEFS := $(TECH_LEF) $(CELL_LEF) $(KIT_LIBS)/sg13g2_sram/lef/$(SRAM_1P).lef
+TOP_LIBS  := $(CELL_LIB_SLOW) $(KIT_LIBS)/sg13g2_sram/lib/$(SRAM_1P)_slow_1p08V_125C.lib \
+             $(KIT_LIBS)/sg13g2_sram/lib/$(SRAM_2P)_slow_1p08V_125C.lib $(PART)/hpe_part_slow.lib
+TOP_LEFS  := $(TECH_LEF) $(CELL_LEF) $(KIT_LIBS)/sg13g2_sram/lef/$(SRAM_1P).lef \
+             $(KIT_LIBS)/sg13g2_sram/lef/$(SRAM_2P).lef $(PART)/hpe_part.lef
+
+RTL_SOURCES = $(shell test -f $(RTL_FILE_LIST) && grep -v '^\s*\(//\|#\|+\|-\|$$\)' $(RTL_FILE_LIST))
+
+# ---------------------------------------------------------------
+# Partition
+# ---------------------------------------------------------------
+PART_FLOW = FLOW_BUILD=$(PART) FLOW_SDC=$(PART_SDC)
+PART_COMMON = flow/common/setup.tcl flow/common/report.tcl flow/hpe_part/settings.tcl
+
+.PHONY: synth-part floorplan-part place-part abstract-part
+synth-part:     $(PART)/synth.v
+floorplan-part: $(PART)/2_pdn.odb
+place-part:     $(PART)/3_place.odb $(PART)/3_place_mbist_slack.rpt
+abstract-part:  $(PART)/hpe_part.lef $(PART)/hpe_part_slow.lib $(PART)/hpe_part_typ.lib $(PART)/hpe_part_fast.lib
+
+$(PART)/synth.v: $(RTL_FILE_LIST) $(RTL_SOURCES) $(PART_SDC) tools/synth.tcl
+	$(call run_synthesis,hpe_part,$(PART),$(PART_SDC),$(PART_LIBS),$(PART_LEFS),)
+
+$(PART)/1_floorplan.odb: $(PART)/synth.v $(PART_COMMON) flow/common/tracks.tcl flow/hpe_part/floorplan.tcl
+	$(call run_layout,hpe_part,flow/hpe_part/floorplan.tcl,$(PART)/1_floorplan.log,$(PART_FLOW))
+
+$(PART)/2_pdn.odb: $(PART)/1_floorplan.odb flow/hpe_part/pdn.tcl
+	$(call run_layout,hpe_part,flow/hpe_part/pdn.tcl,$(PART)/2_pdn.log,$(PART_FLOW))
+
+$(PART)/3_place.odb: $(PART)/2_pdn.odb flow/common/scan.tcl flow/hpe_part/place.tcl
+	$(call run_layout,hpe_part,flow/hpe_part/place.tcl,$(PART)/3_place.log,$(PART_FLOW))
+
+$(PART)/3_place_mbist_slack.rpt: $(PART)/3_place.odb constraints/hpe_part/mbist.sdc flow/common/timing.tcl
+	$(call run_layout,hpe_part,flow/common/timing.tcl,$(PART)/3_place_mbist.log,\
+	  FLOW_BUILD=$(PART) FLOW_SDC=constraints/hpe_part/mbist.sdc FLOW_STAGE=3_place FLOW_MODE=mbist)
+
+# One session a corner, or every view gets the slow clock-to-output.
+ABSTRACT_SDC := $(PHYS)/hpe_part_abstract.sdc
+$(ABSTRACT_SDC): $(PART_SDC)
+	mkdir -p $(@D)
+	grep -v 'set_driving_cell' $< > $@
+
+$(PART)/hpe_part_%.lib: $(PART)/3_place.odb $(ABSTRACT_SDC) flow/hpe_part/abstract.tcl
+	$(call run_layout,hpe_part,flow/hpe_part/abstract.tcl,$(PART)/abstract_$*.log,\
+	  FLOW_BUILD=$(PART) FLOW_SDC=$(ABSTRACT_SDC) FLOW_CORNER=$*)
+
+$(PART)/hpe_part.lef: $(PART)/hpe_part_slow.lib
+
+# ---------------------------------------------------------------
+# Top
+# ---------------------------------------------------------------
+TOP_FLOW = FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC)
+TOP_COMMON = flow/common/setup.tcl flow/common/report.tcl flow/hpe_top/settings.tcl
+
+.PHONY: synth-top floorplan-top place-top
+synth-top:     $(TOP)/synth.v
+floorplan-top: $(TOP)/2_pdn.odb
+place-top:     $(TOP)/3_place.odb $(TOP)/3_place_mbist_slack.rpt
+
+$(TOP)/synth.v: $(RTL_FILE_LIST) $(RTL_SOURCES) $(TOP_SDC) tools/synth.tcl $(PART)/hpe_part_slow.lib $(PART)/hpe_part.lef
+	$(call run_synthesis,hpe_top,$(TOP),$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS),hpe_part)
+
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP_COMMON) flow/common/tracks.tcl flow/hpe_top/floorplan.tcl
+	$(call run_layout,hpe_top,flow/hpe_top/floorplan.tcl,$(TOP)/1_floorplan.log,$(TOP_FLOW))
+
+$(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb flow/hpe_top/pdn.tcl
+	$(call run_layout,hpe_top,flow/hpe_top/pdn.tcl,$(TOP)/2_pdn.log,$(TOP_FLOW))
+
+$(TOP)/3_place.odb: $(TOP)/2_pdn.odb flow/common/scan.tcl flow/hpe_top/place.tcl
+	$(call run_layout,hpe_top,flow/hpe_top/place.tcl,$(TOP)/3_place.log,$(TOP_FLOW))
+
+$(TOP)/3_place_mbist_slack.rpt: $(TOP)/3_place.odb constraints/hpe_top/mbist.sdc flow/common/timing.tcl
+	$(call run_layout,hpe_top,flow/common/timing.tcl,$(TOP)/3_place_mbist.log,\
+	  FLOW_BUILD=$(TOP) FLOW_SDC=constraints/hpe_top/mbist.sdc FLOW_STAGE=3_place FLOW_MODE=mbist)
+
+# ---------------------------------------------------------------
+# Checks and pictures
+# ---------------------------------------------------------------
+.PHONY: check-floorplan pictures
+check-floorplan: $(PART)/3_place.def $(TOP)/3_place.def
+	python3 scripts/check_floorplan.py --level hpe_part --def $(PART)/3_place.def
+	python3 scripts/check_floorplan.py --level hpe_top --def $(TOP)/3_place.def
+
+$(PART)/3_place.def: $(PART)/3_place.odb
+$(TOP)/3_place.def: $(TOP)/3_place.odb
+
+# The pictures in doc/images are generated, by make pictures. The
+# router draws none, so the open viewer renders the placed DEF.
+pictures: doc/images/hpe_part_placed.png doc/images/hpe_top_placed.png
+
+doc/images/hpe_part_placed.png: $(PART)/3_place.def scripts/save_picture.tcl
+	PICTURE_LEFS="$(PART_LEFS)" PICTURE_DEF=$< PICTURE_OUT=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/save_picture.tcl > $(PHYS)/picture_part.log 2>&1
+
+doc/images/hpe_top_placed.png: $(TOP)/3_place.def scripts/save_picture.tcl
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_OUT=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/save_picture.tcl > $(PHYS)/picture_top.log 2>&1

@@ -1,0 +1,80 @@
+# ---------------------------------------------------------------
+# settings.tcl : partition sizes, layers and targets
+# ---------------------------------------------------------------
+
+set sram_masters  {RM_IHPSG13_1P_512x32_c2_bm_bist}
+set block_masters {}
+
+# Synthesis may not pick these, and neither may repair.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ---------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------
+# The core is sized for 52% on the final database, counted as
+# standard cells (no fill, decap or taps) plus the four banks over
+# the core area. The synthesized netlist holds 464,452 um2 of cells
+# with 5,129 flip-flops, and each scan twin adds 14.5 um2. Trees,
+# repair and spares add about 30,000 um2.
+set site_width        0.48
+set row_height        3.78
+set target_util       0.52
+set aspect_ratio      1.5
+set synth_area_um2    464452.0
+set flop_count        5129
+set scan_growth_um2   14.5
+set cell_area_um2     [expr {$synth_area_um2 + $flop_count * $scan_growth_um2}]
+set tree_area_um2     30000.0
+set bank_width        416.64
+set bank_height       191.34
+set bank_count        4
+set macro_area_um2    [expr {$bank_count * $bank_width * $bank_height}]
+set core_area_um2     [expr {($cell_area_um2 + $tree_area_um2 + $macro_area_um2) / $target_util}]
+set core_sites        [expr {int(round(sqrt($core_area_um2 * $aspect_ratio) / $site_width))}]
+set core_rows         [expr {int(ceil($core_area_um2 / ($core_sites * $site_width) / $row_height))}]
+set core_width        [expr {$core_sites * $site_width}]
+set core_height       [expr {$core_rows * $row_height}]
+
+# Ring-free block: the top reaches the grid from above, so the
+# margin only holds the pins.
+set margin_x          [expr {20 * $site_width}]
+set margin_y          [expr {2 * $row_height}]
+
+# ---------------------------------------------------------------
+# Banks and pins
+# ---------------------------------------------------------------
+# The banks sit at the corners with their pin edges towards the
+# middle: pair A (u_bank0, u_bank1) north in R0, pair B south in MX.
+set bank_places {
+  u_bank0 {west  north R0}
+  u_bank1 {east  north R0}
+  u_bank2 {west  south MX}
+  u_bank3 {east  south MX}
+}
+set bank_halo         10.0
+set output_band       40.0
+set pin_layer         Metal3
+set pin_clearance     20.0
+set pin_spacing       2.0
+
+# ---------------------------------------------------------------
+# Layers and grid
+# ---------------------------------------------------------------
+set signal_layers     Metal2-Metal5
+set top_signal_layer  Metal5
+set supply_pin_layer  TopMetal1
+set rail_width        0.44
+set strap5_width      2.2
+set strap5_bank_pitch 30.24
+set top1_width        4.0
+set top1_pitch        75.6
+
+# ---------------------------------------------------------------
+# Placement and scan
+# ---------------------------------------------------------------
+set place_density     0.60
+set scan_chains       20
+set scan_chain_limit  250
+set scan_enable_port  scan_en
+set scan_in_port      scan_in
+set scan_out_port     scan_out
