@@ -109,7 +109,8 @@ module jtag_tap #(
   // BIST status from clk
   // ---------------------------------------------------------------
   // done and busy are synchronized. The fail bits are copied when done
-  // is seen rising, as they are held from then until the next start.
+  // is seen rising, as they are held from then until the next start, and
+  // done is reported one edge later, together with the copy.
   logic        done_tck;
   logic        done_tck_last;
   logic        busy_tck;
@@ -154,7 +155,7 @@ module jtag_tap #(
     end else if (state == CAPTURE_DR) begin
       case (instruction)
         INSTR_IDCODE:      data_shift <= IDCODE;
-        INSTR_BIST_STATUS: data_shift <= {12'b0, done_tck, busy_tck, fail_tck & {18{done_tck}}};
+        INSTR_BIST_STATUS: data_shift <= {12'b0, done_tck_last, busy_tck, fail_tck & {18{done_tck_last}}};
         default:           data_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin
