@@ -7,8 +7,10 @@ rtl/common/sram_dp_256x32.sv
 rtl/common/mbist_engine.sv
 rtl/part/twiddle_rom.sv
 rtl/part/complex_multiply.sv
+rtl/part/fft_w8_multiply.sv
 rtl/part/fft_sdf_stage.sv
 rtl/part/fft32.sv
+rtl/part/ifft8.sv
 rtl/part/line_buffer.sv
 rtl/part/bank_ctrl.sv
 rtl/part/part_ctrl.sv
