@@ -46,6 +46,12 @@ def rom_text():
     ]
     for position, width in enumerate(WIDTHS):
         tw_re, tw_im = hpe_model.twiddles(width)
+
+        # The W8 multiplier of fft32 stage 2 relies on this symmetry
+        c8 = tw_re[4]
+        if not (tw_im[4] == -c8 and tw_re[12] == -c8 and tw_im[12] == -c8):
+            raise SystemExit(f"twiddle width {width}: k = 4 and 12 are not (+-c8, +-c8)")
+
         keyword = "if" if position == 0 else "end else if"
         lines.append(f"  {keyword} (TWIDDLE_WIDTH == {width}) begin : g_width{width}")
         for name, table in (("twiddle_re", tw_re), ("twiddle_im", tw_im)):

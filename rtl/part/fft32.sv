@@ -27,6 +27,7 @@ module fft32 #(
 );
 
   localparam int STAGES      = 5;
+  localparam int GENERAL     = 2;
   localparam int MULTIPLIED  = 3;
   localparam int COEFF_WIDTH = TWIDDLE_WIDTH + 1;
 
@@ -122,49 +123,64 @@ module fft32 #(
     assign raw_k          = 4'((raw_position & 5'(SPAN - 1)) << s);
 
     if (s < MULTIPLIED) begin : g_multiply
-      logic signed [TWIDDLE_WIDTH-1:0] twiddle_re;
-      logic signed [TWIDDLE_WIDTH-1:0] twiddle_im;
-      logic signed [COEFF_WIDTH-1:0]   coeff_re;
-      logic signed [COEFF_WIDTH-1:0]   coeff_im;
-      logic                            delay_valid    [3];
-      logic [4:0]                      delay_position [3];
+      logic       delay_valid    [3];
+      logic [4:0] delay_position [3];
 
-      twiddle_rom #(
-        .TWIDDLE_WIDTH (TWIDDLE_WIDTH)
-      ) u_twiddle (
-        .index      (raw_k),
-        .twiddle_re (twiddle_re),
-        .twiddle_im (twiddle_im)
-      );
+      if (s < GENERAL) begin : g_general
+        logic signed [TWIDDLE_WIDTH-1:0] twiddle_re;
+        logic signed [TWIDDLE_WIDTH-1:0] twiddle_im;
+        logic signed [COEFF_WIDTH-1:0]   coeff_re;
+        logic signed [COEFF_WIDTH-1:0]   coeff_im;
 
-      always_comb begin
-        if (!raw_difference || raw_k == 4'd0) begin
-          coeff_re = UNIT;
-          coeff_im = '0;
-        end else if (raw_k == 4'd8) begin
-          coeff_re = '0;
-          coeff_im = -UNIT;
-        end else begin
-          coeff_re = COEFF_WIDTH'(twiddle_re);
-          coeff_im = COEFF_WIDTH'(twiddle_im);
+        twiddle_rom #(
+          .TWIDDLE_WIDTH (TWIDDLE_WIDTH)
+        ) u_twiddle (
+          .index      (raw_k),
+          .twiddle_re (twiddle_re),
+          .twiddle_im (twiddle_im)
+        );
+
+        always_comb begin
+          if (!raw_difference || raw_k == 4'd0) begin
+            coeff_re = UNIT;
+            coeff_im = '0;
+          end else if (raw_k == 4'd8) begin
+            coeff_re = '0;
+            coeff_im = -UNIT;
+          end else begin
+            coeff_re = COEFF_WIDTH'(twiddle_re);
+            coeff_im = COEFF_WIDTH'(twiddle_im);
+          end
         end
-      end
 
-      complex_multiply #(
-        .DATA_WIDTH  (17),
-        .COEFF_WIDTH (COEFF_WIDTH),
-        .SHIFT       (TWIDDLE_WIDTH),
-        .OUT_WIDTH   (16)
-      ) u_multiply (
-        .clk        (datapath_clk),
-        .rst_n      (rst_n),
-        .data_re    (raw_re),
-        .data_im    (raw_im),
-        .coeff_re   (coeff_re),
-        .coeff_im   (coeff_im),
-        .product_re (stage_re[s+1]),
-        .product_im (stage_im[s+1])
-      );
+        complex_multiply #(
+          .DATA_WIDTH  (17),
+          .COEFF_WIDTH (COEFF_WIDTH),
+          .SHIFT       (TWIDDLE_WIDTH),
+          .OUT_WIDTH   (16)
+        ) u_multiply (
+          .clk        (datapath_clk),
+          .rst_n      (rst_n),
+          .data_re    (raw_re),
+          .data_im    (raw_im),
+          .coeff_re   (coeff_re),
+          .coeff_im   (coeff_im),
+          .product_re (stage_re[s+1]),
+          .product_im (stage_im[s+1])
+        );
+      end else begin : g_eighth
+        fft_w8_multiply #(
+          .TWIDDLE_WIDTH (TWIDDLE_WIDTH)
+        ) u_multiply (
+          .clk        (datapath_clk),
+          .rst_n      (rst_n),
+          .rotation   (raw_difference ? raw_position[1:0] : 2'd0),
+          .data_re    (raw_re),
+          .data_im    (raw_im),
+          .product_re (stage_re[s+1]),
+          .product_im (stage_im[s+1])
+        );
+      end
 
       // Control follows the multiplier pipeline
       always_ff @(posedge datapath_clk or negedge rst_n) begin
