@@ -119,6 +119,16 @@ module bank_ctrl #(
   assign result_v      = result_column ? bitrev5(result_index) : result_tag[4:0];
   assign result_u      = result_column ? result_tag[4:0] : bitrev5(result_index);
 
+  // A pair takes writes from one source at a time: the transform while
+  // its window is in the row or column pass, the sideband after that.
+  logic [40:0] pair_entry [2];
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair_entry
+    assign pair_entry[pair] = (result_valid && (result_pair == pair[0]))
+                              ? {word_of(result_v, result_u), result_im, result_re}
+                              : {word_of(sb_write_v, sb_write_u), sb_write_im, sb_write_re};
+  end
+
   // ---------------------------------------------------------------
   // Per bank: read decode, write queue, command register
   // ---------------------------------------------------------------
@@ -159,9 +169,7 @@ module bank_ctrl #(
     assign result_hit[bank]   = result_valid & (result_pair == PAIR) & (bank_of(result_v) == SIDE);
     assign sb_write_hit[bank] = sb_write & (sb_write_pair == PAIR) & (bank_of(sb_write_v) == SIDE);
     assign push               = result_hit[bank] | sb_write_hit[bank];
-    assign push_entry         = result_hit[bank]
-                                ? {word_of(result_v, result_u), result_im, result_re}
-                                : {word_of(sb_write_v, sb_write_u), sb_write_im, sb_write_re};
+    assign push_entry         = pair_entry[PAIR];
 
     // Write queue, drained in every cycle without a read of this bank
     assign queue_empty[bank] = (count == '0);
@@ -171,17 +179,38 @@ module bank_ctrl #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count <= '0;
-        for (int i = 0; i < QUEUE_DEPTH; i++) begin
-          entry[i] <= '0;
-        end
       end else begin
         count <= slot + COUNT_WIDTH'(push);
-        for (int i = 0; i < QUEUE_DEPTH; i++) begin
-          if (push && (slot == COUNT_WIDTH'(i))) begin
-            entry[i] <= push_entry;
-          end else if (pop && (i < QUEUE_DEPTH - 1)) begin
-            entry[i] <= entry[(i + 1) % QUEUE_DEPTH];
-          end
+      end
+    end
+
+    // Entries load through their own clock gates, the head shifting on a pop
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+      logic load_push;
+      logic load;
+      logic entry_clk;
+
+      assign load_push = push && (slot == COUNT_WIDTH'(i));
+      if (i < QUEUE_DEPTH - 1) begin : g_shift
+        assign load = load_push | pop;
+      end else begin : g_last
+        assign load = load_push;
+      end
+
+      clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (load),
+        .test_mode (test_mode),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry[i] <= '0;
+        end else if (load_push || (i == QUEUE_DEPTH - 1)) begin
+          entry[i] <= push_entry;
+        end else begin
+          entry[i] <= entry[(i + 1) % QUEUE_DEPTH];
         end
       end
     end
