@@ -49,8 +49,8 @@ module pixel_capture (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pin_frame <= 1'b0;
-      pin_line  <= 1'b0;
+      pin_frame <= 1'b1;
+      pin_line  <= 1'b1;
       pin_valid <= 1'b0;
       pin_data  <= '0;
     end else begin
@@ -65,8 +65,8 @@ module pixel_capture (
   // Edge detection
   // ---------------------------------------------------------------
 
-  // The previous levels reset high, so a frame or line already running
-  // at reset release gives no rising edge and is ignored until it ends.
+  // The levels reset high, so a frame or line already running at reset
+  // release gives no rising edge and is ignored until it ends.
   logic prev_frame;
   logic prev_line;
 
@@ -239,6 +239,18 @@ module pixel_capture (
             tag_bad_now      = 1'b1;
           end
         end
+      end
+
+      // A zero line already due starts in the cycle of the error
+      if ((state_next == PAD) && !pad_filling_next && spacing_ok && (pad_next_next != 8'd128)) begin
+        start_line       = 1'b1;
+        out_valid_next   = 1'b1;
+        out_index_next   = 6'd0;
+        out_line_next    = pad_next_next[6:0];
+        pad_filling_next = 1'b1;
+        pad_line_next    = pad_next_next[6:0];
+        pad_pair_next    = 6'd1;
+        pad_next_next    = pad_next_next + 8'd1;
       end
 
     // Zero pairs and zero lines after a framing error
