@@ -1,0 +1,885 @@
+==========================================
+Thaw-HPE holographic phase extractor
+==========================================
+
+Block specification
+-------------------
+
+1 Design
+========
+
+Thaw-HPE is the digital core of a 16-channel beam-combining sensor. It
+measures the piston and tilt of every sub-aperture of a 4x4 tiled fiber-laser
+array from one off-axis interferogram per frame and hands the results to the
+control loop over AXI4-Stream and APB. It is built in IHP SG13G2 at 118 MHz,
+with about 85,000 placed cells and 18 SRAM macros, and sustains one frame per
+9,216 cycles (12.8 kHz).
+
+A camera frame is 128x128 pixels of 12 bits, delivered as two pixels per
+``clk`` cycle. The top cuts it into sixteen 32x32 windows. Window column ``c``
+(pixels 32c to 32c+31 of every line) goes to partition ``u_part<c>``, so each
+partition handles four windows a frame, one per window row. The channel
+number is ``ch = 4*row + c``.
+
+Each partition transforms its window with a 2-D 32-point FFT, finds the
+magnitude peak of the spectrum inside a programmed region, crops the 8x8 bins
+around the peak and transforms them back into the recovered field. The top
+weights and sums each field into one complex value whose phase is the
+channel's piston, and takes the tilt from the peak position against the
+channel's nominal carrier, refined by a centroid over the 3x3 magnitudes
+around the peak. Results are written to a dual-port SRAM, from which they are
+read over APB and streamed out as one 64-word packet per frame.
+
+1.1 Levels and names
+--------------------
+
+The design has two levels. The partition is hardened once and placed four
+times. The names below are used unchanged in the RTL, the constraints and the
+sign-off configuration.
+
+===================  =====================================  ===========================================
+Item                 Name                                   Notes
+===================  =====================================  ===========================================
+Top level            ``hpe_top``                            instances ``u_part0`` to ``u_part3``
+Partition            ``hpe_part``                           one window column each
+Core clock           ``clk``                                118 MHz (8.47 ns)
+Register bus clock   ``apb_pclk``                           50 MHz (20 ns), asynchronous to ``clk``
+JTAG clock           ``jtag_tck``                           20 MHz (50 ns), asynchronous
+Resets               ``rst_n``, ``apb_presetn``,            active low, asserted asynchronously,
+                     ``jtag_trst_n``                        released synchronously in their own domain
+Modes                ``func``, ``mbist``, ``shift``         section 6.1
+Sizing parameter     ``TWIDDLE_WIDTH``                      14, accepted 12 to 16 (section 2.2)
+TAP identification   ``IDCODE``                             parameter of ``hpe_top``, default 32'h1485_0001
+===================  =====================================  ===========================================
+
+1.2 Units
+---------
+
+The partition contains the following units, in the order of the data flow.
+
+==================  ==========================================================================
+Unit                Function
+==================  ==========================================================================
+``line_buffer``     two 32-pixel lines; a line arrives as 16 pairs and leaves one pixel a cycle
+``fft32``           32-point radix-2 single-path delay-feedback FFT, one point a cycle
+``bank_ctrl``       bank addressing, write queues, bank output registers and the 4-way select
+``sideband``        magnitude, peak search, centroid sums, crop and field stream
+``ifft8``           8-point inverse transform, used for both passes of the 8x8 crop
+``part_ctrl``       window sequencing, settings per window and the FFT block arbiter
+``mbist_engine``    March C- over the four banks
+``u_bank0..3``      RM_IHPSG13_1P_512x32_c2_bm_bist, two ping-pong pairs of two banks
+==================  ==========================================================================
+
+The top contains the following units besides the four partitions.
+
+==================  ==========================================================================
+Unit                Function
+==================  ==========================================================================
+``pixel_capture``   input flip-flops with no logic ahead, framing checks and padding
+``window_router``   two register stages that broadcast pairs and settings to the partitions
+``field_combine``   field grants and two complex multiply-accumulate lanes
+``u_weights``       RM_IHPSG13_1P_512x32_c2_bm_bist, combine weights
+``phase_cordic``    pipelined vectoring CORDIC for piston and magnitude
+``tilt_unit``       peak offset and centroid quotient by a sequential divider
+``result_store``    four frame slots in ``u_results`` and their counts
+``u_results``       RM_IHPSG13_2P_256x32_c2_bm_bist, port A on ``clk``, port B on ``apb_pclk``
+``axis_streamer``   one 64-word packet per completed slot
+``apb_bridge``      APB slave and the crossing to ``clk``
+``reg_file``        control, status, counters and settings on ``clk``
+``jtag_tap``        IEEE 1149.1 TAP with BIST control and status
+``bist_sequencer``  BIST start, traffic hand-over and status
+==================  ==========================================================================
+
+SRAMs, clock gates (sg13g2_slgcp_1) and synchronizers are used only through
+wrappers. The ports and registers are specified in *Thaw-HPE ports and
+registers*.
+
+2 Function and numerics
+=======================
+
+Every operation of this section is bit-exact. The reference model implements
+it for every ``TWIDDLE_WIDTH`` in range, and the RTL must match the model
+word for word. Two helpers are used throughout, with ``T`` standing for
+``TWIDDLE_WIDTH``::
+
+    rnd(x, n) = (x + 2^(n-1)) >>> n        arithmetic shift, n >= 1
+    sat16(x)  = min(max(x, -32768), 32767)
+
+Complex values are pairs (re, im) of two's complement numbers.
+
+2.1 Number formats
+------------------
+
+The formats along the data path are listed below.
+
+======================  ==========================  =========================================
+Quantity                Format                      Where it is held
+======================  ==========================  =========================================
+Pixel                   12-bit unsigned             camera pair, line buffer
+Transform sample        16-bit signed re and im     bank word ``{im[15:0], re[15:0]}``
+Twiddle                 ``T``-bit signed            ``twiddle_rom``
+Squared magnitude m     32-bit unsigned             peak search, result word 3
+Centroid sums           den 21-bit unsigned,        field stream beats 66 to 68
+                        numx, numy 20-bit signed
+Field sample            16-bit signed re and im     field stream beats 0 to 63
+Weight                  16-bit signed               ``u_weights``, two weights a word
+Weighted sum S          38-bit signed re and im     ``field_combine``
+CORDIC x, y             24-bit signed, wrapping     ``phase_cordic``
+Piston                  16-bit binary angle         65536 = 2 pi, -32768..32767 = -pi..pi
+Magnitude               16-bit unsigned             clamped at 65535
+Tilt                    16-bit signed               1/256 bin per LSB
+======================  ==========================  =========================================
+
+2.2 Twiddle table
+-----------------
+
+``TWIDDLE_WIDTH`` is 14. Any value from 12 to 16 is accepted and changes only
+the size and the rounding of the transforms, never the throughput. With
+``C = 2^(T-1) - 1`` the table holds, for ``k = 0..31``::
+
+    tw_re[k] = floor( cos(2 pi k / 32) * C + 0.5)
+    tw_im[k] = floor(-sin(2 pi k / 32) * C + 0.5)
+
+The values are computed in double precision. They are the forward twiddles
+``W32^k = exp(-2 pi i k / 32)``. At ``T = 14``, ``C`` is 8191 and
+``tw_re[4]`` is 5792. The ROM in ``fft32`` and the model's printed table must
+be equal.
+
+2.3 Forward transform
+---------------------
+
+``fft32`` is a radix-2 decimation-in-frequency transform of 32 points, fed in
+natural order, one point a cycle. It has five stages ``s = 0..4`` with span
+``h = 16 >> s``. A stage takes each group of ``2h`` consecutive values in its
+own input order, with ``a[j] = in[j]`` and ``b[j] = in[j+h]`` for ``j < h``,
+and outputs the ``h`` sums followed by the ``h`` differences. With
+``d = a - b`` (17-bit components) and twiddle index ``k = j << s``::
+
+    sum[j]  = ( rnd(a.re + b.re, 1), rnd(a.im + b.im, 1) )
+    diff[j] = ( rnd(d.re, 1), rnd(d.im, 1) )                         k = 0
+              ( rnd(d.im, 1), rnd(-d.re, 1) )                        k = 8
+              ( rnd(d.re*tw_re[k] - d.im*tw_im[k], T),
+                rnd(d.re*tw_im[k] + d.im*tw_re[k], T) )              otherwise
+
+Every difference, trivial or multiplied, passes through ``sat16``. Every stage
+halves its output, so a transform scales by 1/32 and a 2-D transform by
+1/1024, which keeps every bin of a full-scale window inside 16 bits. The
+saturation can act only for inputs outside radius 32767. The output leaves
+in bit-reversed order, position ``p`` holding bin ``bitrev5(p)``. The
+transform latency is 48 cycles from the first input to the first output.
+
+2.4 Window spectrum
+-------------------
+
+The row pass transforms each window row ``r`` with input
+``x[n] = (pixel[n] << 3, 0)``, where ``n`` is the pixel column inside the
+window, giving ``R[r][u]``. The column pass transforms, for each horizontal
+bin ``u``, the 32 values ``R[0..31][u]`` in natural row order, giving the
+spectrum ``X[v][u]``. Here ``u`` is the horizontal bin and ``v`` the vertical
+bin, both 0 to 31.
+
+2.5 Peak search
+---------------
+
+The squared magnitude is ``m(u, v) = X.re^2 + X.im^2``, 32 bits unsigned. The
+region register gives ``u_min``, ``u_max``, ``v_min`` and ``v_max``, and a bin
+is in the region when ``u_min <= u <= u_max`` and ``v_min <= v <= v_max``.
+The region does not wrap. The peak ``(u_p, v_p)`` is the bin of the region
+with the largest ``m``. Ties go to the bin with the smallest ``32*v + u``.
+The peak is searched on the column pass output as it leaves the transform.
+
+2.6 Centroid sums
+-----------------
+
+With ``q(u, v) = m(u, v) >> 14``, three sums are formed over the 3x3 bins
+``(u_p + du, v_p + dv)`` for ``du, dv`` in {-1, 0, 1}, indices modulo 32::
+
+    den  = sum q            unsigned, below 2^21
+    numx = sum du * q       signed, magnitude below 2^19
+    numy = sum dv * q
+
+2.7 Crop and phase reference
+----------------------------
+
+The crop is the 8x8 block of bins ``u = (u_p - 4 + a) mod 32`` and
+``v = (v_p - 4 + b) mod 32`` for ``a, b = 0..7``. A crop centred on the
+detected peak would demodulate the field by the peak bin, and the piston
+would jump by about 160 degrees whenever the peak moved by one bin. Each bin
+is therefore placed at the inverse transform input
+
+::
+
+    (a', b') = ((u - cu) mod 8, (v - cv) mod 8)
+
+where ``(cu, cv)`` is the channel's nominal carrier from the committed
+settings. Every field is then demodulated by its nominal carrier, whatever
+bin the peak falls on. Field sample ``(x, y)`` lies at window pixel
+``(4x, 4y)``. The piston reference point is the centre of this grid, window
+pixel (14, 14). With weights symmetric about that point, the piston is the
+fringe phase there, relative to the nominal carrier.
+
+2.8 Inverse transform
+---------------------
+
+``ifft8`` is the 8-point inverse of the same structure, three stages of span
+4, 2 and 1. With ``c8 = tw_re[4]`` from the table of section 2.2, stages 0
+and 1 (``k = j << s``, 0 to 3) compute::
+
+    sum[j]  = a + b                                               no scaling
+    diff[j] = d                                                   k = 0
+              ( rnd(d.re*c8 - d.im*c8, T-1), rnd(d.re*c8 + d.im*c8, T-1) )    k = 1
+              ( -d.im, d.re )                                     k = 2
+              ( rnd(-d.re*c8 - d.im*c8, T-1), rnd(d.re*c8 - d.im*c8, T-1) )   k = 3
+
+Stage 0 holds its outputs in 17 bits and stage 1 in 18 bits, and both wrap.
+A wrap needs a 45-degree product of a full-scale difference and is not
+reached by a realistic crop. Stage 2 computes
+``(rnd(a.re + b.re, 1), rnd(a.im + b.im, 1))`` and
+``(rnd(d.re, 1), rnd(d.im, 1))``, both through ``sat16``. A pass has a gain
+of 4 and leaves in bit-reversed order, position ``p`` holding index
+``bitrev3(p)``.
+
+The field takes two passes. Pass 1 transforms, for each crop row ``b``, the
+inputs ``g[b][a']`` in natural order into ``h1[b][x]``. Pass 2 transforms,
+for each ``x``, the values ``h1[0..7][x]`` into ``f[x][y]``. The field stream
+carries sample ``s = 0..63`` as ``f[x][y]`` with ``x = s >> 3`` and
+``y = bitrev3(s & 7)``, which is the order in which pass 2 leaves. The
+transform latency is 15 cycles from the first input to the first output.
+
+2.9 Combine
+-----------
+
+Each channel's 64 field samples are weighted and summed exactly::
+
+    S   = sum over s of w[s] * f[s]          complex, 38-bit components
+    xin = S.re >>> 16
+    yin = S.im >>> 16
+
+The weight of sample ``s`` of channel ``ch = 4*row + c`` is in word
+``64*(2*row + (c >> 1)) + s`` of ``u_weights``, bits [15:0] for even ``c``
+and bits [31:16] for odd ``c``. One read therefore feeds both lanes of the
+combine, which serve ``u_part0`` with ``u_part1`` and then ``u_part2`` with
+``u_part3``.
+
+2.10 CORDIC
+-----------
+
+``phase_cordic`` is a vectoring CORDIC of 14 iterations, two a pipeline
+stage, on 24-bit x and y that wrap (they cannot overflow) and a 16-bit angle
+z that wraps modulo 2^16. The input is first rotated into the right half
+plane::
+
+    xin >= 0             (x, y, z) = (xin, yin, 0)
+    xin < 0, yin >= 0    (x, y, z) = (yin, -xin, 16384)
+    xin < 0, yin < 0     (x, y, z) = (-yin, xin, -16384)
+
+Iteration ``i = 0..13`` then applies, with
+``A[i] = floor(atan(2^-i) * 32768 / pi + 0.5)``::
+
+    y >= 0 :  x' = x + (y >>> i),  y' = y - (x >>> i),  z' = z + A[i]
+    y <  0 :  x' = x - (y >>> i),  y' = y + (x >>> i),  z' = z - A[i]
+
+The piston is the final z and the magnitude is ``min(x >> 5, 65535)``, which
+includes the CORDIC gain of about 1.647. A zero input (``xin = yin = 0``)
+gives piston 0 and magnitude 0, because the iterations would otherwise
+return the sum of the angles.
+
+2.11 Tilt
+---------
+
+The tilt is the peak's offset from the nominal carrier in 1/256 bin::
+
+    du     = ((u_p - cu + 16) mod 32) - 16        -16..15, likewise dv
+    fx     = 0 if den = 0, else sign(numx) * floor(|numx| * 256 / den)
+    tilt_x = du * 256 + fx                        likewise tilt_y with dv, numy
+
+The quotient is formed by a restoring divider, one bit a cycle, and
+``|fx| <= 256``.
+
+2.12 Dark windows and empty regions
+-----------------------------------
+
+A window is dark when the peak's ``m`` is 0, which sets the dark flag of its
+record. A dark window still gives defined outputs. Its peak is
+``(u_min, v_min)``, the crop is taken there, ``den`` is 0, so the tilt is
+exactly ``du * 256``, and the field is computed as usual. A dark window is
+not forced to zero. Only an all-zero window gives piston 0 and magnitude 0,
+since a flat window's crop may still reach the DC bin. An empty region
+(``u_min > u_max`` or ``v_min > v_max``) makes every window dark, reports
+``m = 0`` and still takes the crop and centroid around ``(u_min, v_min)``.
+
+2.13 Results
+------------
+
+Each channel gives one record of four words: piston and magnitude, tilt x and
+tilt y, peak position with flags, frame number and channel, and the peak's
+``m``. A frame's 16 records fill one 64-word slot, record ``ch`` at words
+``4*ch`` to ``4*ch+3``. The word layout and the flags are given in *Thaw-HPE
+ports and registers*, section 5.
+
+3 Camera timing and error handling
+==================================
+
+3.1 Normal frames
+-----------------
+
+``pix_frame`` and ``pix_line`` are levels, high through the frame and through
+the pairs of a line, and ``pix_valid`` qualifies each pair. A pair is taken
+when the captured ``pix_valid``, ``pix_line`` and ``pix_frame`` are all high.
+A frame start is the first cycle of ``pix_frame`` high after it was low, and a
+line start is a rising edge of ``pix_line``. A frame has 128 lines of 64
+pairs, and a line start must come at least 72 cycles after the previous one
+(64 pairs and at least 8 idle cycles). The previous line may be the last line
+of the previous accepted frame. ``pix_valid`` may drop inside a line, which
+only stretches the line. A frame thus takes at least 128 x 72 = 9,216 cycles,
+which is the block's throughput, and frames may follow each other with no
+further gap. There is no backpressure on the camera.
+
+3.2 Acceptance and refusal
+--------------------------
+
+A frame start is accepted when ``CTRL.enable`` is 1, no BIST is requested or
+running, and the framer is idle, neither inside a frame nor padding one.
+Otherwise the frame is refused. A refused frame is counted in
+``FRAMES_REFUSED``, sets ``STATUS.refused`` and is ignored until
+``pix_frame`` falls. The frame number is a 12-bit count of accepted frames,
+0 for the first frame accepted after ``rst_n``. After ``rst_n`` is released,
+the framer waits for ``pix_frame`` low, so a frame already running is ignored
+whole and is neither counted nor refused.
+
+3.3 Framing errors and padding
+------------------------------
+
+Every accepted frame gives exactly 16 records, and the partitions always see
+the legal timing of section 3.1. The errors below are detected inside an
+accepted frame. Each of them sets ``STATUS.frame_error`` and increments
+``FRAME_ERRORS`` once per frame.
+
+======  ========================================================  ========================
+Case    Condition                                                 First affected line
+======  ========================================================  ========================
+a       ``pix_line`` falls before the 64th pair of line L         L, from the missing pair
+b       a 65th pair in line L                                     L
+c       a line start less than 72 cycles after the start of       the early line, L+1
+        line L
+d       ``pix_frame`` falls before 128 lines                      the first missing pair
+                                                                  or line
+e       a line start after 128 lines while ``pix_frame`` is high  none
+======  ========================================================  ========================
+
+In cases a to d the framer stops taking camera data for the frame. The rest
+of a line that was cut short is filled with zero pairs, and every later line
+up to line 127 is generated as a zero line of 64 pairs at one pair a cycle.
+Each generated line starts exactly 72 cycles after the previous line start.
+In case b the extra pair is dropped and line L keeps its 64 pairs. In case c
+the early line is not forwarded, and line L, which is complete, is kept. The
+window row that contains the first affected line and every later window row
+are marked bad (flag ``bad``). The frame then ends, and the framer waits for
+``pix_frame`` low before it can accept a new frame start.
+
+While the framer pads, every frame start is refused and counted. A padded
+frame therefore runs through the pipeline at the legal pace of section 3.1,
+and the pair that its last windows hold is released before the next accepted
+frame can write into it. Without this rule a frame that ends after line 100
+and is followed at once by a legal frame would let the old column pass write
+bins over the new frame's rows.
+
+Case e sets ``STATUS.extra_line``, and its records are complete and are not
+flagged.
+
+3.4 Settings per frame
+----------------------
+
+The region and the 16 carriers are written into shadow registers. Writing 1
+to ``CTRL.commit`` sets a pending bit. At the next accepted frame start the
+shadow set is copied into the committed set, ``SETTINGS_INDEX`` toggles and
+the pending bit clears. Each window row uses the committed set in force at
+its frame's start, and its records carry that set's index in flag bit 3. A
+commit request that arrives in the same ``clk`` cycle as a frame acceptance
+takes effect at the following accepted frame.
+
+The weights cannot be double-buffered. Software sets ``CTRL.weight_update``
+while it rewrites them and clears it afterwards, and every record whose
+accumulation saw the bit set in any cycle carries the ``weight_update`` flag.
+Hardware sets the bit at ``rst_n`` and at every BIST start, because the
+weights are then undefined or overwritten by the March. Only software clears
+it.
+
+3.5 Window routing
+------------------
+
+``window_router`` sends pair ``p`` of a line (0 to 63) to partition
+``c = p >> 4`` through two register stages, with ``win_sol`` on pair ``16c``
+and ``win_sow`` on line 0 of each window row (lines 0, 32, 64 and 96). It
+drives ``cfg_region`` and ``cfg_carrier`` (the carrier of channel
+``4*row + c``) stable from before ``win_sow`` until the next ``win_sow``.
+Each partition latches the set at ``win_sow`` and keeps it with the window.
+
+4 Partition schedule and latency
+================================
+
+A partition receives one window line every 72 cycles or more, as 16 pairs.
+Its transform serves the row pass of window k and the column pass of window
+k-1 in the same window interval of 32 lines, at least 2,304 cycles. Per
+interval it runs 32 row blocks and 32 column blocks, 2,048 cycles or 89% of
+the interval. The figures of this section marked as cycle model results come
+from the cycle model of the partition schedule, run with 72-cycle lines and
+six frames back to back.
+
+4.1 Line buffer and block arbiter
+---------------------------------
+
+``line_buffer`` holds two lines. A line is ready for its row block in the
+cycle after its 16th pair is written, and is read out one pixel a cycle. The
+arbiter in ``part_ctrl`` grants whole 32-point blocks, decided ahead of the
+bank read latency, so a granted block reaches the transform five cycles
+after the grant. In a free slot a ready row always wins, otherwise a pending
+column block takes the slot. A row block thus waits for at most one column
+block (24 cycles at most, cycle model). The column pass takes the remaining
+slots, about 40 of every 72 cycles, and needs 1,847 cycles beside the next
+window's rows and 1,079 cycles alone (cycle model).
+
+The transform cannot stall inside a block, so its clock gate stays open
+until the last block of a burst has left the delay lines, 48 cycles after
+its last input.
+
+4.2 Bank mapping inside a pair
+------------------------------
+
+Even windows use pair A (``u_bank0`` and ``u_bank1``) and odd windows pair B
+(``u_bank2`` and ``u_bank3``). Bin ``(v, u)`` of a window is held in bank
+``v[0] xor v[4]`` of its pair, at word ``{v[4:1], u}``, as
+``{im[15:0], re[15:0]}``. The row pass writes each row's bins into its own
+pair in bit-reversed order. The column pass reads column ``u`` for
+``v = 0..31`` in natural order and writes the bins back in place, in
+bit-reversed order of ``v``. The ``v[0] xor v[4]`` split alternates banks both
+for a read in natural order and for a write in bit-reversed order, so the
+read of one bank and the write of the other can share a cycle. The sideband
+then reads the crop from the same pair.
+
+4.3 Write queues
+----------------
+
+During the column pass a pair takes one read and one write a cycle. Every
+transform result enters a write queue of its bank, which drains one entry in
+each cycle in which that bank is not read. Each bank has a queue of depth 2.
+The cycle model shows a largest occupancy of 2 under the worst input timing,
+and a bound of 2 over every phase of the results against the reads and every
+pattern of row and column slots. An overflow is asserted in the RTL. The
+column pass of a window starts only when its pair's queues are empty after
+the last row, and ``column_done`` is given only when they are empty after
+the last column, so the crop never reads a stale bin.
+
+4.4 Sideband and field stream
+-----------------------------
+
+The sideband computes ``m`` and the peak on the column pass output as it
+leaves the transform. After ``column_done`` it has exclusive use of the
+pair. It reads the crop, runs pass 1 through ``ifft8`` and writes the
+results back in place over the crop's own bins, then runs pass 2, with a
+bank read latency of four cycles. It then raises ``fld_request``. When the
+top pulses ``fld_grant``, beat 0 appears on ``fld_valid`` exactly three
+cycles after the cycle in which ``fld_grant`` is high, followed by the other
+68 beats without a gap. ``fld_request`` stays high until beat 0 is sent. The
+top must not take it as a new request in the two cycles after its grant. The
+pair is released (``sideband_done``) when the last beat has left.
+
+The top grants ``u_part0`` with ``u_part1`` on the two lanes, then ``u_part2``
+with ``u_part3``, in window order, once both fields of a group are ready and
+the lanes are free.
+
+4.5 Pair deadline
+-----------------
+
+A window's pair is written again by the row pass of the window two
+intervals later. The column pass, sideband and field stream of window k must
+therefore end before the first row write of window k+2, about 2,350 cycles
+after window k+1's interval starts. The cycle model gives the minimum
+margins below, including the wait for the lane group, with an assumed
+sideband time of 300 cycles from ``column_done`` to the end of the field
+stream (an estimate).
+
+=============  ===============  ======================
+Partition      Pixel offset     Minimum margin
+=============  ===============  ======================
+``u_part0``    0                162 cycles
+``u_part1``    16               178 cycles
+``u_part2``    32               122 cycles
+``u_part3``    48               138 cycles
+=============  ===============  ======================
+
+4.6 Result store and stream
+---------------------------
+
+``u_results`` holds four frame slots of 64 words, slot ``s`` at words
+``64*s`` to ``64*s+63``. At an accepted frame start the writer takes slot
+``TAKEN mod 4`` if one is free (``TAKEN - SENT < 4``). A frame that finds no
+free slot is processed but its records are discarded, counted in
+``FRAMES_DROPPED`` and marked by ``STATUS.dropped``, so the combine never
+stalls. Records are written in the order the combine finishes them, and
+``COMPLETED`` increments when all 64 words are written. The streamer sends one
+packet per completed slot, in slot order, and ``SENT`` increments when word
+63 is accepted. On port A the writer has priority and the streamer's
+prefetch reads use the free cycles. The counts cross to ``apb_pclk`` as 3-bit
+Gray counts through two-flop synchronizers.
+
+4.7 Latency and throughput
+--------------------------
+
+The latency is counted from a frame's last pixel at the camera to its last
+result word on the stream, with ``axis_tready`` high. The last window's
+column pass shares the transform with the next frame's row pass. The table
+gives the derivation against the limit of 2,800 cycles.
+
+=====================================================  ======  =======  ===============
+Step                                                   Cycles  Ends at  Basis
+=====================================================  ======  =======  ===============
+capture, routing, last row block, column pass beside   1,958   1,958    cycle model
+the next frame's rows, queue drain
+crop, two inverse passes, grant and field stream       300     2,258    estimate
+combine tail, CORDIC, tilt and record write            40      2,298    estimate
+prefetch and 64-word packet                            68      2,366    estimate
+=====================================================  ======  =======  ===============
+
+The estimate leaves 434 cycles (15%) under the limit. The workload run of the
+testbench measures the latency and the mean interval between packets, which
+must not exceed 9,216 cycles.
+
+5 Clocks and resets
+===================
+
+5.1 Clocks
+----------
+
+The clocks are listed below. Every clock has 250 ps of setup and 50 ps of
+hold uncertainty and 5% OCV. Setup is closed at the slow corner (1.08 V,
+125 C), and hold at the slow and the fast corners.
+
+============  ===========  ===========  ===========  ==============================
+Clock         ``func``     ``mbist``    ``shift``    Source
+============  ===========  ===========  ===========  ==============================
+``clk``       8.47 ns      8.47 ns      40 ns        port ``clk``
+``apb_pclk``  20 ns        20 ns        40 ns        port ``apb_pclk``
+``jtag_tck``  50 ns        50 ns        50 ns        port ``jtag_tck``
+============  ===========  ===========  ===========  ==============================
+
+Port B of ``u_results`` (``B_CLK`` and ``B_BIST_CLK``, one net) is driven by
+a glitch-free clock multiplexer, ``u_portb_clock``, with ``apb_pclk``
+selected in ``func`` and ``clk`` in ``mbist``. It is switched only after port
+B has been blocked, and the ``mbist`` constraints hold its select by case
+analysis. ``A_CLK`` and ``A_BIST_CLK`` are one net on every macro.
+
+5.2 Clock gating
+----------------
+
+Every register group that idles is gated through ``clock_gate``: the line
+buffer, ``fft32``, the sideband, ``ifft8``, ``field_combine``,
+``phase_cordic`` and ``axis_streamer``. ``test_mode`` forces every gate open.
+
+5.3 Crossings
+-------------
+
+The clock-domain crossings and their schemes are listed below.
+
+=====================================  ==================  =================================================
+Signal                                 Direction           Scheme
+=====================================  ==================  =================================================
+register and weight access             ``apb_pclk``        four-phase request and acknowledge, address and
+                                       to ``clk``          data held in flip-flops that ``apb_presetn`` does
+                                                           not reset
+read data                              ``clk`` to          held by ``reg_file`` from acknowledge until the
+                                       ``apb_pclk``        next request
+``TAKEN``, ``COMPLETED`` counts        ``clk`` to          3-bit Gray counts, two-flop synchronizers
+                                       ``apb_pclk``
+reset state of each side               both ways           two-flop synchronizers
+results read                           ``apb_pclk``        port B of ``u_results``, slot being written
+                                                           refused (section 4.6)
+TAP BIST request                       ``jtag_tck`` to     level held until its synchronized copy returns
+                                       ``clk``
+BIST done and busy                     ``clk`` to          two-flop synchronizers, fail bits copied once
+                                       ``jtag_tck``        done is seen
+port B clock select                    ``clk`` and         glitch-free multiplexer with two-flop enable
+                                       ``apb_pclk``        chains in each domain
+=====================================  ==================  =================================================
+
+5.4 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-flop
+``reset_sync`` in its own domain. In ``test_mode`` the raw reset input is
+used. The partitions re-time ``rst_n`` through their own ``reset_sync``. A
+reset of one domain alone has the effect given below, and no port accepts a
+transfer while the logic behind it is in reset.
+
+================  ===============================================================================
+Reset             Effect of this reset alone
+================  ===============================================================================
+``rst_n``         Every ``clk`` register is reset: framer, partitions, combine, counters,
+                  control and settings registers, slot counts and streamer. SRAM contents are
+                  kept. An open packet is abandoned and ``axis_tvalid`` drops.
+                  ``CTRL.weight_update`` is set. The APB side answers every access at once
+                  with ``apb_pslverr`` while the reset lasts and until the handshake is idle
+                  again. The TAP is not affected. After the release the framer waits for
+                  ``pix_frame`` low.
+``apb_presetn``   The APB side is reset (bridge state and synchronized counts). The ``clk``
+                  registers keep their values. A request already seen by the ``clk`` side
+                  completes there with its own address and data, and its acknowledge is
+                  dropped. After the release accesses give ``apb_pslverr`` until the ``clk``
+                  side's acknowledge is low.
+``jtag_trst_n``   Only the TAP is reset. A BIST already started continues.
+================  ===============================================================================
+
+6 Modes, scan and BIST
+======================
+
+6.1 Modes
+---------
+
+The block has three modes, each with its own constraints.
+
+===========  =====================================================================================
+Mode         Purpose and clocking
+===========  =====================================================================================
+``func``     normal operation, port B of ``u_results`` on ``apb_pclk``
+``mbist``    memory BIST at speed on ``clk``, port B of ``u_results`` on ``clk``
+``shift``    scan shift at 25 MHz on ``clk`` and ``apb_pclk``, with ``test_mode`` and
+             ``scan_en`` high
+===========  =====================================================================================
+
+6.2 Scan
+--------
+
+The design has full scan with chains of at most 250 flip-flops, each chain in
+one clock domain and without lockup latches. A partition has 20 chains
+(``scan_in[19:0]``, ``scan_out[19:0]``), enough for 5,000 flip-flops, and the
+top has 12 of its own, so the top's ports carry 92 chains. Partition
+``u_part<c>`` uses ``scan_in[20c+19:20c]`` and the top's own chains use
+bits [91:80]. The chain count is confirmed against the first synthesis. The
+TAP's flip-flops stay out of the chains, and no chain ends on the first stage
+of a synchronizer. ``test_mode`` bypasses the reset synchronizers and forces
+the clock gates open. The chains are inserted by the flow, and the RTL ties
+its ``scan_out`` to 0.
+
+6.3 Memory BIST
+---------------
+
+BIST is started from ``CTRL.bist_start`` over APB or from the TAP's
+``BIST_CTRL`` register. It runs March C- on all 18 memories at ``clk`` speed
+through the macros' BIST ports, with the word patterns all zeros and all
+ones::
+
+    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); down(r0)
+
+The start hands the traffic over in this order:
+
+1. New frame starts are refused from the request on. A frame being received
+   continues to its end.
+2. The top waits until every accepted frame has been combined. The records
+   of these frames are discarded and counted in ``FRAMES_DROPPED``.
+3. All slots are emptied (``TAKEN``, ``COMPLETED`` and ``SENT`` set equal).
+   An open packet is completed: the word on the port is held until accepted,
+   and the remaining words are filler words, generated without reading
+   ``u_results``. Filler may still be draining while the March runs.
+4. ``CTRL.weight_update`` is set by hardware.
+5. Port B of ``u_results`` is switched to ``clk``, the March runs, and port B
+   is switched back to ``apb_pclk``.
+6. Done and a fail bit per memory are reported in ``BIST_STATUS`` and through
+   the TAP. Done stays set until the next start or reset.
+7. New frames are accepted again after done, when ``CTRL.enable`` is 1.
+
+No packet therefore carries March data, and every record combined from the
+erased weights carries the ``weight_update`` flag until software has
+reloaded them.
+
+7 Floorplan
+===========
+
+7.1 Partition
+-------------
+
+A partition holds about 18,000 cells, estimated at 430,000 um2 with scan
+flip-flops, and four banks of 416.64 x 191.34 um (79,720 um2 each, 318,880
+um2 together). The clock, scan-enable and reset trees (fanout 8 at most),
+repair buffers and spares add about 2,000 cells and 30,000 um2. Utilization
+is counted on the final placed database as standard cells without fill, decap
+and taps, plus macros, over the core area. At 52% this gives
+(430,000 + 30,000 + 318,880) / 0.52 = 1.50 mm2, so the core is about
+1,500 x 1,000 um (3:2, landscape). These areas are estimates until the placed
+database measures them.
+
+The banks sit at the four corners, flush with the core edges. The north pair
+has its pins facing south and the south pair is mirrored to face north. This
+leaves a cross-shaped logic area, 667 um wide between the banks along each
+edge and 617 um high between the north and south banks, with the transform
+and the select stage at its centre, equidistant from the four banks. Each
+bank's output registers are placed along its pin edge. The partition's pins
+are on its west edge, in the band between the banks.
+
+7.2 Top
+-------
+
+The top places the partitions in a 2 x 2 array with channels of 20 um (the
+limit is 30 um): ``u_part0`` (R0) and ``u_part1`` (MY) in the south row,
+``u_part2`` (MX) and ``u_part3`` (R180) in the north row, so that every
+partition's pin edge faces a side margin. The west and east margins are
+80 um wide and carry the partitions' signals, about 200 wires beside
+``u_part0`` on about 290 tracks. A strip about 310 um high along the south
+edge holds the top's logic (about 290,000 um2) and both SRAMs (176,000 um2):
+field combine and weights in the middle, results SRAM, streamer and APB at
+the east end, TAP, BIST, reset and test control near the south-edge test
+pins. The camera pins sit on the west edge at the height of the central
+channel, and the broadcast runs along that channel. AXI4-Stream and APB pins
+are on the east edge and test pins on the south edge.
+
+The die is derived below. The outline is fixed at RTL freeze from the
+measured areas, so these figures are estimates.
+
+=====================================  ==================================================
+Dimension                              Derivation
+=====================================  ==================================================
+width                                  80 + 1,500 + 20 + 1,500 + 80 = 3,180 um, plus the
+                                       core ring and edge clearance, about 3,280 um
+height                                 310 + 1,000 + 20 + 1,000 = 2,330 um, plus the ring
+                                       and north clearance, about 2,450 um
+aspect                                 3,280 / 2,450 = 1.34 (4:3)
+strip use                              466,000 um2 over 3,180 x 310 um, about 47%
+=====================================  ==================================================
+
+7.3 Layers
+----------
+
+Partitions route signals on Metal1 to Metal5. Their grid uses Metal1 rails,
+Metal5 straps, which also cross the banks' Metal4 supply pins, and TopMetal1
+straps, which are the partition's supply pins. The top routes signals up to
+TopMetal1 and uses TopMetal2 for power only.
+
+8 Power grid, decap and spares
+==============================
+
+8.1 Grid
+--------
+
+The top has a core ring on TopMetal1 and TopMetal2, TopMetal2 straps over the
+whole die joined to the partitions' TopMetal1 pins, and its own TopMetal1
+straps over the strip, margins and channels. Current enters only at the
+north and south edges, at six taps per rail on the TopMetal2 ring, three on
+each edge at a quarter, half and three quarters of the width. The direction
+and pitch of the TopMetal2 straps follow from the drop analysis.
+
+8.2 IR drop budget
+------------------
+
+Static drop is limited to 2% of 1.2 V at 1.25 times the power of the
+full-rate workload. Drop scales with current, so the limit is 1.6% at the
+workload's own power, and the drops of the two levels add. The budget is
+shared as below, and each level is checked at the workload's power against
+its own share.
+
+===============  ========  ===========
+Level            Share     At 1.2 V
+===============  ========  ===========
+top grid         0.9%      10.8 mV
+partition        0.7%      8.4 mV
+total            1.6%      19.2 mV
+===============  ========  ===========
+
+8.3 Decap
+---------
+
+Decap is at least 4% of standard-cell area in each partition and in the top,
+about 18,400 um2 in a partition and 11,600 um2 in the top at the estimated
+areas.
+
+8.4 Spares
+----------
+
+Spare groups of four instances (a scan flip-flop, two gates and a tie cell)
+with tied inputs make up about 2% of instances, for metal-only fixes. They
+sit on a staggered grid with rows 120 um apart and groups 138 um apart along
+a row, alternate rows offset by 69 um. The farthest point from any group is
+the centre of the triangle of three neighbouring groups, 79.8 um away, so
+every flip-flop is within 80 um of a group. Each group covers
+120 x 138 = 16,560 um2, which gives about 95 groups in a partition (380
+instances, 2.1% of 18,000) and 62 in the top's strip and margins (248
+instances, 1.9% of 13,000). Both levels are filled and antenna-clean, and
+each partition input has an antenna diode at its pin.
+
+9 Sizes and margins
+===================
+
+9.1 Cell budget
+---------------
+
+The planned cells are listed below. Counts are taken from the placed
+database with its clock tree, which is what the targets count, and
+``TWIDDLE_WIDTH`` is set within its range to come nearest them. The counts
+are estimates until synthesis and placement measure them.
+
+==========================================  ========  ==================================
+Group                                       Cells     Level
+==========================================  ========  ==================================
+FFT with multipliers                        10,000    partition
+line buffer                                 1,100     partition
+bank control                                1,800     partition
+sideband                                    2,500     partition
+inverse transform                           1,800     partition
+BIST and control                            800       partition
+partition total                             18,000    ceiling 36,000
+combine                                     4,000     top
+CORDIC                                      2,500     top
+tilt                                        1,500     top
+APB and registers                           2,200     top
+capture, routing, results and streamer      1,400     top
+TAP, BIST, resets                           1,400     top
+top's own total                             13,000    ceiling 26,000
+block, four partitions and the top          85,000
+==========================================  ========  ==================================
+
+9.2 Timing budgets
+------------------
+
+The paths that set the architecture are derived below from the 8.47 ns period,
+250 ps of setup uncertainty and 5% OCV, at the slow corner.
+
+=======================  ===========================================  ===========================================
+Path                     Derivation                                   Design rule
+=======================  ===========================================  ===========================================
+SRAM read                8.47 - 6.6 (clock to output) - 0.25 - 0.33   a register at each bank's output pins with
+                         (5% OCV) = about 1.3 ns for wire and setup   no logic ahead, the 4-way select in the
+                                                                      next stage
+pixel input              8.47 - 5.5 (outside) - 0.25 = 2.7 ns         capture flip-flops within 100 um of the
+                                                                      pins, no logic ahead
+pixel broadcast          about 3.2 mm to the farthest partition       two register stages in the top's channels
+AXI4-Stream              8.47 - 3.8 - 0.25 = 4.4 ns inside            outputs from flip-flops, ``axis_tready``
+                                                                      and ``axis_tvalid`` into their load enable
+APB                      20 - 8 - 0.25 = 11.75 ns inside              ``apb_prdata``, ``apb_pready`` and
+                                                                      ``apb_pslverr`` from flip-flops
+complex multiply         16 x ``TWIDDLE_WIDTH``, about 5 ns alone     three pipeline stages
+partition boundary       register to register                         every partition input captured at its pin,
+                                                                      every output from a flip-flop
+=======================  ===========================================  ===========================================
+
+The SRAMs need 0.85 ns of input hold at slow and 0.33 ns at fast, while cell
+delays change about 2.2 times between the corners. Delay cells sized at fast
+alone would leave hold failing at slow, so hold is repaired with both corners
+loaded and SRAM input hold is budgeted from the slow Liberty. The SRAMs'
+address and data inputs have negative setup times, so their clock pins can
+take an earlier branch of the tree to give the read path margin, and hold
+into the SRAMs is then repaired at both corners.
+
+9.3 Margins
+-----------
+
+The margins of the plan against its limits are collected below.
+
+======================================  ================  ============  ==============================
+Figure                                  Planned           Limit         Basis
+======================================  ================  ============  ==============================
+latency, last pixel to last word        2,366 cycles      2,800         estimate (section 4.7)
+pair deadline, smallest margin          122 cycles        above 0       cycle model, sideband estimate
+write queue occupancy                   2                 depth 2       cycle model
+FFT use per window interval             89%               100%          derived (section 4)
+partition utilization                   52%               52%           estimate (section 7.1)
+channel between partitions              20 um             30 um         floorplan
+spare distance                          79.8 um           80 um         derived (section 8.4)
+======================================  ================  ============  ==============================
