@@ -115,6 +115,7 @@ module hpe_part #(
   part_ctrl u_ctrl (
     .clk               (clk),
     .rst_n             (reset_n),
+    .test_mode         (test_mode),
     .in_sow            (win_valid_q & win_sow_q),
     .cfg_region        (cfg_region_q),
     .cfg_carrier       (cfg_carrier_q),

@@ -5,6 +5,7 @@
 module part_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Window settings
   input  logic        in_sow,
@@ -39,15 +40,30 @@ module part_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_pair     <= 1'b1;
-      pair_region[0]  <= 20'd0;
-      pair_region[1]  <= 20'd0;
-      pair_carrier[0] <= 10'd0;
-      pair_carrier[1] <= 10'd0;
+      window_pair <= 1'b1;
     end else if (in_sow) begin
-      window_pair               <= ~window_pair;
-      pair_region[~window_pair]  <= cfg_region;
-      pair_carrier[~window_pair] <= cfg_carrier;
+      window_pair <= ~window_pair;
+    end
+  end
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_settings
+    logic settings_clk;
+
+    clock_gate u_settings_gate (
+      .clk       (clk),
+      .enable    (in_sow & (window_pair == ~pair[0])),
+      .test_mode (test_mode),
+      .gated_clk (settings_clk)
+    );
+
+    always_ff @(posedge settings_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_region[pair]  <= 20'd0;
+        pair_carrier[pair] <= 10'd0;
+      end else begin
+        pair_region[pair]  <= cfg_region;
+        pair_carrier[pair] <= cfg_carrier;
+      end
     end
   end
 
@@ -122,11 +138,20 @@ module part_ctrl (
   // Copied at the last column grant, well before column_done, and held
   // until the next window's last grant, because the pair's own copy is
   // overwritten two windows on while its crop can still be running.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic crop_clk;
+
+  clock_gate u_crop_gate (
+    .clk       (clk),
+    .enable    (grant_column & (column_u == 5'd31)),
+    .test_mode (test_mode),
+    .gated_clk (crop_clk)
+  );
+
+  always_ff @(posedge crop_clk or negedge rst_n) begin
     if (!rst_n) begin
       crop_region  <= 20'd0;
       crop_carrier <= 10'd0;
-    end else if (grant_column && (column_u == 5'd31)) begin
+    end else begin
       crop_region  <= pair_region[column_pair];
       crop_carrier <= pair_carrier[column_pair];
     end

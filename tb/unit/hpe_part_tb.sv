@@ -218,6 +218,33 @@ module hpe_part_tb;
   end
 
   // ---------------------------------------------------------------
+  // Pair deadline margin
+  // ---------------------------------------------------------------
+
+  int released [2] = '{-1, -1};
+  int margin_min = 1 << 30;
+  int held_since = 0;
+  int hold_max = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.column_done) begin
+      held_since = cycle;
+    end
+    if (rst_n && dut.sideband_done) begin
+      released[dut.u_banks.held[1]] = cycle;
+      if (cycle - held_since > hold_max) begin
+        hold_max = cycle - held_since;
+      end
+    end
+    if (rst_n && dut.fft_valid && !dut.fft_tag[6] && (dut.fft_tag[4:0] == 5'd0) && (dut.fft_index == 5'd0)
+        && (released[dut.fft_tag[5]] >= 0)) begin
+      if (cycle - released[dut.fft_tag[5]] < margin_min) begin
+        margin_min = cycle - released[dut.fft_tag[5]];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
   // Field stream
   // ---------------------------------------------------------------
 
@@ -323,6 +350,8 @@ module hpe_part_tb;
       errors++;
     end
 
+    $display("sideband hold of a pair, column_done to sideband_done: %0d cycles at most", hold_max);
+    $display("pair deadline margin, sideband_done to the next row write: %0d cycles", margin_min);
     $display("checked %0d column results, %0d windows in the banks, %0d field streams%s",
              column_checked, banks_checked, field_window, check_field ? "" : " (field check off)");
     if (column_checked != 1024 * WINDOWS) begin
