@@ -99,7 +99,6 @@ module fft32 #(
     logic [4:0]         raw_position;
     logic signed [16:0] raw_re;
     logic signed [16:0] raw_im;
-    logic [3:0]         raw_k;
     logic               raw_difference;
 
     fft_sdf_stage #(
@@ -120,17 +119,19 @@ module fft32 #(
     );
 
     assign raw_difference = raw_position[SPAN_BIT];
-    assign raw_k          = 4'((raw_position & 5'(SPAN - 1)) << s);
 
     if (s < MULTIPLIED) begin : g_multiply
       logic       delay_valid    [3];
       logic [4:0] delay_position [3];
 
       if (s < GENERAL) begin : g_general
+        logic [3:0]                      raw_k;
         logic signed [TWIDDLE_WIDTH-1:0] twiddle_re;
         logic signed [TWIDDLE_WIDTH-1:0] twiddle_im;
         logic signed [COEFF_WIDTH-1:0]   coeff_re;
         logic signed [COEFF_WIDTH-1:0]   coeff_im;
+
+        assign raw_k = 4'((raw_position & 5'(SPAN - 1)) << s);
 
         twiddle_rom #(
           .TWIDDLE_WIDTH (TWIDDLE_WIDTH)
@@ -202,11 +203,13 @@ module fft32 #(
       assign stage_valid[s+1]    = delay_valid[2];
       assign stage_position[s+1] = delay_position[2];
     end else begin : g_round
+      logic [3:0]         raw_k;
       logic               swap;
       logic signed [17:0] round_re;
       logic signed [17:0] round_im;
 
-      assign swap = raw_difference & (raw_k == 4'd8);
+      assign raw_k = 4'((raw_position & 5'(SPAN - 1)) << s);
+      assign swap  = raw_difference & (raw_k == 4'd8);
 
       // Multiply by -i: re = rnd(d.im, 1), im = rnd(-d.re, 1) = (~d.re + 2) >>> 1
       assign round_re = 18'(swap ? raw_im : raw_re) + 18'sd1;
