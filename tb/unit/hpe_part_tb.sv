@@ -350,6 +350,22 @@ module hpe_part_tb;
       errors++;
     end
 
+    // Second run with one output bit of u_bank2 stuck at 0
+    force dut.bank_read_data[69] = 1'b0;
+    bist_start <= 1'b1;
+    @(posedge clk);
+    bist_start <= 1'b0;
+    repeat (4) @(posedge clk);
+    fork
+      wait (bist_done === 1'b1);
+      repeat (40000) @(posedge clk);
+    join_any
+    release dut.bank_read_data[69];
+    if ((bist_done !== 1'b1) || (bist_fail !== 4'b0100)) begin
+      $display("memory BIST with a stuck bit in u_bank2: done %b, fail %b", bist_done, bist_fail);
+      errors++;
+    end
+
     $display("sideband hold of a pair, column_done to sideband_done: %0d cycles at most", hold_max);
     $display("pair deadline margin, sideband_done to the next row write: %0d cycles", margin_min);
     $display("checked %0d column results, %0d windows in the banks, %0d field streams%s",
