@@ -25,8 +25,9 @@ proc port_net {name} {
 }
 
 # Each plain flip-flop becomes its scan twin under the same name and
-# group. The scan data pins stay open until the chains are stitched.
-proc swap_scan_flops {enable_port} {
+# group, but for those excluded from scan. The scan data pins stay
+# open until the chains are stitched.
+proc swap_scan_flops {enable_port {exclude {}}} {
   global scan_twins
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -35,6 +36,11 @@ proc swap_scan_flops {enable_port} {
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![dict exists $scan_twins $master_name]} { continue }
+    set skip 0
+    foreach pattern $exclude {
+      if {[string match $pattern [$inst getName]]} { set skip 1 }
+    }
+    if {$skip} { continue }
     set twin [$db findMaster [dict get $scan_twins $master_name]]
     set name [$inst getName]
     set group [$inst getGroup]
@@ -54,70 +60,127 @@ proc swap_scan_flops {enable_port} {
   return $swapped
 }
 
+# The clock that reaches a register, traced back through clock
+# gates, buffers and multiplexers to a port
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} { return [[lindex $ports 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return [$net getName] }
+    set next "NULL"
+    foreach pin {CLK A A0} {
+      set iterm [$driver findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    if {$next eq "NULL"} { return [$driver getName] }
+    set net $next
+  }
+  return ""
+}
+
 # Chains are cut from one serpentine walk over bands of rows, so each
-# chain stays local. Scan outputs lose the tie cells that the RTL's
-# constant left on them.
-proc stitch_scan_chains {chain_count chain_limit in_port out_port band_height} {
+# chain stays local, and each chain holds one clock domain. Domains
+# share the chains by their sizes. Scan outputs lose the tie cells
+# that the RTL's constant left on them.
+proc stitch_scan_chains {chain_count first_chain chain_limit in_port out_port band_height {exclude {}}} {
   global sync_first_stage
   set block [ord::get_db_block]
   set band [ord::microns_to_dbu $band_height]
-  set flops {}
+  set domains {}
   foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} { continue }
+    set skip 0
+    foreach pattern $exclude {
+      if {[string match $pattern [$inst getName]]} { set skip 1 }
+    }
+    if {$skip} { continue }
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
-    lappend flops [list $row $key $inst]
-  }
-  # lsort is stable, so the row sort keeps the order along each band
-  set flops [lsort -integer -index 1 $flops]
-  set flops [lsort -integer -index 0 $flops]
-  set total [llength $flops]
-  set length [expr {int(ceil(double($total) / $chain_count))}]
-  if {$length > $chain_limit} {
-    puts "scan: warning, $total flip-flops need chains of $length, over the limit of $chain_limit"
+    dict lappend domains [clock_root $inst] [list $row $key $inst]
   }
 
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set members [lmap item [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] {
-      lindex $item 2
-    }]
-    if {![llength $members]} { break }
-
-    # Move a synchronizer's first stage away from the chain's end.
-    set last [lindex $members end]
-    if {[string match $sync_first_stage [$last getName]] && [llength $members] > 1} {
-      set members [linsert [lrange $members 0 end-1] end-1 $last]
-    }
-
-    set previous [port_net "$in_port\[$chain\]"]
-    foreach inst $members {
-      [$inst findITerm SCD] connect $previous
-      set q [$inst findITerm Q]
-      set previous [$q getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_${chain}_[llength [$block getNets]]"]
-        $q connect $previous
-      }
-    }
-
-    set out [$block findBTerm "$out_port\[$chain\]"]
-    set old [$out getNet]
-    if {$old ne "NULL"} {
-      $out disconnect
-      set readers 0
-      set drivers {}
-      foreach iterm [$old getITerms] {
-        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr readers }
-      }
-      if {$readers == 0 && [llength [$old getBTerms]] == 0} {
-        foreach driver $drivers {
-          if {[string match sg13g2_tie* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
-        }
-        odb::dbNet_destroy $old
-      }
-    }
-    $out connect $previous
-    puts "scan: chain $chain holds [llength $members] flip-flops"
+  set total 0
+  dict for {clock flops} $domains { incr total [llength $flops] }
+  set shares {}
+  set given 0
+  dict for {clock flops} $domains {
+    set share [expr {max(1, int(round(double([llength $flops]) / $total * $chain_count)))}]
+    dict set shares $clock $share
+    incr given $share
   }
+  # Rounding can give one chain too many or too few; the largest
+  # domain takes the difference.
+  set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 [dict map {clock flops} $domains {llength $flops}]] 0]
+  dict set shares $largest [expr {[dict get $shares $largest] + $chain_count - $given}]
+
+  set chain $first_chain
+  dict for {clock flops} $domains {
+    # lsort is stable, so the row sort keeps the order along each band
+    set flops [lsort -integer -index 1 $flops]
+    set flops [lsort -integer -index 0 $flops]
+    set count [dict get $shares $clock]
+    set length [expr {int(ceil(double([llength $flops]) / $count))}]
+    puts "scan: clock $clock has [llength $flops] flip-flops in $count chains of up to $length"
+    if {$length > $chain_limit} {
+      puts "scan: warning, chains of $length on $clock, over the limit of $chain_limit"
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      set members [lmap item [lrange $flops [expr {$index * $length}] [expr {($index + 1) * $length - 1}]] {
+        lindex $item 2
+      }]
+      if {![llength $members]} { break }
+      stitch_chain $chain $members $in_port $out_port
+      incr chain
+    }
+  }
+}
+
+proc stitch_chain {chain members in_port out_port} {
+  global sync_first_stage
+  set block [ord::get_db_block]
+
+  # Move a synchronizer's first stage away from the chain's end.
+  set last [lindex $members end]
+  if {[string match $sync_first_stage [$last getName]] && [llength $members] > 1} {
+    set members [linsert [lrange $members 0 end-1] end-1 $last]
+  }
+
+  set previous [port_net "$in_port\[$chain\]"]
+  foreach inst $members {
+    [$inst findITerm SCD] connect $previous
+    set q [$inst findITerm Q]
+    set previous [$q getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_${chain}_[$block getId]_[llength [$block getNets]]"]
+      $q connect $previous
+    }
+  }
+
+  set out [$block findBTerm "$out_port\[$chain\]"]
+  set old [$out getNet]
+  if {$old ne "NULL"} {
+    $out disconnect
+    set readers 0
+    set drivers {}
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr readers }
+    }
+    if {$readers == 0 && [llength [$old getBTerms]] == 0} {
+      foreach driver $drivers {
+        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  $out connect $previous
+  puts "scan: chain $chain holds [llength $members] flip-flops"
 }

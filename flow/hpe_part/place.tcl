@@ -20,7 +20,7 @@ remove_buffers
 # ---------------------------------------------------------------
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
-stitch_scan_chains $scan_chains $scan_chain_limit $scan_in_port $scan_out_port \
+stitch_scan_chains $scan_chains 0 $scan_chain_limit $scan_in_port $scan_out_port \
   [expr {8 * $row_height}]
 
 # ---------------------------------------------------------------

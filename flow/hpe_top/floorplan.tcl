@@ -1,0 +1,93 @@
+# ---------------------------------------------------------------
+# floorplan.tcl : top outline, partitions, SRAMs and pins
+# ---------------------------------------------------------------
+
+source flow/common/setup.tcl
+source flow/common/report.tcl
+
+# ---------------------------------------------------------------
+# Outline and rows
+# ---------------------------------------------------------------
+set core_llx $ring_margin_x
+set core_lly $ring_margin_y
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+initialize_floorplan -site CoreSite \
+  -die_area  [list 0 0 [expr {$core_urx + $ring_margin_x}] [expr {$core_ury + $ring_margin_y}]] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+
+source flow/common/tracks.tcl
+
+set block [ord::get_db_block]
+proc place_fixed {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------
+# Partitions
+# ---------------------------------------------------------------
+set strip_top [expr {$core_lly + $strip_height}]
+set parts 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $block_masters} { continue }
+  set name [$inst getName]
+  if {![dict exists $part_places $name]} { error "partition $name has no place in the settings" }
+  lassign [dict get $part_places $name] column row orient
+  set x [expr {$core_llx + $side_margin + $column * ($part_width + $channel_x)}]
+  set y [expr {$strip_top + $row * ($part_height + $channel_y)}]
+  place_fixed $inst $x $y $orient
+  incr parts
+}
+if {$parts != 4} { error "found $parts partitions, expected 4" }
+
+# ---------------------------------------------------------------
+# SRAMs
+# ---------------------------------------------------------------
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} { continue }
+  regexp {^[^./]+} [$inst getName] wrapper
+  if {![dict exists $sram_places $wrapper]} { error "SRAM [$inst getName] has no place in the settings" }
+  lassign [dict get $sram_places $wrapper] where orient
+  set width  [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+  if {$where eq "middle"} {
+    set x [expr {$core_llx + ($core_width - $width) / 2}]
+  } else {
+    set x [expr {$core_urx - $side_margin - $width}]
+  }
+  set x [expr {round($x / $site_width) * $site_width}]
+  set y [expr {$strip_top - $sram_gap - $height}]
+  place_fixed $inst $x $y $orient
+  lappend srams $inst
+}
+
+# Rows stay in the channels between partitions, which carry the
+# pixel broadcast. The SRAMs get a wider keep-out by blockages.
+cut_rows -halo_width_x $part_halo -halo_width_y $part_halo
+foreach inst $srams {
+  set box [$inst getBBox]
+  set halo [ord::microns_to_dbu $sram_halo]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# ---------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------
+# Camera pins face the central channel, along which the broadcast
+# runs. The stream and APB leave at the east end of the strip, and
+# test, JTAG, clock and reset on the south edge.
+set channel_middle [expr {$strip_top + $part_height + $channel_y / 2}]
+set camera_low  [expr {$channel_middle - $camera_span / 2}]
+set camera_high [expr {$channel_middle + $camera_span / 2}]
+set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$camera_low-$camera_high
+set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:$core_lly-$strip_top
+set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:*
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance $pin_spacing
+
+set_routing_layers -signal $signal_layers
+
+save_stage 1_floorplan

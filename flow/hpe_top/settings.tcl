@@ -1,0 +1,97 @@
+# ---------------------------------------------------------------
+# settings.tcl : top sizes, layers and targets
+# ---------------------------------------------------------------
+
+set sram_masters  {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set block_masters {hpe_part}
+
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ---------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------
+# Four partitions of 1,619.52 x 1,084.86 um stand in a 2 x 2 array
+# with channels of 20.16 um (42 sites) between the columns and
+# 22.68 um (6 rows) between the rows, and 80 um side margins, above
+# a strip for the
+# top's own logic and its two SRAMs. The synthesized top holds
+# 363,862 um2 of cells with 3,509 flip-flops; with scan twins and
+# trees that is about 435,000 um2, and with the SRAMs (176,000 um2)
+# at 52% the strip needs 1.18 mm2, so 92 rows (347.76 um) across the
+# core. The ring sits in a margin of about 24 um outside the core,
+# rounded to whole sites and rows.
+set site_width        0.48
+set row_height        3.78
+set part_width        1619.52
+set part_height       1084.86
+set channel_x         20.16
+set channel_y         22.68
+set side_margin       80.16
+set strip_rows        92
+set strip_height      [expr {$strip_rows * $row_height}]
+set ring_margin_x     24.0
+set ring_margin_y     22.68
+set core_width        [expr {2 * $side_margin + 2 * $part_width + $channel_x}]
+set core_height       [expr {$strip_height + 2 * $part_height + $channel_y}]
+
+# Partitions by row and column, each pin edge towards a side margin
+set part_places {
+  u_part0 {0 0 R0}
+  u_part1 {1 0 MY}
+  u_part2 {0 1 MX}
+  u_part3 {1 1 R180}
+}
+set part_halo         2.0
+
+# SRAMs in the strip: weights in the middle beside the combine,
+# results at the east end beside the streamer and APB. Both face
+# south, into the strip's logic.
+set sram_places {
+  u_weights {middle R0}
+  u_results {east   R0}
+}
+set sram_gap          20.16
+set sram_halo         10.0
+
+# ---------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------
+set pin_layer_h       Metal3
+set pin_layer_v       Metal2
+set pin_spacing       2.0
+set camera_span       120.0
+set west_pins         {pix_*}
+set east_pins         {axis_* apb_*}
+set south_pins        {jtag_* test_mode scan_en scan_in* scan_out* clk rst_n}
+
+# ---------------------------------------------------------------
+# Layers and grid
+# ---------------------------------------------------------------
+set signal_layers     Metal2-TopMetal1
+set top_signal_layer  TopMetal1
+set supply_pin_layer  TopMetal2
+set rail_width        0.44
+set ring_width        6.0
+set ring_spacing      2.0
+set ring_offset       4.0
+set strap5_width      2.2
+set strap5_sram_pitch 30.24
+set top1_width        4.0
+set top1_pitch        75.6
+set top2_width        8.0
+set top2_pitch        120.0
+set tap_fractions     {0.25 0.5 0.75}
+set tap_length        20.0
+
+# ---------------------------------------------------------------
+# Placement and scan
+# ---------------------------------------------------------------
+set place_density     0.60
+set scan_chains       12
+set scan_first_chain  80
+set scan_chain_limit  250
+set scan_enable_port  scan_en
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+# The TAP's flip-flops stay out of the chains.
+set scan_exclude      {u_tap.*}
