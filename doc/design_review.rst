@@ -3,14 +3,13 @@ Thaw-HPE design review
 ==========================================
 
 The plan was given, with the requirements, to reviewers who had no part in
-it. Each of them worked
-concrete cases through it step by step: area and pin counts against the
-floorplan, timing budgets across boundaries and corners, the clock and power
-plans, and the design's own hazards in normal operation, at its limits, on
-errors and at mode changes. Only faults shown by a failing case were
-reported. A second review of the plan found four more cases, entered as S1
-to S4. Every fix below is in the specification or in *Thaw-HPE ports and
-registers*.
+it. Each of them worked concrete cases through it step by step: area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards in normal operation,
+at its limits, on errors and at mode changes. Only faults shown by a failing
+case were reported. A second review of the plan found four more cases,
+entered as S1 to S4. Every fix below is in the specification or in *Thaw-HPE
+ports and registers*.
 
 1 Findings
 ==========
