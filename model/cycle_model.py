@@ -339,7 +339,8 @@ def main(argv=None):
             print(f"partition {p.column}: no pair reuse seen")
             failed = True
             continue
-        print(f"partition {p.column} (offset {16 * p.column:2d}): pair deadline margin min {min(margins)} cycles")
+        print(f"partition {p.column} (offset {16 * p.column:2d}): pair deadline margin min {min(margins)} cycles, "
+              f"sideband budget {args.sideband + min(margins) - 1} cycles")
         failed |= min(margins) <= 0
 
     # frame's last pixel: pair 63 of line 127 at the camera, FRONT_CYCLES before the pins
