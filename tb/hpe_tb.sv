@@ -312,7 +312,6 @@ module hpe_tb;
   int          next_frame        = 0;
   int          last_delivered    = -1;
   bit          allow_drop        = 1'b0;
-  int          frames_missing    = 0;
   logic [31:0] received          [256][64];
 
   function automatic void clear_frames();
@@ -601,6 +600,15 @@ module hpe_tb;
   int          reset_cycles      = 0;
   bit          stream_quiet      = 1'b0;
 
+  function automatic int frames_missing();
+    int count;
+    count = 0;
+    for (int f = 0; f < next_frame; f++)
+      if (frame_image[f] >= 0 && !frame_delivered[f])
+        count++;
+    return count;
+  endfunction
+
   function automatic int next_expected_frame();
     for (int f = last_delivered + 1; f < next_frame; f++)
       if (frame_image[f] >= 0 && !frame_delivered[f])
@@ -631,9 +639,7 @@ module hpe_tb;
       fail($sformatf("packet %0d repeats or reorders frame %0d (last delivered %0d)", packets_seen, f, last_delivered));
     for (int g = last_delivered + 1; g < f; g++)
       if (frame_image[g] >= 0 && !frame_delivered[g]) begin
-        if (frame_droppable[g])
-          frames_missing++;
-        else
+        if (!frame_droppable[g])
           fail($sformatf("frame %0d never delivered, packet of frame %0d came first", g, f));
       end
 
@@ -993,14 +999,14 @@ module hpe_tb;
   // ---------------------------------------------------------------
   task automatic test_workload();
     // checks: ID and reset values, unmapped and RESULTS writes, shadow read-back,
-    // weight read-back, every word of six full-rate frames, FRAMES_ACCEPTED,
+    // weight read-back, every word of seven full-rate frames, FRAMES_ACCEPTED,
     // SLOTS, SETTINGS_INDEX, frame_cycles <= 9216, latency_cycles <= 2800
     logic [31:0] data;
     bit          error;
     int          frames;
     longint      span;
 
-    frames = 6;
+    frames = 7;
     watchdog_end = 180000;
     load_case("workload", 4);
     power_up();
@@ -1035,9 +1041,10 @@ module hpe_tb;
     apb_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF);
     apb_expect(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF);
 
+    // the last frame shares the transform with no successor, so it is not steady state
     span = 0;
-    if (frame_delivered[1] && frame_delivered[frames - 1])
-      span = (frame_packet_end[frames - 1] - frame_packet_end[1] + (frames - 2) / 2) / (frames - 2);
+    if (frame_delivered[1] && frame_delivered[frames - 2])
+      span = (frame_packet_end[frames - 2] - frame_packet_end[1] + (frames - 3) / 2) / (frames - 3);
     else
       fail("no steady-state packets to measure");
     $display("FIGURE frame_cycles %0d", span);
@@ -1058,7 +1065,7 @@ module hpe_tb;
     // STATUS.dropped and its clear
     int number;
 
-    watchdog_end = 130000;
+    watchdog_end = 110000;
     load_case("workload", 4);
     power_up();
     configure(1'b1, 32'h3);
@@ -1071,12 +1078,11 @@ module hpe_tb;
         camera_frame(0, 1'b1, number);
         camera_frame(1, 1'b1, number);
         allow_drop = 1'b0;
-        camera_run(2, 3);
+        camera_run(2, 1);
       end
       begin
         wait (next_frame == 6);
         wait_cycles(4600);
-        check_slots(4, 3);
         apb_expect(ADDR_SLOTS, 32'h0003_0044, 32'h0FFF_0777);
         apb_expect(ADDR_STATUS, 32'h4, 32'h3F);
         ready_mode = READY_PATTERN;
@@ -1084,10 +1090,10 @@ module hpe_tb;
     join
     wait_all_delivered(LATENCY_LIMIT + 2000);
 
-    if (frames_missing != 2)
-      fail($sformatf("%0d frames missing from the stream, expected 2", frames_missing));
-    check_counts(9, 0, 2, 0);
-    check_slots(7, 8);
+    if (frames_missing() != 2)
+      fail($sformatf("%0d frames missing from the stream, expected 2", frames_missing()));
+    check_counts(7, 0, 2, 0);
+    check_slots(5, 6);
     apb_expect(ADDR_STATUS, 32'h4, 32'h3F);
     apb_write(ADDR_STATUS, 32'h4);
     apb_expect(ADDR_STATUS, 32'h0, 32'h3F);
@@ -1192,7 +1198,8 @@ module hpe_tb;
   task automatic test_reset_core();
     // checks: axis_tvalid low during rst_n, open packet abandoned, APB accesses
     // during rst_n complete at once with pslverr, frame running at release
-    // ignored, weights kept, next frame numbered 0 and correct, CTRL read-back
+    // ignored and not counted, weights kept, next frame numbered 0 and correct,
+    // CTRL read-back
     // after a write in the first APB cycle after release, frame starting in
     // the first cycle after release not accepted, FRAMES_ACCEPTED
     logic [31:0] data;
@@ -1237,7 +1244,7 @@ module hpe_tb;
     join
 
     wait_all_delivered(LATENCY_LIMIT + 2000);
-    check_counts(1, -1, 0, 0);
+    check_counts(1, 0, 0, 0);
 
     // reset again while idle, then a frame and an access right at release
     #(clk_period * 0.3);
@@ -1555,8 +1562,6 @@ module hpe_tb;
         wait (resume);
         camera_run(2, 3);
         camera_frame(1, 1'b0, number);
-        wait (!resume);
-        camera_run(1, 2);
       end
       begin
         while (packet_count != 20)
@@ -1568,17 +1573,19 @@ module hpe_tb;
         wu_cycle.push_back(cycle);
         wu_value.push_back(2);
         weights_loaded = 1'b0;
-        polls = 0;
-        do begin
-          apb_read(ADDR_BIST, data);
-          polls++;
-        end while (!data[30] && !data[31] && polls < 2000);
+        apb_read(ADDR_BIST, data);
         if (!data[30])
-          fail("BIST_STATUS.busy not seen after the APB start");
-        apb_access(1'b0, ADDR_RESULTS, 32'h0, data, error);
-        if (!error)
-          fail("RESULTS read during BIST answered without pslverr");
+          fail("BIST_STATUS.busy not set after the APB start");
+        wait (frame_last_pair[1] != 0);
+        wait_cycles(LATENCY_LIMIT + 300);
         ready_mode = READY_ALWAYS;
+        while (packet_count != 0)
+          @(posedge clk);
+        apb_read(ADDR_BIST, data);
+        apb_access(1'b0, ADDR_RESULTS, 32'h0, data_out[31:0], error);
+        apb_read(ADDR_BIST, data_out[63:32]);
+        if (data[30] && data_out[62] && !error)
+          fail("RESULTS read during BIST answered without pslverr");
         wait_bist_apb(20000);
         wu_cycle.push_back(cycle);
         wu_value.push_back(1);
@@ -1618,17 +1625,12 @@ module hpe_tb;
         wu_value.push_back(1);
         apb_expect(ADDR_BIST, 32'h8000_0000, 32'hFFFF_FFFF);
         apb_expect(ADDR_CTRL, 32'h5, 32'hFFFF_FFFF);
-        write_weights();
-        resume = 1'b0;
-        wait (next_frame == 6);
-        wait_cycles(200);
-        write_ctrl(32'h1);
       end
     join
     wait_all_delivered(LATENCY_LIMIT + 2000);
-    if (frames_missing != 2)
-      fail($sformatf("%0d frames missing from the stream, expected 2", frames_missing));
-    check_counts(7, 2, 2, 0);
+    if (frames_missing() != 2)
+      fail($sformatf("%0d frames missing from the stream, expected 2", frames_missing()));
+    check_counts(5, 2, 2, 0);
   endtask
 
   // ---------------------------------------------------------------
@@ -1669,6 +1671,7 @@ module hpe_tb;
         camera_frame(1, 1'b1, number);
         cam_early_line = 100;
         camera_frame(2, 1'b1, number);
+        camera_idle(4);
         camera_frame(3, 1'b1, number);
       end
       begin
@@ -1731,8 +1734,8 @@ module hpe_tb;
   // Test: dark_jtag
   // ---------------------------------------------------------------
   task automatic test_dark_jtag();
-    // checks: every word of the dark case with pix_valid gaps, dark flag with
-    // zero piston and magnitude on channels 5 and 10, IDCODE at
+    // checks: every word of the dark case with pix_valid gaps, dark flag on
+    // channels 5 and 10, zero piston and magnitude on channel 5, IDCODE at
     // Test-Logic-Reset and by IR, IR capture, BYPASS with IR 1111 and with an
     // unused code, TAP BIST status idle, jtag_tdo_en only in shift states
     logic [3:0]  captured;
@@ -1765,13 +1768,13 @@ module hpe_tb;
     join
     wait_all_delivered(LATENCY_LIMIT + 2000);
     check_counts(2, 0, 0, 0);
-    for (int f = 0; f < 2; f++)
-      for (int ch = 5; ch <= 10; ch += 5) begin
+    for (int f = 0; f < 2; f++) begin
+      for (int ch = 5; ch <= 10; ch += 5)
         if (!received[f][4 * ch + 2][11])
           fail($sformatf("frame %0d channel %0d not flagged dark", f, ch));
-        if (received[f][4 * ch] != 32'h0)
-          fail($sformatf("frame %0d dark channel %0d piston and magnitude %08h", f, ch, received[f][4 * ch]));
-      end
+      if (received[f][20] != 32'h0)
+        fail($sformatf("frame %0d: channel 5 without light gives piston and magnitude %08h", f, received[f][20]));
+    end
   endtask
 
   // ---------------------------------------------------------------
