@@ -266,13 +266,11 @@ filler word is 0.
 5.2 Slots and counts
 --------------------
 
-An accepted frame takes slot ``TAKEN mod 4`` at its start if
-``TAKEN - SENT < 4``, and ``TAKEN`` increments. Its 16 records are written in
-the order the combine finishes them, and ``COMPLETED`` increments when all 64
-words are written. ``SENT`` increments when word 63 of its packet has been
-accepted, which frees the slot. On APB, software reads a completed slot from
-``SLOTS`` and then its words from ``RESULTS``. The last completed slot is
-``(COMPLETED - 1) mod 4``.
+The slot counts in ``SLOTS`` follow the rules of the specification, section
+4.6. ``SENT`` counts packets whose word 63 has been accepted, which frees
+their slots. On APB, software reads ``SLOTS`` and then the words of a
+completed slot from ``RESULTS``. The last completed slot is
+``(COMPLETED - 1) mod 4``, and its frame number is in ``SLOTS`` [27:16].
 
 6 Results stream
 ================

@@ -477,12 +477,12 @@ The sideband computes ``m`` and the peak on the column pass output as it
 leaves the transform. After ``column_done`` it has exclusive use of the
 pair. It reads the crop, runs pass 1 through ``ifft8`` and writes the
 results back in place over the crop's own bins, then runs pass 2, with a
-bank read latency of four cycles. It then raises ``fld_request``. When the
-top pulses ``fld_grant``, beat 0 appears on ``fld_valid`` exactly three
-cycles after the cycle in which ``fld_grant`` is high, followed by the other
-68 beats without a gap. ``fld_request`` stays high until beat 0 is sent. The
-top must not take it as a new request in the two cycles after its grant. The
-pair is released (``sideband_done``) when the last beat has left.
+bank read latency of four cycles. It then raises ``fld_request`` and, on
+``fld_grant``, sends the 69 beats of the field stream at a fixed delay after
+the grant (*Thaw-HPE ports and registers*, section 3). ``fld_request`` stays
+high until beat 0 is sent, so the top must not take it as a new request in
+the two cycles after its grant. The pair is released (``sideband_done``)
+when the last beat has left.
 
 The top grants ``u_part0`` with ``u_part1`` on the two lanes, then ``u_part2``
 with ``u_part3``, in window order, once both fields of a group are ready and
@@ -567,7 +567,9 @@ Port B of ``u_results`` (``B_CLK`` and ``B_BIST_CLK``, one net) is driven by
 a glitch-free clock multiplexer, ``u_portb_clock``, with ``apb_pclk``
 selected in ``func`` and ``clk`` in ``mbist``. It is switched only after port
 B has been blocked, and the ``mbist`` constraints hold its select by case
-analysis. ``A_CLK`` and ``A_BIST_CLK`` are one net on every macro.
+analysis. ``A_CLK`` and ``A_BIST_CLK`` are one net on every macro. Every
+macro has its delay selects (``A_DLY``, ``B_DLY``) tied to 1 and its bit
+masks, functional and BIST, all ones.
 
 5.2 Clock gating
 ----------------
@@ -614,20 +616,20 @@ transfer while the logic behind it is in reset.
 ================  ===============================================================================
 Reset             Effect of this reset alone
 ================  ===============================================================================
-``rst_n``         Every ``clk`` register is reset: framer, partitions, combine, counters,
-                  control and settings registers, slot counts and streamer. SRAM contents are
-                  kept. An open packet is abandoned and ``axis_tvalid`` drops.
-                  ``CTRL.weight_update`` is set. The APB side answers every access at once
-                  with ``apb_pslverr`` while the reset lasts and until the handshake is idle
-                  again. The TAP is not affected. After the release the framer waits for
-                  ``pix_frame`` low.
+``rst_n``         Every ``clk`` register is reset: framer, partitions, combine, CORDIC, tilt,
+                  counters, control and settings registers, slot counts and streamer. SRAM
+                  contents are kept and ``CTRL.weight_update`` is set. The APB side sees the
+                  reset through a synchronizer and refuses accesses. The TAP is not affected.
+                  After the release the framer waits for ``pix_frame`` low.
 ``apb_presetn``   The APB side is reset (bridge state and synchronized counts). The ``clk``
                   registers keep their values. A request already seen by the ``clk`` side
                   completes there with its own address and data, and its acknowledge is
-                  dropped. After the release accesses give ``apb_pslverr`` until the ``clk``
-                  side's acknowledge is low.
+                  dropped.
 ``jtag_trst_n``   Only the TAP is reset. A BIST already started continues.
 ================  ===============================================================================
+
+The outcome at the ports, during each reset and at the first access after
+it, is given in *Thaw-HPE ports and registers*, section 7.3.
 
 6 Modes, scan and BIST
 ======================
