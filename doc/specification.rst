@@ -495,18 +495,19 @@ A window's pair is written again by the row pass of the window two
 intervals later. The column pass, sideband and field stream of window k must
 therefore end before the first row write of window k+2, about 2,350 cycles
 after window k+1's interval starts. The cycle model gives the minimum
-margins below, including the wait for the lane group, with an assumed
-sideband time of 300 cycles from ``column_done`` to the end of the field
-stream (an estimate).
+margins below with an assumed sideband time of 300 cycles from
+``column_done`` to the end of the field stream (an estimate), including the
+wait for the lane group. The budget is the longest sideband time that still
+meets the deadline.
 
-=============  ===============  ======================
-Partition      Pixel offset     Minimum margin
-=============  ===============  ======================
-``u_part0``    0                162 cycles
-``u_part1``    16               178 cycles
-``u_part2``    32               122 cycles
-``u_part3``    48               138 cycles
-=============  ===============  ======================
+=============  ============  ==============  ================
+Partition      Pixel offset  Minimum margin  Sideband budget
+=============  ============  ==============  ================
+``u_part0``    0             162 cycles      461 cycles
+``u_part1``    16            178 cycles      477 cycles
+``u_part2``    32            122 cycles      421 cycles
+``u_part3``    48            138 cycles      437 cycles
+=============  ============  ==============  ================
 
 4.6 Result store and stream
 ---------------------------
