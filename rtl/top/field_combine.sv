@@ -415,10 +415,11 @@ module field_combine (
   // Checks
   // ---------------------------------------------------------------
 
-  // Both lanes of a group must stream in step
-  assert property (@(posedge clk) disable iff (!rst_n) (lane_busy == 2'b11) |-> (lane_valid[0] == lane_valid[1]));
-
-  // A new stream must never overwrite a record that is still waiting
-  assert property (@(posedge clk) disable iff (!rst_n) stream_end |-> (result_valid == 2'b00));
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert ((lane_busy != 2'b11) || (lane_valid[0] == lane_valid[1])) else $error("lanes out of step");
+      assert (!stream_end || (result_valid == 2'b00)) else $error("stream ended over a waiting record");
+    end
+  end
 
 endmodule

@@ -280,10 +280,11 @@ module result_store (
   // Checks
   // ---------------------------------------------------------------
 
-  // Every record belongs to an accepted frame
-  assert property (@(posedge clk) disable iff (!rst_n) rec_start |-> (frame_count != 3'd0));
-
-  // A record is never started while the previous one is being written
-  assert property (@(posedge clk) disable iff (!rst_n) rec_start |-> !record_active);
+  always @(posedge clk) begin
+    if (rst_n && rec_start) begin
+      assert (frame_count != 3'd0) else $error("record with no accepted frame");
+      assert (!record_active) else $error("record started while another is written");
+    end
+  end
 
 endmodule
