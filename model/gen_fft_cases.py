@@ -94,13 +94,17 @@ def random_block(rng, size, kind):
         block = [(0, 0)] * size
         block[rng.randrange(size)] = (rng.choice(FULL), rng.choice(FULL))
         return block
+    if kind == "periodic":
+        period = rng.choice([p for p in (2, 4, 8, 16, 32) if p <= size])
+        pattern = [(rng.choice(FULL), rng.choice(FULL)) for _ in range(period)]
+        return [pattern[n % period] for n in range(size)]
     if kind == "zero":
         return [(0, 0)] * size
     raise ValueError(kind)
 
 
 KINDS = ("uniform", "uniform", "uniform", "extreme", "extreme", "alternate",
-         "pixels", "small", "impulse", "zero")
+         "pixels", "small", "impulse", "periodic", "zero")
 
 
 def random_gap(rng, longest):
@@ -112,6 +116,132 @@ def random_gap(rng, longest):
     if choice < 0.9:
         return rng.randint(6, longest // 3)
     return rng.randint(longest // 3 + 1, longest)
+
+
+# ---------------------------------------------------------------
+# Saturation and wrap coverage
+# ---------------------------------------------------------------
+
+# Both transforms are run again stage by stage to note where a result
+# leaves its width. Each result is compared with the reference model, so
+# these copies cannot drift from it.
+
+FFT32_EVENTS = {(s, kind, side) for s in range(3) for kind in ("k0", "k8", "twiddle")
+                for side in ("high", "low") if kind == "twiddle" or side == "high"}
+FFT32_EVENTS |= {(3, "k0", "high"), (3, "k8", "high"), (4, "k0", "high")}
+
+IFFT8_EVENTS = {(0, "wrap", "any")} | {(2, kind, side) for kind in ("sum", "difference")
+                                       for side in ("high", "low")}
+
+
+def note_saturation(events, stage, kind, values):
+    for value in values:
+        if value > 32767:
+            events.add((stage, kind, "high"))
+        if value < -32768:
+            events.add((stage, kind, "low"))
+
+
+def fft32_events(block, width):
+    tw_re, tw_im = hpe_model.twiddles(width)
+    rnd = hpe_model.rnd
+    sat16 = hpe_model.sat16
+    data = list(block)
+    events = set()
+    for s in range(5):
+        h = 16 >> s
+        out = []
+        for base in range(0, 32, 2 * h):
+            sums = []
+            diffs = []
+            for j in range(h):
+                a_re, a_im = data[base + j]
+                b_re, b_im = data[base + j + h]
+                sums.append((rnd(a_re + b_re, 1), rnd(a_im + b_im, 1)))
+                d_re = a_re - b_re
+                d_im = a_im - b_im
+                k = j << s
+                if k == 0:
+                    kind, diff = "k0", (rnd(d_re, 1), rnd(d_im, 1))
+                elif k == 8:
+                    kind, diff = "k8", (rnd(d_im, 1), rnd(-d_re, 1))
+                else:
+                    kind, diff = "twiddle", (rnd(d_re * tw_re[k] - d_im * tw_im[k], width),
+                                             rnd(d_re * tw_im[k] + d_im * tw_re[k], width))
+                note_saturation(events, s, kind, diff)
+                diffs.append((sat16(diff[0]), sat16(diff[1])))
+            out.extend(sums)
+            out.extend(diffs)
+        data = out
+    if data != hpe_model.fft32(block, width):
+        raise SystemExit("fft32 coverage copy differs from the reference model")
+    return events
+
+
+def ifft8_events(block, width):
+    c8 = hpe_model.twiddles(width)[0][4]
+    rnd = hpe_model.rnd
+    data = list(block)
+    events = set()
+    for s, bits in ((0, 17), (1, 18)):
+        h = 4 >> s
+        out = []
+        for base in range(0, 8, 2 * h):
+            sums = []
+            diffs = []
+            for j in range(h):
+                a_re, a_im = data[base + j]
+                b_re, b_im = data[base + j + h]
+                sums.append((a_re + b_re, a_im + b_im))
+                d_re = a_re - b_re
+                d_im = a_im - b_im
+                k = j << s
+                if k == 0:
+                    diffs.append((d_re, d_im))
+                elif k == 2:
+                    diffs.append((-d_im, d_re))
+                elif k == 1:
+                    diffs.append((rnd(d_re * c8 - d_im * c8, width - 1),
+                                  rnd(d_re * c8 + d_im * c8, width - 1)))
+                else:
+                    diffs.append((rnd(-d_re * c8 - d_im * c8, width - 1),
+                                  rnd(d_re * c8 - d_im * c8, width - 1)))
+            out.extend(sums)
+            out.extend(diffs)
+        wrapped = [(hpe_model.wrap(re, bits), hpe_model.wrap(im, bits)) for re, im in out]
+        if wrapped != out:
+            events.add((s, "wrap", "any"))
+        data = wrapped
+
+    result = []
+    for base in range(0, 8, 2):
+        a_re, a_im = data[base]
+        b_re, b_im = data[base + 1]
+        total = (rnd(a_re + b_re, 1), rnd(a_im + b_im, 1))
+        difference = (rnd(a_re - b_re, 1), rnd(a_im - b_im, 1))
+        note_saturation(events, 2, "sum", total)
+        note_saturation(events, 2, "difference", difference)
+        result.append(tuple(hpe_model.sat16(value) for value in total))
+        result.append(tuple(hpe_model.sat16(value) for value in difference))
+    if result != hpe_model.ifft8_pass(block, width):
+        raise SystemExit("ifft8 coverage copy differs from the reference model")
+    return events
+
+
+def directed_blocks(rng, size, events_of, wanted, width, tries=20000):
+    found = []
+    covered = set()
+    for _ in range(tries):
+        if wanted <= covered:
+            break
+        block = random_block(rng, size, rng.choice(("extreme", "impulse", "periodic")))
+        new = events_of(block, width) & (wanted - covered)
+        if new:
+            found.append(block)
+            covered |= new
+    if not wanted <= covered:
+        raise SystemExit(f"no block found for {sorted(wanted - covered)}")
+    return found
 
 
 # ---------------------------------------------------------------
@@ -134,16 +264,26 @@ def expected_word(end, tag, index, re, im):
 
 def write_case(folder, name, transform, size, blocks, seed, width, longest):
     rng = random.Random(seed)
+    events_of, wanted = {32: (fft32_events, FFT32_EVENTS), 8: (ifft8_events, IFFT8_EVENTS)}[size]
+
+    contents = []
+    covered = set()
+    for number in range(blocks):
+        kind = KINDS[number % len(KINDS)] if number < len(KINDS) else rng.choice(KINDS)
+        contents.append(random_block(rng, size, kind))
+        covered |= events_of(contents[-1], width)
+
+    # Blocks that reach the saturation and wrap cases the random ones missed
+    directed = directed_blocks(rng, size, events_of, wanted - covered, width)
+    contents.extend(directed)
+
+    # Three blocks back to back open every case, then random gaps
     stimulus = []
     expected = []
-
-    # Three blocks back to back open every case, then random gaps.
-    for number in range(blocks):
+    for number, block in enumerate(contents):
         gap = 0 if number < 3 else random_gap(rng, longest)
         stimulus.extend(stimulus_word(0, 0, 0, 0, 0, 0) for _ in range(gap))
 
-        kind = KINDS[number % len(KINDS)] if number < len(KINDS) else rng.choice(KINDS)
-        block = random_block(rng, size, kind)
         tag = rng.randrange(1 << TAG_WIDTH)
         for n, (re, im) in enumerate(block):
             stimulus.append(stimulus_word(0, 1, int(n == 0), tag, re, im))
@@ -160,6 +300,7 @@ def write_case(folder, name, transform, size, blocks, seed, width, longest):
         path = os.path.join(folder, f"{name}_{suffix}.hex")
         with open(path, "w") as handle:
             handle.write("\n".join(lines) + "\n")
+    print(f"{folder}/{name}: {len(contents)} blocks, {len(directed)} of them directed")
 
 
 def main():
