@@ -730,6 +730,7 @@ module hpe_top #(
   reg_file u_regs (
     .clk               (clk),
     .rst_n             (clk_rst_n),
+    .test_mode         (test_mode),
     .reg_request       (reg_request),
     .reg_write         (reg_write),
     .reg_address       (reg_address),

@@ -5,6 +5,7 @@
 module reg_file (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // Access from the APB crossing
   input  logic         reg_request,
@@ -119,32 +120,71 @@ module reg_file (
   // ---------------------------------------------------------------
   // Shadow and committed settings
   // ---------------------------------------------------------------
+  // Each register group runs on its own gated clock, loaded on every
+  // edge it sees, so no group needs a load multiplexer.
+  logic         region_write;
+  logic         region_clk;
   logic [19:0]  region_shadow;
+  logic [15:0]  carrier_write;
+  logic [15:0]  carrier_clk;
   logic [159:0] carrier_shadow;
   logic         commit_now;
+  logic         commit_clk;
 
-  assign commit_now = frame_accepted && commit_pending;
+  assign region_write = register_write && (word == ADDR_REGION);
+  assign commit_now   = frame_accepted && commit_pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_region_gate (
+    .clk       (clk),
+    .enable    (region_write),
+    .test_mode (test_mode),
+    .gated_clk (region_clk)
+  );
+
+  always_ff @(posedge region_clk or negedge rst_n) begin
     if (!rst_n) begin
-      region_shadow  <= REGION_RESET;
-      carrier_shadow <= {16{CARRIER_RESET}};
+      region_shadow <= REGION_RESET;
     end else begin
-      if (register_write && (word == ADDR_REGION)) begin
-        region_shadow <= reg_write_data[19:0];
-      end
-      if (register_write && carrier_access) begin
-        carrier_shadow[10*carrier_channel +: 10] <= reg_write_data[9:0];
-      end
+      region_shadow <= reg_write_data[19:0];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  for (genvar channel = 0; channel < 16; channel++) begin : g_carrier
+    assign carrier_write[channel] = register_write && carrier_access && (carrier_channel == channel);
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (carrier_write[channel]),
+      .test_mode (test_mode),
+      .gated_clk (carrier_clk[channel])
+    );
+
+    logic [9:0] value;
+
+    always_ff @(posedge carrier_clk[channel] or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= CARRIER_RESET;
+      end else begin
+        value <= reg_write_data[9:0];
+      end
+    end
+
+    assign carrier_shadow[10*channel +: 10] = value;
+  end
+
+  clock_gate u_commit_gate (
+    .clk       (clk),
+    .enable    (commit_now),
+    .test_mode (test_mode),
+    .gated_clk (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge rst_n) begin
     if (!rst_n) begin
       region         <= REGION_RESET;
       carriers       <= {16{CARRIER_RESET}};
       settings_index <= 1'b0;
-    end else if (commit_now) begin
+    end else begin
       region         <= region_shadow;
       carriers       <= carrier_shadow;
       settings_index <= !settings_index;
@@ -156,42 +196,46 @@ module reg_file (
   // ---------------------------------------------------------------
   logic [3:0]  status_sticky;
   logic [3:0]  status_clear;
-  logic [31:0] frames_accepted;
-  logic [31:0] frames_refused;
-  logic [31:0] frames_dropped;
-  logic [31:0] frame_errors;
+  logic [3:0]  events;
+  logic [3:0]  counter_clk;
+  logic [31:0] counters [4];
 
   assign status_clear = (register_write && (word == ADDR_STATUS)) ? reg_write_data[3:0] : 4'b0000;
+  assign events       = {extra_line, frame_dropped, frame_refused, frame_error};
 
   // A new event wins over a clear in the same cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_sticky <= '0;
     end else begin
-      status_sticky <= (status_sticky & ~status_clear) | {extra_line, frame_dropped, frame_refused, frame_error};
+      status_sticky <= (status_sticky & ~status_clear) | events;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frames_accepted <= '0;
-      frames_refused  <= '0;
-      frames_dropped  <= '0;
-      frame_errors    <= '0;
-    end else begin
-      if (frame_accepted) begin
-        frames_accepted <= frames_accepted + 32'd1;
-      end
-      if (frame_refused) begin
-        frames_refused <= frames_refused + 32'd1;
-      end
-      if (frame_dropped) begin
-        frames_dropped <= frames_dropped + 32'd1;
-      end
-      if (frame_error) begin
-        frame_errors <= frame_errors + 32'd1;
+  // Counters in register order: accepted, refused, dropped, errors
+  logic [3:0] count_events;
+
+  assign count_events = {frame_error, frame_dropped, frame_refused, frame_accepted};
+
+  for (genvar index = 0; index < 4; index++) begin : g_counter
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (count_events[index]),
+      .test_mode (test_mode),
+      .gated_clk (counter_clk[index])
+    );
+
+    logic [31:0] count;
+
+    always_ff @(posedge counter_clk[index] or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= count + 32'd1;
       end
     end
+
+    assign counters[index] = count;
   end
 
   // ---------------------------------------------------------------
@@ -208,10 +252,10 @@ module reg_file (
         ADDR_ID:       register_value = ID_VALUE;
         ADDR_CTRL:     register_value[2:0] = {weight_update, commit_pending, ctrl_enable};
         ADDR_STATUS:   register_value[5:0] = {(|bist_fail), bist_done, status_sticky};
-        ADDR_ACCEPTED: register_value = frames_accepted;
-        ADDR_REFUSED:  register_value = frames_refused;
-        ADDR_DROPPED:  register_value = frames_dropped;
-        ADDR_ERRORS:   register_value = frame_errors;
+        ADDR_ACCEPTED: register_value = counters[0];
+        ADDR_REFUSED:  register_value = counters[1];
+        ADDR_DROPPED:  register_value = counters[2];
+        ADDR_ERRORS:   register_value = counters[3];
         ADDR_SLOTS:    register_value = {4'b0, last_frame, 5'b0, slot_sent, 1'b0, slot_taken, 1'b0, slot_completed};
         ADDR_BIST:     register_value = {bist_done, bist_busy, 12'b0, bist_fail};
         ADDR_INDEX:    register_value[0] = settings_index;
@@ -224,31 +268,61 @@ module reg_file (
   // ---------------------------------------------------------------
   // Acknowledge and weights forwarding
   // ---------------------------------------------------------------
-  // reg_read_data changes only with reg_ack, so the bridge can sample it
-  // on apb_pclk after the acknowledge has crossed.
+  logic host_start;
+  logic host_clk;
+  logic read_load;
+  logic read_clk;
+
+  assign host_start = reg_request && weights_access;
+  assign read_load  = (reg_request && !weights_access) || (host_request && host_ack);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_ack         <= 1'b0;
-      reg_read_data   <= '0;
-      host_request    <= 1'b0;
+      reg_ack      <= 1'b0;
+      host_request <= 1'b0;
+    end else begin
+      reg_ack <= read_load;
+      if (host_start) begin
+        host_request <= 1'b1;
+      end else if (host_ack) begin
+        host_request <= 1'b0;
+      end
+    end
+  end
+
+  clock_gate u_host_gate (
+    .clk       (clk),
+    .enable    (host_start),
+    .test_mode (test_mode),
+    .gated_clk (host_clk)
+  );
+
+  always_ff @(posedge host_clk or negedge rst_n) begin
+    if (!rst_n) begin
       host_write      <= 1'b0;
       host_address    <= '0;
       host_write_data <= '0;
     end else begin
-      reg_ack <= 1'b0;
-      if (reg_request && weights_access) begin
-        host_request    <= 1'b1;
-        host_write      <= reg_write;
-        host_address    <= reg_address[10:2];
-        host_write_data <= reg_write_data;
-      end else if (reg_request) begin
-        reg_ack       <= 1'b1;
-        reg_read_data <= register_value;
-      end else if (host_request && host_ack) begin
-        host_request  <= 1'b0;
-        reg_ack       <= 1'b1;
-        reg_read_data <= host_read_data;
-      end
+      host_write      <= reg_write;
+      host_address    <= reg_address[10:2];
+      host_write_data <= reg_write_data;
+    end
+  end
+
+  // reg_read_data changes only with reg_ack, so the bridge can sample it
+  // on apb_pclk after the acknowledge has crossed.
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_load),
+    .test_mode (test_mode),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_read_data <= '0;
+    end else begin
+      reg_read_data <= weights_access ? host_read_data : register_value;
     end
   end
 

@@ -117,6 +117,7 @@ module apb_reg_tb;
   reg_file u_regs (
     .clk               (clk),
     .rst_n             (clk_rst_n),
+    .test_mode         (1'b0),
     .reg_request       (reg_request),
     .reg_write         (reg_write),
     .reg_address       (reg_address),
