@@ -30,12 +30,19 @@ module complex_multiply #(
 
   // Three real products instead of four: re = c(x + y) - y(c + s) and
   // im = c(x + y) + x(s - c), exact in integers, so rounding is unchanged.
+  // Coefficients have magnitude at most 2^(COEFF_WIDTH-2) in each part and
+  // |c +- s| < 2^(COEFF_WIDTH-1), so the coefficient sums keep COEFF_WIDTH.
   logic signed [DATA_WIDTH-1:0]  x_q;
   logic signed [DATA_WIDTH-1:0]  y_q;
   logic signed [DATA_WIDTH:0]    x_plus_y_q;
   logic signed [COEFF_WIDTH-1:0] c_q;
-  logic signed [COEFF_WIDTH:0]   c_plus_s_q;
-  logic signed [COEFF_WIDTH:0]   s_minus_c_q;
+  logic signed [COEFF_WIDTH-1:0] c_plus_s_q;
+  logic signed [COEFF_WIDTH-1:0] s_minus_c_q;
+  logic signed [COEFF_WIDTH:0]   c_plus_s;
+  logic signed [COEFF_WIDTH:0]   s_minus_c;
+
+  assign c_plus_s  = (COEFF_WIDTH+1)'(coeff_re) + (COEFF_WIDTH+1)'(coeff_im);
+  assign s_minus_c = (COEFF_WIDTH+1)'(coeff_im) - (COEFF_WIDTH+1)'(coeff_re);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,8 +57,8 @@ module complex_multiply #(
       y_q         <= data_im;
       x_plus_y_q  <= (DATA_WIDTH+1)'(data_re) + (DATA_WIDTH+1)'(data_im);
       c_q         <= coeff_re;
-      c_plus_s_q  <= (COEFF_WIDTH+1)'(coeff_re) + (COEFF_WIDTH+1)'(coeff_im);
-      s_minus_c_q <= (COEFF_WIDTH+1)'(coeff_im) - (COEFF_WIDTH+1)'(coeff_re);
+      c_plus_s_q  <= c_plus_s[COEFF_WIDTH-1:0];
+      s_minus_c_q <= s_minus_c[COEFF_WIDTH-1:0];
     end
   end
 
@@ -98,6 +105,14 @@ module complex_multiply #(
       product_im <= saturate(shifted_im);
     end
   end
+
+  // ---------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    c_plus_s[COEFF_WIDTH] == c_plus_s[COEFF_WIDTH-1] && s_minus_c[COEFF_WIDTH] == s_minus_c[COEFF_WIDTH-1])
+    else $error("complex_multiply: coefficient sum out of range");
 
   function automatic logic signed [OUT_WIDTH-1:0] saturate(input logic signed [SHIFTED_WIDTH-1:0] value);
     if (value > SHIFTED_WIDTH'(OUT_MAX)) begin
