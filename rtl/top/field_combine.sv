@@ -70,11 +70,7 @@ module field_combine (
       in_request <= fld_request;
       in_valid   <= fld_valid;
       in_last    <= fld_last;
-      for (int c = 0; c < 4; c++) begin
-        if (fld_valid[c]) begin
-          in_data[32*c +: 32] <= fld_data[32*c +: 32];
-        end
-      end
+      in_data    <= fld_data;
     end
   end
 
@@ -164,7 +160,6 @@ module field_combine (
   logic        host_issue;
   logic        host_stage1;
   logic        host_wait_low;
-  logic        read_issued;
   logic [31:0] weight_word;
 
   assign combine_read = lane_valid[0] & ~beat[6];
@@ -180,11 +175,9 @@ module field_combine (
       host_stage1   <= 1'b0;
       host_ack      <= 1'b0;
       host_wait_low <= 1'b0;
-      read_issued   <= 1'b0;
     end else begin
       host_stage1 <= host_issue;
       host_ack    <= host_stage1;
-      read_issued <= combine_read | (host_issue & ~host_write);
       if (host_ack & host_request) begin
         host_wait_low <= 1'b1;
       end else if (!host_request) begin
@@ -193,11 +186,12 @@ module field_combine (
     end
   end
 
-  // Macro output lands here with no logic ahead
+  // Macro output lands here with no logic ahead. The macro holds its
+  // output between reads, so the register loads on every cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       weight_word <= '0;
-    end else if (read_issued) begin
+    end else begin
       weight_word <= weights_read_data;
     end
   end
@@ -263,8 +257,6 @@ module field_combine (
       .sample_load      (lane_valid[k]),
       .sample           (lane_sample),
       .weight           (weight_word[16*k +: 16]),
-      .multiply_valid   (stage_valid[1]),
-      .product_valid    (stage_valid[2]),
       .accumulate_valid (stage_valid[3]),
       .accumulate_first (stage_first[3]),
       .accumulate_last  (stage_last[3]),

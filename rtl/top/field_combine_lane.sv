@@ -9,8 +9,6 @@ module field_combine_lane (
   input  logic        sample_load,
   input  logic [31:0] sample,
   input  logic [15:0] weight,
-  input  logic        multiply_valid,
-  input  logic        product_valid,
   input  logic        accumulate_valid,
   input  logic        accumulate_first,
   input  logic        accumulate_last,
@@ -64,7 +62,7 @@ module field_combine_lane (
       re_high_product <= '0;
       im_low_product  <= '0;
       im_high_product <= '0;
-    end else if (multiply_valid) begin
+    end else begin
       re_low_product  <= weight_signed * re_low;
       re_high_product <= weight_signed * re_high;
       im_low_product  <= weight_signed * im_low;
@@ -83,7 +81,7 @@ module field_combine_lane (
     if (!rst_n) begin
       re_product <= '0;
       im_product <= '0;
-    end else if (product_valid) begin
+    end else begin
       re_product <= (32'(re_high_product) <<< 8) + 32'(re_low_product);
       im_product <= (32'(im_high_product) <<< 8) + 32'(im_low_product);
     end
@@ -92,6 +90,9 @@ module field_combine_lane (
   // ---------------------------------------------------------------
   // Accumulators
   // ---------------------------------------------------------------
+
+  // The stages load on every cycle of the gated clock. Values between
+  // streams are never used, because the first beat restarts the sum.
 
   logic signed [37:0] re_sum;
   logic signed [37:0] im_sum;
@@ -107,10 +108,10 @@ module field_combine_lane (
       im_sum <= '0;
       sum_re <= '0;
       sum_im <= '0;
-    end else if (accumulate_valid) begin
+    end else begin
       re_sum <= re_sum_next;
       im_sum <= im_sum_next;
-      if (accumulate_last) begin
+      if (accumulate_valid & accumulate_last) begin
         sum_re <= re_sum_next[37:16];
         sum_im <= im_sum_next[37:16];
       end

@@ -52,6 +52,9 @@ module phase_cordic (
   // Pre-rotation into the right half plane
   // ---------------------------------------------------------------
 
+  // The stages load on every cycle of the gated clock and only the valid
+  // bits say which hold a vector.
+
   logic signed [23:0] x_stage    [STAGES+1];
   logic signed [23:0] y_stage    [STAGES+1];
   logic        [15:0] z_stage    [STAGES+1];
@@ -69,7 +72,7 @@ module phase_cordic (
       y_stage[0]    <= '0;
       z_stage[0]    <= '0;
       zero_stage[0] <= 1'b0;
-    end else if (in_valid) begin
+    end else begin
       zero_stage[0] <= (in_x == 22'd0) & (in_y == 22'd0);
       if (!x_in[23]) begin
         x_stage[0] <= x_in;
@@ -129,7 +132,7 @@ module phase_cordic (
         y_stage[s]    <= '0;
         z_stage[s]    <= '0;
         zero_stage[s] <= 1'b0;
-      end else if (stage_valid[s-1]) begin
+      end else begin
         x_stage[s]    <= x_next;
         y_stage[s]    <= y_next;
         z_stage[s]    <= z_next;
