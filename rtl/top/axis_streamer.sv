@@ -25,28 +25,30 @@ module axis_streamer (
   input  logic        bist_flush
 );
 
-  localparam logic [1:0] DEPTH = 2'd3;
+  localparam logic [2:0] DEPTH = 3'd4;
 
   // ---------------------------------------------------------------
   // Prefetch buffer state
   // ---------------------------------------------------------------
 
-  logic [31:0] buffer [3];
+  logic [31:0] buffer [4];
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
-  logic [1:0]  count;
+  logic [2:0]  count;
   logic        took;
   logic [1:0]  in_flight;
   logic        flush_drop;
 
   logic [1:0]  head;
-  logic [1:0]  available;
+  logic [2:0]  available;
   logic        push;
 
   // The word loaded into the output last cycle leaves the buffer a cycle
-  // late, so axis_tready reaches only the output stage's flip-flops.
-  assign head      = took ? ((read_pointer == DEPTH - 2'd1) ? 2'd0 : read_pointer + 2'd1) : read_pointer;
-  assign available = count - 2'(took);
+  // late, so axis_tready reaches only the output stage's flip-flops. The
+  // read credit cannot see the current cycle's take, so four entries are
+  // needed to keep one word a cycle across the three-cycle SRAM read.
+  assign head      = took ? (read_pointer + 2'd1) : read_pointer;
+  assign available = count - 3'(took);
   assign push      = stream_read_valid & ~flush_drop & ~bist_flush;
 
   // ---------------------------------------------------------------
@@ -61,9 +63,9 @@ module axis_streamer (
 
   assign last_read      = stream_read_accept & (stream_read_address[5:0] == 6'd63);
   assign slot_read_done = last_read;
-  assign reserved       = 3'(available) + 3'(in_flight) + 3'(stream_read_request);
+  assign reserved       = available + 3'(in_flight) + 3'(stream_read_request);
   assign may_read       = slot_available & ~last_read & ~flush_drop & ~bist_flush;
-  assign new_request    = (~stream_read_request | stream_read_accept) & may_read & (reserved < 3'(DEPTH));
+  assign new_request    = (~stream_read_request | stream_read_accept) & may_read & (reserved < DEPTH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,7 +104,7 @@ module axis_streamer (
 
   clock_gate u_gate (
     .clk       (clk),
-    .enable    (stream_read_valid | (count != 2'd0) | filler_mode | bist_flush),
+    .enable    (stream_read_valid | (count != 3'd0) | filler_mode | bist_flush),
     .test_mode (test_mode),
     .gated_clk (gated_clk)
   );
@@ -120,7 +122,7 @@ module axis_streamer (
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < 4; i++) begin
         buffer[i] <= '0;
       end
     end else if (push) begin
@@ -141,12 +143,12 @@ module axis_streamer (
       took          <= 1'b0;
     end else begin
       took  <= take;
-      count <= count - 2'(took) + 2'(push);
+      count <= count - 3'(took) + 3'(push);
       if (took) begin
-        read_pointer <= (read_pointer == DEPTH - 2'd1) ? 2'd0 : read_pointer + 2'd1;
+        read_pointer <= read_pointer + 2'd1;
       end
       if (push) begin
-        write_pointer <= (write_pointer == DEPTH - 2'd1) ? 2'd0 : write_pointer + 2'd1;
+        write_pointer <= write_pointer + 2'd1;
       end
     end
   end
@@ -161,12 +163,12 @@ module axis_streamer (
 
   logic [31:0] head_word;
 
-  assign head_word     = (head == 2'd0) ? buffer[0] : ((head == 2'd1) ? buffer[1] : buffer[2]);
+  assign head_word     = buffer[head];
   assign filler_word   = (out_word[1:0] == 2'd2) ? {12'h000, out_word[5:2], 6'b010001, 10'd0} : 32'd0;
   assign load          = axis_tready | ~axis_tvalid;
   assign filler_active = filler_mode | bist_flush;
   assign filler_load   = load & filler_active & packet_open & (out_word != 6'd0);
-  assign take          = load & ~filler_active & (available != 2'd0);
+  assign take          = load & ~filler_active & (available != 3'd0);
   assign accepted_last = axis_tvalid & axis_tready & axis_tlast;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
