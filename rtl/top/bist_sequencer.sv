@@ -138,6 +138,7 @@ module bist_sequencer (
         IDLE: begin
           if (start) begin
             camera_hold <= 1'b1;
+            portb_block <= 1'b1;
             status_done <= 1'b0;
             status_busy <= 1'b1;
             status_fail <= '0;
@@ -157,7 +158,6 @@ module bist_sequencer (
           if (pipeline_idle) begin
             bist_flush        <= 1'b1;
             weight_update_set <= 1'b1;
-            portb_block       <= 1'b1;
             state             <= BLOCK;
           end
         end
