@@ -33,6 +33,7 @@ module axis_streamer_tb;
   // ---------------------------------------------------------------
 
   logic        frame_accepted = 1'b0;
+  logic        camera_hold    = 1'b0;
   logic        bist_flush     = 1'b0;
   logic        rec_start      = 1'b0;
   logic [11:0] rec_frame      = '0;
@@ -84,7 +85,7 @@ module axis_streamer_tb;
     .rst_n               (rst_n),
     .frame_accepted      (frame_accepted),
     .framer_idle         (1'b1),
-    .camera_hold         (1'b0),
+    .camera_hold         (camera_hold),
     .bist_flush          (bist_flush),
     .rec_start           (rec_start),
     .rec_frame           (rec_frame),
@@ -214,7 +215,7 @@ module axis_streamer_tb;
   // Record writer
   // ---------------------------------------------------------------
 
-  task automatic write_frame(input bit expect_slot);
+  task automatic write_frame(input bit expect_slot, input int hold_at = -1);
     int packet;
     int dropped_before;
     packet         = packets_expected;
@@ -231,7 +232,11 @@ module axis_streamer_tb;
       packets_expected++;
     end
     for (int ch = 0; ch < 16; ch++) begin
-      logic [31:0] words [4];
+      if (ch == hold_at) begin
+        camera_hold <= 1'b1;
+        packets_expected--;
+        dropped_before = dropped_seen;
+      end
       rec_frame   <= 12'(packet);
       rec_channel <= 4'(ch);
       rec_flags   <= 6'($urandom);
@@ -259,6 +264,12 @@ module axis_streamer_tb;
         expected[packet][4*ch + 3] = rec_peak_m;
       end
       do tick(); while (!rec_done);
+    end
+    if (hold_at >= 0) begin
+      repeat (3) tick();
+      if (dropped_seen != dropped_before + 1) begin
+        fail($sformatf("frame %0d held for BIST was not counted as dropped", packet));
+      end
     end
   endtask
 
@@ -421,12 +432,23 @@ module axis_streamer_tb;
       fail($sformatf("after flush: taken %0d completed %0d sent %0d", slot_taken, slot_completed, slot_sent));
     end
 
+    // A frame in flight when BIST is requested loses its records
+    sink_mode = 0;
+    write_frame(1, 8);
+    repeat (5) tick();
+    if (!pipeline_idle) fail("pipeline not idle under the hold with no frame in flight");
+    if (slot_completed != slot_sent) fail("held frame completed a slot");
+
     // Flush with no packet open, then normal traffic again
     bist_flush <= 1'b1;
     tick();
     bist_flush <= 1'b0;
     repeat (5) tick();
     if (axis_tvalid) fail("word after a flush with no packet open");
+    if (slot_sent != slot_taken || slot_completed != slot_taken) fail("slots not empty after the second flush");
+    camera_hold <= 1'b0;
+    tick();
+    if (pipeline_idle) fail("pipeline_idle without the hold");
     sink_mode = 0;
     repeat (2) write_frame(1);
     drain(5000);
