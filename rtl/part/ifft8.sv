@@ -120,13 +120,13 @@ module ifft8 #(
   logic signed [17:0] operand_im_b;
   logic               carry_re;
 
-  assign pass0   = ~raw0_position[2] | (raw0_position[1:0] == 2'd0);
-  assign rotate0 = ~pass0 & (raw0_position[1:0] == 2'd2);
-  assign k1      = ~pass0 & (raw0_position[1:0] == 2'd1);
-  assign k3      = ~pass0 & (raw0_position[1:0] == 2'd3);
+  assign pass0    = ~raw0_position[2] | (raw0_position[1:0] == 2'd0);
+  assign rotate0  = ~pass0 & (raw0_position[1:0] == 2'd2);
+  assign k1       = ~pass0 & (raw0_position[1:0] == 2'd1);
+  assign k3       = ~pass0 & (raw0_position[1:0] == 2'd3);
   assign carry_re = ~pass0;
-  assign re0     = 18'(raw0_re);
-  assign im0     = 18'(raw0_im);
+  assign re0      = 18'(raw0_re);
+  assign im0      = 18'(raw0_im);
 
   always_comb begin
     if (pass0) begin
@@ -177,7 +177,9 @@ module ifft8 #(
     end
   end
 
-  // Constant multiply by c8 = cos 45 degrees, rounded, kept to 17 bits
+  // Constant multiply by c8 = cos 45 degrees, rounded. The stage output
+  // wraps at 17 bits as the numerics define it, although a rotated
+  // full-scale difference can reach 92,680.
   logic signed [TWIDDLE_WIDTH-1:0] c8;
   logic signed [PRODUCT_WIDTH-1:0] c8_wide;
   logic signed [PRODUCT_WIDTH-1:0] product0_re;
