@@ -144,9 +144,10 @@ module sideband #(
 
   // A sideband write waits in the bank's queue while that bank is read,
   // and the queue is two deep. Each write is therefore placed in the bank
-  // that the next cycle's read leaves free. The read that follows write w
-  // of a pass is read w + delta of the same pass, which fixes the bank from
-  // the indices alone, so the reader of a result finds it again.
+  // that the next cycle's read leaves free, or in bank 0 when no read
+  // follows. Reads run without gaps inside a pass, so write w of a pass is
+  // always followed by read w + delta of the same pass, and the reader of
+  // a result finds its bank again from the indices alone.
   // Pass-1 results sit in columns 8 to 15 after the crop origin and
   // pass-2 results in columns 16 to 23, clear of the crop and each other.
   function automatic logic pass1_bank(input logic [5:0] write_index);
@@ -155,10 +156,14 @@ module sideband #(
     return next_row[3] ? 1'b0 : ~row_bank[next_row[2:0]];
   endfunction
 
+  function automatic logic pass2_read_bank(input logic [5:0] read_index);
+    return pass1_bank({read_index[2:0], bitrev3(read_index[5:3])});
+  endfunction
+
   function automatic logic pass2_bank(input logic [5:0] sample);
     logic [6:0] next_read;
     next_read = {1'b0, sample} + {1'b0, delta};
-    return next_read[6] ? 1'b0 : ~pass1_bank({next_read[2:0], bitrev3(next_read[5:3])});
+    return next_read[6] ? 1'b0 : ~pass2_read_bank(next_read[5:0]);
   endfunction
 
   // ---------------------------------------------------------------
@@ -167,9 +172,12 @@ module sideband #(
 
   logic [2:0] read_col;
   logic [2:0] read_row;
+  logic [4:0] next_row_v;
+  logic       write_bank;
 
-  assign read_col      = read_count[2:0] + rotate_u;
-  assign read_row      = read_count[5:3] + rotate_v;
+  assign read_col    = read_count[2:0] + rotate_u;
+  assign read_row    = read_count[5:3] + rotate_v;
+  assign next_row_v  = origin_v + {2'b00, 3'(read_row + 3'd1)};
   assign stream_read = ((state == REQUEST) && fld_grant)
                        || (state == GRANTED)
                        || ((state == STREAM) && (read_count != 6'd0));
@@ -186,8 +194,7 @@ module sideband #(
       PASS2: begin
         sb_read   = 1'b1;
         sb_read_u = origin_u + {2'b01, read_count[5:3]};
-        sb_read_v = {1'b0, read_count[2:0],
-                     pass1_bank({read_count[2:0], bitrev3(read_count[5:3])})};
+        sb_read_v = {1'b0, read_count[2:0], pass2_read_bank(read_count)};
       end
       REQUEST, GRANTED, STREAM: begin
         sb_read   = stream_read;
@@ -199,6 +206,18 @@ module sideband #(
     endcase
   end
 
+  // Bank left free by the next cycle's read
+  always_comb begin
+    write_bank = 1'b0;
+    if (read_count != 6'd63) begin
+      if (state == PASS1) begin
+        write_bank = (read_count[2:0] == 3'd7) ? ~bank_of(next_row_v) : ~bank_of(sb_read_v);
+      end else if (state == PASS2) begin
+        write_bank = ~pass2_read_bank(read_count + 6'd1);
+      end
+    end
+  end
+
   // ---------------------------------------------------------------
   // Write addresses
   // ---------------------------------------------------------------
@@ -207,16 +226,8 @@ module sideband #(
   assign sb_write_pair = crop_pair;
   assign sb_write_re   = ifft_re;
   assign sb_write_im   = ifft_im;
-
-  always_comb begin
-    if (ifft_pass) begin
-      sb_write_u = origin_u + {2'b10, ifft_block};
-      sb_write_v = {1'b0, ifft_index, pass2_bank(ifft_sample)};
-    end else begin
-      sb_write_u = origin_u + {2'b01, bitrev3(ifft_index)};
-      sb_write_v = {1'b0, ifft_block, pass1_bank(ifft_sample)};
-    end
-  end
+  assign sb_write_u    = origin_u + (ifft_pass ? {2'b10, ifft_block} : {2'b01, bitrev3(ifft_index)});
+  assign sb_write_v    = {1'b0, ifft_pass ? ifft_index : ifft_block, write_bank};
 
   // ---------------------------------------------------------------
   // Sequencer
@@ -361,9 +372,8 @@ module sideband #(
       origin_v <= latch_origin_v;
       rotate_u <= 3'(carrier_u - latch_u + 5'd4);
       rotate_v <= 3'(carrier_v - latch_v + 5'd4);
-      for (int row = 0; row < 8; row++) begin
-        row_bank[row] <= bank_of(latch_origin_v + 5'(3'(row[2:0] + 3'(carrier_v - latch_v + 5'd4))));
-      end
+    end else if ((state == PASS1) && (read_count[2:0] == 3'd0)) begin
+      row_bank[read_count[5:3]] <= bank_of(sb_read_v);
     end
   end
 
@@ -375,7 +385,7 @@ module sideband #(
     end else if (latch) begin
       delta        <= 6'd1;
       delta_locked <= 1'b0;
-    end else if (!delta_locked) begin
+    end else if (!delta_locked && ((state == PASS1) || (state == DRAIN1))) begin
       if (first_write) begin
         delta_locked <= 1'b1;
       end else begin
@@ -503,14 +513,32 @@ module sideband #(
   // Centroid sums
   // ---------------------------------------------------------------
 
+  // A subtraction adds the inverted step with a carry in, so each sum
+  // keeps a single adder.
+  logic        centroid_clk;
   logic [17:0] quarter;
+  logic [19:0] step_x;
+  logic [19:0] step_y;
+  logic [19:0] sum_x;
+  logic [19:0] sum_y;
   logic [20:0] den;
   logic [19:0] numx;
   logic [19:0] numy;
 
   assign quarter = s2_m[31:14];
+  assign step_x  = (s2_du != 2'b00) ? (20'(quarter) ^ {20{s2_du[0]}}) : 20'd0;
+  assign step_y  = (s2_dv != 2'b00) ? (20'(quarter) ^ {20{s2_dv[0]}}) : 20'd0;
+  assign sum_x   = 20'(({numx, 1'b1} + {step_x, s2_du[0]}) >> 1);
+  assign sum_y   = 20'(({numy, 1'b1} + {step_y, s2_dv[0]}) >> 1);
 
-  always_ff @(posedge peak_clk or negedge rst_n) begin
+  clock_gate u_centroid_gate (
+    .clk       (clk),
+    .enable    (s2_centre | latch),
+    .test_mode (test_mode),
+    .gated_clk (centroid_clk)
+  );
+
+  always_ff @(posedge centroid_clk or negedge rst_n) begin
     if (!rst_n) begin
       den  <= 21'd0;
       numx <= 20'd0;
@@ -519,18 +547,10 @@ module sideband #(
       den  <= 21'd0;
       numx <= 20'd0;
       numy <= 20'd0;
-    end else if (s2_centre) begin
-      den <= den + 21'(quarter);
-      if (s2_du[1]) begin
-        numx <= numx + 20'(quarter);
-      end else if (s2_du[0]) begin
-        numx <= numx - 20'(quarter);
-      end
-      if (s2_dv[1]) begin
-        numy <= numy + 20'(quarter);
-      end else if (s2_dv[0]) begin
-        numy <= numy - 20'(quarter);
-      end
+    end else begin
+      den  <= den + 21'(quarter);
+      numx <= sum_x;
+      numy <= sum_y;
     end
   end
 

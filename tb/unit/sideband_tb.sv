@@ -31,7 +31,6 @@ module sideband_tb #(
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("test_mode=%b", test_mode));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("grant_delay=%d", grant_delay));
