@@ -172,11 +172,12 @@ module result_store (
     end
   end
 
-  // Macro output lands here with no logic ahead
+  // Macro output lands here with no logic ahead. The macro holds its
+  // output between reads, so the register loads on every cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_read_data <= '0;
-    end else if (read_issued) begin
+    end else begin
       stream_read_data <= results_read_data;
     end
   end
