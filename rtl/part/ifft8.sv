@@ -179,7 +179,7 @@ module ifft8 #(
 
   // Constant multiply by c8 = cos 45 degrees, rounded. The stage output
   // wraps at 17 bits as the numerics define it, although a rotated
-  // full-scale difference can reach 92,680.
+  // full-scale difference can reach about 92,700.
   logic signed [TWIDDLE_WIDTH-1:0] c8;
   logic signed [PRODUCT_WIDTH-1:0] c8_wide;
   logic signed [PRODUCT_WIDTH-1:0] product0_re;
