@@ -259,10 +259,11 @@ module hpe_part_tb;
       @(posedge clk);
       if (rst_n && fld_request && !fld_valid) begin
         repeat ($urandom_range(0, 6)) @(posedge clk);
-        fld_grant <= 1'b1;
+        @(negedge clk);
+        fld_grant = 1'b1;
         requests++;
-        @(posedge clk);
-        fld_grant <= 1'b0;
+        @(negedge clk);
+        fld_grant = 1'b0;
         while (!fld_valid) begin
           @(posedge clk);
         end
@@ -273,22 +274,18 @@ module hpe_part_tb;
     end
   end
 
-  // The partition registers the grant at the edge that samples it and
-  // must start beat 0 one to three cycles later.
+  // Beat 0 must leave one to three cycles after the grant is registered
   always @(posedge clk) begin
-    if (rst_n && fld_grant) begin
+    if (rst_n && dut.fld_grant_q) begin
       grant_cycle = cycle;
     end
     if (rst_n && fld_valid && (field_beat == 0)) begin
-      if ((cycle - grant_cycle < 2) || (cycle - grant_cycle > 4)) begin
+      if ((cycle - grant_cycle < 1) || (cycle - grant_cycle > 3)) begin
         $display("window %0d: beat 0 %0d cycles after the grant was registered",
-                 field_window, cycle - grant_cycle - 1);
+                 field_window, cycle - grant_cycle);
         errors++;
       end
     end
-  end
-
-  always @(posedge clk) begin
     if (rst_n && fld_valid) begin
       if (fld_data !== field[BEATS * field_window + field_beat]) begin
         errors++;
@@ -351,7 +348,7 @@ module hpe_part_tb;
     end
 
     // Second run with one output bit of u_bank2 stuck at 0
-    force dut.bank_read_data[69] = 1'b0;
+    force dut.u_bank2.u_sram.i_SRAM_1P_behavioral_bm_bist.dr_r[5] = 1'b0;
     bist_start <= 1'b1;
     @(posedge clk);
     bist_start <= 1'b0;
@@ -360,7 +357,7 @@ module hpe_part_tb;
       wait (bist_done === 1'b1);
       repeat (40000) @(posedge clk);
     join_any
-    release dut.bank_read_data[69];
+    release dut.u_bank2.u_sram.i_SRAM_1P_behavioral_bm_bist.dr_r[5];
     if ((bist_done !== 1'b1) || (bist_fail !== 4'b0100)) begin
       $display("memory BIST with a stuck bit in u_bank2: done %b, fail %b", bist_done, bist_fail);
       errors++;
