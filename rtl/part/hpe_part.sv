@@ -8,8 +8,10 @@ module hpe_part #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
   input  logic [19:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [19:0] scan_out,
 
   input  logic        win_valid,
@@ -39,11 +41,6 @@ module hpe_part #(
 
   // Chains are stitched by the flow
   assign scan_out = 20'd0;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic scan_unused;
-  assign scan_unused = scan_en | (|scan_in);
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // ---------------------------------------------------------------
   // Reset
