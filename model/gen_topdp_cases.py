@@ -15,7 +15,7 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(REPO, "tests", "cases", "topdp")
 WORKLOAD_DIR = os.path.join(REPO, "tests", "cases", "workload")
 
-FRAMES = 6
+FRAMES = 10
 SEED = 20261
 
 
@@ -45,7 +45,26 @@ def constant_field(re, im):
     return [(re, im)] * 64
 
 
-def corner_results(rng):
+def quadrant_field(rng, ch):
+    # Large fields steered into each quadrant and onto the axes
+    sign_re = (1, -1, -1, 1)[ch & 3]
+    sign_im = (1, 1, -1, -1)[ch & 3]
+    scale = (32767, 4096, 64, 1)[ch >> 2]
+    return [(sign_re * rng.randrange(scale // 2, scale + 1), sign_im * rng.randrange(0, scale + 1))
+            for _ in range(64)]
+
+
+def aligned_field(weights, ch, sign_im):
+    # Every product takes the sign of the sum, so |S| is near 2^36
+    field = []
+    for weight in model.channel_weights(weights, ch):
+        same = 32767 if weight >= 0 else -32768
+        opposite = -32768 if weight >= 0 else 32767
+        field.append((same, same if sign_im > 0 else opposite))
+    return field
+
+
+def corner_results(rng, weights):
     # Zero input, the three pre-rotation cases, full scale and tilt limits
     full = -32768
     results = [
@@ -59,8 +78,10 @@ def corner_results(rng):
         dict(peak(den=255, numx=-1, numy=1), field=constant_field(1, 0)),
         dict(peak(den=1, numx=-1, numy=1), field=constant_field(-1, -1)),
     ]
-    while len(results) < 16:
+    while len(results) < 12:
         results.append(dict(random_peak(rng), field=random_field(rng)))
+    for ch in range(12, 16):
+        results.append(dict(random_peak(rng), field=aligned_field(weights, ch, (1, -1, 1, -1)[ch & 3])))
     return results
 
 
@@ -128,7 +149,9 @@ def main():
         if frame == 0:
             results = workload_results()
         elif frame == 2:
-            results = corner_results(rng)
+            results = corner_results(rng, weights)
+        elif frame in (4, 7):
+            results = [dict(random_peak(rng), field=quadrant_field(rng, ch)) for ch in range(16)]
         else:
             results = [dict(random_peak(rng), field=random_field(rng)) for _ in range(16)]
 

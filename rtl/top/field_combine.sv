@@ -409,6 +409,7 @@ module field_combine (
 
   always @(posedge clk) begin
     if (rst_n) begin
+      assert (!row_tag_valid || (tag_count != 3'd4)) else $error("row tag queue overflow");
       assert ((lane_busy != 2'b11) || (lane_valid[0] == lane_valid[1])) else $error("lanes out of step");
       assert (!stream_end || (result_valid == 2'b00)) else $error("stream ended over a waiting record");
     end

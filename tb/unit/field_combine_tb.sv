@@ -6,7 +6,7 @@
 
 module field_combine_tb;
 
-  localparam int FRAMES        = 6;
+  localparam int FRAMES        = 10;
   localparam int BEATS         = 69;
   localparam int ROW_PERIOD    = 700;
   localparam int PART_LATENCY  = 2;
