@@ -10,6 +10,7 @@ module ifft8_tb #(
 
   localparam int TAG_WIDTH      = 8;
   localparam int IFFT_LATENCY    = 15;
+  localparam int BLOCK          = 8;
   localparam int STIMULUS_DEPTH = 16384;
   localparam int EXPECTED_DEPTH = 8192;
 
@@ -78,6 +79,7 @@ module ifft8_tb #(
   int unsigned errors;
   int unsigned outputs;
   int unsigned blocks_out;
+  int unsigned resets;
   int unsigned first_cycles [$];
   bit          stimulus_done;
 
@@ -92,9 +94,17 @@ module ifft8_tb #(
   // Drive
   // ---------------------------------------------------------------
 
+  // +reset_at=LINE pulls rst_n low for three cycles before stimulus line
+  // LINE. Blocks already started are dropped from the expected list and
+  // the stimulus resumes at the next block start.
   initial begin
     int unsigned line;
+    int unsigned reset_at;
+    int unsigned blocks_in;
     stimulus_done = 1'b0;
+    reset_at      = 0;
+    blocks_in     = 0;
+    void'($value$plusargs("reset_at=%d", reset_at));
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
@@ -107,6 +117,24 @@ module ifft8_tb #(
         $finish;
       end
       @(negedge clk);
+      if (line == reset_at && reset_at != 0) begin
+        in_valid = 1'b0;
+        in_first = 1'b0;
+        rst_n    = 1'b0;
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        outputs    = blocks_in * BLOCK;
+        blocks_out = blocks_in;
+        first_cycles.delete();
+        resets++;
+        while (stimulus[line][42] !== 1'b1 && stimulus[line][40] !== 1'b1) begin
+          line++;
+        end
+        if (stimulus[line][42] === 1'b1) begin
+          break;
+        end
+        @(negedge clk);
+      end
       in_valid = stimulus[line][41];
       in_first = stimulus[line][40];
       in_tag   = stimulus[line][39:32];
@@ -114,6 +142,7 @@ module ifft8_tb #(
       in_im    = stimulus[line][15:0];
       if (stimulus[line][40]) begin
         first_cycles.push_back(cycle);
+        blocks_in++;
       end
       line++;
     end
@@ -184,7 +213,7 @@ module ifft8_tb #(
       errors++;
       $display("only %0d outputs came out", outputs);
     end
-    $display("ifft8 width %0d: %0d blocks, %0d outputs, %0d errors", TWIDDLE_WIDTH, blocks_out, outputs, errors);
+    $display("ifft8 width %0d: %0d blocks, %0d outputs, %0d resets, %0d errors", TWIDDLE_WIDTH, blocks_out, outputs, resets, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
