@@ -17,7 +17,6 @@ ports and registers*.
 The findings are listed below with the test or run that covers each. In the
 last column, "passed" marks a run that has been made and passed, and
 "planned" a test or run that exists but has not passed yet.
-
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | Id    | Failing case                                 | Severity  | Fix                                      | Covered by                     |
 +=======+==============================================+===========+==========================================+================================+
@@ -131,7 +130,7 @@ last column, "passed" marks a run that has been made and passed, and
 |       |                                              |           | open while it drains.                    |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | L4    | The last row needs about 100 cycles before   | lesser    | Latency derived again (specification,    | cycle model: passed.           |
-|       | the column pass, not 60.                     |           | section 4.7), 2,366 of 2,800 cycles,     | test=workload, latency figure: |
+|       | the column pass, not 60.                     |           | section 4.7), 2,354 of 2,800 cycles,     | test=workload, latency figure: |
 |       |                                              |           | partly estimated.                        | planned                        |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | L5    | A dark window gives a zero centroid          | lesser    | Defined outputs and the dark flag        | model test: passed.            |

@@ -422,9 +422,9 @@ A partition receives one window line every 72 cycles or more, as 16 pairs.
 Its transform serves the row pass of window k and the column pass of window
 k-1 in the same window interval of 32 lines, at least 2,304 cycles. Per
 interval it runs 32 row blocks and 32 column blocks, 2,048 cycles or 89% of
-the interval. The figures of this section marked as cycle model results come
-from the cycle model of the partition schedule, run with 72-cycle lines and
-six frames back to back.
+the interval. Figures marked as cycle model results come from the cycle model
+of the partition schedule, run with 72-cycle lines and six frames back to
+back, which mirrors the RTL's arbiter, launch delays and queues.
 
 4.1 Line buffer and block arbiter
 ---------------------------------
@@ -432,9 +432,11 @@ six frames back to back.
 ``line_buffer`` holds two lines. A line is ready for its row block in the
 cycle after its 16th pair is written, and is read out one pixel a cycle. The
 arbiter in ``part_ctrl`` grants whole 32-point blocks, decided ahead of the
-bank read latency, so a granted block reaches the transform five cycles
-after the grant. In a free slot a ready row always wins, otherwise a pending
-column block takes the slot. A row block thus waits for at most one column
+bank read latency. A granted block, row or column, reaches the transform
+five cycles after the grant register, and the line buffer delays its launch
+by three cycles to match the bank reads. In a free slot a ready row always
+wins, and every other free slot goes to a pending column block, so the
+transform never idles while column work is pending. A row block thus waits for at most one column
 block (24 cycles at most, cycle model). The column pass takes the remaining
 slots, about 40 of every 72 cycles, and needs 1,847 cycles beside the next
 window's rows and 1,079 cycles alone (cycle model).
@@ -447,7 +449,7 @@ its last input.
 ------------------------------
 
 Even windows use pair A (``u_bank0`` and ``u_bank1``) and odd windows pair B
-(``u_bank2`` and ``u_bank3``). Bin ``(v, u)`` of a window is held in bank
+(``u_bank2`` and ``u_bank3``). The first window after ``rst_n`` uses pair A. Bin ``(v, u)`` of a window is held in bank
 ``v[0] xor v[4]`` of its pair, at word ``{v[4:1], u}``, as
 ``{im[15:0], re[15:0]}``. The row pass writes each row's bins into its own
 pair in bit-reversed order. The column pass reads column ``u`` for
@@ -463,9 +465,13 @@ then reads the crop from the same pair.
 During the column pass a pair takes one read and one write a cycle. Every
 transform result enters a write queue of its bank, which drains one entry in
 each cycle in which that bank is not read. Each bank has a queue of depth 2.
-The cycle model shows a largest occupancy of 2 under the worst input timing,
-and a bound of 2 over every phase of the results against the reads and every
-pattern of row and column slots. An overflow is asserted in the RTL. The
+The cycle model shows a largest occupancy of 2 with back-to-back frames at
+72-cycle lines, and a bound of 2 over every phase of the results against the
+reads (modulo 32) and every pattern of eight block slots. Line periods of 72
+to 91 cycles and transform latencies of 46 to 49 cycles also give 2, and a
+depth of 1 fails both the model and the RTL assertion. The bound assumes
+that column blocks lie on a 32-cycle grid, which the arbiter guarantees
+while a column pass runs. An overflow is asserted in the RTL. The
 column pass of a window starts only when its pair's queues are empty after
 the last row, and ``column_done`` is given only when they are empty after
 the last column, so the crop never reads a stale bin.
@@ -474,15 +480,18 @@ the last column, so the crop never reads a stale bin.
 -----------------------------
 
 The sideband computes ``m`` and the peak on the column pass output as it
-leaves the transform. After ``column_done`` it has exclusive use of the
-pair. It reads the crop, runs pass 1 through ``ifft8`` and writes the
+leaves the transform. ``part_ctrl`` keeps one copy of the settings per pair,
+latched at ``win_sow``, and the sideband takes its crop copy at the last
+column grant of the window. After ``column_done`` the sideband has exclusive
+use of the pair. It reads the crop, runs pass 1 through ``ifft8`` and writes the
 results back in place over the crop's own bins, then runs pass 2, with a
 bank read latency of four cycles. It then raises ``fld_request`` and, on
 ``fld_grant``, sends the 69 beats of the field stream at a fixed delay after
 the grant (*Thaw-HPE ports and registers*, section 3). ``fld_request`` stays
 high until beat 0 is sent, so the top must not take it as a new request in
 the two cycles after its grant. The pair is released (``sideband_done``)
-when the last beat has left.
+when the last beat has left, 248 cycles after ``column_done`` in the
+partition's unit testbench, when the grant comes without delay.
 
 The top grants ``u_part0`` with ``u_part1`` on the two lanes, then ``u_part2``
 with ``u_part3``, in window order, once both fields of a group are ready and
@@ -494,19 +503,18 @@ the lanes are free.
 A window's pair is written again by the row pass of the window two
 intervals later. The column pass, sideband and field stream of window k must
 therefore end before the first row write of window k+2, about 2,350 cycles
-after window k+1's interval starts. The cycle model gives the minimum
-margins below with an assumed sideband time of 300 cycles from
-``column_done`` to the end of the field stream (an estimate), including the
-wait for the lane group. The budget is the longest sideband time that still
-meets the deadline.
+after window k+1's interval starts. The minimum margins are listed below,
+from the cycle model with the sideband time of 248 cycles and the wait for
+the lane group. The budget is the longest sideband time that still meets
+the deadline, from the same model.
 
 =============  ============  ==============  ================
 Partition      Pixel offset  Minimum margin  Sideband budget
 =============  ============  ==============  ================
-``u_part0``    0             162 cycles      461 cycles
-``u_part1``    16            178 cycles      477 cycles
-``u_part2``    32            122 cycles      421 cycles
-``u_part3``    48            138 cycles      437 cycles
+``u_part0``    0             214 cycles      461 cycles
+``u_part1``    16            230 cycles      477 cycles
+``u_part2``    32            174 cycles      421 cycles
+``u_part3``    48            190 cycles      437 cycles
 =============  ============  ==============  ================
 
 4.6 Result store and stream
@@ -537,14 +545,15 @@ Step                                                   Cycles  Ends at  Basis
 =====================================================  ======  =======  ===============
 capture, routing, last row block, column pass beside   1,958   1,958    cycle model
 the next frame's rows, queue drain
-crop, two inverse passes, grant and field stream       300     2,258    estimate
-combine tail, CORDIC, tilt and record write            40      2,298    estimate
-prefetch and 64-word packet                            68      2,366    estimate
+crop, two inverse passes and field stream              248     2,206    unit testbench
+wait of ``u_part2`` and ``u_part3`` for the lanes      40      2,246    estimate
+combine tail, CORDIC, tilt and record write            40      2,286    estimate
+prefetch and 64-word packet                            68      2,354    estimate
 =====================================================  ======  =======  ===============
 
-The estimate leaves 434 cycles (15%) under the limit. The workload run of the
-testbench measures the latency and the mean interval between packets, which
-must not exceed 9,216 cycles.
+The derivation leaves 446 cycles (16%) under the limit. The workload run of
+the testbench measures the latency and the mean interval between packets,
+which must not exceed 9,216 cycles.
 
 5 Clocks and resets
 ===================
@@ -577,7 +586,9 @@ masks, functional and BIST, all ones.
 
 Every register group that idles is gated through ``clock_gate``: the line
 buffer, ``fft32``, the sideband, ``ifft8``, ``field_combine``,
-``phase_cordic`` and ``axis_streamer``. ``test_mode`` forces every gate open.
+``phase_cordic`` and ``axis_streamer``. In the partition each line-buffer
+pair register, each write queue entry, each bank output register and the
+settings registers have gates of their own. ``test_mode`` forces every gate open.
 
 5.3 Crossings
 -------------
@@ -869,20 +880,3 @@ loaded and SRAM input hold is budgeted from the slow Liberty. The SRAMs'
 address and data inputs have negative setup times, so their clock pins can
 take an earlier branch of the tree to give the read path margin, and hold
 into the SRAMs is then repaired at both corners.
-
-9.3 Margins
------------
-
-The margins of the plan against its limits are collected below.
-
-======================================  ================  ============  ==============================
-Figure                                  Planned           Limit         Basis
-======================================  ================  ============  ==============================
-latency, last pixel to last word        2,366 cycles      2,800         estimate (section 4.7)
-pair deadline, smallest margin          122 cycles        above 0       cycle model, sideband estimate
-write queue occupancy                   2                 depth 2       cycle model
-FFT use per window interval             89%               100%          derived (section 4)
-partition utilization                   52%               52%           estimate (section 7.1)
-channel between partitions              20 um             30 um         floorplan
-spare distance                          79.8 um           80 um         derived (section 8.4)
-======================================  ================  ============  ==============================
