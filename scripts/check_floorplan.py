@@ -230,6 +230,9 @@ def check_macros(report, level, settings, design, sizes, core):
             flush_y = abs(box[1] - core[1]) < 0.01 if side_y == "south" else abs(box[3] - core[3]) < 0.01
             report.check(flush_x and flush_y, "corner %s" % wrapper, "%s %s, flush with the core" % (side_y, side_x))
 
+    if level == "hpe_part":
+        check_output_registers(report, settings, design, sizes, blocks)
+
     missing = set(places) - found
     report.check(not missing, "macro count", "%d placed, missing %s" % (len(blocks), sorted(missing) or "none"))
 
@@ -246,6 +249,29 @@ def check_macros(report, level, settings, design, sizes, core):
         if any(overlaps(box, keepout) for keepout in keepouts):
             intruders += 1
     report.check(intruders == 0, "keep-outs", "%d cells inside macro halos" % intruders)
+
+
+def check_output_registers(report, settings, design, sizes, blocks):
+    # Read data registers lie in the band along their bank's pin edge.
+    halo = float(settings["bank_halo"])
+    depth = float(settings["output_band"])
+    for name, component in sorted(blocks.items()):
+        box = box_of(component, sizes)
+        if component["place"][2] == "N":
+            low, high = box[1] - halo - depth, box[1] - halo
+        else:
+            low, high = box[3] + halo, box[3] + halo + depth
+        registers = set()
+        for net, pins in design["nets"].items():
+            if (name, next((p for i, p in pins if i == name and p.startswith("A_DOUT")), None)) in pins:
+                for instance, pin in pins:
+                    if pin == "D" and re.match(r"sg13g2_s?df", design["components"][instance]["master"]):
+                        registers.add(instance)
+        outside = [r for r in registers
+                   if not (low - 0.01 <= design["components"][r]["place"][1] <= high + 0.01
+                           and box[0] - 0.01 <= design["components"][r]["place"][0] <= box[2])]
+        report.check(len(registers) == 32 and not outside, "output registers %s" % name.split(".")[0],
+                     "%d found, %d outside the band" % (len(registers), len(outside)))
 
 
 def check_pins(report, level, settings, design):

@@ -18,4 +18,4 @@ gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-save_image -width 1200 $::env(PICTURE_OUT)
+save_image -width 800 $::env(PICTURE_OUT)

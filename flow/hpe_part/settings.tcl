@@ -13,15 +13,15 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # ---------------------------------------------------------------
 # The core is sized for 52% on the final database, counted as
 # standard cells (no fill, decap or taps) plus the four banks over
-# the core area. The synthesized netlist holds 464,452 um2 of cells
-# with 5,129 flip-flops, and each scan twin adds 14.5 um2. Trees,
+# the core area. The synthesized netlist holds 417,905 um2 of cells
+# with 4,861 flip-flops, and each scan twin adds 14.5 um2. Trees,
 # repair and spares add about 30,000 um2.
 set site_width        0.48
 set row_height        3.78
 set target_util       0.52
 set aspect_ratio      1.5
-set synth_area_um2    464452.0
-set flop_count        5129
+set synth_area_um2    417905.0
+set flop_count        4861
 set scan_growth_um2   14.5
 set cell_area_um2     [expr {$synth_area_um2 + $flop_count * $scan_growth_um2}]
 set tree_area_um2     30000.0

@@ -10,28 +10,37 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # ---------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------
-# Four partitions of 1,619.52 x 1,084.86 um stand in a 2 x 2 array
-# with channels of 20.16 um (42 sites) between the columns and
-# 22.68 um (6 rows) between the rows, and 80 um side margins, above
-# a strip for the
-# top's own logic and its two SRAMs. The synthesized top holds
-# 363,862 um2 of cells with 3,509 flip-flops; with scan twins and
-# trees that is about 435,000 um2, and with the SRAMs (176,000 um2)
-# at 52% the strip needs 1.18 mm2, so 92 rows (347.76 um) across the
-# core. The ring sits in a margin of about 24 um outside the core,
-# rounded to whole sites and rows.
+# The partition's outline follows from its own settings, read in an
+# interpreter of their own so that no name is shared.
+set partition         [interp create]
+$partition eval {source flow/hpe_part/settings.tcl}
+set part_width        [$partition eval {expr {$core_width + 2 * $margin_x}}]
+set part_height       [$partition eval {expr {$core_height + 2 * $margin_y}}]
+interp delete $partition
+
+# Four partitions stand in a 2 x 2 array with channels of 20.16 um
+# (42 sites) between the columns and 22.68 um (6 rows) between the
+# rows, and 80 um side margins, above a strip for the top's own
+# logic and its two SRAMs. The synthesized top holds 365,168 um2 of
+# cells with 3,437 scan flip-flops (14.5 um2 each for the twin), and
+# placement adds about 35,000 um2; with the SRAMs (175,987 um2) at
+# 52% that sets the strip's rows across the core. The ring sits in
+# a margin of about 24 um outside the core, rounded to whole sites
+# and rows.
 set site_width        0.48
 set row_height        3.78
-set part_width        1619.52
-set part_height       1084.86
 set channel_x         20.16
 set channel_y         22.68
 set side_margin       80.16
-set strip_rows        92
+set strip_util        0.52
+set top_cell_area_um2 [expr {365168.0 + 3437 * 14.5 + 35000.0}]
+set sram_area_um2     175987.0
+set core_width        [expr {2 * $side_margin + 2 * $part_width + $channel_x}]
+set strip_rows        [expr {int(ceil(($top_cell_area_um2 + $sram_area_um2) / $strip_util \
+                         / $core_width / $row_height))}]
 set strip_height      [expr {$strip_rows * $row_height}]
 set ring_margin_x     24.0
 set ring_margin_y     22.68
-set core_width        [expr {2 * $side_margin + 2 * $part_width + $channel_x}]
 set core_height       [expr {$strip_height + 2 * $part_height + $channel_y}]
 
 # Partitions by row and column, each pin edge towards a side margin
