@@ -6,9 +6,9 @@ include = "signoff/hpe_part.limits.toml"
 design  = "designs/hpe_part.json"
 
 [files]
-synth = "build/hpe_part/synth/hpe_part.v"
-def   = "build/hpe_part/final/hpe_part.def"
-gds   = "build/hpe_part/final/hpe_part.gds"
+synth = "build/hpe_part/synth.v"
+def   = "build/hpe_part/6_final.def"
+gds   = "build/hpe_part/6_final.gds"
 
 [[mode]]
 name = "func"

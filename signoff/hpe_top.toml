@@ -6,9 +6,9 @@ include = "signoff/hpe_top.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/hpe_top/synth/hpe_top.v"
-def   = "build/hpe_top/final/hpe_top.def"
-gds   = "build/hpe_top/final/hpe_top.gds"
+synth = "build/hpe_top/synth.v"
+def   = "build/hpe_top/6_final.def"
+gds   = "build/hpe_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,9 +30,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "hpe_part"
-lef  = "build/hpe_part/views/hpe_part.lef"
-gds  = "build/hpe_part/final/hpe_part.gds"
-lib  = { slow = "build/hpe_part/views/hpe_part_slow.lib", typical = "build/hpe_part/views/hpe_part_typ.lib", fast = "build/hpe_part/views/hpe_part_fast.lib" }
+lef  = "build/hpe_part/hpe_part.lef"
+gds  = "build/hpe_part/6_final.gds"
+lib  = { slow = "build/hpe_part/hpe_part_slow.lib", typical = "build/hpe_part/hpe_part_typ.lib", fast = "build/hpe_part/hpe_part_fast.lib" }
 
 # ---------------------------------------------------------------
 # Crossings
