@@ -142,8 +142,11 @@ the size and the rounding of the transforms, never the throughput. With
 
 The values are computed in double precision. They are the forward twiddles
 ``W32^k = exp(-2 pi i k / 32)``. At ``T = 14``, ``C`` is 8191 and
-``tw_re[4]`` is 5792. The ROM in ``fft32`` and the model's printed table must
-be equal.
+``tw_re[4]`` is 5792. The ROM in ``fft32`` holds ``k = 0..15``, the only
+indices the stages use, and must equal the model's printed table.
+Synthesis of ``fft32`` and ``ifft8`` together gives 15,189 cells at 12 bits,
+15,102 at 14 and 17,156 at 16, so 14 is both the smallest and the nearest to
+the planned size (section 9.1).
 
 2.3 Forward transform
 ---------------------
@@ -161,12 +164,20 @@ and outputs the ``h`` sums followed by the ``h`` differences. With
               ( rnd(d.re*tw_re[k] - d.im*tw_im[k], T),
                 rnd(d.re*tw_im[k] + d.im*tw_re[k], T) )              otherwise
 
-Every difference, trivial or multiplied, passes through ``sat16``. Every stage
-halves its output, so a transform scales by 1/32 and a 2-D transform by
-1/1024, which keeps every bin of a full-scale window inside 16 bits. The
-saturation can act only for inputs outside radius 32767. The output leaves
-in bit-reversed order, position ``p`` holding bin ``bitrev5(p)``. The
-transform latency is 48 cycles from the first input to the first output.
+Every difference, trivial or multiplied, passes through ``sat16``. A trivial
+difference can exceed 16 bits by one LSB (``rnd(32767 - (-32768), 1)`` is
+32768), so the saturation acts only when an input's magnitude is above 32767,
+which the pixel input never reaches. Every stage halves its output, so a
+transform scales by 1/32 and a 2-D transform by 1/1024, which keeps every bin
+of a full-scale window inside 16 bits. The output leaves in bit-reversed
+order, position ``p`` holding bin ``bitrev5(p)``.
+
+Stages 0 and 1 use a general complex multiplier of three real products
+(17 by ``T+1`` bits, three pipeline stages). Stage 2 needs only
+``k = 0, 4, 8, 12`` and uses a constant multiplier by ``c8 = tw_re[4]``.
+Stages 3 and 4 need only ``k = 0`` and ``k = 8`` and round without a
+multiplier. The transform latency is 48 cycles from the first input to the
+first output for every ``TWIDDLE_WIDTH``.
 
 2.4 Window spectrum
 -------------------
@@ -232,8 +243,9 @@ and 1 (``k = j << s``, 0 to 3) compute::
               ( rnd(-d.re*c8 - d.im*c8, T-1), rnd(d.re*c8 - d.im*c8, T-1) )   k = 3
 
 Stage 0 holds its outputs in 17 bits and stage 1 in 18 bits, and both wrap.
-A wrap needs a 45-degree product of a full-scale difference and is not
-reached by a realistic crop. Stage 2 computes
+Pass-1 inputs are spectrum bins of magnitude at most 32,760 and always fit.
+A wrap needs pass-2 inputs near full scale, where a rotated difference
+reaches about 92,700, and no realistic crop gets there. Stage 2 computes
 ``(rnd(a.re + b.re, 1), rnd(a.im + b.im, 1))`` and
 ``(rnd(d.re, 1), rnd(d.im, 1))``, both through ``sat16``. A pass has a gain
 of 4 and leaves in bit-reversed order, position ``p`` holding index
@@ -441,9 +453,9 @@ block (24 cycles at most, cycle model). The column pass takes the remaining
 slots, about 40 of every 72 cycles, and needs 1,847 cycles beside the next
 window's rows and 1,079 cycles alone (cycle model).
 
-The transform cannot stall inside a block, so its clock gate stays open
-until the last block of a burst has left the delay lines, 48 cycles after
-its last input.
+The transform cannot stall inside a block. Its clock gate is enabled by the
+input valid or by a busy flag, which is high from the cycle after the first
+input until the last output of the last block has left.
 
 4.2 Bank mapping inside a pair
 ------------------------------
@@ -824,30 +836,31 @@ each partition input has an antenna diode at its pin.
 9.1 Cell budget
 ---------------
 
-The planned cells are listed below. Counts are taken from the placed
-database with its clock tree, which is what the targets count, and
-``TWIDDLE_WIDTH`` is set within its range to come nearest them. The counts
-are estimates until synthesis and placement measure them.
+The planned cells are listed below beside the first synthesis of each unit
+at ``TWIDDLE_WIDTH`` 14. The targets count cells on the placed database with
+its clock tree, which adds about 2,000 cells to a partition, so the planned
+figures are estimates until placement measures them. A dash marks a unit
+whose synthesis has not been reported yet.
 
-==========================================  ========  ==================================
-Group                                       Cells     Level
-==========================================  ========  ==================================
-FFT with multipliers                        10,000    partition
-line buffer                                 1,100     partition
-bank control                                1,800     partition
-sideband                                    2,500     partition
-inverse transform                           1,800     partition
-BIST and control                            800       partition
-partition total                             18,000    ceiling 36,000
-combine                                     4,000     top
-CORDIC                                      2,500     top
-tilt                                        1,500     top
-APB and registers                           2,200     top
-capture, routing, results and streamer      1,400     top
-TAP, BIST, resets                           1,400     top
-top's own total                             13,000    ceiling 26,000
-block, four partitions and the top          85,000
-==========================================  ========  ==================================
+==========================================  ========  ===========  ================
+Group                                       Planned   Synthesis    Level
+==========================================  ========  ===========  ================
+FFT with multipliers                        10,000    11,934       partition
+line buffer                                 1,100     1,877        partition
+bank control                                1,800     1,858        partition
+sideband                                    2,500     \-           partition
+inverse transform                           1,800     3,168        partition
+BIST and control                            800       768          partition
+partition total                             18,000    23,276       ceiling 36,000
+combine                                     4,000     \-           top
+CORDIC                                      2,500     \-           top
+tilt                                        1,500     \-           top
+APB and registers                           2,200     \-           top
+capture, routing, results and streamer      1,400     \-           top
+TAP, BIST, resets                           1,400     \-           top
+top's own total                             13,000    \-           ceiling 26,000
+block, four partitions and the top          85,000    \-
+==========================================  ========  ===========  ================
 
 9.2 Timing budgets
 ------------------
