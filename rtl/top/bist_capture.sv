@@ -13,9 +13,11 @@ module bist_capture (
 
   logic gated_clk;
 
+  // Open in reset, so the registers reset at the clock in simulation too
+
   clock_gate u_gate (
     .clk       (clk),
-    .enable    (enable),
+    .enable    (enable | !rst_n),
     .test_mode (test_mode),
     .gated_clk (gated_clk)
   );

@@ -121,7 +121,10 @@ module reg_file (
   // Shadow and committed settings
   // ---------------------------------------------------------------
   // Each register group runs on its own gated clock, loaded on every
-  // edge it sees, so no group needs a load multiplexer.
+  // edge it sees, so no group needs a load multiplexer. The gates stay
+  // open in reset, so a two-state simulation that starts with the reset
+  // already low still takes the reset values at the clock.
+  logic         in_reset;
   logic         region_write;
   logic         region_clk;
   logic [19:0]  region_shadow;
@@ -131,12 +134,13 @@ module reg_file (
   logic         commit_now;
   logic         commit_clk;
 
+  assign in_reset     = !rst_n;
   assign region_write = register_write && (word == ADDR_REGION);
   assign commit_now   = frame_accepted && commit_pending;
 
   clock_gate u_region_gate (
     .clk       (clk),
-    .enable    (region_write),
+    .enable    (region_write | in_reset),
     .test_mode (test_mode),
     .gated_clk (region_clk)
   );
@@ -154,7 +158,7 @@ module reg_file (
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (carrier_write[channel]),
+      .enable    (carrier_write[channel] | in_reset),
       .test_mode (test_mode),
       .gated_clk (carrier_clk[channel])
     );
@@ -174,7 +178,7 @@ module reg_file (
 
   clock_gate u_commit_gate (
     .clk       (clk),
-    .enable    (commit_now),
+    .enable    (commit_now | in_reset),
     .test_mode (test_mode),
     .gated_clk (commit_clk)
   );
@@ -220,7 +224,7 @@ module reg_file (
   for (genvar index = 0; index < 4; index++) begin : g_counter
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (count_events[index]),
+      .enable    (count_events[index] | in_reset),
       .test_mode (test_mode),
       .gated_clk (counter_clk[index])
     );
@@ -292,7 +296,7 @@ module reg_file (
 
   clock_gate u_host_gate (
     .clk       (clk),
-    .enable    (host_start),
+    .enable    (host_start | in_reset),
     .test_mode (test_mode),
     .gated_clk (host_clk)
   );
@@ -313,7 +317,7 @@ module reg_file (
   // on apb_pclk after the acknowledge has crossed.
   clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (read_load),
+    .enable    (read_load | in_reset),
     .test_mode (test_mode),
     .gated_clk (read_clk)
   );
