@@ -26,6 +26,8 @@ module sideband_tb #(
   int    seed        = 1;
   int    grant_delay = 40;
   int    overlap     = 0;
+  int    reset_window = -1;
+  int    reset_delay  = -1;
   int    errors      = 0;
   longint cycle      = 0;
 
@@ -35,6 +37,8 @@ module sideband_tb #(
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("grant_delay=%d", grant_delay));
     void'($value$plusargs("overlap=%d", overlap));
+    void'($value$plusargs("reset_window=%d", reset_window));
+    void'($value$plusargs("reset_delay=%d", reset_delay));
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -73,8 +77,10 @@ module sideband_tb #(
   logic [9:0]  next_crop_carrier  = '0;
   logic        next_column_done   = 1'b0;
   logic        next_column_pair   = 1'b0;
+  logic        next_rst_n         = 1'b0;
 
   always @(posedge clk) begin
+    rst_n         <= next_rst_n;
     tap_valid     <= next_tap_valid;
     tap_first     <= next_tap_first;
     tap_index     <= next_tap_index;
@@ -176,7 +182,7 @@ module sideband_tb #(
   // does not hold is an error.
   logic [31:0] memory [2][32][32];
   logic [1:0]  held = 2'b00;
-  logic [14:0] queue [4][$];
+  logic [10:0] queue [4][$];
   logic [31:0] queue_data [4][$];
   logic        read_pipe_valid [SB_READ_LATENCY];
   logic [31:0] read_pipe_data  [SB_READ_LATENCY];
@@ -204,63 +210,74 @@ module sideband_tb #(
   always @(posedge clk) begin
     int          read_bank;
     logic [31:0] read_word;
-    logic [14:0] entry;
+    logic [10:0] entry;
 
-    read_bank = -1;
-    read_word = 'x;
-    if (sb_read) begin
-      read_bank = bank_index(sb_read_pair, sb_read_v);
-      read_word = memory[sb_read_pair][sb_read_v][sb_read_u];
-      if (!held[sb_read_pair]) begin
-        $display("ERROR cycle %0d: read of pair %0d, which the sideband does not hold", cycle, sb_read_pair);
-        errors++;
+    if (!rst_n) begin
+      held <= 2'b00;
+      for (int bank = 0; bank < 4; bank++) begin
+        queue[bank].delete();
+        queue_data[bank].delete();
       end
-      foreach (queue[read_bank][i]) begin
-        if (queue[read_bank][i] == {sb_read_pair, sb_read_v, sb_read_u, 4'd0}) begin
-          $display("ERROR cycle %0d: read of bin (%0d, %0d) while its write is queued",
-                   cycle, sb_read_u, sb_read_v);
+      for (int i = 0; i < SB_READ_LATENCY; i++) begin
+        read_pipe_valid[i] <= 1'b0;
+      end
+    end else begin
+      read_bank = -1;
+      read_word = 'x;
+      if (sb_read) begin
+        read_bank = bank_index(sb_read_pair, sb_read_v);
+        read_word = memory[sb_read_pair][sb_read_v][sb_read_u];
+        if (!held[sb_read_pair]) begin
+          $display("ERROR cycle %0d: read of pair %0d, which the sideband does not hold", cycle, sb_read_pair);
+          errors++;
+        end
+        foreach (queue[read_bank][i]) begin
+          if (queue[read_bank][i] == {sb_read_pair, sb_read_v, sb_read_u}) begin
+            $display("ERROR cycle %0d: read of bin (%0d, %0d) while its write is queued",
+                     cycle, sb_read_u, sb_read_v);
+            errors++;
+          end
+        end
+      end
+
+      for (int i = SB_READ_LATENCY - 1; i > 0; i--) begin
+        read_pipe_valid[i] <= read_pipe_valid[i-1];
+        read_pipe_data[i]  <= read_pipe_data[i-1];
+      end
+      read_pipe_valid[0] <= sb_read;
+      read_pipe_data[0]  <= read_word;
+
+      for (int bank = 0; bank < 4; bank++) begin
+        if ((bank != read_bank) && (queue[bank].size() != 0)) begin
+          entry = queue[bank].pop_front();
+          memory[entry[10]][entry[9:5]][entry[4:0]] = queue_data[bank].pop_front();
+        end
+      end
+
+      if (sb_write) begin
+        if (!held[sb_write_pair]) begin
+          $display("ERROR cycle %0d: write to pair %0d, which the sideband does not hold", cycle, sb_write_pair);
+          errors++;
+        end
+        queue[bank_index(sb_write_pair, sb_write_v)].push_back({sb_write_pair, sb_write_v, sb_write_u});
+        queue_data[bank_index(sb_write_pair, sb_write_v)].push_back({sb_write_im, sb_write_re});
+        if (queue[bank_index(sb_write_pair, sb_write_v)].size() > QUEUE_DEPTH) begin
+          $display("ERROR cycle %0d: write queue of bank %0d overflowed", cycle,
+                   bank_index(sb_write_pair, sb_write_v));
           errors++;
         end
       end
-    end
 
-    for (int i = SB_READ_LATENCY - 1; i > 0; i--) begin
-      read_pipe_valid[i] <= read_pipe_valid[i-1];
-      read_pipe_data[i]  <= read_pipe_data[i-1];
-    end
-    read_pipe_valid[0] <= sb_read;
-    read_pipe_data[0]  <= read_word;
-
-    for (int bank = 0; bank < 4; bank++) begin
-      if ((bank != read_bank) && (queue[bank].size() != 0)) begin
-        entry = queue[bank].pop_front();
-        memory[entry[14]][entry[13:9]][entry[8:4]] = queue_data[bank].pop_front();
+      if (column_done) begin
+        held[column_pair] <= 1'b1;
       end
-    end
-
-    if (sb_write) begin
-      if (!held[sb_write_pair]) begin
-        $display("ERROR cycle %0d: write to pair %0d, which the sideband does not hold", cycle, sb_write_pair);
-        errors++;
+      if (sideband_done) begin
+        if (held == 2'b00) begin
+          $display("ERROR cycle %0d: sideband_done without a held pair", cycle);
+          errors++;
+        end
+        held <= 2'b00;
       end
-      queue[bank_index(sb_write_pair, sb_write_v)].push_back({sb_write_pair, sb_write_v, sb_write_u, 4'd0});
-      queue_data[bank_index(sb_write_pair, sb_write_v)].push_back({sb_write_im, sb_write_re});
-      if (queue[bank_index(sb_write_pair, sb_write_v)].size() > QUEUE_DEPTH) begin
-        $display("ERROR cycle %0d: write queue of bank %0d overflowed", cycle,
-                 bank_index(sb_write_pair, sb_write_v));
-        errors++;
-      end
-    end
-
-    if (column_done) begin
-      held[column_pair] <= 1'b1;
-    end
-    if (sideband_done) begin
-      if (held == 2'b00) begin
-        $display("ERROR cycle %0d: sideband_done without a held pair", cycle);
-        errors++;
-      end
-      held <= 2'b00;
     end
   end
 
@@ -275,8 +292,9 @@ module sideband_tb #(
   longint done_cycle    [MAX_WINDOWS];
   longint request_cycle [MAX_WINDOWS];
   longint free_cycle    [MAX_WINDOWS];
+  bit     requested     [MAX_WINDOWS];
+  bit     released      [MAX_WINDOWS];
   int     crops_done = 0;
-  int     requests   = 0;
   int     columns_done = 0;
 
   task automatic run_column_pass(int window);
@@ -318,7 +336,7 @@ module sideband_tb #(
       next_tap_im    <= 'x;
     end
 
-    repeat ($urandom_range(2, 9)) @(posedge clk);
+    repeat ($urandom_range(0, 6)) @(posedge clk);
     next_column_done <= 1'b1;
     next_column_pair <= pair;
     @(posedge clk);
@@ -351,8 +369,11 @@ module sideband_tb #(
   task automatic serve_stream(int window);
     int delay;
 
-    while (!request_pin || (streams != window)) begin
+    while ((streams == window) && !request_pin) begin
       @(posedge clk);
+    end
+    if (streams != window) begin
+      return;
     end
     delay = (grant_delay == 0) ? 0 : $urandom_range(0, grant_delay);
     repeat (delay) @(posedge clk);
@@ -369,63 +390,74 @@ module sideband_tb #(
   int     beat        = 0;
   int     streams     = 0;
 
+  logic skip_stream = 1'b0;
+
   always @(posedge clk) begin
-    if (grant_q) begin
-      grant_cycle <= cycle;
-      if (beat != 0) begin
-        $display("ERROR window %0d: grant during the stream", streams);
-        errors++;
+    if (!rst_n && skip_stream) begin
+      beat    <= 0;
+      streams <= reset_window + 1;
+    end else begin
+      if (grant_q) begin
+        grant_cycle <= cycle;
+        if (beat != 0) begin
+          $display("ERROR window %0d: grant during the stream", streams);
+          errors++;
+        end
       end
-    end
-    if (valid_pin) begin
-      if ((beat == 0) && (cycle - grant_cycle != GRANT_TO_PIN)) begin
-        $display("ERROR window %0d: beat 0 %0d cycles after the registered grant, expected %0d",
-                 streams, cycle - grant_cycle, GRANT_TO_PIN);
+      if (valid_pin) begin
+        if ((beat == 0) && (cycle - grant_cycle != GRANT_TO_PIN)) begin
+          $display("ERROR window %0d: beat 0 %0d cycles after the registered grant, expected %0d",
+                   streams, cycle - grant_cycle, GRANT_TO_PIN);
+          errors++;
+        end
+        if (last_pin != (beat == 68)) begin
+          $display("ERROR window %0d: fld_last %0b at beat %0d", streams, last_pin, beat);
+          errors++;
+        end
+        if (request_pin && (beat > 0)) begin
+          $display("ERROR window %0d: request still high at beat %0d", streams, beat);
+          errors++;
+        end
+        if (data_pin !== expected_beat(streams, beat)) begin
+          $display("ERROR window %0d beat %0d: got %08x, expected %08x", streams, beat, data_pin,
+                   expected_beat(streams, beat));
+          errors++;
+        end
+        if (beat == 68) begin
+          beat    <= 0;
+          streams <= streams + 1;
+        end else begin
+          beat <= beat + 1;
+        end
+      end else if (beat != 0) begin
+        $display("ERROR window %0d: gap in the stream at beat %0d", streams, beat);
         errors++;
-      end
-      if (last_pin != (beat == 68)) begin
-        $display("ERROR window %0d: fld_last %0b at beat %0d", streams, last_pin, beat);
-        errors++;
-      end
-      if (request_pin && (beat > 0)) begin
-        $display("ERROR window %0d: request still high at beat %0d", streams, beat);
-        errors++;
-      end
-      if (data_pin !== expected_beat(streams, beat)) begin
-        $display("ERROR window %0d beat %0d: got %08x, expected %08x", streams, beat, data_pin,
-                 expected_beat(streams, beat));
-        errors++;
-      end
-      if (beat == 68) begin
         beat    <= 0;
         streams <= streams + 1;
-      end else begin
-        beat <= beat + 1;
       end
-    end else if (beat != 0) begin
-      $display("ERROR window %0d: gap in the stream at beat %0d", streams, beat);
-      errors++;
-      beat    <= 0;
-      streams <= streams + 1;
-    end
-    if (last_pin && !valid_pin) begin
-      $display("ERROR: fld_last without fld_valid");
-      errors++;
+      if (last_pin && !valid_pin) begin
+        $display("ERROR: fld_last without fld_valid");
+        errors++;
+      end
     end
   end
 
+  int crop_window = 0;
+
   always @(posedge clk) begin
-    if (fld_request && !request_pin) begin
-      request_cycle[requests] <= cycle;
-      requests <= requests + 1;
-    end
     if (column_done) begin
       done_cycle[columns_done] <= cycle;
-      columns_done <= columns_done + 1;
+      crop_window              <= columns_done;
+      columns_done             <= columns_done + 1;
+    end
+    if (fld_request && !request_pin) begin
+      request_cycle[crop_window] <= cycle;
+      requested[crop_window]     <= 1'b1;
     end
     if (sideband_done) begin
-      free_cycle[crops_done] <= cycle;
-      crops_done <= crops_done + 1;
+      free_cycle[crop_window] <= cycle;
+      released[crop_window]   <= 1'b1;
+      crops_done              <= crops_done + 1;
     end
   end
 
@@ -446,17 +478,26 @@ module sideband_tb #(
     void'($urandom(seed));
 
     repeat (3) @(posedge clk);
-    rst_n <= 1'b1;
+    next_rst_n <= 1'b1;
     repeat (3) @(posedge clk);
 
     for (int window = 0; window < windows; window++) begin
       run_column_pass(window);
-      if (overlap != 0) begin
-        while (requests <= window) begin
+      if (window == reset_window) begin
+        // Reset in the middle of the crop, then go on with the next window
+        repeat ((reset_delay >= 0) ? reset_delay : $urandom_range(20, 250)) @(posedge clk);
+        skip_stream <= 1'b1;
+        next_rst_n  <= 1'b0;
+        repeat (3) @(posedge clk);
+        next_rst_n <= 1'b1;
+        repeat (3) @(posedge clk);
+        $display("reset during the crop of window %0d", window);
+      end else if (overlap != 0) begin
+        while (!requested[window]) begin
           @(posedge clk);
         end
       end else begin
-        while (crops_done <= window) begin
+        while (!released[window]) begin
           @(posedge clk);
         end
       end
@@ -467,11 +508,13 @@ module sideband_tb #(
 
     repeat (10) @(posedge clk);
     for (int window = 0; window < windows; window++) begin
-      $display("window %0d: column_done to request %0d cycles, to sideband_done %0d cycles",
-               window, request_cycle[window] - done_cycle[window],
-               free_cycle[window] - done_cycle[window]);
+      if (window != reset_window) begin
+        $display("window %0d: column_done to request %0d cycles, to sideband_done %0d cycles",
+                 window, request_cycle[window] - done_cycle[window],
+                 free_cycle[window] - done_cycle[window]);
+      end
     end
-    if ((crops_done != windows) || (held != 2'b00)) begin
+    if ((crops_done != windows - ((reset_window >= 0) ? 1 : 0)) || (held != 2'b00)) begin
       $display("ERROR: %0d of %0d crops released their pair", crops_done, windows);
       errors++;
     end
