@@ -5,6 +5,8 @@
 module bist_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        apb_rst_n,
 
   // Start requests
   input  logic        apb_start,
@@ -68,6 +70,17 @@ module bist_sequencer (
     .rst_n    (rst_n),
     .data_in  (portb_select_seen),
     .data_out (select_seen_clk)
+  );
+
+  // The APB side's reset, seen on clk. While it lasts the multiplexer's
+  // apb_pclk enable is held off, so the select needs no answer.
+  logic apb_alive;
+
+  reset_sync u_apb_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (apb_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (apb_alive)
   );
 
   logic start;
@@ -170,7 +183,7 @@ module bist_sequencer (
         end
 
         SELECT: begin
-          if (select_seen_clk) begin
+          if (select_seen_clk || !apb_alive) begin
             wait_count <= '0;
             state      <= SETTLE;
           end

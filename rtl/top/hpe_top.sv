@@ -666,6 +666,8 @@ module hpe_top #(
   bist_sequencer u_bist (
     .clk               (clk),
     .rst_n             (clk_rst_n),
+    .test_mode         (test_mode),
+    .apb_rst_n         (apb_rst_n),
     .apb_start         (apb_bist_start),
     .tap_request       (tap_bist_request),
     .tap_request_seen  (tap_bist_request_seen),
