@@ -141,8 +141,10 @@ Beat     ``fld_data``
 ----------------
 
 The registers are 32-bit words at byte addresses on APB. The register map is
-listed below. Unmapped addresses read 0 and ignore writes, without an error.
-Writes to read-only registers are ignored.
+listed below. The four counters are 32 bits wide and wrap. Unmapped
+addresses, including 0x080 to 0x3FC, read 0 and ignore writes, without an
+error, and take the wait states of a register access. Writes to read-only
+registers are ignored.
 
 =============  ====================  ======  =============  ==============================================
 Address        Name                  Access  Reset          Content
@@ -150,10 +152,10 @@ Address        Name                  Access  Reset          Content
 0x000          ``ID``                RO      0x4850_4501    block identification
 0x004          ``CTRL``              RW      0x0000_0004    control (section 4.2)
 0x008          ``STATUS``            W1C     0              sticky events (section 4.2)
-0x00C          ``FRAMES_ACCEPTED``   RO      0              accepted frame starts, 32 bits
-0x010          ``FRAMES_REFUSED``    RO      0              refused frame starts, 32 bits
-0x014          ``FRAMES_DROPPED``    RO      0              frames whose records were discarded, 32 bits
-0x018          ``FRAME_ERRORS``      RO      0              accepted frames with a framing error, 32 bits
+0x00C          ``FRAMES_ACCEPTED``   RO      0              accepted frame starts
+0x010          ``FRAMES_REFUSED``    RO      0              refused frame starts
+0x014          ``FRAMES_DROPPED``    RO      0              frames whose records were discarded
+0x018          ``FRAME_ERRORS``      RO      0              accepted frames with a framing error
 0x01C          ``SLOTS``             RO      0              result slot counts (section 4.2)
 0x020          ``BIST_STATUS``       RO      0              BIST done, busy and fail (section 4.2)
 0x024          ``SETTINGS_INDEX``    RO      0              [0] index of the committed settings
@@ -175,7 +177,8 @@ Register            Bits      Access  Field
 ``CTRL``            [0]       RW      ``enable``: frame starts are accepted
                     [1]       W1      ``commit``: request a settings commit, reads 1 while pending
                     [2]       RW      ``weight_update``: records combined while set are flagged, set by
-                                      hardware at ``rst_n`` and at BIST start
+                                      hardware at ``rst_n`` and at each BIST start, when the slots
+                                      are emptied
                     [3]       W1      ``bist_start``: start memory BIST, reads 0
 ``STATUS``          [0]       W1C     ``frame_error``: an accepted frame had a framing error
                     [1]       W1C     ``refused``: a frame start was refused
@@ -211,8 +214,11 @@ tells which set is in force.
 Each transfer follows the APB protocol with ``apb_pready`` from a flip-flop.
 Reads of ``RESULTS`` use port B of ``u_results`` on ``apb_pclk`` and take one
 wait state. All other accesses cross to ``clk`` by a four-phase request and
-acknowledge and take a variable number of wait states. A weight access
-waits further while the combine reads ``u_weights``. A refused transfer ends
+acknowledge and take a variable number of wait states. In the top testbench
+(``clk`` at 118 MHz, ``apb_pclk`` at 50 MHz) register accesses took 7 to 9
+wait states and weight accesses 8 to 10, and up to 19 while the combine read
+``u_weights``, because a weight access waits for a cycle in which the
+combine does not read. A refused transfer ends
 at once with ``apb_pslverr`` high and ``apb_prdata`` 0, and has no effect.
 A transfer is refused in the cases below.
 
@@ -224,7 +230,7 @@ the handshake is not idle on both sides                  every address
 (for example after ``apb_presetn``, section 7.1)
 a write                                                  ``RESULTS``
 a read of a slot being written (section 7.1)             ``RESULTS``
-a read while BIST holds port B                           ``RESULTS``
+a read from BIST start until BIST done                   ``RESULTS``
 =======================================================  ==============================
 
 5 Results
@@ -316,6 +322,9 @@ running frame
                                                  Software waits for ``CTRL.commit`` to read 0 before it writes the
                                                  shadow registers again.
 ``STATUS`` clear and a new event on one bit      The event wins, and the bit stays set.
+``CTRL.commit`` and a shadow write reaching      The committed set takes the shadow value from before the write.
+``clk`` in the cycle of a frame acceptance
+with a commit pending
 Software write of ``CTRL.weight_update`` and     Hardware wins, and the bit is set.
 the hardware set in one cycle
 BIST start from APB and from the TAP             One BIST run. A start while BIST is busy is ignored.
@@ -341,15 +350,18 @@ section 5.4. The outcome at the ports is listed below.
 =================  ==========================================================================================
 Reset              Outcome at the ports, during the reset and at the first access after it
 =================  ==========================================================================================
-``rst_n``          ``axis_tvalid`` drops and an open packet is abandoned. Every APB access completes at once
-                   with ``apb_pslverr`` while ``rst_n`` is low and until the handshake is idle again. The
-                   first access after that completes normally and sees reset values. The camera is ignored
-                   until ``pix_frame`` has been low. The TAP is not affected.
+``rst_n``          ``axis_tvalid`` drops and an open packet is abandoned. Every APB access, including one
+                   already waiting in the crossing, completes at once with ``apb_pslverr`` while ``rst_n``
+                   is low and for about four ``apb_pclk`` cycles after its release, until the release has
+                   crossed and the handshake is idle. The first access after that completes normally and
+                   sees reset values. The camera is ignored until ``pix_frame`` has been low. The TAP is
+                   not affected.
 ``apb_presetn``    The bridge returns to idle and ``apb_pready`` and ``apb_pslverr`` go low. A transfer left
                    open by the reset is ended with ``apb_pslverr``. A request that the ``clk`` side had
                    already taken completes there with its own address and data. Accesses after the release
-                   return ``apb_pslverr`` until the ``clk`` side's acknowledge is low, then complete
-                   normally. Traffic on the camera and the stream continues.
+                   return ``apb_pslverr`` until the ``clk`` side's acknowledge is low, for at least two
+                   ``apb_pclk`` cycles and longer while the ``clk`` side finishes a caught request, then
+                   complete normally. Traffic on the camera and the stream continues.
 ``jtag_trst_n``    The TAP goes to Test-Logic-Reset with IDCODE selected. After the release the TAP leaves
                    Test-Logic-Reset no earlier than the third rising edge of ``jtag_tck``, so the TMS
                    values at the first two rising edges are ignored. A BIST already started continues and
@@ -375,7 +387,7 @@ specification, section 6.3.
 * ``CTRL.weight_update`` is set by hardware, and every later record carries
   the ``weight_update`` flag until software has reloaded the weights and
   cleared the bit.
-* ``RESULTS`` reads return ``apb_pslverr`` while port B is held by BIST.
+* ``RESULTS`` reads return ``apb_pslverr`` from the start until done.
   Register reads, including ``BIST_STATUS``, work throughout.
 * ``BIST_STATUS`` shows busy until the end, then done with the fail bits.
   Frames are accepted again after done when ``CTRL.enable`` is 1.
@@ -402,9 +414,13 @@ The instructions are listed below. Every other code selects BYPASS.
 Instruction        Code     DR length  Data register
 =================  =======  =========  ===================================================================
 ``IDCODE``         4'b0001  32         ``IDCODE`` parameter, default 32'h1485_0001
-``BIST_CTRL``      4'b1000  1          Update-DR with 1 starts BIST
+``BIST_CTRL``      4'b1000  1          captures 0, Update-DR with 1 starts BIST
 ``BIST_STATUS``    4'b1001  20         captures {done, busy, fail[17:0]}, fail[0] shifted out first
 ``BYPASS``         4'b1111  1          captures 0
 =================  =======  =========  ===================================================================
 
-The TAP's flip-flops are not in the scan chains.
+The TAP sees done and busy through synchronizers, about three ``jtag_tck``
+cycles after ``BIST_STATUS`` on APB, and its fail bits read 0 until done is
+seen. The BIST start from ``BIST_CTRL`` crosses to ``clk`` as a level held
+until its acknowledge returns, so a ``jtag_trst_n`` pulse never starts a
+BIST. The TAP's flip-flops are not in the scan chains.

@@ -598,7 +598,8 @@ masks, functional and BIST, all ones.
 
 Every register group that idles is gated through ``clock_gate``: the line
 buffer, ``fft32``, the sideband, ``ifft8``, ``field_combine``,
-``phase_cordic`` and ``axis_streamer``. In the partition each line-buffer
+``phase_cordic`` and ``axis_streamer``. The gates stay open while their
+domain is in reset. In the partition each line-buffer
 pair register, each write queue entry, each bank output register and the
 settings registers have gates of their own. ``test_mode`` forces every gate open.
 
@@ -706,9 +707,12 @@ The start hands the traffic over in this order:
    An open packet is completed: the word on the port is held until accepted,
    and the remaining words are filler words, generated without reading
    ``u_results``. Filler may still be draining while the March runs.
-4. ``CTRL.weight_update`` is set by hardware.
-5. Port B of ``u_results`` is switched to ``clk``, the March runs, and port B
-   is switched back to ``apb_pclk``.
+4. ``CTRL.weight_update`` is set by hardware, in the same cycle as the
+   slots are emptied.
+5. Port B of ``u_results`` is blocked on the APB side. Once the ``clk`` side
+   has seen the block, the multiplexer selects ``clk``, and the March starts
+   four cycles after the switch has been seen. After the March, port B is
+   switched back to ``apb_pclk`` in the same way.
 6. Done and a fail bit per memory are reported in ``BIST_STATUS`` and through
    the TAP. Done stays set until the next start or reset.
 7. New frames are accepted again after done, when ``CTRL.enable`` is 1.
@@ -716,6 +720,14 @@ The start hands the traffic over in this order:
 No packet therefore carries March data, and every record combined from the
 erased weights carries the ``weight_update`` flag until software has
 reloaded them.
+
+Each memory has its own engine, except that one engine tests port A of
+``u_results`` and then port B. The March over 512 words takes 5,125 cycles
+and each port of ``u_results`` 2,565 cycles, so with an idle pipeline BIST
+takes about 5,170 cycles (44 us) from start to done. The drain of the frames
+in flight comes on top, 8,390 cycles in the top testbench for a total of
+13,554. The hand-over of port B runs on ``apb_pclk``, so BIST does not
+finish while ``apb_pclk`` is stopped.
 
 7 Floorplan
 ===========
@@ -855,9 +867,9 @@ partition total                             18,000    23,276       ceiling 36,00
 combine                                     4,000     \-           top
 CORDIC                                      2,500     \-           top
 tilt                                        1,500     \-           top
-APB and registers                           2,200     \-           top
+APB and registers                           2,200     1,754        top
 capture, routing, results and streamer      1,400     \-           top
-TAP, BIST, resets                           1,400     \-           top
+TAP, BIST, resets                           1,400     1,050        top
 top's own total                             13,000    \-           ceiling 26,000
 block, four partitions and the top          85,000    \-
 ==========================================  ========  ===========  ================
