@@ -4,7 +4,7 @@
 
 module sideband #(
   parameter int TWIDDLE_WIDTH   = 14,
-  parameter int SB_READ_LATENCY = 3
+  parameter int SB_READ_LATENCY = 4
 ) (
   input  logic        clk,
   // Assertions sample the reset as a plain signal
@@ -100,8 +100,6 @@ module sideband #(
   logic        crop_pair;
   logic [4:0]  carrier_u;
   logic [4:0]  carrier_v;
-  logic [4:0]  peak_u;
-  logic [4:0]  peak_v;
   logic [31:0] peak_m;
   logic        dark;
   logic [4:0]  origin_u;
@@ -340,6 +338,11 @@ module sideband #(
   logic [4:0]  latch_v;
   logic [4:0]  latch_origin_v;
 
+  // The crop settings stay in place from column_done to the end of the
+  // stream, so only the peak is copied.
+  assign carrier_u = crop_carrier[4:0];
+  assign carrier_v = crop_carrier[9:5];
+
   // A region without a lit bin leaves the peak at its lower corner
   assign latch_u        = best_seen ? best_key[4:0] : crop_region[4:0];
   assign latch_v        = best_seen ? best_key[9:5] : crop_region[14:10];
@@ -348,10 +351,6 @@ module sideband #(
   always_ff @(posedge crop_clk or negedge rst_n) begin
     if (!rst_n) begin
       crop_pair <= 1'b0;
-      carrier_u <= 5'd0;
-      carrier_v <= 5'd0;
-      peak_u    <= 5'd0;
-      peak_v    <= 5'd0;
       peak_m    <= 32'd0;
       dark      <= 1'b0;
       origin_u  <= 5'd0;
@@ -361,11 +360,7 @@ module sideband #(
       row_bank  <= 8'd0;
     end else if ((state == IDLE) && column_done) begin
       crop_pair <= column_pair;
-      carrier_u <= crop_carrier[4:0];
-      carrier_v <= crop_carrier[9:5];
     end else if (latch) begin
-      peak_u   <= latch_u;
-      peak_v   <= latch_v;
       peak_m   <= best_seen ? best_m : 32'd0;
       dark     <= !best_seen;
       origin_u <= latch_u - 5'd4;
@@ -618,7 +613,7 @@ module sideband #(
 
   always_comb begin
     case (beat[2:0])
-      3'd0:    record = {11'd0, carrier_v, carrier_u, dark, peak_v, peak_u};
+      3'd0:    record = {11'd0, carrier_v, carrier_u, dark, origin_v + 5'd4, origin_u + 5'd4};
       3'd1:    record = peak_m;
       3'd2:    record = {11'd0, den};
       3'd3:    record = {{12{numx[19]}}, numx};
@@ -635,24 +630,6 @@ module sideband #(
   // Checks
   // ---------------------------------------------------------------
 
-  logic tracked_pair;
-  logic wrote;
-  logic wrote_bank;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tracked_pair <= 1'b0;
-      wrote        <= 1'b0;
-      wrote_bank   <= 1'b0;
-    end else begin
-      if (tap_valid) begin
-        tracked_pair <= tap_pair;
-      end
-      wrote      <= sb_write;
-      wrote_bank <= bank_of(sb_write_v);
-    end
-  end
-
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(tap_valid && (state inside {LATCH, PASS1, DRAIN1, PASS2, DRAIN2})))
     else $error("sideband: column tap while the crop uses the input stage");
@@ -662,8 +639,8 @@ module sideband #(
     else $error("sideband: column_done while the previous crop is running");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !(column_done && (column_pair != tracked_pair)))
-    else $error("sideband: column_done for a pair the tap did not feed");
+                   !(tap_valid && (state != IDLE) && (tap_pair == crop_pair)))
+    else $error("sideband: column pass into the pair that the crop holds");
 
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(tap_valid && tap_first && (tap_index != 5'd0)))
@@ -686,7 +663,7 @@ module sideband #(
     else $error("sideband: inverse transform latency beyond the placement range");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !(wrote && sb_read && (bank_of(sb_read_v) == wrote_bank)))
+                   !($past(sb_write) && sb_read && (bank_of(sb_read_v) == $past(bank_of(sb_write_v)))))
     else $error("sideband: write placed in the bank read next");
 
 endmodule

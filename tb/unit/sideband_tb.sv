@@ -231,7 +231,7 @@ module sideband_tb #(
           $display("ERROR cycle %0d: read of pair %0d, which the sideband does not hold", cycle, sb_read_pair);
           errors++;
         end
-        foreach (queue[read_bank][i]) begin
+        for (int i = 0; i < queue[read_bank].size(); i++) begin
           if (queue[read_bank][i] == {sb_read_pair, sb_read_v, sb_read_u}) begin
             $display("ERROR cycle %0d: read of bin (%0d, %0d) while its write is queued",
                      cycle, sb_read_u, sb_read_v);
@@ -355,6 +355,9 @@ module sideband_tb #(
   logic [31:0] data_pin    = '0;
   logic        grant_pin   = 1'b0;
   logic        grant_q     = 1'b0;
+  longint      grant_cycle = 0;
+  int          beat        = 0;
+  int          streams     = 0;
 
   assign fld_grant = grant_q;
 
@@ -386,9 +389,6 @@ module sideband_tb #(
   endtask
 
   // Stream checker, sampling the pin flops
-  longint grant_cycle = 0;
-  int     beat        = 0;
-  int     streams     = 0;
 
   logic skip_stream = 1'b0;
 
