@@ -106,8 +106,7 @@
   "flow": {
     "config": "flow/hpe_top/settings.tcl",
     "sdc": [
-      "constraints/hpe_top/func.sdc",
-      "constraints/hpe_top/hpe_top.sdc"
+      "constraints/hpe_top/func.sdc"
     ]
   },
   "goal": {

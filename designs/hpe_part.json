@@ -84,8 +84,7 @@
   "flow": {
     "config": "flow/hpe_part/settings.tcl",
     "sdc": [
-      "constraints/hpe_part/func.sdc",
-      "constraints/hpe_part/hpe_part.sdc"
+      "constraints/hpe_part/func.sdc"
     ]
   },
   "goal": {

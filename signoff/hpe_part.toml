@@ -25,6 +25,28 @@ sdc  = ["constraints/hpe_part/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The top's results memory, for the testbench alone
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ---------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------
+# Every input lands in a flip-flop at its pin and every output leaves
+# from one, so the top takes 65% of the period on each side.
+
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 65]
+output_pct = [0, 65]
+driver     = "sg13g2_buf_4"
+load_ff    = 10
+
 # ---------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------

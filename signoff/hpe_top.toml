@@ -35,6 +35,44 @@ gds  = "build/hpe_part/6_final.gds"
 lib  = { slow = "build/hpe_part/hpe_part_slow.lib", typical = "build/hpe_part/hpe_part_typ.lib", fast = "build/hpe_part/hpe_part_fast.lib" }
 
 # ---------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------
+# The camera, stream and register bus keep their functional budgets
+# in shift. TDO leaves on the falling edge of jtag_tck.
+
+[[timing.port]]
+name      = "jtag_*"
+input_ns  = [0, 20.0]
+output_ns = [0, 10.0]
+
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name     = "pix_*"
+modes    = ["shift"]
+input_ns = [0, 5.5]
+
+[[timing.port]]
+name      = "axis_*"
+modes     = ["shift"]
+input_ns  = [0, 3.8]
+output_ns = [0, 3.8]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0, 8.0]
+output_ns = [0, 8.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# ---------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------
 

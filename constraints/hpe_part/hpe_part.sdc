@@ -32,9 +32,11 @@ set_timing_derate -late  1.05 -net_delay
 # ---------------------------------------------------------------
 
 if {$sdc_mode eq "shift"} {
+  # Shift holds the gates open and every chain in shift
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
 } else {
+  # Function and BIST run with scan and test off
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -79,8 +81,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # ---------------------------------------------------------------
 # Reset
 # ---------------------------------------------------------------
-# rst_n is asserted asynchronously and released through the partition's
-# own synchronizer, so its paths keep a bound but no hold check.
 
+# rst_n is asserted asynchronously and released through the partition's
+# own synchronizer, so its paths keep a bound but no hold check
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

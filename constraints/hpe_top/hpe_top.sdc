@@ -38,9 +38,11 @@ set_timing_derate -late  1.05 -net_delay
 # ---------------------------------------------------------------
 
 if {$sdc_mode eq "shift"} {
+  # Shift holds the gates open and every chain in shift
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
 } else {
+  # Function and BIST run with scan and test off
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -133,21 +135,27 @@ set_output_delay {*}$at_clk -min 0.0 [get_ports scan_out*]
 # Resets
 # ---------------------------------------------------------------
 # Each reset is asserted asynchronously and released through a
-# synchronizer in its own domain, so it keeps a bound but no hold check.
+# synchronizer in its own domain, so it keeps a bound of its own
+# domain's period but no hold check.
 
+# Core reset, released by the clk synchronizers
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# Bus reset, released by the apb_pclk synchronizers
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]
+
+# TAP reset, released by the jtag_tck synchronizer
 set_max_delay $tck_period -ignore_clock_latency -from [get_ports jtag_trst_n]
 set_false_path -hold -from [get_ports jtag_trst_n]
 
 # ---------------------------------------------------------------
 # Clock-domain crossings
 # ---------------------------------------------------------------
-# Every crossing ends in a two-flop synchronizer or in data held stable
-# by a synchronized handshake, so each is bounded by the faster period
-# and has no hold check.
+# Every crossing ends in a two-flop synchronizer or in data held
+# stable by a synchronized handshake. Each is bounded by the faster
+# period of its pair and has no hold check.
 
 foreach {from to bound} [list \
     clk      apb_pclk $clk_period \
@@ -156,6 +164,7 @@ foreach {from to bound} [list \
     jtag_tck clk      $clk_period \
     apb_pclk jtag_tck $apb_period \
     jtag_tck apb_pclk $apb_period] {
+  # Synchronized crossing, bounded by the faster clock
   set_max_delay $bound -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
   set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
