@@ -44,9 +44,7 @@ module axis_streamer (
   logic        push;
 
   // The word loaded into the output last cycle leaves the buffer a cycle
-  // late, so axis_tready reaches only the output stage's flip-flops. The
-  // read credit cannot see the current cycle's take, so four entries are
-  // needed to keep one word a cycle across the three-cycle SRAM read.
+  // late, so axis_tready reaches only the output stage's flip-flops.
   assign head      = took ? (read_pointer + 2'd1) : read_pointer;
   assign available = count - 3'(took);
   assign push      = stream_read_valid & ~flush_drop & ~bist_flush;
@@ -55,38 +53,29 @@ module axis_streamer (
   // SRAM read requests
   // ---------------------------------------------------------------
 
+  // The request is decided from registers alone, so the read starts in
+  // the cycle of the decision and one word a cycle needs four entries.
   logic [5:0] read_word;
-  logic       last_read;
-  logic       may_read;
-  logic       new_request;
   logic [2:0] reserved;
 
-  assign last_read      = stream_read_accept & (stream_read_address[5:0] == 6'd63);
-  assign slot_read_done = last_read;
-  assign reserved       = available + 3'(in_flight) + 3'(stream_read_request);
-  assign may_read       = slot_available & ~last_read & ~flush_drop & ~bist_flush;
-  assign new_request    = (~stream_read_request | stream_read_accept) & may_read & (reserved < DEPTH);
+  assign reserved            = available + 3'(in_flight);
+  assign stream_read_request = slot_available & ~flush_drop & ~bist_flush & (reserved < DEPTH);
+  assign stream_read_address = {slot_index, read_word};
+  assign slot_read_done      = stream_read_accept & (read_word == 6'd63);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stream_read_request <= 1'b0;
-      stream_read_address <= '0;
-      read_word           <= '0;
-      in_flight           <= '0;
-      flush_drop          <= 1'b0;
+      read_word  <= '0;
+      in_flight  <= '0;
+      flush_drop <= 1'b0;
     end else begin
       in_flight <= in_flight + 2'(stream_read_accept) - 2'(stream_read_valid);
       if (bist_flush) begin
-        stream_read_request <= 1'b0;
-        read_word           <= '0;
-        flush_drop          <= 1'b1;
+        read_word  <= '0;
+        flush_drop <= 1'b1;
       end else begin
-        if (new_request) begin
-          stream_read_request <= 1'b1;
-          stream_read_address <= {slot_index, read_word};
-          read_word           <= read_word + 6'd1;
-        end else if (stream_read_accept) begin
-          stream_read_request <= 1'b0;
+        if (stream_read_accept) begin
+          read_word <= read_word + 6'd1;
         end
         if (in_flight == 2'(stream_read_valid)) begin
           flush_drop <= 1'b0;

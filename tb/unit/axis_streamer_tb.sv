@@ -358,6 +358,20 @@ module axis_streamer_tb;
 
   int first_word_cycle = 0;
   int packet_cycles    = 0;
+  int completed_cycle  = 0;
+  int record_to_last   = 0;
+  logic [2:0] completed_last = '0;
+
+  // Last record word written to last packet word taken, first packet only
+  always @(posedge clk) begin
+    completed_last <= slot_completed;
+    if (rst_n && slot_completed != completed_last && completed_cycle == 0) begin
+      completed_cycle <= cycle;
+    end
+    if (axis_tvalid && axis_tready && axis_tlast && record_to_last == 0) begin
+      record_to_last <= cycle - completed_cycle;
+    end
+  end
 
   // ---------------------------------------------------------------
   // Sequence
@@ -474,6 +488,7 @@ module axis_streamer_tb;
     $display("%0d packets received, %0d frames dropped, first packet took %0d cycles",
              packets_received, dropped_seen, packet_cycles);
     $display("FIGURE packet_cycles %0d", packet_cycles);
+    $display("FIGURE record_to_last_word_cycles %0d", record_to_last);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
