@@ -41,3 +41,27 @@ At least 14 chains on ``clk``, one on ``apb_pclk`` and one on
 ``jtag_tck`` are needed, so ``scan_in`` and ``scan_out`` must grow by
 four bits at the top. Routing, the clock tree and flat timing across
 the partitions were not run.
+
+Camera capture
+==============
+
+In the resized run the pixel capture registers were placed by their
+fanout, up to 962 um from the camera pins, where the pixel inputs
+leave only 2.7 ns inside the block. They are now held in a region of
+the west margin beside the camera pins and set next to their own pins
+before legalization.
+
+==========================  ===================  ===================
+Figure                      Before               After
+==========================  ===================  ===================
+Farthest capture register   962.6 um             45.2 um
+Setup WNS func (ns)         0.318                0.822
+Hold WNS, ideal (ns)        -0.364               -0.443
+==========================  ===================  ===================
+
+The worst setup path is now ``u_part2`` to ``scan_out[55]`` (0.822 ns)
+and the worst inner one the weights read into ``u_combine.weight_word``
+(0.854 ns). Two camera inputs, ``pix_frame`` and ``pix_line``, still
+pass an inverter before their registers, because those registers
+reset to 1 and the flow allows no flip-flop with a set pin, so
+synthesis stores their complement.

@@ -310,9 +310,31 @@ def check_pins(report, level, settings, design):
             wrong.append("%s has no side" % bare)
     report.check(not wrong, "pin sides", "%d wrong%s" % (len(wrong), (", such as " + wrong[0]) if wrong else ""))
 
+    if level == "hpe_top":
+        check_capture(report, settings, design)
+
     supply = settings["supply_pin_layer"]
     supply_layers = {p["layer"] for name, pins in design["pins"].items() for p in pins if p["use"] in ("POWER", "GROUND")}
     report.check(supply_layers == {supply}, "supply pins", "on %s, wants %s" % (sorted(supply_layers) or "none", supply))
+
+
+def check_capture(report, settings, design):
+    # Camera inputs land in registers within 100 um of their pins.
+    components = design["components"]
+    worst = 0.0
+    missing = []
+    for name, pins in design["pins"].items():
+        if not any(fnmatch.fnmatch(name, p) for p in settings["west_pins"].split()):
+            continue
+        loads = [i for i, p in design["nets"].get(pins[0]["net"], [])
+                 if p == "D" and i in components and re.match(r"sg13g2_s?df", components[i]["master"])]
+        if not loads:
+            missing.append(name)
+            continue
+        x, y = components[loads[0]]["place"][:2]
+        worst = max(worst, abs(x - pins[0]["at"][0]) + abs(y - pins[0]["at"][1]))
+    report.check(not missing and worst <= 100.0, "camera capture",
+                 "farthest register %.1f um from its pin, %d pins without one" % (worst, len(missing)))
 
 
 def check_layers(report, level, settings):

@@ -88,6 +88,30 @@ set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:$core_lly-
 set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:*
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance $pin_spacing
 
+# ---------------------------------------------------------------
+# Camera capture registers
+# ---------------------------------------------------------------
+# The pixel inputs have 2.7 ns inside the block, so the registers
+# that take them straight from the pins stay in a window of the west
+# margin beside the camera pins.
+set capture [odb::dbRegion_create $block camera_capture]
+odb::dbBox_create $capture [ord::microns_to_dbu $core_llx] \
+  [ord::microns_to_dbu [expr {$camera_low - $capture_reach}]] \
+  [ord::microns_to_dbu [expr {$core_llx + $capture_depth}]] \
+  [ord::microns_to_dbu [expr {$camera_high + $capture_reach}]]
+set group [odb::dbGroup_create $capture camera_capture]
+set registers 0
+foreach bterm [$block getBTerms] {
+  if {![string match $west_pins [$bterm getName]]} { continue }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] isSequential]} {
+      $group addInst [$iterm getInst]
+      incr registers
+    }
+  }
+}
+puts "camera: $registers capture registers in the west margin"
+
 set_routing_layers -signal $signal_layers
 
 save_stage 1_floorplan

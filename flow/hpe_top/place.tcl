@@ -20,6 +20,19 @@ remove_buffers
 # ---------------------------------------------------------------
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+# Each camera capture register goes beside its own pin; detailed
+# placement then legalizes it there.
+set block [ord::get_db_block]
+set core_llx [[$block getCoreArea] xMin]
+foreach inst [[$block findGroup camera_capture] getInsts] {
+  set net [[$inst findITerm D] getNet]
+  foreach bterm [$net getBTerms] {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 - [[$inst getMaster] getHeight] / 2}]
+    $inst setLocation $core_llx $y
+  }
+}
+
 stitch_scan_chains $scan_chains $scan_first_chain $scan_chain_limit $scan_in_port $scan_out_port \
   [expr {8 * $row_height}] $scan_exclude
 

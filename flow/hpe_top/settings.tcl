@@ -69,6 +69,8 @@ set pin_layer_h       Metal3
 set pin_layer_v       Metal2
 set pin_spacing       2.0
 set camera_span       120.0
+set capture_reach     10.0
+set capture_depth     40.32
 set west_pins         {pix_*}
 set east_pins         {axis_* apb_*}
 set south_pins        {jtag_* test_mode scan_en scan_in* scan_out* clk rst_n}
