@@ -390,23 +390,24 @@ module sideband #(
   end
 
   // ---------------------------------------------------------------
-  // Input stage, shared by the tap and the crop reads
+  // Squarer input, shared by the tap and the crop reads
   // ---------------------------------------------------------------
 
   logic        peak_clk;
   logic [4:0]  tap_v;
   logic        tap_candidate;
   logic        crop_return;
+  logic        return_pass;
+  logic [2:0]  return_col;
+  logic [2:0]  return_row;
+  logic        return_centre;
   logic        s1_candidate;
-  logic        s1_crop;
-  logic        s1_pass;
-  logic [5:0]  s1_count;
+  logic        s1_centre;
+  logic [1:0]  s1_du;
+  logic [1:0]  s1_dv;
   logic [9:0]  s1_key;
   logic [15:0] s1_re;
   logic [15:0] s1_im;
-  logic [2:0]  s1_col;
-  logic [2:0]  s1_row;
-  logic        s1_centre;
   logic        s2_candidate;
   logic        s2_centre;
   logic [9:0]  s2_key;
@@ -419,41 +420,42 @@ module sideband #(
                          && (tap_u >= column_region[4:0]) && (tap_u <= column_region[9:5])
                          && (tap_v >= column_region[14:10]) && (tap_v <= column_region[19:15]);
   assign crop_return   = sb_read_valid && (state != STREAM);
+  assign return_pass   = (state == PASS2) || (state == DRAIN2);
   assign peak_busy     = s1_candidate | s2_candidate;
 
   clock_gate u_peak_gate (
     .clk       (clk),
-    .enable    (tap_valid | crop_return | s1_crop | peak_busy | s2_centre | latch),
+    .enable    (tap_valid | return_centre | s1_centre | peak_busy | s2_centre | latch),
     .test_mode (test_mode),
     .gated_clk (peak_clk)
   );
 
+  // Crop offsets 3..5 in both axes are the 3x3 bins around the peak
+  assign return_col    = return_count[2:0] + rotate_u;
+  assign return_row    = return_count[5:3] + rotate_v;
+  assign return_centre = crop_return && !return_pass
+                         && (return_col >= 3'd3) && (return_col <= 3'd5)
+                         && (return_row >= 3'd3) && (return_row <= 3'd5);
+
   always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_candidate <= 1'b0;
-      s1_crop      <= 1'b0;
-      s1_pass      <= 1'b0;
-      s1_count     <= 6'd0;
+      s1_centre    <= 1'b0;
+      s1_du        <= 2'd0;
+      s1_dv        <= 2'd0;
       s1_key       <= 10'd0;
       s1_re        <= 16'd0;
       s1_im        <= 16'd0;
     end else begin
       s1_candidate <= tap_candidate;
-      s1_crop      <= crop_return;
-      s1_pass      <= (state == PASS2) || (state == DRAIN2);
-      s1_count     <= return_count;
+      s1_centre    <= return_centre;
+      s1_du        <= {return_col == 3'd5, return_col == 3'd3};
+      s1_dv        <= {return_row == 3'd5, return_row == 3'd3};
       s1_key       <= {tap_v, tap_u};
-      s1_re        <= crop_return ? sb_read_re : tap_re;
-      s1_im        <= crop_return ? sb_read_im : tap_im;
+      s1_re        <= return_centre ? sb_read_re : tap_re;
+      s1_im        <= return_centre ? sb_read_im : tap_im;
     end
   end
-
-  // Crop offsets 3..5 in both axes are the 3x3 bins around the peak
-  assign s1_col    = s1_count[2:0] + rotate_u;
-  assign s1_row    = s1_count[5:3] + rotate_v;
-  assign s1_centre = s1_crop && !s1_pass
-                     && (s1_col >= 3'd3) && (s1_col <= 3'd5)
-                     && (s1_row >= 3'd3) && (s1_row <= 3'd5);
 
   // ---------------------------------------------------------------
   // Squared magnitude
@@ -473,8 +475,8 @@ module sideband #(
       s2_candidate <= s1_candidate;
       s2_centre    <= s1_centre;
       s2_key       <= s1_key;
-      s2_du        <= {s1_col == 3'd5, s1_col == 3'd3};
-      s2_dv        <= {s1_row == 3'd5, s1_row == 3'd3};
+      s2_du        <= s1_du;
+      s2_dv        <= s1_dv;
       s2_m         <= 32'($signed(s1_re) * $signed(s1_re)) + 32'($signed(s1_im) * $signed(s1_im));
     end
   end
@@ -560,11 +562,11 @@ module sideband #(
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .in_valid  (s1_crop),
-    .in_first  (s1_crop && (s1_count[2:0] == 3'd0)),
-    .in_re     (s1_re),
-    .in_im     (s1_im),
-    .in_tag    ({s1_pass, s1_count[5:3]}),
+    .in_valid  (crop_return),
+    .in_first  (crop_return && (return_count[2:0] == 3'd0)),
+    .in_re     (sb_read_re),
+    .in_im     (sb_read_im),
+    .in_tag    ({return_pass, return_count[5:3]}),
     .out_valid (ifft_valid),
     .out_first (ifft_first),
     .out_index (ifft_index),
@@ -631,8 +633,8 @@ module sideband #(
   // ---------------------------------------------------------------
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !(tap_valid && (state inside {LATCH, PASS1, DRAIN1, PASS2, DRAIN2})))
-    else $error("sideband: column tap while the crop uses the input stage");
+                   !(tap_valid && ((state == LATCH) || return_centre)))
+    else $error("sideband: column tap while the crop uses the squarer");
 
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(column_done && (state != IDLE)))

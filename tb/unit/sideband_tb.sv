@@ -492,6 +492,9 @@ module sideband_tb #(
         next_rst_n <= 1'b1;
         repeat (3) @(posedge clk);
         $display("reset during the crop of window %0d", window);
+      end else if (overlap == 2) begin
+        // The next column pass may start once the crop's first pass is read
+        repeat (80) @(posedge clk);
       end else if (overlap != 0) begin
         while (!requested[window]) begin
           @(posedge clk);
