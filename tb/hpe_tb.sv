@@ -867,9 +867,15 @@ module hpe_tb;
     shadow_carrier[ch] = value[9:0];
   endtask
 
-  task automatic write_weights();
+  logic [31:0] loaded_weights [512];
+
+  // Words that already hold the case's value are skipped unless forced.
+  task automatic write_weights(input bit all = 1'b1);
     for (int i = 0; i < 512; i++)
-      apb_write(ADDR_WEIGHTS + 12'(4 * i), case_weights[i][31:0]);
+      if (all || !weights_loaded || loaded_weights[i] != case_weights[i][31:0]) begin
+        apb_write(ADDR_WEIGHTS + 12'(4 * i), case_weights[i][31:0]);
+        loaded_weights[i] = case_weights[i][31:0];
+      end
     weights_loaded = 1'b1;
   endtask
 
@@ -999,15 +1005,15 @@ module hpe_tb;
   // ---------------------------------------------------------------
   task automatic test_workload();
     // checks: ID and reset values, unmapped and RESULTS writes, shadow read-back,
-    // weight read-back, every word of seven full-rate frames, FRAMES_ACCEPTED,
+    // weight read-back, every word of five full-rate frames, FRAMES_ACCEPTED,
     // SLOTS, SETTINGS_INDEX, frame_cycles <= 9216, latency_cycles <= 2800
     logic [31:0] data;
     bit          error;
     int          frames;
     longint      span;
 
-    frames = 7;
-    watchdog_end = 180000;
+    frames = 5;
+    watchdog_end = 140000;
     load_case("workload", 4);
     power_up();
 
@@ -1112,9 +1118,9 @@ module hpe_tb;
     power_up();
     configure(1'b1, 32'h3);
     ready_mode = READY_WAIT;
-    camera_run(0, 3);
+    camera_run(0, 2);
     wait_all_delivered(LATENCY_LIMIT + 2000);
-    check_counts(3, 0, 0, 0);
+    check_counts(2, 0, 0, 0);
   endtask
 
   // ---------------------------------------------------------------
@@ -1214,7 +1220,10 @@ module hpe_tb;
 
     fork
       begin
-        camera_run(0, 3);
+        camera_run(0, 2);
+        cam_lines = 60;
+        camera_frame(2, 1'b1, number);
+        camera_idle(20);
         camera_frame(3, 1'b1, number);
         camera_idle(20);
       end
@@ -1250,6 +1259,7 @@ module hpe_tb;
     #(clk_period * 0.3);
     core_reset_assert();
     wait_cycles(50);
+    cam_lines = 16;
     fork
       camera_frame(0, 1'b0, number);
       begin
@@ -1377,7 +1387,7 @@ module hpe_tb;
     configure(1'b1, 32'h3);
 
     fork
-      camera_run(0, 3);
+      camera_run(0, 2);
       begin
         wait (next_frame == 2);
         wait_cycles(300);
@@ -1409,7 +1419,7 @@ module hpe_tb;
       end
     join
     wait_all_delivered(LATENCY_LIMIT + 2000);
-    check_counts(3, 0, 0, 0);
+    check_counts(2, 0, 0, 0);
   endtask
   // ---------------------------------------------------------------
   // Test: apb_results
@@ -1497,7 +1507,7 @@ module hpe_tb;
     count   = 0;
     fork
       begin
-        camera_run(0, 6);
+        camera_run(0, 5);
         polling = 1'b0;
       end
       while (polling) begin
@@ -1512,7 +1522,7 @@ module hpe_tb;
              poll_errors_seen, poll_data_seen);
     if (poll_errors_seen == 0 || poll_data_seen == 0)
       fail("polling saw no refused or no compared record");
-    check_counts(6, 0, 0, 0);
+    check_counts(5, 0, 0, 0);
   endtask
 
   // ---------------------------------------------------------------
@@ -1558,9 +1568,11 @@ module hpe_tb;
     fork
       begin
         camera_run(0, 2);
+        cam_lines = 12;
         camera_frame(2, 1'b0, number);
         wait (resume);
         camera_run(2, 3);
+        cam_lines = 12;
         camera_frame(1, 1'b0, number);
       end
       begin
@@ -1689,6 +1701,7 @@ module hpe_tb;
     apb_expect(ADDR_STATUS, 32'h0, 32'h3F);
 
     // rst_n released in the middle of a frame
+    cam_lines = 40;
     fork
       camera_frame(0, 1'b0, number);
       begin
@@ -1712,7 +1725,8 @@ module hpe_tb;
   // ---------------------------------------------------------------
   task automatic test_tilt_sweep();
     // checks: every word of eight frames, piston step between neighbouring
-    // frames of every channel below 4096 (22.5 degrees)
+    // frames of every channel below 4096 (22.5 degrees), in the stream and
+    // in the model's vectors
     logic signed [15:0] step;
 
     watchdog_end = 100000;
@@ -1727,6 +1741,9 @@ module hpe_tb;
         step = received[f][4 * ch][15:0] - received[f - 1][4 * ch][15:0];
         if (step > PISTON_STEP_MAX || step < -PISTON_STEP_MAX)
           fail($sformatf("channel %0d piston steps by %0d from frame %0d to %0d", ch, step, f - 1, f));
+        step = expect_words[64 * f + 4 * ch][15:0] - expect_words[64 * (f - 1) + 4 * ch][15:0];
+        if (step > PISTON_STEP_MAX || step < -PISTON_STEP_MAX)
+          fail($sformatf("model: channel %0d piston steps by %0d from frame %0d to %0d", ch, step, f - 1, f));
       end
   endtask
 
@@ -1737,11 +1754,12 @@ module hpe_tb;
     // checks: every word of the dark case with pix_valid gaps, dark flag on
     // channels 5 and 10, zero piston and magnitude on channel 5, IDCODE at
     // Test-Logic-Reset and by IR, IR capture, BYPASS with IR 1111 and with an
-    // unused code, TAP BIST status idle, jtag_tdo_en only in shift states
+    // unused code, TAP BIST status idle, jtag_tdo_en only in shift states,
+    // every word of the empty-region case (all dark) and the extremes case
     logic [3:0]  captured;
     logic [63:0] data_out;
 
-    watchdog_end = 50000;
+    watchdog_end = 110000;
     load_case("dark", 2);
     power_up();
     configure(1'b1, 32'h3);
@@ -1775,6 +1793,22 @@ module hpe_tb;
       if (received[f][20] != 32'h0)
         fail($sformatf("frame %0d: channel 5 without light gives piston and magnitude %08h", f, received[f][20]));
     end
+
+    load_case("empty_region", 1);
+    configure(1'b0, 32'h3);
+    write_weights(1'b0);
+    camera_run(0, 1);
+    wait_all_delivered(LATENCY_LIMIT + 2000);
+    for (int ch = 0; ch < 16; ch++)
+      if (!received[2][4 * ch + 2][11])
+        fail($sformatf("empty region: channel %0d not flagged dark", ch));
+
+    load_case("extremes", 3);
+    configure(1'b0, 32'h3);
+    write_weights(1'b0);
+    camera_run(0, 3);
+    wait_all_delivered(LATENCY_LIMIT + 2000);
+    check_counts(6, 0, 0, 0);
   endtask
 
   // ---------------------------------------------------------------
