@@ -82,39 +82,59 @@ module result_store (
   // Record writer
   // ---------------------------------------------------------------
 
+  // Words 2 and 3 come from the combine and are written at once, word 0
+  // with the CORDIC result and word 1 with the tilt.
   logic       record_active;
   logic       cordic_seen;
   logic       tilt_seen;
-  logic       writing;
+  logic [3:0] written;
+  logic       word_ready;
   logic [1:0] word;
+  logic       record_last;
   logic       write_now;
 
-  assign write_now = writing & head_writes;
-  assign frame_end = writing & (word == 2'd3) & (record_count == 4'd15);
+  always_comb begin
+    word_ready = record_active;
+    word       = 2'd1;
+    if (!written[2]) begin
+      word = 2'd2;
+    end else if (!written[3]) begin
+      word = 2'd3;
+    end else if (!written[0] && (cordic_seen || cordic_valid)) begin
+      word = 2'd0;
+    end else if (!written[1] && (tilt_seen || tilt_done)) begin
+      word = 2'd1;
+    end else begin
+      word_ready = 1'b0;
+    end
+  end
+
+  assign record_last = word_ready & ((written | (4'd1 << word)) == 4'hf);
+  assign write_now   = word_ready & head_writes;
+  assign frame_end   = record_last & (record_count == 4'd15);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_active <= 1'b0;
       cordic_seen   <= 1'b0;
       tilt_seen     <= 1'b0;
-      writing       <= 1'b0;
-      word          <= '0;
+      written       <= '0;
       rec_done      <= 1'b0;
       record_count  <= '0;
     end else if (bist_flush) begin
       record_active <= 1'b0;
       cordic_seen   <= 1'b0;
       tilt_seen     <= 1'b0;
-      writing       <= 1'b0;
-      word          <= '0;
+      written       <= '0;
       rec_done      <= 1'b0;
       record_count  <= '0;
     end else begin
-      rec_done <= 1'b0;
+      rec_done <= record_last;
       if (rec_start) begin
         record_active <= 1'b1;
         cordic_seen   <= 1'b0;
         tilt_seen     <= 1'b0;
+        written       <= '0;
       end else begin
         if (cordic_valid) begin
           cordic_seen <= 1'b1;
@@ -122,17 +142,11 @@ module result_store (
         if (tilt_done) begin
           tilt_seen <= 1'b1;
         end
-      end
-      if (record_active && cordic_seen && tilt_seen && !writing) begin
-        writing <= 1'b1;
-        word    <= 2'd0;
-      end
-      if (writing) begin
-        word <= word + 2'd1;
-        if (word == 2'd3) begin
-          writing       <= 1'b0;
+        if (word_ready) begin
+          written[word] <= 1'b1;
+        end
+        if (record_last) begin
           record_active <= 1'b0;
-          rec_done      <= 1'b1;
           record_count  <= record_count + 4'd1;
         end
       end

@@ -205,9 +205,15 @@ module axis_streamer_tb;
   int          filler_from      = 64;
   int          dropped_seen     = 0;
 
+  int records_done   = 0;
+  int records_before = 0;
+
   always @(posedge clk) begin
     if (frame_dropped) begin
       dropped_seen <= dropped_seen + 1;
+    end
+    if (rec_done) begin
+      records_done <= records_done + 1;
     end
   end
 
@@ -263,7 +269,8 @@ module axis_streamer_tb;
         expected[packet][4*ch + 2] = {rec_frame, rec_channel, rec_flags, rec_peak_v, rec_peak_u};
         expected[packet][4*ch + 3] = rec_peak_m;
       end
-      do tick(); while (!rec_done);
+      while (records_done == records_before) tick();
+      records_before = records_done;
     end
     if (hold_at >= 0) begin
       repeat (3) tick();
