@@ -336,7 +336,6 @@ module sideband #(
   logic        best_seen;
   logic [4:0]  latch_u;
   logic [4:0]  latch_v;
-  logic [4:0]  latch_origin_v;
 
   // The crop settings stay in place from column_done to the end of the
   // stream, so only the peak is copied.
@@ -346,29 +345,43 @@ module sideband #(
   // A region without a lit bin leaves the peak at its lower corner
   assign latch_u        = best_seen ? best_key[4:0] : crop_region[4:0];
   assign latch_v        = best_seen ? best_key[9:5] : crop_region[14:10];
-  assign latch_origin_v = latch_v - 5'd4;
 
   always_ff @(posedge crop_clk or negedge rst_n) begin
     if (!rst_n) begin
       crop_pair <= 1'b0;
-      peak_m    <= 32'd0;
-      dark      <= 1'b0;
-      origin_u  <= 5'd0;
-      origin_v  <= 5'd0;
-      rotate_u  <= 3'd0;
-      rotate_v  <= 3'd0;
       row_bank  <= 8'd0;
     end else if ((state == IDLE) && column_done) begin
       crop_pair <= column_pair;
-    end else if (latch) begin
+    end else if ((state == PASS1) && (read_count[2:0] == 3'd0)) begin
+      row_bank[read_count[5:3]] <= bank_of(sb_read_v);
+    end
+  end
+
+  // Peak copy, loaded once per crop through its own gate
+  logic latch_clk;
+
+  clock_gate u_latch_gate (
+    .clk       (clk),
+    .enable    (latch),
+    .test_mode (test_mode),
+    .gated_clk (latch_clk)
+  );
+
+  always_ff @(posedge latch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_m   <= 32'd0;
+      dark     <= 1'b0;
+      origin_u <= 5'd0;
+      origin_v <= 5'd0;
+      rotate_u <= 3'd0;
+      rotate_v <= 3'd0;
+    end else begin
       peak_m   <= best_seen ? best_m : 32'd0;
       dark     <= !best_seen;
       origin_u <= latch_u - 5'd4;
-      origin_v <= latch_origin_v;
+      origin_v <= latch_v - 5'd4;
       rotate_u <= 3'(carrier_u - latch_u + 5'd4);
       rotate_v <= 3'(carrier_v - latch_v + 5'd4);
-    end else if ((state == PASS1) && (read_count[2:0] == 3'd0)) begin
-      row_bank[read_count[5:3]] <= bank_of(sb_read_v);
     end
   end
 
@@ -425,7 +438,7 @@ module sideband #(
 
   clock_gate u_peak_gate (
     .clk       (clk),
-    .enable    (tap_valid | return_centre | s1_centre | peak_busy | s2_centre | latch),
+    .enable    (tap_valid | return_centre | s1_centre | peak_busy | s2_centre),
     .test_mode (test_mode),
     .gated_clk (peak_clk)
   );
@@ -492,14 +505,23 @@ module sideband #(
   assign better = s2_candidate && (s2_m != 32'd0)
                   && (!best_seen || (s2_m > best_m) || ((s2_m == best_m) && (s2_key < best_key)));
 
-  always_ff @(posedge peak_clk or negedge rst_n) begin
+  logic best_clk;
+
+  clock_gate u_best_gate (
+    .clk       (clk),
+    .enable    (better | latch),
+    .test_mode (test_mode),
+    .gated_clk (best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_seen <= 1'b0;
       best_m    <= 32'd0;
       best_key  <= 10'd0;
     end else if (latch) begin
       best_seen <= 1'b0;
-    end else if (better) begin
+    end else begin
       best_seen <= 1'b1;
       best_m    <= s2_m;
       best_key  <= s2_key;
