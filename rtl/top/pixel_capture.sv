@@ -102,10 +102,10 @@ module pixel_capture (
   logic [6:0]  pair_count;
   logic [6:0]  since_start;
   logic        extra_seen;
-  logic        pad_filling;
-  logic [6:0]  pad_line;
-  logic [5:0]  pad_pair;
-  logic [7:0]  pad_next;
+  logic        filling;
+  logic [6:0]  fill_line;
+  logic [5:0]  fill_pair;
+  logic [7:0]  zero_line;
   logic [11:0] frame_count;
   logic [11:0] frame_number;
   logic [1:0]  accept_delay;
@@ -117,10 +117,10 @@ module pixel_capture (
   logic [6:0]  pair_count_next;
   logic        start_line;
   logic        extra_seen_next;
-  logic        pad_filling_next;
-  logic [6:0]  pad_line_next;
-  logic [5:0]  pad_pair_next;
-  logic [7:0]  pad_next_next;
+  logic        filling_next;
+  logic [6:0]  fill_line_next;
+  logic [5:0]  fill_pair_next;
+  logic [7:0]  zero_line_next;
   logic        accept_now;
   logic        refuse_now;
   logic        error_now;
@@ -149,24 +149,24 @@ module pixel_capture (
   assign spacing_ok   = (since_start == LINE_PERIOD);
 
   always_comb begin
-    state_next       = state;
-    line_count_next  = lines;
-    line_open_next   = open;
-    pair_count_next  = count;
-    start_line       = 1'b0;
-    extra_seen_next  = accept_now ? 1'b0 : extra_seen;
-    pad_filling_next = pad_filling;
-    pad_line_next    = pad_line;
-    pad_pair_next    = pad_pair;
-    pad_next_next    = pad_next;
-    error_now        = 1'b0;
-    extra_now        = 1'b0;
-    out_valid_next   = 1'b0;
-    out_data_next    = '0;
-    out_index_next   = '0;
-    out_line_next    = '0;
-    tag_now          = 1'b0;
-    tag_bad_now      = 1'b0;
+    state_next      = state;
+    line_count_next = lines;
+    line_open_next  = open;
+    pair_count_next = count;
+    start_line      = 1'b0;
+    extra_seen_next = accept_now ? 1'b0 : extra_seen;
+    filling_next    = filling;
+    fill_line_next  = fill_line;
+    fill_pair_next  = fill_pair;
+    zero_line_next  = zero_line;
+    error_now       = 1'b0;
+    extra_now       = 1'b0;
+    out_valid_next  = 1'b0;
+    out_data_next   = '0;
+    out_index_next  = '0;
+    out_line_next   = '0;
+    tag_now         = 1'b0;
+    tag_bad_now     = 1'b0;
 
     if (receiving) begin
       state_next = RECEIVE;
@@ -179,12 +179,12 @@ module pixel_capture (
         if ((lines == 8'd128) & (~open | count[6])) begin
           state_next = IDLE;
         end else begin
-          error_now        = 1'b1;
-          state_next       = PAD;
-          pad_filling_next = open & ~count[6];
-          pad_line_next    = current_line;
-          pad_pair_next    = count[5:0];
-          pad_next_next    = lines;
+          error_now      = 1'b1;
+          state_next     = PAD;
+          filling_next   = open & ~count[6];
+          fill_line_next = current_line;
+          fill_pair_next = count[5:0];
+          zero_line_next = lines;
         end
         line_open_next = 1'b0;
 
@@ -194,12 +194,12 @@ module pixel_capture (
         if (count[6]) begin
           tag_now = (current_line[4:0] == 5'd31);
         end else begin
-          error_now        = 1'b1;
-          state_next       = PAD;
-          pad_filling_next = 1'b1;
-          pad_line_next    = current_line;
-          pad_pair_next    = count[5:0];
-          pad_next_next    = lines;
+          error_now      = 1'b1;
+          state_next     = PAD;
+          filling_next   = 1'b1;
+          fill_line_next = current_line;
+          fill_pair_next = count[5:0];
+          zero_line_next = lines;
         end
 
       end else begin
@@ -209,10 +209,10 @@ module pixel_capture (
             extra_now       = ~extra_seen;
             extra_seen_next = 1'b1;
           end else if (!spacing_ok) begin
-            error_now        = 1'b1;
-            state_next       = PAD;
-            pad_filling_next = 1'b0;
-            pad_next_next    = lines;
+            error_now      = 1'b1;
+            state_next     = PAD;
+            filling_next   = 1'b0;
+            zero_line_next = lines;
           end else begin
             start_line      = 1'b1;
             line_count_next = lines + 8'd1;
@@ -230,77 +230,77 @@ module pixel_capture (
             out_line_next   = start_line ? lines[6:0] : current_line;
             pair_count_next = start_line ? 7'd1 : count + 7'd1;
           end else begin
-            error_now        = 1'b1;
-            state_next       = PAD;
-            pad_filling_next = 1'b0;
-            pad_next_next    = lines;
-            line_open_next   = 1'b0;
-            tag_now          = (current_line[4:0] == 5'd31);
-            tag_bad_now      = 1'b1;
+            error_now      = 1'b1;
+            state_next     = PAD;
+            filling_next   = 1'b0;
+            zero_line_next = lines;
+            line_open_next = 1'b0;
+            tag_now        = (current_line[4:0] == 5'd31);
+            tag_bad_now    = 1'b1;
           end
         end
       end
 
       // A zero line already due starts in the cycle of the error
-      if ((state_next == PAD) && !pad_filling_next && spacing_ok && (pad_next_next != 8'd128)) begin
-        start_line       = 1'b1;
-        out_valid_next   = 1'b1;
-        out_index_next   = 6'd0;
-        out_line_next    = pad_next_next[6:0];
-        pad_filling_next = 1'b1;
-        pad_line_next    = pad_next_next[6:0];
-        pad_pair_next    = 6'd1;
-        pad_next_next    = pad_next_next + 8'd1;
+      if ((state_next == PAD) && !filling_next && spacing_ok && (zero_line_next != 8'd128)) begin
+        start_line     = 1'b1;
+        out_valid_next = 1'b1;
+        out_index_next = 6'd0;
+        out_line_next  = zero_line_next[6:0];
+        filling_next   = 1'b1;
+        fill_line_next = zero_line_next[6:0];
+        fill_pair_next = 6'd1;
+        zero_line_next = zero_line_next + 8'd1;
       end
 
     // Zero pairs and zero lines after a framing error
     end else if (state == PAD) begin
-      if (pad_filling) begin
+      if (filling) begin
         out_valid_next = 1'b1;
-        out_index_next = pad_pair;
-        out_line_next  = pad_line;
-        pad_pair_next  = pad_pair + 6'd1;
-        if (pad_pair == 6'd63) begin
-          pad_filling_next = 1'b0;
-          tag_now          = (pad_line[4:0] == 5'd31);
-          tag_bad_now      = 1'b1;
+        out_index_next = fill_pair;
+        out_line_next  = fill_line;
+        fill_pair_next = fill_pair + 6'd1;
+        if (fill_pair == 6'd63) begin
+          filling_next = 1'b0;
+          tag_now      = (fill_line[4:0] == 5'd31);
+          tag_bad_now  = 1'b1;
         end
-      end else if (pad_next == 8'd128) begin
+      end else if (zero_line == 8'd128) begin
         state_next = IDLE;
       end else if (spacing_ok) begin
-        start_line       = 1'b1;
-        out_valid_next   = 1'b1;
-        out_index_next   = 6'd0;
-        out_line_next    = pad_next[6:0];
-        pad_filling_next = 1'b1;
-        pad_line_next    = pad_next[6:0];
-        pad_pair_next    = 6'd1;
-        pad_next_next    = pad_next + 8'd1;
+        start_line     = 1'b1;
+        out_valid_next = 1'b1;
+        out_index_next = 6'd0;
+        out_line_next  = zero_line[6:0];
+        filling_next   = 1'b1;
+        fill_line_next = zero_line[6:0];
+        fill_pair_next = 6'd1;
+        zero_line_next = zero_line + 8'd1;
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= IDLE;
-      line_count  <= '0;
-      line_open   <= 1'b0;
-      pair_count  <= '0;
-      extra_seen  <= 1'b0;
-      pad_filling <= 1'b0;
-      pad_line    <= '0;
-      pad_pair    <= '0;
-      pad_next    <= '0;
+      state      <= IDLE;
+      line_count <= '0;
+      line_open  <= 1'b0;
+      pair_count <= '0;
+      extra_seen <= 1'b0;
+      filling    <= 1'b0;
+      fill_line  <= '0;
+      fill_pair  <= '0;
+      zero_line  <= '0;
     end else begin
-      state       <= state_next;
-      line_count  <= line_count_next;
-      line_open   <= line_open_next;
-      pair_count  <= pair_count_next;
-      extra_seen  <= extra_seen_next;
-      pad_filling <= pad_filling_next;
-      pad_line    <= pad_line_next;
-      pad_pair    <= pad_pair_next;
-      pad_next    <= pad_next_next;
+      state      <= state_next;
+      line_count <= line_count_next;
+      line_open  <= line_open_next;
+      pair_count <= pair_count_next;
+      extra_seen <= extra_seen_next;
+      filling    <= filling_next;
+      fill_line  <= fill_line_next;
+      fill_pair  <= fill_pair_next;
+      zero_line  <= zero_line_next;
     end
   end
 
@@ -345,17 +345,17 @@ module pixel_capture (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_valid       <= 1'b0;
-      pair_data        <= '0;
-      pair_index       <= '0;
-      pair_line        <= '0;
-      frame_accepted   <= 1'b0;
-      frame_refused    <= 1'b0;
-      frame_error      <= 1'b0;
-      extra_line       <= 1'b0;
-      framer_idle      <= 1'b0;
-      row_tag_valid    <= 1'b0;
-      row_tag_bad      <= 1'b0;
+      pair_valid     <= 1'b0;
+      pair_data      <= '0;
+      pair_index     <= '0;
+      pair_line      <= '0;
+      frame_accepted <= 1'b0;
+      frame_refused  <= 1'b0;
+      frame_error    <= 1'b0;
+      extra_line     <= 1'b0;
+      framer_idle    <= 1'b0;
+      row_tag_valid  <= 1'b0;
+      row_tag_bad    <= 1'b0;
     end else begin
       pair_valid     <= out_valid_next;
       frame_accepted <= accept_now;
