@@ -5,7 +5,6 @@
 `timescale 1ns / 1ps
 
 module sideband_tb #(
-  parameter int TWIDDLE_WIDTH   = 14,
   parameter int SB_READ_LATENCY = 4,
   parameter int QUEUE_DEPTH     = 2
 );
@@ -115,10 +114,9 @@ module sideband_tb #(
   logic        fld_last;
   logic [31:0] fld_data;
 
-  sideband #(
-    .TWIDDLE_WIDTH   (TWIDDLE_WIDTH),
-    .SB_READ_LATENCY (SB_READ_LATENCY)
-  ) dut (
+  // The DUT keeps its default parameters, which this bench's model
+  // follows, so that the same bench runs on a netlist.
+  sideband dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
