@@ -231,6 +231,8 @@ module sideband #(
   // Sequencer
   // ---------------------------------------------------------------
 
+  // A pass ends once its last result has left the bank queues, so the
+  // next reader never meets a queued word.
   assign latch   = (state == LATCH) && !peak_busy;
   assign drained = pass_written && !sb_write_busy[crop_pair];
 
@@ -343,8 +345,8 @@ module sideband #(
   assign carrier_v = crop_carrier[9:5];
 
   // A region without a lit bin leaves the peak at its lower corner
-  assign latch_u        = best_seen ? best_key[4:0] : crop_region[4:0];
-  assign latch_v        = best_seen ? best_key[9:5] : crop_region[14:10];
+  assign latch_u = best_seen ? best_key[4:0] : crop_region[4:0];
+  assign latch_v = best_seen ? best_key[9:5] : crop_region[14:10];
 
   always_ff @(posedge crop_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -17,18 +17,22 @@ module sideband_tb #(
   // Clock, reset and run options
   // ---------------------------------------------------------------
 
-  real   period_ns   = 8.47;
-  logic  clk         = 1'b0;
-  logic  rst_n       = 1'b0;
-  logic  test_mode   = 1'b0;
-  string case_name   = "mixed";
-  int    seed        = 1;
-  int    grant_delay = 40;
-  int    overlap     = 0;
-  int    reset_window = -1;
-  int    reset_delay  = -1;
-  int    errors      = 0;
-  longint cycle      = 0;
+  // Runs: +case=NAME (a folder of tests/cases/sideband), +seed=N,
+  // +grant_delay=N (largest wait before a grant), +overlap=1 (next column
+  // pass from the request on) or 2 (from 80 cycles after column_done),
+  // +reset_window=K with +reset_delay=N (reset N cycles into crop K).
+  real    period_ns    = 8.47;
+  logic   clk          = 1'b0;
+  logic   rst_n        = 1'b0;
+  logic   test_mode    = 1'b0;
+  string  case_name    = "mixed";
+  int     seed         = 1;
+  int     grant_delay  = 40;
+  int     overlap      = 0;
+  int     reset_window = -1;
+  int     reset_delay  = -1;
+  int     errors       = 0;
+  longint cycle        = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
