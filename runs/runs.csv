@@ -5,3 +5,5 @@ part_outline_resized,hpe_part,place,1.146,0.000,-0.431,0.0966,,506522
 top_placement_first,hpe_top,place,0.625,0.000,-0.431,,,450724
 top_placement_resized,hpe_top,place,0.318,0.000,-0.364,0.0990,,422848
 top_camera_capture,hpe_top,place,0.822,0.000,-0.443,0.0987,,423768
+part_rebuild_latest_rtl,hpe_part,place,1.129,0.000,-0.450,0.0959,,503670
+top_rebuild_latest_rtl,hpe_top,place,0.918,0.000,-0.435,0.0993,,421748

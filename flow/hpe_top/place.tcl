@@ -21,15 +21,29 @@ remove_buffers
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # Each camera capture register goes beside its own pin; detailed
-# placement then legalizes it there.
+# placement then legalizes it there. Timing-driven placement may
+# have put a buffer after the pin, which the walk passes.
 set block [ord::get_db_block]
 set core_llx [[$block getCoreArea] xMin]
-foreach inst [[$block findGroup camera_capture] getInsts] {
-  set net [[$inst findITerm D] getNet]
-  foreach bterm [$net getBTerms] {
-    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    set y [expr {([$box yMin] + [$box yMax]) / 2 - [[$inst getMaster] getHeight] / 2}]
-    $inst setLocation $core_llx $y
+foreach bterm [$block getBTerms] {
+  if {![string match $west_pins [$bterm getName]]} { continue }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          set y [expr {([$box yMin] + [$box yMax]) / 2 - [[$inst getMaster] getHeight] / 2}]
+          $inst setLocation $core_llx $y
+        } elseif {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    set nets $next
   }
 }
 
