@@ -130,7 +130,7 @@ last column, "passed" marks a run that has been made and passed, and
 |       |                                              |           | open while it drains.                    |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | L4    | The last row needs about 100 cycles before   | lesser    | Latency derived again (specification,    | cycle model: passed.           |
-|       | the column pass, not 60.                     |           | section 4.7), 2,354 of 2,800 cycles,     | test=workload, latency figure: |
+|       | the column pass, not 60.                     |           | section 4.7), 2,352 of 2,800 cycles,     | test=workload, latency figure: |
 |       |                                              |           | partly estimated.                        | planned                        |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | L5    | A dark window gives a zero centroid          | lesser    | Defined outputs and the dark flag        | model test: passed.            |

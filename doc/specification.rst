@@ -491,19 +491,33 @@ the last column, so the crop never reads a stale bin.
 4.4 Sideband and field stream
 -----------------------------
 
-The sideband computes ``m`` and the peak on the column pass output as it
-leaves the transform. ``part_ctrl`` keeps one copy of the settings per pair,
-latched at ``win_sow``, and the sideband takes its crop copy at the last
-column grant of the window. After ``column_done`` the sideband has exclusive
-use of the pair. It reads the crop, runs pass 1 through ``ifft8`` and writes the
-results back in place over the crop's own bins, then runs pass 2, with a
-bank read latency of four cycles. It then raises ``fld_request`` and, on
-``fld_grant``, sends the 69 beats of the field stream at a fixed delay after
-the grant (*Thaw-HPE ports and registers*, section 3). ``fld_request`` stays
-high until beat 0 is sent, so the top must not take it as a new request in
-the two cycles after its grant. The pair is released (``sideband_done``)
-when the last beat has left, 248 cycles after ``column_done`` in the
-partition's unit testbench, when the grant comes without delay.
+The sideband squares each bin of the column pass output as it leaves the
+transform (one register stage for the sum of squares) and compares ``m``
+against the best so far, so the peak is known at ``column_done``.
+``part_ctrl`` keeps one copy of the settings per pair, latched at
+``win_sow``, and the sideband takes its crop copy at the last column grant
+of the window.
+
+After ``column_done`` the sideband has exclusive use of the pair, with a
+bank read latency of four cycles. It latches the peak, reads the 64 crop
+bins for pass 1 and forms the centroid sums from the 3x3 bins inside the
+crop during these reads. Pass-1 results are written to the columns eight to
+fifteen bins past the crop origin, and pass-2 results to the columns sixteen
+to twenty-three bins past it, clear of the crop. Each write goes to the bank
+that the next cycle's read leaves free, and a reader finds a result from
+the measured distance between read and write, which is asserted to stay
+below 63 cycles. Each pass takes 64 reads and a drain of about 21 cycles
+(four for the bank read, 15 for ``ifft8``), so ``fld_request`` rises 172
+cycles after ``column_done``.
+
+On ``fld_grant`` the sideband reads the field samples from the bank again
+and sends the 69 beats at a fixed delay after the grant (*Thaw-HPE ports and
+registers*, section 3), with the five record beats from registers.
+``fld_request`` stays high until beat 0 is sent, so the top must not take it
+as a new request in the two cycles after its grant. The pair is released
+(``sideband_done``) at beat 63, once the last bank read has returned. With
+an immediate grant the last beat leaves 246 cycles after ``column_done``
+(partition testbench).
 
 The top grants ``u_part0`` with ``u_part1`` on the two lanes, then ``u_part2``
 with ``u_part3``, in window order, once both fields of a group are ready and
@@ -516,17 +530,18 @@ A window's pair is written again by the row pass of the window two
 intervals later. The column pass, sideband and field stream of window k must
 therefore end before the first row write of window k+2, about 2,350 cycles
 after window k+1's interval starts. The minimum margins are listed below,
-from the cycle model with the sideband time of 248 cycles and the wait for
-the lane group. The budget is the longest sideband time that still meets
+from the cycle model with the sideband time of 246 cycles and the wait for
+the lane group. The model holds the pair until the last beat, a few cycles
+longer than the RTL. The budget is the longest sideband time that still meets
 the deadline, from the same model.
 
 =============  ============  ==============  ================
 Partition      Pixel offset  Minimum margin  Sideband budget
 =============  ============  ==============  ================
-``u_part0``    0             214 cycles      461 cycles
-``u_part1``    16            230 cycles      477 cycles
-``u_part2``    32            174 cycles      421 cycles
-``u_part3``    48            190 cycles      437 cycles
+``u_part0``    0             216 cycles      461 cycles
+``u_part1``    16            232 cycles      477 cycles
+``u_part2``    32            176 cycles      421 cycles
+``u_part3``    48            192 cycles      437 cycles
 =============  ============  ==============  ================
 
 4.6 Result store and stream
@@ -552,18 +567,18 @@ result word on the stream, with ``axis_tready`` high. The last window's
 column pass shares the transform with the next frame's row pass. The table
 gives the derivation against the limit of 2,800 cycles.
 
-=====================================================  ======  =======  ===============
+=====================================================  ======  =======  ====================
 Step                                                   Cycles  Ends at  Basis
-=====================================================  ======  =======  ===============
+=====================================================  ======  =======  ====================
 capture, routing, last row block, column pass beside   1,958   1,958    cycle model
 the next frame's rows, queue drain
-crop, two inverse passes and field stream              248     2,206    unit testbench
-wait of ``u_part2`` and ``u_part3`` for the lanes      40      2,246    estimate
-combine tail, CORDIC, tilt and record write            40      2,286    estimate
-prefetch and 64-word packet                            68      2,354    estimate
-=====================================================  ======  =======  ===============
+crop, two inverse passes and field stream              246     2,204    partition testbench
+wait of ``u_part2`` and ``u_part3`` for the lanes      40      2,244    estimate
+combine tail, CORDIC, tilt and record write            40      2,284    estimate
+prefetch and 64-word packet                            68      2,352    estimate
+=====================================================  ======  =======  ====================
 
-The derivation leaves 446 cycles (16%) under the limit. The workload run of
+The derivation leaves 448 cycles (16%) under the limit. The workload run of
 the testbench measures the latency and the mean interval between packets,
 which must not exceed 9,216 cycles.
 
@@ -685,7 +700,9 @@ bits [91:80]. The chain count is confirmed against the first synthesis. The
 TAP's flip-flops stay out of the chains, and no chain ends on the first stage
 of a synchronizer. ``test_mode`` bypasses the reset synchronizers and forces
 the clock gates open. The chains are inserted by the flow, and the RTL ties
-its ``scan_out`` to 0.
+its ``scan_out`` to 0. Register groups that hold their data through a
+closed clock gate load every cycle while ``test_mode`` is high, so the
+datapath works only with ``test_mode`` low.
 
 6.3 Memory BIST
 ---------------
@@ -860,7 +877,7 @@ Group                                       Planned   Synthesis    Level
 FFT with multipliers                        10,000    11,934       partition
 line buffer                                 1,100     1,877        partition
 bank control                                1,800     1,858        partition
-sideband                                    2,500     \-           partition
+sideband                                    2,500     3,028        partition
 inverse transform                           1,800     3,168        partition
 BIST and control                            800       768          partition
 partition total                             18,000    23,276       ceiling 36,000
