@@ -60,7 +60,7 @@ The partition contains the following units, in the order of the data flow.
 ==================  ==========================================================================
 Unit                Function
 ==================  ==========================================================================
-``line_buffer``     two 32-pixel lines; a line arrives as 16 pairs and leaves one pixel a cycle
+``line_buffer``     two 32-pixel lines, each filled by 16 pairs and read one pixel a cycle
 ``fft32``           32-point radix-2 single-path delay-feedback FFT, one point a cycle
 ``bank_ctrl``       bank addressing, write queues, bank output registers and the 4-way select
 ``sideband``        magnitude, peak search, centroid sums, crop and field stream
@@ -448,8 +448,8 @@ bank read latency. A granted block, row or column, reaches the transform
 five cycles after the grant register, and the line buffer delays its launch
 by three cycles to match the bank reads. In a free slot a ready row always
 wins, and every other free slot goes to a pending column block, so the
-transform never idles while column work is pending. A row block thus waits for at most one column
-block (24 cycles at most, cycle model). The column pass takes the remaining
+transform never idles while column work is pending. A row block thus waits
+for at most one column block (24 cycles at most, cycle model). The column pass takes the remaining
 slots, about 40 of every 72 cycles, and needs 1,847 cycles beside the next
 window's rows and 1,079 cycles alone (cycle model).
 
@@ -461,14 +461,17 @@ input until the last output of the last block has left.
 ------------------------------
 
 Even windows use pair A (``u_bank0`` and ``u_bank1``) and odd windows pair B
-(``u_bank2`` and ``u_bank3``). The first window after ``rst_n`` uses pair A. Bin ``(v, u)`` of a window is held in bank
-``v[0] xor v[4]`` of its pair, at word ``{v[4:1], u}``, as
+(``u_bank2`` and ``u_bank3``). The first window after ``rst_n`` uses pair A.
+Bin ``(v, u)`` of a window is held in bank ``v[0] xor v[4]`` of its pair, at word ``{v[4:1], u}``, as
 ``{im[15:0], re[15:0]}``. The row pass writes each row's bins into its own
 pair in bit-reversed order. The column pass reads column ``u`` for
 ``v = 0..31`` in natural order and writes the bins back in place, in
-bit-reversed order of ``v``. The ``v[0] xor v[4]`` split alternates banks both
-for a read in natural order and for a write in bit-reversed order, so the
-read of one bank and the write of the other can share a cycle. The sideband
+bit-reversed order of ``v``. The ``v[0] xor v[4]`` split gives each bank 16
+of the 32 reads and 16 of the 32 writes of a column block, alternating
+between the banks except at the middle of the block, both for the reads in
+natural order and for the writes in bit-reversed order. The read of one bank
+and the write of the other can then share a cycle, and the write queues
+absorb the rest. The sideband
 then reads the crop from the same pair.
 
 4.3 Write queues
