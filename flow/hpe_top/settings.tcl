@@ -98,7 +98,7 @@ set tap_length        20.0
 # Placement and scan
 # ---------------------------------------------------------------
 set place_density     0.60
-set scan_chains       12
+set scan_chains       16
 set scan_first_chain  80
 set scan_chain_limit  250
 set scan_enable_port  scan_en

@@ -45,9 +45,9 @@ module hpe_top #(
   input  logic        test_mode,
   input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [91:0] scan_in,
+  input  logic [95:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [91:0] scan_out
+  output logic [95:0] scan_out
 );
 
   // ---------------------------------------------------------------
@@ -82,7 +82,7 @@ module hpe_top #(
   // Scan
   // ---------------------------------------------------------------
   // The top's own chains [91:80] are stitched by the flow
-  assign scan_out[91:80] = '0;
+  assign scan_out[95:80] = '0;
 
   // ---------------------------------------------------------------
   // Nets
