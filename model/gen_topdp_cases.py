@@ -16,6 +16,8 @@ CASE_DIR = os.path.join(REPO, "tests", "cases", "topdp")
 WORKLOAD_DIR = os.path.join(REPO, "tests", "cases", "workload")
 
 FRAMES = 10
+CORDIC_VECTORS = 4096
+TILT_VECTORS = 1024
 SEED = 20261
 
 
@@ -132,6 +134,48 @@ def record_words(result, weights, ch, frame, flags):
     ]
 
 
+def cordic_vectors(rng, count):
+    limit = 1 << 21
+    edges = [0, 1, -1, limit - 1, -limit, 1 << 20, -(1 << 20)]
+    vectors = [(x, y) for x in edges for y in edges]
+    while len(vectors) < count:
+        kind = rng.randrange(4)
+        if kind == 0:
+            vectors.append((rng.randrange(-limit, limit), rng.randrange(-limit, limit)))
+        elif kind == 1:
+            scale = 1 << rng.randrange(1, 22)
+            vectors.append((rng.randrange(-scale, scale), rng.randrange(-scale, scale)))
+        elif kind == 2:
+            value = rng.randrange(-limit, limit)
+            vectors.append((value, rng.choice([value, -value - 1, 0, 1, -1])))
+        else:
+            vectors.append((rng.choice(edges), rng.randrange(-limit, limit)))
+    words = []
+    for x, y in vectors:
+        piston, magnitude = model.cordic(x, y)
+        words.append(((x & 0x3FFFFF) << 22) | (y & 0x3FFFFF))
+        words.append(((magnitude & 0xFFFF) << 16) | (piston & 0xFFFF))
+    return words
+
+
+def tilt_vectors(rng, count):
+    words = []
+    for index in range(count):
+        den = rng.choice([0, 1, 2, 255, (1 << 21) - 1, rng.randrange(1 << 21), rng.randrange(1 << 12)])
+        limit = min(den, (1 << 19) - 1)
+        if index % 5 == 0:
+            numx, numy = limit, -limit
+        else:
+            numx, numy = rng.randint(-limit, limit), rng.randint(-limit, limit)
+        u_p, v_p, cu, cv = (rng.randrange(32) for _ in range(4))
+        tilt_x, tilt_y = model.tilt(u_p, v_p, cu, cv, den, numx, numy)
+        words.append((u_p << 15) | (v_p << 10) | (cu << 5) | cv)
+        words.append(den)
+        words.append(((numx & 0xFFFFF) << 20) | (numy & 0xFFFFF))
+        words.append(((tilt_y & 0xFFFF) << 16) | (tilt_x & 0xFFFF))
+    return words
+
+
 def write_hex(path, words, digits=8):
     with open(path, "w") as handle:
         for word in words:
@@ -175,9 +219,13 @@ def main():
     write_hex(os.path.join(CASE_DIR, "streams.hex"), streams)
     write_hex(os.path.join(CASE_DIR, "tags.hex"), tags, 4)
     write_hex(os.path.join(CASE_DIR, "expect.hex"), expect)
+    write_hex(os.path.join(CASE_DIR, "cordic.hex"), cordic_vectors(rng, CORDIC_VECTORS), 11)
+    write_hex(os.path.join(CASE_DIR, "tilt.hex"), tilt_vectors(rng, TILT_VECTORS), 10)
     with open(os.path.join(CASE_DIR, "case.txt"), "w") as handle:
         handle.write(f"frames = {FRAMES}\n")
         handle.write("combine, CORDIC and tilt records: workload, random and corner channels\n")
+        handle.write(f"cordic.hex: {CORDIC_VECTORS} pairs of {{x[21:0], y[21:0]}} and {{magnitude, piston}}\n")
+        handle.write(f"tilt.hex: {TILT_VECTORS} groups of {{u_p, v_p, cu, cv}}, den, {{numx, numy}}, {{tilt_y, tilt_x}}\n")
 
 
 if __name__ == "__main__":
