@@ -67,9 +67,9 @@ Port                 Dir   Width  Clock         Description
 ``jtag_tdo_en``      out   1      ``jtag_tck``  high in Shift-DR and Shift-IR
 ``test_mode``        in    1                    bypasses reset synchronizers, opens clock gates
 ``scan_en``          in    1                    scan shift enable
-``scan_in``          in    92                   chain inputs: [20c+19:20c] for ``u_part<c>``,
-                                                [91:80] for the top's own chains
-``scan_out``         out   92                   chain outputs, same split
+``scan_in``          in    96                   chain inputs: [20c+19:20c] for ``u_part<c>``,
+                                                [95:80] for the top's own chains
+``scan_out``         out   96                   chain outputs, same split
 ===================  ====  =====  ============  ==================================================
 
 The camera timing, the acceptance of frames and the handling of bad frames

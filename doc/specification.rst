@@ -11,9 +11,10 @@ Block specification
 Thaw-HPE is the digital core of a 16-channel beam-combining sensor. It
 measures the piston and tilt of every sub-aperture of a 4x4 tiled fiber-laser
 array from one off-axis interferogram per frame and hands the results to the
-control loop over AXI4-Stream and APB. It is built in IHP SG13G2 at 118 MHz,
-with about 85,000 placed cells and 18 SRAM macros, and sustains one frame per
-9,216 cycles (12.8 kHz).
+control loop over AXI4-Stream and APB. It is built in IHP SG13G2 at 118 MHz
+with 18 SRAM macros and sustains one frame per 9,216 cycles (12.8 kHz). The
+plan counted about 85,000 placed cells, and the first placement has about
+129,000 (section 9.1).
 
 A camera frame is 128x128 pixels of 12 bits, delivered as two pixels per
 ``clk`` cycle. The top cuts it into sixteen 32x32 windows. Window column ``c``
@@ -696,10 +697,12 @@ Mode         Purpose and clocking
 
 The design has full scan with chains of at most 250 flip-flops, each chain in
 one clock domain and without lockup latches. A partition has 20 chains
-(``scan_in[19:0]``, ``scan_out[19:0]``), enough for 5,000 flip-flops, and the
-top has 12 of its own, so the top's ports carry 92 chains. Partition
-``u_part<c>`` uses ``scan_in[20c+19:20c]`` and the top's own chains use
-bits [91:80]. The chain count is confirmed against the first synthesis. The
+(``scan_in[19:0]``, ``scan_out[19:0]``), enough for 5,000 flip-flops against
+the 4,834 of its latest synthesis. The top's own 3,535 flip-flops, less the
+TAP's, need fourteen chains on ``clk`` and one each on ``apb_pclk`` and
+``jtag_tck``, so the top has 16 chains of its own and its ports carry 96.
+Partition ``u_part<c>`` uses ``scan_in[20c+19:20c]`` and the top's own
+chains use bits [95:80]. The
 TAP's flip-flops stay out of the chains, and no chain ends on the first stage
 of a synchronizer. ``test_mode`` bypasses the reset synchronizers and forces
 the clock gates open. The chains are inserted by the flow, and the RTL ties
@@ -755,61 +758,72 @@ finish while ``apb_pclk`` is stopped.
 7.1 Partition
 -------------
 
-A partition holds about 18,000 cells, estimated at 430,000 um2 with scan
-flip-flops, and four banks of 416.64 x 191.34 um (79,720 um2 each, 318,880
-um2 together). The clock, scan-enable and reset trees (fanout 8 at most),
-repair buffers and spares add about 2,000 cells and 30,000 um2. Utilization
-is counted on the final placed database as standard cells without fill, decap
-and taps, plus macros, over the core area. At 52% this gives
-(430,000 + 30,000 + 318,880) / 0.52 = 1.50 mm2, so the core is about
-1,500 x 1,000 um (3:2, landscape). These areas are estimates until the placed
-database measures them.
+Utilization is counted on the final placed database as standard cells
+without fill, decap and taps, plus macros, over the core area, and must be
+52%. The plan estimated a partition at 18,000 cells and 430,000 um2 with scan
+flip-flops, which with the four banks of 416.64 x 191.34 um (318,880 um2
+together) and about 30,000 um2 for the clock, scan-enable and reset trees
+(fanout 8 at most), repair buffers and spares gave a core of about
+1,500 x 1,000 um (3:2, landscape).
 
-The banks sit at the four corners, flush with the core edges. The north pair
-has its pins facing south and the south pair is mirrored to face north. This
-leaves a cross-shaped logic area, 667 um wide between the banks along each
-edge and 617 um high between the north and south banks, with the transform
-and the select stage at its centre, equidistant from the four banks. Each
-bank's output registers are placed along its pin edge. The partition's pins
-are on its west edge, in the band between the banks.
+The core is sized from synthesis instead. Its 417,905 um2 of cells,
+14.5 um2 more for each of the 4,861 scan twins, the 30,000 um2 of trees,
+repair and spares (an estimate) and the banks give
+(417,905 + 70,500 + 30,000 + 318,880) / 0.52 = 1.61 mm2. At 3:2 in whole
+sites and rows the core is 1,554.24 x 1,039.50 um, and with the pin margins
+the partition is 1,573.44 x 1,054.62 um. The first placement reaches 50.9%.
+
+The banks sit at the four corners, flush with the core edges. Pair A
+(``u_bank0``, ``u_bank1``) is the north pair with its pins facing south, and
+pair B is mirrored to face north. This leaves a cross-shaped logic area
+with the transform and the select stage at its centre, equidistant from the
+four banks, 721 um wide between the banks along each edge and 657 um high
+between the north and south banks. Each bank's output registers are placed
+along its pin edge. The partition's pins are on its west edge, in the band
+between the banks.
 
 7.2 Top
 -------
 
-The top places the partitions in a 2 x 2 array with channels of 20 um (the
-limit is 30 um): ``u_part0`` (R0) and ``u_part1`` (MY) in the south row,
-``u_part2`` (MX) and ``u_part3`` (R180) in the north row, so that every
-partition's pin edge faces a side margin. The west and east margins are
-80 um wide and carry the partitions' signals, about 200 wires beside
-``u_part0`` on about 290 tracks. A strip about 310 um high along the south
-edge holds the top's logic (about 290,000 um2) and both SRAMs (176,000 um2):
-field combine and weights in the middle, results SRAM, streamer and APB at
-the east end, TAP, BIST, reset and test control near the south-edge test
-pins. The camera pins sit on the west edge at the height of the central
-channel, and the broadcast runs along that channel. AXI4-Stream and APB pins
-are on the east edge and test pins on the south edge.
+The top places the partitions in a 2 x 2 array: ``u_part0`` (R0) and
+``u_part1`` (MY) in the south row, ``u_part2`` (MX) and ``u_part3`` (R180)
+in the north row, so that every partition's pin edge faces a side margin.
+The channels are 20.16 um between the columns and 22.68 um between the rows
+(whole sites and rows, against a limit of 30 um). The west and east margins
+are 80.16 um wide and carry the partitions' signals, about 200 wires beside
+``u_part0`` on about 290 tracks. A strip along the south edge holds the
+top's logic and both SRAMs: field combine and weights in the middle,
+results SRAM, streamer and APB at the east end, TAP, BIST, reset and test
+control near the south-edge test pins. The camera pins sit on the west edge
+at the height of the central channel, their capture registers in the west
+margin within 45 um of them (first placement), and the broadcast runs along
+that channel. AXI4-Stream and APB pins are on the east edge and test pins
+on the south edge.
 
-The die is derived below. The outline is fixed at RTL freeze from the
-measured areas, so these figures are estimates.
+The plan sized the strip at about 310 um for 290,000 um2 of logic and
+176,000 um2 of SRAMs at about half its area, for a die of about
+3,280 x 2,450 um. The top's logic came out larger. Its first synthesis holds
+365,168 um2 of cells and 3,437 scan flip-flops, and placement adds about
+35,000 um2 (an estimate), so with the SRAMs (175,987 um2) at 52% the strip
+needs 1.20 mm2, or 96 rows (362.88 um) across the core. The die follows
+below. The outline is fixed at RTL freeze from the measured areas.
 
 =====================================  ==================================================
 Dimension                              Derivation
 =====================================  ==================================================
-width                                  80 + 1,500 + 20 + 1,500 + 80 = 3,180 um, plus the
-                                       core ring and edge clearance, about 3,280 um
-height                                 310 + 1,000 + 20 + 1,000 = 2,330 um, plus the ring
-                                       and north clearance, about 2,450 um
-aspect                                 3,280 / 2,450 = 1.34 (4:3)
-strip use                              466,000 um2 over 3,180 x 310 um, about 47%
+core width                             80.16 + 1,573.44 + 20.16 + 1,573.44 + 80.16
+                                       = 3,327.36 um
+core height                            362.88 + 1,054.62 + 22.68 + 1,054.62 = 2,494.80 um
+die                                    ring margins of 24 um and 22.68 um on each side,
+                                       3,375.36 x 2,540.16 um
+aspect                                 1.33 (4:3)
 =====================================  ==================================================
 
 7.3 Layers
 ----------
 
-Partitions route signals on Metal1 to Metal5. Their grid uses Metal1 rails,
-Metal5 straps, which also cross the banks' Metal4 supply pins, and TopMetal1
-straps, which are the partition's supply pins. The top routes signals up to
-TopMetal1 and uses TopMetal2 for power only.
+Partitions route signals on Metal1 to Metal5 and the top up to TopMetal1.
+TopMetal2 carries power only.
 
 8 Power grid, decap and spares
 ==============================
@@ -817,12 +831,20 @@ TopMetal1 and uses TopMetal2 for power only.
 8.1 Grid
 --------
 
+A partition's grid has Metal1 rails, Metal5 straps over the banks, which
+cross the banks' Metal4 supply pins, and TopMetal1 straps, which are the
+partition's supply pins. The plan had Metal5 straps over the whole core, but
+over the standard-cell rows they block the vias down to the Metal1 rails, so
+they are kept to the banks. The drop of this grid has not been analysed
+yet.
+
 The top has a core ring on TopMetal1 and TopMetal2, TopMetal2 straps over the
 whole die joined to the partitions' TopMetal1 pins, and its own TopMetal1
 straps over the strip, margins and channels. Current enters only at the
 north and south edges, at six taps per rail on the TopMetal2 ring, three on
-each edge at a quarter, half and three quarters of the width. The direction
-and pitch of the TopMetal2 straps follow from the drop analysis.
+each edge at a quarter, half and three quarters of the width. The taps are
+the supply pins. The direction and pitch of the TopMetal2 straps follow from
+the drop analysis.
 
 8.2 IR drop budget
 ------------------
@@ -845,22 +867,30 @@ total            1.6%      19.2 mV
 ---------
 
 Decap is at least 4% of standard-cell area in each partition and in the top,
-about 18,400 um2 in a partition and 11,600 um2 in the top at the estimated
-areas.
+about 20,700 um2 in a partition and 18,000 um2 in the top at the
+synthesized areas of section 7.
 
 8.4 Spares
 ----------
 
 Spare groups of four instances (a scan flip-flop, two gates and a tie cell)
-with tied inputs make up about 2% of instances, for metal-only fixes. They
-sit on a staggered grid with rows 120 um apart and groups 138 um apart along
-a row, alternate rows offset by 69 um. The farthest point from any group is
-the centre of the triangle of three neighbouring groups, 79.8 um away, so
-every flip-flop is within 80 um of a group. Each group covers
-120 x 138 = 16,560 um2, which gives about 95 groups in a partition (380
-instances, 2.1% of 18,000) and 62 in the top's strip and margins (248
-instances, 1.9% of 13,000). Both levels are filled and antenna-clean, and
-each partition input has an antenna diode at its pin.
+with tied inputs serve metal-only fixes. They sit on a staggered grid with
+rows 120 um apart and groups 138 um apart along a row, alternate rows offset
+by 69 um. The farthest point from any group is the centre of the triangle of
+three neighbouring groups, 79.8 um away, so every flip-flop is within 80 um
+of a group. Each group covers 120 x 138 = 16,560 um2. The plan counted about
+95 groups in a partition (380 instances, 2.1% of 18,000) and 62 in the top's
+strip and margins (248 instances, 1.9% of 13,000).
+
+At the measured sizes the grid gives about 97 groups over a partition core
+of 1.61 mm2, 1.5% of its 26,077 placed cells, and about 73 over the top's
+strip, plus groups beside the register stages in the margins and channels,
+1.2% of its 24,456. The grid meets the distance rule but not
+the share of about 2%, so the group size or the grid pitch must still be
+set from the placed counts (an estimate until the spares are placed).
+
+Both levels are filled and antenna-clean, and each partition input has an
+antenna diode at its pin.
 
 9 Sizes and margins
 ===================
@@ -868,31 +898,37 @@ each partition input has an antenna diode at its pin.
 9.1 Cell budget
 ---------------
 
-The planned cells are listed below beside the first synthesis of each unit
-at ``TWIDDLE_WIDTH`` 14. The targets count cells on the placed database with
-its clock tree, which adds about 2,000 cells to a partition, so the planned
-figures are estimates until placement measures them. A dash marks a unit
-whose synthesis has not been reported yet.
+The cell counts are listed below: the plan, the synthesis of each unit at
+``TWIDDLE_WIDTH`` 14, and the synthesis and first placement of each level.
+The targets count cells on the placed database with its clock tree. Unit
+figures come from each unit's own synthesis and do not add up exactly to
+their level's. A dash marks a figure that has not been measured yet.
 
-==========================================  ========  ===========  ================
-Group                                       Planned   Synthesis    Level
-==========================================  ========  ===========  ================
-FFT with multipliers                        10,000    11,934       partition
-line buffer                                 1,100     1,877        partition
-bank control                                1,800     1,858        partition
-sideband                                    2,500     3,028        partition
-inverse transform                           1,800     3,168        partition
-BIST and control                            800       768          partition
-partition total                             18,000    23,276       ceiling 36,000
-combine                                     4,000     \-           top
-CORDIC                                      2,500     \-           top
-tilt                                        1,500     \-           top
-APB and registers                           2,200     1,754        top
-capture, routing, results and streamer      1,400     \-           top
-TAP, BIST, resets                           1,400     1,050        top
-top's own total                             13,000    \-           ceiling 26,000
-block, four partitions and the top          85,000    \-
-==========================================  ========  ===========  ================
+==========================================  ========  ==========  ========  ========
+Group                                       Planned   Synthesis   Placed    Ceiling
+==========================================  ========  ==========  ========  ========
+FFT with multipliers                        10,000    11,934
+line buffer                                 1,100     1,877
+bank control                                1,800     1,858
+sideband                                    2,500     3,028
+inverse transform                           1,800     3,168
+BIST and control                            800       768
+partition                                   18,000    23,232      26,077    36,000
+combine                                     4,000     \-
+CORDIC                                      2,500     \-
+tilt                                        1,500     \-
+APB and registers                           2,200     1,754
+capture, routing, results and streamer      1,400     \-
+TAP, BIST, resets                           1,400     1,050
+top's own logic                             13,000    20,569      24,456    26,000
+block, four partitions and the top          85,000    113,497     128,764
+==========================================  ========  ==========  ========  ========
+
+The placed counts are 45% above the plan in a partition and 88% above it in
+the top, and the top's own logic is 6% under its ceiling. The transforms are
+already at their smallest with ``TWIDDLE_WIDTH`` 14 (section 2.2), so the
+planned size is corrected to these counts and the floorplan of section 7 is
+sized from them.
 
 9.2 Timing budgets
 ------------------
@@ -925,3 +961,8 @@ loaded and SRAM input hold is budgeted from the slow Liberty. The SRAMs'
 address and data inputs have negative setup times, so their clock pins can
 take an earlier branch of the tree to give the read path margin, and hold
 into the SRAMs is then repaired at both corners.
+
+The first placement, at the slow corner with ideal clocks, 5% OCV and the
+uncertainties above, gives a worst setup slack of +1.129 ns in the partition
+and +0.918 ns in the top in ``func`` and ``mbist``. Hold is not yet repaired
+there (-0.45 ns in the partition, -0.44 ns in the top).
