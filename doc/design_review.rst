@@ -75,20 +75,21 @@ last column, "passed" marks a run that has been made and passed, and
 |       | at slow by about 80 ps on all 18 macros.     |           |                                          |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | R10   | Sized from synthesis, a partition gains      | serious   | Counts and utilization are taken from    | check_floorplan on the placed  |
-|       | about 2,000 cells and 30,000 um2 from trees, |           | the placed database with its clock tree. | partition, in CI: planned      |
-|       | repair and spares and reaches about 54%,     |           | Partition core about 1,500 x 1,000 um.   |                                |
-|       | while synthesis looks on target.             |           |                                          |                                |
+|       | about 2,000 cells and 30,000 um2 from trees, |           | the placed database with its clock tree, | partition, in CI: planned      |
+|       | repair and spares and reaches about 54%,     |           | and the partition core is sized from     |                                |
+|       | while synthesis looks on target.             |           | synthesis (specification, section 7.1).  |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
-| R11   | 13,000 cells and two SRAMs fill a 230 um     | serious   | Strip about 310 um, margins 80 um, die   | check_floorplan on the placed  |
-|       | strip to about 65% while the partitions sit  |           | about 3,280 x 2,450 um. The outline is   | top: planned                   |
-|       | at 52%, and a die of 3,190 x 2,320 um is     |           | fixed at RTL freeze.                     |                                |
-|       | 1.375:1, not 4:3.                            |           |                                          |                                |
+| R11   | 13,000 cells and two SRAMs fill a 230 um     | serious   | Strip, margins and die are derived from  | check_floorplan on the placed  |
+|       | strip to about 65% while the partitions sit  |           | the measured areas (specification,       | top: planned                   |
+|       | at 52%, and a die of 3,190 x 2,320 um is     |           | section 7.2). The outline is fixed at    |                                |
+|       | 1.375:1, not 4:3.                            |           | RTL freeze.                              |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | R12   | A square grid of 110 um gives about 112      | serious   | Staggered grid, rows 120 um and groups   | spare share and distance check |
 |       | groups a partition, and at five instances a  |           | 138 um apart, alternate rows offset 69   | on the placed database: not    |
-|       | group that is 3.1% of instances, not 2%.     |           | um: about 95 groups of four instances a  | yet written                    |
-|       |                                              |           | partition (2.1%), every point within 80  |                                |
-|       |                                              |           | um.                                      |                                |
+|       | group that is 3.1% of instances, not 2%.     |           | um, every point within 80 um. At the     | yet written                    |
+|       |                                              |           | measured cell counts the share is below  |                                |
+|       |                                              |           | 2% and still open (specification,        |                                |
+|       |                                              |           | section 8.4).                            |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | S1    | The sink keeps ``axis_tready`` low until it  | serious   | The output flip-flops load when          | test=tvalid_wait: planned      |
 |       | sees ``axis_tvalid``, as AXI4-Stream allows. |           | ``axis_tready`` is high or               |                                |
