@@ -63,6 +63,13 @@ def main():
     missing = [path for path in design + models + SRAM_MODELS + [BENCH] if not os.path.isfile(path)]
     if missing:
         sys.exit(f"FAIL  missing {' '.join(missing)}")
+    # Scan width, which the testbench takes as a parameter
+    top_source = args.netlist or next((path for path in design if path.endswith("/hpe_top.sv")), None)
+    width = re.search(r"\[(\d+):0\]\s*scan_out\b", open(top_source).read()) if top_source else None
+    if not width:
+        sys.exit("FAIL  no scan_out bus found in the source of hpe_top")
+    chains = int(width.group(1)) + 1
+
     sources = os.path.join(work, "sources.f")
     with open(sources, "w") as out:
         out.write("\n".join(design + models + SRAM_MODELS + [BENCH]) + "\n")
@@ -70,7 +77,8 @@ def main():
     # Run
     log = os.path.join(work, "reset_x.log")
     try:
-        status = subprocess.run(["tools/check_sim.sh", sources, "reset_x_tb", log], timeout=args.timeout).returncode
+        command = ["tools/check_sim.sh", sources, "reset_x_tb", log, "-G", f"SCAN_CHAINS={chains}"]
+        status = subprocess.run(command, timeout=args.timeout).returncode
     except subprocess.TimeoutExpired:
         sys.exit(f"FAIL  simulation timed out after {args.timeout} s, see {log}")
 

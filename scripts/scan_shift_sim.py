@@ -21,9 +21,10 @@ CELL_LIB = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_
 SRAMS = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 STAGES = ["6_final", "5_route", "4_cts", "3_place"]
 
+# The top's scan_out[79:0] pass through the four partitions' 20 chains.
 LEVELS = {
-    "hpe_part": {"chains": range(0, 20), "clocks": ["clk"]},
-    "hpe_top":  {"chains": range(80, 92), "clocks": ["clk", "apb_pclk", "jtag_tck"]},
+    "hpe_part": {"first_chain": 0, "clocks": ["clk"]},
+    "hpe_top":  {"first_chain": 80, "clocks": ["clk", "apb_pclk", "jtag_tck"]},
 }
 
 # The TAP's flip-flops stay out of the chains.
@@ -203,13 +204,6 @@ def main():
     level = LEVELS[args.level]
     work = args.work or f"build/checks/scan_{args.level}"
     os.makedirs(work, exist_ok=True)
-    chains = list(level["chains"])
-    if args.partition and args.level == "hpe_top":
-        chains = list(range(0, 92))
-    if args.chains:
-        first, last = (int(value) for value in args.chains.split("-"))
-        chains = list(range(first, last + 1))
-
     # Netlist
     if args.netlist:
         netlist = args.netlist
@@ -227,6 +221,14 @@ def main():
     print(f"netlist   {netlist}")
     text = module_text(netlist, args.level)
     top_ports = ports(text)
+    width = [w for direction, w, name in top_ports if name == "scan_out"]
+    if not width or not width[0]:
+        sys.exit(f"FAIL  {netlist} has no scan_out bus")
+    first = 0 if args.partition else level["first_chain"]
+    chains = list(range(first, int(width[0].strip("[]").split(":")[0]) + 1))
+    if args.chains:
+        first, last = (int(value) for value in args.chains.split("-"))
+        chains = list(range(first, last + 1))
 
     # Stitching
     flops = len(scan_flops(text))

@@ -3,7 +3,9 @@
 // ---------------------------------------------------------------
 `timescale 1ns/1ps
 
-module reset_x_tb;
+module reset_x_tb #(
+  parameter int SCAN_CHAINS = 96
+);
   localparam real CLK_HALF_NS  = 4.235;
   localparam real PCLK_HALF_NS = 10.0;
   localparam real TCK_HALF_NS  = 25.0;
@@ -38,8 +40,8 @@ module reset_x_tb;
   wire         jtag_tdo_en;
   logic        test_mode = 0;
   logic        scan_en = 0;
-  logic [91:0] scan_in = '0;
-  wire  [91:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire  [SCAN_CHAINS-1:0] scan_out;
 
   hpe_top dut (.*);
 
