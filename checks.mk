@@ -1,0 +1,84 @@
+# ---------------------------------------------------------------
+# checks.mk : the project's own checks beside sign-off
+# ---------------------------------------------------------------
+
+CHECKS_BUILD := build/checks
+CHECK_CASES  := tests/cases/checks
+
+.PHONY: checks check-scan check-reset check-reset-netlist check-cells check-spares check-decap \
+        check-ir check-flat-timing check-flat-timing-placed check-bad-inputs
+
+checks: check-scan check-reset check-reset-netlist check-cells check-spares check-decap check-ir \
+        check-flat-timing
+
+# ---------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------
+# The top's shift also runs the partition's chains, so it reads the
+# partition netlist that the first run writes.
+check-scan:
+	python3 scripts/scan_shift_sim.py --level hpe_part --work $(CHECKS_BUILD)/scan_hpe_part
+	python3 scripts/scan_shift_sim.py --level hpe_top --work $(CHECKS_BUILD)/scan_hpe_top \
+	  --partition $(CHECKS_BUILD)/scan_hpe_part/hpe_part.v
+
+check-reset:
+	python3 scripts/four_state_reset.py --work $(CHECKS_BUILD)/reset_rtl
+
+RESET_TOP_NETLIST  ?= $(firstword $(wildcard build/signoff/hpe_top/layout/final.v) $(CHECKS_BUILD)/scan_hpe_top/hpe_top.v)
+RESET_PART_NETLIST ?= $(firstword $(wildcard build/signoff/hpe_part/layout/final.v) $(CHECKS_BUILD)/scan_hpe_part/hpe_part.v)
+
+check-reset-netlist:
+	python3 scripts/four_state_reset.py --work $(CHECKS_BUILD)/reset_netlist \
+	  --netlist $(RESET_TOP_NETLIST) --partition $(RESET_PART_NETLIST)
+
+# ---------------------------------------------------------------
+# Placed database
+# ---------------------------------------------------------------
+check-cells:
+	python3 scripts/count_cells.py
+
+check-spares:
+	python3 scripts/check_spares.py
+
+check-decap:
+	python3 scripts/check_decap.py
+
+# ---------------------------------------------------------------
+# Sign-off results
+# ---------------------------------------------------------------
+check-ir:
+	python3 scripts/check_ir.py
+
+check-flat-timing:
+	python3 scripts/flat_timing.py --work $(CHECKS_BUILD)/flat_timing
+
+check-flat-timing-placed:
+	python3 scripts/flat_timing.py --source placed --work $(CHECKS_BUILD)/flat_timing_placed
+
+# ---------------------------------------------------------------
+# Bad inputs
+# ---------------------------------------------------------------
+# Each check must fail on its own bad case, for the reason given.
+check-bad-inputs:
+	python3 scripts/scan_shift_sim.py --level hpe_part --netlist $(CHECK_CASES)/scan_inverted_link.v \
+	  --chains 0-1 --work $(CHECKS_BUILD)/bad_scan 2>&1 | grep -q 'FAIL  chain 1 is broken'
+	python3 scripts/scan_shift_sim.py --level hpe_part --netlist build/hpe_part/synth.v \
+	  --work $(CHECKS_BUILD)/bad_scan_synth 2>&1 | grep -q 'are not stitched'
+	rm -rf $(CHECKS_BUILD)/bad_reset
+	mkdir -p $(CHECKS_BUILD)/bad_reset
+	cp -r rtl $(CHECKS_BUILD)/bad_reset/
+	patch -s -d $(CHECKS_BUILD)/bad_reset -p1 < $(CHECK_CASES)/reset_x_pslverr.patch
+	sed 's|^rtl/|$(CHECKS_BUILD)/bad_reset/rtl/|' rtl/files.f > $(CHECKS_BUILD)/bad_reset/files.f
+	python3 scripts/four_state_reset.py --files $(CHECKS_BUILD)/bad_reset/files.f \
+	  --work $(CHECKS_BUILD)/bad_reset/run 2>&1 | grep -q '^apb_pslverr  unknown'
+	python3 scripts/count_cells.py --only hpe_part --part $(CHECK_CASES)/cells_low_util.def \
+	  | grep -q 'utilization 6.00% outside'
+	python3 scripts/check_spares.py --def $(CHECK_CASES)/spares_far_flop.def \
+	  | grep -q 'FAIL  1 flip-flops lie farther than 80 um'
+	python3 scripts/check_decap.py --def $(CHECK_CASES)/spares_far_flop.def \
+	  | grep -q 'decap is 0.00% of standard-cell area'
+	python3 scripts/check_ir.py --report hpe_part=$(CHECK_CASES)/ir_part_report.json \
+	  --report hpe_top=$(CHECK_CASES)/ir_top_over_report.json | grep -q 'VDD drops 0.950% in hpe_top'
+	python3 scripts/flat_timing.py --source placed --modes test --work $(CHECKS_BUILD)/bad_flat \
+	  | grep -q 'missing constraints/hpe_top/test.sdc'
+	@echo "BAD INPUTS: every check failed as it should"
