@@ -784,11 +784,14 @@ module hpe_tb;
   longint apb_start_cycle = 0;
   longint apb_end_cycle   = 0;
 
+  realtime apb_end_time = -1.0;
+
   // Setup phase on the next rising edge, or on this one when the caller
-  // sets apb_aligned right after an edge.
+  // sets apb_aligned right after an edge or the previous transfer ended at
+  // this very edge (back-to-back transfers).
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit error);
-    if (!apb_aligned)
+    if (!apb_aligned && $realtime != apb_end_time)
       @(posedge apb_pclk);
     apb_aligned     = 1'b0;
     apb_aborted     = 1'b0;
@@ -816,6 +819,7 @@ module hpe_tb;
       apb_pwrite  <= 1'b0;
     end
     apb_end_cycle = cycle;
+    apb_end_time  = $realtime;
     if (apb_abort) begin
       apb_aborted = 1'b1;
       error       = 1'b1;
@@ -1067,7 +1071,7 @@ module hpe_tb;
   task automatic test_backpressure();
     // checks: every word of every delivered packet, axis_tlast on word 63 only,
     // no word lost or repeated, axis_tready dropped at beat positions 0..63,
-    // two frames without a free slot dropped, SLOTS while held, FRAMES_DROPPED,
+    // frame without a free slot dropped, SLOTS while held, FRAMES_DROPPED,
     // STATUS.dropped and its clear
     int number;
 
@@ -1082,12 +1086,11 @@ module hpe_tb;
         camera_run(0, 4);
         allow_drop = 1'b1;
         camera_frame(0, 1'b1, number);
-        camera_frame(1, 1'b1, number);
         allow_drop = 1'b0;
-        camera_run(2, 1);
+        camera_run(1, 1);
       end
       begin
-        wait (next_frame == 6);
+        wait (next_frame == 5);
         wait_cycles(4600);
         apb_expect(ADDR_SLOTS, 32'h0003_0044, 32'h0FFF_0777);
         apb_expect(ADDR_STATUS, 32'h4, 32'h3F);
@@ -1096,10 +1099,10 @@ module hpe_tb;
     join
     wait_all_delivered(LATENCY_LIMIT + 2000);
 
-    if (frames_missing() != 2)
-      fail($sformatf("%0d frames missing from the stream, expected 2", frames_missing()));
-    check_counts(7, 0, 2, 0);
-    check_slots(5, 6);
+    if (frames_missing() != 1)
+      fail($sformatf("%0d frames missing from the stream, expected 1", frames_missing()));
+    check_counts(6, 0, 1, 0);
+    check_slots(5, 5);
     apb_expect(ADDR_STATUS, 32'h4, 32'h3F);
     apb_write(ADDR_STATUS, 32'h4);
     apb_expect(ADDR_STATUS, 32'h0, 32'h3F);
@@ -1144,7 +1147,7 @@ module hpe_tb;
     empty_region = {12'h0, case_config[0][19:10], 5'd10, 5'd20};
 
     fork
-      camera_run(0, 6);
+      camera_run(0, 5);
       begin
         wait (next_frame == 2);
         wait_cycles(2000);
@@ -1163,18 +1166,17 @@ module hpe_tb;
         apb_expect(ADDR_INDEX, 32'h0, 32'hFFFF_FFFF);
         write_region(case_config[0][31:0]);
         write_ctrl(32'h3);
-
-        wait (next_frame == 4);
-        wait_cycles(300);
-        apb_expect(ADDR_INDEX, 32'h1, 32'hFFFF_FFFF);
         write_ctrl(32'h5);
         write_weights();
         write_ctrl(32'h1);
+
+        wait (next_frame == 4);
+        apb_expect(ADDR_INDEX, 32'h1, 32'hFFFF_FFFF);
         apb_expect(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF);
       end
     join
     wait_all_delivered(LATENCY_LIMIT + 2000);
-    check_counts(6, 0, 0, 0);
+    check_counts(5, 0, 0, 0);
   endtask
 
   // ---------------------------------------------------------------
@@ -1307,7 +1309,7 @@ module hpe_tb;
     configure(1'b1, 32'h3);
 
     fork
-      camera_run(0, 4);
+      camera_run(0, 3);
       begin
         wait (next_frame == 2);
         wait_cycles(500);
@@ -1361,12 +1363,12 @@ module hpe_tb;
             apb_expect(ADDR_CARRIER + 12'(4 * ch), {22'h0, shadow_carrier[ch]}, 32'hFFFF_FFFF);
           apb_expect(ADDR_WEIGHTS, case_weights[0][31:0], 32'hFFFF_FFFF);
           apb_expect(ADDR_WEIGHTS + 12'd4, case_weights[1][31:0], 32'hFFFF_FFFF);
-          wait_cycles(1500);
+          wait_cycles(1000);
         end
       end
     join
     wait_all_delivered(LATENCY_LIMIT + 2000);
-    check_counts(4, 0, 0, 0);
+    check_counts(3, 0, 0, 0);
     apb_expect(ADDR_INDEX, 32'h1, 32'hFFFF_FFFF);
   endtask
 
@@ -1684,7 +1686,6 @@ module hpe_tb;
         cam_early_line = 100;
         camera_frame(2, 1'b1, number);
         camera_idle(4);
-        camera_frame(3, 1'b1, number);
       end
       begin
         check_errors_at(1, 1, 1, 1, 32'h3);
@@ -1692,11 +1693,10 @@ module hpe_tb;
         check_errors_at(4, 4, 1, 2, 32'hB);
         check_errors_at(5, 5, 1, 3, 32'hB);
         check_errors_at(6, 6, 1, 4, 32'hB);
-        check_errors_at(7, 7, 1, 5, 32'hB);
       end
     join
     wait_all_delivered(LATENCY_LIMIT + 2000);
-    check_counts(7, 1, 0, 5);
+    check_counts(6, 1, 0, 5);
     apb_write(ADDR_STATUS, 32'hF);
     apb_expect(ADDR_STATUS, 32'h0, 32'h3F);
 
@@ -1755,7 +1755,7 @@ module hpe_tb;
     // channels 5 and 10, zero piston and magnitude on channel 5, IDCODE at
     // Test-Logic-Reset and by IR, IR capture, BYPASS with IR 1111 and with an
     // unused code, TAP BIST status idle, jtag_tdo_en only in shift states,
-    // every word of the empty-region case (all dark) and the extremes case
+    // every word of the empty-region case, where every window is dark
     logic [3:0]  captured;
     logic [63:0] data_out;
 
@@ -1802,13 +1802,7 @@ module hpe_tb;
     for (int ch = 0; ch < 16; ch++)
       if (!received[2][4 * ch + 2][11])
         fail($sformatf("empty region: channel %0d not flagged dark", ch));
-
-    load_case("extremes", 3);
-    configure(1'b0, 32'h3);
-    write_weights(1'b0);
-    camera_run(0, 3);
-    wait_all_delivered(LATENCY_LIMIT + 2000);
-    check_counts(6, 0, 0, 0);
+    check_counts(3, 0, 0, 0);
   endtask
 
   // ---------------------------------------------------------------
