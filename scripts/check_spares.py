@@ -4,9 +4,10 @@
 # ---------------------------------------------------------------
 """Spare groups are named spare_<group>_<cell> (spare_12_flop,
 spare_12_nand, spare_12_nor, spare_12_tie): four instances, one scan
-flip-flop, two gates and one tie cell. The share of spare instances
-among the placed cells must lie within 1.5 to 3%, and every other
-flip-flop must lie within 80 um of a group's centre.
+flip-flop, two gates and one tie cell. Every input of a spare is tied
+(its clock may be on a clock net), the share of spare instances among
+the placed cells lies within 1.5 to 3%, and every other flip-flop lies
+within 80 um of a group's centre.
 
 Usage: scripts/check_spares.py --def FILE [--def FILE ...]
        scripts/check_spares.py            (latest DEF of each level)"""
@@ -23,6 +24,7 @@ import placed_def  # noqa: E402
 SPARE_NAME = re.compile(r"(?:.*/)?spare_(\d+)_\w+$")
 SHARE_PCT = (1.5, 3.0)
 REACH_UM = 80.0
+SUPPLIES = {"VDD", "VSS"}
 
 
 def is_flop(master):
@@ -60,6 +62,22 @@ def check(path, masters):
     print(f"  {'spare instances':<26} {spares:8d} of {len(cells)} placed cells, {share:.2f}%")
     if not SHARE_PCT[0] <= share <= SHARE_PCT[1]:
         failures.append(f"spare share {share:.2f}% outside {SHARE_PCT[0]} to {SHARE_PCT[1]}%")
+
+    # Tied inputs
+    nets = placed_def.read_nets(path)
+    masters_of = {cell["name"]: cell["master"] for cell in cells}
+    tie_nets = {net for (instance, pin), net in nets.items()
+                if masters_of.get(instance, "").startswith("sg13g2_tie")}
+    loose = []
+    for members in groups.values():
+        for member in members:
+            for pin in sorted(masters[member["master"]]["inputs"]):
+                net = nets.get((member["name"], pin))
+                if net is None or (net not in tie_nets and net not in SUPPLIES and pin != "CLK"):
+                    loose.append(f"{member['name']}/{pin}")
+    print(f"  {'spare inputs not tied':<26} {len(loose):8d}")
+    if loose:
+        failures.append(f"{len(loose)} spare inputs are not tied (first {loose[:3]})")
 
     # Reach from every working flip-flop
     centres = [(sum(m["x"] for m in members) / len(members), sum(m["y"] for m in members) / len(members))

@@ -36,16 +36,23 @@ def read_masters(paths=LEFS):
         if not os.path.isfile(path):
             stop(f"missing LEF {path}")
         name = None
+        pin = None
         for line in open(path, errors="replace"):
             words = line.split()
             if not words:
                 continue
             if words[0] in ("MACRO", "SITE") and len(words) == 2:
                 name = words[1]
-                masters[name] = {"class": "", "site": words[0] == "SITE", "width": None, "height": None}
-            elif name and words[0] == "CLASS":
+                masters[name] = {"class": "", "site": words[0] == "SITE", "width": None, "height": None,
+                                 "inputs": set()}
+                pin = None
+            elif name and words[0] == "PIN" and len(words) == 2:
+                pin = words[1]
+            elif name and pin and words[0] == "DIRECTION" and words[1] == "INPUT":
+                masters[name]["inputs"].add(pin)
+            elif name and words[0] == "CLASS" and pin is None:
                 masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-            elif name and words[0] == "SIZE":
+            elif name and words[0] == "SIZE" and pin is None:
                 masters[name]["width"] = float(words[1])
                 masters[name]["height"] = float(words[3])
             elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
@@ -100,6 +107,23 @@ def read_def(path, masters):
 
     die_box = [int(value) / scale for value in die.groups()]
     return {"components": components, "rows": rows, "die": die_box}
+
+
+def read_nets(path):
+    """Net of each instance pin, from the NETS section."""
+    text = open(path, errors="replace").read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        stop(f"{path} has no NETS section")
+    pins = {}
+    for entry in section.group(1).split(";"):
+        match = re.match(r"\s*- (\S+)", entry)
+        if not match:
+            continue
+        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", entry):
+            if instance != "PIN":
+                pins[(instance.replace("\\", ""), pin)] = match.group(1).replace("\\", "")
+    return pins
 
 
 def core_box(layout):

@@ -1,3 +1,6 @@
+# ---------------------------------------------------------------
+# cells_low_util.def : a row at 6% utilization
+# ---------------------------------------------------------------
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

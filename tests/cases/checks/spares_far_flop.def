@@ -1,3 +1,6 @@
+# ---------------------------------------------------------------
+# spares_far_flop.def : one spare group and a distant flip-flop
+# ---------------------------------------------------------------
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -172,4 +175,9 @@ COMPONENTS 156 ;
     - near_flop sg13g2_sdfrbp_1 + PLACED ( 60000 22680 ) N ;
     - far_flop sg13g2_sdfrbp_1 + PLACED ( 360000 30240 ) N ;
 END COMPONENTS
+NETS 1 ;
+    - spare_0_low ( spare_0_tie L_LO ) ( spare_0_flop CLK ) ( spare_0_flop D ) ( spare_0_flop RESET_B )
+      ( spare_0_flop SCD ) ( spare_0_flop SCE ) ( spare_0_nand A ) ( spare_0_nand B ) ( spare_0_nor A )
+      ( spare_0_nor B ) + USE SIGNAL ;
+END NETS
 END DESIGN
