@@ -1,0 +1,60 @@
+# ---------------------------------------------------------------
+# ci.mk : checks run on every landing
+# ---------------------------------------------------------------
+
+ifndef CI_MK
+CI_MK := 1
+
+include tools/equiv.mk
+
+CI_OUT    ?= build/ci
+CI_JOBS   ?= 4
+CI_CHECKS ?= lock,design,bench,mutants
+CI_MAKE    = $(MAKE) --no-print-directory -f Makefile -f ci.mk \
+             SYNTH_THREADS=$(CI_JOBS) LAYOUT_THREADS=$(CI_JOBS)
+
+# Each step appends its name, time and exit status to the times file
+# and stops the run when it fails.
+define ci_step
+	@echo "=== $(1)"; start=$$(date +%s); $(2); status=$$?; \
+	  printf '%-12s %5d s   exit %d\n' '$(1)' $$(($$(date +%s) - start)) $$status | tee -a $(CI_OUT)/times.txt; \
+	  exit $$status
+endef
+
+# ---------------------------------------------------------------
+# Whole run
+# ---------------------------------------------------------------
+.PHONY: ci
+ci:
+	@mkdir -p $(CI_OUT) && : > $(CI_OUT)/times.txt
+	$(call ci_step,model,python3 -m pytest -q model/test_model.py)
+	$(call ci_step,bench-part,signoff run -j $(CI_JOBS) signoff/hpe_part.toml --only $(CI_CHECKS) --out $(CI_OUT)/hpe_part_bench)
+	$(call ci_step,bench-top,signoff run -j $(CI_JOBS) signoff/hpe_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/hpe_top_bench)
+	$(call ci_step,place-part,$(CI_MAKE) place-part check-placed-part)
+	$(call ci_step,equiv-part,$(CI_MAKE) equiv-part EQUIV_PART=$(CI_OUT)/equiv_part)
+	$(call ci_step,early-part,signoff run -j $(CI_JOBS) signoff/hpe_part.toml --early $(PART)/3_place.def --out $(CI_OUT)/hpe_part_early)
+	$(call ci_step,synth-top,$(CI_MAKE) synth-top)
+	$(call ci_step,early-top,signoff run -j $(CI_JOBS) signoff/hpe_top.toml --early $(TOP)/synth.v --out $(CI_OUT)/hpe_top_early)
+	$(call ci_step,floorplan,$(CI_MAKE) check-floorplan)
+	@echo "=== all steps passed"; cat $(CI_OUT)/times.txt
+
+# ---------------------------------------------------------------
+# Placed partition
+# ---------------------------------------------------------------
+# The placed database is held to each mode's constraints: no
+# unconstrained endpoint, no name that matches nothing, legal macros
+# and every supply pin on the grid.
+CHECK_MODES := func mbist shift
+
+.PHONY: check-placed-part
+check-placed-part: $(PART)/3_place.odb scripts/check_placed.tcl
+	mkdir -p $(CI_OUT)
+	for mode in $(CHECK_MODES); do \
+	  FLOW_LEVEL=hpe_part FLOW_BUILD=$(PART) FLOW_STAGE=3_place FLOW_SDC=constraints/hpe_part/$$mode.sdc \
+	    $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit scripts/check_placed.tcl \
+	    > $(CI_OUT)/check_placed_$$mode.log 2>&1 \
+	    || { grep -h '^CHECK\|^Error' $(CI_OUT)/check_placed_$$mode.log; exit 1; }; \
+	  grep -h '^check_placed' $(CI_OUT)/check_placed_$$mode.log; \
+	done
+
+endif
