@@ -9,7 +9,7 @@ module field_combine_tb;
   localparam int FRAMES        = 10;
   localparam int BEATS         = 69;
   localparam int ROW_PERIOD    = 700;
-  localparam int PART_LATENCY  = 2;
+  localparam int PART_LATENCY  = 3;
   localparam int WATCHDOG      = 200000;
 
   // ---------------------------------------------------------------
@@ -342,7 +342,7 @@ module field_combine_tb;
     if (|fld_grant) begin
       grant_time[fld_grant[2]] = cycle;
     end
-    if (results_enable && results_write && results_address[1:0] == 2'd3 && results_address[2]) begin
+    if (results_enable && results_write && results_address[2]) begin
       if (cycle - grant_time[results_address[3]] > worst_grant_to_record) begin
         worst_grant_to_record = cycle - grant_time[results_address[3]];
       end
