@@ -256,6 +256,12 @@ module field_combine_tb;
   // Error count and watchdog
   // ---------------------------------------------------------------
 
+  // Stimulus changes 1 ns after the edge, clear of every flip-flop's sample
+  task automatic tick();
+    @(posedge clk);
+    #1;
+  endtask
+
   int errors     = 0;
   int host_reads = 0;
   bit traffic_on = 1'b0;
@@ -277,10 +283,10 @@ module field_combine_tb;
     host_write      <= write;
     host_address    <= address;
     host_write_data <= data;
-    do @(posedge clk); while (!host_ack);
+    do tick(); while (!host_ack);
     read_data = host_read_data;
     host_request <= 1'b0;
-    @(posedge clk);
+    tick();
   endtask
 
   // ---------------------------------------------------------------
@@ -303,22 +309,22 @@ module field_combine_tb;
     initial begin
       wait (traffic_on);
       for (int w = 0; w < FRAMES * 4; w++) begin
-        while (cycle < ready_time[c][w]) @(posedge clk);
+        while (cycle < ready_time[c][w]) tick();
         fld_request[c] <= 1'b1;
         request_time[c] = cycle;
-        do @(posedge clk); while (!grant_pin[c]);
+        do tick(); while (!grant_pin[c]);
         if (cycle - request_time[c] > worst_wait) begin
           worst_wait = cycle - request_time[c];
         end
-        repeat (PART_LATENCY - 1) @(posedge clk);
+        repeat (PART_LATENCY - 1) tick();
         for (int b = 0; b < BEATS; b++) begin
-          @(posedge clk);
+          tick();
           fld_request[c]          <= 1'b0;
           fld_valid[c]            <= 1'b1;
           fld_last[c]             <= (b == BEATS - 1);
           fld_data[32*c +: 32]    <= streams[((w * 4) + c) * BEATS + b];
         end
-        @(posedge clk);
+        tick();
         fld_valid[c] <= 1'b0;
         fld_last[c]  <= 1'b0;
         fld_data[32*c +: 32] <= 32'hdead_beef;
@@ -352,7 +358,7 @@ module field_combine_tb;
   initial begin
     @(posedge rst_n);
     forever begin
-      @(posedge clk);
+      tick();
       if (slot_completed != completed_seen) begin
         for (int i = 0; i < 64; i++) begin
           if (slot_words[64 * completed_seen[1:0] + i] !== expect_words[64 * frames_checked + i]) begin
@@ -365,7 +371,7 @@ module field_combine_tb;
         completed_seen = completed_seen + 3'd1;
         slot_read_done <= 1'b1;
         packet_sent    <= 1'b1;
-        @(posedge clk);
+        tick();
         slot_read_done <= 1'b0;
         packet_sent    <= 1'b0;
       end
@@ -388,7 +394,7 @@ module field_combine_tb;
         errors++;
         $display("host read %0d during combine: got %08x, expected %08x", address, data, weights[address]);
       end
-      repeat ($urandom_range(0, 20)) @(posedge clk);
+      repeat ($urandom_range(0, 20)) tick();
     end
   end
 
@@ -400,9 +406,9 @@ module field_combine_tb;
     logic [31:0] data;
     int start;
 
-    repeat (5) @(posedge clk);
+    repeat (5) tick();
     rst_n <= 1'b1;
-    repeat (3) @(posedge clk);
+    repeat (3) tick();
 
     $display("reset done at %0d", cycle);
     // Weights through the host port, then a read-back
@@ -428,21 +434,21 @@ module field_combine_tb;
     traffic_on = 1'b1;
 
     for (int w = 0; w < FRAMES * 4; w++) begin
-      while (cycle < start + w * ROW_PERIOD - 10) @(posedge clk);
+      while (cycle < start + w * ROW_PERIOD - 10) tick();
       frame_accepted   <= (w % 4 == 0);
       row_tag_valid    <= 1'b1;
       row_tag_frame    <= tags[w][13:2];
       row_tag_bad      <= tags[w][1];
       row_tag_settings <= tags[w][0];
       weight_update    <= tags[w][14];
-      @(posedge clk);
+      tick();
       frame_accepted <= 1'b0;
       row_tag_valid  <= 1'b0;
     end
 
-    while (frames_checked < FRAMES && cycle < start + (FRAMES * 4 + 2) * ROW_PERIOD) @(posedge clk);
+    while (frames_checked < FRAMES && cycle < start + (FRAMES * 4 + 2) * ROW_PERIOD) tick();
     traffic_on = 1'b0;
-    repeat (50) @(posedge clk);
+    repeat (50) tick();
 
     if (frames_checked != FRAMES) begin
       errors++;

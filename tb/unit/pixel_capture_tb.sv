@@ -125,6 +125,12 @@ module pixel_capture_tb;
   // Errors and watchdog
   // ---------------------------------------------------------------
 
+  // Stimulus changes 1 ns after the edge, clear of every flip-flop's sample
+  task automatic tick();
+    @(posedge clk);
+    #1;
+  endtask
+
   int errors = 0;
   bit ignore_output = 1'b0;
 
@@ -332,9 +338,9 @@ module pixel_capture_tb;
       frames_expected++;
     end
 
-    @(posedge clk);
+    tick();
     pix_frame <= 1'b1;
-    repeat (3) @(posedge clk);
+    repeat (3) tick();
     for (int l = 0; l < lines; l++) begin
       int pairs;
       start = cycle;
@@ -346,7 +352,7 @@ module pixel_capture_tb;
         logic [23:0] data;
         if (gaps && (p % 9 == 4)) begin
           pix_valid <= 1'b0;
-          @(posedge clk);
+          tick();
         end
         data = 24'($urandom);
         pix_valid <= 1'b1;
@@ -355,26 +361,26 @@ module pixel_capture_tb;
           sent[slot][l][p]    = data;
           sent_ok[slot][l][p] = 1'b1;
         end
-        @(posedge clk);
+        tick();
       end
       pix_valid <= 1'b0;
       pix_line  <= 1'b0;
-      @(posedge clk);
+      tick();
       if (kind == 3 && l == error_line - 1) begin
-        while (cycle - start < 60) @(posedge clk);
+        while (cycle - start < 60) tick();
       end else if (!(back_to_back && l == lines - 1)) begin
-        while (cycle - start < period) @(posedge clk);
+        while (cycle - start < period) tick();
       end
     end
     pix_frame <= 1'b0;
     if (!back_to_back) begin
-      repeat (4) @(posedge clk);
+      repeat (4) tick();
     end
   endtask
 
   task automatic wait_idle();
-    do @(posedge clk); while (!framer_idle);
-    repeat (4) @(posedge clk);
+    do tick(); while (!framer_idle);
+    repeat (4) tick();
   endtask
 
   // ---------------------------------------------------------------
@@ -391,13 +397,13 @@ module pixel_capture_tb;
     pix_frame <= 1'b1;
     pix_line  <= 1'b1;
     pix_valid <= 1'b1;
-    repeat (5) @(posedge clk);
+    repeat (5) tick();
     rst_n <= 1'b1;
-    repeat (200) @(posedge clk);
+    repeat (200) tick();
     pix_frame <= 1'b0;
     pix_line  <= 1'b0;
     pix_valid <= 1'b0;
-    repeat (80) @(posedge clk);
+    repeat (80) tick();
     if (accepted_count != 0) fail("frame running at reset release was accepted");
 
     // Good frame with a settings commit, then good frame with gaps
@@ -445,9 +451,9 @@ module pixel_capture_tb;
     fork
       send_frame(0, 30, 0, 0, 0, 0, 72);
       begin
-        repeat (700) @(posedge clk);
+        repeat (700) tick();
         rst_n <= 1'b0;
-        repeat (3) @(posedge clk);
+        repeat (3) tick();
         rst_n <= 1'b1;
       end
     join
@@ -465,7 +471,7 @@ module pixel_capture_tb;
     send_frame(1, 128, 0, 0, 0, 0, 72);
     wait_idle();
 
-    repeat (20) @(posedge clk);
+    repeat (20) tick();
     if (frames_checked != frames_expected) fail($sformatf("%0d of %0d frames checked", frames_checked, frames_expected));
     if (accepted_count != 1) fail($sformatf("%0d frames accepted after the reset", accepted_count));
 
@@ -481,7 +487,7 @@ module pixel_capture_tb;
   // Counts before the reset in mid-frame
   initial begin
     wait (frames_expected == 9 && framer_idle && frames_checked == 9);
-    repeat (10) @(posedge clk);
+    repeat (10) tick();
     if (accepted_count != 9) fail($sformatf("%0d frames accepted, expected 9", accepted_count));
     if (refused_count != 3)  fail($sformatf("%0d frames refused, expected 3", refused_count));
     if (error_count != 6)    fail($sformatf("%0d frame errors, expected 6", error_count));
