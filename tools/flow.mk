@@ -9,6 +9,9 @@ SYNTH_TOOL     ?= gatesyn
 LAYOUT_TOOL    ?= laypnr
 SYNTH_THREADS  ?= 4
 LAYOUT_THREADS ?= 8
+# Cores that a layout run is pinned to; a second run beside it takes
+# another set, such as LAYOUT_CPUS=8-14 LAYOUT_THREADS=7.
+LAYOUT_CPUS    ?= 0-7
 
 # ---------------------------------------------------------------
 # Synthesis
@@ -31,5 +34,16 @@ endef
 # the stage as VARIABLE=value words
 define run_layout
 	mkdir -p $(dir $(3))
-	FLOW_LEVEL=$(1) $(4) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit $(2) > $(3) 2>&1
+	FLOW_LEVEL=$(1) $(4) taskset -c $(LAYOUT_CPUS) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit $(2) > $(3) 2>&1
+endef
+
+# ---------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------
+# $(1) DEF, $(2) GDS, $(3) GDS files of the cells and macros, $(4) LEF
+# files
+define stream_gds
+	klayout -zz -r flow/common/stream_gds.py -rd def_file=$(1) -rd out=$(2) \
+	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -rd lefs='$(4)' -rd gds='$(3)' > $(2:.gds=_gds.log) 2>&1
 endef
