@@ -22,7 +22,7 @@ last column, "passed" marks a run that has been made and passed, and
 +=======+==============================================+===========+==========================================+================================+
 | R1    | The sink drops ``axis_tready`` at beat 10.   | serious   | ``axis_tready`` drives the load enable   | test=backpressure, every beat  |
 |       | With ready only into a flip-flop the         |           | of the output flip-flops (4.4 ns         | position and long holds:       |
-|       | streamer sees it a cycle late, so beat 10 is |           | inside), with a three-word prefetch      | planned                        |
+|       | streamer sees it a cycle late, so beat 10 is |           | inside), with a four-word prefetch       | planned                        |
 |       | lost and beat 11 is sent twice, in a packet  |           | buffer behind them.                      |                                |
 |       | that still has 64 beats.                     |           |                                          |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+

@@ -287,9 +287,11 @@ separated by idle cycles. ``axis_tdata``, ``axis_tvalid`` and ``axis_tlast``
 come from flip-flops that load when ``axis_tready`` is high or ``axis_tvalid``
 is low. ``axis_tvalid`` therefore rises without waiting for ``axis_tready``,
 and once high it stays high with the word unchanged until the word is
-accepted. Only ``rst_n`` withdraws a word. A three-word prefetch buffer
+accepted. Only ``rst_n`` withdraws a word. A four-word prefetch buffer
 behind the output flip-flops covers the SRAM read, so with ``axis_tready``
-held high a packet leaves at one word a cycle.
+held high a packet leaves at one word a cycle. It holds four words rather
+than three because ``axis_tready`` reaches only the output stage, so the
+read credit cannot count a word taken in the current cycle.
 
 7 Concurrent requests and special cases
 =======================================

@@ -383,12 +383,14 @@ e       a line start after 128 lines while ``pix_frame`` is high  none
 In cases a to d the framer stops taking camera data for the frame. The rest
 of a line that was cut short is filled with zero pairs, and every later line
 up to line 127 is generated as a zero line of 64 pairs at one pair a cycle.
-Each generated line starts exactly 72 cycles after the previous line start.
-In case b the extra pair is dropped and line L keeps its 64 pairs. In case c
-the early line is not forwarded, and line L, which is complete, is kept. The
-window row that contains the first affected line and every later window row
-are marked bad (flag ``bad``). The frame then ends, and the framer waits for
-``pix_frame`` low before it can accept a new frame start.
+Each generated line starts 72 cycles after the previous line start, or later
+when the fill of a cut line is still running then or when the fall of
+``pix_frame`` is seen later. In case b the extra pair is dropped and line L
+keeps its 64 pairs. In case c the early line is not forwarded, and line L,
+which is complete, is kept. The window row that contains the first affected
+line and every later window row are marked bad (flag ``bad``). The frame
+then ends, and the framer waits for ``pix_frame`` low before it can accept a
+new frame start.
 
 While the framer pads, every frame start is refused and counted. A padded
 frame therefore runs through the pipeline at the legal pace of section 3.1,
@@ -427,6 +429,12 @@ and ``win_sow`` on line 0 of each window row (lines 0, 32, 64 and 96). It
 drives ``cfg_region`` and ``cfg_carrier`` (the carrier of channel
 ``4*row + c``) stable from before ``win_sow`` until the next ``win_sow``.
 Each partition latches the set at ``win_sow`` and keeps it with the window.
+
+Because ``win_sol`` marks pair ``16c``, a ``pix_valid`` gap before that pair
+in one line and none in the next brings two ``win_sol`` of a partition up to
+8 cycles closer than the 72 cycles that the partition is given. Whether the
+partition tolerates this has not been shown yet, and the testbench drives
+the same gaps in every line.
 
 4 Partition schedule and latency
 ================================
@@ -524,8 +532,11 @@ an immediate grant the last beat leaves 246 cycles after ``column_done``
 (partition testbench).
 
 The top grants ``u_part0`` with ``u_part1`` on the two lanes, then ``u_part2``
-with ``u_part3``, in window order, once both fields of a group are ready and
-the lanes are free.
+with ``u_part3``. A group is granted only when both of its partitions
+request and both lanes are free, and the group of ``u_part0`` and
+``u_part1`` wins a tie. A grant therefore waits at most 76 cycles, one whole
+stream of the other group and the handshake (61 cycles measured in the top
+testbench).
 
 4.5 Pair deadline
 -----------------
@@ -576,14 +587,16 @@ Step                                                   Cycles  Ends at  Basis
 =====================================================  ======  =======  ====================
 capture, routing, last row block, column pass beside   1,958   1,958    cycle model
 the next frame's rows, queue drain
-crop, two inverse passes and field stream              246     2,204    partition testbench
-wait of ``u_part2`` and ``u_part3`` for the lanes      40      2,244    estimate
-combine tail, CORDIC, tilt and record write            40      2,284    estimate
-prefetch and 64-word packet                            68      2,352    estimate
+crop and two inverse passes, to ``fld_request``        172     2,130    partition testbench
+wait for the lanes (at most 76)                        61      2,191    top testbench
+field stream, combine, CORDIC, tilt, record write      100     2,291    top testbench
+prefetch and 64-word packet after the last record      67      2,358    top testbench
 =====================================================  ======  =======  ====================
 
-The derivation leaves 448 cycles (16%) under the limit. The workload run of
-the testbench measures the latency and the mean interval between packets,
+The workload run of the top testbench measures 2,343 cycles from a frame's
+last pixel to its last result word, 457 cycles (16%) under the limit, and
+within 15 cycles of the sum above. With the longest lane wait the sum is
+2,373 cycles. The same run measures the mean interval between packets,
 which must not exceed 9,216 cycles.
 
 5 Clocks and resets
@@ -902,7 +915,7 @@ The cell counts are listed below: the plan, the synthesis of each unit at
 ``TWIDDLE_WIDTH`` 14, and the synthesis and first placement of each level.
 The targets count cells on the placed database with its clock tree. Unit
 figures come from each unit's own synthesis and do not add up exactly to
-their level's. A dash marks a figure that has not been measured yet.
+their level's.
 
 ==========================================  ========  ==========  ========  ========
 Group                                       Planned   Synthesis   Placed    Ceiling
@@ -914,18 +927,20 @@ sideband                                    2,500     3,028
 inverse transform                           1,800     3,168
 BIST and control                            800       768
 partition                                   18,000    23,232      26,077    36,000
-combine                                     4,000     \-
-CORDIC                                      2,500     \-
-tilt                                        1,500     \-
+combine                                     4,000     8,099
+CORDIC                                      2,500     5,076
+tilt                                        1,500     1,009
 APB and registers                           2,200     1,754
-capture, routing, results and streamer      1,400     \-
+capture, routing, results and streamer      1,400     2,478
 TAP, BIST, resets                           1,400     1,050
 top's own logic                             13,000    20,569      24,456    26,000
 block, four partitions and the top          85,000    113,497     128,764
 ==========================================  ========  ==========  ========  ========
 
 The placed counts are 45% above the plan in a partition and 88% above it in
-the top, and the top's own logic is 6% under its ceiling. The transforms are
+the top, and the top's own logic is 6% under its ceiling. Most of the excess
+is in the combine (two full complex lanes with their accumulators) and the
+CORDIC, whose 14 iterations on 24 bits are unrolled. The transforms are
 already at their smallest with ``TWIDDLE_WIDTH`` 14 (section 2.2), so the
 planned size is corrected to these counts and the floorplan of section 7 is
 sized from them.
