@@ -57,18 +57,27 @@ TOP_LIBS  := $(CELL_LIB_SLOW) $(KIT_LIBS)/sg13g2_sram/lib/$(SRAM_1P)_slow_1p08V_
 TOP_LEFS  := $(TECH_LEF) $(CELL_LEF) $(KIT_LIBS)/sg13g2_sram/lef/$(SRAM_1P).lef \
              $(KIT_LIBS)/sg13g2_sram/lef/$(SRAM_2P).lef $(PART)/hpe_part.lef
 
+# Drawn layout of the cells and macros for the GDS
+CELL_GDS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+PART_GDS := $(CELL_GDS) $(KIT_LIBS)/sg13g2_sram/gds/$(SRAM_1P).gds
+TOP_GDS  := $(PART_GDS) $(KIT_LIBS)/sg13g2_sram/gds/$(SRAM_2P).gds $(PART)/6_final.gds
+
 RTL_SOURCES = $(shell test -f $(RTL_FILE_LIST) && grep -v '^\s*\(//\|#\|+\|-\|$$\)' $(RTL_FILE_LIST))
 
 # ---------------------------------------------------------------
 # Partition
 # ---------------------------------------------------------------
 PART_FLOW = FLOW_BUILD=$(PART) FLOW_SDC=$(PART_SDC)
+PART_REPAIR = $(PART_FLOW) FLOW_CORNERS='slow fast'
 PART_COMMON = flow/common/setup.tcl flow/common/report.tcl flow/hpe_part/settings.tcl
 
-.PHONY: synth-part floorplan-part place-part abstract-part
+.PHONY: synth-part floorplan-part place-part cts-part route-part gds-part abstract-part
 synth-part:     $(PART)/synth.v
 floorplan-part: $(PART)/2_pdn.odb
 place-part:     $(PART)/3_place.odb $(PART)/3_place_mbist_slack.rpt
+cts-part:       $(PART)/4_cts.odb
+route-part:     $(PART)/6_final.odb
+gds-part:       $(PART)/6_final.gds
 abstract-part:  $(PART)/hpe_part.lef $(PART)/hpe_part_slow.lib $(PART)/hpe_part_typ.lib $(PART)/hpe_part_fast.lib
 
 $(PART)/synth.v: $(RTL_FILE_LIST) $(RTL_SOURCES) $(PART_SDC) tools/synth.tcl
@@ -80,8 +89,22 @@ $(PART)/1_floorplan.odb: $(PART)/synth.v $(PART_COMMON) flow/common/tracks.tcl f
 $(PART)/2_pdn.odb: $(PART)/1_floorplan.odb flow/hpe_part/pdn.tcl
 	$(call run_layout,hpe_part,flow/hpe_part/pdn.tcl,$(PART)/2_pdn.log,$(PART_FLOW))
 
-$(PART)/3_place.odb: $(PART)/2_pdn.odb flow/common/scan.tcl flow/hpe_part/place.tcl
+$(PART)/3_place.odb: $(PART)/2_pdn.odb flow/common/scan.tcl flow/common/spares.tcl flow/hpe_part/place.tcl
 	$(call run_layout,hpe_part,flow/hpe_part/place.tcl,$(PART)/3_place.log,$(PART_FLOW))
+
+$(PART)/4_cts.odb: $(PART)/3_place.odb flow/hpe_part/cts.tcl
+	$(call run_layout,hpe_part,flow/hpe_part/cts.tcl,$(PART)/4_cts.log,$(PART_REPAIR))
+
+$(PART)/5_route.odb: $(PART)/4_cts.odb flow/common/decap.tcl flow/hpe_part/route.tcl
+	$(call run_layout,hpe_part,flow/hpe_part/route.tcl,$(PART)/5_route.log,$(PART_REPAIR))
+
+$(PART)/6_final.odb: $(PART)/5_route.odb flow/hpe_part/final.tcl
+	$(call run_layout,hpe_part,flow/hpe_part/final.tcl,$(PART)/6_final.log,$(PART_REPAIR))
+
+$(PART)/6_final.def $(PART)/6_final.v: $(PART)/6_final.odb
+
+$(PART)/6_final.gds: $(PART)/6_final.def flow/common/stream_gds.py
+	$(call stream_gds,$<,$@,$(PART_GDS),$(PART_LEFS))
 
 $(PART)/3_place_mbist_slack.rpt: $(PART)/3_place.odb constraints/hpe_part/mbist.sdc flow/common/timing.tcl
 	$(call run_layout,hpe_part,flow/common/timing.tcl,$(PART)/3_place_mbist.log,\

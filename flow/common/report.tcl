@@ -59,17 +59,23 @@ proc report_placed_timing {stage} {
   report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end \
     -digits 3 >> $build_dir/${stage}_setup.rpt
   report_checks -path_delay min -group_path_count 10 -digits 3 > $build_dir/${stage}_hold.rpt
+  # One line a corner, slow first
+  global corners
   set out [open $build_dir/${stage}_slack.rpt w]
-  puts $out [format "%-12s %.3f" wns_ns [sta::worst_slack -max]]
-  puts $out [format "%-12s %.3f" tns_ns [sta::total_negative_slack -max]]
-  puts $out [format "%-12s %.3f" whs_ns [sta::worst_slack -min]]
-  puts $out [format "%-12s %.3f" ths_ns [sta::total_negative_slack -min]]
+  puts $out [format "%-8s %10s %10s %10s %10s" corner wns_ns tns_ns whs_ns ths_ns]
+  foreach view $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $view] : {}}]
+    puts $out [format "%-8s %10.3f %10.3f %10.3f %10.3f" $view \
+                 [sta::worst_slack -max {*}$scope] [sta::total_negative_slack -max {*}$scope] \
+                 [sta::worst_slack -min {*}$scope] [sta::total_negative_slack -min {*}$scope]]
+  }
   close $out
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/${stage}_electrical.rpt
 }
 
 proc save_stage {stage} {
   global build_dir
+  global_connect
   write_db  $build_dir/$stage.odb
   write_def $build_dir/$stage.def
   report_stage $stage

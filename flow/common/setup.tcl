@@ -27,15 +27,24 @@ foreach block $block_masters {
 # ---------------------------------------------------------------
 # Timing views
 # ---------------------------------------------------------------
-# The SRAMs' fast views are characterized at -55 C, the cells' at -40 C.
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $kit_libs/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-foreach master $sram_masters {
-  read_liberty $kit_libs/sg13g2_sram/lib/${master}_$sram_corner.lib
+# FLOW_CORNERS loads several corners into one session for repair;
+# the first is the slow one. The SRAMs' fast views are characterized
+# at -55 C, the cells' at -40 C.
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : $corner}]
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach block $block_masters {
-  read_liberty build/$block/${block}_$corner.lib
+foreach view $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $view] : {}}]
+  read_liberty {*}$scope $kit_libs/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $view].lib
+  foreach master $sram_masters {
+    read_liberty {*}$scope $kit_libs/sg13g2_sram/lib/${master}_[dict get $sram_corners $view].lib
+  }
+  foreach block $block_masters {
+    read_liberty {*}$scope build/$block/${block}_$view.lib
+  }
 }
 
 # ---------------------------------------------------------------
@@ -48,7 +57,12 @@ if {![info exists stage_input] || $stage_input eq ""} {
   read_db $build_dir/$stage_input.odb
 }
 
+# Stages behind the clock tree set ::clock_tree_built first, so that
+# port delays count from the tree's mean arrival.
 read_sdc $sdc_file
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 
 # OCV of 5% on cells and nets, as the sign-off times it

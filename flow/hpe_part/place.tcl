@@ -6,6 +6,7 @@ set stage_input 2_pdn
 source flow/common/setup.tcl
 source flow/common/report.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 
 # ---------------------------------------------------------------
 # Netlist preparation
@@ -30,6 +31,13 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+
+# ---------------------------------------------------------------
+# Spares and input diodes
+# ---------------------------------------------------------------
+insert_spare_groups $clock_port $spare_row_pitch $spare_group_pitch $spare_reach $bank_halo
+insert_input_diodes
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement

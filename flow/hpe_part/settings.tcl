@@ -78,3 +78,40 @@ set scan_chain_limit  250
 set scan_enable_port  scan_en
 set scan_in_port      scan_in
 set scan_out_port     scan_out
+
+# ---------------------------------------------------------------
+# Spares
+# ---------------------------------------------------------------
+# Staggered grid: any point lies within 80 um of a group.
+set clock_port        clk
+set spare_row_pitch   120.0
+set spare_group_pitch 138.0
+set spare_reach       80.0
+
+# ---------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------
+# The SRAMs ask 0.85 ns of input hold at slow, so hold is repaired
+# to 0.1 ns with both corners loaded.
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size     8
+# A skew limit of 0.15 ns made the builder chain the leaves in twos
+# and fours, 26 levels and 3.2 ns deep; 0.3 ns gives 8 levels.
+set cts_max_skew         0.3
+set setup_margin         0.05
+set hold_margin          0.1
+set routed_hold_margin   0.08
+
+# ---------------------------------------------------------------
+# Decap and routing
+# ---------------------------------------------------------------
+# 4.5% of the standard-cell area in decap keeps the 4% rule with room
+# for the cells that routing repair adds.
+set decap_share       0.045
+set decap_cell        sg13g2_decap_8
+set clock_layers      Metal2-Metal5
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin    30
+set route_time_limit  3600
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,146 @@
+# ---------------------------------------------------------------
+# spares.tcl : spare groups and input antenna diodes
+# ---------------------------------------------------------------
+
+set spare_cells {
+  tie  sg13g2_tielo
+  nand sg13g2_nand2_2
+  nor  sg13g2_nor2_2
+  flop sg13g2_sdfrbpq_1
+}
+
+# Grid points lie in rows $row_pitch apart, $group_pitch apart along
+# a row, and every other row is offset by half a pitch, so that no
+# point of the core is farther than about 80 um from a group. A row
+# whose last point leaves more than half a pitch to the core edge
+# gets one more point at the edge. A point that falls on a macro
+# moves out across its nearest edge that faces the core, or is
+# dropped when that edge is farther than $reach.
+proc spare_grid_points {row_pitch group_pitch reach halo} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set llx [ord::dbu_to_microns [$core xMin]]
+  set lly [ord::dbu_to_microns [$core yMin]]
+  set urx [ord::dbu_to_microns [$core xMax]]
+  set ury [ord::dbu_to_microns [$core yMax]]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[ord::dbu_to_microns [$box xMin]] - $halo}] \
+                        [expr {[ord::dbu_to_microns [$box yMin]] - $halo}] \
+                        [expr {[ord::dbu_to_microns [$box xMax]] + $halo}] \
+                        [expr {[ord::dbu_to_microns [$box yMax]] + $halo}]]
+  }
+
+  set points {}
+  set row 0
+  for {set y [expr {$lly + $row_pitch / 2.0}]} {$y < $ury} {set y [expr {$y + $row_pitch}]} {
+    set offset [expr {$row % 2 ? 0.0 : $group_pitch / 2.0}]
+    set xs {}
+    for {set x [expr {$llx + $offset}]} {$x <= $urx} {set x [expr {$x + $group_pitch}]} {
+      lappend xs $x
+    }
+    if {$urx - [lindex $xs end] > $group_pitch / 2.0} { lappend xs $urx }
+    foreach x $xs {
+      set point [list $x $y]
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} { continue }
+        set best ""
+        foreach {distance moved} [list \
+            [expr {$x - $x1}] [list $x1 $y] [expr {$x2 - $x}] [list $x2 $y] \
+            [expr {$y - $y1}] [list $x $y1] [expr {$y2 - $y}] [list $x $y2]] {
+          lassign $moved mx my
+          if {$mx <= $llx || $mx >= $urx || $my <= $lly || $my >= $ury} { continue }
+          if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $moved] }
+        }
+        if {$best eq "" || [lindex $best 0] > $reach} {
+          set point ""
+        } else {
+          set point [lindex $best 1]
+        }
+        break
+      }
+      if {$point ne ""} { lappend points $point }
+    }
+    incr row
+  }
+  return $points
+}
+
+# Each group holds a scan flip-flop, two gates and a tie cell, with
+# every input on the tie. The flip-flop is clocked by the level's
+# clock so that the tree reaches it. The gates and the tie are kept
+# from repair by dont_touch; the flip-flop is not, since a dont_touch
+# sink stops the tree builder.
+proc insert_spare_groups {clock_port row_pitch group_pitch reach halo} {
+  global spare_cells
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set clock_net [[$block findBTerm $clock_port] getNet]
+  set group 0
+  foreach point [spare_grid_points $row_pitch $group_pitch $reach $halo] {
+    lassign $point x y
+    set width 0
+    dict for {role master} $spare_cells { incr width [[$db findMaster $master] getWidth] }
+    set x [expr {max([$core xMin], min([$core xMax] - $width, [ord::microns_to_dbu $x] - $width / 2))}]
+    set y [expr {[$core yMin] + (([ord::microns_to_dbu $y] - [$core yMin]) / $row_height) * $row_height}]
+    set y [expr {min($y, [$core yMax] - $row_height)}]
+
+    set low [odb::dbNet_create $block spare_${group}_low]
+    dict for {role master} $spare_cells {
+      set inst [odb::dbInst_create $block [$db findMaster $master] spare_${group}_$role]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr x [[$inst getMaster] getWidth]
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+          if {$role eq "tie"} { $iterm connect $low }
+        } elseif {$pin eq "CLK"} {
+          $iterm connect $clock_net
+        } elseif {[$iterm getSigType] eq "SIGNAL"} {
+          $iterm connect $low
+        }
+      }
+      if {$role ne "flop"} { $inst setDoNotTouch 1 }
+    }
+    $low setDoNotTouch 1
+    incr group
+  }
+  puts "spares: $group groups of [dict size $spare_cells] cells"
+  return $group
+}
+
+# One sg13g2_antennanp beside each input pin, since the block's
+# abstract carries no antenna figures and the top's wires into it
+# would otherwise go unprotected.
+proc insert_input_diodes {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set master [$db findMaster sg13g2_antennanp]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} { continue }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} { continue }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $row_height, [$box yMin]))}]
+    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    set name antenna_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    $inst setDoNotTouch 1
+    incr count
+  }
+  puts "diodes: $count input pins"
+  return $count
+}

@@ -1,0 +1,85 @@
+# ---------------------------------------------------------------
+# cts.tcl : partition clock tree and timing repair
+# ---------------------------------------------------------------
+
+set stage_input 3_place
+source flow/common/setup.tcl
+source flow/common/report.tcl
+
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm $clock_port] getNet]
+
+# ---------------------------------------------------------------
+# Bank clock pins
+# ---------------------------------------------------------------
+# The banks leave the register tree and take a branch of their own
+# from the clock port, so their read data gains the tree's latency.
+# Their inputs' hold is repaired below at both corners.
+set bank_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} { continue }
+  foreach pin {A_CLK A_BIST_CLK} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq $clock_net} {
+      $iterm disconnect
+      lappend bank_pins $iterm
+    }
+  }
+}
+puts "cts: [llength $bank_pins] bank clock pins taken off the register tree"
+
+# ---------------------------------------------------------------
+# Register tree
+# ---------------------------------------------------------------
+# The fanout limit of 8 binds the tree too, so clusters hold 8 sinks
+# at most.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+
+# ---------------------------------------------------------------
+# Bank branch
+# ---------------------------------------------------------------
+set bank_net [odb::dbNet_create $block bank_clk]
+$bank_net setSigType CLOCK
+set driver [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] bank_clk_root]
+[$driver findITerm A] connect $clock_net
+[$driver findITerm X] connect $bank_net
+set port_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set height [[$driver getMaster] getHeight]
+$driver setLocation [$core xMin] [expr {[$core yMin] + ([$port_box yMin] - [$core yMin]) / $height * $height}]
+$driver setPlacementStatus PLACED
+foreach iterm $bank_pins { $iterm connect $bank_net }
+repair_clock_nets
+set_propagated_clock [all_clocks]
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# ---------------------------------------------------------------
+# Timing repair on the built tree
+# ---------------------------------------------------------------
+# The SDC is read again with the tree built, so that port delays
+# count from the registers' mean clock arrival. scan_en is freed for
+# repair, so that shift paths get their hold repair too.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports $scan_enable_port]
+source $platform/setRC.tcl
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Reports in the functional mode
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_placed_timing 4_cts
+report_clock_skew > $build_dir/4_cts_skew.rpt
+save_stage 4_cts
