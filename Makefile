@@ -111,15 +111,9 @@ $(PART)/3_place_mbist_slack.rpt: $(PART)/3_place.odb constraints/hpe_part/mbist.
 	  FLOW_BUILD=$(PART) FLOW_SDC=constraints/hpe_part/mbist.sdc FLOW_STAGE=3_place FLOW_MODE=mbist)
 
 # One session a corner, or every view gets the slow clock-to-output.
-ABSTRACT_SDC_DIR := $(PHYS)/abstract_sdc
-ABSTRACT_SDC     := $(ABSTRACT_SDC_DIR)/$(notdir $(PART_SDC))
-$(ABSTRACT_SDC): $(wildcard $(dir $(PART_SDC))*.sdc)
-	mkdir -p $(@D)
-	for file in $^; do grep -v 'set_driving_cell' $$file > $(@D)/$$(basename $$file); done
-
-$(PART)/hpe_part_%.lib: $(PART)/3_place.odb $(ABSTRACT_SDC) flow/hpe_part/abstract.tcl
+$(PART)/hpe_part_%.lib: $(PART)/6_final.odb flow/hpe_part/abstract.tcl
 	$(call run_layout,hpe_part,flow/hpe_part/abstract.tcl,$(PART)/abstract_$*.log,\
-	  FLOW_BUILD=$(PART) FLOW_SDC=$(ABSTRACT_SDC) FLOW_CORNER=$*)
+	  FLOW_BUILD=$(PART) FLOW_SDC=$(PART_SDC) FLOW_CORNER=$*)
 
 $(PART)/hpe_part.lef: $(PART)/hpe_part_slow.lib
 

@@ -4,12 +4,16 @@
 
 # Each corner runs in a session of its own: with several corners
 # loaded, every view takes the slow clock-to-output and hides hold
-# misses at the top. The SDC has no set_driving_cell, which the
-# timing model would count into every arc.
-set stage_input [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "3_place"}]
+# misses at the top. The SDC is read with sdc_no_driver set, because
+# the timing model would count the port's driving cell into every
+# arc.
+set stage_input [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "6_final"}]
+set ::clock_tree_built 1
+set ::sdc_no_driver 1
 source flow/common/setup.tcl
 
-estimate_parasitics -placement
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
 
 # The model holds no source latency of its own.
 set_clock_latency -source 0 [all_clocks]
