@@ -49,8 +49,8 @@ module pixel_capture (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pin_frame <= 1'b1;
-      pin_line  <= 1'b1;
+      pin_frame <= 1'b0;
+      pin_line  <= 1'b0;
       pin_valid <= 1'b0;
       pin_data  <= '0;
     end else begin
@@ -65,18 +65,23 @@ module pixel_capture (
   // Edge detection
   // ---------------------------------------------------------------
 
-  // The levels reset high, so a frame or line already running at reset
-  // release gives no rising edge and is ignored until it ends.
+  // The previous levels reset high and edges wait for the first real
+  // sample, so a frame or line already running at reset release gives no
+  // rising edge and is ignored until it ends. The pin registers themselves
+  // reset low to keep every gate out of the capture path.
   logic prev_frame;
   logic prev_line;
+  logic sampled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sampled    <= 1'b0;
       prev_frame <= 1'b1;
       prev_line  <= 1'b1;
     end else begin
-      prev_frame <= pin_frame;
-      prev_line  <= pin_line;
+      sampled    <= 1'b1;
+      prev_frame <= sampled ? pin_frame : 1'b1;
+      prev_line  <= sampled ? pin_line : 1'b1;
     end
   end
 
@@ -86,10 +91,10 @@ module pixel_capture (
   logic line_fall;
   logic take;
 
-  assign frame_rise = pin_frame & ~prev_frame;
-  assign frame_fall = ~pin_frame & prev_frame;
-  assign line_rise  = pin_line & ~prev_line;
-  assign line_fall  = ~pin_line & prev_line;
+  assign frame_rise = sampled & pin_frame & ~prev_frame;
+  assign frame_fall = sampled & ~pin_frame & prev_frame;
+  assign line_rise  = sampled & pin_line & ~prev_line;
+  assign line_fall  = sampled & ~pin_line & prev_line;
   assign take       = pin_valid & pin_line & pin_frame;
 
   // ---------------------------------------------------------------
