@@ -65,9 +65,9 @@ module hpe_tb;
   logic        clk         = 1'b0;
   logic        apb_pclk    = 1'b0;
   logic        jtag_tck    = 1'b0;
-  logic        rst_n       = 1'b0;
-  logic        apb_presetn = 1'b0;
-  logic        jtag_trst_n = 1'b0;
+  logic        rst_n       = 1'b1;
+  logic        apb_presetn = 1'b1;
+  logic        jtag_trst_n = 1'b1;
   longint      cycle       = 0;
 
   initial begin
@@ -965,9 +965,12 @@ module hpe_tb;
   // ---------------------------------------------------------------
   // Common sequences
   // ---------------------------------------------------------------
+  // Every reset falls shortly after time 0, so the asynchronous resets act
+  // before the first clock edge even from a random start state.
   task automatic power_up();
     clear_frames();
     model_core_reset();
+    #0.5;
     rst_n       = 1'b0;
     apb_presetn = 1'b0;
     jtag_trst_n = 1'b0;
@@ -1010,11 +1013,14 @@ module hpe_tb;
   task automatic test_workload();
     // checks: ID and reset values, unmapped and RESULTS writes, shadow read-back,
     // weight read-back, every word of five full-rate frames, FRAMES_ACCEPTED,
-    // SLOTS, SETTINGS_INDEX, frame_cycles <= 9216, latency_cycles <= 2800
+    // SLOTS, SETTINGS_INDEX, frame_cycles <= 9216, latency_cycles <= 2800,
+    // full-rate window for power from the second frame start to the last pair
     logic [31:0] data;
     bit          error;
     int          frames;
     longint      span;
+    realtime     power_from;
+    realtime     power_to;
 
     frames = 5;
     watchdog_end = 140000;
@@ -1042,7 +1048,15 @@ module hpe_tb;
       apb_expect(ADDR_WEIGHTS + 12'(4 * i), case_weights[i][31:0], 32'hFFFF_FFFF);
     apb_expect(ADDR_CTRL, 32'h3, 32'hFFFF_FFFF);
 
-    camera_run(0, frames);
+    fork
+      camera_run(0, frames);
+      begin
+        wait (next_frame == 2);
+        power_from = $realtime;
+        wait (frame_last_pair[frames - 1] != 0);
+        power_to = $realtime;
+      end
+    join
     wait_all_delivered(LATENCY_LIMIT + 2000);
 
     check_counts(frames, 0, 0, 0);
@@ -1059,6 +1073,8 @@ module hpe_tb;
       fail("no steady-state packets to measure");
     $display("FIGURE frame_cycles %0d", span);
     $display("FIGURE latency_cycles %0d", worst_latency);
+    $display("FIGURE power_from_ns %0d", longint'(power_from));
+    $display("FIGURE power_to_ns %0d", longint'(power_to));
     if (span > FRAME_PERIOD || span == 0)
       fail($sformatf("frame_cycles %0d above %0d", span, FRAME_PERIOD));
     if (worst_latency > LATENCY_LIMIT || worst_latency == 0)
