@@ -212,22 +212,22 @@ tells which set is in force.
 ----------------------------
 
 Each transfer follows the APB protocol with ``apb_pready`` from a flip-flop.
-Reads of ``RESULTS`` use port B of ``u_results`` on ``apb_pclk`` and take one
-wait state. All other accesses cross to ``clk`` by a four-phase request and
-acknowledge and take a variable number of wait states. In the top testbench
-(``clk`` at 118 MHz, ``apb_pclk`` at 50 MHz) register accesses took 7 to 9
-wait states and weight accesses 8 to 10, and up to 19 while the combine read
-``u_weights``, because a weight access waits for a cycle in which the
-combine does not read. A refused transfer ends
-at once with ``apb_pslverr`` high and ``apb_prdata`` 0, and has no effect.
-A transfer is refused in the cases below.
+Reads of ``RESULTS`` use port B of ``u_results`` on ``apb_pclk`` and take
+one wait state. All other accesses cross to ``clk`` by a four-phase request
+and acknowledge and take a variable number of wait states. In the top
+testbench (``clk`` at 118 MHz, ``apb_pclk`` at 50 MHz) register accesses
+took 7 to 9 wait states and weight accesses 8 to 10, and up to 19 while the
+combine read ``u_weights``, because a weight access waits for a cycle in
+which the combine does not read. A refused transfer ends at once with
+``apb_pslverr`` high and ``apb_prdata`` 0, and has no effect. A transfer is
+refused in the cases below.
 
 =======================================================  ==============================
 Condition                                                Applies to
 =======================================================  ==============================
 the ``clk`` side is in reset                             every address
 the handshake is not idle on both sides                  every address
-(for example after ``apb_presetn``, section 7.1)
+(for example after ``apb_presetn``, section 7.3)
 a write                                                  ``RESULTS``
 a read of a slot being written (section 7.1)             ``RESULTS``
 a read from BIST start until BIST done                   ``RESULTS``
@@ -255,16 +255,18 @@ j    Content
 
 The flags in word 2 are listed below.
 
-=====  ==================  ============================================================================
-Bit    Flag                Set when
-=====  ==================  ============================================================================
-[0]    ``bad``             the window row was padded after a framing error, or the word is filler
-[1]    ``dark``            the peak's m is 0
-[2]    ``weight_update``   ``CTRL.weight_update`` was 1 in any cycle of this channel's accumulation
-[3]    settings index      index of the committed settings that the window row used
-[4]    ``filler``          the word was generated to complete a packet (section 6)
-[5]    (none)              always 0
-=====  ==================  ============================================================================
+=====  ========  ==================  ====================================================================
+Flag   Word bit  Name                Set when
+=====  ========  ==================  ====================================================================
+[0]    [10]      ``bad``             the window row was padded after a framing error, or the word is
+                                     filler
+[1]    [11]      ``dark``            the peak's m is 0
+[2]    [12]      ``weight_update``   ``CTRL.weight_update`` was 1 in any cycle of this channel's
+                                     accumulation
+[3]    [13]      settings index      index of the committed settings that the window row used
+[4]    [14]      ``filler``          the word was generated to complete a packet (section 7.4)
+[5]    [15]      (none)              always 0
+=====  ========  ==================  ====================================================================
 
 A filler word 2 is ``{12'h000, ch, 6'b010001, 10'b0}``, and every other
 filler word is 0.
