@@ -3,8 +3,7 @@
 // ---------------------------------------------------------------
 
 module hpe_top #(
-  parameter int          TWIDDLE_WIDTH = 14,
-  parameter logic [31:0] IDCODE        = 32'h1485_0001
+  parameter logic [31:0] IDCODE = 32'h1485_0001
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -254,9 +253,9 @@ module hpe_top #(
   // ---------------------------------------------------------------
   // Partitions
   // ---------------------------------------------------------------
-  hpe_part #(
-    .TWIDDLE_WIDTH (TWIDDLE_WIDTH)
-  ) u_part0 (
+  // The partition is hardened with its own default twiddle width, so it
+  // takes no parameter here
+  hpe_part u_part0 (
     .clk         (clk),
     .rst_n       (clk_rst_n),
     .test_mode   (test_mode),
@@ -279,9 +278,7 @@ module hpe_top #(
     .bist_fail   (part_fail[3:0])
   );
 
-  hpe_part #(
-    .TWIDDLE_WIDTH (TWIDDLE_WIDTH)
-  ) u_part1 (
+  hpe_part u_part1 (
     .clk         (clk),
     .rst_n       (clk_rst_n),
     .test_mode   (test_mode),
@@ -304,9 +301,7 @@ module hpe_top #(
     .bist_fail   (part_fail[7:4])
   );
 
-  hpe_part #(
-    .TWIDDLE_WIDTH (TWIDDLE_WIDTH)
-  ) u_part2 (
+  hpe_part u_part2 (
     .clk         (clk),
     .rst_n       (clk_rst_n),
     .test_mode   (test_mode),
@@ -329,9 +324,7 @@ module hpe_top #(
     .bist_fail   (part_fail[11:8])
   );
 
-  hpe_part #(
-    .TWIDDLE_WIDTH (TWIDDLE_WIDTH)
-  ) u_part3 (
+  hpe_part u_part3 (
     .clk         (clk),
     .rst_n       (clk_rst_n),
     .test_mode   (test_mode),
