@@ -947,6 +947,33 @@ module hpe_tb;
       fail("jtag_tdo_en high in Run-Test/Idle");
   endtask
 
+  // Scan with a stop in Pause between the two halves
+  task automatic jtag_paused_scan(input bit instruction, input int length, input int split,
+                                  input logic [63:0] data_in, output logic [63:0] data_out);
+    bit tdo;
+    bit unused;
+    jtag_step(1'b1, 1'b0, unused);
+    if (instruction)
+      jtag_step(1'b1, 1'b0, unused);
+    jtag_step(1'b0, 1'b0, unused);
+    jtag_step(1'b0, 1'b0, unused);
+    data_out = 64'h0;
+    for (int i = 0; i < length; i++) begin
+      jtag_step(i == split - 1 || i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+      if (i == split - 1) begin
+        jtag_step(1'b0, 1'b0, unused);
+        jtag_step(1'b0, 1'b0, unused);
+        if (jtag_tdo_en !== 1'b0)
+          fail("jtag_tdo_en high in a Pause state");
+        jtag_step(1'b1, 1'b0, unused);
+        jtag_step(1'b0, 1'b0, unused);
+      end
+    end
+    jtag_step(1'b1, 1'b0, unused);
+    jtag_step(1'b0, 1'b0, unused);
+  endtask
+
   task automatic jtag_check_idcode(input string label);
     logic [63:0] data_out;
     jtag_dr(32, 64'h0, data_out);
@@ -1771,11 +1798,14 @@ module hpe_tb;
     // channels 5 and 10, zero piston and magnitude on channel 5, IDCODE at
     // Test-Logic-Reset and by IR, IR capture, BYPASS with IR 1111 and with an
     // unused code, TAP BIST status idle, jtag_tdo_en only in shift states,
-    // every word of the empty-region case, where every window is dark
+    // IR and DR scans through Pause, every word of the empty-region case
+    // (every window dark) and of the extremes case (saturated, clipped and
+    // zero frames, full-scale and tiny weights), zero piston and magnitude
+    // on every channel of the zero frame
     logic [3:0]  captured;
     logic [63:0] data_out;
 
-    watchdog_end = 110000;
+    watchdog_end = 140000;
     load_case("dark", 2);
     power_up();
     configure(1'b1, 32'h3);
@@ -1798,6 +1828,10 @@ module hpe_tb;
         check_equal("unused code as BYPASS", {24'h0, data_out[7:0]}, 32'h4A);
         jtag_bist_status(data_out[19:0]);
         check_equal("TAP BIST status idle", {12'h0, data_out[19:0]}, 32'h0);
+        jtag_paused_scan(1'b1, 4, 2, {60'h0, IR_IDCODE}, data_out);
+        check_equal("IR capture through Pause-IR", data_out[31:0], 32'h1);
+        jtag_paused_scan(1'b0, 32, 13, 64'h0, data_out);
+        check_equal("IDCODE through Pause-DR", data_out[31:0], IDCODE_VALUE);
       end
     join
     wait_all_delivered(LATENCY_LIMIT + 2000);
@@ -1818,7 +1852,16 @@ module hpe_tb;
     for (int ch = 0; ch < 16; ch++)
       if (!received[2][4 * ch + 2][11])
         fail($sformatf("empty region: channel %0d not flagged dark", ch));
-    check_counts(3, 0, 0, 0);
+
+    load_case("extremes", 3);
+    configure(1'b0, 32'h3);
+    write_weights(1'b0);
+    camera_run(0, 3);
+    wait_all_delivered(LATENCY_LIMIT + 2000);
+    for (int ch = 0; ch < 16; ch++)
+      if (received[5][4 * ch] != 32'h0)
+        fail($sformatf("zero frame: channel %0d piston and magnitude %08h", ch, received[5][4 * ch]));
+    check_counts(6, 0, 0, 0);
   endtask
 
   // ---------------------------------------------------------------
