@@ -52,6 +52,13 @@ module hpe_tb;
   // peak bin jumps by about 158 degrees at the half-bin crossing.
   localparam int          PISTON_STEP_MAX = 4096;
 
+  // Weights loaded under traffic start this many cycles ahead of the first
+  // frame. Row r of the weights (128 words at about 26 cycles each) then
+  // lands before the row's column pass can have ended, 1024 cycles after
+  // its last line; load_weights_under_traffic checks this.
+  localparam int          WEIGHT_LEAD     = 4500;
+  localparam int          COLUMN_PASS_MIN = 1024;
+
   localparam int          READY_ALWAYS    = 0;
   localparam int          READY_HOLD      = 1;
   localparam int          READY_WAIT      = 2;
@@ -785,12 +792,16 @@ module hpe_tb;
   longint apb_end_cycle   = 0;
 
   realtime apb_end_time = -1.0;
+  bit      apb_lock     = 1'b0;
 
   // Setup phase on the next rising edge, or on this one when the caller
   // sets apb_aligned right after an edge or the previous transfer ended at
   // this very edge (back-to-back transfers).
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit error);
+    while (apb_lock)
+      @(posedge apb_pclk);
+    apb_lock = 1'b1;
     if (!apb_aligned && $realtime != apb_end_time)
       @(posedge apb_pclk);
     apb_aligned     = 1'b0;
@@ -827,6 +838,7 @@ module hpe_tb;
       fail($sformatf("APB %s at %03h never completed", write ? "write" : "read", address));
       error = 1'b1;
     end
+    apb_lock = 1'b0;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
@@ -881,6 +893,36 @@ module hpe_tb;
         loaded_weights[i] = case_weights[i][31:0];
       end
     weights_loaded = 1'b1;
+  endtask
+
+  task automatic load_weights_under_traffic(input int first);
+    longint row_done [4];
+    for (int i = 0; i < 512; i++) begin
+      apb_write(ADDR_WEIGHTS + 12'(4 * i), case_weights[i][31:0]);
+      loaded_weights[i] = case_weights[i][31:0];
+      if (i % 128 == 127)
+        row_done[i / 128] = apb_end_cycle;
+    end
+    write_ctrl(32'h1);
+    wait (frame_last_pair[first] != 0);
+    for (int row = 0; row < 4; row++)
+      if (row_done[row] >= frame_row_end[first][row] + COLUMN_PASS_MIN)
+        fail($sformatf("bench: weights of row %0d written at cycle %0d, after the row could be combined", row,
+                       row_done[row]));
+  endtask
+
+  // Settings and enable first, then the weights in row order while the
+  // first frames run, with weight_update set until they are all written.
+  task automatic configure_under_traffic();
+    write_region(case_config[0][31:0]);
+    for (int ch = 0; ch < 16; ch++)
+      write_carrier(ch, case_config[1 + ch][31:0]);
+    write_ctrl(32'h7);
+    weights_loaded = 1'b1;
+    fork
+      load_weights_under_traffic(next_frame);
+    join_none
+    wait_cycles(WEIGHT_LEAD);
   endtask
 
   task automatic configure(input bit weights, input logic [31:0] ctrl);
@@ -1121,7 +1163,7 @@ module hpe_tb;
     watchdog_end = 110000;
     load_case("workload", 4);
     power_up();
-    configure(1'b1, 32'h3);
+    configure_under_traffic();
     ready_mode = READY_HOLD;
 
     fork
@@ -1162,7 +1204,7 @@ module hpe_tb;
     watchdog_end = 60000;
     load_case("workload", 4);
     power_up();
-    configure(1'b1, 32'h3);
+    configure_under_traffic();
     ready_mode = READY_WAIT;
     camera_run(0, 2);
     wait_all_delivered(LATENCY_LIMIT + 2000);
@@ -1429,7 +1471,7 @@ module hpe_tb;
     watchdog_end = 50000;
     load_case("workload", 4);
     power_up();
-    configure(1'b1, 32'h3);
+    configure_under_traffic();
 
     fork
       camera_run(0, 2);
@@ -1546,7 +1588,7 @@ module hpe_tb;
     watchdog_end = 75000;
     load_case("workload", 4);
     power_up();
-    configure(1'b1, 32'h3);
+    configure_under_traffic();
 
     polling = 1'b1;
     count   = 0;
@@ -1712,7 +1754,7 @@ module hpe_tb;
     watchdog_end = 110000;
     load_case("workload", 4);
     power_up();
-    configure(1'b1, 32'h3);
+    configure_under_traffic();
 
     fork
       begin
@@ -1775,7 +1817,7 @@ module hpe_tb;
     watchdog_end = 100000;
     load_case("tilt_sweep", 8);
     power_up();
-    configure(1'b1, 32'h3);
+    configure_under_traffic();
     camera_run(0, 8);
     wait_all_delivered(LATENCY_LIMIT + 2000);
     check_counts(8, 0, 0, 0);
@@ -1808,7 +1850,7 @@ module hpe_tb;
     watchdog_end = 140000;
     load_case("dark", 2);
     power_up();
-    configure(1'b1, 32'h3);
+    configure_under_traffic();
     cam_gaps = 1'b1;
 
     fork
