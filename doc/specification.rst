@@ -661,6 +661,11 @@ port B clock select                    ``clk`` and         glitch-free multiplex
                                        ``apb_pclk``        chains in each domain
 =====================================  ==================  =================================================
 
+Every path between two clocks is bounded by a maximum delay of the faster
+clock's period and has no hold check. The ``clk`` side decodes the held APB
+address and data directly, without synchronizers, which relies on that
+bound and on the request being synchronized behind the held values.
+
 5.4 Resets
 ----------
 
