@@ -48,8 +48,8 @@ module hpe_tb;
 
   // A tilt step of 0.4/7 bin between frames turns the field's phase ramp
   // by 2*pi*0.057 = 20.6 degrees (3745 of 65536) across the whole window,
-  // so no honest piston step can exceed that; a piston referenced to the
-  // peak bin jumps by about 158 degrees at the half-bin crossing.
+  // and the piston cannot move by more. A piston referenced to the peak
+  // bin would jump by about 158 degrees at the half-bin crossing.
   localparam int          PISTON_STEP_MAX = 4096;
 
   // Weights loaded under traffic start this many cycles ahead of the first
@@ -601,7 +601,6 @@ module hpe_tb;
   int          packets_seen      = 0;
   int          packet_filler_min = 64;
   int          packet_filler_max = 64;
-  int          words_accepted    = 0;
   int          fillers_seen      = 0;
   longint      worst_latency     = 0;
   int          reset_cycles      = 0;
@@ -704,7 +703,6 @@ module hpe_tb;
         if (stream_quiet)
           fail($sformatf("word %08h delivered while the stream must stay quiet", axis_tdata));
         packet_words[packet_count] = axis_tdata;
-        words_accepted++;
         if (axis_tlast !== (packet_count == 63))
           fail($sformatf("axis_tlast %b on word %0d of packet %0d", axis_tlast, packet_count, packets_seen));
         packet_count++;
@@ -785,10 +783,8 @@ module hpe_tb;
   // APB master
   // ---------------------------------------------------------------
   bit     apb_abort       = 1'b0;
-  bit     apb_aborted     = 1'b0;
   bit     apb_aligned     = 1'b0;
   int     apb_waits       = 0;
-  longint apb_start_cycle = 0;
   longint apb_end_cycle   = 0;
 
   realtime apb_end_time = -1.0;
@@ -804,9 +800,7 @@ module hpe_tb;
     apb_lock = 1'b1;
     if (!apb_aligned && $realtime != apb_end_time)
       @(posedge apb_pclk);
-    apb_aligned     = 1'b0;
-    apb_aborted     = 1'b0;
-    apb_start_cycle = cycle;
+    apb_aligned = 1'b0;
     apb_psel    <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite  <= write;
@@ -832,8 +826,7 @@ module hpe_tb;
     apb_end_cycle = cycle;
     apb_end_time  = $realtime;
     if (apb_abort) begin
-      apb_aborted = 1'b1;
-      error       = 1'b1;
+      error = 1'b1;
     end else if (apb_waits >= APB_TIMEOUT) begin
       fail($sformatf("APB %s at %03h never completed", write ? "write" : "read", address));
       error = 1'b1;
