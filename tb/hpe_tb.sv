@@ -888,8 +888,11 @@ module hpe_tb;
     weights_loaded = 1'b1;
   endtask
 
+  bit weights_loading = 1'b0;
+
   task automatic load_weights_under_traffic(input int first);
     longint row_done [4];
+    weights_loading = 1'b1;
     for (int i = 0; i < 512; i++) begin
       apb_write(ADDR_WEIGHTS + 12'(4 * i), case_weights[i][31:0]);
       loaded_weights[i] = case_weights[i][31:0];
@@ -897,6 +900,7 @@ module hpe_tb;
         row_done[i / 128] = apb_end_cycle;
     end
     write_ctrl(32'h1);
+    weights_loading = 1'b0;
     wait (frame_last_pair[first] != 0);
     for (int row = 0; row < 4; row++)
       if (row_done[row] >= frame_row_end[first][row] + COLUMN_PASS_MIN)
@@ -1220,8 +1224,7 @@ module hpe_tb;
     load_case("workload", 4);
     power_up();
     apb_expect(ADDR_CTRL, 32'h4, 32'hFFFF_FFFF);
-    configure(1'b1, 32'h7);
-    apb_expect(ADDR_CTRL, 32'h7, 32'hFFFF_FFFF);
+    configure_under_traffic();
     empty_region = {12'h0, case_config[0][19:10], 5'd10, 5'd20};
 
     fork
@@ -1296,7 +1299,7 @@ module hpe_tb;
     watchdog_end = 90000;
     load_case("workload", 4);
     power_up();
-    configure(1'b1, 32'h3);
+    configure_under_traffic();
 
     fork
       begin
@@ -1384,12 +1387,13 @@ module hpe_tb;
     watchdog_end = 60000;
     load_case("workload", 4);
     power_up();
-    configure(1'b1, 32'h3);
+    configure_under_traffic();
 
     fork
       camera_run(0, 3);
       begin
         wait (next_frame == 2);
+        wait (!weights_loading);
         wait_cycles(500);
         for (int point = 0; point < 4; point++) begin
           address   = (point == 3) ? ADDR_WEIGHTS + 12'd4 : ADDR_CARRIER + 12'd20;
@@ -1639,11 +1643,10 @@ module hpe_tb;
     watchdog_end = 250000;
     load_case("workload", 4);
     power_up();
-    configure(1'b1, 32'h3);
-    apb_expect(ADDR_BIST, 32'h0, 32'hFFFF_FFFF);
     ready_hold_at = 20;
     ready_mode    = READY_HOLD_AT;
     resume        = 1'b0;
+    configure_under_traffic();
 
     fork
       begin
