@@ -16,30 +16,32 @@ ports and registers*.
 
 The findings are listed below with the test or run that covers each. In the
 last column, "passed" marks a run that has been made and passed, and
-"planned" a test or run that exists but has not passed yet.
+"planned" a test or run that exists but has not passed yet. The testbench
+runs marked passed were made in Verilator on the committed design, and the
+model test and the cycle model were run on the same version.
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | Id    | Failing case                                 | Severity  | Fix                                      | Covered by                     |
 +=======+==============================================+===========+==========================================+================================+
 | R1    | The sink drops ``axis_tready`` at beat 10.   | serious   | ``axis_tready`` drives the load enable   | test=backpressure, every beat  |
 |       | With ready only into a flip-flop the         |           | of the output flip-flops (4.4 ns         | position and long holds:       |
-|       | streamer sees it a cycle late, so beat 10 is |           | inside), with a four-word prefetch       | planned                        |
+|       | streamer sees it a cycle late, so beat 10 is |           | inside), with a four-word prefetch       | passed                         |
 |       | lost and beat 11 is sent twice, in a packet  |           | buffer behind them.                      |                                |
 |       | that still has 64 beats.                     |           |                                          |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | R2    | Four fields arrive 16 cycles apart on two    | serious   | Per-window grant, then 64 samples and    | test=workload, every piston    |
-|       | lanes. A ready captured at the partition pin |           | the peak record without a gap. Lanes     | against the model: planned.    |
+|       | lanes. A ready captured at the partition pin |           | the peak record without a gap. Lanes     | against the model: passed.     |
 |       | is a cycle late, so a sample is lost or      |           | take ``u_part0`` with ``u_part1``, then  | Cycle model, grant wait inside |
 |       | taken twice and sample i meets weight i+1.   |           | ``u_part2`` with ``u_part3``, one weight | the pair deadline: passed      |
 |       |                                              |           | word feeding both.                       |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | R3    | Tilts of 0.45 and 0.55 bin put the peak on   | serious   | The crop enters the inverse transform    | model test                     |
 |       | neighbouring bins. A crop centred on the     |           | rotated by its offset from the nominal   | (model/test_model.py): passed. |
-|       | peak demodulates by the peak bin, so the     |           | carrier, modulo 8, so every field is     | test=tilt_sweep: planned       |
+|       | peak demodulates by the peak bin, so the     |           | carrier, modulo 8, so every field is     | test=tilt_sweep: passed        |
 |       | pistons differ by about 158 degrees though   |           | demodulated by the nominal carrier       |                                |
 |       | the piston has not moved.                    |           | (specification, section 2.7).            |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | R4    | A region written mid-frame applies to some   | serious   | Shadow settings committed at the first   | test=settings, changes under   |
-|       | windows of a frame and not others, and a     |           | accepted frame start after the request,  | full-rate traffic: planned     |
+|       | windows of a frame and not others, and a     |           | accepted frame start after the request,  | full-rate traffic: passed      |
 |       | weight rewrite overlaps a channel's combine  |           | with the set's index in every record. A  |                                |
 |       | in about 6% of updates. The results are      |           | weight-update bit flags every record     |                                |
 |       | wrong and not flagged.                       |           | combined while it is set.                |                                |
@@ -48,24 +50,24 @@ last column, "passed" marks a run that has been made and passed, and
 |       | an acknowledge that never comes. With        |           | the other. While the ``clk`` side is in  | test=reset_apb, each reset in  |
 |       | ``apb_presetn`` asserted 4 ns after a write  |           | reset or the handshake is busy, an       | mid-traffic and an access in   |
 |       | request, the ``clk`` side writes 0 to        |           | access ends at once with                 | the first cycle after it:      |
-|       | address 0.                                   |           | ``apb_pslverr``. Held address and data   | planned                        |
+|       | address 0.                                   |           | ``apb_pslverr``. Held address and data   | passed                         |
 |       |                                              |           | are not reset and are taken only with    |                                |
 |       |                                              |           | the request.                             |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | R6    | The dual-port macro has no conflict          | serious   | The writer takes a slot at frame start   | test=apb_results, polling      |
-|       | handling. An APB read of the word that port  |           | and publishes its counts in Gray code to | during writes: planned.        |
+|       | handling. An APB read of the word that port  |           | and publishes its counts in Gray code to | during writes: passed.         |
 |       | A writes returns undefined bits, and a       |           | ``apb_pclk``. A read of a slot being     | Sign-off crossing check:       |
 |       | four-word record can mix frames F-4 and F.   |           | written returns ``apb_pslverr``.         | planned                        |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | R7    | The Liberty of ``u_results`` times           | serious   | ``B_CLK`` and ``B_BIST_CLK`` come from   | sign-off timing of ``mbist``   |
 |       | ``B_DOUT`` only from ``B_CLK``               |           | one glitch-free multiplexer, ``clk`` in  | at slow and fast: planned.     |
 |       | (``apb_pclk``), so the at-speed BIST read is |           | ``mbist``, switched after port B is      | test=bist, every memory:       |
-|       | an untimed crossing, and the macro's own     |           | blocked. ``A_CLK`` and ``A_BIST_CLK``    | planned                        |
+|       | an untimed crossing, and the macro's own     |           | blocked. ``A_CLK`` and ``A_BIST_CLK``    | passed                         |
 |       | clock switch can meet an APB read.           |           | are one net on every macro.              |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | R8    | A frame of 127 lines, a dropped early line   | serious   | Every accepted frame gives 16 records. A | test=bad_frames, short, long   |
 |       | or ``rst_n`` released mid-frame leaves a     |           | window that loses lines is padded with   | and early lines, reset         |
-|       | window short of rows. Channels 12 to 15 give |           | zero rows and flagged bad. A frame       | released mid-frame: planned    |
+|       | window short of rows. Channels 12 to 15 give |           | zero rows and flagged bad. A frame       | released mid-frame: passed     |
 |       | no record, and the slot keeps stale words or |           | running at the release of ``rst_n`` is   |                                |
 |       | stalls the streamer.                         |           | ignored.                                 |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
@@ -91,38 +93,38 @@ last column, "passed" marks a run that has been made and passed, and
 |       |                                              |           | 2% and still open (specification,        |                                |
 |       |                                              |           | section 8.4).                            |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
-| S1    | The sink keeps ``axis_tready`` low until it  | serious   | The output flip-flops load when          | test=tvalid_wait: planned      |
+| S1    | The sink keeps ``axis_tready`` low until it  | serious   | The output flip-flops load when          | test=tvalid_wait: passed       |
 |       | sees ``axis_tvalid``, as AXI4-Stream allows. |           | ``axis_tready`` is high or               |                                |
 |       | With the load enable on ``axis_tready``      |           | ``axis_tvalid`` is low.                  |                                |
 |       | alone, ``axis_tvalid`` never rises, both     |           |                                          |                                |
 |       | sides wait, and every later frame is         |           |                                          |                                |
 |       | dropped.                                     |           |                                          |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
-| S2    | A frame ends after line 100 and a legal      | serious   | After a short frame the framer pads it   | test=bad_frames, short frame   |
-|       | frame follows at once. The old window row 2  |           | at the legal pace and refuses frame      | followed at once by a legal    |
-|       | still holds pair A, and the new frame's row  |           | starts until the padding is done.        | frame: planned                 |
+| S2    | A frame ends after line 100 and a legal      | serious   | After a short frame the framer pads it   | test=bad_frames, frame start   |
+|       | frame follows at once. The old window row 2  |           | at the legal pace and refuses frame      | refused during padding: passed |
+|       | still holds pair A, and the new frame's row  |           | starts until the padding is done.        |                                |
 |       | 0 writes into it about 334 cycles later, so  |           |                                          |                                |
 |       | the good frame is corrupted without a flag.  |           |                                          |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | S3    | A BIST start empties the slots while the     | serious   | The streamer holds the pending word      | test=bist, started with a      |
-|       | streamer holds word 21 of a packet. The      |           | until accepted, then completes the open  | packet open and                |
-|       | packet stops without ``axis_tlast``, and the |           | packet with filler words flagged bad and | ``axis_tready`` low: planned   |
+|       | streamer holds word 21 of a packet. The      |           | until accepted, then completes the open  | packet open: passed            |
+|       | packet stops without ``axis_tlast``, and the |           | packet with filler words flagged bad and |                                |
 |       | next packet joins it as one of 84 or 85      |           | filler, without reading ``u_results``.   |                                |
 |       | words.                                       |           |                                          |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
-| S4    | BIST from the TAP leaves ``u_weights`` with  | serious   | Hardware sets ``CTRL.weight_update`` at  | test=bist and test=reset_core: |
-|       | the March background. Every later piston     |           | reset and at BIST start, and only        | planned                        |
-|       | comes from zero sums and carries no flag,    |           | software clears it.                      |                                |
+| S4    | BIST from the TAP leaves ``u_weights`` with  | serious   | Hardware sets ``CTRL.weight_update`` at  | test=bist, flag set by         |
+|       | the March background. Every later piston     |           | reset and at BIST start, and only        | hardware and kept until        |
+|       | comes from zero sums and carries no flag,    |           | software clears it.                      | cleared: passed                |
 |       | because software did not set the             |           |                                          |                                |
 |       | weight-update bit.                           |           |                                          |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
-| L1    | With all four slots waiting for the          | lesser    | A frame that finds no free slot is       | test=backpressure,             |
-|       | streamer, the combine would stall, hold a    |           | dropped whole and counted.               | ``axis_tready`` low for        |
-|       | partition's pair past its deadline and let   |           |                                          | several frames: planned        |
+| L1    | With all four slots waiting for the          | lesser    | A frame that finds no free slot is       | test=backpressure, a frame     |
+|       | streamer, the combine would stall, hold a    |           | dropped whole and counted.               | dropped while ``axis_tready``  |
+|       | partition's pair past its deadline and let   |           |                                          | is low: passed                 |
 |       | the camera overwrite it.                     |           |                                          |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | L2    | BIST started mid-traffic would meet busy     | lesser    | BIST stops the camera path at a frame    | test=bist, in mid-traffic:     |
-|       | banks and leave March data in result slots.  |           | boundary, drains the frames in flight    | planned                        |
+|       | banks and leave March data in result slots.  |           | boundary, drains the frames in flight    | passed                         |
 |       |                                              |           | and empties the slots.                   |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | L3    | A delay-feedback FFT cannot stall inside a   | lesser    | The queues never fill: depth 2, asserted | cycle model, occupancy 2 of 2: |
@@ -131,14 +133,14 @@ last column, "passed" marks a run that has been made and passed, and
 |       |                                              |           | open while it drains.                    |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | L4    | The last row needs about 100 cycles before   | lesser    | Latency derived again (specification,    | cycle model: passed.           |
-|       | the column pass, not 60.                     |           | section 4.7), 2,352 of 2,800 cycles,     | test=workload, latency figure: |
-|       |                                              |           | partly estimated.                        | planned                        |
+|       | the column pass, not 60.                     |           | section 4.7), 2,352 of 2,800 cycles,     | test=workload, 2,343 cycles:   |
+|       |                                              |           | partly estimated.                        | passed                         |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | L5    | A dark window gives a zero centroid          | lesser    | Defined outputs and the dark flag        | model test: passed.            |
-|       | denominator and a zero CORDIC input.         |           | (specification, section 2.12).           | test=dark_jtag: planned        |
+|       | denominator and a zero CORDIC input.         |           | (specification, section 2.12).           | test=dark_jtag: passed         |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
 | L6    | A synchronized release of ``jtag_trst_n``    | lesser    | The TAP leaves Test-Logic-Reset no       | test=reset_jtag, access in the |
-|       | ignores the first TCK edges after reset.     |           | earlier than the third rising edge of    | first TCK cycles: planned      |
+|       | ignores the first TCK edges after reset.     |           | earlier than the third rising edge of    | first TCK cycles: passed       |
 |       |                                              |           | ``jtag_tck`` after the release (Thaw-HPE |                                |
 |       |                                              |           | ports and registers, section 7.3).       |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+

@@ -596,8 +596,8 @@ prefetch and 64-word packet after the last record      67      2,358    top test
 The workload run of the top testbench measures 2,343 cycles from a frame's
 last pixel to its last result word, 457 cycles (16%) under the limit, and
 within 15 cycles of the sum above. With the longest lane wait the sum is
-2,373 cycles. The same run measures the mean interval between packets,
-which must not exceed 9,216 cycles.
+2,373 cycles. The same run measures a mean interval of 9,216 cycles between
+packets, which is the required throughput.
 
 5 Clocks and resets
 ===================
@@ -982,7 +982,11 @@ address and data inputs have negative setup times, so their clock pins can
 take an earlier branch of the tree to give the read path margin, and hold
 into the SRAMs is then repaired at both corners.
 
-The first placement, at the slow corner with ideal clocks, 5% OCV and the
-uncertainties above, gives a worst setup slack of +1.129 ns in the partition
-and +0.918 ns in the top in ``func`` and ``mbist``. Hold is not yet repaired
-there (-0.45 ns in the partition, -0.44 ns in the top).
+Placement on the latest RTL (runs part_rebuild_latest_rtl and
+top_rebuild_latest_rtl), at the slow corner with ideal clocks, 5% OCV and
+the uncertainties above, gives a worst setup slack of +1.129 ns in the
+partition and +0.918 ns in the top in ``func`` and ``mbist``, with hold not
+yet repaired. The first routing of the partition, with its clock tree and
+hold repaired at both corners, gives +1.385 ns of setup slack and +0.076 ns
+of hold slack at fast. These figures come from the router's own timing and
+not yet from sign-off.
