@@ -86,9 +86,9 @@ model test and the cycle model were run on the same version.
 |       | at 52%, and a die of 3,190 x 2,320 um is     |           | section 7.2). The outline is fixed at    |                                |
 |       | 1.375:1, not 4:3.                            |           | RTL freeze.                              |                                |
 +-------+----------------------------------------------+-----------+------------------------------------------+--------------------------------+
-| R12   | A square grid of 110 um gives about 112      | serious   | Staggered grid, rows 120 um and groups   | spare share and distance check |
-|       | groups a partition, and at five instances a  |           | 138 um apart, alternate rows offset 69   | on the placed database: not    |
-|       | group that is 3.1% of instances, not 2%.     |           | um, every point within 80 um. At the     | yet written                    |
+| R12   | A square grid of 110 um gives about 112      | serious   | Staggered grid, rows 120 um and groups   | spare check on the placed      |
+|       | groups a partition, and at five instances a  |           | 138 um apart, alternate rows offset 69   | database, share and distance:  |
+|       | group that is 3.1% of instances, not 2%.     |           | um, every point within 80 um. At the     | planned                        |
 |       |                                              |           | measured cell counts the share is below  |                                |
 |       |                                              |           | 2% and still open (specification,        |                                |
 |       |                                              |           | section 8.4).                            |                                |
