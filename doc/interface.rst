@@ -392,7 +392,10 @@ specification, section 6.3.
   the ``weight_update`` flag until software has reloaded the weights and
   cleared the bit.
 * ``RESULTS`` reads return ``apb_pslverr`` from the start until done.
-  Register reads, including ``BIST_STATUS``, work throughout.
+  Register accesses, including ``BIST_STATUS``, work throughout.
+* ``WEIGHTS`` accesses complete without an error while the March runs, but
+  the macro then takes only its BIST port, so a write is lost and a read
+  returns undefined data. Software reloads the weights after done.
 * ``BIST_STATUS`` shows busy until the end, then done with the fail bits.
   Frames are accepted again after done when ``CTRL.enable`` is 1.
 
