@@ -631,9 +631,9 @@ masks, functional and BIST, all ones.
 Every register group that idles is gated through ``clock_gate``: the line
 buffer, ``fft32``, the sideband, ``ifft8``, ``field_combine``,
 ``phase_cordic`` and ``axis_streamer``. The gates stay open while their
-domain is in reset. In the partition each line-buffer
-pair register, each write queue entry, each bank output register and the
-settings registers have gates of their own. ``test_mode`` forces every gate open.
+domain is in reset. In the partition each line-buffer pair register, each
+write queue entry, each bank output register and the settings registers have
+gates of their own. ``test_mode`` forces every gate open.
 
 5.3 Crossings
 -------------
@@ -651,8 +651,8 @@ read data                              ``clk`` to          held by ``reg_file`` 
 ``TAKEN``, ``COMPLETED`` counts        ``clk`` to          3-bit Gray counts, two-flop synchronizers
                                        ``apb_pclk``
 reset state of each side               both ways           two-flop synchronizers
-results read                           ``apb_pclk``        port B of ``u_results``, slot being written
-                                                           refused (section 4.6)
+results read                           ``apb_pclk``        port B of ``u_results``, slots being written
+                                                           refused (interface, section 7.1)
 TAP BIST request                       ``jtag_tck`` to     level held until its synchronized copy returns
                                        ``clk``
 BIST done and busy                     ``clk`` to          two-flop synchronizers, fail bits copied once
