@@ -652,7 +652,7 @@ read data                              ``clk`` to          held by ``reg_file`` 
                                        ``apb_pclk``
 reset state of each side               both ways           two-flop synchronizers
 results read                           ``apb_pclk``        port B of ``u_results``, slots being written
-                                                           refused (interface, section 7.1)
+                                                           refused (ports and registers, section 7.1)
 TAP BIST request                       ``jtag_tck`` to     level held until its synchronized copy returns
                                        ``clk``
 BIST done and busy                     ``clk`` to          two-flop synchronizers, fail bits copied once
