@@ -1032,21 +1032,26 @@ module hpe_tb;
   // Common sequences
   // ---------------------------------------------------------------
   // Every reset falls shortly after time 0, so the asynchronous resets act
-  // before the first clock edge even from a random start state.
+  // before the first clock edge even from a random start state. A second
+  // pulse follows because a synchronized reset that starts low gives the
+  // registers behind it no falling edge, and a simulator then leaves those
+  // behind a closed clock gate at their start values.
   task automatic power_up();
     clear_frames();
     model_core_reset();
     #0.5;
-    rst_n       = 1'b0;
-    apb_presetn = 1'b0;
-    jtag_trst_n = 1'b0;
-    #57.3;
-    rst_n = 1'b1;
-    #3.9;
-    apb_presetn = 1'b1;
-    #6.1;
-    jtag_trst_n = 1'b1;
-    wait_cycles(16);
+    repeat (2) begin
+      rst_n       = 1'b0;
+      apb_presetn = 1'b0;
+      jtag_trst_n = 1'b0;
+      #57.3;
+      rst_n = 1'b1;
+      #3.9;
+      apb_presetn = 1'b1;
+      #6.1;
+      jtag_trst_n = 1'b1;
+      wait_cycles(48);
+    end
   endtask
 
   task automatic core_reset_assert();
