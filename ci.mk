@@ -13,12 +13,12 @@ CI_CHECKS ?= lock,design,bench,mutants
 CI_MAKE    = $(MAKE) --no-print-directory -f Makefile -f ci.mk \
              SYNTH_THREADS=$(CI_JOBS) LAYOUT_THREADS=$(CI_JOBS)
 
-# Each step appends its name, time and exit status to the times file
-# and stops the run when it fails.
+# Each step appends its name, time and exit status to the times file.
+# Every step runs, so that one failure does not hide the next, and the
+# run fails at the end if any step did.
 define ci_step
 	@echo "=== $(1)"; start=$$(date +%s); $(2); status=$$?; \
-	  printf '%-12s %5d s   exit %d\n' '$(1)' $$(($$(date +%s) - start)) $$status | tee -a $(CI_OUT)/times.txt; \
-	  exit $$status
+	  printf '%-12s %5d s   exit %d\n' '$(1)' $$(($$(date +%s) - start)) $$status | tee -a $(CI_OUT)/times.txt
 endef
 
 # ---------------------------------------------------------------
@@ -36,7 +36,7 @@ ci:
 	$(call ci_step,synth-top,$(CI_MAKE) synth-top)
 	$(call ci_step,early-top,signoff run -j $(CI_JOBS) signoff/hpe_top.toml --early $(TOP)/synth.v --out $(CI_OUT)/hpe_top_early)
 	$(call ci_step,floorplan,$(CI_MAKE) check-floorplan)
-	@echo "=== all steps passed"; cat $(CI_OUT)/times.txt
+	@echo "=== steps"; cat $(CI_OUT)/times.txt; ! grep -q 'exit [1-9]' $(CI_OUT)/times.txt
 
 # ---------------------------------------------------------------
 # Placed partition
