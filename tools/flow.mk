@@ -47,3 +47,10 @@ define stream_gds
 	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	  -rd lefs='$(4)' -rd gds='$(3)' > $(2:.gds=_gds.log) 2>&1
 endef
+
+# $(1) GDS in, $(2) GDS out, $(3) layers to fill, $(4) layers that
+# are filled over macros too, $(5) macro cells
+define fill_gds
+	klayout -zz -r flow/common/fill_gds.py -rd gds_in=$(1) -rd gds_out=$(2) \
+	  -rd layers='$(3)' -rd over_macros='$(4)' -rd macros='$(5)' > $(2:.gds=_fill.log) 2>&1
+endef
