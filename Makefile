@@ -57,6 +57,9 @@ TOP_LIBS  := $(CELL_LIB_SLOW) $(KIT_LIBS)/sg13g2_sram/lib/$(SRAM_1P)_slow_1p08V_
 TOP_LEFS  := $(TECH_LEF) $(CELL_LEF) $(KIT_LIBS)/sg13g2_sram/lef/$(SRAM_1P).lef \
              $(KIT_LIBS)/sg13g2_sram/lef/$(SRAM_2P).lef $(PART)/hpe_part.lef
 
+# Layers that the density fill covers
+PART_FILL_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+
 # Drawn layout of the cells and macros for the GDS
 CELL_GDS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 PART_GDS := $(CELL_GDS) $(KIT_LIBS)/sg13g2_sram/gds/$(SRAM_1P).gds
@@ -95,16 +98,20 @@ $(PART)/3_place.odb: $(PART)/2_pdn.odb flow/common/scan.tcl flow/common/spares.t
 $(PART)/4_cts.odb: $(PART)/3_place.odb flow/hpe_part/cts.tcl
 	$(call run_layout,hpe_part,flow/hpe_part/cts.tcl,$(PART)/4_cts.log,$(PART_REPAIR))
 
-$(PART)/5_route.odb: $(PART)/4_cts.odb flow/common/decap.tcl flow/hpe_part/route.tcl
-	$(call run_layout,hpe_part,flow/hpe_part/route.tcl,$(PART)/5_route.log,$(PART_REPAIR))
+$(PART)/5_route.odb: $(PART)/4_cts.odb flow/common/decap.tcl flow/common/route.tcl
+	$(call run_layout,hpe_part,flow/common/route.tcl,$(PART)/5_route.log,$(PART_REPAIR))
 
-$(PART)/6_final.odb: $(PART)/5_route.odb flow/hpe_part/final.tcl
-	$(call run_layout,hpe_part,flow/hpe_part/final.tcl,$(PART)/6_final.log,$(PART_REPAIR))
+$(PART)/6_final.odb: $(PART)/5_route.odb flow/common/final.tcl
+	$(call run_layout,hpe_part,flow/common/final.tcl,$(PART)/6_final.log,$(PART_REPAIR))
 
 $(PART)/6_final.def $(PART)/6_final.v: $(PART)/6_final.odb
 
-$(PART)/6_final.gds: $(PART)/6_final.def flow/common/stream_gds.py
+$(PART)/6_stream.gds: $(PART)/6_final.def flow/common/stream_gds.py
 	$(call stream_gds,$<,$@,$(PART_GDS),$(PART_LEFS))
+
+# The partition leaves TopMetal2 to the top's supply straps.
+$(PART)/6_final.gds: $(PART)/6_stream.gds flow/common/fill_gds.py
+	$(call fill_gds,$<,$@,$(PART_FILL_LAYERS),,$(SRAM_1P))
 
 $(PART)/3_place_mbist_slack.rpt: $(PART)/3_place.odb constraints/hpe_part/mbist.sdc flow/common/timing.tcl
 	$(call run_layout,hpe_part,flow/common/timing.tcl,$(PART)/3_place_mbist.log,\
@@ -121,12 +128,16 @@ $(PART)/hpe_part.lef: $(PART)/hpe_part_slow.lib
 # Top
 # ---------------------------------------------------------------
 TOP_FLOW = FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC)
+TOP_REPAIR = $(TOP_FLOW) FLOW_CORNERS='slow fast'
 TOP_COMMON = flow/common/setup.tcl flow/common/report.tcl flow/hpe_top/settings.tcl
 
-.PHONY: synth-top floorplan-top place-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top
 synth-top:     $(TOP)/synth.v
 floorplan-top: $(TOP)/2_pdn.odb
 place-top:     $(TOP)/3_place.odb $(TOP)/3_place_mbist_slack.rpt
+cts-top:       $(TOP)/4_cts.odb
+route-top:     $(TOP)/6_final.odb
+gds-top:       $(TOP)/6_final.gds
 
 $(TOP)/synth.v: $(RTL_FILE_LIST) $(RTL_SOURCES) $(TOP_SDC) tools/synth.tcl $(PART)/hpe_part_slow.lib $(PART)/hpe_part.lef
 	$(call run_synthesis,hpe_top,$(TOP),$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS),hpe_part)
@@ -137,12 +148,64 @@ $(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP_COMMON) flow/common/tracks.tcl flow
 $(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb flow/hpe_top/pdn.tcl
 	$(call run_layout,hpe_top,flow/hpe_top/pdn.tcl,$(TOP)/2_pdn.log,$(TOP_FLOW))
 
-$(TOP)/3_place.odb: $(TOP)/2_pdn.odb flow/common/scan.tcl flow/hpe_top/place.tcl
+$(TOP)/3_place.odb: $(TOP)/2_pdn.odb flow/common/scan.tcl flow/common/spares.tcl flow/hpe_top/place.tcl
 	$(call run_layout,hpe_top,flow/hpe_top/place.tcl,$(TOP)/3_place.log,$(TOP_FLOW))
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/hpe_top/cts.tcl
+	$(call run_layout,hpe_top,flow/hpe_top/cts.tcl,$(TOP)/4_cts.log,$(TOP_REPAIR))
+
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/common/decap.tcl flow/common/route.tcl
+	$(call run_layout,hpe_top,flow/common/route.tcl,$(TOP)/5_route.log,$(TOP_REPAIR))
+
+$(TOP)/6_final.odb: $(TOP)/5_route.odb flow/common/final.tcl
+	$(call run_layout,hpe_top,flow/common/final.tcl,$(TOP)/6_final.log,$(TOP_REPAIR))
+
+$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
+
+$(TOP)/6_stream.gds: $(TOP)/6_final.def $(PART)/6_final.gds flow/common/stream_gds.py
+	$(call stream_gds,$<,$@,$(TOP_GDS),$(TOP_LEFS))
+
+# TopMetal2 is filled over the partitions too, which leave it free.
+$(TOP)/6_final.gds: $(TOP)/6_stream.gds flow/common/fill_gds.py
+	$(call fill_gds,$<,$@,$(PART_FILL_LAYERS) TopMetal2,TopMetal2,$(SRAM_1P) $(SRAM_2P) hpe_part)
 
 $(TOP)/3_place_mbist_slack.rpt: $(TOP)/3_place.odb constraints/hpe_top/mbist.sdc flow/common/timing.tcl
 	$(call run_layout,hpe_top,flow/common/timing.tcl,$(TOP)/3_place_mbist.log,\
 	  FLOW_BUILD=$(TOP) FLOW_SDC=constraints/hpe_top/mbist.sdc FLOW_STAGE=3_place FLOW_MODE=mbist)
+
+# ---------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------
+# Each level's run goes on whatever the other's verdict, and make
+# signoff fails at the end if a run or a check failed. The top's run
+# reads the partition's report, so the partition goes first.
+SIGNOFF_CPUS ?= 0-7
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-part signoff-top
+signoff-part: $(PART)/6_final.gds $(PART)/hpe_part.lef $(PART)/hpe_part_slow.lib \
+              $(PART)/hpe_part_typ.lib $(PART)/hpe_part_fast.lib
+	mkdir -p build/signoff
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/hpe_part.toml --out build/signoff/hpe_part \
+	  -j $(SIGNOFF_JOBS) > build/signoff/hpe_part.log 2>&1; echo $$? > build/signoff/hpe_part.status
+	tail -1 build/signoff/hpe_part.log
+
+signoff-top: $(TOP)/6_final.gds signoff-part
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/hpe_top.toml --out build/signoff/hpe_top \
+	  -j $(SIGNOFF_JOBS) > build/signoff/hpe_top.log 2>&1; echo $$? > build/signoff/hpe_top.status
+	tail -1 build/signoff/hpe_top.log
+
+# The project's own checks, where the checks' make include is present
+-include checks.mk
+SIGNOFF_CHECKS := $(if $(wildcard checks.mk),checks)
+
+signoff: signoff-top
+	status=0; \
+	for level in hpe_part hpe_top; do \
+	  test "$$(cat build/signoff/$$level.status)" = 0 || status=1; \
+	done; \
+	$(if $(SIGNOFF_CHECKS),$(MAKE) -k $(SIGNOFF_CHECKS) || status=1;) \
+	exit $$status
 
 # ---------------------------------------------------------------
 # Checks and pictures

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# final.tcl : partition fill cells, reports and netlist
+# final.tcl : fill cells, reports and netlist
 # ---------------------------------------------------------------
 
 set stage_input 5_route

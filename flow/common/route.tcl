@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# route.tcl : partition decap, global and detailed routing
+# route.tcl : decap, global and detailed routing
 # ---------------------------------------------------------------
 
 set stage_input 4_cts

@@ -24,6 +24,11 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 stitch_scan_chains $scan_chains 0 $scan_chain_limit $scan_in_port $scan_out_port \
   [expr {8 * $row_height}]
 
+# Every switching port gets a buffer of its own, which repair keeps;
+# the scan inputs had none, since each feeds a single flip-flop.
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs
+
 # ---------------------------------------------------------------
 # Repair and legalization
 # ---------------------------------------------------------------

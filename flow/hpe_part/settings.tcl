@@ -106,9 +106,10 @@ set routed_hold_margin   0.08
 # ---------------------------------------------------------------
 # Decap and routing
 # ---------------------------------------------------------------
-# 4.5% of the standard-cell area in decap keeps the 4% rule with room
-# for the cells that routing repair adds.
-set decap_share       0.045
+# Decap is sized by the Activ density rule (35%), not the 4% floor.
+# Placed where fill cells would stand, decap raises Activ from 0.37
+# to 0.50 of the row area; without it the routed partition read 33%.
+set decap_share       0.8
 set decap_cell        sg13g2_decap_8
 set clock_layers      Metal2-Metal5
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
