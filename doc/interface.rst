@@ -213,7 +213,8 @@ tells which set is in force.
 
 Each transfer follows the APB protocol with ``apb_pready`` from a flip-flop.
 Reads of ``RESULTS`` use port B of ``u_results`` on ``apb_pclk`` and take
-one wait state. All other accesses cross to ``clk`` by a four-phase request
+two wait states, because the port's address comes from a flip-flop and its
+read data lands in another before it is driven on ``apb_prdata``. All other accesses cross to ``clk`` by a four-phase request
 and acknowledge and take a variable number of wait states. In the top
 testbench (``clk`` at 118 MHz, ``apb_pclk`` at 50 MHz) register accesses
 took 7 to 9 wait states and weight accesses 8 to 10, and up to 19 while the
