@@ -220,7 +220,12 @@ $(TOP)/3_place.def: $(TOP)/3_place.odb
 
 # The pictures in doc/images are generated, by make pictures. The
 # router draws none, so the open viewer renders the placed DEF.
-pictures: doc/images/hpe_part_placed.png doc/images/hpe_top_placed.png
+pictures: doc/images/hpe_part_placed.png doc/images/hpe_top_placed.png \
+          doc/images/hpe_part_routed.png doc/images/hpe_top_routed.png
+
+doc/images/hpe_%_routed.png: build/hpe_%/6_final.def scripts/save_picture.tcl
+	PICTURE_LEFS="$(if $(findstring top,$*),$(TOP_LEFS),$(PART_LEFS))" PICTURE_DEF=$< PICTURE_OUT=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/save_picture.tcl > $(PHYS)/picture_$*_routed.log 2>&1
 
 doc/images/hpe_part_placed.png: $(PART)/3_place.def scripts/save_picture.tcl
 	PICTURE_LEFS="$(PART_LEFS)" PICTURE_DEF=$< PICTURE_OUT=$@ \

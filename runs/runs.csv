@@ -7,3 +7,10 @@ top_placement_resized,hpe_top,place,0.318,0.000,-0.364,0.0990,,422848
 top_camera_capture,hpe_top,place,0.822,0.000,-0.443,0.0987,,423768
 part_rebuild_latest_rtl,hpe_part,place,1.129,0.000,-0.450,0.0959,,503670
 top_rebuild_latest_rtl,hpe_top,place,0.918,0.000,-0.435,0.0993,,421748
+part_cts_skew_015,hpe_part,cts,1.074,0.000,0.094,,,545091
+part_cts_skew_03,hpe_part,cts,1.251,0.000,0.092,,,533214
+part_route_first,hpe_part,route,1.385,0.000,0.076,0,0,536045
+part_signoff_first,hpe_part,signoff,1.542,0.000,0.072,0,32,536045
+part_route_decap_fill,hpe_part,route,1.100,0.000,0.080,0,0,536159
+top_groute_channels_20um,hpe_top,global route,0.502,0.000,0.100,failed,,
+top_groute_margins_120um,hpe_top,global route,0.330,0.000,0.095,failed,,

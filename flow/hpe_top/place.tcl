@@ -6,6 +6,7 @@ set stage_input 2_pdn
 source flow/common/setup.tcl
 source flow/common/report.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 
 # ---------------------------------------------------------------
 # Netlist preparation
@@ -50,6 +51,10 @@ foreach bterm [$block getBTerms] {
 stitch_scan_chains $scan_chains $scan_first_chain $scan_chain_limit $scan_in_port $scan_out_port \
   [expr {8 * $row_height}] $scan_exclude
 
+# Every switching port gets a buffer of its own, which repair keeps.
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs
+
 # ---------------------------------------------------------------
 # Repair and legalization
 # ---------------------------------------------------------------
@@ -57,6 +62,12 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+
+# ---------------------------------------------------------------
+# Spares
+# ---------------------------------------------------------------
+insert_spare_groups $clock_port $spare_row_pitch $spare_group_pitch $spare_reach $part_halo
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement

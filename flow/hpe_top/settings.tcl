@@ -18,9 +18,8 @@ set part_width        [$partition eval {expr {$core_width + 2 * $margin_x}}]
 set part_height       [$partition eval {expr {$core_height + 2 * $margin_y}}]
 interp delete $partition
 
-# Four partitions stand in a 2 x 2 array with channels of 20.16 um
-# (42 sites) between the columns and 22.68 um (6 rows) between the
-# rows, and 80 um side margins, above a strip for the top's own
+# Four partitions stand in a 2 x 2 array with channels of 29.76 um
+# (62 sites) between the columns and 29.48 um between the rows, and 120 um side margins, above a strip for the top's own
 # logic and its two SRAMs. The synthesized top holds 365,168 um2 of
 # cells with 3,437 scan flip-flops (14.5 um2 each for the twin), and
 # placement adds about 35,000 um2; with the SRAMs (175,987 um2) at
@@ -29,9 +28,15 @@ interp delete $partition
 # and rows.
 set site_width        0.48
 set row_height        3.78
-set channel_x         20.16
-set channel_y         22.68
-set side_margin       80.16
+# The window router in the middle channel drives every partition's
+# window and settings pins, and those of the east column leave at its
+# east end. Global routing overflowed there at 22.68 and 26.46 um, so
+# the channel takes the whole 30 um that the floorplan allows.
+set channel_x         29.76
+set channel_y         29.48
+# Each side margin carries both partitions of its column past each
+# other, about 280 wires: at 80 um global routing found 196 tracks.
+set side_margin       120.0
 set strip_util        0.52
 set top_cell_area_um2 [expr {365168.0 + 3437 * 14.5 + 35000.0}]
 set sram_area_um2     175987.0
@@ -106,3 +111,41 @@ set scan_in_port      scan_in
 set scan_out_port     scan_out
 # The TAP's flip-flops stay out of the chains.
 set scan_exclude      {u_tap.*}
+
+# ---------------------------------------------------------------
+# Spares
+# ---------------------------------------------------------------
+# The same staggered grid as in the partitions. Points on a partition
+# are dropped, since the top's registers lie in the strip, the
+# margins and the channels.
+set clock_port        clk
+set spare_row_pitch   120.0
+set spare_group_pitch 138.0
+set spare_reach       0.0
+
+# ---------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size     8
+set cts_max_skew         0.3
+set setup_margin         0.05
+set hold_margin          0.1
+set routed_hold_margin   0.08
+
+# ---------------------------------------------------------------
+# Decap and routing
+# ---------------------------------------------------------------
+# Decap is sized by the Activ density rule (35%), not the 4% floor.
+# Placed where fill cells would stand, decap raises Activ from 0.37
+# to 0.50 of the row area; without it the routed partition read 33%.
+set decap_share       0.8
+set decap_cell        sg13g2_decap_8
+set clock_layers      Metal2-TopMetal1
+# The channels and margins are the only way past the partitions, so
+# capacity is cut less than inside a partition.
+set route_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.0 TopMetal1 0.05}
+set antenna_margin    30
+set route_time_limit  3600
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
