@@ -97,3 +97,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+# ---------------------------------------------------------------
+# Supply taps
+# ---------------------------------------------------------------
+# Each rail is fed at six taps on the TopMetal2 ring, at a quarter,
+# half and three quarters of the die's width on the north and south
+# sides (the supply pins of the routed top, die 3,464.64 x 2,539.40 um).
+
+[power]
+sources.VDD = [["TopMetal2",  866.16,    7.68], ["TopMetal2", 1732.32,    7.68], ["TopMetal2", 2598.48,    7.68],
+               ["TopMetal2",  866.16, 2528.70], ["TopMetal2", 1732.32, 2528.70], ["TopMetal2", 2598.48, 2528.70]]
+sources.VSS = [["TopMetal2",  866.16,   15.68], ["TopMetal2", 1732.32,   15.68], ["TopMetal2", 2598.48,   15.68],
+               ["TopMetal2",  866.16, 2520.70], ["TopMetal2", 1732.32, 2520.70], ["TopMetal2", 2598.48, 2520.70]]

@@ -4,19 +4,24 @@
 # klayout -zz -r flow/common/stream_gds.py -rd def_file=D -rd out=G
 #   -rd tech=LYT -rd layer_map=MAP -rd lefs="L ..." -rd gds="G ..."
 
+import os
 import sys
 
 import pya
 
-# Every path is given in full. The technology's LEF paths would count
-# from the DEF's folder, and a GDS streamed without them loses its
-# vias with only a warning.
+# Every LEF path is made absolute. The reader counts relative paths
+# from the DEF's folder, and a macro whose LEF it misses is placed as
+# an empty cell, which puts mirrored instances one width off.
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
 config = options.lefdef_config
 config.map_file = layer_map
-config.lef_files = lefs.split()
+config.lef_files = [os.path.abspath(path) for path in lefs.split()]
+missing_lefs = [path for path in config.lef_files if not os.path.isfile(path)]
+if missing_lefs:
+    print(f"stream: missing LEF {' '.join(missing_lefs)}")
+    sys.exit(1)
 config.read_lef_with_def = False
 
 layout = pya.Layout()
