@@ -33,7 +33,7 @@ ci:
 	$(call ci_step,place-part,$(CI_MAKE) place-part check-placed-part)
 	$(call ci_step,equiv-part,$(CI_MAKE) equiv-part EQUIV_PART=$(CI_OUT)/equiv_part)
 	$(call ci_step,early-part,signoff run -j $(CI_JOBS) signoff/hpe_part.toml --early $(PART)/3_place.def --out $(CI_OUT)/hpe_part_early)
-	$(call ci_step,synth-top,$(CI_MAKE) synth-top)
+	$(call ci_step,synth-top,$(CI_MAKE) abstract-part synth-top)
 	$(call ci_step,early-top,signoff run -j $(CI_JOBS) signoff/hpe_top.toml --early $(TOP)/synth.v --out $(CI_OUT)/hpe_top_early)
 	$(call ci_step,floorplan,$(CI_MAKE) check-floorplan)
 	@echo "=== steps"; cat $(CI_OUT)/times.txt; ! grep -q 'exit [1-9]' $(CI_OUT)/times.txt
