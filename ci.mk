@@ -9,7 +9,10 @@ include tools/equiv.mk
 
 CI_OUT    ?= build/ci
 CI_JOBS   ?= 4
-CI_CHECKS ?= lock,design,bench,mutants
+# Mutants are drawn at the top only: its draw spans the partition's
+# modules too, and a second draw would double the step's time.
+CI_CHECKS_PART ?= lock,design,bench
+CI_CHECKS_TOP  ?= lock,design,bench,mutants
 CI_MAKE    = $(MAKE) --no-print-directory -f Makefile -f ci.mk \
              SYNTH_THREADS=$(CI_JOBS) LAYOUT_THREADS=$(CI_JOBS)
 
@@ -28,8 +31,8 @@ endef
 ci:
 	@mkdir -p $(CI_OUT) && : > $(CI_OUT)/times.txt
 	$(call ci_step,model,python3 -m pytest -q model/test_model.py)
-	$(call ci_step,bench-part,signoff run -j $(CI_JOBS) signoff/hpe_part.toml --only $(CI_CHECKS) --out $(CI_OUT)/hpe_part_bench)
-	$(call ci_step,bench-top,signoff run -j $(CI_JOBS) signoff/hpe_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/hpe_top_bench)
+	$(call ci_step,bench-part,signoff run -j $(CI_JOBS) signoff/hpe_part.toml --only $(CI_CHECKS_PART) --out $(CI_OUT)/hpe_part_bench)
+	$(call ci_step,bench-top,signoff run -j $(CI_JOBS) signoff/hpe_top.toml --only $(CI_CHECKS_TOP) --out $(CI_OUT)/hpe_top_bench)
 	$(call ci_step,place-part,$(CI_MAKE) place-part check-placed-part)
 	$(call ci_step,equiv-part,$(CI_MAKE) equiv-part EQUIV_PART=$(CI_OUT)/equiv_part)
 	$(call ci_step,early-part,signoff run -j $(CI_JOBS) signoff/hpe_part.toml --early $(PART)/3_place.def --out $(CI_OUT)/hpe_part_early)
