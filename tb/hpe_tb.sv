@@ -65,6 +65,10 @@ module hpe_tb;
   localparam int          READY_PATTERN   = 3;
   localparam int          READY_HOLD_AT   = 4;
 
+  localparam int          GAPS_NONE       = 0;
+  localparam int          GAPS_FIXED      = 1;
+  localparam int          GAPS_VARYING    = 2;
+
   // ---------------------------------------------------------------
   // Clocks and resets
   // ---------------------------------------------------------------
@@ -137,8 +141,8 @@ module hpe_tb;
   wire         jtag_tdo_en;
   logic        test_mode   = 1'b0;
   logic        scan_en     = 1'b0;
-  logic [91:0] scan_in     = 92'h0;
-  wire  [91:0] scan_out;
+  logic [95:0] scan_in     = 96'h0;
+  wire  [95:0] scan_out;
 
   hpe_top dut (
     .clk         (clk),
@@ -460,14 +464,44 @@ module hpe_tb;
   // ---------------------------------------------------------------
   int cam_lines       = FRAME_LINES;
   int cam_short_line  = -1;
+  int cam_short_gap   = 0;
   int cam_long_line   = -1;
   int cam_early_line  = -1;
-  bit cam_gaps        = 1'b0;
+  int cam_gaps        = GAPS_NONE;
   int cam_frames_sent = 0;
+  longint column_pair_cycle [4];
+  int     column_pitch_min  [4] = '{default: 1 << 30};
   int reset_generation = 0;
 
   function automatic logic [23:0] idle_data();
     return 24'(32'hA5C3_96E1 ^ (cycle * 32'h9E37_79B9));
+  endfunction
+
+  // Cycles with pix_valid low ahead of pair p. In GAPS_VARYING an even
+  // line holds 4 to 7 gap cycles ahead of the first pair of partition 1, 2
+  // or 3, with the idle time cut to match, and the next line none, so that
+  // partition's win_sol come as little as 65 cycles apart. Some odd lines
+  // stretch inside a window line instead.
+  function automatic int pair_gap(input int line, input int p);
+    int k;
+    k = line / 2;
+    if (line == cam_short_line && p == 30)
+      return cam_short_gap;
+    case (cam_gaps)
+      GAPS_FIXED:
+        return (p == 20 || p == 41) ? 1 : 0;
+      GAPS_VARYING: begin
+        if (line >= FRAME_LINES - 1)
+          return 0;
+        if (line % 2 == 0)
+          return (p == 16 * (1 + k % 3)) ? 7 - k % 4 : 0;
+        if (k % 2 == 1)
+          return (p == 16 * (1 + (k + 1) % 3) + 5) ? 3 : 0;
+        return 0;
+      end
+      default:
+        return 0;
+    endcase
   endfunction
 
   // One frame: pix_frame rises two cycles ahead of line 0 and falls at
@@ -519,9 +553,12 @@ module hpe_tb;
         pairs = 65;
       if (line + 1 == cam_early_line)
         idle = 6;
+      if (cam_gaps == GAPS_VARYING)
+        for (int p = 0; p < pairs; p++)
+          idle -= pair_gap(line, p);
 
       for (int p = 0; p < pairs; p++) begin
-        if (cam_gaps && (p == 20 || p == 41)) begin
+        repeat (pair_gap(line, p)) begin
           @(posedge clk);
           pix_line  <= 1'b1;
           pix_valid <= 1'b0;
@@ -530,6 +567,11 @@ module hpe_tb;
         @(posedge clk);
         if (p == 0)
           line_start = cycle;
+        if (p % 16 == 0) begin
+          if (line > 0 && cycle - column_pair_cycle[p / 16] < column_pitch_min[p / 16])
+            column_pitch_min[p / 16] = int'(cycle - column_pair_cycle[p / 16]);
+          column_pair_cycle[p / 16] = cycle;
+        end
         pix_line  <= 1'b1;
         pix_valid <= 1'b1;
         pix_data  <= pixels[image * 8192 + (line % FRAME_LINES) * 64 + (p % 64)][23:0];
@@ -568,6 +610,7 @@ module hpe_tb;
 
     cam_lines      = FRAME_LINES;
     cam_short_line = -1;
+    cam_short_gap  = 0;
     cam_long_line  = -1;
     cam_early_line = -1;
     cam_frames_sent++;
@@ -1013,6 +1056,19 @@ module hpe_tb;
     jtag_step(1'b0, 1'b0, unused);
   endtask
 
+  // Capture straight to Exit1 and Update: an IR scan loads the captured
+  // 0001, which selects IDCODE
+  task automatic jtag_empty_scan(input bit instruction);
+    bit unused;
+    jtag_step(1'b1, 1'b0, unused);
+    if (instruction)
+      jtag_step(1'b1, 1'b0, unused);
+    jtag_step(1'b0, 1'b0, unused);
+    jtag_step(1'b1, 1'b0, unused);
+    jtag_step(1'b1, 1'b0, unused);
+    jtag_step(1'b0, 1'b0, unused);
+  endtask
+
   task automatic jtag_check_idcode(input string label);
     logic [63:0] data_out;
     jtag_dr(32, 64'h0, data_out);
@@ -1036,15 +1092,23 @@ module hpe_tb;
   // pulse follows because a synchronized reset that starts low gives the
   // registers behind it no falling edge, and a simulator then leaves those
   // behind a closed clock gate at their start values.
+  // The first pulse also raises test_mode, which passes the raw resets
+  // around their synchronizers.
   task automatic power_up();
     clear_frames();
     model_core_reset();
     #0.5;
-    repeat (2) begin
+    for (int pulse = 0; pulse < 2; pulse++) begin
       rst_n       = 1'b0;
       apb_presetn = 1'b0;
       jtag_trst_n = 1'b0;
-      #57.3;
+      test_mode   = (pulse == 0);
+      #40.0;
+      if (axis_tvalid !== 1'b0 || apb_pready !== 1'b0 || jtag_tdo_en !== 1'b0)
+        fail($sformatf("outputs not in reset: axis_tvalid %b, apb_pready %b, jtag_tdo_en %b", axis_tvalid,
+                       apb_pready, jtag_tdo_en));
+      test_mode = 1'b0;
+      #17.3;
       rst_n = 1'b1;
       #3.9;
       apb_presetn = 1'b1;
@@ -1202,15 +1266,24 @@ module hpe_tb;
   // ---------------------------------------------------------------
   task automatic test_tvalid_wait();
     // checks: packets complete with a sink that raises axis_tready only after
-    // axis_tvalid, every word, no packet missing
+    // axis_tvalid, every word of the edges case (carriers at the spectrum
+    // edges, wrapped crops), no packet missing, with pix_valid gaps that
+    // differ from line to line at the 72-cycle line pitch
     watchdog_end = 60000;
-    load_case("workload", 4);
+    load_case("edges", 2);
     power_up();
     configure_under_traffic();
     ready_mode = READY_WAIT;
+    cam_gaps   = GAPS_VARYING;
     camera_run(0, 2);
     wait_all_delivered(LATENCY_LIMIT + 2000);
     check_counts(2, 0, 0, 0);
+    $display("tvalid_wait: first pairs of partitions 0 to 3 at least %0d, %0d, %0d and %0d cycles apart",
+             column_pitch_min[0], column_pitch_min[1], column_pitch_min[2], column_pitch_min[3]);
+    for (int c = 1; c < 4; c++)
+      if (column_pitch_min[c] > 65)
+        fail($sformatf("bench: first pairs of partition %0d never came closer than %0d cycles", c,
+                       column_pitch_min[c]));
   endtask
 
   // ---------------------------------------------------------------
@@ -1291,7 +1364,8 @@ module hpe_tb;
 
   task automatic test_reset_core();
     // checks: axis_tvalid low during rst_n, open packet abandoned, APB accesses
-    // during rst_n complete at once with pslverr, frame running at release
+    // during rst_n and one waiting in the crossing when it falls complete at
+    // once with pslverr, frame running at release
     // ignored and not counted, weights kept, next frame numbered 0 and correct,
     // CTRL read-back
     // after a write in the first APB cycle after release, frame starting in
@@ -1300,6 +1374,7 @@ module hpe_tb;
     bit          error;
     int          number;
     int          tries;
+    realtime     reset_time;
 
     watchdog_end = 90000;
     load_case("workload", 4);
@@ -1322,13 +1397,29 @@ module hpe_tb;
         while (packet_count != 10)
           @(posedge clk);
         wait_cycles(20);
-        #(clk_period * 0.3);
-        core_reset_assert();
-        stream_quiet = 1'b1;
-        ready_mode   = READY_ALWAYS;
+        wait (!weights_loading);
+
+        // rst_n falls while a register read waits in the crossing
+        fork
+          apb_access(1'b0, ADDR_STATUS, 32'h0, data, error);
+          begin
+            wait (apb_penable === 1'b1);
+            @(posedge apb_pclk);
+            #(clk_period * 0.3);
+            core_reset_assert();
+            reset_time   = $realtime;
+            stream_quiet = 1'b1;
+            ready_mode   = READY_ALWAYS;
+          end
+        join
+        if (!error)
+          fail("APB read waiting in the crossing at rst_n answered without pslverr");
+        if (apb_end_time - reset_time > 80.0)
+          fail($sformatf("APB read waiting at rst_n ended %0.1f ns after it", apb_end_time - reset_time));
         repeat (5) @(posedge apb_pclk);
         core_reset_access(1'b0, ADDR_CTRL);
         core_reset_access(1'b1, ADDR_REGION);
+        core_reset_access(1'b0, ADDR_RESULTS + 12'h24);
         wait_cycles(100);
         #(clk_period * 0.6);
         rst_n = 1'b1;
@@ -1635,7 +1726,8 @@ module hpe_tb;
     // during BIST refused, RESULTS read during BIST refused, BIST_STATUS pass,
     // STATUS bist bits, weight_update set by hardware and flagged until
     // cleared, frames accepted and correct after done, BIST from the TAP,
-    // TAP and APB status agree, FRAMES_DROPPED and FRAMES_REFUSED
+    // TAP and APB status agree, FRAMES_DROPPED and FRAMES_REFUSED, rst_n in
+    // the March: BIST_STATUS cleared, frames and RESULTS reads correct after
     logic [31:0] data;
     logic [19:0] tap_status;
     logic [3:0]  captured;
@@ -1731,6 +1823,33 @@ module hpe_tb;
     if (frames_missing() != 2)
       fail($sformatf("%0d frames missing from the stream, expected 2", frames_missing()));
     check_counts(5, 2, 2, 0);
+
+    // rst_n in the March of a BIST started while idle
+    write_ctrl(32'h9);
+    wu_cycle.push_back(cycle);
+    wu_value.push_back(2);
+    wait_cycles(800);
+    apb_expect(ADDR_BIST, 32'h4000_0000, 32'hC000_0000);
+    #(clk_period * 0.3);
+    core_reset_assert();
+    wait_cycles(40);
+    #(clk_period * 0.6);
+    rst_n = 1'b1;
+    apb_until_idle(ADDR_BIST, data, polls);
+    check_equal("BIST_STATUS after rst_n in the March", data, 32'h0);
+    apb_expect(ADDR_STATUS, 32'h0, 32'h3F);
+    apb_expect(ADDR_CTRL, 32'h4, 32'hFFFF_FFFF);
+    configure(1'b0, 32'h1);
+    camera_frame(3, 1'b1, number);
+    camera_idle(20);
+    wait_all_delivered(LATENCY_LIMIT + 2000);
+    check_counts(1, 0, 0, 0);
+    apb_expect(ADDR_BIST, 32'h0, 32'hFFFF_FFFF);
+    apb_access(1'b0, ADDR_RESULTS + 12'h8, 32'h0, data, error);
+    if (error)
+      fail("RESULTS read after rst_n in the March answered pslverr");
+    else
+      check_equal("RESULTS word 2 after rst_n in the March", data, received[0][2]);
   endtask
 
   // ---------------------------------------------------------------
@@ -1747,7 +1866,8 @@ module hpe_tb;
   task automatic test_bad_frames();
     // checks: short frame padded and row 3 flagged bad, frame start during
     // padding refused and counted, long frame counted without flags, short
-    // line, long line and early line pad from their row on, good rows exact,
+    // line (stretched by a gap past the line pitch), long line and early line
+    // pad from their row on, good rows exact,
     // 16 records per accepted frame, FRAME_ERRORS, FRAMES_REFUSED, STATUS bits
     // and their clear, frame running at rst_n release ignored
     int number;
@@ -1766,6 +1886,7 @@ module hpe_tb;
         cam_lines = 129;
         camera_frame(3, 1'b1, number);
         cam_short_line = 40;
+        cam_short_gap  = 25;
         camera_frame(0, 1'b1, number);
         cam_long_line = 70;
         camera_frame(1, 1'b1, number);
@@ -1841,7 +1962,8 @@ module hpe_tb;
     // channels 5 and 10, zero piston and magnitude on channel 5, IDCODE at
     // Test-Logic-Reset and by IR, IR capture, BYPASS with IR 1111 and with an
     // unused code, TAP BIST status idle, jtag_tdo_en only in shift states,
-    // IR and DR scans through Pause, every word of the empty-region case
+    // IR and DR scans through Pause and of no length, every word of the
+    // empty-region case
     // (every window dark) and of the first two extremes frames (saturated
     // and clipped, full-scale and tiny weights)
     logic [3:0]  captured;
@@ -1851,7 +1973,7 @@ module hpe_tb;
     load_case("dark", 2);
     power_up();
     configure_under_traffic();
-    cam_gaps = 1'b1;
+    cam_gaps = GAPS_FIXED;
 
     fork
       camera_run(0, 2);
@@ -1874,6 +1996,11 @@ module hpe_tb;
         check_equal("IR capture through Pause-IR", data_out[31:0], 32'h1);
         jtag_paused_scan(1'b0, 32, 13, 64'h0, data_out);
         check_equal("IDCODE through Pause-DR", data_out[31:0], IDCODE_VALUE);
+        jtag_ir(IR_BYPASS, captured);
+        jtag_empty_scan(1'b1);
+        jtag_check_idcode("after an IR scan of no length");
+        jtag_empty_scan(1'b0);
+        jtag_check_idcode("after a DR scan of no length");
       end
     join
     wait_all_delivered(LATENCY_LIMIT + 2000);

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 
 runs=${*:-workload backpressure tvalid_wait settings reset_core reset_apb reset_jtag apb_results bist bad_frames tilt_sweep dark_jtag}
 period_ns=8.47
-build=build/tb
+build=${TB_BUILD:-build/tb}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 # Sources
