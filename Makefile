@@ -109,9 +109,11 @@ $(PART)/6_final.def $(PART)/6_final.v: $(PART)/6_final.odb
 $(PART)/6_stream.gds: $(PART)/6_final.def flow/common/stream_gds.py
 	$(call stream_gds,$<,$@,$(PART_GDS),$(PART_LEFS))
 
-# The partition leaves TopMetal2 to the top's supply straps.
+# The partition leaves TopMetal2 to the top's supply straps. The banks
+# draw nothing above Metal4, so Metal5 and TopMetal1 are filled over
+# them too, which Metal5's density needs.
 $(PART)/6_final.gds: $(PART)/6_stream.gds flow/common/fill_gds.py
-	$(call fill_gds,$<,$@,$(PART_FILL_LAYERS),,$(SRAM_1P))
+	$(call fill_gds,$<,$@,$(PART_FILL_LAYERS),Metal5 TopMetal1,$(SRAM_1P))
 
 $(PART)/3_place_mbist_slack.rpt: $(PART)/3_place.odb constraints/hpe_part/mbist.sdc flow/common/timing.tcl
 	$(call run_layout,hpe_part,flow/common/timing.tcl,$(PART)/3_place_mbist.log,\

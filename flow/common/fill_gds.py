@@ -5,6 +5,7 @@
 #   -rd layers="Metal1 ... TopMetal1" -rd over_macros="TopMetal2"
 #   -rd macros="RM_IHPSG13_1P_512x32_c2_bm_bist ..."
 
+import fnmatch
 import sys
 
 import pya
@@ -24,17 +25,17 @@ LAYERS = {
 FILL_DATATYPE = 22
 
 # Square, gap between squares, clearance to drawn shapes, and offset
-# of the grid, in um. Each metal's squares are as dense as its global
-# density needs, from 35% up, and no denser, to stay under 60%. Activ and GatPoly squares interleave so that
+# of the grid, in um. Squares of the least size (2 um) fit between the
+# routes of Metal2 to Metal4, which larger ones left under 35%. Activ and GatPoly squares interleave so that
 # each keeps 1.1 um from the other, and both stay out of every cell,
 # which holds the wells and devices.
 PATTERNS = {
     "Activ":     (4.0, 6.0, 1.1, 0.0),
     "GatPoly":   (2.0, 8.0, 1.1, 5.5),
     "Metal1":    (2.0, 1.0, 1.0, 0.0),
-    "Metal2":    (4.0, 0.6, 0.5, 0.5),
-    "Metal3":    (3.5, 0.6, 0.5, 1.0),
-    "Metal4":    (3.5, 0.6, 0.5, 1.5),
+    "Metal2":    (2.0, 0.6, 0.45, 0.5),
+    "Metal3":    (2.0, 0.6, 0.45, 1.0),
+    "Metal4":    (2.0, 0.6, 0.45, 1.5),
     "Metal5":    (3.5, 0.6, 0.5, 2.0),
     "TopMetal1": (6.0, 3.0, 3.5, 0.0),
     "TopMetal2": (6.0, 3.0, 3.5, 4.5),
@@ -64,7 +65,7 @@ cell_boxes = pya.Region()
 for instance in top.each_inst():
     box = instance.bbox()
     name = instance.cell.name
-    if any(pya.GlobPattern(pattern).match(name) for pattern in macro_patterns):
+    if any(fnmatch.fnmatchcase(name, pattern) for pattern in macro_patterns):
         macro_boxes.insert(box)
     if not name.startswith("VIA"):
         cell_boxes.insert(box)
