@@ -52,7 +52,7 @@ proc spare_grid_points {row_pitch group_pitch reach halo} {
             [expr {$x - $x1}] [list $x1 $y] [expr {$x2 - $x}] [list $x2 $y] \
             [expr {$y - $y1}] [list $x $y1] [expr {$y2 - $y}] [list $x $y2]] {
           lassign $moved mx my
-          if {$mx <= $llx || $mx >= $urx || $my <= $lly || $my >= $ury} { continue }
+          if {$mx < $llx || $mx > $urx || $my < $lly || $my > $ury} { continue }
           if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $moved] }
         }
         if {$best eq "" || [lindex $best 0] > $reach} {

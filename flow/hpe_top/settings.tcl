@@ -115,13 +115,14 @@ set scan_exclude      {u_tap.*}
 # ---------------------------------------------------------------
 # Spares
 # ---------------------------------------------------------------
-# The same staggered grid as in the partitions. Points on a partition
-# are dropped, since the top's registers lie in the strip, the
-# margins and the channels.
+# The same staggered grid as in the partitions. A point on a partition
+# moves out into the nearest channel or margin when that lies within
+# 40 um, since the top's registers lie there and in the strip; at
+# 80 um the top held 227 groups, 3.5% of its cells.
 set clock_port        clk
 set spare_row_pitch   120.0
 set spare_group_pitch 138.0
-set spare_reach       0.0
+set spare_reach       40.0
 
 # ---------------------------------------------------------------
 # Clock tree and repair
