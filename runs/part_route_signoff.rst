@@ -94,3 +94,41 @@ bench build error comes from the top's TWIDDLE_WIDTH override on the
 four partition instances, which is listed as open. The register
 mismatches are in ``u_banks``, whose registers the equivalence check
 proves.
+
+4 Second sign-off run
+=====================
+
+With port buffers, decap for Activ and the fill, the partition failed
+only on the density of Metal2, Metal3 and TopMetal2, on the register
+names of ``u_banks`` and on the missing record row:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  lvs          10 of 10 items passed
+   FAIL  drc          3 of 8 items passed
+           fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.'
+           fail rule/M3.j: 1 of '5.17. M3.j: Min. global Metal3 density [%]: 35.00.'
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+   FAIL  rtl          5 of 6 items passed
+   SIGNOFF FAIL hpe_part (not signed off): 26 passed; failed: rtl, drc, record
+
+The following table compares the two runs.
+
+==========================  ===========  ===========
+Figure                      First run    Second run
+==========================  ===========  ===========
+Setup slack (ns)            1.542        1.404
+Hold slack, fast (ns)       0.072        0.092
+Placed cells                27,981       27,881
+DRC markers                 32           9
+Static drop (%)             not run      0.11
+Power (mW)                  not run      30.3
+==========================  ===========  ===========
+
+Metal2 and Metal3 read 26.7% and 28.4% with 2 um fill squares, because
+their routes leave few gaps of 2.9 um. The spare groups were 1.35% of
+cells, with 12 flip-flops beyond 80 um of a group; the grid fix that
+followed was measured on a trial placement only (1.44%, two beyond, at
+88 um) and is not in this database.

@@ -14,3 +14,4 @@ part_signoff_first,hpe_part,signoff,1.542,0.000,0.072,0,32,536045
 part_route_decap_fill,hpe_part,route,1.100,0.000,0.080,0,0,536159
 top_groute_channels_20um,hpe_top,global route,0.502,0.000,0.100,failed,,
 top_groute_margins_120um,hpe_top,global route,0.330,0.000,0.095,failed,,
+part_signoff_second,hpe_part,signoff,1.404,0.000,0.092,0,9,536159
