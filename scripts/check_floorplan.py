@@ -318,6 +318,25 @@ def check_pins(report, level, settings, design):
     report.check(supply_layers == {supply}, "supply pins", "on %s, wants %s" % (sorted(supply_layers) or "none", supply))
 
 
+def capture_loads(design, net):
+    # A port buffer may stand between the pin and its register
+    components = design["components"]
+    loads = []
+    for instance, pin in design["nets"].get(net, []):
+        if instance not in components:
+            continue
+        master = components[instance]["master"]
+        if pin == "D" and re.match(r"sg13g2_s?df", master):
+            loads.append(instance)
+        elif pin == "A" and re.match(r"sg13g2_buf_", master):
+            for name, members in design["nets"].items():
+                if (instance, "X") in [tuple(m) for m in members]:
+                    loads += [i for i, p in members
+                              if p == "D" and i in components and re.match(r"sg13g2_s?df", components[i]["master"])]
+                    break
+    return loads
+
+
 def check_capture(report, settings, design):
     # Camera inputs land in registers within 100 um of their pins.
     components = design["components"]
@@ -326,8 +345,7 @@ def check_capture(report, settings, design):
     for name, pins in design["pins"].items():
         if not any(fnmatch.fnmatch(name, p) for p in settings["west_pins"].split()):
             continue
-        loads = [i for i, p in design["nets"].get(pins[0]["net"], [])
-                 if p == "D" and i in components and re.match(r"sg13g2_s?df", components[i]["master"])]
+        loads = capture_loads(design, pins[0]["net"])
         if not loads:
             missing.append(name)
             continue
