@@ -467,6 +467,7 @@ module hpe_tb;
   int cam_short_gap   = 0;
   int cam_long_line   = -1;
   int cam_early_line  = -1;
+  int cam_fall_delay  = 0;
   int cam_gaps        = GAPS_NONE;
   int cam_frames_sent = 0;
   longint column_pair_cycle [4];
@@ -556,6 +557,8 @@ module hpe_tb;
       if (cam_gaps == GAPS_VARYING)
         for (int p = 0; p < pairs; p++)
           idle -= pair_gap(line, p);
+      if (line == cam_lines - 1)
+        idle += cam_fall_delay;
 
       for (int p = 0; p < pairs; p++) begin
         repeat (pair_gap(line, p)) begin
@@ -593,9 +596,9 @@ module hpe_tb;
         pix_line  <= 1'b0;
         pix_valid <= 1'b0;
         pix_data  <= idle_data();
-        if (line == cam_lines - 1 && i == 0)
+        if (line == cam_lines - 1 && i == cam_fall_delay)
           pix_frame <= 1'b0;
-        if (line == cam_lines - 1 && i == 5)
+        if (line == cam_lines - 1 && i == cam_fall_delay + 5)
           break;
       end
     end
@@ -613,6 +616,7 @@ module hpe_tb;
     cam_short_gap  = 0;
     cam_long_line  = -1;
     cam_early_line = -1;
+    cam_fall_delay = 0;
     cam_frames_sent++;
   endtask
 
@@ -1864,7 +1868,8 @@ module hpe_tb;
   endtask
 
   task automatic test_bad_frames();
-    // checks: short frame padded and row 3 flagged bad, frame start during
+    // checks: short frame (pix_frame falling after the line pitch) padded
+    // and row 3 flagged bad, frame start during
     // padding refused and counted, long frame counted without flags, short
     // line (stretched by a gap past the line pitch), long line and early line
     // pad from their row on, good rows exact,
@@ -1879,7 +1884,8 @@ module hpe_tb;
 
     fork
       begin
-        cam_lines = 101;
+        cam_lines      = 101;
+        cam_fall_delay = 24;
         camera_frame(0, 1'b1, number);
         camera_frame(1, 1'b0, number);
         camera_frame(2, 1'b1, number);
