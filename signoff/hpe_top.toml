@@ -110,3 +110,12 @@ sources.VDD = [["TopMetal2",  866.16,    7.68], ["TopMetal2", 1732.32,    7.68],
                ["TopMetal2",  866.16, 2528.70], ["TopMetal2", 1732.32, 2528.70], ["TopMetal2", 2598.48, 2528.70]]
 sources.VSS = [["TopMetal2",  866.16,   15.68], ["TopMetal2", 1732.32,   15.68], ["TopMetal2", 2598.48,   15.68],
                ["TopMetal2",  866.16, 2520.70], ["TopMetal2", 1732.32, 2520.70], ["TopMetal2", 2598.48, 2520.70]]
+
+# ---------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-wide, so the byte-lane address bits select nothing"
