@@ -64,7 +64,10 @@ set sram_places {
   u_weights {middle R0}
   u_results {east   R0}
 }
-set sram_gap          20.16
+# Wires between the two halves of the strip pass over the SRAMs on
+# Metal5 or through the rows above them. With 20.16 um there, global
+# routing overflowed above the weights SRAM (320% at its north edge).
+set sram_gap          60.48
 set sram_halo         10.0
 
 # ---------------------------------------------------------------
