@@ -21,10 +21,12 @@ include tools/flow.mk
 # ---------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------
-# Each level reads its functional SDC; until that exists, a scratch
-# file with the clocks alone stands in.
+# The partition is laid out with its functional SDC, the top with
+# its layout SDC, which also times port B of the results SRAM on clk
+# as in mbist. Until those exist, a scratch file with the clocks alone
+# stands in.
 PART_SDC ?= $(if $(wildcard constraints/hpe_part/func.sdc),constraints/hpe_part/func.sdc,$(PHYS)/clocks_hpe_part.sdc)
-TOP_SDC  ?= $(if $(wildcard constraints/hpe_top/func.sdc),constraints/hpe_top/func.sdc,$(PHYS)/clocks_hpe_top.sdc)
+TOP_SDC  ?= $(if $(wildcard constraints/hpe_top/layout.sdc),constraints/hpe_top/layout.sdc,$(PHYS)/clocks_hpe_top.sdc)
 
 $(PHYS)/clocks_hpe_part.sdc:
 	mkdir -p $(@D)

@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------
 # hpe_top.sdc : block clocks, interfaces and crossings
 # ---------------------------------------------------------------
-# Sourced by func.sdc, mbist.sdc and shift.sdc with sdc_mode set.
+# Sourced by func.sdc, mbist.sdc, shift.sdc and layout.sdc with sdc_mode set.
 
 # ---------------------------------------------------------------
 # Clocks
@@ -53,6 +53,7 @@ if {$sdc_mode eq "shift"} {
 # The glitch-free multiplexer gives u_results port B apb_pclk in func and
 # clk in mbist. Its gate enables are held here so that only one clock
 # reaches the macro in each mode; shift forces the apb_pclk side open.
+# Layout holds neither, so that both clocks reach the macro.
 
 set portb_gate_apb [get_pins -hierarchical {*u_portb_clock*u_gate0*u_cell/GATE}]
 set portb_gate_clk [get_pins -hierarchical {*u_portb_clock*u_gate1*u_cell/GATE}]
