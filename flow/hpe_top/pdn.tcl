@@ -30,7 +30,7 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch \
   -offset [expr {$top1_pitch / 2}] -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $top2_width -pitch $top2_pitch \
-  -offset [expr {$top2_pitch / 2}] -extend_to_core_ring
+  -offset $top2_offset -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -98,7 +98,13 @@ set strap5_sram_pitch 30.24
 set top1_width        4.0
 set top1_pitch        75.6
 set top2_width        8.0
-set top2_pitch        120.0
+# The TopMetal2 straps fall at the same height in every partition, in
+# either orientation, so that the partition's own TopMetal2 fill can
+# leave lanes for them. Ten pitches span a partition and a channel,
+# and the straps stand symmetric about the partition's mid-height.
+set top2_pitch        [expr {($part_height + $channel_y) / 10.0}]
+set top2_part_offset  [expr {fmod($part_height, $top2_pitch) / 2.0}]
+set top2_offset       [expr {round(fmod($strip_height + $top2_part_offset, $top2_pitch) / 0.005) * 0.005}]
 set tap_fractions     {0.25 0.5 0.75}
 set tap_length        20.0
 
