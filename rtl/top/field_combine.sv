@@ -271,7 +271,7 @@ module field_combine (
 
   logic [4:0]  peak_u    [2];
   logic [4:0]  peak_v    [2];
-  logic        peak_dark [2];
+  logic [1:0]  peak_dark;  // packed, so that peak_dark[k] is lane k in every tool
   logic [4:0]  carrier_u [2];
   logic [4:0]  carrier_v [2];
   logic [31:0] peak_m    [2];

@@ -58,7 +58,9 @@ module phase_cordic (
   logic signed [23:0] x_stage    [STAGES+1];
   logic signed [23:0] y_stage    [STAGES+1];
   logic        [15:0] z_stage    [STAGES+1];
-  logic               zero_stage [STAGES+1];
+
+  // Packed, so that the netlist's zero_stage[i] is stage i in every tool
+  logic        [STAGES:0] zero_stage;
 
   logic signed [23:0] x_in;
   logic signed [23:0] y_in;
