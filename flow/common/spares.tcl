@@ -33,6 +33,14 @@ proc spare_grid_points {row_pitch group_pitch reach halo} {
                         [expr {[ord::dbu_to_microns [$box yMax]] + $halo}]]
   }
 
+  # Hard placement blockages hold no cells, so they count as macros.
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { continue }
+    set box [$blockage getBBox]
+    lappend boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  }
+
   set points {}
   set row 0
   for {set y [expr {$lly + $row_pitch / 2.0}]} {$y < $ury} {set y [expr {$y + $row_pitch}]} {
@@ -69,20 +77,77 @@ proc spare_grid_points {row_pitch group_pitch reach halo} {
   return $points
 }
 
+# A flip-flop that global placement left farther than $limit from
+# every point, as in the side margins or at the core edge beside a
+# macro, gets a point of its own at its place.
+proc spare_gap_points {points limit} {
+  set block [ord::get_db_block]
+  set limit_squared [expr {$limit * $limit}]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} { continue }
+    lassign [$inst getLocation] x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set near 0
+    foreach point [concat $points $added] {
+      lassign $point px py
+      if {($px - $x) * ($px - $x) + ($py - $y) * ($py - $y) <= $limit_squared} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} { lappend added [list $x $y] }
+  }
+  return $added
+}
+
+proc insert_spare_groups {clock_port row_pitch group_pitch reach halo} {
+  set points [spare_grid_points $row_pitch $group_pitch $reach $halo]
+  set gaps [spare_gap_points $points $::spare_gap_limit]
+  puts "spares: [llength $points] grid points, [llength $gaps] added beside far flip-flops"
+  return [place_spare_groups $clock_port [concat $points $gaps] 0]
+}
+
+# After legalization, a flip-flop still beyond the limit from every
+# group's centre gets one more group beside it.
+proc insert_gap_groups {clock_port} {
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} { continue }
+    lassign [$inst getLocation] x y
+    dict lappend members $group [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  set centres {}
+  dict for {group places} $members {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach place $places {
+      set sum_x [expr {$sum_x + [lindex $place 0]}]
+      set sum_y [expr {$sum_y + [lindex $place 1]}]
+    }
+    lappend centres [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+  }
+  set gaps [spare_gap_points $centres $::spare_gap_limit]
+  puts "spares: [llength $gaps] groups added after legalization"
+  set first [expr {[lindex [lsort -integer [dict keys $members]] end] + 1}]
+  return [place_spare_groups $clock_port $gaps $first]
+}
+
 # Each group holds a scan flip-flop, two gates and a tie cell, with
 # every input on the tie. The flip-flop is clocked by the level's
 # clock so that the tree reaches it. The gates and the tie are kept
 # from repair by dont_touch; the flip-flop is not, since a dont_touch
 # sink stops the tree builder.
-proc insert_spare_groups {clock_port row_pitch group_pitch reach halo} {
+proc place_spare_groups {clock_port points first} {
   global spare_cells
   set db [ord::get_db]
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set clock_net [[$block findBTerm $clock_port] getNet]
-  set group 0
-  foreach point [spare_grid_points $row_pitch $group_pitch $reach $halo] {
+  set group $first
+  foreach point $points {
     lassign $point x y
     set width 0
     dict for {role master} $spare_cells { incr width [[$db findMaster $master] getWidth] }
@@ -111,8 +176,20 @@ proc insert_spare_groups {clock_port row_pitch group_pitch reach halo} {
     $low setDoNotTouch 1
     incr group
   }
-  puts "spares: $group groups of [dict size $spare_cells] cells"
-  return $group
+  puts "spares: [expr {$group - $first}] groups of [dict size $spare_cells] cells"
+  return [expr {$group - $first}]
+}
+
+# Once legalized, the groups are held where they stand, since later
+# legalization moved them up to 40 um from the flip-flops they serve.
+proc hold_spare_groups {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} { continue }
+    $inst setPlacementStatus FIRM
+    incr count
+  }
+  puts "spares: $count instances held in place"
 }
 
 # One sg13g2_antennanp beside each input pin, since the block's

@@ -82,11 +82,17 @@ set scan_out_port     scan_out
 # ---------------------------------------------------------------
 # Spares
 # ---------------------------------------------------------------
-# Staggered grid: any point lies within 80 um of a group.
+# Staggered grid: any point lies within 67 um of a group. The plan's
+# 120 x 138 um grid gave 96 groups, 1.38% of the 27,900 placed cells
+# (the plan counted 18,000); this one gives about 2%.
 set clock_port        clk
-set spare_row_pitch   120.0
-set spare_group_pitch 138.0
+set spare_row_pitch   100.0
+set spare_group_pitch 115.0
 set spare_reach       80.0
+# Flip-flops still farther from a grid point than this after global
+# placement get a group beside them; the margin to 80 um allows for
+# legalization and repair.
+set spare_gap_limit   72.0
 
 # ---------------------------------------------------------------
 # Clock tree and repair

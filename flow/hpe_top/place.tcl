@@ -74,7 +74,10 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 optimize_mirroring
+insert_gap_groups $clock_port
+detailed_placement
 check_placement
+hold_spare_groups
 
 estimate_parasitics -placement
 report_placed_timing 3_place
