@@ -67,6 +67,21 @@ foreach inst [$block getInsts] {
 # Rows stay in the channels between partitions, which carry the
 # pixel broadcast. The SRAMs get a wider keep-out by blockages.
 cut_rows -halo_width_x $part_halo -halo_width_y $part_halo
+
+# The channels between the partitions carry wires only. Registers and
+# repair buffers placed there drew the partitions' wires along them
+# instead of down the side margins, and global routing overflowed in
+# the middle channel (205% to 216%, 32 tracks a gcell against 35 wires).
+set channel_x1 [ord::microns_to_dbu [expr {$core_llx + $side_margin}]]
+set channel_x2 [ord::microns_to_dbu [expr {$core_urx - $side_margin}]]
+set channel_y1 [ord::microns_to_dbu [expr {$strip_top + $part_height}]]
+set channel_y2 [ord::microns_to_dbu [expr {$strip_top + $part_height + $channel_y}]]
+odb::dbBlockage_create $block $channel_x1 $channel_y1 $channel_x2 $channel_y2
+set column_x1 [ord::microns_to_dbu [expr {$core_llx + $side_margin + $part_width}]]
+set column_x2 [ord::microns_to_dbu [expr {$core_llx + $side_margin + $part_width + $channel_x}]]
+odb::dbBlockage_create $block $column_x1 [ord::microns_to_dbu $strip_top] $column_x2 \
+  [ord::microns_to_dbu $core_ury]
+
 foreach inst $srams {
   set box [$inst getBBox]
   set halo [ord::microns_to_dbu $sram_halo]

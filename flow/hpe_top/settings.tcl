@@ -124,14 +124,17 @@ set scan_exclude      {u_tap.*}
 # ---------------------------------------------------------------
 # Spares
 # ---------------------------------------------------------------
-# The same staggered grid as in the partitions. A point on a partition
-# moves out into the nearest channel or margin when that lies within
-# 40 um, since the top's registers lie there and in the strip; at
-# 80 um the top held 227 groups, 3.5% of its cells.
+# The same staggered grid as in the partitions, without the points
+# that fall on a partition. The registers in the margins and channels
+# get groups of their own from the far flip-flop pass, about 80.
 set clock_port        clk
 set spare_row_pitch   120.0
 set spare_group_pitch 138.0
-set spare_reach       40.0
+set spare_reach       0.0
+# Flip-flops still farther from a grid point than this after global
+# placement get a group beside them; the margin to 80 um allows for
+# legalization and repair.
+set spare_gap_limit   72.0
 
 # ---------------------------------------------------------------
 # Clock tree and repair
