@@ -375,18 +375,20 @@ def check_layers(report, level, settings):
 
 
 def follow_chain(net, loads, buffers, pins_of, out_nets):
-    # Repair may have put buffers between a scan output and the next
-    # scan input, so the walk passes through them.
-    frontier = [net]
+    # Repair may have put buffers or inverter pairs between a scan
+    # output and the next scan input, so the walk passes through them
+    # and takes only loads behind an even number of inverters.
+    frontier = [(net, 0)]
     for depth in range(8):
-        found = [(n, load) for n in frontier for load in loads.get(n, [])]
-        ends = [n for n in frontier if n in out_nets]
+        found = [(n, load) for n, odd in frontier if not odd for load in loads.get(n, [])]
+        ends = [n for n, odd in frontier if not odd and n in out_nets]
         if found or ends:
             if ends and not found:
                 return [], ends[0]
             return [load for n, load in found], found[0][0]
-        frontier = [pins_of.get((b, "X")) for n in frontier for b in buffers.get(n, [])]
-        frontier = [n for n in frontier if n]
+        frontier = [(pins_of.get((b, "Y" if inverting else "X")), odd ^ inverting)
+                    for n, odd in frontier for b, inverting in buffers.get(n, [])]
+        frontier = [(n, odd) for n, odd in frontier if n]
     return [], net
 
 
@@ -400,8 +402,9 @@ def check_scan(report, level, settings, design):
     buffers = {}
     for net, pins in design["nets"].items():
         loads[net] = [(i, p) for i, p in pins if p == "SCD"]
-        buffers[net] = [i for i, p in pins if p == "A" and i in components
-                        and re.match(r"sg13g2_(buf|dlygate)", components[i]["master"])]
+        buffers[net] = [(i, components[i]["master"].startswith("sg13g2_inv")) for i, p in pins
+                        if p == "A" and i in components
+                        and re.match(r"sg13g2_(buf|dlygate|inv)", components[i]["master"])]
 
     excluded = [p for p in settings.get("scan_exclude", "").split()]
     plain = [n for n, c in components.items() if re.match(r"sg13g2_df", c["master"])
