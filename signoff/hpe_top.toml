@@ -88,6 +88,96 @@ from   = ["rst_n", "apb_presetn", "jtag_trst_n"]
 modes  = ["shift"]
 reason = "test mode bypasses the reset synchronizers so that scan controls every reset"
 
+[[crossing]]
+scheme = "reset"
+from   = ["u_clk_reset.stage2", "u_apb_reset.stage2"]
+reason = "each side's released reset is seen by the other side through a reset synchronizer"
+
+# Register bus
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_apb.acknowledge", "u_apb.request_clk_seen"]
+reason = "the four-phase request, its acknowledge and the clk side's busy flag are levels, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.held_write", "u_apb.held_address", "u_apb.held_write_data"]
+to     = ["u_regs.*"]
+reason = "the write flag, address and write data are held from the request until the acknowledge returns, and the clk side reads them only between its synchronized request and its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.reg_read_data"]
+to     = ["u_apb.apb_prdata"]
+reason = "the register file holds its read data from the acknowledge until the next request, and the APB side loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_store.taken_gray", "u_store.completed_gray"]
+reason = "the taken and completed slot counts cross as 3-bit Gray codes, one synchronizer a bit"
+
+# Results port B hand-over
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_bist.portb_select", "u_portb_clock.u_sync1.stage2"]
+to       = ["u_portb_clock.u_sync0.stage1"]
+gated_by = ["u_bist.portb_select"]
+reason   = "the clock multiplexer opens its apb_pclk side only when the select is low and the clk side's enable has fallen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist.portb_block", "u_bist.portb_select", "u_apb.portb_blocked", "u_apb.portb_select_seen"]
+reason = "block and select are levels from the BIST sequencer, and the APB side returns each through a synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_bist.results_pass_b", "u_mbist_results.*"]
+to     = ["u_results.u_sram.B_BIST_*"]
+modes  = ["func"]
+reason = "port B takes its BIST pins only in the March's second pass, after the multiplexer has switched it to clk, which mode mbist times"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_results.u_sram.B_DOUT"]
+to     = ["u_capture_results_b.captured"]
+modes  = ["func"]
+reason = "the BIST capture of port B is clocked only while the March runs, with port B on clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_apb.results_enable_b", "u_apb.results_address_b", "u_results.u_sram.B_DOUT"]
+modes  = ["mbist"]
+reason = "APB reads of port B are refused from the block on, and the APB side reports the block only when no read is in flight"
+
+# BIST control and status
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.bist_request", "u_bist.u_tap_sync.stage2"]
+reason = "the TAP holds its start request until the clk side's synchronized copy returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist.status_done", "u_bist.status_busy"]
+reason = "done and busy are levels held by the BIST sequencer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bist.status_fail"]
+to     = ["u_tap.fail_tck"]
+reason = "the fail bits are held from done until the next start, and the TAP copies them on the synchronized rising edge of done"
+
+# Scan outputs
+
+[[crossing]]
+scheme = "other"
+from   = ["u_apb.held_write_data", "u_tap_reset.stage2"]
+to     = ["scan_out"]
+modes  = ["func", "mbist"]
+reason = "these flip-flops end the apb_pclk and jtag_tck chains, whose outputs carry data only in shift"
+
 # ---------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------
