@@ -15,3 +15,8 @@ part_route_decap_fill,hpe_part,route,1.100,0.000,0.080,0,0,536159
 top_groute_channels_20um,hpe_top,global route,0.502,0.000,0.100,failed,,
 top_groute_margins_120um,hpe_top,global route,0.330,0.000,0.095,failed,,
 part_signoff_second,hpe_part,signoff,1.404,0.000,0.092,0,9,536159
+top_groute_sram_gap_20um,hpe_top,global route,,,,failed,,
+top_route_sram_gap_60um,hpe_top,route,0.783,0.000,0.092,0,0,454373
+part_route_spares_100x115,hpe_part,route,0.986,0.000,0.078,0,0,540493
+top_groute_channel_rebuilt_views,hpe_top,global route,,,,failed,,
+top_route_channels_blocked,hpe_top,route,0.687,0.000,0.090,0,0,456496
