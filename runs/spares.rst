@@ -32,8 +32,10 @@ margins by the second rule.
 Level                    Share before    Share after     Farthest before Farthest after
 =======================  ==============  ==============  ==============  ==============
 partition                1.38%           1.99%           96.4 um         76.4 um
-top                      2.51%           3.19%           88.8 um         76.2 um
+top                      2.51%           2.99%           88.8 um         72.4 um
 =======================  ==============  ==============  ==============  ==============
 
-The top's share is above the check's band of 1.5 to 3.0%, because its
-flip-flops in the side margins need groups of their own; it stays open.
+The top's share is near the check's upper bound of 3.0%, because its
+flip-flops in the side margins need groups of their own. An earlier
+placement of the same settings, with the TAP's reset synchronizer still
+in a chain, read 3.19% and failed the bound.

@@ -173,10 +173,10 @@ reason = "the fail bits are held from done until the next start, and the TAP cop
 
 [[crossing]]
 scheme = "other"
-from   = ["u_apb.held_write_data", "u_tap_reset.stage2"]
+from   = ["u_apb.held_write_data"]
 to     = ["scan_out"]
 modes  = ["func", "mbist"]
-reason = "these flip-flops end the apb_pclk and jtag_tck chains, whose outputs carry data only in shift"
+reason = "this flip-flop ends the apb_pclk chain, whose output carries data only in shift"
 
 # ---------------------------------------------------------------
 # Scan

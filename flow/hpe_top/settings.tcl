@@ -118,8 +118,8 @@ set scan_chain_limit  250
 set scan_enable_port  scan_en
 set scan_in_port      scan_in
 set scan_out_port     scan_out
-# The TAP's flip-flops stay out of the chains.
-set scan_exclude      {u_tap.*}
+# The TAP's flip-flops and its reset synchronizer stay out of the chains.
+set scan_exclude      {u_tap.* u_tap_reset.*}
 
 # ---------------------------------------------------------------
 # Spares
