@@ -10,9 +10,10 @@ include tools/equiv.mk
 CI_OUT    ?= build/ci
 CI_JOBS   ?= 4
 # Mutants are drawn at the top only: its draw spans the partition's
-# modules too, and a second draw would double the step's time.
-CI_CHECKS_PART ?= lock,design,bench
-CI_CHECKS_TOP  ?= lock,design,bench,mutants
+# modules too, and a second draw would double the step's time. Coverage
+# joins both levels from RTL freeze on.
+CI_CHECKS_PART ?= lock,design,bench,coverage
+CI_CHECKS_TOP  ?= lock,design,bench,coverage,mutants
 CI_MAKE    = $(MAKE) --no-print-directory -f Makefile -f ci.mk \
              SYNTH_THREADS=$(CI_JOBS) LAYOUT_THREADS=$(CI_JOBS)
 
