@@ -46,6 +46,11 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
 # ---------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------
+# On the routed netlists the port budgets count from the tree's mean
+# arrival, as in sign-off; the SDC's helper needs the flag to do so.
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLAT_SDC)
 if {$::env(FLAT_TOP_SPEF) ne ""} {
   set_propagated_clock [all_clocks]
