@@ -185,18 +185,20 @@ $(TOP)/3_place_mbist_slack.rpt: $(TOP)/3_place.odb constraints/hpe_top/mbist.sdc
 # reads the partition's report, so the partition goes first.
 SIGNOFF_CPUS ?= 0-7
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs' figures.
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-part signoff-top
 signoff-part: $(PART)/6_final.gds $(PART)/hpe_part.lef $(PART)/hpe_part_slow.lib \
               $(PART)/hpe_part_typ.lib $(PART)/hpe_part_fast.lib
 	mkdir -p build/signoff
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/hpe_part.toml --out build/signoff/hpe_part \
-	  -j $(SIGNOFF_JOBS) > build/signoff/hpe_part.log 2>&1; echo $$? > build/signoff/hpe_part.status
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/hpe_part.log 2>&1; echo $$? > build/signoff/hpe_part.status
 	tail -1 build/signoff/hpe_part.log
 
 signoff-top: $(TOP)/6_final.gds signoff-part
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/hpe_top.toml --out build/signoff/hpe_top \
-	  -j $(SIGNOFF_JOBS) > build/signoff/hpe_top.log 2>&1; echo $$? > build/signoff/hpe_top.status
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/hpe_top.log 2>&1; echo $$? > build/signoff/hpe_top.status
 	tail -1 build/signoff/hpe_top.log
 
 # The project's own checks, where the checks' make include is present
