@@ -49,8 +49,11 @@ define stream_gds
 endef
 
 # $(1) GDS in, $(2) GDS out, $(3) layers to fill, $(4) layers that
-# are filled over macros too, $(5) macro cells
+# are filled over macros too, $(5) macro cells, $(6) cells kept clear
+# on every layer, $(7) lanes kept clear (layer, pitch, first centre
+# and half width in um)
 define fill_gds
 	klayout -zz -r flow/common/fill_gds.py -rd gds_in=$(1) -rd gds_out=$(2) \
-	  -rd layers='$(3)' -rd over_macros='$(4)' -rd macros='$(5)' > $(2:.gds=_fill.log) 2>&1
+	  -rd layers='$(3)' -rd over_macros='$(4)' -rd macros='$(5)' \
+	  -rd blocks='$(6)' -rd keep_lanes='$(7)' > $(2:.gds=_fill.log) 2>&1
 endef
