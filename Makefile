@@ -60,7 +60,7 @@ TOP_LEFS  := $(TECH_LEF) $(CELL_LEF) $(KIT_LIBS)/sg13g2_sram/lef/$(SRAM_1P).lef 
              $(KIT_LIBS)/sg13g2_sram/lef/$(SRAM_2P).lef $(PART)/hpe_part.lef
 
 # Layers that the density fill covers
-PART_FILL_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+FILL_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 
 # Drawn layout of the cells and macros for the GDS
 CELL_GDS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
@@ -111,11 +111,16 @@ $(PART)/6_final.def $(PART)/6_final.v: $(PART)/6_final.odb
 $(PART)/6_stream.gds: $(PART)/6_final.def flow/common/stream_gds.py
 	$(call stream_gds,$<,$@,$(PART_GDS),$(PART_LEFS))
 
-# The partition leaves TopMetal2 to the top's supply straps. The banks
-# draw nothing above Metal4, so Metal5 and TopMetal1 are filled over
-# them too, which Metal5's density needs.
+# The banks draw nothing above Metal4, so Metal5 and the top metals
+# are filled over them too, which Metal5's density needs. The top's
+# TopMetal2 supply straps, 8 um wide, cross the partition on lanes
+# that are symmetric about its mid-height, so every orientation sees
+# them at the same place. Fill keeps out of each lane's 3 um space
+# and 1 um more.
+PART_STRAP_LANES := TopMetal2 54.205 39.465 8.0
+
 $(PART)/6_final.gds: $(PART)/6_stream.gds flow/common/fill_gds.py
-	$(call fill_gds,$<,$@,$(PART_FILL_LAYERS),Metal5 TopMetal1,$(SRAM_1P))
+	$(call fill_gds,$<,$@,$(FILL_LAYERS),Metal5 TopMetal1 TopMetal2,$(SRAM_1P),,$(PART_STRAP_LANES))
 
 $(PART)/3_place_mbist_slack.rpt: $(PART)/3_place.odb constraints/hpe_part/mbist.sdc flow/common/timing.tcl
 	$(call run_layout,hpe_part,flow/common/timing.tcl,$(PART)/3_place_mbist.log,\
@@ -169,9 +174,10 @@ $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
 $(TOP)/6_stream.gds: $(TOP)/6_final.def $(PART)/6_final.gds flow/common/stream_gds.py
 	$(call stream_gds,$<,$@,$(TOP_GDS),$(TOP_LEFS))
 
-# TopMetal2 is filled over the partitions too, which leave it free.
+# The partitions carry their own fill on every layer, and the SRAMs
+# draw nothing above Metal4.
 $(TOP)/6_final.gds: $(TOP)/6_stream.gds flow/common/fill_gds.py
-	$(call fill_gds,$<,$@,$(PART_FILL_LAYERS) TopMetal2,TopMetal2,$(SRAM_1P) $(SRAM_2P) hpe_part)
+	$(call fill_gds,$<,$@,$(FILL_LAYERS),Metal5 TopMetal1 TopMetal2,$(SRAM_1P) $(SRAM_2P),hpe_part,)
 
 $(TOP)/3_place_mbist_slack.rpt: $(TOP)/3_place.odb constraints/hpe_top/mbist.sdc flow/common/timing.tcl
 	$(call run_layout,hpe_top,flow/common/timing.tcl,$(TOP)/3_place_mbist.log,\

@@ -1,9 +1,10 @@
 # ---------------------------------------------------------------
-# fill_gds.py : density fill squares in the top cell
+# fill_gds.py : density fill shapes in the top cell
 # ---------------------------------------------------------------
 # klayout -zz -r flow/common/fill_gds.py -rd gds_in=G -rd gds_out=F
-#   -rd layers="Metal1 ... TopMetal1" -rd over_macros="TopMetal2"
-#   -rd macros="RM_IHPSG13_1P_512x32_c2_bm_bist ..."
+#   -rd layers="Metal1 ... TopMetal2" -rd over_macros="Metal5 ..."
+#   -rd macros="RM_IHPSG13_1P_512x32_c2_bm_bist ..." -rd blocks="hpe_part"
+#   -rd keep_lanes="TopMetal2 54.205 39.465 8.0"
 
 import fnmatch
 import sys
@@ -24,24 +25,32 @@ LAYERS = {
 }
 FILL_DATATYPE = 22
 
-# Square, gap between squares, clearance to drawn shapes, and offset
-# of the grid, in um. Squares of the least size (2 um) fit between the
-# routes of Metal2 to Metal4, which larger ones left under 35%. Activ and GatPoly squares interleave so that
-# each keeps 1.1 um from the other, and both stay out of every cell,
-# which holds the wells and devices.
+# Shapes in the order they are laid (width, height, passes), then the
+# space between fill shapes, the clearance to drawn shapes and the
+# offset of the first grid, in um. Each pass after a size's first
+# lets the grid shift per free polygon, and each size fills what the
+# larger ones left, so squares of 1 um still reach between the routes.
+# Activ and GatPoly squares interleave so that each keeps 1.1 um from
+# the other, and both stay out of every cell, which holds the wells
+# and devices.
+METAL = [(5.0, 5.0, 2), (2.0, 2.0, 2), (1.0, 1.0, 3)]
+TOP_METAL = [(10.0, 10.0, 2), (5.0, 5.0, 2)]
 PATTERNS = {
-    "Activ":     (4.0, 6.0, 1.1, 0.0),
-    "GatPoly":   (2.0, 8.0, 1.1, 5.5),
-    "Metal1":    (2.0, 1.0, 1.0, 0.0),
-    "Metal2":    (2.0, 0.6, 0.45, 0.5),
-    "Metal3":    (2.0, 0.6, 0.45, 1.0),
-    "Metal4":    (2.0, 0.6, 0.45, 1.5),
-    "Metal5":    (3.5, 0.6, 0.5, 2.0),
-    "TopMetal1": (6.0, 3.0, 3.5, 0.0),
-    "TopMetal2": (6.0, 3.0, 3.5, 4.5),
+    "Activ":     ([(4.0, 4.0, 1)], 6.0,  1.1,  0.0),
+    "GatPoly":   ([(2.0, 2.0, 1)], 8.0,  1.1,  5.5),
+    "Metal1":    (METAL,           0.42, 0.42, 0.0),
+    "Metal2":    (METAL,           0.42, 0.42, 0.5),
+    "Metal3":    (METAL,           0.42, 0.42, 1.0),
+    "Metal4":    (METAL,           0.42, 0.42, 1.5),
+    "Metal5":    (METAL,           0.42, 0.42, 2.0),
+    "TopMetal1": (TOP_METAL,       3.0,  3.0,  0.0),
+    "TopMetal2": (TOP_METAL,       3.0,  3.0,  6.5),
 }
 FRONT_END = ("Activ", "GatPoly")
-EDGE_UM = 2.0
+
+# Fill keeps its clearance plus this margin from the cell's edge, so
+# the level above can draw up to the edge.
+EDGE_UM = 1.0
 
 layout = pya.Layout()
 layout.read(gds_in)
@@ -56,24 +65,47 @@ def um(value):
     return int(round(value / dbu))
 
 
-macro_patterns = macros.split()
-core = pya.Region(top.bbox()).sized(-um(EDGE_UM))
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
 
-# Keep-outs: macros for every layer, every cell for the front end
+
+macro_patterns = macros.split()
+block_patterns = blocks.split()
+
+# Keep-outs: macros but for over_macros, blocks on every layer, every
+# cell for the front end
 macro_boxes = pya.Region()
+block_boxes = pya.Region()
 cell_boxes = pya.Region()
 for instance in top.each_inst():
     box = instance.bbox()
     name = instance.cell.name
-    if any(fnmatch.fnmatchcase(name, pattern) for pattern in macro_patterns):
+    if matches(name, macro_patterns):
         macro_boxes.insert(box)
+    if matches(name, block_patterns):
+        block_boxes.insert(box)
     if not name.startswith("VIA"):
         cell_boxes.insert(box)
 macro_boxes.merge()
+block_boxes.merge()
 cell_boxes.merge()
 
+# Lanes kept clear: layer, pitch, first centre and half width in um.
+# The centres are in this cell's own coordinates.
+lanes = {}
+if keep_lanes.split():
+    lane_layer, pitch, first, half = keep_lanes.split()
+    pitch, first, half = float(pitch), float(first), float(half)
+    bbox = top.dbbox()
+    region = pya.Region()
+    centre = first
+    while centre - half < bbox.top:
+        region.insert(pya.Box(um(bbox.left), um(centre - half), um(bbox.right), um(centre + half)))
+        centre += pitch
+    lanes[lane_layer] = region
 
-def drawn(name):
+
+def drawn(name, skipped):
     number, datatypes = LAYERS[name]
     region = pya.Region()
     for datatype in datatypes:
@@ -81,43 +113,59 @@ def drawn(name):
         if index is None:
             continue
         shapes = top.begin_shapes_rec(index)
-        for pattern in macro_patterns:
+        for pattern in skipped:
             shapes.unselect_cells(pattern)
         region.insert(shapes)
     return region.merged()
 
 
-def fill(area, name, size, gap, offset):
-    """Squares on a grid, each wholly inside the area, flat in the top cell."""
+def fill(area, name, shapes, space, offset):
+    """Shapes on grids, each wholly inside the area, flat in the top cell."""
     number, _ = LAYERS[name]
     layer = layout.layer(number, FILL_DATATYPE)
-    square = pya.Box(0, 0, um(size), um(size))
-    pitch = um(size + gap)
+    margin = pya.Vector(um(space), um(space))
 
-    # The squares are laid as arrays in a scratch cell and copied flat
+    # The shapes are laid as arrays in a scratch cell and copied flat
     # into the top cell: flattening the arrays one by one in the top
     # cell took minutes a layer.
-    pattern = layout.create_cell(f"FILL_{name}")
-    pattern.shapes(layer).insert(square)
     scratch = layout.create_cell(f"SCRATCH_{name}")
-    scratch.fill_region(area, pattern.cell_index(), square, pya.Vector(pitch, 0), pya.Vector(0, pitch),
-                        pya.Point(um(offset), um(offset)), None, pya.Vector(0, 0), None,
-                        pya.Box(0, 0, pitch, pitch))
-    squares = pya.Region(scratch.begin_shapes_rec(layer))
-    top.shapes(layer).insert(squares)
-    count, area = squares.count(), squares.area() * dbu * dbu
-    scratch.prune_cell()
+    patterns = []
+    for width, height, passes in shapes:
+        box = pya.Box(0, 0, um(width), um(height))
+        pattern = layout.create_cell(f"FILL_{name}_{len(patterns)}")
+        pattern.shapes(layer).insert(box)
+        patterns.append(pattern.cell_index())
+        row = pya.Vector(um(width + space), 0)
+        column = pya.Vector(0, um(height + space))
+        origin = pya.Point(um(offset), um(offset))
+        for _ in range(passes):
+            scratch.fill_region(area, pattern.cell_index(), box, row, column, origin, area, margin, None)
+            origin = None
+
+    # Shifted grids still lay about one shape in a thousand closer
+    # than the space to another, so one of each such pair is dropped.
+    filled = pya.Region(scratch.begin_shapes_rec(layer))
+    filled = filled.not_interacting(filled.space_check(um(space)).first_edges())
+    top.shapes(layer).insert(filled)
+    count, area = filled.count(), filled.area() * dbu * dbu
+    layout.delete_cells([scratch.cell_index()] + patterns)
     return count, area
 
 
 for name in layers.split():
-    size, gap, clearance, offset = PATTERNS[name]
-    free = core - drawn(name).sized(um(clearance))
-    if name not in over_macros.split():
+    shapes, space, clearance, offset = PATTERNS[name]
+    over_macros_here = name in over_macros.split()
+    skipped = block_patterns + ([] if over_macros_here else macro_patterns)
+    free = pya.Region(top.bbox()).sized(-um(clearance + EDGE_UM))
+    free -= drawn(name, skipped).sized(um(clearance))
+    free -= block_boxes.sized(um(clearance))
+    if not over_macros_here:
         free -= macro_boxes.sized(um(clearance))
     if name in FRONT_END:
         free -= cell_boxes.sized(um(clearance))
-    count, area = fill(free, name, size, gap, offset)
-    print(f"fill: {name:<10} {count:8d} squares, {area:12.0f} um2")
+    if name in lanes:
+        free -= lanes[name]
+    count, area = fill(free, name, shapes, space, offset)
+    print(f"fill: {name:<10} {count:8d} shapes, {area:12.0f} um2")
 
 layout.write(gds_out)
