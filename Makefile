@@ -148,7 +148,9 @@ cts-top:       $(TOP)/4_cts.odb
 route-top:     $(TOP)/6_final.odb
 gds-top:       $(TOP)/6_final.gds
 
-$(TOP)/synth.v: $(RTL_FILE_LIST) $(RTL_SOURCES) $(TOP_SDC) tools/synth.tcl $(PART)/hpe_part_slow.lib $(PART)/hpe_part.lef
+# The top's later stages load the partition's fast view too.
+$(TOP)/synth.v: $(RTL_FILE_LIST) $(RTL_SOURCES) $(TOP_SDC) tools/synth.tcl $(PART)/hpe_part_slow.lib \
+                $(PART)/hpe_part_fast.lib $(PART)/hpe_part.lef
 	$(call run_synthesis,hpe_top,$(TOP),$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS),hpe_part)
 
 $(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP_COMMON) flow/common/tracks.tcl flow/hpe_top/floorplan.tcl
