@@ -30,21 +30,22 @@ FILL_DATATYPE = 22
 # offset of the first grid, in um. Each pass after a size's first
 # lets the grid shift per free polygon, and each size fills what the
 # larger ones left, so squares of 1 um still reach between the routes.
-# Activ and GatPoly squares interleave so that each keeps 1.1 um from
+# Activ and GatPoly squares interleave so that each keeps 1.2 um from
 # the other, and both stay out of every cell, which holds the wells
-# and devices.
+# and devices. Top metal fill keeps 5 um from drawn wires, the space
+# that wide lines with a long parallel run need (TM1.bR, TM2.bR).
 METAL = [(5.0, 5.0, 2), (2.0, 2.0, 2), (1.0, 1.0, 3)]
 TOP_METAL = [(10.0, 10.0, 2), (5.0, 5.0, 2)]
 PATTERNS = {
-    "Activ":     ([(4.0, 4.0, 1)], 6.0,  1.1,  0.0),
-    "GatPoly":   ([(2.0, 2.0, 1)], 8.0,  1.1,  5.5),
+    "Activ":     ([(5.0, 5.0, 1)], 4.4,  1.1,  0.0),
+    "GatPoly":   ([(2.0, 2.0, 1)], 7.4,  1.1,  6.2),
     "Metal1":    (METAL,           0.42, 0.42, 0.0),
     "Metal2":    (METAL,           0.42, 0.42, 0.5),
     "Metal3":    (METAL,           0.42, 0.42, 1.0),
     "Metal4":    (METAL,           0.42, 0.42, 1.5),
     "Metal5":    (METAL,           0.42, 0.42, 2.0),
-    "TopMetal1": (TOP_METAL,       3.0,  3.0,  0.0),
-    "TopMetal2": (TOP_METAL,       3.0,  3.0,  6.5),
+    "TopMetal1": (TOP_METAL,       3.0,  5.0,  0.0),
+    "TopMetal2": (TOP_METAL,       3.0,  5.0,  6.5),
 }
 FRONT_END = ("Activ", "GatPoly")
 
