@@ -13,8 +13,8 @@ measures the piston and tilt of every sub-aperture of a 4x4 tiled fiber-laser
 array from one off-axis interferogram per frame and hands the results to the
 control loop over AXI4-Stream and APB. It is built in IHP SG13G2 at 118 MHz
 with 18 SRAM macros and sustains one frame per 9,216 cycles (12.8 kHz). The
-plan counted about 85,000 placed cells, and the first placement has about
-129,000 (section 9.1).
+final databases hold 139,956 placed cells, 28,129 in each partition and
+27,440 in the top's own logic (section 9.1).
 
 A camera frame is 128x128 pixels of 12 bits, delivered as two pixels per
 ``clk`` cycle. The top cuts it into sixteen 32x32 windows. Window column ``c``
@@ -776,72 +776,125 @@ finish while ``apb_pclk`` is stopped.
 7.1 Partition
 -------------
 
-Utilization is counted on the final placed database as standard cells
-without fill, decap and taps, plus macros, over the core area, and must be
-52%. The plan estimated a partition at 18,000 cells and 430,000 um2 with scan
-flip-flops, which with the four banks of 416.64 x 191.34 um (318,880 um2
-together) and about 30,000 um2 for the clock, scan-enable and reset trees
-(fanout 8 at most), repair buffers and spares gave a core of about
-1,500 x 1,000 um (3:2, landscape).
+Utilization is counted on the final database as standard cells without
+fill, decap and taps, plus macros, over the core area. The partition is
+a 3:2 rectangle at 52%. The plan's estimate of 18,000 cells
+(430,000 um2) gave a core of about 1,500 x 1,000 um, and the measured
+areas below replace it.
 
-The core is sized from synthesis instead. Its 417,905 um2 of cells,
-14.5 um2 more for each of the 4,861 scan twins, the 30,000 um2 of trees,
-repair and spares (an estimate) and the banks give
-(417,905 + 70,500 + 30,000 + 318,880) / 0.52 = 1.61 mm2. At 3:2 in whole
-sites and rows the core is 1,554.24 x 1,039.50 um, and with the pin margins
-the partition is 1,573.44 x 1,054.62 um. The first placement reaches 50.9%.
+The final database of the partition, which the whole sign-off run of
+``hpe_part`` from ``make signoff`` at commit a093e9c read, holds 540,493 um2 of standard cells
+(28,129 cells) and four banks of 416.64 x 191.34 um (318,880 um2). The
+core that 52% gives in whole sites (0.48 um) and rows (3.78 um) is
+derived below.
+
+=====================================  ==================================================
+Dimension                              Derivation
+=====================================  ==================================================
+core area                              (540,493 + 318,880) / 0.52 = 1,652,640 um2
+core width at 3:2                      sqrt(1.5 x 1,652,640) = 1,574.47 um,
+                                       3,280 sites = 1,574.40 um
+core height                            1,652,640 / 1,574.40 = 1,049.69 um,
+                                       278 rows = 1,050.84 um
+outline                                pin margins of 9.60 um and 7.56 um on each side,
+                                       1,593.60 x 1,065.96 um
+=====================================  ==================================================
+
+The built core is 1,554.24 x 1,039.50 um (3,238 sites by 275 rows,
+1,615,632 um2), and with the pin margins the partition is
+1,573.44 x 1,054.62 um. It is sized in the same way from the synthesized
+netlist, whose 417,905 um2 of cells, 14.5 um2 for each of the 4,861 scan
+twins and an estimated 30,000 um2 for trees, repair and spares fall
+22,100 um2 short of the final database. The built core is therefore
+2.3% smaller than the derived one and measures 53.2% utilization, 1.2
+points over the target.
 
 The banks sit at the four corners, flush with the core edges. Pair A
-(``u_bank0``, ``u_bank1``) is the north pair with its pins facing south, and
-pair B is mirrored to face north. This leaves a cross-shaped logic area
-with the transform and the select stage at its centre, equidistant from the
-four banks, 721 um wide between the banks along each edge and 657 um high
-between the north and south banks. Each bank's output registers are placed
-along its pin edge. The partition's pins are on its west edge, in the band
-between the banks.
+(``u_bank0``, ``u_bank1``) is the north pair with its pins facing south,
+and pair B is mirrored to face north. This leaves a cross-shaped logic
+area with the transform and the select stage at its centre, equidistant
+from the four banks, 721 um wide between the banks along each edge and
+657 um high between the north and south banks. Each bank's output
+registers are placed along its pin edge. The partition's pins are on its
+west edge, in the band between the banks.
 
 7.2 Top
 -------
 
 The top places the partitions in a 2 x 2 array: ``u_part0`` (R0) and
-``u_part1`` (MY) in the south row, ``u_part2`` (MX) and ``u_part3`` (R180)
-in the north row, so that every partition's pin edge faces a side margin.
-The channels are 20.16 um between the columns and 22.68 um between the rows
-(whole sites and rows, against a limit of 30 um). The west and east margins
-are 80.16 um wide and carry the partitions' signals, about 200 wires beside
-``u_part0`` on about 290 tracks. A strip along the south edge holds the
-top's logic and both SRAMs: field combine and weights in the middle,
-results SRAM, streamer and APB at the east end, TAP, BIST, reset and test
-control near the south-edge test pins. The camera pins sit on the west edge
-at the height of the central channel, their capture registers in the west
-margin within 45 um of them (first placement), and the broadcast runs along
-that channel. AXI4-Stream and APB pins are on the east edge and test pins
-on the south edge.
+``u_part1`` (MY) in the south row, ``u_part2`` (MX) and ``u_part3``
+(R180) in the north row, so that every partition's pin edge faces a side
+margin. The channels are 29.76 um between the columns (62 sites) and
+29.48 um between the rows, against the limit of 30 um. Both channels are
+hard placement blockages and carry wires only, because logic placed in
+them draws the partitions' wires along the middle channel, whose global
+route then overflows.
 
-The plan sized the strip at about 310 um for 290,000 um2 of logic and
-176,000 um2 of SRAMs at about half its area, for a die of about
-3,280 x 2,450 um. The top's logic came out larger. Its first synthesis holds
-365,168 um2 of cells and 3,437 scan flip-flops, and placement adds about
-35,000 um2 (an estimate), so with the SRAMs (175,987 um2) at 52% the strip
-needs 1.20 mm2, or 96 rows (362.88 um) across the core. The die follows
-below. The outline is fixed at RTL freeze from the measured areas.
+The west and east margins are 120 um wide. Each carries the wires of
+both partitions of its column past each other, about 280 wires. The
+register stages of the window router stand in both margins and in the
+strip, beside the pin edges of the partitions that they drive. A strip
+of 94 rows along the south edge holds the rest of the top's logic and
+both SRAMs. Field combine and the weights SRAM are in the middle, and the
+results SRAM, streamer and APB at the east end. TAP, BIST, reset and
+test control are near the south-edge test pins. Both SRAMs face south
+and stand 60.48 um below the partitions, so that the wires between the
+two halves of the strip have room above the weights SRAM.
+
+The camera pins sit on the west edge at the height of the middle
+channel, and their capture registers are held in a region of the west
+margin 40.32 um deep beside them. AXI4-Stream and APB pins are on the
+east edge of the strip, and test, JTAG, clock and reset pins on the
+south edge.
+
+The block outline at 52% follows from the partition outline of section
+7.1 and the top's final database, which the whole sign-off run of
+``hpe_top`` from ``make signoff`` at commit a093e9c read. That database holds 466,480 um2 of
+standard cells (27,440 cells) besides the two SRAMs (175,987 um2). The
+margins of 120 um are set by routing, not by area.
 
 =====================================  ==================================================
 Dimension                              Derivation
 =====================================  ==================================================
-core width                             80.16 + 1,573.44 + 20.16 + 1,573.44 + 80.16
-                                       = 3,327.36 um
-core height                            362.88 + 1,054.62 + 22.68 + 1,054.62 = 2,494.80 um
+core width                             120 + 1,593.60 + 29.76 + 1,593.60 + 120
+                                       = 3,456.96 um
+strip                                  (466,480 + 175,987) / 0.52 = 1,235,513 um2,
+                                       over 3,456.96 um 357.40 um, 95 rows = 359.10 um
+core height                            359.10 + 1,065.96 + 29.48 + 1,065.96
+                                       = 2,520.50 um
 die                                    ring margins of 24 um and 22.68 um on each side,
-                                       3,375.36 x 2,540.16 um
-aspect                                 1.33 (4:3)
+                                       3,504.96 x 2,565.86 um
+aspect                                 1.37 (4:3 is 1.33)
 =====================================  ==================================================
+
+The built outline is compared with the derivation below. Its partitions
+and strip are sized from the synthesized netlists (the top's strip from
+365,168 um2 of cells, 3,437 scan twins, an estimated 35,000 um2 of
+placement growth and the SRAMs at 52%).
+
+=====================================  ======================  ======================
+Dimension                              Derived at 52%          Built
+=====================================  ======================  ======================
+partition outline (um)                 1,593.60 x 1,065.96     1,573.44 x 1,054.62
+partition utilization                  52.0%                   53.2%
+strip                                  95 rows, 359.10 um      94 rows, 355.32 um
+top core (um)                          3,456.96 x 2,520.50     3,416.64 x 2,494.04
+die (um)                               3,504.96 x 2,565.86     3,464.64 x 2,539.40
+aspect                                 1.37                    1.36
+=====================================  ======================  ======================
+
+The built die is 40.32 um narrower and 26.46 um lower than the
+derivation, 2.3% over 4:3 in aspect. Its strip holds the top's measured
+cells and SRAMs at 52.9% of its area, and since some of those cells
+stand in the margins, the whole area outside the partitions is at 34.3%.
 
 7.3 Layers
 ----------
 
-Partitions route signals on Metal1 to Metal5 and the top up to TopMetal1.
-TopMetal2 carries power only.
+Partitions route signals on Metal1 to Metal5 and the top up to
+TopMetal1. TopMetal2 carries power only. The partition's abstract blocks
+Metal1 to TopMetal1 over its whole outline, so the top's wires pass the
+partitions only through the channels and the side margins.
 
 8 Power grid, decap and spares
 ==============================
@@ -849,29 +902,41 @@ TopMetal2 carries power only.
 8.1 Grid
 --------
 
-A partition's grid has Metal1 rails, Metal5 straps over the banks, which
-cross the banks' Metal4 supply pins, and TopMetal1 straps, which are the
-partition's supply pins. The plan had Metal5 straps over the whole core, but
-over the standard-cell rows they block the vias down to the Metal1 rails, so
-they are kept to the banks. The drop of this grid has not been analysed
-yet.
+A partition's grid has Metal1 rails, Metal5 straps over the banks and
+TopMetal1 straps. The Metal5 straps are 2.2 um wide at a pitch of
+30.24 um and cross the banks' Metal4 supply pins. The TopMetal1 straps
+are 4.0 um wide at a pitch of 75.6 um and are the partition's supply
+pins. The plan had Metal5 straps over the whole core, but over the
+standard-cell rows they block the via stacks from the Metal1 rails, so
+they are kept to the banks.
 
-The top has a core ring on TopMetal1 and TopMetal2, TopMetal2 straps over the
-whole die joined to the partitions' TopMetal1 pins, and its own TopMetal1
-straps over the strip, margins and channels. Current enters only at the
-north and south edges, at six taps per rail on the TopMetal2 ring, three on
-each edge at a quarter, half and three quarters of the width. The taps are
-the supply pins. The direction and pitch of the TopMetal2 straps follow from
-the drop analysis.
+The top has a core ring on TopMetal1 and TopMetal2 (6 um wide, 2 um
+apart), Metal1 rails and TopMetal1 straps (4.0 um at 75.6 um) over the
+strip and the margins, and Metal5 straps over its two SRAMs as in the
+partition. TopMetal2 straps run east to west over the whole die and
+cross the partitions' TopMetal1 pins. They are 8 um wide, and a VDD and
+VSS pair repeats every 108.41 um, a tenth of a partition height and a
+row channel ((1,054.62 + 29.48) / 10). The straps are placed symmetric
+about each partition's mid-height, so every partition instance, mirrored
+or not, sees them at the same heights. Their centres lie at
+39.465 + k x 54.205 um (k = 0 to 18) above the partition's lower edge,
+and the partition can fill TopMetal2 in the lanes between them. The
+partition's GDS fills TopMetal2 between those lanes, 5 um and more from
+the straps, and the top's fill stays clear of the partitions.
 
-8.2 IR drop budget
-------------------
+Current enters only at the north and south edges, at six taps per rail
+on the TopMetal2 ring, three on each edge at a quarter, half and three
+quarters of the die width. The taps are 20 um long and are the supply
+pins of the block.
+
+8.2 IR drop
+-----------
 
 Static drop is limited to 2% of 1.2 V at 1.25 times the power of the
-full-rate workload. Drop scales with current, so the limit is 1.6% at the
-workload's own power, and the drops of the two levels add. The budget is
-shared as below, and each level is checked at the workload's power against
-its own share.
+full-rate workload. Drop scales with current, so the limit is 1.6% at
+the workload's own power, and the drops of the two levels add. The
+budget is shared as below, and each level is checked at the workload's
+power against its own share.
 
 ===============  ========  ===========
 Level            Share     At 1.2 V
@@ -881,34 +946,94 @@ partition        0.7%      8.4 mV
 total            1.6%      19.2 mV
 ===============  ========  ===========
 
+The whole sign-off run of each level analyses the static drop with the
+activity of the testbench's workload run (``test=workload``, mode
+``func``, typical corner). The partition is fed at its TopMetal1 pins
+(20 VDD and 21 VSS pin shapes) and the top at its six taps per rail. The
+results are listed below.
+
+===================  ========================  ========================
+Figure               Partition                 Top
+===================  ========================  ========================
+run                  ``hpe_part`` at a093e9c   ``hpe_top`` at a093e9c
+power                30.27 mW                  134.6 mW with partitions
+VDD drop             0.080% (0.95 mV)          3.93% (47.2 mV)
+VSS drop             0.028% (0.34 mV)          2.17% (26.0 mV)
+limit                0.7% (8.4 mV)             0.9% (10.8 mV)
+===================  ========================  ========================
+
+The partition's ``ir`` check passes and the top's fails. The partition's
+power is 24.0 mW internal, 6.3 mW switching and 0.03 mW leakage, and
+5.3 mW of it is in the clock tree and 5.3 mW in the banks. The top's
+analysis counts the four partitions' 121 mW at their TopMetal1 pins. The
+current enters at the six taps and runs along the 6 um ring to its
+corners and down its sides before it reaches the TopMetal2 straps, so
+most of the drop lies in the ring. A 20 um ring gave 1.95% and a 40 um
+ring 1.36% on trial layouts, so the top's grid needs vertical paths from
+the taps into the partitions' pins as well, which are not yet built.
+
 8.3 Decap
 ---------
 
-Decap is at least 4% of standard-cell area in each partition and in the top,
-about 20,700 um2 in a partition and 18,000 um2 in the top at the
-synthesized areas of section 7.
+Decap must be at least 4% of standard-cell area in each partition and in
+the top. It is sized by the Activ density rule (35%) instead. Decap cells
+are placed where fill cells would stand, since they carry 0.50 um2 of
+Activ per um2 of row against 0.37 for fill cells, and before detailed
+routing they take 80% of the placed standard-cell area. On the final
+databases the project's decap check reads the figures below, with decap
+counted in the standard-cell area.
+
+===============  ===========  ================  ========
+Level            Decap        Standard cells    Share
+===============  ===========  ================  ========
+partition        430,570 um2  971,063 um2       44.3%
+top              361,058 um2  827,539 um2       43.6%
+===============  ===========  ================  ========
 
 8.4 Spares
 ----------
 
-Spare groups of four instances (a scan flip-flop, two gates and a tie cell)
-with tied inputs serve metal-only fixes. They sit on a staggered grid with
-rows 120 um apart and groups 138 um apart along a row, alternate rows offset
-by 69 um. The farthest point from any group is the centre of the triangle of
-three neighbouring groups, 79.8 um away, so every flip-flop is within 80 um
-of a group. Each group covers 120 x 138 = 16,560 um2. The plan counted about
-95 groups in a partition (380 instances, 2.1% of 18,000) and 62 in the top's
-strip and margins (248 instances, 1.9% of 13,000).
+Spare groups of four instances (a scan flip-flop, two gates and a tie
+cell) with tied inputs serve metal-only fixes. Every flip-flop must be
+within 80 um of a group, and the groups make up about 2% of instances.
 
-At the measured sizes the grid gives about 97 groups over a partition core
-of 1.61 mm2, 1.5% of its 26,077 placed cells, and about 73 over the top's
-strip, plus groups beside the register stages in the margins and channels,
-1.2% of its 24,456. The grid meets the distance rule but not
-the share of about 2%, so the group size or the grid pitch must still be
-set from the placed counts (an estimate until the spares are placed).
+Groups stand on a staggered grid, alternate rows offset by half the
+group pitch. The farthest point from any group is the centre of the
+triangle of three neighbouring groups. The partition, which has about
+28,000 placed cells, uses rows 100 um apart and groups 115 um apart,
+so every point is within 66.5 um of a group. The plan's grid of
+120 x 138 um (every point within 79.8 um) was sized for 18,000 cells and
+gave 1.38% in the partition. The top keeps the 120 x 138 um grid over
+the strip and the margins. A grid point on a bank moves out across the
+bank's nearest edge when that edge is within 80 um, and the top drops its
+points on partitions, SRAMs and blockages.
 
-Both levels are filled and antenna-clean, and each partition input has an
-antenna diode at its pin.
+Two further rules hold the distance. Every flip-flop left farther than
+72 um from a point after global placement gets a group beside it, and
+every one left farther than 72 um from a group after legalization gets
+one more. The groups are held in place once legalized, so the clock tree
+and routing do not move them. The project's spare check reads the final
+databases as below.
+
+========================  ============  ============
+Figure                    Partition     Top
+========================  ============  ============
+grid (um)                 100 x 115     120 x 138
+grid groups               131           105
+added at placement        7             91
+added after legalization  2             9
+groups                    140           205
+spare instances           560           820
+placed cells              28,129        27,440
+share                     1.99%         2.99%
+farthest flip-flop        76.4 um       72.4 um
+========================  ============  ============
+
+The top's share is above 2% because its flip-flops in the side margins
+need groups of their own. The project's check accepts 1.5 to 3.0%.
+
+Both levels are filled and antenna-clean, and each partition input has
+an antenna diode at its pin.
 
 9 Sizes and margins
 ===================
@@ -917,13 +1042,16 @@ antenna diode at its pin.
 ---------------
 
 The cell counts are listed below: the plan, the synthesis of each unit at
-``TWIDDLE_WIDTH`` 14, and the synthesis and first placement of each level.
-The targets count cells on the placed database with its clock tree. Unit
-figures come from each unit's own synthesis and do not add up exactly to
-their level's.
+``TWIDDLE_WIDTH`` 14, the synthesis of each level and its final
+database. The targets count cells on the final database with its clock
+tree, without fill, decap and taps. Unit figures come from each unit's
+own synthesis and do not add up exactly to their level's. The level
+figures are those of the netlists and databases that the whole sign-off
+run of ``hpe_part`` and of ``hpe_top`` from ``make signoff`` at commit
+a093e9c read.
 
 ==========================================  ========  ==========  ========  ========
-Group                                       Planned   Synthesis   Placed    Ceiling
+Group                                       Planned   Synthesis   Final     Ceiling
 ==========================================  ========  ==========  ========  ========
 FFT with multipliers                        10,000    11,934
 line buffer                                 1,100     1,877
@@ -931,30 +1059,36 @@ bank control                                1,800     1,858
 sideband                                    2,500     3,028
 inverse transform                           1,800     3,168
 BIST and control                            800       768
-partition                                   18,000    23,232      26,077    36,000
+partition                                   18,000    23,228      28,129    36,000
 combine                                     4,000     8,099
 CORDIC                                      2,500     5,076
 tilt                                        1,500     1,009
 APB and registers                           2,200     1,754
 capture, routing, results and streamer      1,400     2,478
 TAP, BIST, resets                           1,400     1,050
-top's own logic                             13,000    20,569      24,456    26,000
-block, four partitions and the top          85,000    113,497     128,764
+top's own logic                             13,000    20,579      27,440    26,000
+block, four partitions and the top          85,000    113,491     139,956
 ==========================================  ========  ==========  ========  ========
 
-The placed counts are 45% above the plan in a partition and 88% above it in
-the top, and the top's own logic is 6% under its ceiling. Most of the excess
-is in the combine (two full complex lanes with their accumulators) and the
-CORDIC, whose 14 iterations on 24 bits are unrolled. The transforms are
-already at their smallest with ``TWIDDLE_WIDTH`` 14 (section 2.2), so the
-planned size is corrected to these counts and the floorplan of section 7 is
-sized from them.
+The final counts are 56% above the plan in a partition and 111% above it
+in the top. Most of the excess over the plan is in the combine (two full
+complex lanes with their accumulators) and the CORDIC, whose 14
+iterations on 24 bits are unrolled. The transforms are already at their
+smallest with ``TWIDDLE_WIDTH`` 14 (section 2.2). From synthesis to the
+final database a partition gains 879 clock tree buffers, 560 spare cells
+and about 4,000 repair buffers, and the top 725, 820 and about 6,200.
+
+The partition is 22% under its ceiling. The top's own logic is 1,440
+cells (5.5%) over its ceiling of 26,000 on the final database. The
+sign-off's size check counts the synthesized netlist without buffers and
+ties and passed at both levels, and the project's cell count holds only
+the partition's utilization to a band, so no check fails on this miss.
 
 9.2 Timing budgets
 ------------------
 
-The paths that set the architecture are derived below from the 8.47 ns period,
-250 ps of setup uncertainty and 5% OCV, at the slow corner.
+The paths that set the architecture are derived below from the 8.47 ns
+period, 250 ps of setup uncertainty and 5% OCV, at the slow corner.
 
 =======================  ===========================================  ===========================================
 Path                     Derivation                                   Design rule
@@ -964,7 +1098,8 @@ SRAM read                8.47 - 6.6 (clock to output) - 0.25 - 0.33   a register
                                                                       next stage
 pixel input              8.47 - 5.5 (outside) - 0.25 = 2.7 ns         capture flip-flops within 100 um of the
                                                                       pins, no logic ahead
-pixel broadcast          about 3.2 mm to the farthest partition       two register stages in the top's channels
+pixel broadcast          about 3.2 mm to the farthest partition       two register stages, in the top's margins
+                                                                      and strip
 AXI4-Stream              8.47 - 3.8 - 0.25 = 4.4 ns inside            outputs from flip-flops, ``axis_tready``
                                                                       and ``axis_tvalid`` into their load enable
 APB                      20 - 8 - 0.25 = 11.75 ns inside              ``apb_prdata``, ``apb_pready`` and
@@ -974,19 +1109,66 @@ partition boundary       register to register                         every part
                                                                       every output from a flip-flop
 =======================  ===========================================  ===========================================
 
-The SRAMs need 0.85 ns of input hold at slow and 0.33 ns at fast, while cell
-delays change about 2.2 times between the corners. Delay cells sized at fast
-alone would leave hold failing at slow, so hold is repaired with both corners
-loaded and SRAM input hold is budgeted from the slow Liberty. The SRAMs'
-address and data inputs have negative setup times, so their clock pins can
-take an earlier branch of the tree to give the read path margin, and hold
-into the SRAMs is then repaired at both corners.
+The SRAMs need 0.85 ns of input hold at slow and 0.33 ns at fast, while
+cell delays change about 2.2 times between the corners. Delay cells
+sized at fast alone would leave hold failing at slow, so hold is repaired
+with both corners loaded and SRAM input hold is budgeted from the slow
+Liberty. The SRAMs' address and data inputs have negative setup times,
+so their clock pins take an earlier branch of the tree to give the read
+path margin, and hold into the SRAMs is then repaired at both corners.
+The top's placement and routing time port B of ``u_results`` on both
+``clk`` and ``apb_pclk``, so that hold repair also covers the March's
+paths into it in ``mbist``. Sign-off times each mode with its own
+constraints.
 
-Placement on the latest RTL (runs part_rebuild_latest_rtl and
-top_rebuild_latest_rtl), at the slow corner with ideal clocks, 5% OCV and
-the uncertainties above, gives a worst setup slack of +1.129 ns in the
-partition and +0.918 ns in the top in ``func`` and ``mbist``, with hold not
-yet repaired. The first routing of the partition, with its clock tree and
-hold repaired at both corners, gives +1.385 ns of setup slack and +0.076 ns
-of hold slack at fast. These figures come from the router's own timing and
-not yet from sign-off.
+9.3 Timing as built
+-------------------
+
+The worst slacks of the partition are listed below, over every mode,
+with 5% OCV and the uncertainties of section 5.1. The whole sign-off
+run of ``hpe_part`` from ``make signoff`` at commit a093e9c times the extracted parasitics at
+the slow, typical and fast corners. The router's timing of the routed
+database, with both corners loaded, is given beside it.
+
+===============================  ==============  ==============
+Partition                        Sign-off        Router
+===============================  ==============  ==============
+setup, slow (ns)                 +1.267          +0.986
+hold, slow (ns)                  +0.356          +0.319
+hold, fast (ns)                  +0.093          +0.078
+===============================  ==============  ==============
+
+The partition's worst setup path is in the FFT's stage 2 constant
+multiply (``u_fft.g_stage[2]``).
+
+The whole sign-off run of ``hpe_top`` from ``make signoff`` at commit a093e9c passed its slack
+check in every mode at the three corners (69 of 69 items), with the
+partitions timed by their Liberty views: +0.619 ns of setup slack at
+slow and +0.103 ns of hold slack at fast in ``func``. The router's timing
+of the routed top database gives +0.707 ns of setup slack at slow and
++0.230 ns and +0.103 ns of hold slack at slow and fast.
+
+Both levels build their clock trees with a skew limit of 0.3 ns and
+clusters of eight sinks. The SRAMs' clock pins take their own earlier
+branch, and clock gates are reached early, so the spread of latencies
+that the reports count includes both on purpose. The whole sign-off run
+of ``hpe_part`` gives 1.372 ns of ``clk`` latency at slow, 0.168 ns of
+skew and 0.069 ns of skew at the port registers, and passed its
+``clocks`` check. The top's run gives 2.722 ns of ``clk`` latency at
+slow, 0.316 ns of skew and 0.196 ns at the port registers, and passed
+its ``clocks`` check (33 of 33 items). The router's clock trees are listed
+below.
+
+=========================  ========  ========  ===================  ==========
+Tree                       Buffers   Levels    Latency (ns)         Skew (ns)
+=========================  ========  ========  ===================  ==========
+partition ``clk``          879       6 to 7    1.337 to 1.433       0.096
+top ``clk``                685       7 to 16   1.442 to 2.717       1.275
+top ``apb_pclk``           23        2 to 4    0.384 to 0.700       0.316
+top ``jtag_tck``           17        3 to 4    0.501 to 0.507       0.006
+=========================  ========  ========  ===================  ==========
+
+The top's ``clk`` tree reaches the partitions' clock pins early, by
+about the latency of each partition's own tree, and its clock gates
+about 1.0 ns before its last register. The builder reports 0.244 ns as
+the skew of the tree itself.
