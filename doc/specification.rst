@@ -1172,3 +1172,14 @@ The top's ``clk`` tree reaches the partitions' clock pins early, by
 about the latency of each partition's own tree, and its clock gates
 about 1.0 ns before its last register. The builder reports 0.244 ns as
 the skew of the tree itself.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit 3880fb4. The last change before it packed the
+one-bit stage flags of ``phase_cordic`` and the dark flags of
+``field_combine``, because the first whole sign-off runs showed that the
+sign-off's RTL reader and synthesis number one-bit unpacked arrays in
+opposite orders. A later RTL change needs a reason from a report, a
+review finding or a failing test, and is made as an ECO with its own
+sign-off configuration.
