@@ -717,8 +717,8 @@ The design has full scan with chains of at most 250 flip-flops, each chain in
 one clock domain and without lockup latches. A partition has 20 chains
 (``scan_in[19:0]``, ``scan_out[19:0]``), enough for 5,000 flip-flops against
 the 4,834 of its latest synthesis. The top's own 3,535 flip-flops, less the
-TAP's, need fourteen chains on ``clk`` and one each on ``apb_pclk`` and
-``jtag_tck``, so the top has 16 chains of its own and its ports carry 96.
+TAP's and its reset synchronizer's, take fifteen chains on ``clk`` and one
+on ``apb_pclk``, so the top has 16 chains of its own and its ports carry 96.
 Partition ``u_part<c>`` uses ``scan_in[20c+19:20c]`` and the top's own
 chains use bits [95:80]. The
 TAP's flip-flops stay out of the chains, and no chain ends on the first stage
