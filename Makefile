@@ -216,6 +216,9 @@ $(TOP)/3_place_mbist_slack.rpt: $(TOP)/3_place.odb constraints/hpe_top/mbist.sdc
 	$(call run_layout,hpe_top,flow/common/timing.tcl,$(TOP)/3_place_mbist.log,\
 	  FLOW_BUILD=$(TOP) FLOW_SDC=constraints/hpe_top/mbist.sdc FLOW_STAGE=3_place FLOW_MODE=mbist)
 
+# ECO 1 on the released top
+include eco.mk
+
 # ---------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------

@@ -141,15 +141,17 @@ Beat     ``fld_data``
 ----------------
 
 The registers are 32-bit words at byte addresses on APB. The register map is
-listed below. The four counters are 32 bits wide and wrap. Unmapped
-addresses, including 0x080 to 0x3FC, read 0 and ignore writes, without an
-error, and take the wait states of a register access. Writes to read-only
-registers are ignored.
+listed below. The four counters are 32 bits wide and wrap. The byte-lane
+bits ``apb_paddr[1:0]`` are ignored, so 0x029 reads ``REGION``. Writes to
+read-only registers are ignored. The addresses 0x02C to 0x03C and 0x080 to
+0x3FC hold no register, and an access to them is refused (section 4.3). In
+revision 1 (release 1.0) such an access read 0 and ignored writes without
+an error, and took the wait states of a register access.
 
 =============  ====================  ======  =============  ==============================================
 Address        Name                  Access  Reset          Content
 =============  ====================  ======  =============  ==============================================
-0x000          ``ID``                RO      0x4850_4501    block identification
+0x000          ``ID``                RO      0x4850_4502    block identification, revision in [7:0]
 0x004          ``CTRL``              RW      0x0000_0004    control (section 4.2)
 0x008          ``STATUS``            W1C     0              sticky events (section 4.2)
 0x00C          ``FRAMES_ACCEPTED``   RO      0              accepted frame starts
@@ -232,7 +234,13 @@ the handshake is not idle on both sides                  every address
 a write                                                  ``RESULTS``
 a read of a slot being written (section 7.1)             ``RESULTS``
 a read from BIST start until BIST done                   ``RESULTS``
+an address that holds no register (section 4.1)          0x02C to 0x03C, 0x080 to 0x3FC
 =======================================================  ==============================
+
+An access to an address that holds no register is decoded on ``apb_pclk``
+from ``apb_paddr`` in the setup phase, so it is refused in the same cycle as
+the other refused transfers, and never crosses to ``clk``. It is refused
+whatever the state of the ``clk`` side, in reset and during BIST too.
 
 5 Results
 =========
@@ -421,14 +429,34 @@ The instructions are listed below. Every other code selects BYPASS.
 =================  =======  =========  ===================================================================
 Instruction        Code     DR length  Data register
 =================  =======  =========  ===================================================================
-``IDCODE``         4'b0001  32         ``IDCODE`` parameter, default 32'h1485_0001
+``IDCODE``         4'b0001  32         ``IDCODE`` parameter, default 32'h2485_0001
 ``BIST_CTRL``      4'b1000  1          captures 0, Update-DR with 1 starts BIST
 ``BIST_STATUS``    4'b1001  20         captures {done, busy, fail[17:0]}, fail[0] shifted out first
 ``BYPASS``         4'b1111  1          captures 0
 =================  =======  =========  ===================================================================
+
+The version field of ``IDCODE`` (bits [31:28]) is 2 in revision 2. Revision 1
+(release 1.0) captured 32'h1485_0001.
 
 The TAP sees done and busy through synchronizers, about three ``jtag_tck``
 cycles after ``BIST_STATUS`` on APB, and its fail bits read 0 until done is
 seen. The BIST start from ``BIST_CTRL`` crosses to ``clk`` as a level held
 until its acknowledge returns, so a ``jtag_trst_n`` pulse never starts a
 BIST. The TAP's flip-flops are not in the scan chains.
+
+9 Revisions
+===========
+
+This document describes revision 2 of ``hpe_top``, made on release 1.0 by a
+change of metal and via layers only. The partition is the same in both
+revisions. The differences are listed below.
+
+=====================================  ===========================  ===========================
+Item                                   Revision 1 (release 1.0)     Revision 2 (release 1.1)
+=====================================  ===========================  ===========================
+``ID``                                 0x4850_4501                  0x4850_4502
+``IDCODE``                             32'h1485_0001                32'h2485_0001
+access to 0x02C..0x03C, 0x080..0x3FC   reads 0, write ignored,      refused at once with
+                                       no error, register wait      ``apb_pslverr`` high and
+                                       states                       ``apb_prdata`` 0
+=====================================  ===========================  ===========================
