@@ -230,7 +230,7 @@ SIGNOFF_JOBS ?= 8
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs' figures.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-part signoff-top
+.PHONY: signoff signoff-part signoff-top signoff-eco1
 signoff-part: $(PART)/7_final.gds $(PART)/hpe_part.lef $(PART)/hpe_part_slow.lib \
               $(PART)/hpe_part_typ.lib $(PART)/hpe_part_fast.lib
 	mkdir -p build/signoff
@@ -243,6 +243,16 @@ signoff-top: $(TOP)/7_final.gds signoff-part
 	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/hpe_top.log 2>&1; echo $$? > build/signoff/hpe_top.status
 	tail -1 build/signoff/hpe_top.log
 
+# ECO 1 runs beside the released top, on cores of its own.
+SIGNOFF_ECO1_CPUS ?= 8-14
+SIGNOFF_ECO1_JOBS ?= 7
+
+signoff-eco1: $(ECO1)/7_final.gds $(ECO1)/synth.v eco1-sources signoff-part
+	taskset -c $(SIGNOFF_ECO1_CPUS) signoff run signoff/hpe_top_eco1.toml --out build/signoff/hpe_top_eco1 \
+	  -j $(SIGNOFF_ECO1_JOBS) $(SIGNOFF_ARGS) > build/signoff/hpe_top_eco1.log 2>&1; \
+	  echo $$? > build/signoff/hpe_top_eco1.status
+	tail -1 build/signoff/hpe_top_eco1.log
+
 # The project's own checks, where the checks' make include is present
 -include checks.mk
 
@@ -250,9 +260,9 @@ signoff-top: $(TOP)/7_final.gds signoff-part
 -include ci.mk
 SIGNOFF_CHECKS := $(if $(wildcard checks.mk),checks)
 
-signoff: signoff-top
+signoff: signoff-top signoff-eco1
 	status=0; \
-	for level in hpe_part hpe_top; do \
+	for level in hpe_part hpe_top hpe_top_eco1; do \
 	  test "$$(cat build/signoff/$$level.status)" = 0 || status=1; \
 	done; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) -k $(SIGNOFF_CHECKS) || status=1;) \

@@ -6,7 +6,7 @@ ECO1         := build/hpe_top_eco1
 ECO1_SRC     := $(ECO1)/src
 ECO1_PATCHES := $(wildcard eco/eco1_*.patch)
 
-.PHONY: eco1-sources synth-eco1 eco1 gds-eco1
+.PHONY: eco1-sources synth-eco1 eco1 eco1-timing gds-eco1
 
 # ---------------------------------------------------------------
 # Patched copy of the RTL and bench
@@ -33,3 +33,56 @@ $(ECO1)/synth.v: private RTL_FILE_LIST = $(ECO1_SRC)/files.f
 $(ECO1)/synth.v: $(ECO1_SRC)/files.f $(TOP_SDC) tools/synth.tcl $(PART)/hpe_part_slow.lib \
                  $(PART)/hpe_part_fast.lib $(PART)/hpe_part.lef
 	$(call run_synthesis,hpe_top,$(ECO1),$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS),hpe_part)
+
+# ---------------------------------------------------------------
+# Metal-only change on the released top
+# ---------------------------------------------------------------
+# The connections are made on a copy of release 1.0's final top. The
+# touched nets are routed in a scratch session in which every other
+# net is held, and their wiring is spliced into the connected DEF.
+ECO1_FLOW = FLOW_BUILD=$(ECO1) FLOW_SDC=constraints/hpe_top/func.sdc
+
+eco1:     $(ECO1)/7_eco1.odb eco1-timing
+gds-eco1: $(ECO1)/7_final.gds
+
+$(ECO1)/7_released.odb: $(TOP)/7_eco.odb
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1)/7_eco1_connected.def: $(ECO1)/7_released.odb $(TOP_COMMON) flow/hpe_top/eco1.tcl constraints/hpe_top/func.sdc
+	$(call run_layout,hpe_top,flow/hpe_top/eco1.tcl,$(ECO1)/7_eco1_connected.log,$(ECO1_FLOW))
+
+$(ECO1)/eco1_changes.txt: $(ECO1)/7_eco1_connected.def
+
+$(ECO1)/7_eco1_routed_nets.def: $(ECO1)/7_eco1_connected.def flow/hpe_top/eco1_route.tcl
+	$(call run_layout,hpe_top,flow/hpe_top/eco1_route.tcl,$(ECO1)/7_eco1_route.log,$(ECO1_FLOW))
+
+$(ECO1)/7_eco1.def: $(ECO1)/7_eco1_routed_nets.def scripts/splice_def_nets.py
+	python3 scripts/splice_def_nets.py --base $(ECO1)/7_eco1_connected.def --routed $< \
+	  --nets $(ECO1)/eco1_changes.txt --out $@
+
+$(ECO1)/7_eco1.odb: $(ECO1)/7_eco1.def flow/hpe_top/eco1_db.tcl
+	$(call run_layout,hpe_top,flow/hpe_top/eco1_db.tcl,$(ECO1)/7_eco1_db.log,$(ECO1_FLOW))
+
+$(ECO1)/7_eco1.v: $(ECO1)/7_eco1.odb
+
+# Timing of every mode before and after, with no repair
+ECO1_MODES := func mbist shift
+eco1-timing: $(foreach mode,$(ECO1_MODES),$(ECO1)/7_eco1_$(mode)_slack.rpt $(ECO1)/7_released_$(mode)_slack.rpt)
+
+$(ECO1)/7_eco1_%_slack.rpt: $(ECO1)/7_eco1.odb flow/hpe_top/eco1_timing.tcl constraints/hpe_top/%.sdc
+	$(call run_layout,hpe_top,flow/hpe_top/eco1_timing.tcl,$(ECO1)/7_eco1_$*.log,\
+	  FLOW_BUILD=$(ECO1) FLOW_SDC=constraints/hpe_top/$*.sdc FLOW_MODE=$* FLOW_STAGE=7_eco1 \
+	  FLOW_OUTPUT=7_eco1_$* FLOW_CORNERS='slow fast')
+
+$(ECO1)/7_released_%_slack.rpt: $(ECO1)/7_released.odb flow/hpe_top/eco1_timing.tcl constraints/hpe_top/%.sdc
+	$(call run_layout,hpe_top,flow/hpe_top/eco1_timing.tcl,$(ECO1)/7_released_$*.log,\
+	  FLOW_BUILD=$(ECO1) FLOW_SDC=constraints/hpe_top/$*.sdc FLOW_MODE=$* FLOW_STAGE=7_released \
+	  FLOW_OUTPUT=7_released_$* FLOW_CORNERS='slow fast')
+
+# GDS as the top's, with the same partition GDS and the same fill
+$(ECO1)/7_stream.gds: $(ECO1)/7_eco1.def $(PART)/7_final.gds flow/common/stream_gds.py
+	$(call stream_gds,$<,$@,$(TOP_GDS),$(TOP_LEFS))
+
+$(ECO1)/7_final.gds: $(ECO1)/7_stream.gds flow/common/fill_gds.py
+	$(call fill_gds,$<,$@,$(FILL_LAYERS),Metal5 TopMetal1 TopMetal2,$(SRAM_1P) $(SRAM_2P),hpe_part,)
