@@ -412,9 +412,10 @@ running for the hand-over of port B (block specification, section 6.3).
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
 instructions ``IDCODE`` (4'b0001), ``BIST_CTRL`` (4'b1000), ``BIST_STATUS``
 (4'b1001) and ``BYPASS`` (4'b1111). ``IDCODE`` is a parameter of
-``hpe_top`` with the default 32'h1485_0001. ``jtag_tdo`` changes on the
-falling edge of ``jtag_tck``, and ``jtag_tdo_en`` is high in Shift-DR and
-Shift-IR only. The block has no boundary-scan register.
+``hpe_top`` with the default 32'h2485_0001 (32'h1485_0001 in release
+1.0). ``jtag_tdo`` changes on the falling edge of ``jtag_tck``, and
+``jtag_tdo_en`` is high in Shift-DR and Shift-IR only. The block has no
+boundary-scan register.
 
 7 Metal-only ECO
 ================

@@ -50,7 +50,7 @@ Resets               ``rst_n``, ``apb_presetn``,            active low, asserted
                      ``jtag_trst_n``                        released synchronously in their own domain
 Modes                ``func``, ``mbist``, ``shift``         section 6.1
 Sizing parameter     ``TWIDDLE_WIDTH``                      14, accepted 12 to 16 (section 2.2)
-TAP identification   ``IDCODE``                             parameter of ``hpe_top``, default 32'h1485_0001
+TAP identification   ``IDCODE``                             parameter of ``hpe_top``, default 32'h2485_0001
 ===================  =====================================  ===========================================
 
 1.2 Units
@@ -1504,3 +1504,11 @@ sign-off's RTL reader and synthesis number one-bit unpacked arrays in
 opposite orders. A later RTL change needs a reason from a report, a
 review finding or a failing test, and is made as an ECO with its own
 sign-off configuration.
+
+ECO 1 is the first such change. It refuses an APB access to an address
+that holds no register and moves the revision in ``ID`` and ``IDCODE`` from
+1 to 2 (*Thaw-HPE ports and registers*, section 9). It is made in the top's
+spare cells and metal only, on release 1.0's final database, and the
+partition is unchanged. The RTL and bench changes are patches that make
+applies to a copy, so that rtl/ and tb/ stay those of release 1.0 and
+``make signoff`` still rebuilds it.
