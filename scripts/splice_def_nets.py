@@ -2,9 +2,10 @@
 # ---------------------------------------------------------------
 # splice_def_nets.py : puts rerouted nets' wiring into a DEF
 # ---------------------------------------------------------------
-"""Replace the NETS entries of the named nets in a DEF with those of a
-second DEF in which only they were routed, and add any via that the
-second DEF defines and the first lacks. Every other line is kept."""
+"""Replace the NETS entries of the routed nets in a DEF with those of a
+second DEF in which only they were routed, append the wiring of each
+branch to its net's own, and add any via that the second DEF defines
+and the first lacks. Every other line is kept."""
 
 import argparse
 import re
@@ -44,6 +45,26 @@ def entries(lines, start, end):
     return found, order
 
 
+def routed_wiring(body, name):
+    """The wiring lines of a routed entry, each a NEW segment."""
+    start = next((i for i, line in enumerate(body) if "+ ROUTED" in line), None)
+    if start is None:
+        raise SystemExit(f"FAIL  net {name} has no wiring in the routed DEF")
+    lines = []
+    for line in body[start:]:
+        text = line.rstrip()
+        if text.strip() == ";":
+            break
+        ends = text.endswith(";")
+        text = text[:-1].rstrip() if ends else text
+        if re.search(r"\+ (USE|SOURCE|WEIGHT|PROPERTY|NONDEFAULTRULE)\b", text):
+            raise SystemExit(f"FAIL  unexpected property in the wiring of {name}: {text}")
+        lines.append(text.replace("+ ROUTED", "NEW", 1))
+        if ends:
+            break
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="DEF with every net, touched ones unrouted")
@@ -53,12 +74,15 @@ def main():
     args = parser.parse_args()
 
     touched = []
+    branched = []
     with open(args.nets) as handle:
         for line in handle:
             words = line.split()
             if len(words) == 2 and words[0] == "net":
                 touched.append(words[1])
-    if not touched:
+            elif len(words) == 3 and words[0] == "branch" and words[1] not in branched:
+                branched.append(words[1])
+    if not touched and not branched:
         raise SystemExit("FAIL  no net named in " + args.nets)
 
     base = read_lines(args.base)
@@ -83,6 +107,23 @@ def main():
         if any("ROUTED" in line for line in base_nets[key]):
             raise SystemExit(f"FAIL  net {name} still has wiring in the base DEF")
         base_nets[key] = routed_nets[key]
+        replaced += 1
+
+    # A branch's wiring continues its net's released wiring
+    for name in branched:
+        key = next((k for k in (name, def_name(name)) if k in base_nets), None)
+        if key is None or key not in routed_nets:
+            raise SystemExit(f"FAIL  net {name} missing from the base or the routed DEF")
+        wiring = routed_wiring(routed_nets[key], name)
+        body = base_nets[key]
+        if not any("ROUTED" in line for line in body):
+            raise SystemExit(f"FAIL  net {name} has no released wiring to extend")
+        last = body[-1].rstrip()
+        if last.strip() == ";":
+            body = body[:-1]
+        else:
+            body = body[:-1] + [last[:-1].rstrip()]
+        base_nets[key] = body + wiring + ["      ;"]
         replaced += 1
 
     nets_body = [line for name in base_order for line in base_nets[name]]

@@ -83,8 +83,16 @@ proc take_spare {kind point} {
 # ---------------------------------------------------------------
 # Edits
 # ---------------------------------------------------------------
+# Each touched net keeps the pins it lost and gained, by name.
+set lost_pins [dict create]
+set gained_pins [dict create]
+set new_nets {}
 proc touch {net} {
   if {[$net getName] ni $::touched_nets} { lappend ::touched_nets [$net getName] }
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # Moves one pin to another net, with dont_touch lifted for the move
@@ -97,11 +105,13 @@ proc move_pin {iterm net} {
     set old_held [$old isDoNotTouch]
     $old setDoNotTouch 0
     touch $old
+    dict lappend ::lost_pins [$old getName] [pin_name $iterm]
     $iterm disconnect
     $old setDoNotTouch $old_held
   }
   $iterm connect $net
   touch $net
+  dict lappend ::gained_pins [$net getName] [pin_name $iterm]
   $inst setDoNotTouch $held
 }
 
@@ -128,6 +138,7 @@ proc spare_gate {kind inputs output {near {}}} {
     move_pin [$inst findITerm $pin] [find_net $name]
   }
   set net [odb::dbNet_create [ord::get_db_block] $output]
+  lappend ::new_nets $output
   move_pin [$inst findITerm Y] $net
   lassign [centre $inst] x y
   lappend ::changes [format "spare %s %s %s %s %.2f %.2f" [$inst getName] $output \
@@ -146,19 +157,29 @@ proc pin_place {inst_name} {
 # acknowledge, busy and ~results_region (_01084_). Its last input
 # becomes ~(results_region | unmapped), which equals
 # apb_paddr[11] | ~(apb_paddr[10] | w), with w = a9 | a8 | a7 | h and
-# h = ~a6 & a5 & (a4 | a3 & a2). The decode reads the address ports
-# ahead of their input buffers, whose nets run on Metal2 and Metal3
-# only, so that no net with Metal4 or Metal5 wiring is rerouted.
-spare_gate nand {apb_paddr[3] apb_paddr[2]}        eco1_a32_n
-spare_gate nor  {apb_paddr[4] apb_paddr[4]}        eco1_a4_n
+# h = ~a6 & a5 & (a4 | a3 & a2). The decode reads the address behind
+# the ports' input buffers, since a port must meet a buffer first.
+proc address {bit} {
+  set port_net [find_net apb_paddr\[$bit\]]
+  foreach iterm [$port_net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  error "eco1: no input buffer on apb_paddr\[$bit\]"
+}
+foreach bit {2 3 4 5 6 7 8 9 10 11} { set a($bit) [[address $bit] getName] }
+
+spare_gate nand [list $a(3) $a(2)]                 eco1_a32_n
+spare_gate nor  [list $a(4) $a(4)]                 eco1_a4_n
 spare_gate nand {eco1_a4_n eco1_a32_n}             eco1_low
-spare_gate nand {apb_paddr[5] eco1_low}            eco1_mid_n
-spare_gate nor  {apb_paddr[6] eco1_mid_n}          eco1_h
-spare_gate nor  {apb_paddr[10] apb_paddr[9]}       eco1_a109_n
-spare_gate nor  {apb_paddr[8] apb_paddr[7]}        eco1_a87_n
+spare_gate nand [list $a(5) eco1_low]              eco1_mid_n
+spare_gate nor  [list $a(6) eco1_mid_n]            eco1_h
+spare_gate nor  [list $a(10) $a(9)]                eco1_a109_n
+spare_gate nor  [list $a(8) $a(7)]                 eco1_a87_n
 spare_gate nand {eco1_a109_n eco1_a87_n}           eco1_high
 spare_gate nor  {eco1_high eco1_h}                 eco1_above_n
-spare_gate nor  {apb_paddr[11] eco1_above_n}       eco1_accept_n [list [pin_place _18113_]]
+spare_gate nor  [list $a(11) eco1_above_n]         eco1_accept_n [list [pin_place _18113_]]
 spare_gate nand {eco1_accept_n eco1_accept_n}      eco1_accept [list [pin_place _18113_]]
 rewire _18113_ D eco1_accept
 
@@ -192,11 +213,21 @@ rewire {u_tap.data_shift[29]$_DFFE_PP0P_} D _17296_
 # ---------------------------------------------------------------
 # Touched wiring
 # ---------------------------------------------------------------
-# Every net that gained or lost a pin is routed again. The released
-# wiring of each of them lies on Metal3 and below, which the ECO's
-# route keeps to; a net that reaches higher stops the ECO.
+# A net that only gained pins keeps its released wiring, and the route
+# adds a branch from its nearest old pin. The address nets behind the
+# input buffers are such nets, and they reach Metal5. A net that lost
+# a pin is routed again whole, so its released wiring must lie on
+# Metal3 and below, which the ECO's route keeps to; a net that reaches
+# higher stops the ECO.
+set routed_nets {}
+set branch_pins {}
 foreach name $touched_nets {
   set net [find_net $name]
+  if {$name ni $new_nets && ![dict exists $lost_pins $name]} {
+    foreach pin [dict get $gained_pins $name] { lappend branch_pins [list $name $pin] }
+    continue
+  }
+  lappend routed_nets $name
   set wire [$net getWire]
   if {$wire eq "NULL"} { continue }
   set shapes [odb::dbWireShapeItr]
@@ -209,7 +240,7 @@ foreach name $touched_nets {
       set layer [[$shape getTechLayer] getName]
     }
     if {$layer ni {Metal1 Metal2 Metal3}} {
-      error "eco1: net $name has wiring on $layer"
+      error "eco1: net $name lost a pin and has wiring on $layer"
     }
   }
   odb::dbWire_destroy $wire
@@ -218,9 +249,11 @@ foreach name $touched_nets {
 set out [open $build_dir/eco1_changes.txt w]
 puts $out "# ECO 1 changes on the released top, written by flow/hpe_top/eco1.tcl"
 foreach line $changes { puts $out $line }
-foreach name [lsort $touched_nets] { puts $out "net $name" }
+foreach name [lsort $routed_nets] { puts $out "net $name" }
+foreach branch [lsort $branch_pins] { puts $out "branch [lindex $branch 0] [lindex $branch 1]" }
 close $out
-puts "eco1: [llength $used_spares] spare cells used, [llength $touched_nets] nets to route"
+puts "eco1: [llength $used_spares] spare cells used, [llength $routed_nets] nets routed whole,\
+  [llength $branch_pins] branches added to [llength [lsort -unique [lmap branch $branch_pins {lindex $branch 0}]]] nets"
 
 write_verilog $build_dir/7_eco1_connected.v
 save_stage 7_eco1_connected

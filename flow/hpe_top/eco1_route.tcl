@@ -28,11 +28,60 @@ read_def $build_dir/7_eco1_connected.def
 
 set block [ord::get_db_block]
 set touched {}
+set branches [dict create]
 set changes [open $build_dir/eco1_changes.txt]
 while {[gets $changes line] >= 0} {
-  if {[lindex $line 0] eq "net"} { lappend touched [lindex $line 1] }
+  switch -- [lindex $line 0] {
+    net    { lappend touched [lindex $line 1] }
+    branch { dict lappend branches [lindex $line 1] [lindex $line 2] }
+  }
 }
 close $changes
+
+# ---------------------------------------------------------------
+# Branches
+# ---------------------------------------------------------------
+# A net that gained pins is routed here from one old pin, the nearest
+# to its new ones, to them. Its other pins leave it for this session,
+# and its released wiring, which the DEF keeps, is left out here.
+proc iterm_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+dict for {name pins} $branches {
+  set net [$block findNet $name]
+  set sum_x 0
+  set sum_y 0
+  set new_iterms {}
+  set old_iterms {}
+  foreach iterm [$net getITerms] {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$pin in $pins} {
+      lappend new_iterms $iterm
+      lassign [iterm_centre $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    } else {
+      lappend old_iterms $iterm
+    }
+  }
+  if {[llength $new_iterms] != [llength $pins]} { error "eco1: net $name lacks its new pins" }
+  set x [expr {$sum_x / [llength $new_iterms]}]
+  set y [expr {$sum_y / [llength $new_iterms]}]
+  set anchor ""
+  foreach iterm $old_iterms {
+    lassign [iterm_centre $iterm] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$anchor eq "" || $distance < [lindex $anchor 0]} { set anchor [list $distance $iterm] }
+  }
+  foreach iterm $old_iterms {
+    if {$iterm ne [lindex $anchor 1]} { $iterm disconnect }
+  }
+  odb::dbWire_destroy [$net getWire]
+  lappend touched $name
+  puts "eco1: branch of $name from [[[lindex $anchor 1] getInst] getName] to [llength $pins] pins"
+}
 
 # ---------------------------------------------------------------
 # Held nets
