@@ -126,6 +126,25 @@ def read_nets(path):
     return pins
 
 
+def read_net_members(path):
+    """Instance pins of each net, from the NETS section; ports as PIN."""
+    text = open(path, errors="replace").read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        stop(f"{path} has no NETS section")
+    members = {}
+    for entry in section.group(1).split(";"):
+        match = re.match(r"\s*- (\S+)", entry)
+        if not match:
+            continue
+        # Routing points follow the first option, so they are cut off.
+        connections = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+        net = match.group(1).replace("\\", "")
+        members[net] = [(instance.replace("\\", ""), pin)
+                        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
+    return members
+
+
 def core_box(layout):
     rows = layout["rows"]
     if not rows:
