@@ -5,8 +5,13 @@
 """Shift a pattern through each chain of a stitched netlist and check
 its length, its contents at scan_out and its clock domain.
 
+With --changes, a list of changed instances and nets (one a line),
+each chain is also traced through the netlist and said to observe the
+change when one of its flip-flops has a listed instance or net in the
+fan-in of its D input.
+
 Usage: scripts/scan_shift_sim.py --level hpe_part [--def FILE | --netlist FILE]
-       scripts/scan_shift_sim.py --level hpe_top --partition PART_NETLIST
+       scripts/scan_shift_sim.py --level hpe_top --partition PART_NETLIST [--changes FILE]
 Exit status 0 when every chain passes, 1 otherwise."""
 
 import argparse
@@ -112,6 +117,248 @@ def unstitched(text, chains):
 
 
 # ---------------------------------------------------------------
+# Chains that observe a change
+# ---------------------------------------------------------------
+def clean(name):
+    return name.replace("\\", "").strip()
+
+
+def cell_pins():
+    """Input and output pins of each kit cell, and whether it holds state."""
+    cells = {}
+    text = open(CELL_LIB).read()
+    for block in re.split(r"\n\s*cell\s*\(", text)[1:]:
+        name = block.split(")", 1)[0].strip().strip('"')
+        pins = {"input": set(), "output": set()}
+        for pin, direction in re.findall(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?direction\s*:\s*"?(\w+)', block):
+            if direction in pins:
+                pins[direction].add(pin)
+        state = re.search(r"\b(ff|latch|statetable)\s*\(|clock_gating_integrated_cell", block)
+        cells[name] = {"inputs": pins["input"], "outputs": pins["output"], "state": bool(state),
+                       "flop": re.search(r"\bff\s*\(", block) is not None}
+    return cells
+
+
+def connections(text):
+    """Master and pin nets of each instance; a bus pin lists its nets from the MSB."""
+    instances = {}
+    statement = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);\s*$", re.M | re.S)
+    pin = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+|[^()\s]*)\s*\)")
+    for master, name, body in statement.findall(text):
+        if master in ("module", "input", "output", "wire", "inout"):
+            continue
+        pins = {}
+        for pin_name, net in pin.findall(body):
+            if net.startswith("{"):
+                nets = [clean(part) for part in re.findall(r"\\\S+|[^\s,{}]+", net)]
+            else:
+                nets = [clean(net)] if net else []
+            pins[pin_name] = [None if re.match(r"\d+'[bh]", net) else net for net in nets]
+        instances[clean(name)] = (master, pins)
+    return instances
+
+
+def port_bits(text):
+    """Direction of each port bit, and the bits of each port from the MSB."""
+    directions, buses = {}, {}
+    for direction, width, name in ports(text):
+        if width:
+            high, low = (int(value) for value in width.strip("[]").split(":"))
+            step = -1 if high >= low else 1
+            buses[name] = [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+        else:
+            buses[name] = [name]
+        for bit in buses[name]:
+            directions[bit] = direction
+    return directions, buses
+
+
+class Level:
+    """Loads and drivers of each net of one module."""
+
+    def __init__(self, text, cells, block_buses):
+        self.directions, self.buses = port_bits(text)
+        self.instances = connections(text)
+        self.wires = {clean(name) for name in re.findall(r"^\s*wire\s+(?:\[\d+:\d+\]\s*)?(\\\S+|\S+?)\s*;", text, re.M)}
+        self.loads, self.drivers = {}, {}
+        for instance, (master, pins) in self.instances.items():
+            for pin_name, nets in pins.items():
+                if master in block_buses:
+                    bits = block_buses[master][1].get(pin_name, [])
+                    output = bits and block_buses[master][0].get(bits[0]) == "output"
+                    ends = [(instance, bit) for bit in bits] if len(bits) == len(nets) else []
+                elif master in cells:
+                    output = pin_name in cells[master]["outputs"]
+                    ends = [(instance, pin_name)] * len(nets)
+                else:
+                    output = False
+                    ends = [(instance, pin_name)] * len(nets)
+                for net, end in zip(nets, ends):
+                    if net is not None:
+                        (self.drivers if output else self.loads).setdefault(net, []).append(end)
+
+    def has_net(self, net):
+        return net in self.wires or net in self.directions or net in self.loads or net in self.drivers
+
+
+def read_levels(netlist, partition):
+    cells = cell_pins()
+    levels = {}
+    block_buses = {}
+    if partition:
+        part_text = module_text(partition, "hpe_part")
+        levels["hpe_part"] = Level(part_text, cells, {})
+        block_buses["hpe_part"] = (levels["hpe_part"].directions, levels["hpe_part"].buses)
+    levels["hpe_top"] = Level(module_text(netlist, "hpe_top"), cells, block_buses)
+    return cells, levels
+
+
+def top_net(levels, instance, bit):
+    """Net of the top that a partition instance's port bit connects to."""
+    pins = levels["hpe_top"].instances[instance][1]
+    port = bit.split("[")[0]
+    nets = pins.get(port, [])
+    bits = levels["hpe_part"].buses.get(port, [])
+    return nets[bits.index(bit)] if len(nets) == len(bits) else None
+
+
+def trace_chain(chain, cells, levels):
+    """Flip-flops of one chain from scan_out back to scan_in, as (place, instance)."""
+    place, net, flops = "", f"scan_out[{chain}]", []
+    for _ in range(100000):
+        level = levels["hpe_part" if place else "hpe_top"]
+        if not place and level.directions.get(net) == "input":
+            if net != f"scan_in[{chain}]":
+                return flops, f"ends at {net}"
+            return flops[::-1], ""
+        if place and level.directions.get(net) == "input":
+            place, net = "", top_net(levels, place, net)
+            continue
+        drivers = level.drivers.get(net, [])
+        if len(drivers) != 1:
+            return flops, f"net {net} has {len(drivers)} drivers"
+        instance, pin = drivers[0]
+        master, pins = level.instances[instance]
+        if master == "hpe_part":
+            place, net = instance, pin
+            continue
+        data = [name for name in cells[master]["inputs"] if pins.get(name)]
+        if cells[master]["flop"] and "SCD" in pins:
+            flops.append((place, instance))
+            net = pins["SCD"][0]
+        elif cells[master]["state"] and "D" in pins:
+            net = pins["D"][0]
+        elif not cells[master]["state"] and len(data) == 1:
+            net = pins[data[0]][0]
+        else:
+            return flops, f"passes through {master} {instance}"
+    return flops, "does not end"
+
+
+def capture_cone(start, cells, levels):
+    """Flip-flops whose D input has the nets in start in its fan-in."""
+    seen, captured = set(start), set()
+    queue = list(start)
+    while queue:
+        place, net = queue.pop()
+        level = levels["hpe_part" if place else "hpe_top"]
+        following = []
+        if place and level.directions.get(net) == "output":
+            following.append(("", top_net(levels, place, net)))
+        for instance, pin in level.loads.get(net, []):
+            master, pins = level.instances[instance]
+            if master == "hpe_part" and "hpe_part" in levels:
+                following.append((instance, pin))
+            elif master not in cells:
+                continue
+            elif cells[master]["flop"]:
+                if pin == "D":
+                    captured.add((place, instance))
+            elif not cells[master]["state"]:
+                following += [(place, out) for name in cells[master]["outputs"] for out in pins.get(name, []) if out]
+        for item in following:
+            if item[1] is not None and item not in seen:
+                seen.add(item)
+                queue.append(item)
+    return captured
+
+
+def read_changes(path, cells, levels):
+    """Starting nets of each listed instance or net of the top."""
+    if not os.path.isfile(path):
+        sys.exit(f"FAIL  missing change list {path}")
+    top = levels["hpe_top"]
+    starts, listed, unknown = {}, {}, []
+    for line in open(path):
+        name = clean(line.split("#", 1)[0])
+        if not name:
+            continue
+        if name in top.instances:
+            master, pins = top.instances[name]
+            outputs = cells[master]["outputs"] if master in cells else set()
+            starts[name] = [("", net) for pin in outputs for net in pins.get(pin, []) if net]
+            if master in cells and cells[master]["flop"]:
+                listed[name] = ("", name)
+        elif top.has_net(name):
+            starts[name] = [("", name)]
+        else:
+            unknown.append(name)
+    if unknown:
+        more = f" and {len(unknown) - 1} more" if len(unknown) > 1 else ""
+        sys.exit(f"FAIL  {path}: no instance or net of hpe_top is named {unknown[0]}{more}")
+    if not starts:
+        sys.exit(f"FAIL  {path} lists no instance or net")
+    return starts, listed
+
+
+def observation(chains, cells, levels, changes):
+    """Chain flip-flops, and the flip-flops that capture each change."""
+    traced = {}
+    for chain in chains:
+        flops, problem = trace_chain(chain, cells, levels)
+        if problem:
+            sys.exit(f"FAIL  chain {chain} cannot be traced in the netlist: {problem}")
+        traced[chain] = flops
+    starts, listed = read_changes(changes, cells, levels)
+
+    # A listed flip-flop counts as capturing its own change, since the
+    # list does not say which of its pins moved.
+    captures = {}
+    for name, start in starts.items():
+        captures[name] = capture_cone(start, cells, levels)
+        if name in listed:
+            captures[name].add(listed[name])
+    return traced, captures
+
+
+def report_observation(chains, traced, captures, lengths):
+    in_chain = {flop: chain for chain in chains for flop in traced[chain]}
+    print(f"{'chain':>5}  {'flops':>6}  observes the change")
+    observing = 0
+    for chain in chains:
+        members = set(traced[chain])
+        sources = sorted(name for name, flops in captures.items() if flops & members)
+        count = len(members & set().union(*captures.values()))
+        if sources:
+            observing += 1
+            print(f"{chain:>5}  {len(members):>6}  yes, {', '.join(sources[:3])}{' and more' if len(sources) > 3 else ''}"
+                  f" into {count} flip-flop{'s' if count > 1 else ''}")
+        else:
+            print(f"{chain:>5}  {len(members):>6}  no")
+        if chain in lengths and lengths[chain] != len(members):
+            fail(f"chain {chain} traces to {len(members)} flip-flops but shifts through {lengths[chain]}")
+    print(f"the change is observed by {observing} of {len(chains)} chains")
+    for name in sorted(captures):
+        outside = sorted(f"{place + '/' if place else ''}{instance}" for place, instance in captures[name]
+                         if (place, instance) not in in_chain)
+        if not captures[name]:
+            print(f"note: {name} reaches the D input of no flip-flop")
+        elif outside:
+            print(f"note: {name} reaches {len(outside)} flip-flop{'s' if len(outside) > 1 else ''} in no chain "
+                  f"({', '.join(outside[:3])})")
+
+
+# ---------------------------------------------------------------
 # Models and testbench
 # ---------------------------------------------------------------
 def write_models(work, macro_libs, timeout):
@@ -196,6 +443,7 @@ def main():
     parser.add_argument("--netlist", help="stitched Verilog netlist, in place of the DEF")
     parser.add_argument("--partition", help="partition netlist, to shift the partitions' chains at the top")
     parser.add_argument("--chains", help="chain indices, as FIRST-LAST")
+    parser.add_argument("--changes", help="changed instances and nets of hpe_top, one a line")
     parser.add_argument("--max-length", type=int, default=250)
     parser.add_argument("--work", default=None)
     parser.add_argument("--timeout", type=int, default=900)
@@ -243,6 +491,14 @@ def main():
         flops += copies * len(scan_flops(part_text))
         sources.append(args.partition)
 
+    # Chains that observe the change, traced before the runs so that a
+    # bad list fails at once
+    if args.changes:
+        if args.level != "hpe_top" or not args.partition:
+            sys.exit("FAIL  --changes goes with --level hpe_top and --partition")
+        cells, levels = read_levels(netlist, args.partition)
+        traced, captures = observation(chains, cells, levels, args.changes)
+
     # Models and testbench
     macro_libs = [os.path.join(KIT, "sg13g2_sram", "lib", f"{sram}_typ_1p20V_25C.lib") for sram in SRAMS]
     if args.level == "hpe_top" and not args.partition:
@@ -277,6 +533,7 @@ def main():
     # Judgement
     print(f"{'chain':>5}  {'length':>6}  {'clock':<9}  result")
     total = 0
+    lengths = {}
     for chain in chains:
         passed = []
         notes = {}
@@ -290,6 +547,7 @@ def main():
         if len(single) == 1:
             clock, length = single[0]
             total += length
+            lengths[chain] = length
             verdict = "pass" if length <= args.max_length else f"longer than {args.max_length}"
             if clock in FORBIDDEN_CLOCKS:
                 verdict = f"shifts on {clock}"
@@ -308,6 +566,8 @@ def main():
     print(f"scan flip-flops in the netlist {flops}, in the chains {total}")
     if total != flops and not failures:
         fail(f"{flops - total} scan flip-flops are in no chain")
+    if args.changes:
+        report_observation(chains, traced, captures, lengths)
     print("SCAN SHIFT " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 

@@ -1,0 +1,1 @@
+u_apb.unmapped_refuse
