@@ -7,7 +7,8 @@ places, in every mode at the slow and the fast corner, one corner a
 session, and fail on negative slack or on any missing input.
 
 Usage: scripts/flat_timing.py                  final netlists and parasitics of the sign-off runs
-       scripts/flat_timing.py --source placed  netlists of the placed DEFs, without parasitics"""
+       scripts/flat_timing.py --source placed  netlists of the placed DEFs, without parasitics
+       scripts/flat_timing.py --signoff hpe_top=DIR   another sign-off run of a level"""
 
 import argparse
 import glob
@@ -36,10 +37,10 @@ def one(pattern, what):
     return found[0]
 
 
-def final_inputs():
+def final_inputs(folders):
     inputs = {}
     for level in ("hpe_part", "hpe_top"):
-        out = f"build/signoff/{level}"
+        out = folders[level]
         inputs[level] = {"netlist": one(f"{out}/layout/final.v", f"final netlist of {level}")}
         for corner in CORNERS:
             inputs[level][corner] = one(f"{out}/parasitics/{corner}*.spef", f"{corner} parasitics of {level}")
@@ -76,14 +77,24 @@ def main():
     parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--work", default="build/checks/flat_timing")
+    parser.add_argument("--signoff", action="append", default=[], help="LEVEL=sign-off folder, with --source final")
+    parser.add_argument("--threads", type=int, default=4, help="threads a session")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a session")
     args = parser.parse_args()
+    folders = {level: f"build/signoff/{level}" for level in ("hpe_part", "hpe_top")}
+    for entry in args.signoff:
+        level, _, folder = entry.partition("=")
+        if level not in folders or not folder:
+            stop(f"--signoff takes hpe_part=DIR or hpe_top=DIR, not {entry}")
+        folders[level] = folder
     os.makedirs(args.work, exist_ok=True)
     for mode in args.modes.split(","):
         if not os.path.isfile(f"constraints/hpe_top/{mode}.sdc"):
             stop(f"missing constraints/hpe_top/{mode}.sdc")
 
-    inputs = final_inputs() if args.source == "final" else placed_inputs(args.work, args.timeout)
+    if args.signoff and args.source != "final":
+        stop("--signoff reads the final netlists, so it goes with --source final")
+    inputs = final_inputs(folders) if args.source == "final" else placed_inputs(args.work, args.timeout)
     if args.source == "final":
         for level in inputs:
             print(f"{level:<9} {inputs[level]['netlist']} with {inputs[level]['slow']}, {inputs[level]['fast']}")
@@ -100,7 +111,7 @@ def main():
             log = f"{args.work}/{mode}_{corner}.log"
             try:
                 with open(log, "w") as out:
-                    status = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit",
+                    status = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
                                              "scripts/flat_timing.tcl"], env=environment, stdout=out,
                                             stderr=subprocess.STDOUT, timeout=args.timeout).returncode
             except subprocess.TimeoutExpired:

@@ -6,7 +6,7 @@
 or on the top's netlist with the partition's, and fail when any output
 of hpe_top is X or Z in the window after the three resets.
 
-Usage: scripts/four_state_reset.py [--netlist TOP.v --partition PART.v]"""
+Usage: scripts/four_state_reset.py [--netlist TOP.v --partition PART.v] [--files LIST] [--bench FILE]"""
 
 import argparse
 import os
@@ -34,6 +34,7 @@ def main():
     parser.add_argument("--files", default="rtl/files.f", help="RTL file list")
     parser.add_argument("--netlist", help="netlist of hpe_top")
     parser.add_argument("--partition", help="netlist of hpe_part, with --netlist")
+    parser.add_argument("--bench", default=BENCH, help="reset testbench")
     parser.add_argument("--work", default=None)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
@@ -60,7 +61,7 @@ def main():
         command = ["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {CELL_LIB}; write_verilog -noattr {models[0]}"]
         if subprocess.run(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT).returncode != 0:
             sys.exit("FAIL  cell models not written from the Liberty")
-    missing = [path for path in design + models + SRAM_MODELS + [BENCH] if not os.path.isfile(path)]
+    missing = [path for path in design + models + SRAM_MODELS + [args.bench] if not os.path.isfile(path)]
     if missing:
         sys.exit(f"FAIL  missing {' '.join(missing)}")
     # Scan width, which the testbench takes as a parameter
@@ -72,7 +73,7 @@ def main():
 
     sources = os.path.join(work, "sources.f")
     with open(sources, "w") as out:
-        out.write("\n".join(design + models + SRAM_MODELS + [BENCH]) + "\n")
+        out.write("\n".join(design + models + SRAM_MODELS + [args.bench]) + "\n")
 
     # Run
     log = os.path.join(work, "reset_x.log")
