@@ -117,3 +117,59 @@ check-bad-inputs:
 	python3 scripts/ir_results.py --signoff $(CHECKS_BUILD)/bad_handoff --out $(CHECKS_BUILD)/bad_handoff/ir.txt \
 	  | grep -q 'missing $(CHECKS_BUILD)/bad_handoff/hpe_part/ir/VDD.log'
 	@echo "BAD INPUTS: every check failed as it should"
+
+# ---------------------------------------------------------------
+# ECO 1
+# ---------------------------------------------------------------
+# The ECO's top with the partition of release 1.0, which the ECO
+# leaves as it is.
+ECO1_SIGNOFF  := build/signoff/hpe_top_eco1
+PART_SIGNOFF  := build/signoff/hpe_part
+ECO1_DEF      ?= $(ECO1)/7_eco1.def
+ECO1_CHANGES  ?= $(ECO1)/eco1_changes.txt
+ECO1_CHECKS   := $(CHECKS_BUILD)/eco1
+STA_THREADS   ?= 4
+ECO1_CASES    := eco/checks
+
+.PHONY: checks-eco1 check-eco1-scan check-eco1-reset check-eco1-reset-netlist check-eco1-spares \
+        check-eco1-decap check-eco1-ir check-eco1-flat-timing check-bad-inputs-eco1
+
+checks-eco1: check-eco1-scan check-eco1-reset check-eco1-reset-netlist check-eco1-spares check-eco1-decap \
+             check-eco1-ir check-eco1-flat-timing
+
+check-eco1-scan:
+	python3 scripts/scan_shift_sim.py --level hpe_top --netlist $(ECO1_SIGNOFF)/layout/final.v \
+	  --partition $(PART_SIGNOFF)/layout/final.v --changes $(ECO1_CHANGES) --work $(ECO1_CHECKS)/scan
+
+check-eco1-reset: $(ECO1_SRC)/files.f
+	python3 scripts/four_state_reset.py --files $(ECO1_SRC)/files.f --bench $(ECO1_SRC)/tb/checks/reset_x_tb.sv \
+	  --work $(ECO1_CHECKS)/reset_rtl
+
+check-eco1-reset-netlist:
+	python3 scripts/four_state_reset.py --netlist $(ECO1_SIGNOFF)/layout/final.v \
+	  --partition $(PART_SIGNOFF)/layout/final.v --work $(ECO1_CHECKS)/reset_netlist
+
+# Spares that the ECO used are counted, not failed as untied.
+check-eco1-spares:
+	python3 scripts/check_spares.py --eco --def $(ECO1_DEF)
+
+check-eco1-decap:
+	python3 scripts/check_decap.py --def $(ECO1_DEF)
+
+check-eco1-ir:
+	python3 scripts/check_ir.py --report hpe_part=$(PART_SIGNOFF)/report.json \
+	  --report hpe_top=$(ECO1_SIGNOFF)/report.json
+
+check-eco1-flat-timing:
+	python3 scripts/flat_timing.py --signoff hpe_part=$(PART_SIGNOFF) --signoff hpe_top=$(ECO1_SIGNOFF) \
+	  --threads $(STA_THREADS) --work $(ECO1_CHECKS)/flat_timing
+
+# The ECO's other checks run the code that check-bad-inputs sees fail.
+# The change list names an instance that no netlist holds.
+check-bad-inputs-eco1:
+	python3 scripts/check_spares.py --eco --def $(ECO1_CASES)/spares_used_group.def \
+	  | grep -q 'FAIL  2 flip-flops lie farther than 80 um from a spare group with unused cells'
+	python3 scripts/scan_shift_sim.py --level hpe_top --netlist $(ECO1_SIGNOFF)/layout/final.v \
+	  --partition $(PART_SIGNOFF)/layout/final.v --changes $(ECO1_CASES)/changes_unknown.txt \
+	  --work $(ECO1_CHECKS)/bad_changes 2>&1 | grep -q 'no instance or net of hpe_top is named u_apb.unmapped_refuse'
+	@echo "BAD INPUTS ECO 1: every check failed as it should"
