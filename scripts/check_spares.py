@@ -9,7 +9,12 @@ flip-flop, two gates and one tie cell. Every input of a spare is tied
 the placed cells lies within 1.5 to 3%, and every other flip-flop lies
 within 80 um of a group's centre.
 
-Usage: scripts/check_spares.py --def FILE [--def FILE ...]
+After a metal-only ECO, --changes DEF=LIST names the ECO's list of
+changed instances for that DEF. Its spare lines are the spares that the
+ECO took: those are exempt from the ties, and each must be in use (an
+input off the ties or an output that drives a load).
+
+Usage: scripts/check_spares.py --def FILE [--def FILE ...] [--changes DEF=LIST]
        scripts/check_spares.py            (latest DEF of each level)"""
 
 import argparse
@@ -31,7 +36,20 @@ def is_flop(master):
     return re.match(r"sg13g2_s?df", master) is not None
 
 
-def check(path, masters):
+def listed_spares(path):
+    if not os.path.isfile(path):
+        placed_def.stop(f"missing change list {path}")
+    return [words[1] for words in (line.split() for line in open(path)) if len(words) == 2 and words[0] == "spare"]
+
+
+def nets_to_pins(path):
+    """Nets that reach a pin of the block."""
+    text = open(path, errors="replace").read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    return {match.group(1).replace("\\", "") for match in re.finditer(r"^\s*- (\S+)[^;]*?\( PIN ", section.group(1), re.M)}
+
+
+def check(path, masters, changes=None):
     failures = []
     layout = placed_def.read_def(path, masters)
     cells = [c for c in layout["components"] if placed_def.kind(c["master"], masters) == "cell"]
@@ -68,9 +86,12 @@ def check(path, masters):
     masters_of = {cell["name"]: cell["master"] for cell in cells}
     tie_nets = {net for (instance, pin), net in nets.items()
                 if masters_of.get(instance, "").startswith("sg13g2_tie")}
+    listed = listed_spares(changes) if changes else []
     loose = []
     for members in groups.values():
         for member in members:
+            if member["name"] in listed:
+                continue
             for pin in sorted(masters[member["master"]]["inputs"]):
                 net = nets.get((member["name"], pin))
                 if net is None or (net not in tie_nets and net not in SUPPLIES and pin != "CLK"):
@@ -78,6 +99,40 @@ def check(path, masters):
     print(f"  {'spare inputs not tied':<26} {len(loose):8d}")
     if loose:
         failures.append(f"{len(loose)} spare inputs are not tied (first {loose[:3]})")
+
+    # Spares that the ECO took. A tie cell's loads in its own group
+    # are its ties, not a use.
+    if changes:
+        pins_on = {}
+        for (instance, pin), net in nets.items():
+            pins_on.setdefault(net, []).append((instance, pin))
+        spare_group = {member["name"]: group for group, members in groups.items() for member in members}
+        master_of = {component["name"]: component["master"] for component in layout["components"]}
+        to_pins = nets_to_pins(path)
+        idle = []
+        for name in listed:
+            if name not in spare_group:
+                failures.append(f"{changes} lists {name}, which is no spare of {path}")
+                continue
+            inputs = masters[masters_of[name]]["inputs"]
+            is_tie = masters_of[name].startswith("sg13g2_tie")
+            off_tie = any(pin != "CLK" and nets.get((name, pin)) not in tie_nets | SUPPLIES for pin in inputs)
+            loads = 0
+            for (instance, pin), net in nets.items():
+                if instance != name or pin in inputs or net in SUPPLIES:
+                    continue
+                loads += net in to_pins
+                for other, other_pin in pins_on[net]:
+                    if is_tie and spare_group.get(other) == spare_group[name]:
+                        continue
+                    if other_pin in masters.get(master_of.get(other, ""), {}).get("inputs", set()):
+                        loads += 1
+            if not off_tie and not loads:
+                idle.append(name)
+        used = len(listed) - len(idle)
+        print(f"  {'spare instances used':<26} {used:8d} of {len(listed)} listed in {changes}")
+        if idle:
+            failures.append(f"{len(idle)} spares listed in {changes} are not in use (first {idle[:3]})")
 
     # Reach from every working flip-flop
     centres = [(sum(m["x"] for m in members) / len(members), sum(m["y"] for m in members) / len(members))
@@ -105,13 +160,21 @@ def check(path, masters):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="defs", action="append", help="placed DEF (repeatable)")
+    parser.add_argument("--changes", action="append", default=[], metavar="DEF=LIST",
+                        help="an ECO's list of changed instances for one of the DEFs")
     args = parser.parse_args()
 
     masters = placed_def.read_masters()
     paths = args.defs or [placed_def.latest_def(level) for level in ("hpe_part", "hpe_top")]
+    changes = {}
+    for item in args.changes:
+        path, _, listing = item.partition("=")
+        if path not in paths or not listing:
+            parser.error(f"--changes {item}: expected DEF=LIST with DEF one of the --def files")
+        changes[path] = listing
     failures = []
     for path in paths:
-        failures += check(path, masters)
+        failures += check(path, masters, changes.get(path))
     for failure in failures:
         print(f"FAIL  {failure}")
     print("SPARES " + ("FAIL" if failures else "PASS"))

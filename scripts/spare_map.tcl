@@ -5,7 +5,10 @@
 # SPARE_DEF is read with the LEF files in SPARE_LEFS, and the map of
 # level SPARE_LEVEL is written to SPARE_OUT. Instances of the masters
 # in SPARE_PARTITIONS are listed with their placement, since each
-# holds spare groups of its own in its own coordinates.
+# holds spare groups of its own in its own coordinates. SPARE_CHANGES
+# names an ECO's list of changed instances, whose spare lines give the
+# spares that the ECO took. The map then marks every used spare and
+# holds the used ones to that list.
 foreach lef $::env(SPARE_LEFS) {
   read_lef $lef
 }
@@ -13,6 +16,7 @@ read_def $::env(SPARE_DEF)
 
 set level $::env(SPARE_LEVEL)
 set partitions [expr {[info exists ::env(SPARE_PARTITIONS)] ? $::env(SPARE_PARTITIONS) : ""}]
+set changes [expr {[info exists ::env(SPARE_CHANGES)] ? $::env(SPARE_CHANGES) : ""}]
 set block [ord::get_db_block]
 set reach_um 80.0
 
@@ -69,9 +73,41 @@ proc input_source {iterm} {
   return "undriven:[$net getName]"
 }
 
+# An output drives a load when its net reaches a block pin or a cell
+# input. A tie cell's own group does not count, since that is where
+# every spare input is tied.
+proc output_loads {iterm group} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { return 0 }
+  set loads [llength [$net getBTerms]]
+  foreach other [$net getITerms] {
+    if {![$other isInputSignal]} { continue }
+    if {$group ne "" && [regexp "^spare_${group}_" [string map {\\ {}} [[$other getInst] getName]]]} { continue }
+    incr loads
+  }
+  return $loads
+}
+
+# ---------------------------------------------------------------
+# Spares taken by the ECO
+# ---------------------------------------------------------------
+set listed {}
+if {$changes ne ""} {
+  set stream [open $changes]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*spare\s+(\S+)\s*$} $line -> name]} {
+      lappend listed $name
+    }
+  }
+  close $stream
+}
+
 set rows {}
 set centres {}
 set untied 0
+set used {}
+set used_groups {}
+set unlisted {}
 foreach group [lsort -integer [dict keys $members]] {
   set sum_x 0.0
   set sum_y 0.0
@@ -86,21 +122,49 @@ foreach group [lsort -integer [dict keys $members]] {
   dict set centres $group [list $group_x $group_y]
   foreach member $group_members {
     lassign $member role inst
+    set name [string map {\\ {}} [$inst getName]]
     set inputs {}
+    set off_tie 0
+    set loose 0
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} { continue }
       set pin [[$iterm getMTerm] getName]
       set source [input_source $iterm]
       set clocked [expr {$pin eq "CLK" && [string match clock:* $source]}]
-      if {!$clocked && [regexp {^(open|signal:|undriven:|clock:)} $source]} {
-        incr untied
+      if {!$clocked && [regexp {^(signal:|clock:)} $source]} {
+        incr off_tie
+      } elseif {!$clocked && [regexp {^(open|undriven:)} $source]} {
+        incr loose
       }
       lappend inputs "$pin=$source"
     }
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set loads [output_loads $iterm [expr {$role eq "tie" ? $group : ""}]]
+      if {$loads} {
+        lappend outputs "[[$iterm getMTerm] getName]>[[$iterm getNet] getName]($loads)"
+      }
+    }
+
+    # Without a change list every spare must stay tied, as at release.
+    set use -
+    if {$changes eq ""} {
+      incr untied [expr {$off_tie + $loose}]
+    } else {
+      incr untied $loose
+      if {$off_tie || [llength $outputs]} {
+        set use used
+        lappend used $name
+        if {$group ni $used_groups} { lappend used_groups $group }
+        if {$name ni $listed} { lappend unlisted $name }
+      }
+    }
+    set pins [concat $inputs $outputs]
     lassign [$inst getLocation] origin_x origin_y
-    lappend rows [list $group $group_x $group_y $role [[$inst getMaster] getName] \
-                    [string map {\\ {}} [$inst getName]] [ord::dbu_to_microns $origin_x] \
-                    [ord::dbu_to_microns $origin_y] [$inst getOrient] [expr {[llength $inputs] ? [join $inputs " "] : "-"}]]
+    lappend rows [list $group $group_x $group_y $role [[$inst getMaster] getName] $name \
+                    [ord::dbu_to_microns $origin_x] [ord::dbu_to_microns $origin_y] [$inst getOrient] $use \
+                    [expr {[llength $pins] ? [join $pins " "] : "-"}]]
   }
 }
 
@@ -150,6 +214,22 @@ if {$worst ne ""} {
 }
 puts $out [format "%-26s %d" "flip-flops beyond [format %.0f $reach_um] um" $beyond]
 
+# ECO use against its change list
+set not_used {}
+if {$changes ne ""} {
+  foreach name $listed {
+    if {$name ni $used} { lappend not_used $name }
+  }
+  puts $out [format "%-26s %s, %d spare instances listed" "changes" $changes [llength $listed]]
+  puts $out [format "%-26s %d%s" "spare instances used" [llength $used] \
+               [expr {[llength $used] ? ": [join $used { }]" : ""}]]
+  puts $out [format "%-26s %d of %d" "groups used" [llength $used_groups] [dict size $members]]
+  puts $out [format "%-26s %d%s" "used and not listed" [llength $unlisted] \
+               [expr {[llength $unlisted] ? ": [join $unlisted { }]" : ""}]]
+  puts $out [format "%-26s %d%s" "listed and not used" [llength $not_used] \
+               [expr {[llength $not_used] ? ": [join $not_used { }]" : ""}]]
+}
+
 set placed {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $partitions} { lappend placed $inst }
@@ -166,17 +246,34 @@ if {[llength $placed]} {
 }
 
 puts $out ""
-puts $out [format "# %-5s %9s %9s  %-4s  %-16s  %-14s %9s %9s %-6s  %s" group centre_x centre_y role cell \
-             instance origin_x origin_y orient inputs]
+if {$changes eq ""} {
+  puts $out [format "# %-5s %9s %9s  %-4s  %-16s  %-14s %9s %9s %-6s  %s" group centre_x centre_y role cell \
+               instance origin_x origin_y orient inputs]
+} else {
+  puts $out "# use: used where an input is off the tie net or an output drives a load; such an output"
+  puts $out "# follows the inputs as pin>net(loads)"
+  puts $out [format "# %-5s %9s %9s  %-4s  %-16s  %-14s %9s %9s %-6s  %-4s  %s" group centre_x centre_y role \
+               cell instance origin_x origin_y orient use pins]
+}
 foreach row $rows {
-  lassign $row group group_x group_y role master name origin_x origin_y orient inputs
-  puts $out [format "  %-5s %9.2f %9.2f  %-4s  %-16s  %-14s %9.2f %9.2f %-6s  %s" $group $group_x $group_y \
-               $role $master $name $origin_x $origin_y $orient $inputs]
+  lassign $row group group_x group_y role master name origin_x origin_y orient use pins
+  if {$changes eq ""} {
+    puts $out [format "  %-5s %9.2f %9.2f  %-4s  %-16s  %-14s %9.2f %9.2f %-6s  %s" $group $group_x $group_y \
+                 $role $master $name $origin_x $origin_y $orient $pins]
+  } else {
+    puts $out [format "  %-5s %9.2f %9.2f  %-4s  %-16s  %-14s %9.2f %9.2f %-6s  %-4s  %s" $group $group_x \
+                 $group_y $role $master $name $origin_x $origin_y $orient $use $pins]
+  }
 }
 close $out
 
-puts "spare_map: $level, [dict size $members] groups, $spares instances of $cells cells,\
+set summary "spare_map: $level, [dict size $members] groups, $spares instances of $cells cells,\
   farthest flip-flop [format %.1f $farthest] um, $untied inputs not tied"
-if {$untied || $beyond} {
+if {$changes ne ""} {
+  append summary ", [llength $used] spares used in [llength $used_groups] groups,\
+    [llength $unlisted] used and not listed, [llength $not_used] listed and not used"
+}
+puts $summary
+if {$untied || $beyond || [llength $unlisted] || [llength $not_used]} {
   exit 1
 }
