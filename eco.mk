@@ -33,3 +33,26 @@ $(ECO1)/synth.v: private RTL_FILE_LIST = $(ECO1_SRC)/files.f
 $(ECO1)/synth.v: $(ECO1_SRC)/files.f $(TOP_SDC) tools/synth.tcl $(PART)/hpe_part_slow.lib \
                  $(PART)/hpe_part_fast.lib $(PART)/hpe_part.lef
 	$(call run_synthesis,hpe_top,$(ECO1),$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS),hpe_part)
+
+# ---------------------------------------------------------------
+# Hand-off of release 1.1
+# ---------------------------------------------------------------
+# The hand-off rules run on the ECO's top and its sign-off run, with
+# the partition and its views of release 1.0. The partition's GDS goes
+# beside the top's, and the map marks the spares that the ECO took.
+HANDOFF_ECO1 := build/handoff_eco1
+ECO1_MASKS   := $(ECO1)/changed_masks.txt
+ECO1_CHANGES := $(ECO1)/eco1_changes.txt
+
+.PHONY: handoff-eco1 handoff-eco1-masks
+handoff-eco1:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_ECO1) HANDOFF_WORK=$(HANDOFF_ECO1)_work \
+	  HANDOFF_VERSION=1.1 HANDOFF_TOP_GDS=$(ECO1)/7_final.gds HANDOFF_TOP_DEF=$(ECO1)/7_eco1.def \
+	  HANDOFF_TOP_NETLIST=$(ECO1)/7_eco1.v HANDOFF_TOP_CONFIG=signoff/hpe_top_eco1.toml \
+	  HANDOFF_TOP_SIGNOFF=build/signoff/hpe_top_eco1 HANDOFF_COPY_PART_GDS=yes \
+	  HANDOFF_SPARE_CHANGES=$(ECO1_CHANGES) HANDOFF_EXTRA=handoff-eco1-masks \
+	  HANDOFF_EXTRA_INPUTS='$(ECO1_MASKS) $(ECO1_CHANGES)' HANDOFF_BUILDER='the ECO 1 flow'
+
+handoff-eco1-masks:
+	python3 scripts/handoff_masks.py --masks $(ECO1_MASKS) --level hpe_top --base 1.0 --release 1.1 \
+	  --out $(HANDOFF)/changed_masks.txt

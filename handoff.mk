@@ -12,11 +12,34 @@ HANDOFF_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # HANDOFF_RUN names the run in the manifest, such as
 # HANDOFF_RUN='make signoff at 1a2b3c4'.
 HANDOFF_RUN     ?=
+# A release build (HANDOFF_RELEASE=1) refuses a checkout with
+# uncommitted changes, before it starts and again at the manifest.
+HANDOFF_RELEASE ?=
 
 HANDOFF_PIN     = taskset -c $(HANDOFF_CPUS)
 HANDOFF_VIEWS   := $(PART)/hpe_part.lef $(PART)/hpe_part_slow.lib $(PART)/hpe_part_typ.lib $(PART)/hpe_part_fast.lib
-HANDOFF_INPUTS  := $(TOP)/7_final.gds $(TOP)/7_eco.def $(TOP)/7_eco.v \
-                   $(PART)/7_final.gds $(PART)/7_eco.def $(PART)/7_eco.v $(HANDOFF_VIEWS)
+
+# ---------------------------------------------------------------
+# Release handed off
+# ---------------------------------------------------------------
+# Inputs of release 1.0. A later release of the top gives its own on
+# the command line of make handoff (the ECO's hand-off in eco.mk) and
+# keeps the partition's.
+HANDOFF_VERSION       := 1.0
+HANDOFF_TOP_GDS       := $(TOP)/7_final.gds
+HANDOFF_TOP_DEF       := $(TOP)/7_eco.def
+HANDOFF_TOP_NETLIST   := $(TOP)/7_eco.v
+HANDOFF_TOP_CONFIG    := signoff/hpe_top.toml
+HANDOFF_TOP_SIGNOFF   := build/signoff/hpe_top
+HANDOFF_PART_SIGNOFF  := build/signoff/hpe_part
+HANDOFF_COPY_PART_GDS :=
+HANDOFF_SPARE_CHANGES :=
+HANDOFF_EXTRA         :=
+HANDOFF_EXTRA_INPUTS  :=
+HANDOFF_BUILDER       := make signoff
+
+HANDOFF_INPUTS  = $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_DEF) $(HANDOFF_TOP_NETLIST) \
+                  $(PART)/7_final.gds $(PART)/7_eco.def $(PART)/7_eco.v $(HANDOFF_VIEWS) $(HANDOFF_EXTRA_INPUTS)
 
 .PHONY: handoff handoff-inputs handoff-gds handoff-views handoff-netlists handoff-spef handoff-sdc \
         handoff-spares handoff-ir handoff-outline
@@ -25,22 +48,27 @@ HANDOFF_INPUTS  := $(TOP)/7_final.gds $(TOP)/7_eco.def $(TOP)/7_eco.v \
 # Whole hand-off
 # ---------------------------------------------------------------
 # Every part runs, so that one failure does not hide the next, and
-# the manifest lists what was made.
+# the manifest lists what was made. A release build checks the
+# checkout before the previous views are removed, so that a refused
+# build leaves them as they were.
 handoff:
+	$(if $(HANDOFF_RELEASE),python3 scripts/handoff_manifest.py --check-clean)
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory handoff-inputs
 	status=0; \
 	$(MAKE) --no-print-directory -k handoff-gds handoff-views handoff-netlists handoff-spef handoff-sdc \
-	  handoff-spares handoff-ir handoff-outline || status=1; \
-	python3 scripts/handoff_manifest.py --dir $(HANDOFF) $(if $(HANDOFF_RUN),--run '$(HANDOFF_RUN)') || status=1; \
+	  handoff-spares handoff-ir handoff-outline $(HANDOFF_EXTRA) || status=1; \
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --version $(HANDOFF_VERSION) --database $(HANDOFF_TOP_DEF) \
+	  --level hpe_part=$(HANDOFF_PART_SIGNOFF) --level hpe_top=$(HANDOFF_TOP_SIGNOFF) \
+	  $(if $(HANDOFF_RELEASE),--release) $(if $(HANDOFF_RUN),--run '$(HANDOFF_RUN)') || status=1; \
 	if [ $$status = 0 ]; then echo "HANDOFF DONE in $(HANDOFF)"; else echo "HANDOFF INCOMPLETE in $(HANDOFF)"; fi; \
 	exit $$status
 
 handoff-inputs:
 	@missing=0; \
 	for file in $(HANDOFF_INPUTS); do \
-	  test -s $$file || { echo "FAIL  missing $$file (make signoff builds it)"; missing=1; }; \
+	  test -s $$file || { echo "FAIL  missing $$file ($(HANDOFF_BUILDER) builds it)"; missing=1; }; \
 	done; \
 	exit $$missing
 
@@ -49,14 +77,16 @@ handoff-inputs:
 # ---------------------------------------------------------------
 # The top's final GDS is handed off as it is, once it is shown to be
 # filled and to hold the four partition instances with the
-# partition's own filled GDS.
+# partition's own filled GDS. HANDOFF_COPY_PART_GDS=yes hands off that
+# partition GDS beside it.
 handoff-gds:
 	mkdir -p $(HANDOFF)
-	$(HANDOFF_PIN) klayout -zz -r scripts/check_handoff_gds.py -rd gds=$(TOP)/7_final.gds \
+	$(HANDOFF_PIN) klayout -zz -r scripts/check_handoff_gds.py -rd gds=$(HANDOFF_TOP_GDS) \
 	  -rd part_gds=$(PART)/7_final.gds -rd top=hpe_top -rd block=hpe_part -rd copies=4 \
 	  -rd layers='$(FILL_LAYERS)' > $(HANDOFF)/hpe_top_gds_check.txt 2>&1 \
 	  || { cat $(HANDOFF)/hpe_top_gds_check.txt; exit 1; }
-	cp $(TOP)/7_final.gds $(HANDOFF)/hpe_top.gds
+	cp $(HANDOFF_TOP_GDS) $(HANDOFF)/hpe_top.gds
+	$(if $(HANDOFF_COPY_PART_GDS),cp $(PART)/7_final.gds $(HANDOFF)/hpe_part.gds)
 
 # ---------------------------------------------------------------
 # Partition abstract and timing model
@@ -74,8 +104,8 @@ handoff-views:
 handoff-netlists:
 	mkdir -p $(HANDOFF)
 	cp $(PART)/7_eco.v $(HANDOFF)/hpe_part.v
-	cp $(TOP)/7_eco.v $(HANDOFF)/hpe_top.v
-	python3 scripts/block_netlist.py --part $(PART)/7_eco.v --top $(TOP)/7_eco.v --module hpe_part \
+	cp $(HANDOFF_TOP_NETLIST) $(HANDOFF)/hpe_top.v
+	python3 scripts/block_netlist.py --part $(PART)/7_eco.v --top $(HANDOFF_TOP_NETLIST) --module hpe_part \
 	  --out $(HANDOFF)/hpe_block.v
 
 # ---------------------------------------------------------------
@@ -86,31 +116,34 @@ handoff-spef:
 	rm -f $(HANDOFF)/spef/spef_sources.txt
 	$(HANDOFF_PIN) python3 scripts/handoff_spef.py --level hpe_part --def $(PART)/7_eco.def \
 	  --lefs '$(PART_LEFS)' --rules $(PLATFORM)/rcx_patterns.rules --corners '$(HANDOFF_CORNERS)' \
-	  --signoff build/signoff/hpe_part --out $(HANDOFF)/spef --work $(HANDOFF_WORK)
-	$(HANDOFF_PIN) python3 scripts/handoff_spef.py --level hpe_top --def $(TOP)/7_eco.def \
+	  --signoff $(HANDOFF_PART_SIGNOFF) --out $(HANDOFF)/spef --work $(HANDOFF_WORK)
+	$(HANDOFF_PIN) python3 scripts/handoff_spef.py --level hpe_top --def $(HANDOFF_TOP_DEF) \
 	  --lefs '$(TOP_LEFS)' --rules $(PLATFORM)/rcx_patterns.rules --corners '$(HANDOFF_CORNERS)' \
-	  --signoff build/signoff/hpe_top --out $(HANDOFF)/spef --work $(HANDOFF_WORK)
+	  --signoff $(HANDOFF_TOP_SIGNOFF) --out $(HANDOFF)/spef --work $(HANDOFF_WORK)
 
 handoff-sdc:
 	python3 scripts/handoff_sdc.py --config signoff/hpe_part.toml --out $(HANDOFF)/sdc/hpe_part
-	python3 scripts/handoff_sdc.py --config signoff/hpe_top.toml --out $(HANDOFF)/sdc/hpe_top
+	python3 scripts/handoff_sdc.py --config $(HANDOFF_TOP_CONFIG) --out $(HANDOFF)/sdc/hpe_top
 
 # ---------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------
 # The project's spare check reads the same DEFs, and its figures go
-# beside the maps for comparison.
+# beside the maps for comparison. With HANDOFF_SPARE_CHANGES, the
+# ECO's list of changed instances, both mark the spares that the ECO
+# took and hold them to that list.
 handoff-spares:
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	SPARE_LEFS='$(PART_LEFS)' SPARE_DEF=$(PART)/7_eco.def SPARE_LEVEL=hpe_part \
 	  SPARE_OUT=$(HANDOFF)/spare_map_hpe_part.txt \
 	  $(HANDOFF_PIN) openroad -no_splash -exit scripts/spare_map.tcl > $(HANDOFF_WORK)/spare_map_hpe_part.log 2>&1 \
 	  || { tail -3 $(HANDOFF_WORK)/spare_map_hpe_part.log; exit 1; }
-	SPARE_LEFS='$(TOP_LEFS)' SPARE_DEF=$(TOP)/7_eco.def SPARE_LEVEL=hpe_top SPARE_PARTITIONS=hpe_part \
-	  SPARE_OUT=$(HANDOFF)/spare_map_hpe_top.txt \
+	SPARE_LEFS='$(TOP_LEFS)' SPARE_DEF=$(HANDOFF_TOP_DEF) SPARE_LEVEL=hpe_top SPARE_PARTITIONS=hpe_part \
+	  SPARE_OUT=$(HANDOFF)/spare_map_hpe_top.txt $(if $(HANDOFF_SPARE_CHANGES),SPARE_CHANGES=$(HANDOFF_SPARE_CHANGES)) \
 	  $(HANDOFF_PIN) openroad -no_splash -exit scripts/spare_map.tcl > $(HANDOFF_WORK)/spare_map_hpe_top.log 2>&1 \
 	  || { tail -3 $(HANDOFF_WORK)/spare_map_hpe_top.log; exit 1; }
-	python3 scripts/check_spares.py --def $(PART)/7_eco.def --def $(TOP)/7_eco.def \
+	python3 scripts/check_spares.py --def $(PART)/7_eco.def --def $(HANDOFF_TOP_DEF) \
+	  $(if $(HANDOFF_SPARE_CHANGES),--changes $(HANDOFF_TOP_DEF)=$(HANDOFF_SPARE_CHANGES)) \
 	  > $(HANDOFF)/spare_check.txt || { cat $(HANDOFF)/spare_check.txt; exit 1; }
 
 # ---------------------------------------------------------------
@@ -120,14 +153,15 @@ handoff-spares:
 # which only its drop analysis writes.
 handoff-ir:
 	mkdir -p $(HANDOFF)
-	python3 scripts/ir_results.py --out $(HANDOFF)/ir_results.txt > $(HANDOFF_WORK)/ir_results.log \
+	python3 scripts/ir_results.py --level hpe_part=$(HANDOFF_PART_SIGNOFF) --level hpe_top=$(HANDOFF_TOP_SIGNOFF) \
+	  --out $(HANDOFF)/ir_results.txt > $(HANDOFF_WORK)/ir_results.log \
 	  || { cat $(HANDOFF_WORK)/ir_results.log; exit 1; }
-	if [ -s build/signoff/hpe_top/ir/VDD.voltage.csv ] && [ -s build/signoff/hpe_top/ir/VSS.voltage.csv ]; then \
-	  $(HANDOFF_PIN) python3 scripts/drop_map.py --ir build/signoff/hpe_top/ir --def $(TOP)/7_eco.def \
-	    --lef $(PART)/hpe_part.lef --config signoff/hpe_top.toml --out $(HANDOFF)/drop_map_hpe_top.png \
-	    --title "hpe_top static drop at the workload's power, sign-off run in build/signoff/hpe_top"; \
+	if [ -s $(HANDOFF_TOP_SIGNOFF)/ir/VDD.voltage.csv ] && [ -s $(HANDOFF_TOP_SIGNOFF)/ir/VSS.voltage.csv ]; then \
+	  $(HANDOFF_PIN) python3 scripts/drop_map.py --ir $(HANDOFF_TOP_SIGNOFF)/ir --def $(HANDOFF_TOP_DEF) \
+	    --lef $(PART)/hpe_part.lef --config $(HANDOFF_TOP_CONFIG) --out $(HANDOFF)/drop_map_hpe_top.png \
+	    --title "hpe_top static drop at the workload's power, sign-off run in $(HANDOFF_TOP_SIGNOFF)"; \
 	else \
-	  echo "note  no voltage file in build/signoff/hpe_top/ir, so no drop map"; \
+	  echo "note  no voltage file in $(HANDOFF_TOP_SIGNOFF)/ir, so no drop map"; \
 	fi
 
 # ---------------------------------------------------------------
@@ -135,7 +169,7 @@ handoff-ir:
 # ---------------------------------------------------------------
 handoff-outline:
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	OUTLINE_LEFS='$(TOP_LEFS)' OUTLINE_DEF=$(TOP)/7_eco.def OUTLINE_OUT=$(HANDOFF)/outline_hpe_top.txt \
+	OUTLINE_LEFS='$(TOP_LEFS)' OUTLINE_DEF=$(HANDOFF_TOP_DEF) OUTLINE_OUT=$(HANDOFF)/outline_hpe_top.txt \
 	  $(HANDOFF_PIN) openroad -no_splash -exit scripts/outline_report.tcl > $(HANDOFF_WORK)/outline_hpe_top.log 2>&1 \
 	  || { tail -3 $(HANDOFF_WORK)/outline_hpe_top.log; exit 1; }
 	OUTLINE_LEFS='$(PART_LEFS)' OUTLINE_DEF=$(PART)/7_eco.def OUTLINE_OUT=$(HANDOFF)/outline_hpe_part.txt \

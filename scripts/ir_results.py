@@ -9,7 +9,7 @@ one table: each level's worst drop and where, at the workload's power
 and at 1.25 times it, and both levels added. Nothing is recomputed
 beyond the scaling: drop is taken as proportional to current.
 
-Usage: scripts/ir_results.py --out FILE [--signoff DIR]
+Usage: scripts/ir_results.py --out FILE [--signoff DIR | --level LEVEL=DIR ...]
 Exit status 1 when a report file is missing or cannot be read."""
 
 import argparse
@@ -92,13 +92,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--level", action="append", default=[], metavar="LEVEL=DIR",
+                        help="sign-off folder of a level (default: LEVEL under --signoff)")
     args = parser.parse_args()
+
+    folders = {level: os.path.join(args.signoff, level) for level in LEVELS}
+    for item in args.level:
+        level, _, folder = item.partition("=")
+        if level not in folders or not folder:
+            parser.error(f"--level {item}: expected one of {', '.join(LEVELS)}=DIR")
+        folders[level] = folder
 
     results = {}
     runs = {}
     for level in LEVELS:
-        folder = os.path.join(args.signoff, level, "ir")
-        report = os.path.join(args.signoff, level, "report.json")
+        folder = os.path.join(folders[level], "ir")
+        report = os.path.join(folders[level], "report.json")
         logs = {rail: read_log(os.path.join(folder, f"{rail}.log")) for rail in RAILS}
         supply_v = max(log["supply_v"] for log in logs.values())
         if supply_v <= 0:
