@@ -290,9 +290,20 @@ def read_changes(path, cells, levels):
     top = levels["hpe_top"]
     starts, listed, unknown = {}, {}, []
     for line in open(path):
-        name = clean(line.split("#", 1)[0])
-        if not name:
+        words = line.split("#", 1)[0].split()
+        if not words:
             continue
+        # The ECO's list: spare INSTANCE ..., rewired INSTANCE/PIN NET,
+        # net NAME, branch NET INSTANCE/PIN (its spare is listed apart);
+        # a line of one word names an instance or a net.
+        if words[0] == "branch":
+            continue
+        if words[0] in ("spare", "rewired", "net") and len(words) >= 2:
+            name = clean(words[1].split("/")[0] if words[0] == "rewired" else words[1])
+        elif len(words) == 1:
+            name = clean(words[0])
+        else:
+            sys.exit(f"FAIL  {path}: unparsed line: {line.strip()}")
         if name in top.instances:
             master, pins = top.instances[name]
             outputs = cells[master]["outputs"] if master in cells else set()
