@@ -27,6 +27,7 @@ foreach block_master $block_masters {
 read_def $build_dir/7_eco1_connected.def
 
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set touched {}
 set branches [dict create]
 set changes [open $build_dir/eco1_changes.txt]
@@ -41,46 +42,110 @@ close $changes
 # ---------------------------------------------------------------
 # Branches
 # ---------------------------------------------------------------
-# A net that gained pins is routed here from one old pin, the nearest
-# to its new ones, to them. Its other pins leave it for this session,
-# and its released wiring, which the DEF keeps, is left out here.
+# A net that gained pins keeps its released wiring, which the DEF
+# holds. Here that wiring becomes a held copy under a name of its own,
+# so that every other route keeps clear of it, and the net's old pins
+# go with the copy. One straight piece of the old wiring on Metal2 or Metal3,
+# the nearest to the new pins, is left out of the copy and stands as a
+# pin of the net, trimmed at both ends clear of the copy's vias. The
+# router then joins the new pins to that piece.
 proc iterm_centre {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc copy_shape {swire shape} {
+  if {[$shape isVia]} {
+    lassign [$shape getViaXY] x y
+    if {[$shape getTechVia] ne "NULL"} {
+      odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getVia] $x $y NONE
+    }
+  } else {
+    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+      [$shape xMax] [$shape yMax] NONE
+  }
+}
+
+set trim [ord::microns_to_dbu 0.6]
+set shortest [ord::microns_to_dbu 2.0]
 dict for {name pins} $branches {
   set net [$block findNet $name]
   set sum_x 0
   set sum_y 0
-  set new_iterms {}
+  set new_count 0
   set old_iterms {}
   foreach iterm [$net getITerms] {
     set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     if {$pin in $pins} {
-      lappend new_iterms $iterm
       lassign [iterm_centre $iterm] x y
       incr sum_x $x
       incr sum_y $y
+      incr new_count
     } else {
       lappend old_iterms $iterm
     }
   }
-  if {[llength $new_iterms] != [llength $pins]} { error "eco1: net $name lacks its new pins" }
-  set x [expr {$sum_x / [llength $new_iterms]}]
-  set y [expr {$sum_y / [llength $new_iterms]}]
-  set anchor ""
-  foreach iterm $old_iterms {
-    lassign [iterm_centre $iterm] ix iy
-    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$anchor eq "" || $distance < [lindex $anchor 0]} { set anchor [list $distance $iterm] }
+  if {$new_count != [llength $pins]} { error "eco1: net $name lacks its new pins" }
+  set x [expr {$sum_x / $new_count}]
+  set y [expr {$sum_y / $new_count}]
+
+  # The anchor piece
+  set wire [$net getWire]
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set best ""
+  set index 0
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    incr index
+    if {[$shape isVia]} { continue }
+    set layer [[$shape getTechLayer] getName]
+    if {$layer ni {Metal2 Metal3}} { continue }
+    set long [expr {max([$shape getDX], [$shape getDY])}]
+    if {$long < $shortest} { continue }
+    set cx [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    set cy [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $index $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
   }
+  if {$best eq ""} { error "eco1: net $name has no piece on Metal2 or Metal3 to branch from" }
+  lassign $best distance anchor layer x1 y1 x2 y2
+
+  set held [odb::dbNet_create $block ${name}__held]
+  $held setSpecial
   foreach iterm $old_iterms {
-    if {$iterm ne [lindex $anchor 1]} { $iterm disconnect }
+    $iterm disconnect
+    $iterm connect $held
   }
-  odb::dbWire_destroy [$net getWire]
+  set swire [odb::dbSWire_create $held ROUTED]
+  set index 0
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    incr index
+    if {$index != $anchor} { copy_shape $swire $shape }
+  }
+  odb::dbWire_destroy $wire
+
+  if {$x2 - $x1 > $y2 - $y1} {
+    set x1 [expr {$x1 + $trim}]
+    set x2 [expr {$x2 - $trim}]
+  } else {
+    set y1 [expr {$y1 + $trim}]
+    set y2 [expr {$y2 - $trim}]
+  }
+  set bterm [odb::dbBTerm_create $net ${name}__anchor]
+  $bterm setIoType INPUT
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus FIRM
   lappend touched $name
-  puts "eco1: branch of $name from [[[lindex $anchor 1] getInst] getName] to [llength $pins] pins"
+  puts [format "eco1: branch of %s to %d pins from its %s at (%.2f %.2f) to (%.2f %.2f)" $name \
+    [llength $pins] $layer [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] \
+    [ord::dbu_to_microns $x2] [ord::dbu_to_microns $y2]]
 }
 
 # ---------------------------------------------------------------
@@ -98,17 +163,7 @@ foreach net [$block getNets] {
     $shapes begin $wire
     set shape [odb::dbShape]
     while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        if {[$shape getTechVia] ne "NULL"} {
-          odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getVia] $x $y NONE
-        }
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax] NONE
-      }
+      copy_shape $swire $shape
       incr held_shapes
     }
     odb::dbWire_destroy $wire
@@ -136,5 +191,8 @@ check_antennas -report_file $build_dir/7_eco1_antenna.rpt
 foreach net [$block getNets] {
   if {[$net getName] in $touched || [$net getSigType] in {POWER GROUND}} { continue }
   foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+}
+foreach name [dict keys $branches] {
+  odb::dbBTerm_destroy [$block findBTerm ${name}__anchor]
 }
 write_def $build_dir/7_eco1_routed_nets.def
