@@ -183,7 +183,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 set_routing_layers -signal Metal2-Metal3
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/7_eco1_congestion.rpt
-route_details $build_dir/7_eco1_drc.rpt $route_time_limit
+route_details_without_diodes $build_dir/7_eco1_drc.rpt $route_time_limit
 check_antennas -report_file $build_dir/7_eco1_antenna.rpt
 
 # Only the touched nets' wiring is read back. The held shapes go, since
