@@ -258,7 +258,7 @@ signoff-eco1: $(ECO1)/7_final.gds $(ECO1)/synth.v eco1-sources signoff-part
 
 # The continuous-integration target, make ci
 -include ci.mk
-SIGNOFF_CHECKS := $(if $(wildcard checks.mk),checks)
+SIGNOFF_CHECKS := $(if $(wildcard checks.mk),checks checks-eco1 check-eco1-gds)
 
 signoff: signoff-top signoff-eco1
 	status=0; \
