@@ -146,7 +146,8 @@ bits ``apb_paddr[1:0]`` are ignored, so 0x029 reads ``REGION``. Writes to
 read-only registers are ignored. The addresses 0x02C to 0x03C and 0x080 to
 0x3FC hold no register, and an access to them is refused (section 4.3). In
 revision 1 (release 1.0) such an access read 0 and ignored writes without
-an error, and took the wait states of a register access.
+an error, and took the wait states of a register access, unless one of the
+conditions of section 4.3 that apply to every address refused it.
 
 =============  ====================  ======  =============  ==============================================
 Address        Name                  Access  Reset          Content
@@ -221,8 +222,10 @@ and acknowledge and take a variable number of wait states. In the top
 testbench (``clk`` at 118 MHz, ``apb_pclk`` at 50 MHz) register accesses
 took 7 to 9 wait states and weight accesses 8 to 10, and up to 19 while the
 combine read ``u_weights``, because a weight access waits for a cycle in
-which the combine does not read. A refused transfer ends at once with
-``apb_pslverr`` high and ``apb_prdata`` 0, and has no effect. A transfer is
+which the combine does not read. A refused transfer ends at once, with
+``apb_pready`` high in the first cycle of the access phase and no wait
+state, with ``apb_pslverr`` high and ``apb_prdata`` 0, and has no effect.
+Only the two cycles after ``apb_presetn`` differ (section 7.3). A transfer is
 refused in the cases below.
 
 =======================================================  ==============================
@@ -369,7 +372,11 @@ Reset              Outcome at the ports, during the reset and at the first acces
                    crossed and the handshake is idle. The first access after that completes normally and
                    sees reset values. The camera is ignored until ``pix_frame`` has been low. The TAP is
                    not affected.
-``apb_presetn``    The bridge returns to idle and ``apb_pready`` and ``apb_pslverr`` go low. A transfer left
+``apb_presetn``    The bridge returns to idle and ``apb_pready`` and ``apb_pslverr`` go low. The bridge
+                   stays in reset for two ``apb_pclk`` edges after the release, through its synchronizer,
+                   so a transfer whose setup phase falls in those cycles is taken as left open and ends
+                   with ``apb_pslverr`` and ``apb_prdata`` 0 after two wait states (setup phase in the
+                   cycle of the release) or one (the next cycle), at every address. A transfer left
                    open by the reset is ended with ``apb_pslverr``. A request that the ``clk`` side had
                    already taken completes there with its own address and data. Accesses after the release
                    return ``apb_pslverr`` until the ``clk`` side's acknowledge is low, for at least two
@@ -457,6 +464,7 @@ Item                                   Revision 1 (release 1.0)     Revision 2 (
 ``ID``                                 0x4850_4501                  0x4850_4502
 ``IDCODE``                             32'h1485_0001                32'h2485_0001
 access to 0x02C..0x03C, 0x080..0x3FC   reads 0, write ignored,      refused at once with
-                                       no error, register wait      ``apb_pslverr`` high and
-                                       states                       ``apb_prdata`` 0
+                                       register wait states, an     ``apb_pslverr`` high and
+                                       error only where section     ``apb_prdata`` 0
+                                       4.3 refuses every address
 =====================================  ===========================  ===========================
