@@ -42,7 +42,7 @@ Applied with patch -p1 to a copy of tb/ by make (eco.mk).
      apb_access(1'b1, ADDR_RESULTS + 12'h10, 32'h1234_5678, data, error);
      if (!error)
        fail("write to RESULTS answered without pslverr");
-@@ -2049,16 +2053,309 @@
+@@ -2049,16 +2053,310 @@
    endtask
  
    // ---------------------------------------------------------------
@@ -56,11 +56,12 @@ Applied with patch -p1 to a copy of tb/ by make (eco.mk).
 +  int apb_idle_cycles = 0;
 +  int refused_count   = 0;
 +
++  // Cycles without a transfer
 +  always @(posedge apb_pclk)
 +    if (apb_psel !== 1'b1)
 +      apb_idle_cycles++;
 +
-+  // Word w of 0x000 to 0x3FF holds no register
++  // Words without a register below RESULTS
 +  function automatic bit unmapped_word(input int word);
 +    return (word >= 11 && word <= 15) || (word >= 32 && word <= 255);
 +  endfunction
@@ -71,7 +72,7 @@ Applied with patch -p1 to a copy of tb/ by make (eco.mk).
 +    bit          error;
 +    apb_access(write, address, data, read_data, error);
 +    if (!error || read_data !== 32'h0 || apb_waits > wait_states + 1)
-+      fail($sformatf("%s: %0s of %03h ended after %0d wait states with pslverr %b and prdata %08h, expected pslverr and 0 after at most %0d",
++      fail($sformatf("%s: %0s of %03h ended after %0d wait states with pslverr %b and prdata %08h, expected pslverr, prdata 0 and at most %0d wait states",
 +                     label, write ? "write" : "read", address, apb_waits - 1, error, read_data, wait_states));
 +    refused_count++;
 +  endtask
@@ -94,7 +95,7 @@ Applied with patch -p1 to a copy of tb/ by make (eco.mk).
 +      fail($sformatf("%s: write of %08h to %03h answered pslverr", label, data, address));
 +  endtask
 +
-+  // Every register word from 0x000 to 0x07C, read at byte lane `lane`
++  // Every register word below RESULTS, at one byte lane
 +  task automatic check_registers(input string label, input logic [31:0] ctrl, input logic [31:0] status,
 +                                 input logic [31:0] bist, input int lane);
 +    logic [11:0] offset;
@@ -360,7 +361,7 @@ Applied with patch -p1 to a copy of tb/ by make (eco.mk).
        "workload":     test_workload();
        "backpressure": test_backpressure();
        "tvalid_wait":  test_tvalid_wait();
-@@ -2071,8 +2368,28 @@
+@@ -2071,8 +2369,28 @@
        "bad_frames":   test_bad_frames();
        "tilt_sweep":   test_tilt_sweep();
        "dark_jtag":    test_dark_jtag();
