@@ -145,9 +145,10 @@ check-eco1-reset: $(ECO1_SRC)/files.f
 	python3 scripts/four_state_reset.py --files $(ECO1_SRC)/files.f --bench $(ECO1_SRC)/tb/checks/reset_x_tb.sv \
 	  --work $(ECO1_CHECKS)/reset_rtl
 
-check-eco1-reset-netlist:
+check-eco1-reset-netlist: $(ECO1_SRC)/files.f
 	python3 scripts/four_state_reset.py --netlist $(ECO1_SIGNOFF)/layout/final.v \
-	  --partition $(PART_SIGNOFF)/layout/final.v --work $(ECO1_CHECKS)/reset_netlist
+	  --partition $(PART_SIGNOFF)/layout/final.v --bench $(ECO1_SRC)/tb/checks/reset_x_tb.sv \
+	  --work $(ECO1_CHECKS)/reset_netlist
 
 # Spares that the ECO used are counted, not failed as untied.
 check-eco1-spares:
