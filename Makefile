@@ -243,13 +243,16 @@ signoff-top: $(TOP)/7_final.gds signoff-part
 	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/hpe_top.log 2>&1; echo $$? > build/signoff/hpe_top.status
 	tail -1 build/signoff/hpe_top.log
 
-# ECO 1 runs beside the released top, on cores of its own.
-SIGNOFF_ECO1_CPUS ?= 8-14
-SIGNOFF_ECO1_JOBS ?= 7
+# ECO 1 runs after the released top (make signoff keeps the order),
+# since the top's DRC alone takes some 32 GB.
+# SIGNOFF_ECO1_ARGS=--record renews its rows alone.
+SIGNOFF_ECO1_CPUS ?= $(SIGNOFF_CPUS)
+SIGNOFF_ECO1_JOBS ?= $(SIGNOFF_JOBS)
+SIGNOFF_ECO1_ARGS ?= $(SIGNOFF_ARGS)
 
 signoff-eco1: $(ECO1)/7_final.gds $(ECO1)/synth.v eco1-sources signoff-part
 	taskset -c $(SIGNOFF_ECO1_CPUS) signoff run signoff/hpe_top_eco1.toml --out build/signoff/hpe_top_eco1 \
-	  -j $(SIGNOFF_ECO1_JOBS) $(SIGNOFF_ARGS) > build/signoff/hpe_top_eco1.log 2>&1; \
+	  -j $(SIGNOFF_ECO1_JOBS) $(SIGNOFF_ECO1_ARGS) > build/signoff/hpe_top_eco1.log 2>&1; \
 	  echo $$? > build/signoff/hpe_top_eco1.status
 	tail -1 build/signoff/hpe_top_eco1.log
 
