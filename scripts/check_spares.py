@@ -191,6 +191,30 @@ def check_use(path, masters, cells, groups):
     print(f"  {'flip-flops beyond 80 um':<26} {beyond:8d}")
     if beyond:
         failures.append(f"{beyond} flip-flops lie farther than {REACH_UM:.0f} um from a spare group with unused cells")
+
+    # A group whose NAND and NOR are both used still counts above for
+    # its flip-flop. Reach to an unused gate is given beside it.
+    gate_centres = []
+    for group in ordered:
+        members = groups[group]
+        if any(cell["master"].startswith(("sg13g2_nand", "sg13g2_nor")) and cell["name"] not in used_names
+               for cell in members):
+            gate_centres.append((sum(m["x"] for m in members) / len(members),
+                                 sum(m["y"] for m in members) / len(members)))
+    print(f"  {'groups with an unused gate':<26} {len(gate_centres):8d}")
+    if gate_centres:
+        gate_far, gate_worst, gate_beyond = 0.0, None, 0
+        for cell in cells:
+            if not is_flop(cell["master"]) or cell["name"] in unused_names:
+                continue
+            distance = min(math.hypot(cell["x"] - x, cell["y"] - y) for x, y in gate_centres)
+            if distance > gate_far:
+                gate_far, gate_worst = distance, cell
+            if distance > REACH_UM:
+                gate_beyond += 1
+        print(f"  {'farthest from a gate':<26} {gate_far:8.1f} um  {gate_worst['name']} at "
+              f"({gate_worst['x']:.1f}, {gate_worst['y']:.1f}) (reported, not judged)")
+        print(f"  {'beyond 80 um of a gate':<26} {gate_beyond:8d} (reported, not judged)")
     return failures
 
 
