@@ -91,9 +91,13 @@ standard-cell area before detailed routing (428,538 um2), in place of
 TopMetal2 stays empty in the partition, because the top's supply
 straps cross it there, and its density is met only at the top. The
 bench build error comes from the top's TWIDDLE_WIDTH override on the
-four partition instances, which is listed as open. The register
-mismatches are in ``u_banks``, whose registers the equivalence check
-proves.
+four partition instances, which is listed as open. The 494 unpaired
+registers were those of unpacked arrays in ``u_banks``, which the
+sign-off's RTL reader and synthesis number in opposite orders, so the
+rtl check paired each element with its mirror. They were named under
+``[[retimed]]`` in the partition's configuration (commit 66fbae8), and
+the rtl check then passed on the same layout; the top's one-bit arrays
+were packed in the RTL for the same cause (specification, section 10).
 
 4 Second sign-off run
 =====================

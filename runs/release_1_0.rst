@@ -29,7 +29,11 @@ block, the SPEF of both levels at the three corners, each mode's SDC,
 the spare maps, the drop results and map, and the outline reports, each
 with its size and SHA-256. It names commit 1f41928 "with uncommitted
 changes": the renewed ``runs/signoff.csv`` and the pictures, which that
-build wrote and which were committed afterwards.
+build wrote and which were committed afterwards. So the manifest does not
+tie the views to a commit. The manifest script now names the release and
+the checkout's state with every uncommitted file, and a release build
+(``HANDOFF_RELEASE=1``) refuses a checkout that is not clean; release
+1.1's hand-off was built so (run record "ECO 1, metal only").
 
 The commits between 1f41928 and the release commit change documents,
 records, pictures, the picture rule's scratch folder and the drop map's
