@@ -152,3 +152,19 @@ check-eco1-gds-bad:
 	  -rd masks=$(ECO1_BAD_GDS)/added_metal2_masks.txt > $(ECO1_BAD_GDS)/added_metal2.txt 2>&1
 	test "$$(cat $(ECO1_BAD_GDS)/added_metal2_masks.txt)" = Metal2
 	@echo "BAD GDS: the moved cell failed and the added Metal2 square passed"
+
+# ---------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------
+# The ECO's nets and spare cells over the south-east of the top, drawn
+# by the open viewer from the ECO's DEF (generated file, committed).
+ECO1_PICTURE_AREA := 2580 20 3464 400
+
+.PHONY: picture-eco1
+picture-eco1: runs/images/eco1_nets.png
+
+runs/images/eco1_nets.png: $(ECO1)/7_eco1.def $(ECO1)/eco1_changes.txt scripts/eco_picture.tcl
+	mkdir -p $(PHYS) $(@D)
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_CHANGES=$(ECO1)/eco1_changes.txt \
+	  PICTURE_AREA='$(ECO1_PICTURE_AREA)' PICTURE_OUT=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash scripts/eco_picture.tcl > $(PHYS)/picture_eco1.log 2>&1
