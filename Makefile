@@ -250,7 +250,7 @@ SIGNOFF_ECO1_CPUS ?= $(SIGNOFF_CPUS)
 SIGNOFF_ECO1_JOBS ?= $(SIGNOFF_JOBS)
 SIGNOFF_ECO1_ARGS ?= $(SIGNOFF_ARGS)
 
-signoff-eco1: $(ECO1)/7_final.gds $(ECO1)/synth.v eco1-sources signoff-part
+signoff-eco1: $(ECO1)/7_final.gds $(ECO1)/synth.v eco1-sources eco1-timing signoff-part
 	taskset -c $(SIGNOFF_ECO1_CPUS) signoff run signoff/hpe_top_eco1.toml --out build/signoff/hpe_top_eco1 \
 	  -j $(SIGNOFF_ECO1_JOBS) $(SIGNOFF_ECO1_ARGS) > build/signoff/hpe_top_eco1.log 2>&1; \
 	  echo $$? > build/signoff/hpe_top_eco1.status
