@@ -38,3 +38,7 @@ fill_timing_top,hpe_top,fill timing,0.677,,0.103,,,466480
 closure_signoff,hpe_part,signoff,1.268,0.000,0.103,0,0,539965
 closure_signoff,hpe_top,signoff,0.405,0.000,0.042,0,0,468142
 release_1_0,hpe_part hpe_top,signoff release,0.405,0.000,0.042,0,0,
+eco1_port_nets,hpe_top_eco1,layout checks failed (port buffers),0.405,0.000,0.042,,,468142
+eco1_branch_hidden,hpe_top_eco1,layout checks failed (routing),0.405,0.000,0.042,,,468142
+eco1_router_diode,hpe_top_eco1,layout checks failed (routing),,,,,,
+eco1_signoff,hpe_top_eco1,signoff,0.236,0.000,0.042,0,0,468142

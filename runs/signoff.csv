@@ -33,3 +33,20 @@ hpe_top,setup_slack_ns,0.405021
 hpe_top,synth_cells,20607
 hpe_top,timed_endpoints,33644
 hpe_top,wire_length_um,2.69614e+06
+hpe_top_eco1,bench_frame_cycles,9216
+hpe_top_eco1,bench_latency_cycles,2343
+hpe_top_eco1,bench_power_from_ns,203045
+hpe_top_eco1,bench_power_to_ns,515224
+hpe_top_eco1,cell_area_um2,468142
+hpe_top_eco1,core_area_um2,8.51092e+06
+hpe_top_eco1,die_area_um2,8.79811e+06
+hpe_top_eco1,excepted_endpoints,9568
+hpe_top_eco1,exceptions,16
+hpe_top_eco1,hold_slack_ns,0.041774
+hpe_top_eco1,max_delays_ns,118.47
+hpe_top_eco1,period_ns,8.47
+hpe_top_eco1,power_mw,135.399
+hpe_top_eco1,setup_slack_ns,0.236019
+hpe_top_eco1,synth_cells,20636
+hpe_top_eco1,timed_endpoints,33644
+hpe_top_eco1,wire_length_um,2.69956e+06
