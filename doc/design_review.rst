@@ -263,3 +263,75 @@ commit 1f41928, and from the project's checks on the same databases.
 |       | connections, and the taps must follow the    |           | 3,464.64 um.                             | 1f41928)                                 |
 |       | die width.                                   |           |                                          |                                          |
 +-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+
+3 ECO 1 findings
+================
+
+ECO 1 (*Thaw-HPE ports and registers*, section 9) was reviewed before its
+script was written, from the ports and registers document at revision 2
+and the RTL patch alone. The review worked the cases below through the
+patched RTL, in simulations of the patched RTL and of a gate model of a
+spare-cell implementation, in static timing of the released netlist, and
+on the spare map and the released database. The faults it showed are
+listed below. Covered-by figures are from the whole run of ``make
+signoff`` at commit d006d0f.
+
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| Id    | Failing case                                 | Severity  | Fix                                      | Covered by                               |
++=======+==============================================+===========+==========================================+==========================================+
+| E1    | The RTL patch came without a bench change,   | serious   | eco/eco1_bench.patch: revision 2 values, | bench and gatesim of hpe_top_eco1:       |
+|       | so the patched copy's bench failed 5 of its  |           | the 0x030 accesses expected refused, and | passed, 17 of 17 and 24 of 24 (whole run |
+|       | 12 runs: ID read 0x4850_4502 where           |           | the tests unmapped and ident for every   | at d006d0f). The new tests fail on       |
+|       | 0x4850_4501 was expected, the workload's     |           | case of this review (each behind a short | release 1.0's RTL (684 and 10 errors).   |
+|       | write and read of 0x030 got apb_pslverr, and |           | test, since the bench takes twelve runs  |                                          |
+|       | IDCODE read 0x2485_0001 in reset_jtag and    |           | at most).                                |                                          |
+|       | dark_jtag.                                   |           |                                          |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| E2    | A transfer whose setup phase falls in the    | lesser    | No RTL change: the behaviour is release  | bench test unmapped: an access in the    |
+|       | cycle that apb_presetn rises, or the next,   |           | 1.0's. Ports and registers, sections 4.3 | first cycle after apb_presetn refused    |
+|       | meets the bridge still in reset (two         |           | and 7.3, define at once as no wait state | within two wait states (measured one),   |
+|       | apb_pclk edges of its synchronizer) and ends |           | and give the two cycles after            | the next at once; passed (whole run at   |
+|       | through the open-transfer path with          |           | apb_presetn.                             | d006d0f).                                |
+|       | apb_pslverr after two or one wait states,    |           |                                          |                                          |
+|       | where section 4.3 said every refused         |           |                                          |                                          |
+|       | transfer ends at once.                       |           |                                          |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| E3    | The hand-off's spare check failed on any     | lesser    | The spare check and map count the spares | make checks-eco1 and make handoff-eco1   |
+|       | spare input off its tie net, and the hand-   |           | that an ECO used (--eco, and the map's   | on the databases of the whole run at     |
+|       | off read release 1.0's top, so it could not  |           | use column) and make handoff-eco1 reads  | d006d0f: passed; 9 groups used, every    |
+|       | hand off 1.1. Once ECO 1's groups are spent, |           | the ECO's top. The reach after the ECO   | flip-flop within 74.4 um of a group with |
+|       | 91 to 99 working flip-flops lie over 80 um   |           | is reported both for groups with any     | an unused cell, 38 beyond 80 um of an    |
+|       | from a group with an unused gate.            |           | unused cell and for groups with an       | unused gate (reported); the spare map    |
+|       |                                              |           | unused gate.                             | marks the 14 used cells.                 |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| E4    | The four-state reset bench held the idle bus | lesser    | eco/eco1_reset_x.patch holds X on the    | make check-eco1-reset and check-         |
+|       | at 0, so an X on apb_paddr while apb_psel is |           | idle bus's address, data, direction and  | eco1-reset-netlist: every control output |
+|       | low was never applied, and the check read    |           | enable in the patched copy's reset       | known on the patched RTL and on the      |
+|       | release 1.0's RTL.                           |           | bench, and both of the ECO's reset       | ECO's netlist (whole run at d006d0f):    |
+|       |                                              |           | checks read the patched copy.            | passed, every control output known.      |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| E5    | The specification (section 1.1) and the      | lesser    | Both give 32'h2485_0001, the integration | Documents at the release 1.1 commit.     |
+|       | integration notes (section 6.3) still gave   |           | notes with release 1.0's value beside    |                                          |
+|       | the IDCODE default 32'h1485_0001.            |           | it.                                      |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| E6    | Section 4.1 said that revision 1 answered an | lesser    | Sections 4.1 and 9 name that exception.  | Documents at the release 1.1 commit; the |
+|       | unmapped access without an error in every    |           |                                          | bench's reset cases pass on both         |
+|       | case, but release 1.0 refused it like every  |           |                                          | revisions.                               |
+|       | address while the clk side was in reset or   |           |                                          |                                          |
+|       | the handshake was busy.                      |           |                                          |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+
+The cases that hold were these: an unmapped access in the first cycle
+after ``rst_n`` ends and while the ``clk`` side is in reset (refused at
+once, no request crosses); unmapped accesses throughout BIST, 304 of
+them, with the port B hand-over untouched; unmapped and mapped accesses
+back to back in both orders, and while a caught write keeps the crossing
+busy; both ends of both ranges, their neighbours and the byte-lane bits
+(the decode matches the document on all 4,096 byte addresses); the
+refuse path's timing on ``apb_pclk`` and in shift (+5.8 ns estimated
+with the new wires, against +6.7 ns in release 1.0); spare groups within
+reach of the bridge, the read data and the TAP; and an X on the idle bus
+after reset, which leaves every control output known. Each is a directed
+case of the bench tests ``unmapped`` and ``ident`` or of the ECO's
+sign-off and checks.
+
