@@ -30,7 +30,9 @@ matched to the run that judged them.
 Unless a table names another run, the figures of this document come from
 the whole sign-off runs of ``make signoff`` at commit 1f41928, which gave
 SIGNOFF PASS at both levels (run record *Closure: both levels signed
-off*), and from ``make handoff`` on their databases. The generated files of ``build/handoff`` give the same figures
+off*), and from ``make handoff`` on their databases. The run at commit
+d006d0f rebuilt the same databases, and the figures of ECO 1 (sections
+1.3 and 7.3) come from it. The generated files of ``build/handoff`` give the same figures
 for the databases handed off.
 
 1.2 Hand-off views
@@ -59,6 +61,30 @@ File                               Content
 ``outline_<level>.txt``            outline, macros, grid, supply pins and signal pins
 ``manifest.txt``                   size and SHA-256 of every file, commit and run
 =================================  ===========================================================
+
+1.3 Release 1.1
+---------------
+
+Release 1.1 (revision 2, ECO 1 of section 7.3) changes the top's metal
+and via layers only. ``make handoff-eco1`` builds its views into
+``build/handoff_eco1`` from the ECO's database and sign-off run, with the
+partition's views of release 1.0, by the same rules as above. Its
+``hpe_top.gds``, ``hpe_top.v``, ``hpe_block.v``, the top's SPEF and SDC,
+``spare_map_hpe_top.txt``, ``spare_check.txt`` and the drop results are
+the ECO's. It adds the files listed below.
+
+=================================  ===========================================================
+File                               Content
+=================================  ===========================================================
+``hpe_part.gds``                   the partition's filled GDS, release 1.0's, as merged into
+                                   ``hpe_top.gds``
+``changed_masks.txt``              the metal and via masks that differ from release 1.0, from
+                                   the layer-by-layer comparison of the two final GDS
+=================================  ===========================================================
+
+The spare map marks each cell that the ECO used in its ``use`` column.
+A release build (``HANDOFF_RELEASE=1``) refuses a checkout with
+uncommitted changes, and the manifest names the release and the commit.
 
 2 Outline and pins
 ==================
@@ -455,28 +481,114 @@ A fix changes only the metal and via layers from Metal1 up. The base
 layers (Activ, GatPoly, implants and Cont) and every cell's placement
 stay as they are, and TopMetal2 stays supply only. A fix inside the
 partition changes the one partition master, so all four instances change
-with it. A fix is made in these steps:
+with it. A fix is made in these steps, which ECO 1 (section 7.3) ran at
+the top:
 
-1. The change is made in the RTL, and the gates it needs are chosen from
-   the spare groups nearest to the logic, by the spare map of the level.
-2. On a copy of the level's final database, each chosen spare input is
-   taken off its tie net and joined to its new net, and the replaced
-   connections are removed. No cell is added, moved or resized, and the
-   fill cells stay.
-3. The touched nets are rerouted by the router incrementally: global
-   routing is opened for an incremental change, the wires of every
-   touched net are destroyed, global routing is closed and detailed
-   routing finishes them. Antenna repair must not insert diodes, which
-   would need new cells.
-4. The level's GDS is streamed and filled again. Its base layers must be
-   compared by XOR with those of the previous GDS and must not differ.
+1. The change is made in the RTL as a patch in ``eco/``, which make
+   applies to a copy, so that the released RTL and bench stay as they are
+   and ``make signoff`` still rebuilds the release. The patched RTL is
+   synthesized as the reference netlist.
+2. The gates are chosen from the spare groups nearest to the logic, by
+   the spare map of the level, and an existing gate may be rewired where
+   its function serves. On a copy of the level's final database, each
+   chosen spare input is taken off its tie net and joined to its new net,
+   and the replaced connections are removed. No cell is added, moved or
+   resized, and the fill cells stay. A port's net must meet its input
+   buffer before any logic, so a fix reads an input behind the buffer.
+3. The router moves the wires of neighbouring nets and clock trunks when
+   it routes a few nets on a routed database, whatever their wire type,
+   so the touched nets are routed in a scratch session in which every
+   other net is held as fixed shapes. A net that lost a pin is routed
+   again whole, so its released wiring must lie within the layers that
+   the fix may change. A net that only gained pins keeps its released
+   wiring and gets a branch from the nearest piece of it. The routed
+   wiring is spliced into the connected DEF, and the router's own
+   antenna cure is left out, since it inserts diodes.
+4. The level's GDS is streamed and filled again. The fill of a layer
+   that the fix does not touch comes out as before. The GDS is compared
+   with the released one layer by layer by XOR (``make check-eco1-gds``
+   for ECO 1), which fails on any base layer and lists the changed masks.
    A partition fix is followed by new views (``make abstract-part``) and
    by the top's GDS with the new partition.
-5. The level is signed off again by its whole sign-off run, with the
-   patched netlist in place of the synthesized one, so that its
-   equivalence and RTL checks compare it with the changed RTL. A
-   partition fix is followed by the top's run. ``make handoff`` then
-   writes new views and a new manifest.
+5. The level is signed off by a configuration of its own with the same
+   limits, the patched RTL and bench, the ECO's netlist as the final one
+   and the reference netlist for the equivalence check, and a
+   ``[frozen]`` table that holds ports, pins, outline, placement, base
+   layers, clock tree and the held metal layers to the released database.
+   Its goals forbid added, removed, moved and resized cells. A partition
+   fix is followed by the top's run. The project's checks run on the new
+   database, and ``make handoff`` writes new views and a new manifest.
+
+7.3 ECO 1
+---------
+
+ECO 1 refuses an APB access to an address that holds no register and
+moves the revision in ``ID`` and ``IDCODE`` to 2 (*Thaw-HPE ports and
+registers*, section 9). It changes the top only. ``make eco1`` runs it on
+release 1.0's final top (``flow/hpe_top/eco1.tcl``, ``eco1_route.tcl``
+and ``eco1_db.tcl``), and ``make signoff`` signs it off as
+``signoff/hpe_top_eco1.toml``.
+
+The logic was mapped by hand onto the released netlist at three cuts,
+after reading the cones of the registers that change. The bridge's NAND4
+``_18113_``, which gives ``refuse | results_region``, takes
+``~(results_region | unmapped)`` at its last input, built from the
+address behind the input buffers in eleven spare gates. The register
+file's inverter ``_18297_`` is rewired to give ``~idsel`` from the word-0
+decode ``_00899_``, and three spare NANDs take it into bits 0 and 1 of
+the read data. In the TAP, the NAND and the inverter that loaded
+``data_shift[28]`` and ``[29]`` on capture swap bits, which needs no
+spare. The cells and pins used are listed below.
+
+======================  ==========================================================
+Item                    ECO 1
+======================  ==========================================================
+spare cells used        14, 8 NAND and 6 NOR, in 9 groups: 22, 23, 24, 41, 42 and 116
+                        for the decode, 121, 123 and 186 for the ID
+existing pins rewired   8: ``_18113_/D``, ``_18297_/A``, ``_18301_/C1``, the D pins
+                        of ``u_regs.reg_read_data[0]`` and ``u_tap.data_shift[28]``
+                        and ``[29]``, ``_34319_/A``, ``_32986_/A``
+nets routed whole       31, the new ones and those that lost a pin (all on Metal3
+                        and below in release 1.0)
+nets branched           11, ten address nets behind the input buffers and
+                        ``_00899_``, whose released wiring reaches Metal5 and stays
+new wiring              3,828 um, 1,251 on Metal2 and 2,577 on Metal3, 277 vias
+masks changed           Via1, Metal2, Via2 and Metal3, with their fill; no base layer
+                        (``make check-eco1-gds``)
+cells added, removed,   0, 0, 0, 0 (sign-off's goals)
+moved, resized
+======================  ==========================================================
+
+The timing of the paths through the changed pins, at the slow corner in
+``func`` from the router's extraction (``make eco1-timing``), is listed
+below. Every mode's worst slack is unchanged at both corners.
+
+=====================================================  =================  =================
+Path                                                   Release 1.0        ECO 1
+=====================================================  =================  =================
+``apb_paddr`` to ``u_apb.held_write_data``             +7.676 ns          +6.206 ns
+``u_apb.held_address`` to ``u_regs.reg_read_data[1]``  +2.031 ns          +0.787 ns
+``u_apb.held_address`` to ``u_regs.reg_read_data[0]``  +2.643 ns          +1.549 ns
+``u_tap.state`` to ``u_tap.data_shift[29]``            +47.045 ns         +47.008 ns
+worst setup, slow and fast                             +0.663, +2.036 ns  +0.663, +2.036 ns
+worst hold, slow and fast                              +0.172, +0.057 ns  +0.172, +0.057 ns
+=====================================================  =================  =================
+
+The paths to the read data are bounded by the 8.47 ns maximum delay of
+the crossing from ``apb_pclk`` to ``clk``.
+
+The whole run of ``make signoff`` at commit d006d0f rebuilt release 1.0
+and the ECO from a clean checkout and gave ``SIGNOFF PASS`` at
+``hpe_top_eco1`` (31 checks), with setup +0.236 ns and hold +0.042 ns,
+the frozen check unchanged on every held item, and no cell added,
+removed, moved or resized (run record *ECO 1, metal only*). Running the
+procedure showed three points that section 7.2 now states: the router
+moves neighbouring nets, so the touched nets are routed with all else
+held; a net that reaches Metal5 and gains a pin must keep its wiring and
+get a branch; and a port's net must not feed a spare directly. After the
+ECO, 9 of the 203 groups hold used cells; every flip-flop lies within
+74.4 um of a group with an unused cell, and 38 near the bridge lie
+farther than 80 um from a group with an unused gate.
 
 8 Open items
 ============
@@ -486,17 +598,20 @@ SIGNOFF PASS at both levels (``hpe_part`` 29 checks passed, ``hpe_top``
 30), and every project check that ``make signoff`` runs after them passed:
 scan shift through every chain, the four-state reset on RTL and netlists,
 gate enables, cell count, spares, decap, static drop and flat timing. The
-block is signed off. One item stands in ``signoff/pending`` and fails no
-check.
+block is signed off. The run at commit d006d0f rebuilt the same databases
+and signed off ECO 1 too (``hpe_top_eco1``, 31 checks), with the project's
+checks on its database and the GDS comparison passing. One item stands
+in ``signoff/pending`` and fails no check.
 
 ========================  ===============================================================
 Item                      State
 ========================  ===============================================================
-surviving mutants         5 in the partition and 8 at the top (run record *Surviving
-                          mutants*). The six that change only a clock gate or an SRAM
+surviving mutants         5 in the partition and 8 at the top, the same 8 in ECO 1's
+                          draw (run records *Surviving mutants* and *ECO 1, metal
+                          only*). The six that change only a clock gate or an SRAM
                           read enable are held by the gate checks, six change no port,
                           and one (a BIST settle two cycles shorter) has no test. The
-                          mutation check passes at both levels.
+                          mutation check passes at every level.
 ========================  ===============================================================
 
 The hand-off itself leaves these points open:
