@@ -267,14 +267,16 @@ commit 1f41928, and from the project's checks on the same databases.
 3 ECO 1 findings
 ================
 
-ECO 1 (*Thaw-HPE ports and registers*, section 9) was reviewed before its
-script was written, from the ports and registers document at revision 2
-and the RTL patch alone. The review worked the cases below through the
-patched RTL, in simulations of the patched RTL and of a gate model of a
-spare-cell implementation, in static timing of the released netlist, and
-on the spare map and the released database. The faults it showed are
-listed below. Covered-by figures are from the whole run of ``make
-signoff`` at commit d006d0f.
+ECO 1 (*Thaw-HPE ports and registers*, section 9) was reviewed from the
+ports and registers document at revision 2 and the RTL patch alone, by a
+review that had no part in the change. It was made while the ECO script
+was first tried on a rebuild of release 1.0, and none of its findings
+changed the RTL patch or the script's connections. It worked the cases
+below through the patched RTL, in simulations of the patched RTL and of
+a gate model of a spare-cell implementation, in static timing of the
+released netlist, and on the spare map and the released database. The
+faults it showed are listed below. Covered-by figures are from the whole
+run of ``make signoff`` at commit d006d0f.
 
 +-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
 | Id    | Failing case                                 | Severity  | Fix                                      | Covered by                               |

@@ -235,7 +235,9 @@ The ECO's whole sign-off run read as follows.
 The frozen check found no change of ports, pins, pin order, outline,
 placement, base layers, clock tree, Via4, Metal5, TopVia1, TopMetal1,
 TopVia2 or TopMetal2, and counted 0 cells added, removed, resized or
-moved and 42 nets rerouted. Equivalence proved all 3,538 registers'
+moved and 42 nets rerouted. The used spares kept their places and the
+netlist is not among the kept items, so the ``[frozen]`` table needs no
+``except`` entry. Equivalence proved all 3,538 registers'
 next states equal to the patched RTL's synthesized netlist; the rtl
 check proved 3,432 of 3,570 against the patched RTL and held the rest
 (the combine's products) over random runs, as for release 1.0. The
@@ -268,7 +270,27 @@ stricter antenna deck   no marker on the ECO's final GDS (1,174 s)
 ======================  ====================================================================
 
 
-7 Unchecked
+7 Hand-off
+==========
+
+``make handoff-eco1 HANDOFF_RELEASE=1`` built the views of release 1.1
+into ``build/handoff_eco1`` from a clean checkout of commit 17a6a6b, on
+the databases and sign-off runs of the whole run at d006d0f, and ended
+with ``HANDOFF DONE``. Its manifest lists 36 files and reads:
+
+.. code-block:: text
+
+   release    1.1, release build from a clean checkout
+   commit     17a6a6b3f07209378ea06240d0f59ecce197abe6
+   checkout   clean
+   run        make signoff at d006d0f
+
+The top's GDS check found the four partition instances with the
+partition's own filled GDS. The spare map lists the 14 used cells of 9
+groups, none used and not listed and none listed and not used, and
+``changed_masks.txt`` names Via1, Metal2, Via2 and Metal3.
+
+8 Unchecked
 ===========
 
 * The settle mutant (13 in this draw, 14 in release 1.0's) has no test.
