@@ -290,6 +290,12 @@ partition's own filled GDS. The spare map lists the 14 used cells of 9
 groups, none used and not listed and none listed and not used, and
 ``changed_masks.txt`` names Via1, Metal2, Via2 and Metal3.
 
+``signoff run signoff/hpe_top_eco1.toml --release`` on the same build
+gave ``SIGNOFF PASS hpe_top_eco1: 32 passed``; its record check compared
+the recorded figures (19 of 19 items passed). The CI run on a clean
+clone of commit 3c1dae0 passed every step in 982 s, the ECO's bench step
+in 47 s.
+
 8 Unchecked
 ===========
 
