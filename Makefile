@@ -216,9 +216,6 @@ $(TOP)/3_place_mbist_slack.rpt: $(TOP)/3_place.odb constraints/hpe_top/mbist.sdc
 	$(call run_layout,hpe_top,flow/common/timing.tcl,$(TOP)/3_place_mbist.log,\
 	  FLOW_BUILD=$(TOP) FLOW_SDC=constraints/hpe_top/mbist.sdc FLOW_STAGE=3_place FLOW_MODE=mbist)
 
-# ECO 1 on the released top
-include eco.mk
-
 # ---------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------
@@ -230,7 +227,7 @@ SIGNOFF_JOBS ?= 8
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs' figures.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-part signoff-top signoff-eco1
+.PHONY: signoff signoff-part signoff-top
 signoff-part: $(PART)/7_final.gds $(PART)/hpe_part.lef $(PART)/hpe_part_slow.lib \
               $(PART)/hpe_part_typ.lib $(PART)/hpe_part_fast.lib
 	mkdir -p build/signoff
@@ -243,29 +240,16 @@ signoff-top: $(TOP)/7_final.gds signoff-part
 	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/hpe_top.log 2>&1; echo $$? > build/signoff/hpe_top.status
 	tail -1 build/signoff/hpe_top.log
 
-# ECO 1 runs after the released top (make signoff keeps the order),
-# since the top's DRC alone takes some 32 GB.
-# SIGNOFF_ECO1_ARGS=--record renews its rows alone.
-SIGNOFF_ECO1_CPUS ?= $(SIGNOFF_CPUS)
-SIGNOFF_ECO1_JOBS ?= $(SIGNOFF_JOBS)
-SIGNOFF_ECO1_ARGS ?= $(SIGNOFF_ARGS)
-
-signoff-eco1: $(ECO1)/7_final.gds $(ECO1)/synth.v eco1-sources eco1-timing signoff-part
-	taskset -c $(SIGNOFF_ECO1_CPUS) signoff run signoff/hpe_top_eco1.toml --out build/signoff/hpe_top_eco1 \
-	  -j $(SIGNOFF_ECO1_JOBS) $(SIGNOFF_ECO1_ARGS) > build/signoff/hpe_top_eco1.log 2>&1; \
-	  echo $$? > build/signoff/hpe_top_eco1.status
-	tail -1 build/signoff/hpe_top_eco1.log
-
 # The project's own checks, where the checks' make include is present
 -include checks.mk
 
 # The continuous-integration target, make ci
 -include ci.mk
-SIGNOFF_CHECKS := $(if $(wildcard checks.mk),checks checks-eco1 check-eco1-gds)
+SIGNOFF_CHECKS := $(if $(wildcard checks.mk),checks)
 
-signoff: signoff-top signoff-eco1
+signoff: signoff-top
 	status=0; \
-	for level in hpe_part hpe_top hpe_top_eco1; do \
+	for level in hpe_part hpe_top; do \
 	  test "$$(cat build/signoff/$$level.status)" = 0 || status=1; \
 	done; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) -k $(SIGNOFF_CHECKS) || status=1;) \

@@ -14,8 +14,6 @@ CI_JOBS   ?= 4
 # joins both levels from RTL freeze on.
 CI_CHECKS_PART ?= lock,design,bench,coverage
 CI_CHECKS_TOP  ?= lock,design,bench,coverage,mutants
-# ECO 1's patched RTL and bench, on a copy that make patches
-CI_CHECKS_ECO1 ?= lock,design,bench
 CI_MAKE    = $(MAKE) --no-print-directory -f Makefile -f ci.mk \
              SYNTH_THREADS=$(CI_JOBS) LAYOUT_THREADS=$(CI_JOBS)
 
@@ -36,7 +34,6 @@ ci:
 	$(call ci_step,model,python3 -m pytest -q model/test_model.py)
 	$(call ci_step,bench-part,signoff run -j $(CI_JOBS) signoff/hpe_part.toml --only $(CI_CHECKS_PART) --out $(CI_OUT)/hpe_part_bench)
 	$(call ci_step,bench-top,signoff run -j $(CI_JOBS) signoff/hpe_top.toml --only $(CI_CHECKS_TOP) --out $(CI_OUT)/hpe_top_bench)
-	$(call ci_step,bench-eco1,$(CI_MAKE) eco1-sources && signoff run -j $(CI_JOBS) signoff/hpe_top_eco1.toml --only $(CI_CHECKS_ECO1) --out $(CI_OUT)/hpe_top_eco1_bench)
 	$(call ci_step,place-part,$(CI_MAKE) place-part check-placed-part)
 	$(call ci_step,equiv-part,$(CI_MAKE) equiv-part EQUIV_PART=$(CI_OUT)/equiv_part)
 	$(call ci_step,early-part,signoff run -j $(CI_JOBS) signoff/hpe_part.toml --early $(PART)/3_place.def --out $(CI_OUT)/hpe_part_early)

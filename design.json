@@ -86,8 +86,8 @@
       "+test=tvalid_wait",
       "+test=settings",
       "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_jtag",
+      "+test=reset_apb +then=unmapped",
+      "+test=reset_jtag +then=ident",
       "+test=apb_results",
       "+test=bist",
       "+test=bad_frames",

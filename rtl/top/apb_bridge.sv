@@ -177,8 +177,15 @@ module apb_bridge (
   assign orphan_access  = apb_psel && apb_penable && !apb_pready;
   assign results_region = (apb_paddr[11:10] == 2'b01);
 
+  // No register at 0x02C to 0x03C or at 0x080 to 0x3FC
+  logic unmapped;
+
+  assign unmapped = (apb_paddr[11:10] == 2'b00) &&
+                    ((apb_paddr[9:7] != 3'b000) || (apb_paddr[6:4] == 3'b011) ||
+                     (apb_paddr[6:2] == 5'b01011));
+
   always_comb begin
-    refuse = !clk_side_ready || acknowledge_apb || clk_side_busy;
+    refuse = !clk_side_ready || acknowledge_apb || clk_side_busy || unmapped;
     if (results_region) begin
       refuse = refuse || apb_pwrite || block_apb || slot_busy;
     end

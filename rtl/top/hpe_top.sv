@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------
 
 module hpe_top #(
-  parameter logic [31:0] IDCODE = 32'h1485_0001
+  parameter logic [31:0] IDCODE = 32'h2485_0001
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------
 
 module jtag_tap #(
-  parameter logic [31:0] IDCODE = 32'h1485_0001
+  parameter logic [31:0] IDCODE = 32'h2485_0001
 ) (
   input  logic        tck,
   input  logic        tap_rst_n,

@@ -54,7 +54,7 @@ module reg_file (
   // ---------------------------------------------------------------
   // Address map
   // ---------------------------------------------------------------
-  localparam logic [31:0] ID_VALUE       = 32'h4850_4501;
+  localparam logic [31:0] ID_VALUE       = 32'h4850_4502;
   localparam logic [19:0] REGION_RESET   = {5'd15, 5'd1, 5'd15, 5'd1};
   localparam logic [9:0]  CARRIER_RESET  = {5'd8, 5'd8};
 

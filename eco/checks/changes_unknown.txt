@@ -1,1 +1,0 @@
-u_apb.unmapped_refuse
