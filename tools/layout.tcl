@@ -49,10 +49,3 @@ proc repair_on_routes {rules setup_margin hold_margin time_limit args} {
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -droute_time_limit $time_limit] {*}$args
 }
-
-# A scratch route of a few nets, for a metal-only ECO: the router's
-# own antenna cure inserts diodes, which a metal-only change may not,
-# so it is left out and the spliced layout's antennas are checked.
-proc route_details_without_diodes {drc_report time_limit} {
-  detailed_route -output_drc $drc_report -droute_time_limit $time_limit -skip_antennas
-}
