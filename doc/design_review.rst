@@ -8,7 +8,8 @@ timing budgets across boundaries and corners, the clock and power plans,
 and the design's own hazards in normal operation, at its limits, on
 errors and at mode changes. Only faults shown by a failing case are
 listed. Cases S1 to S4 came from a second reading of the plan. Every fix
-below is in the specification or in *Thaw-HPE ports and registers*.
+of sections 1 to 3 is in the specification or in *Thaw-HPE ports and
+registers*.
 
 1 Findings
 ==========
@@ -337,3 +338,272 @@ after reset, which leaves every control output known. Each is a directed
 case of the bench tests ``unmapped`` and ``ident`` or of the ECO's
 sign-off and checks.
 
+4 Release 1.2: area and power recovery
+======================================
+
+Release 1.2 keeps the function of revision 2 and makes the next mask
+set smaller and lower in power. Its plan folds the CORDIC into one
+register set, builds the reset, scan-enable and test-mode trees from a
+stated plan of fanout 8, takes the reset off registers whose state no
+output shows, removes idle buffers, orders the scan chains by placement
+with lock-up latches, and derives a new outline. The plan was reviewed
+before design work from the plan itself, the specification,
+*Thaw-HPE ports and registers* (revision 2) and the integration notes,
+with figures from the run records, by a review that had no part in it
+and read neither the RTL nor the flow. Release 1.0 and 1.1 figures are
+those of the whole run at 1f41928 and, for counts by cause, of the run
+at a3d2544 (specification, sections 7 to 9). A tree of fanout 8 for N
+sinks is counted as N/8 buffers rounded up, then that count over 8, up
+to one buffer. Every fix below is for the plan and the specification,
+and every test or run that covers one is planned.
+
+The findings are listed below.
+
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| Id    | Failing case                                 | Severity  | Fix                                      | Covered by                               |
++=======+==============================================+===========+==========================================+==========================================+
+| A1    | Reset, scan-enable and test-mode buffers of  | serious   | The plan lists the register groups that  | Report of the tree step (buffers, levels |
+|       | a partition, at most 900. ``scan_en``        |           | lose their reset, with their flip-flop   | and largest fanout per net) and          |
+|       | reaches all 4,861 scan flip-flops, so its    |           | counts at both levels, before RTL work,  | ``scripts/repair_budget.py`` by cause on |
+|       | tree of fanout 8 alone takes 608, 76, 10, 2  |           | and carries their tie cells in the cell  | the final databases of both levels:      |
+|       | and 1 buffers, 697 in all, and ``test_mode`` |           | budget. The tree nets are left out of    | planned                                  |
+|       | took 14 in release 1.0. That leaves 189 for  |           | the repair's count as well as its        |                                          |
+|       | the reset, which serve about 1,310 sinks     |           | changes, so groups of 8 are kept. A      |                                          |
+|       | (164, 21, 3 and 1 buffers). At least 3,520   |           | level whose groups fall short keeps the  |                                          |
+|       | of the 4,832 reset flip-flops must therefore |           | target and lists the miss with its       |                                          |
+|       | lose their reset, and their tie cells add    |           | figure.                                  |                                          |
+|       | about 440 cells. At the top ``scan_en``      |           |                                          |                                          |
+|       | (3,466 sinks) takes 497 and ``test_mode``    |           |                                          |                                          |
+|       | 12, so the reset may reach about 1,960 of    |           |                                          |                                          |
+|       | 3,368 sinks, and about 1,410 flip-flops lose |           |                                          |                                          |
+|       | their reset (176 tie cells). The plan gives  |           |                                          |                                          |
+|       | neither count. Every tree buffer also drives |           |                                          |                                          |
+|       | exactly 8 loads, the count at which the      |           |                                          |                                          |
+|       | routed repair began a round that stopped on  |           |                                          |                                          |
+|       | legalization (run record *Repair buffers by  |           |                                          |                                          |
+|       | cause*, section 3), and groups of 7 would    |           |                                          |                                          |
+|       | take 814 buffers for ``scan_en`` alone.      |           |                                          |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| A2    | Clustering of the top's trees by centroid.   | lesser    | Groups are formed inside each placement  | Report of the tree step (largest         |
+|       | The top's reset and scan-enable sinks lie in |           | region (each side margin and the strip), | distance from a buffer to its centroid,  |
+|       | the strip and in both side margins, which    |           | the levels above join the regions at     | slew at slow), and slack at both corners |
+|       | are about 3,160 um apart. A group of the     |           | free rows along the strip, and each tree | in ``func`` and ``mbist`` and electrical |
+|       | upper levels (55, 7 and 1 buffers for        |           | is rooted at the output of its reset     | at the top: planned                      |
+|       | ``scan_en``) that joins sinks of both        |           | synchronizer's test bypass multiplexer   |                                          |
+|       | margins and the strip has its centroid over  |           | or at its port buffer. Recovery and      |                                          |
+|       | a partition or a channel, where the top      |           | removal are timed at both corners before |                                          |
+|       | places no cell, so its buffer is legalized   |           | the nets are held.                       |                                          |
+|       | up to several hundred microns from that      |           |                                          |                                          |
+|       | point and its net grows by as much. The      |           |                                          |                                          |
+|       | trees are then held from repair, so a        |           |                                          |                                          |
+|       | removal miss at fast on such a net can no    |           |                                          |                                          |
+|       | longer be mended.                            |           |                                          |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| A3    | Outputs fed by registers without reset. The  | serious   | The rule is stated against the check. A  | make check-reset and check-reset-netlist |
+|       | plan takes the reset off registers whose     |           | register loses its reset only if no      | on the release 1.2 RTL and final         |
+|       | state no output shows, but the four-state    |           | judged output can take its value while   | netlists, and one run with the prefetch  |
+|       | reset check judges every top output except   |           | the block is idle after reset. The       | buffer's reset removed, which must fail: |
+|       | ``scan_out``, data included (``axis_tdata``, |           | stream's prefetch buffer, the read data  | planned                                  |
+|       | ``apb_prdata``, ``jtag_tdo``). The stream's  |           | of the bridge and the register file, and |                                          |
+|       | output flip-flops load in every cycle in     |           | the TAP keep their resets.               |                                          |
+|       | which ``axis_tvalid`` is low (*Thaw-HPE      |           |                                          |                                          |
+|       | ports and registers*, section 6). If the     |           |                                          |                                          |
+|       | prefetch buffer behind them loses its reset, |           |                                          |                                          |
+|       | they can load its unknown head word in the   |           |                                          |                                          |
+|       | first cycle after ``rst_n``, and the check   |           |                                          |                                          |
+|       | fails on ``axis_tdata``. The read data       |           |                                          |                                          |
+|       | behind ``apb_prdata`` and the TAP's shift    |           |                                          |                                          |
+|       | register behind ``jtag_tdo`` are alike.      |           |                                          |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| A4    | Chain length after ordering by placement.    | serious   | Bands are cut by flip-flop count, 243 or | check-scan (scan shift simulation,       |
+|       | The 20 chains of a partition hold 243        |           | 244 a chain in the partition and at most | lengths and clock domains) on the placed |
+|       | flip-flops on average (4,861 over 20), 97%   |           | 250 at the top, with the serpentine      | partition in CI and on the final         |
+|       | of the limit of 250. Cut into bands of equal |           | inside each band and both ends of a      | netlists of both levels: planned         |
+|       | height (51.98 um), the bands beside the      |           | partition chain near its west edge. No   |                                          |
+|       | banks have logic on 721 of 1,554 um. At the  |           | chain ends on the first stage of a       |                                          |
+|       | partition's mean density (4,861 flip-flops   |           | synchronizer (specification, section     |                                          |
+|       | on 1,296,752 um2 outside the banks) a middle |           | 6.2).                                    |                                          |
+|       | band holds about 303 flip-flops and a band   |           |                                          |                                          |
+|       | beside the banks about 141, so the middle    |           |                                          |                                          |
+|       | chains break the limit.                      |           |                                          |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| A5    | Clock of the lock-up latch.                  | serious   | The latch takes the launching            | slack in ``shift`` at fast at both       |
+|       | ``sg13g2_dllrq_1`` is open while ``GATE_N``  |           | flip-flop's clock net and stands beside  | levels and flat (hold at least +0.05     |
+|       | is low. Clocked from the capturing           |           | it. It passes the bit at that clock's    | ns), electrical (fanout) at both levels, |
+|       | flip-flop's branch, it is still open when    |           | falling edge, so the capture may come up | check-scan through the latches: planned  |
+|       | the launching flip-flop changes, so a        |           | to half a period (20 ns in shift) after  |                                          |
+|       | capture edge later than the launch still     |           | the launch. Latches are chosen from the  |                                          |
+|       | takes the new bit and the hold miss stays.   |           | placement before the clock tree and      |                                          |
+|       | Inserted after the clock tree, which         |           | built as its sinks, or the leaf clusters |                                          |
+|       | clusters eight sinks to a leaf, the latch's  |           | leave room for them. Chains begin and    |                                          |
+|       | ``GATE_N`` makes a ninth load on the         |           | end at ports and never cross a           |                                          |
+|       | launching leaf, over the fanout limit that   |           | partition's edge, so no latch is needed  |                                          |
+|       | sign-off checks.                             |           | at either end.                           |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| A6    | Scan enable in shift is not timed. The shift | lesser    | A project check times ``scan_en`` in     | New project check of ``scan_en`` in      |
+|       | constraints hold ``scan_en`` and             |           | ``shift`` as an input from its port      | shift, seen to fail once on a copy with  |
+|       | ``test_mode`` high as constants (integration |           | against ``clk`` and ``apb_pclk`` at 40   | the tree's delay over the period:        |
+|       | notes, section 5.2), and the layout's        |           | ns, setup and hold at every scan-enable  | planned                                  |
+|       | constraints give the ``scan_en`` tree no     |           | pin of both levels and flat.             |                                          |
+|       | timing (run record *Repair buffers by        |           |                                          |                                          |
+|       | cause*), so no analysis measures the target  |           |                                          |                                          |
+|       | that scan enable is met in shift. A check    |           |                                          |                                          |
+|       | that cannot run fails.                       |           |                                          |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| A7    | Buffer removal at the top. On a copy of the  | serious   | The bottom row keeps free sites beside   | Top route stage log with no legalization |
+|       | top at a3d2544 the removal took out 349      |           | the ``scan_out`` port buffers until the  | failure and its repair round kept, and   |
+|       | buffers. The repair on the extracted routes  |           | last repair round, and decap fills them  | slack at fast at the top and             |
+|       | then stopped on legalization (a gap of 3     |           | afterwards. The removal is set at the    | check-flat-timing, hold at least +0.05   |
+|       | sites between a hold cell and a decap cell   |           | top only once a copy shows the routed    | ns: planned                              |
+|       | in the bottom row) and undid its round, so   |           | repair's round kept and flat hold at     |                                          |
+|       | the 489 hold cells of that round were        |           | fast of at least +0.05 ns.               |                                          |
+|       | missing and sign-off hold fell from +0.103   |           |                                          |                                          |
+|       | to +0.074 ns. The top's target of 300        |           |                                          |                                          |
+|       | buffers with 2 ns of slack needs about 785   |           |                                          |                                          |
+|       | of 1,085 removed, and flat hold must gain 22 |           |                                          |                                          |
+|       | ps over release 1.1 (+0.028 ns).             |           |                                          |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| A8    | Cell targets. By the causes counted at       | serious   | The units over plan become required cuts | ``scripts/count_cells.py`` and           |
+|       | a3d2544 (specification, section 9.1) the     |           | with their own figures: the inverse      | ``scripts/repair_budget.py`` by cause on |
+|       | partition loses 898 tree buffers (1,798 to   |           | transform (1,368 over plan) and line     | the final databases of both levels:      |
+|       | 900) and 382 buffers with 2 ns of slack (532 |           | buffer (777) in the partition, and the   | planned                                  |
+|       | to 150) and gains about 440 tie cells, so    |           | combine (4,099) at the top. The plan     |                                          |
+|       | 28,157 cells become about 27,320, over       |           | derives each level's count by cause      |                                          |
+|       | 26,500 by 820 or more, since part of that    |           | before design work, with the spares of   |                                          |
+|       | removal was already made at 1f41928. The top |           | A9.                                      |                                          |
+|       | loses 3,276 cells in the CORDIC (5,076 to    |           |                                          |                                          |
+|       | 1,800), 795 tree buffers, 785 buffers with   |           |                                          |                                          |
+|       | slack and 300 hold cells on scan data, and   |           |                                          |                                          |
+|       | gains 176 tie cells, so 27,397 cells become  |           |                                          |                                          |
+|       | about 22,420 before the lock-up latches,     |           |                                          |                                          |
+|       | over 22,000 by about 420.                    |           |                                          |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| A9    | Spare share at the top. The top's 203 groups | lesser    | Each side margin takes one line of       | ``scripts/check_spares.py`` on the final |
+|       | (812 instances) are set by its area, 105 on  |           | groups on its centre line, 105 um apart  | top (share and farthest flip-flop):      |
+|       | the 120 x 138 um grid and 98 added beside    |           | (every point of a 120 um margin within   | planned                                  |
+|       | flip-flops, most of them in the side         |           | 80 um), 21 a margin, and the strip keeps |                                          |
+|       | margins, and not by its cell count. The      |           | its staggered grid of about 64 groups.   |                                          |
+|       | strip loses about 12% of its height and the  |           | About 106 groups give 424 instances,     |                                          |
+|       | margins none, so about 193 groups remain,    |           | 1.9% before the groups added beside      |                                          |
+|       | 772 instances or 3.5% of 22,000 cells, over  |           | single flip-flops.                       |                                          |
+|       | the spare check's band of 1.5 to 3.0%.       |           |                                          |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| A10   | Top outline. With the partition at 52%       | lesser    | The plan states the aspect that it       | ``scripts/check_floorplan.py`` on the    |
+|       | (1,563.84 x 1,047.06 um, A11) and the strip  |           | accepts and derives it. A 4:3 die at     | placed top in CI (outline, aspect, pin   |
+|       | at 52% (22,000 cells at 17.09 um2 and the    |           | this width needs a strip of about 415 um | sides): planned                          |
+|       | SRAMs, 1,061,360 um2 over a core width of    |           | (39% used), and 4:3 by narrower margins  |                                          |
+|       | 3,397.44 um, 83 rows or 313.74 um), the die  |           | would leave 52 um for their 280 wires.   |                                          |
+|       | is 3,445.44 x 2,482.70 um, 1.39:1. That is   |           | The east pins take a pitch of at most    |                                          |
+|       | 4.1% over 4:3, against 2.3% in release 1.0.  |           | 2.6 um or continue beside the east       |                                          |
+|       | The 118 east pins at today's pitch of 2.83   |           | margin.                                  |                                          |
+|       | um take 331.8 um, more than the strip's      |           |                                          |                                          |
+|       | 313.74 um.                                   |           |                                          |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| A11   | Partition outline. The cells that the plan   | note      | The outline is derived from the measured | ``scripts/count_cells.py`` on the final  |
+|       | removes are layout buffers and tie cells of  |           | cell area of a release 1.2 database, not | partition, 52% utilization: planned      |
+|       | about 10.5 um2 (the layout added 51,575 um2  |           | from the count, and the top (A10) and    |                                          |
+|       | in 4,929 cells to the synthesized netlist    |           | the TopMetal2 pitch (A12) follow it.     |                                          |
+|       | with its scan twins), not cells of the mean  |           |                                          |                                          |
+|       | area of 19.18 um2. Removing 1,657 of them    |           |                                          |                                          |
+|       | frees about 17,300 um2, and 52% then gives a |           |                                          |                                          |
+|       | core of 3,246 sites by 275 rows (1,558.08 x  |           |                                          |                                          |
+|       | 1,039.50 um), the height of release 1.0 and  |           |                                          |                                          |
+|       | 3.84 um wider, because release 1.0 was built |           |                                          |                                          |
+|       | at 53.2%. Only cuts of synthesized logic     |           |                                          |                                          |
+|       | shrink it. At the mean area the outline      |           |                                          |                                          |
+|       | would be 1,563.84 x 1,047.06 um.             |           |                                          |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| A12   | TopMetal2 pitch and the partition's fill     | lesser    | The TopMetal2 pitch and                  | drc and ir at the top on the merged,     |
+|       | lanes. The top's strap pairs repeat every    |           | ``PART_STRAP_LANES`` are derived in one  | filled GDS: planned                      |
+|       | tenth of a partition height and a row        |           | place from the partition height of the   |                                          |
+|       | channel, and the partition's GDS keeps       |           | new outline.                             |                                          |
+|       | TopMetal2 fill out of lanes at those heights |           |                                          |                                          |
+|       | (``PART_STRAP_LANES``). A partition 1,047.06 |           |                                          |                                          |
+|       | um high (the outline at the mean area, A11)  |           |                                          |                                          |
+|       | moves the pitch from 108.41 to 107.654 um,   |           |                                          |                                          |
+|       | and moves strap centre k (0 to 18) by 0.378  |           |                                          |                                          |
+|       | um times k plus one. From k = 5 on, the      |           |                                          |                                          |
+|       | shift is more than the 2 um between the      |           |                                          |                                          |
+|       | lanes' clearance of 5 um and the 3 um of     |           |                                          |                                          |
+|       | TM2Fil.c, so 14 of the 19 straps break that  |           |                                          |                                          |
+|       | rule in the merged GDS.                      |           |                                          |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| A13   | Antenna cure at the partition's ``clk`` pin. | lesser    | The diode is placed on the pin's net     | New project check that every partition   |
+|       | In release 1.0 the clock tree builder took   |           | after the clock tree and held there, or  | input's net holds a diode in the final   |
+|       | the diode at the ``clk`` pin as a sink and   |           | the abstract gives the ``clk`` pin its   | DEF, and the stricter antenna deck on    |
+|       | moved it to a leaf net, so the pin's net,    |           | gate area.                               | the merged GDS: planned                  |
+|       | whose gates are ``bank_clk_root`` beside the |           |                                          |                                          |
+|       | pin and ``clkbuf_0_clk`` 718 um away, has    |           |                                          |                                          |
+|       | none (specification, section 8.6). A diode   |           |                                          |                                          |
+|       | placed at the pin before the tree, as the    |           |                                          |                                          |
+|       | plan allows, moves again.                    |           |                                          |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| A14   | CORDIC tests. The unit bench                 | lesser    | The unit bench gives each vector after   | ``phase_cordic_tb`` and                  |
+|       | ``phase_cordic_tb`` gives a vector every     |           | the previous ``out_valid``, with random  | ``field_combine_tb`` against the model,  |
+|       | cycle, which the folded unit refuses, and    |           | gaps, and covers a zero input, both ends | make check-gates, test=workload in bench |
+|       | the new assertion fires on the second        |           | of the angle table (A[0] = 8192, A[13] = | and gatesim: planned                     |
+|       | vector. With one iteration a cycle the       |           | 1) and ``rst_n`` in mid-vector. The      |                                          |
+|       | latency is 16 cycles (1 + 14 + 1), and the   |           | drain of the gate check becomes 1 + 14/K |                                          |
+|       | gate check, which allows the gate open for 8 |           | cycles (15 for K = 1), and the gate      |                                          |
+|       | cycles after the last input (specification,  |           | stays open in reset (specification,      |                                          |
+|       | section 5.5), fails on every vector.         |           | section 5.2).                            |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| A15   | Power. Release 1.1 draws 135.4 mW, 122.0 mW  | note      | The power cuts come from the breakdown,  | Breakdown of release 1.1 by the new      |
+|       | in the four partitions (4 x 30.51) and 13.4  |           | in the clock network (5.5 mW a           | project script, then sign-off power at   |
+|       | mW in the top's own logic. At 28.5 mW a      |           | partition), the banks (5.3 mW), the      | the workload (typical corner) at both    |
+|       | partition the block draws 114.0 plus 13.4 =  |           | register clock pins and the logic, each  | levels of release 1.2: planned           |
+|       | 127.4 mW, so the block target follows from   |           | with its measured effect. The top's own  |                                          |
+|       | the partition's with 0.6 mW to spare. The    |           | logic may not grow by more than 0.6 mW.  |                                          |
+|       | area changes bring almost none of the 2.0 mW |           |                                          |                                          |
+|       | that a partition must lose, because the      |           |                                          |                                          |
+|       | reset, scan-enable and test-mode nets do not |           |                                          |                                          |
+|       | switch at the workload, leakage is 0.03 mW a |           |                                          |                                          |
+|       | partition and the CORDIC's gate is open 144  |           |                                          |                                          |
+|       | of the 9,216 cycles of a frame.              |           |                                          |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+
+The cases that hold were these. The folded CORDIC keeps a latency of 9
+cycles with two iterations a cycle and takes 16 with one. The two
+records of a lane group are handed off one at a time, so with one
+iteration a cycle the last record of a frame comes at most 14 cycles
+later, 2,387 of 2,800 cycles with the longest lane wait (specification,
+section 4.7). A grant waits only for the other group's stream (at most
+76 cycles, section 4.4), so the pair deadline keeps its margins (176
+cycles at ``u_part2``, section 4.5). Of the 100 cycles from the last
+grant to the last record (section 4.7), 72 are the stream, so the
+waiting record starts within about 35 cycles of the stream's end even
+with 7 more cycles of CORDIC, while the next group's stream ends at
+least 72 cycles after it, and no stream ends over a waiting record. A
+frame cut short still gives 16 records at the legal pace, ``rst_n`` in
+mid-vector clears the count and the valid, and BIST waits for the
+combine, which waits for every record's ``rec_done``, before it empties
+the slots. A zero input gives piston 0 and magnitude 0 through the zero
+flag, z wraps modulo 2^16 by definition, and x and y stay inside 24 bits
+(2^21 times 1.414 times 1.647 is below 2^23).
+
+The trees add no register stage to any reset, so ``test_mode`` still
+bypasses every reset synchronizer, the crossings check sees the same
+synchronizers and the scan shift takes its resets from the pins. The
+partition's registers have latencies within 0.11 ns of each other (1.425
+to 1.533 ns at slow), so removal at fast holds there with the tree's own
+delay, and the six stages of multiplexer and tree take a small part of
+the 8.47 ns that recovery has at slow. One tie cell for at most 8 reset
+pins stays within the fanout limit, where the top's tie net to 43 reset
+pins took 39 buffers in release 1.0.
+
+``sg13g2_dllrq_1`` is open while its clock is low, the right polarity
+for rising-edge flip-flops, adds no shift cycle and has an active-low
+reset that is tied high. The scan shift simulation traces a chain
+through a latch's data input, and ``scan_out``, which a latch without
+reset may feed, is printed and not judged by the four-state check. Each
+chain stays in one clock domain, so no latch is needed between domains.
+
+At 52% for 26,500 cells of 19.18 um2 the partition core is 3,218 sites
+by 273 rows (1,544.64 x 1,031.94 um), which leaves 711.36 um between the
+banks along each edge and a band of 649.26 um between the north and
+south banks, and the 143 pins at 4.19 um pitch take 594.30 um of that
+band. The channels stay at 29.76 and 29.48 um, and the six taps a rail
+follow the die width. TopMetal2 ring sides 5 um apart passed TM2.bR with
+and without shielding on a copy of the top (run record *Fill faults and
+the TM2.bR marker*), and the ring then needs 21 um outside the core,
+within the present ring margins of 24 and 22.68 um.
