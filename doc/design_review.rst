@@ -347,15 +347,18 @@ register set, builds the reset, scan-enable and test-mode trees from a
 stated plan of fanout 8, takes the reset off registers whose state no
 output shows, removes idle buffers, orders the scan chains by placement
 with lock-up latches, and derives a new outline. The plan was reviewed
-before design work from the plan itself, the specification,
+from the plan itself, the specification,
 *Thaw-HPE ports and registers* (revision 2) and the integration notes,
 with figures from the run records, by a review that had no part in it
 and read neither the RTL nor the flow. Release 1.0 and 1.1 figures are
 those of the whole run at 1f41928 and, for counts by cause, of the run
 at a3d2544 (specification, sections 7 to 9). A tree of fanout 8 for N
 sinks is counted as N/8 buffers rounded up, then that count over 8, up
-to one buffer. Every fix below is for the plan and the specification,
-and every test or run that covers one is planned.
+to one buffer. First drafts of the folded CORDIC, the combine and the
+partition's datapath registers were written while the review ran, and
+none of them entered the design before it. Every fix below is for the
+plan and the specification, and the test or run that covers each one is
+named in the column at the right.
 
 The findings are listed below.
 
