@@ -277,10 +277,9 @@ combine, which serve ``u_part0`` with ``u_part1`` and then ``u_part2`` with
 2.10 CORDIC
 -----------
 
-``phase_cordic`` is a vectoring CORDIC of 14 iterations, two a pipeline
-stage, on 24-bit x and y that wrap (they cannot overflow) and a 16-bit angle
-z that wraps modulo 2^16. The input is first rotated into the right half
-plane::
+``phase_cordic`` is a vectoring CORDIC of 14 iterations on 24-bit x and y
+that wrap (they cannot overflow) and a 16-bit angle z that wraps modulo
+2^16. The input is first rotated into the right half plane::
 
     xin >= 0             (x, y, z) = (xin, yin, 0)
     xin < 0, yin >= 0    (x, y, z) = (yin, -xin, 16384)
@@ -296,6 +295,19 @@ The piston is the final z and the magnitude is ``min(x >> 5, 65535)``, which
 includes the CORDIC gain of about 1.647. A zero input (``xin = yin = 0``)
 gives piston 0 and magnitude 0, because the iterations would otherwise
 return the sum of the angles.
+
+The unit is folded onto one register set (x, y, z and the zero flag). The
+pre-rotation is loaded at the edge that takes ``in_valid``, each of the next
+14 edges applies one iteration, with the shifts and ``A[i]`` selected by the
+iteration count, and the output register is loaded at the edge after that.
+``out_valid`` is therefore high for one cycle, 16 cycles after ``in_valid``,
+and the outputs hold until the next result. A vector may be offered only
+while the unit is idle, which is from the cycle of ``out_valid`` on, and an
+assertion in the RTL checks it. One iteration a cycle was chosen over two
+because two iterations in series with shifts by the count add about three
+multiplexer levels to each carry chain, while two iterations with fixed
+shifts already fill the 8.47 ns period at slow in synthesis. The longer
+record time that results is derived in section 4.7.
 
 2.11 Tilt
 ---------
@@ -589,9 +601,24 @@ capture, routing, last row block, column pass beside   1,958   1,958    cycle mo
 the next frame's rows, queue drain
 crop and two inverse passes, to ``fld_request``        172     2,130    partition testbench
 wait for the lanes (at most 76)                        61      2,191    top testbench
-field stream, combine, CORDIC, tilt, record write      100     2,291    top testbench
-prefetch and 64-word packet after the last record      67      2,358    top testbench
+field stream, combine, CORDIC, tilt, record write      110     2,301    record time
+prefetch and 64-word packet after the last record      67      2,368    top testbench
 =====================================================  ======  =======  ====================
+
+A record is complete when both the CORDIC and the tilt divider have given
+their results. Counted from ``rec_start``, ``tilt_done`` comes in the 11th
+cycle and ``out_valid`` of the CORDIC in the 16th. ``rec_done`` follows in
+the next cycle, and ``field_combine`` raises the next ``rec_start`` two
+cycles later, so a record takes 19 cycles. In release 1.1 the divider was
+the later of the two and a record took 14 cycles. Each stream end leaves
+two records, whose last word is written in the 37th cycle after it. The
+next stream end of either group is at least 74 cycles later (the grant two
+cycles after the stream end, beat 0 four cycles after the grant and 68 more
+beats), so a stream never ends over a waiting record, as ``field_combine``
+asserts, with at least 35 cycles to spare. The grants do not wait for
+records, so the pair deadline of section 4.5 is unchanged. The last record
+of a frame is written 10 cycles later than in release 1.1, which the table
+row above includes.
 
 The workload run of the top testbench measures 2,343 cycles from a frame's
 last pixel to its last result word, 457 cycles (16%) under the limit, and
