@@ -80,7 +80,7 @@ Unit                Function
 ``window_router``   two register stages that broadcast pairs and settings to the partitions
 ``field_combine``   field grants and two complex multiply-accumulate lanes
 ``u_weights``       RM_IHPSG13_1P_512x32_c2_bm_bist, combine weights
-``phase_cordic``    pipelined vectoring CORDIC for piston and magnitude
+``phase_cordic``    folded vectoring CORDIC for piston and magnitude, one iteration a cycle
 ``tilt_unit``       peak offset and centroid quotient by a sequential divider
 ``result_store``    four frame slots in ``u_results`` and their counts
 ``u_results``       RM_IHPSG13_2P_256x32_c2_bm_bist, port A on ``clk``, port B on ``apb_pclk``

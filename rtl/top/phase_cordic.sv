@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------
-// phase_cordic.sv : pipelined vectoring CORDIC for piston
+// phase_cordic.sv : folded vectoring CORDIC for piston
 // ---------------------------------------------------------------
 
 module phase_cordic (
@@ -16,130 +16,131 @@ module phase_cordic (
   output logic [15:0] out_magnitude
 );
 
-  localparam int STAGES = 7;
-
-  // Angle table, round(atan(2^-i) * 32768 / pi)
-  localparam logic [15:0] ANGLE [14] = '{
-    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163,
-    16'd81,   16'd41,   16'd20,   16'd10,   16'd5,   16'd3,   16'd1
-  };
+  localparam logic [3:0] LAST_COUNT = 4'd14;
 
   // ---------------------------------------------------------------
-  // Valid pipeline and datapath clock
+  // Control and datapath clock
   // ---------------------------------------------------------------
 
-  logic [STAGES:0] stage_valid;
-  logic            gated_clk;
+  // count is the iteration that the next edge applies. At LAST_COUNT
+  // that edge loads the output register instead.
+  logic       busy;
+  logic [3:0] count;
+  logic       finish;
+  logic       gated_clk;
+
+  assign finish = busy & (count == LAST_COUNT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= '0;
-      out_valid   <= 1'b0;
+      busy      <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[STAGES-1:0], in_valid};
-      out_valid   <= stage_valid[STAGES];
+      busy      <= in_valid | (busy & ~finish);
+      out_valid <= finish;
     end
   end
 
   clock_gate u_gate (
     .clk       (clk),
-    .enable    (in_valid | (stage_valid != '0)),
+    .enable    (in_valid | busy),
     .test_mode (test_mode),
     .gated_clk (gated_clk)
   );
 
-  // ---------------------------------------------------------------
-  // Pre-rotation into the right half plane
-  // ---------------------------------------------------------------
-
-  // The stages load on every cycle of the gated clock and only the valid
-  // bits say which hold a vector.
-
-  logic signed [23:0] x_stage    [STAGES+1];
-  logic signed [23:0] y_stage    [STAGES+1];
-  logic        [15:0] z_stage    [STAGES+1];
-
-  // Packed, so that the netlist's zero_stage[i] is stage i in every tool
-  logic        [STAGES:0] zero_stage;
-
-  logic signed [23:0] x_in;
-  logic signed [23:0] y_in;
-
-  assign x_in = 24'(signed'(in_x));
-  assign y_in = 24'(signed'(in_y));
-
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      x_stage[0]    <= '0;
-      y_stage[0]    <= '0;
-      z_stage[0]    <= '0;
-      zero_stage[0] <= 1'b0;
+      count <= '0;
+    end else if (in_valid) begin
+      count <= '0;
     end else begin
-      zero_stage[0] <= (in_x == 22'd0) & (in_y == 22'd0);
-      if (!x_in[23]) begin
-        x_stage[0] <= x_in;
-        y_stage[0] <= y_in;
-        z_stage[0] <= 16'd0;
-      end else if (!y_in[23]) begin
-        x_stage[0] <= y_in;
-        y_stage[0] <= -x_in;
-        z_stage[0] <= 16'd16384;
-      end else begin
-        x_stage[0] <= -y_in;
-        y_stage[0] <= x_in;
-        z_stage[0] <= 16'd49152;
-      end
+      count <= count + 4'd1;
     end
   end
 
   // ---------------------------------------------------------------
-  // Iterations, two per stage
+  // Angle table
   // ---------------------------------------------------------------
 
-  for (genvar s = 1; s <= STAGES; s++) begin : g_stage
-    localparam int FIRST  = 2 * (s - 1);
-    localparam int SECOND = FIRST + 1;
+  // round(atan(2^-i) * 32768 / pi)
+  logic [15:0] angle;
 
-    logic signed [23:0] x_mid;
-    logic signed [23:0] y_mid;
-    logic        [15:0] z_mid;
-    logic signed [23:0] x_next;
-    logic signed [23:0] y_next;
-    logic        [15:0] z_next;
+  always_comb begin
+    case (count)
+      4'd0:    angle = 16'd8192;
+      4'd1:    angle = 16'd4836;
+      4'd2:    angle = 16'd2555;
+      4'd3:    angle = 16'd1297;
+      4'd4:    angle = 16'd651;
+      4'd5:    angle = 16'd326;
+      4'd6:    angle = 16'd163;
+      4'd7:    angle = 16'd81;
+      4'd8:    angle = 16'd41;
+      4'd9:    angle = 16'd20;
+      4'd10:   angle = 16'd10;
+      4'd11:   angle = 16'd5;
+      4'd12:   angle = 16'd3;
+      4'd13:   angle = 16'd1;
+      default: angle = 16'd0;
+    endcase
+  end
 
-    always_comb begin
-      if (!y_stage[s-1][23]) begin
-        x_mid = x_stage[s-1] + (y_stage[s-1] >>> FIRST);
-        y_mid = y_stage[s-1] - (x_stage[s-1] >>> FIRST);
-        z_mid = z_stage[s-1] + ANGLE[FIRST];
-      end else begin
-        x_mid = x_stage[s-1] - (y_stage[s-1] >>> FIRST);
-        y_mid = y_stage[s-1] + (x_stage[s-1] >>> FIRST);
-        z_mid = z_stage[s-1] - ANGLE[FIRST];
-      end
-      if (!y_mid[23]) begin
-        x_next = x_mid + (y_mid >>> SECOND);
-        y_next = y_mid - (x_mid >>> SECOND);
-        z_next = z_mid + ANGLE[SECOND];
-      end else begin
-        x_next = x_mid - (y_mid >>> SECOND);
-        y_next = y_mid + (x_mid >>> SECOND);
-        z_next = z_mid - ANGLE[SECOND];
-      end
+  // ---------------------------------------------------------------
+  // Pre-rotation and iterations
+  // ---------------------------------------------------------------
+
+  // These registers have no reset, because the output register loads
+  // only after a vector has been taken and nothing else shows them.
+  logic signed [23:0] x;
+  logic signed [23:0] y;
+  logic        [15:0] z;
+  logic               zero;
+
+  logic signed [23:0] x_in;
+  logic signed [23:0] y_in;
+  logic signed [23:0] x_shifted;
+  logic signed [23:0] y_shifted;
+  logic signed [23:0] x_next;
+  logic signed [23:0] y_next;
+  logic        [15:0] z_next;
+
+  assign x_in      = 24'(signed'(in_x));
+  assign y_in      = 24'(signed'(in_y));
+  assign x_shifted = x >>> count;
+  assign y_shifted = y >>> count;
+
+  always_comb begin
+    if (!y[23]) begin
+      x_next = x + y_shifted;
+      y_next = y - x_shifted;
+      z_next = z + angle;
+    end else begin
+      x_next = x - y_shifted;
+      y_next = y + x_shifted;
+      z_next = z - angle;
     end
+  end
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        x_stage[s]    <= '0;
-        y_stage[s]    <= '0;
-        z_stage[s]    <= '0;
-        zero_stage[s] <= 1'b0;
+  always_ff @(posedge gated_clk) begin
+    if (in_valid) begin
+      zero <= (in_x == 22'd0) & (in_y == 22'd0);
+      if (!x_in[23]) begin
+        x <= x_in;
+        y <= y_in;
+        z <= 16'd0;
+      end else if (!y_in[23]) begin
+        x <= y_in;
+        y <= -x_in;
+        z <= 16'd16384;
       end else begin
-        x_stage[s]    <= x_next;
-        y_stage[s]    <= y_next;
-        z_stage[s]    <= z_next;
-        zero_stage[s] <= zero_stage[s-1];
+        x <= -y_in;
+        y <= x_in;
+        z <= 16'd49152;
       end
+    end else begin
+      x <= x_next;
+      y <= y_next;
+      z <= z_next;
     end
   end
 
@@ -149,20 +150,28 @@ module phase_cordic (
 
   // x is never negative after the iterations, so it is read unsigned
   logic [18:0] x_scaled;
-  logic        zero_final;
   logic [15:0] magnitude;
 
-  assign x_scaled   = x_stage[STAGES][23:5];
-  assign zero_final = zero_stage[STAGES];
-  assign magnitude  = (x_scaled[18:16] != 3'd0) ? 16'hffff : x_scaled[15:0];
+  assign x_scaled  = x[23:5];
+  assign magnitude = (x_scaled[18:16] != 3'd0) ? 16'hffff : x_scaled[15:0];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_piston    <= '0;
       out_magnitude <= '0;
-    end else if (stage_valid[STAGES]) begin
-      out_piston    <= zero_final ? 16'd0 : z_stage[STAGES];
-      out_magnitude <= zero_final ? 16'd0 : magnitude;
+    end else if (finish) begin
+      out_piston    <= zero ? 16'd0 : z;
+      out_magnitude <= zero ? 16'd0 : magnitude;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(in_valid && busy)) else $error("CORDIC vector offered while busy");
     end
   end
 
