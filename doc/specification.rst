@@ -755,7 +755,7 @@ sideband peak copy          in every cycle except one latch cycle per crop
 sideband squarer, running   from the fourth cycle after the last column pass output or crop read
 peak and centroid sums      return, except in the latch cycle
 sideband field registers    outside a crop
-``phase_cordic``            from the ninth cycle after the last input
+``phase_cordic``            from the 16th cycle after the last input
 ``field_combine``           while no field beat arrives and no weight read is in its four-stage
                             pipeline
 ``axis_streamer``           while no SRAM read is in flight, its buffer is empty and no filler or BIST

@@ -361,7 +361,7 @@ bind ifft8 drain_gate_check #(.NAME("ifft8"), .DRAIN(15)) u_gate_check (
   .enable   (u_clock_gate.enable)
 );
 
-bind phase_cordic drain_gate_check #(.NAME("phase_cordic"), .DRAIN(8)) u_gate_check (
+bind phase_cordic drain_gate_check #(.NAME("phase_cordic"), .DRAIN(15)) u_gate_check (
   .clk      (clk),
   .rst_n    (rst_n),
   .in_valid (in_valid),
