@@ -304,9 +304,8 @@ iteration count, and the output register is loaded at the edge after that.
 and the outputs hold until the next result. A vector may be offered only
 while the unit is idle, which is from the cycle of ``out_valid`` on, and an
 assertion in the RTL checks it. One iteration a cycle was chosen over two
-because two iterations in series with shifts by the count add about three
-multiplexer levels to each carry chain, while two iterations with fixed
-shifts already fill the 8.47 ns period at slow in synthesis. The longer
+because a trial synthesis of two iterations a cycle took 2,053 cells, 72%
+more than one (section 9.1), while both met 8.47 ns at slow. The longer
 record time that results is derived in section 4.7.
 
 2.11 Tilt
@@ -601,7 +600,7 @@ capture, routing, last row block, column pass beside   1,958   1,958    cycle mo
 the next frame's rows, queue drain
 crop and two inverse passes, to ``fld_request``        172     2,130    partition testbench
 wait for the lanes (at most 76)                        61      2,191    top testbench
-field stream, combine, CORDIC, tilt, record write      110     2,301    record time
+field stream, combine, CORDIC, tilt, record write      110     2,301    top testbench
 prefetch and 64-word packet after the last record      67      2,368    top testbench
 =====================================================  ======  =======  ====================
 
@@ -620,11 +619,12 @@ records, so the pair deadline of section 4.5 is unchanged. The last record
 of a frame is written 10 cycles later than in release 1.1, which the table
 row above includes.
 
-The workload run of the top testbench measures 2,343 cycles from a frame's
-last pixel to its last result word, 457 cycles (16%) under the limit, and
-within 15 cycles of the sum above. With the longest lane wait the sum is
-2,373 cycles. The same run measures a mean interval of 9,216 cycles between
-packets, which is the required throughput.
+The workload run of the top testbench, in the sign-off's bench check at
+commit 289ea4a, measures 2,353 cycles from a frame's last pixel to its last
+result word, 447 cycles (16%) under the limit, and within 15 cycles of the
+sum above. With the longest lane wait the
+sum is 2,383 cycles. The same run measures a mean interval of 9,216 cycles
+between packets, which is the required throughput.
 
 5 Clocks and resets
 ===================
@@ -1299,7 +1299,7 @@ inverse transform                           1,800     3,168
 BIST and control                            800       768
 partition                                   18,000    23,228      28,157    36,000
 combine                                     4,000     8,099
-CORDIC                                      2,500     5,076
+CORDIC, one iteration a cycle               2,500     1,194
 tilt                                        1,500     1,009
 APB and registers                           2,200     1,754
 capture, routing, results and streamer      1,400     2,478
