@@ -275,10 +275,11 @@ module phase_cordic_tb;
       offer(i, HANDOFF + (($urandom_range(0, 3) == 0) ? $urandom_range(1, 12) : 0));
     end
 
-    // Gate forced open by test_mode
+    // Gate forced open by test_mode, so the idle cycles clock the
+    // datapath too
     test_mode <= 1'b1;
     for (int i = 0; i < 64; i++) begin
-      offer(i, LATENCY);
+      offer(i, LATENCY + $urandom_range(0, 12));
     end
     test_mode <= 1'b0;
 
