@@ -620,7 +620,7 @@ of a frame is written 10 cycles later than in release 1.1, which the table
 row above includes.
 
 The workload run of the top testbench, in the sign-off's bench check at
-commit 289ea4a, measures 2,353 cycles from a frame's last pixel to its last
+commit 66c95e3, measures 2,353 cycles from a frame's last pixel to its last
 result word, 447 cycles (16%) under the limit, and within 15 cycles of the
 sum above. With the longest lane wait the
 sum is 2,383 cycles. The same run measures a mean interval of 9,216 cycles
