@@ -288,3 +288,10 @@ doc/images/hpe_top_placed.png: $(TOP)/3_place.def scripts/save_picture.tcl
 
 # Hand-off views for chip integration
 include handoff.mk
+
+# ---------------------------------------------------------------
+# Earlier releases
+# ---------------------------------------------------------------
+# make release RELEASE=COMMIT exports that commit into build/release/
+# and runs its own make signoff there, or RELEASE_GOAL instead.
+include release.mk
