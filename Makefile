@@ -290,6 +290,60 @@ doc/images/hpe_top_placed.png: $(TOP)/3_place.def scripts/save_picture.tcl
 include handoff.mk
 
 # ---------------------------------------------------------------
+# Unit benches
+# ---------------------------------------------------------------
+# Every bench is compiled with the whole RTL and the kit's cell and
+# SRAM models. UNIT_FILES_<bench> gives its own files (tb/unit/<bench>_tb.sv
+# unless set) and UNIT_RUNS_<bench> its runs. A run is "default", or
+# plusargs (+name=value) and parameters of the bench (NAME=value)
+# joined by commas.
+UNIT_BENCHES ?= apb_reg jtag_tap bist_apb_reset mbist_engine fft32 ifft8 sideband hpe_part \
+                pixel_capture field_combine phase_cordic axis_streamer
+UNIT_OUT     ?= build/unit
+UNIT_MODELS  := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                $(KIT_LIBS)/sg13g2_sram/verilog/$(SRAM_1P).v \
+                $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(KIT_LIBS)/sg13g2_sram/verilog/$(SRAM_2P).v \
+                $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+UNIT_FILES_mbist_engine := tb/unit/sram_fault_inject.sv tb/unit/mbist_engine_tb.sv
+
+UNIT_RUNS_apb_reg        := default
+UNIT_RUNS_jtag_tap       := default
+UNIT_RUNS_bist_apb_reset := default +apb_running
+UNIT_RUNS_mbist_engine   := default
+UNIT_RUNS_fft32          := default +reset_at=300 +test_mode=1 TWIDDLE_WIDTH=12 TWIDDLE_WIDTH=16
+UNIT_RUNS_ifft8          := default +reset_at=300 +test_mode=1 TWIDDLE_WIDTH=12 TWIDDLE_WIDTH=16
+UNIT_RUNS_sideband       := +case=mixed +case=lit +overlap=1 +overlap=2 +grant_delay=200,+seed=7 \
+                            +reset_window=3,+reset_delay=40
+UNIT_RUNS_hpe_part       := default +gaps +offset=5,+line_cycles=80
+UNIT_RUNS_pixel_capture  := default
+UNIT_RUNS_field_combine  := default
+UNIT_RUNS_phase_cordic   := default
+UNIT_RUNS_axis_streamer  := default
+
+unit_files = $(or $(UNIT_FILES_$(1)),tb/unit/$(1)_tb.sv)
+
+# Every run goes on whatever the others gave, and the target fails at
+# the end if one failed, a bench has no runs or none is named.
+.PHONY: unit-benches
+unit-benches: $(RTL_FILE_LIST) $(RTL_SOURCES)
+	@mkdir -p $(UNIT_OUT)
+	@: > $(UNIT_OUT)/summary.txt; status=0; \
+	$(foreach bench,$(UNIT_BENCHES),\
+	  $(if $(UNIT_RUNS_$(bench)),,echo "$(bench): no runs in UNIT_RUNS_$(bench)" | tee -a $(UNIT_OUT)/summary.txt; status=1;) \
+	  for run in $(UNIT_RUNS_$(bench)); do \
+	    tools/run_unit.sh $(UNIT_OUT)/$(bench) $(bench)_tb $$run $(RTL_SOURCES) $(UNIT_MODELS) \
+	      $(call unit_files,$(bench)) | tee -a $(UNIT_OUT)/summary.txt; \
+	    [ $${PIPESTATUS[0]} = 0 ] || status=1; \
+	  done;) \
+	[ -s $(UNIT_OUT)/summary.txt ] || { echo "unit benches: none named in UNIT_BENCHES"; status=1; }; \
+	passed=$$(grep -c ' pass ' $(UNIT_OUT)/summary.txt); \
+	echo "unit benches: $$passed of $$(wc -l < $(UNIT_OUT)/summary.txt) runs passed"; \
+	exit $$status
+
+# ---------------------------------------------------------------
 # Earlier releases
 # ---------------------------------------------------------------
 # make release RELEASE=COMMIT exports that commit into build/release/

@@ -16,6 +16,11 @@ CI_CHECKS_PART ?= lock,design,bench,coverage
 CI_CHECKS_TOP  ?= lock,design,bench,coverage,mutants
 CI_MAKE    = $(MAKE) --no-print-directory -f Makefile -f ci.mk \
              SYNTH_THREADS=$(CI_JOBS) LAYOUT_THREADS=$(CI_JOBS)
+# Unit benches of the units that release 1.2 changes. The partition
+# bench covers the line buffer, and the TAP-started BIST with the APB
+# side in reset covers the reset tree of the top.
+CI_UNIT_BENCHES ?= apb_reg jtag_tap phase_cordic field_combine ifft8 fft32 sideband pixel_capture \
+                   axis_streamer hpe_part bist_apb_reset
 
 # Each step appends its name, time and exit status to the times file.
 # Every step runs, so that one failure does not hide the next, and the
@@ -32,6 +37,7 @@ endef
 ci:
 	@mkdir -p $(CI_OUT) && : > $(CI_OUT)/times.txt
 	$(call ci_step,model,python3 -m pytest -q model/test_model.py)
+	$(call ci_step,unit,$(CI_MAKE) unit-benches UNIT_BENCHES='$(CI_UNIT_BENCHES)' UNIT_OUT=$(CI_OUT)/unit)
 	$(call ci_step,bench-part,signoff run -j $(CI_JOBS) signoff/hpe_part.toml --only $(CI_CHECKS_PART) --out $(CI_OUT)/hpe_part_bench)
 	$(call ci_step,bench-top,signoff run -j $(CI_JOBS) signoff/hpe_top.toml --only $(CI_CHECKS_TOP) --out $(CI_OUT)/hpe_top_bench)
 	$(call ci_step,place-part,$(CI_MAKE) place-part check-placed-part)
