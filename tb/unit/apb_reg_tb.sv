@@ -6,6 +6,9 @@
 
 module apb_reg_tb;
 
+  // Revision 2
+  localparam logic [31:0] ID_VALUE = 32'h4850_4502;
+
   // ---------------------------------------------------------------
   // Clocks and resets
   // ---------------------------------------------------------------
@@ -213,10 +216,18 @@ module apb_reg_tb;
     end
   end
 
+  // Requests that cross to the clk side
+  int reg_requests = 0;
+
+  always @(posedge reg_request) begin
+    reg_requests++;
+  end
+
   // ---------------------------------------------------------------
   // APB master
   // ---------------------------------------------------------------
   int last_waits;
+  int refusals = 0;
 
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error);
@@ -270,18 +281,88 @@ module apb_reg_tb;
     end
   endtask
 
-  task automatic expect_error(input logic write, input logic [11:0] address, input string name);
+  task automatic expect_error(input logic write, input logic [11:0] address, input string name,
+                              input int max_waits = 0, input logic [31:0] data = 32'h5A5A_5A5A);
     logic [31:0] value;
     logic        error;
-    apb_access(write, address, 32'h5A5A_5A5A, value, error);
+    apb_access(write, address, data, value, error);
     if (!error) begin
       $error("%s: access to %h gave no pslverr", name, address);
       errors++;
     end
-    if (last_waits != 0) begin
+    if (value !== 32'h0) begin
+      $error("%s: refused access to %h gave prdata %h", name, address, value);
+      errors++;
+    end
+    if (last_waits > max_waits) begin
       $error("%s: refusal took %0d wait states", name, last_waits);
       errors++;
     end
+    refusals++;
+  endtask
+
+  // Words below RESULTS that hold no register
+  function automatic bit unmapped_word(input int word);
+    return (word >= 11 && word <= 15) || (word >= 32 && word <= 255);
+  endfunction
+
+  // Every register below RESULTS, with every CARRIER word equal
+  task automatic check_register_set(input string name, input logic [31:0] ctrl, input logic [31:0] status,
+                                    input logic [31:0] region, input logic [31:0] carrier,
+                                    input int lane);
+    logic [11:0] offset;
+    offset = 12'(lane % 4);
+    check_read(12'h000 + offset, ID_VALUE, {name, ": ID"});
+    check_read(12'h004 + offset, ctrl, {name, ": CTRL"});
+    check_read(12'h008 + offset, status, {name, ": STATUS"});
+    check_read(12'h01C + offset, 32'h0ABC_0521, {name, ": SLOTS"});
+    check_read(12'h020 + offset, 32'h8002_0001, {name, ": BIST_STATUS"});
+    check_read(12'h028 + offset, region, {name, ": REGION"});
+    for (int ch = 0; ch < 16; ch++) begin
+      check_read(12'h040 + 12'(4 * ch) + offset, carrier, {name, ": CARRIER"});
+    end
+  endtask
+
+  // Transfers with no idle cycle between them. Each entry gives the
+  // direction, address and data, and the outcome lands beside it.
+  localparam int BURST = 15;
+
+  logic        burst_write    [BURST];
+  logic [11:0] burst_address  [BURST];
+  logic [31:0] burst_data     [BURST];
+  logic [31:0] burst_read     [BURST];
+  logic        burst_error    [BURST];
+  int          burst_waits    [BURST];
+
+  task automatic apb_burst();
+    @(posedge apb_pclk);
+    #1;
+    for (int i = 0; i < BURST; i++) begin
+      psel    = 1'b1;
+      penable = 1'b0;
+      pwrite  = burst_write[i];
+      paddr   = burst_address[i];
+      pwdata  = burst_data[i];
+      @(posedge apb_pclk);
+      #1;
+      penable        = 1'b1;
+      burst_waits[i] = 0;
+      forever begin
+        @(posedge apb_pclk);
+        if (pready) break;
+        burst_waits[i]++;
+        if (burst_waits[i] > 200) begin
+          $error("burst access %0d to %h never completed", i, burst_address[i]);
+          errors++;
+          break;
+        end
+      end
+      burst_read[i]  = prdata;
+      burst_error[i] = pslverr;
+      #1;
+    end
+    psel    = 1'b0;
+    penable = 1'b0;
   endtask
 
   task automatic pulse(ref logic signal_to_pulse);
@@ -299,6 +380,8 @@ module apb_reg_tb;
   int          register_waits;
   int          refused;
   int          accepted;
+  int          requests_before;
+  int          reset_waits;
 
   initial begin
     for (int i = 0; i < 512; i++) weights[i] = 32'(i) * 32'h0101_0101;
@@ -309,7 +392,7 @@ module apb_reg_tb;
     repeat (8) @(posedge apb_pclk);
 
     // Reset values
-    check_read(12'h000, 32'h4850_4501, "ID");
+    check_read(12'h000, ID_VALUE, "ID");
     register_waits = last_waits;
     check_read(12'h004, 32'h0000_0004, "CTRL reset");
     check_read(12'h028, 32'h0007_85E1, "REGION reset");
@@ -318,11 +401,91 @@ module apb_reg_tb;
     check_read(12'h020, 32'h8002_0001, "BIST_STATUS");
     check_read(12'h008, 32'h0000_0030, "STATUS with BIST bits");
 
-    // Unmapped addresses read 0 and take no error
-    check_write(12'h030, 32'hFFFF_FFFF, "unmapped write");
-    check_read(12'h030, 32'h0, "unmapped read");
-    check_read(12'h3FC, 32'h0, "unmapped top read");
+    // -------------------------------------------------------------
+    // Addresses without a register
+    // -------------------------------------------------------------
+    // Every such word is read and written, at rotating byte lanes and
+    // with all-ones and all-zeros data, so that a write that leaked onto
+    // a register would show in one of its fields.
+    requests_before = reg_requests;
+    refusals        = 0;
+    for (int word = 0; word < 256; word++) begin
+      if (unmapped_word(word)) begin
+        expect_error(1'b0, 12'(4 * word + word % 4), "unmapped read");
+        expect_error(1'b1, 12'(4 * word + (word + 1) % 4), "unmapped write", 0,
+                     (word % 2 == 1) ? 32'hFFFF_FFFF : 32'h0);
+      end
+    end
+    if (refusals != 2 * 229) begin
+      $error("bench: %0d refused transfers in the sweep, expected %0d", refusals, 2 * 229);
+      errors++;
+    end
+    if (reg_requests != requests_before) begin
+      $error("%0d unmapped transfers crossed to the clk side", reg_requests - requests_before);
+      errors++;
+    end
+    check_register_set("after the unmapped sweep", 32'h0000_0004, 32'h0000_0030, 32'h0007_85E1,
+                       32'h0000_0108, 1);
+    check_read(12'h82C, 32'h0B0B_0B0B, "weight 11 after the unmapped sweep");
+    check_read(12'h880, 32'h2020_2020, "weight 32 after the unmapped sweep");
+    check_read(12'hA00, 32'h8080_8080, "weight 128 after the unmapped sweep");
+    check_read(12'hBF8, 32'hFEFE_FEFE, "weight 254 after the unmapped sweep");
+
+    // Byte lanes at the edges of the ranges
+    for (int lane = 0; lane < 4; lane++) begin
+      check_read(12'h028 + 12'(lane), 32'h0007_85E1, "REGION below 02C");
+      check_read(12'h040 + 12'(lane), 32'h0000_0108, "CARRIER 0 above 03C");
+      check_read(12'h07C + 12'(lane), 32'h0000_0108, "CARRIER 15 below 080");
+      expect_error(1'b0, 12'h02C + 12'(lane), "byte lane of 02C");
+      expect_error(1'b0, 12'h03C + 12'(lane), "byte lane of 03C");
+      expect_error(1'b0, 12'h080 + 12'(lane), "byte lane of 080");
+      expect_error(1'b1, 12'h3FC + 12'(lane), "byte lane of 3FC");
+    end
     check_read(12'h006, 32'h0000_0004, "CTRL with byte offset");
+    apb_access(1'b0, 12'h401, 32'd0, value, error);
+    if (error || last_waits != 2) begin
+      $error("RESULTS read above 3FC: pslverr %b after %0d wait states", error, last_waits);
+      errors++;
+    end
+
+    // Back to back with register, RESULTS and WEIGHTS transfers
+    burst_write   = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0,
+                      1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
+    burst_address = '{12'h02C, 12'h028, 12'h03C, 12'h07C, 12'h080, 12'h07C, 12'h3FC, 12'h404, 12'h3FC,
+                      12'h808, 12'h02C, 12'h808, 12'h03C, 12'h080, 12'h028};
+    burst_data    = '{32'h0, 32'h0, 32'hFFFF_FFFF, 32'h0000_00E7, 32'h0, 32'h0, 32'hFFFF_FFFF, 32'h0, 32'h0,
+                      32'hBEEF_0002, 32'hFFFF_FFFF, 32'h0, 32'h0, 32'hFFFF_FFFF, 32'h0};
+    requests_before = reg_requests;
+    apb_burst();
+    for (int i = 0; i < BURST; i++) begin
+      logic mapped;
+      mapped = (burst_address[i] < 12'h02C) || (burst_address[i] >= 12'h040 && burst_address[i] < 12'h080) ||
+               (burst_address[i] >= 12'h400);
+      if (!mapped && (!burst_error[i] || burst_read[i] !== 32'h0 || burst_waits[i] != 0)) begin
+        $error("burst %0d to unmapped %h: pslverr %b prdata %h after %0d wait states", i, burst_address[i],
+               burst_error[i], burst_read[i], burst_waits[i]);
+        errors++;
+      end
+      if (mapped && burst_error[i]) begin
+        $error("burst %0d to %h gave pslverr", i, burst_address[i]);
+        errors++;
+      end
+    end
+    if (burst_read[1] !== 32'h0007_85E1 || burst_read[5] !== 32'h0000_00E7 || burst_read[11] !== 32'hBEEF_0002
+        || burst_read[14] !== 32'h0007_85E1) begin
+      $error("burst reads REGION %h, CARRIER 15 %h, weight 2 %h, REGION %h", burst_read[1], burst_read[5],
+             burst_read[11], burst_read[14]);
+      errors++;
+    end
+    if (burst_waits[7] != 2) begin
+      $error("burst RESULTS read took %0d wait states", burst_waits[7]);
+      errors++;
+    end
+    if (reg_requests != requests_before + 6) begin
+      $error("burst: %0d requests crossed to the clk side, expected 6", reg_requests - requests_before);
+      errors++;
+    end
+    check_write(12'h07C, 32'h0000_0108, "CARRIER 15 back to reset value");
 
     // Settings, commit at the next accepted frame
     check_write(12'h028, 32'h000A_5294, "REGION write");
@@ -441,7 +604,9 @@ module apb_reg_tb;
       errors++;
     end
     expect_error(1'b0, 12'h400, "results during BIST");
-    check_read(12'h000, 32'h4850_4501, "ID during BIST");
+    expect_error(1'b0, 12'h080, "unmapped read during BIST");
+    expect_error(1'b1, 12'h03C, "unmapped write during BIST");
+    check_read(12'h000, ID_VALUE, "ID during BIST");
     @(negedge clk);
     portb_block = 1'b0;
     repeat (4) @(posedge apb_pclk);
@@ -470,6 +635,8 @@ module apb_reg_tb;
     expect_error(1'b0, 12'h000, "register read in clk reset");
     expect_error(1'b1, 12'h028, "register write in clk reset");
     expect_error(1'b0, 12'h400, "results read in clk reset");
+    expect_error(1'b0, 12'h02C, "unmapped read in clk reset");
+    expect_error(1'b1, 12'h3FC, "unmapped write in clk reset");
     repeat (3) @(posedge apb_pclk);
 
     // Access in the first cycle after rst_n ends
@@ -496,6 +663,8 @@ module apb_reg_tb;
       errors++;
     end
     check_read(12'h004, 32'h0000_0004, "CTRL after clk reset");
+    expect_error(1'b1, 12'h02C, "unmapped write after clk reset");
+    check_read(12'h028, 32'h0007_85E1, "REGION after an unmapped write");
 
     // -------------------------------------------------------------
     // apb_presetn alone, in mid-traffic
@@ -587,8 +756,35 @@ module apb_reg_tb;
       $error("REGION after cut write %h err %b", value, error);
       errors++;
     end
-    check_read(12'h000, 32'h4850_4501, "ID after cut write");
+    check_read(12'h000, ID_VALUE, "ID after cut write");
     check_read(12'h004, 32'h0000_0001, "CTRL after cut write");
+
+    // apb_presetn on an idle bus, then an unmapped access in the first
+    // cycle after it, which the bridge still takes as left open
+    @(posedge apb_pclk);
+    #4;
+    apb_presetn = 1'b0;
+    repeat (3) @(posedge apb_pclk);
+    #1;
+    apb_presetn = 1'b1;
+    expect_error(1'b0, 12'h03C, "unmapped read after apb_presetn", 2);
+    reset_waits = last_waits;
+    expect_error(1'b1, 12'h080, "unmapped write after apb_presetn");
+    accepted = 0;
+    for (int attempt = 0; attempt < 20 && accepted == 0; attempt++) begin
+      apb_access(1'b0, 12'h028, 32'd0, value, error);
+      if (!error) begin
+        accepted++;
+      end
+    end
+    if (accepted == 0 || value !== 32'h0002_2222 && value !== 32'h0003_3333) begin
+      $error("REGION after apb_presetn on an idle bus %h", value);
+      errors++;
+    end
+    expect_error(1'b1, 12'h3FC, "unmapped write after apb_presetn and idle");
+    check_read(12'h000, ID_VALUE, "ID after apb_presetn on an idle bus");
+    $display("unmapped: %0d transfers refused in all, %0d wait states in the first after apb_presetn",
+             refusals, reset_waits);
 
     if (errors == 0) begin
       $display("apb_reg_tb PASS");

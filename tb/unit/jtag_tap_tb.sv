@@ -6,7 +6,8 @@
 
 module jtag_tap_tb;
 
-  localparam logic [31:0] IDCODE = 32'h1485_0001;
+  // Revision 2
+  localparam logic [31:0] IDCODE = 32'h2485_0001;
 
   logic tck = 1'b0;
   logic clk = 1'b0;
@@ -21,6 +22,8 @@ module jtag_tap_tb;
   // ---------------------------------------------------------------
   // Device under test, with the top's reset synchronizer
   // ---------------------------------------------------------------
+  // The TAP keeps its default IDCODE, so that the bench checks the
+  // value of the RTL and not one of its own.
   logic        tap_rst_n;
   logic        tms = 1'b1;
   logic        tdi = 1'b0;
@@ -39,9 +42,7 @@ module jtag_tap_tb;
     .rst_out_n (tap_rst_n)
   );
 
-  jtag_tap #(
-    .IDCODE (IDCODE)
-  ) u_tap (
+  jtag_tap u_tap (
     .tck               (tck),
     .tap_rst_n         (tap_rst_n),
     .tms               (tms),
@@ -196,6 +197,15 @@ module jtag_tap_tb;
     scan_dr(8, 32'h0000_00FF, out);
     if (out[7:0] !== 8'hFE) begin
       $error("unused code gave %h", out[7:0]);
+      errors++;
+    end
+
+    // TMS reset from BYPASS selects IDCODE again
+    scan_ir(4'b1111, captured);
+    reset_to_idle();
+    scan_dr(32, 32'h0, out);
+    if (out !== IDCODE) begin
+      $error("IDCODE after a TMS reset from BYPASS %h", out);
       errors++;
     end
 
