@@ -62,16 +62,54 @@ File                               Content
 ``manifest.txt``                   size and SHA-256 of every file, commit and run
 =================================  ===========================================================
 
-1.3 Release 1.1
----------------
+1.3 Releases and revisions
+--------------------------
 
-Release 1.1 (revision 2, ECO 1 of section 7.3) changes the top's metal
-and via layers only. ``make handoff-eco1`` builds its views into
-``build/handoff_eco1`` from the ECO's database and sign-off run, with the
-partition's views of release 1.0, by the same rules as above. Its
-``hpe_top.gds``, ``hpe_top.v``, ``hpe_block.v``, the top's SPEF and SDC,
-``spare_map_hpe_top.txt``, ``spare_check.txt`` and the drop results are
-the ECO's. It adds the files listed below.
+The releases of the block are listed below. The revision is the one that
+``ID`` [7:0] and bits [31:28] of ``IDCODE`` report, and the behaviour of
+each revision at the ports is given in *Thaw-HPE ports and registers*,
+section 9.
+
+=======  ============  ========  =============  =============  =========================================
+Release  Commit        Revision  ``ID``         ``IDCODE``     Layout
+=======  ============  ========  =============  =============  =========================================
+1.0      81b172c       1         0x4850_4501    32'h1485_0001  from the RTL frozen at commit 3880fb4
+1.1      bd634a1       2         0x4850_4502    32'h2485_0001  release 1.0 with ECO 1 (section 7.3),
+                                                               metal and via layers only
+1.2      not released  2         0x4850_4502    32'h2485_0001  revision 2 laid out anew for area and
+                                                               power, every layer
+=======  ============  ========  =============  =============  =========================================
+
+Releases 1.1 and 1.2 have the same function and report the same
+revision, so no register tells them apart. They are told apart by their
+layout and their hand-off:
+
+* Release 1.1 keeps the die of release 1.0 (section 2.1), since ECO 1
+  moved no cell. Release 1.2 is laid out anew, with an outline derived
+  from its own cell area, which its ``outline_hpe_top.txt`` gives.
+* The manifest of each hand-off names the release, the commit of the
+  checkout that built the views and the SHA-256 of its ``hpe_top.gds``.
+  Release 1.1's names commit 17a6a6b, the run of ``make signoff`` at
+  d006d0f and ``44964037a21371793e5d6cafac0d00fc329d4266073561dd6b64a426950a821b``.
+  A GDS rebuilt from the same commit differs from the one handed off in
+  the dates of its library and cell headers alone, so the checksum names
+  the file handed off, not a rebuild.
+* Only the hand-off of release 1.1 contains ``changed_masks.txt`` and the
+  partition GDS of release 1.0, as listed below.
+
+A release is rebuilt from its commit with ``make release
+RELEASE=<commit>``, which exports that commit into a folder of its own
+under ``build/release/`` and runs its own ``make signoff`` there, so the
+scripts of an earlier release need not stand in the current tree. The
+sign-off's lock check of that run compares the exported tree with the
+locked files of the release's own day, given as ``RELEASE_LOCK``.
+
+Release 1.1's views were built by ``make handoff-eco1`` at commit bd634a1
+into ``build/handoff_eco1``, from the ECO's database and sign-off run,
+with the partition's views of release 1.0, by the same rules as in
+section 1.2. Its ``hpe_top.gds``, ``hpe_top.v``, ``hpe_block.v``, the
+top's SPEF and SDC, ``spare_map_hpe_top.txt``, ``spare_check.txt`` and
+the drop results are the ECO's. It adds the files listed below.
 
 =================================  ===========================================================
 File                               Content
@@ -487,7 +525,10 @@ the top:
 1. The change is made in the RTL as a patch in ``eco/``, which make
    applies to a copy, so that the released RTL and bench stay as they are
    and ``make signoff`` still rebuilds the release. The patched RTL is
-   synthesized as the reference netlist.
+   synthesized as the reference netlist. Once a later release takes the
+   change into its RTL, the patches and the ECO's scripts leave its
+   build, and the ECO is rebuilt from the commit of its own release
+   (section 1.3).
 2. The gates are chosen from the spare groups nearest to the logic, by
    the spare map of the level, and an existing gate may be rewired where
    its function serves. On a copy of the level's final database, each
@@ -524,10 +565,14 @@ the top:
 
 ECO 1 refuses an APB access to an address that holds no register and
 moves the revision in ``ID`` and ``IDCODE`` to 2 (*Thaw-HPE ports and
-registers*, section 9). It changes the top only. ``make eco1`` runs it on
-release 1.0's final top (``flow/hpe_top/eco1.tcl``, ``eco1_route.tcl``
-and ``eco1_db.tcl``), and ``make signoff`` signs it off as
-``signoff/hpe_top_eco1.toml``.
+registers*, section 9). It changes the top only. The scripts, make
+targets and patches named in this section are those of release 1.1's
+commit bd634a1. There ``make eco1`` runs the ECO on release 1.0's final
+top (``flow/hpe_top/eco1.tcl``, ``eco1_route.tcl`` and ``eco1_db.tcl``,
+with ``eco.mk`` and ``eco/``), and ``make signoff`` signs it off as
+``signoff/hpe_top_eco1.toml``. They left the build at commit 4955238,
+where the change was taken into ``rtl/`` and ``tb/`` for release 1.2, and
+``make release RELEASE=bd634a1`` runs them again.
 
 The logic was mapped by hand onto the released netlist at three cuts,
 after reading the cones of the registers that change. The bridge's NAND4
