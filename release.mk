@@ -17,6 +17,7 @@ RELEASE_LOCK ?=
 # signoff/*.toml of the release unless given)
 RELEASE_CHECKS  ?= lock,design
 RELEASE_CONFIGS ?=
+RELEASE_JOBS    ?= 4
 
 RELEASE_COMMIT := $(if $(RELEASE),$(shell git rev-parse --verify --quiet '$(RELEASE)^{commit}'))
 RELEASE_NAME   := $(shell git rev-parse --short=12 '$(RELEASE_COMMIT)' 2>/dev/null)
@@ -75,7 +76,7 @@ release-checks: release-export
 	  level=$${config%.toml}; \
 	  out=build/signoff_checks/$$level; \
 	  start=$$(date +%s); \
-	  ( cd $(RELEASE_TREE) && $(RELEASE_ENV) signoff run signoff/$$config --only $(RELEASE_CHECKS) \
+	  ( cd $(RELEASE_TREE) && $(RELEASE_ENV) signoff run signoff/$$config -j $(RELEASE_JOBS) --only $(RELEASE_CHECKS) \
 	      --out $$out > $$out.log 2>&1 ); \
 	  code=$$?; \
 	  [ $$code = 0 ] || status=1; \
