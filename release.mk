@@ -7,9 +7,9 @@
 RELEASE_1_0 := 81b172c
 RELEASE_1_1 := bd634a1
 
-# RELEASE names the commit, RELEASE_GOAL the goals that its own
-# Makefile runs, and RELEASE_LOCK a folder with the locked files of
-# the release's day.
+# RELEASE names the commit, or a release above (RELEASE=1.1),
+# RELEASE_GOAL the goals that its own Makefile runs, and RELEASE_LOCK
+# a folder with the locked files of the release's day.
 RELEASE      ?=
 RELEASE_GOAL ?= signoff
 RELEASE_LOCK ?=
@@ -19,7 +19,8 @@ RELEASE_CHECKS  ?= lock,design
 RELEASE_CONFIGS ?=
 RELEASE_JOBS    ?= 4
 
-RELEASE_COMMIT := $(if $(RELEASE),$(shell git rev-parse --verify --quiet '$(RELEASE)^{commit}'))
+RELEASE_HASH   := $(or $(RELEASE_$(subst .,_,$(RELEASE))),$(RELEASE))
+RELEASE_COMMIT := $(if $(RELEASE),$(shell git rev-parse --verify --quiet '$(RELEASE_HASH)^{commit}'))
 RELEASE_NAME   := $(shell git rev-parse --short=12 '$(RELEASE_COMMIT)' 2>/dev/null)
 RELEASE_ROOT   := build/release/$(RELEASE_NAME)
 RELEASE_TREE   := $(RELEASE_ROOT)/tree
@@ -58,7 +59,8 @@ release-export:
 # ---------------------------------------------------------------
 release: release-export
 	@start=$$(date +%s); \
-	  $(RELEASE_ENV) $(MAKE) -C $(RELEASE_TREE) $(RELEASE_GOAL) > $(RELEASE_ROOT)/make.log 2>&1; \
+	  echo "=== make $(RELEASE_GOAL)" >> $(RELEASE_ROOT)/make.log; \
+	  $(RELEASE_ENV) $(MAKE) -C $(RELEASE_TREE) $(RELEASE_GOAL) >> $(RELEASE_ROOT)/make.log 2>&1; \
 	  status=$$?; \
 	  printf 'release %s, make %s: exit %d after %d s\n' $(RELEASE_NAME) '$(RELEASE_GOAL)' \
 	    $$status $$(($$(date +%s) - start)) | tee -a $(RELEASE_ROOT)/runs.txt; \
