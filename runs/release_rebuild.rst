@@ -106,7 +106,18 @@ were therefore not run on the rebuilt tree:
 * the project's checks (``make checks``, ``make checks-eco1``,
   ``make check-eco1-gds``) and the hand-off (``make handoff-eco1``).
 
-Release 1.0 (commit 81b172c) was not rebuilt.
+Release 1.0 (commit 81b172c) was tried only through both levels'
+synthesis with the partition's views between them, by ``make release``
+of commit dbdf9b0 with the same lock folder, since the locked files are
+the same at both release commits::
+
+   make release RELEASE=81b172c RELEASE_LOCK=<lock of release 1.1> \
+     RELEASE_GOAL='synth-part abstract-part synth-top'
+   release 81b172c76149, make synth-part abstract-part synth-top: exit 0 after 74 s
+
+Both netlists and the partition's LEF equal those of the kept build, and
+``lock``, ``design`` and ``bench`` passed on ``hpe_part`` and ``hpe_top``
+(37 and 40 s). Nothing later of release 1.0 was run.
 
 4 Unit benches on the released RTL
 ==================================
