@@ -63,8 +63,9 @@ each pair is equal. The comparison was made once by hand and is not a
 check of the project.
 
 The sign-off's checks were then run on the three configurations of the
-exported tree by ``make release-checks`` (``-j 4``), each into its own
-output folder under the tree's ``build/signoff_checks``. Their verdicts
+exported tree by ``make release-checks``, each into its own output
+folder under the tree's ``build/signoff_checks``, with ``-j 4`` from the
+second row on (commit dbdf9b0). Their verdicts
 are listed below.
 
 ============================================  ==============  =============  =================  ======
