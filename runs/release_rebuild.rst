@@ -64,8 +64,8 @@ check of the project.
 
 The sign-off's checks were then run on the three configurations of the
 exported tree by ``make release-checks``, each into its own output
-folder under the tree's ``build/signoff_checks``, with ``-j 4`` from the
-second row on (commit dbdf9b0). Their verdicts
+folder under the tree's ``build/signoff_checks``, with ``-j 4`` in the
+rows with ``bench`` and the partition's checks (commit dbdf9b0). Their verdicts
 are listed below.
 
 ============================================  ==============  =============  =================  ======
