@@ -8,11 +8,9 @@ RELEASE_1_0 := 81b172c
 RELEASE_1_1 := bd634a1
 
 # RELEASE names the commit, or a release above (RELEASE=1.1),
-# RELEASE_GOAL the goals that its own Makefile runs, and RELEASE_LOCK
-# a folder with the locked files of the release's day.
+# and RELEASE_GOAL the goals that its own Makefile runs.
 RELEASE      ?=
 RELEASE_GOAL ?= signoff
-RELEASE_LOCK ?=
 # Checks of make release-checks, and its configurations (every
 # signoff/*.toml of the release unless given)
 RELEASE_CHECKS  ?= lock,design
@@ -36,8 +34,9 @@ RELEASE_ENV = GIT_CEILING_DIRECTORIES=$(abspath $(RELEASE_ROOT))
 # Export
 # ---------------------------------------------------------------
 # The tree is exported once, and later goals build on in it. The
-# sign-off's lock check reads the lock folder beside the project, so
-# RELEASE_LOCK is copied there.
+# sign-off's lock check reads the lock folder beside the exported
+# tree, which the caller places there with the locked files of the
+# release's day; without it the lock check fails.
 release-export:
 	@test -n "$(RELEASE_COMMIT)" || { echo "release: RELEASE='$(RELEASE)' names no commit"; exit 1; }
 	@if [ ! -f $(RELEASE_ROOT)/commit ]; then \
@@ -45,13 +44,6 @@ release-export:
 	  git archive --format=tar $(RELEASE_COMMIT) | tar -x -C $(RELEASE_TREE) && \
 	  echo $(RELEASE_COMMIT) > $(RELEASE_ROOT)/commit && \
 	  echo "release: exported $(RELEASE_COMMIT) to $(RELEASE_TREE)"; \
-	fi
-	@if [ -n "$(RELEASE_LOCK)" ]; then \
-	  rm -rf $(RELEASE_ROOT)/shared/lock && mkdir -p $(RELEASE_ROOT)/shared && \
-	  cp -r $(RELEASE_LOCK) $(RELEASE_ROOT)/shared/lock && \
-	  echo "release: lock folder from $(RELEASE_LOCK)"; \
-	elif [ ! -d $(RELEASE_ROOT)/shared/lock ]; then \
-	  echo "release: no RELEASE_LOCK, so the lock check of this release fails"; \
 	fi
 
 # ---------------------------------------------------------------

@@ -102,7 +102,8 @@ RELEASE=<commit>``, which exports that commit into a folder of its own
 under ``build/release/`` and runs its own ``make signoff`` there, so the
 scripts of an earlier release need not stand in the current tree. The
 sign-off's lock check of that run compares the exported tree with the
-locked files of the release's own day, given as ``RELEASE_LOCK``.
+lock folder beside it, which holds the locked files of the release's
+own day and is placed there by hand.
 
 Release 1.1's views were built by ``make handoff-eco1`` at commit bd634a1
 into ``build/handoff_eco1``, from the ECO's database and sign-off run,

@@ -30,7 +30,9 @@ The lock of release 1.1 differs from the lock of release 1.2 in
 kept revision 1's bench and held revision 2's as a patch in ``eco/``. The
 folder given as ``RELEASE_LOCK`` was the lock of release 1.2 with these
 two files taken from commit bd634a1. Every other locked file is the same
-at both commits.
+at both commits. The target of these runs copied that folder beside the
+tree from ``RELEASE_LOCK``. The target now leaves the lock folder to be
+placed by hand, and builds and checks the same way.
 
 2 Results
 =========
