@@ -96,6 +96,12 @@ check-bad-inputs:
 	done
 	python3 scripts/count_cells.py --only hpe_part --part $(CHECK_CASES)/cells_low_util.def \
 	  | grep -q 'utilization 6.00% outside'
+	mkdir -p $(CHECKS_BUILD)/bad_cells
+	awk '/^COMPONENTS/ { print "COMPONENTS 26501 ;"; \
+	  for (i = 0; i < 26501; i++) printf "    - cell_%d sg13g2_inv_1 + PLACED ( 0 0 ) N ;\n", i; next } \
+	  /^    - cell_/ { next } { print }' $(CHECK_CASES)/cells_low_util.def > $(CHECKS_BUILD)/bad_cells/over_ceiling.def
+	python3 scripts/count_cells.py --only hpe_part --part $(CHECKS_BUILD)/bad_cells/over_ceiling.def \
+	  | grep -q 'hpe_part has 26,501 placed cells, over its ceiling of 26,500'
 	python3 scripts/check_spares.py --def $(CHECK_CASES)/spares_far_flop.def \
 	  | grep -q 'FAIL  1 flip-flops lie farther than 80 um'
 	python3 scripts/check_decap.py --def $(CHECK_CASES)/spares_far_flop.def \

@@ -5,11 +5,11 @@
 """Count placed cells as the plan does (standard cells without fill,
 decap and taps, clock tree included), the utilization (those cells and
 the macros over the core) and the block total of four partitions and
-the top, against the planned sizes.
+the top, against the planned sizes and release 1.2's ceilings.
 
 Usage: scripts/count_cells.py [--part DEF] [--top DEF]
-Exit status 1 when a level is not placed or the partition's
-utilization is outside 50 to 54%."""
+Exit status 1 when a level is not placed, the partition's utilization
+is outside 50 to 54%, or a level or the block is over its ceiling."""
 
 import argparse
 import os
@@ -21,10 +21,11 @@ import placed_def  # noqa: E402
 # Planned sizes, and the utilization band of the partition. The top
 # holds the partitions as macros, so its figure has no band.
 PLAN = {
-    "hpe_part": {"cells": 18000, "band": (50.0, 54.0)},
-    "hpe_top":  {"cells": 13000, "band": None},
+    "hpe_part": {"cells": 18000, "band": (50.0, 54.0), "ceiling": 26500},
+    "hpe_top":  {"cells": 13000, "band": None, "ceiling": 22000},
 }
 PLANNED_TOTAL = 85000
+BLOCK_CEILING = 128000
 PARTITION_COPIES = 4
 TARGET_PCT = 52.0
 
@@ -87,11 +88,16 @@ def main():
         band = PLAN[level]["band"]
         if band and not band[0] <= utilization <= band[1]:
             failures.append(f"{level} utilization {utilization:.2f}% outside {band[0]:.0f} to {band[1]:.0f}%")
+        ceiling = PLAN[level]["ceiling"]
+        if cells[level] > ceiling:
+            failures.append(f"{level} has {cells[level]:,d} placed cells, over its ceiling of {ceiling:,d}")
 
     if len(cells) == 2:
         total = PARTITION_COPIES * cells["hpe_part"] + cells["hpe_top"]
         print(f"block total  {PARTITION_COPIES} x {cells['hpe_part']:,d} + {cells['hpe_top']:,d} = {total:,d} cells, "
-              f"planned {PLANNED_TOTAL:,d} ({100.0 * total / PLANNED_TOTAL:.0f}%)")
+              f"planned {PLANNED_TOTAL:,d} ({100.0 * total / PLANNED_TOTAL:.0f}%), ceiling {BLOCK_CEILING:,d}")
+        if total > BLOCK_CEILING:
+            failures.append(f"the block has {total:,d} placed cells, over its ceiling of {BLOCK_CEILING:,d}")
     for failure in failures:
         print(f"FAIL  {failure}")
     print("CELL COUNT " + ("FAIL" if failures else "PASS"))

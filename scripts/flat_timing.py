@@ -4,7 +4,9 @@
 # ---------------------------------------------------------------
 """Time hpe_top flat, linked with the partition's netlist in all four
 places, in every mode at the slow and the fast corner, one corner a
-session, and fail on negative slack or on any missing input.
+session, and fail on any missing input, on negative slack, or on the
+final netlists below release 1.2's margins: setup +0.25 ns at slow and
+hold +0.05 ns at fast.
 
 Usage: scripts/flat_timing.py                  final netlists and parasitics of the sign-off runs
        scripts/flat_timing.py --source placed  netlists of the placed DEFs, without parasitics
@@ -19,6 +21,7 @@ import sys
 
 MODES = ["func", "mbist", "shift"]
 CORNERS = ["slow", "fast"]
+MARGINS = {("setup_wns", "slow"): 0.25, ("hold_wns", "fast"): 0.05}
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 STAGES = ["7_eco", "6_final", "5_route", "4_cts", "3_place"]
@@ -80,6 +83,8 @@ def main():
     parser.add_argument("--signoff", action="append", default=[], help="LEVEL=sign-off folder, with --source final")
     parser.add_argument("--threads", type=int, default=4, help="threads a session")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a session")
+    parser.add_argument("--hold-margin", type=float, default=MARGINS[("hold_wns", "fast")],
+                        help="least hold slack at fast, ns, with --source final")
     args = parser.parse_args()
     folders = {level: f"build/signoff/{level}" for level in ("hpe_part", "hpe_top")}
     for entry in args.signoff:
@@ -126,10 +131,13 @@ def main():
             print(f"{mode:<6} {corner:<6} {values['setup_wns']:10.3f} {values['hold_wns']:10.3f} "
                   f"{values['setup_tns']:11.3f} {values['hold_tns']:10.3f}")
             for name in ("setup_wns", "hold_wns"):
+                margin = 0.0
+                if args.source == "final":
+                    margin = args.hold_margin if (name, corner) == ("hold_wns", "fast") else MARGINS.get((name, corner), 0.0)
                 if abs(values[name]) > 1e20:
                     failures.append(f"{mode} {corner}: no path timed for {name}")
-                elif values[name] < 0:
-                    failures.append(f"{mode} {corner}: {name} {values[name]:.3f} ns")
+                elif values[name] < margin:
+                    failures.append(f"{mode} {corner}: {name} {values[name]:.3f} ns, under {margin:.3f} ns")
 
     if args.source == "placed":
         print("note: placed netlists with ideal clocks and no parasitics, so these figures are estimates")
