@@ -44,22 +44,14 @@ module complex_multiply #(
   assign c_plus_s  = (COEFF_WIDTH+1)'(coeff_re) + (COEFF_WIDTH+1)'(coeff_im);
   assign s_minus_c = (COEFF_WIDTH+1)'(coeff_im) - (COEFF_WIDTH+1)'(coeff_re);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      x_q         <= '0;
-      y_q         <= '0;
-      x_plus_y_q  <= '0;
-      c_q         <= '0;
-      c_plus_s_q  <= '0;
-      s_minus_c_q <= '0;
-    end else begin
-      x_q         <= data_re;
-      y_q         <= data_im;
-      x_plus_y_q  <= (DATA_WIDTH+1)'(data_re) + (DATA_WIDTH+1)'(data_im);
-      c_q         <= coeff_re;
-      c_plus_s_q  <= c_plus_s[COEFF_WIDTH-1:0];
-      s_minus_c_q <= s_minus_c[COEFF_WIDTH-1:0];
-    end
+  // The pipeline carries data alone, so its registers go without reset
+  always_ff @(posedge clk) begin
+    x_q         <= data_re;
+    y_q         <= data_im;
+    x_plus_y_q  <= (DATA_WIDTH+1)'(data_re) + (DATA_WIDTH+1)'(data_im);
+    c_q         <= coeff_re;
+    c_plus_s_q  <= c_plus_s[COEFF_WIDTH-1:0];
+    s_minus_c_q <= s_minus_c[COEFF_WIDTH-1:0];
   end
 
   // ---------------------------------------------------------------
@@ -70,16 +62,10 @@ module complex_multiply #(
   logic signed [PRODUCT_WIDTH-1:0] real_part_q;
   logic signed [PRODUCT_WIDTH-1:0] imag_part_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      common_q    <= '0;
-      real_part_q <= '0;
-      imag_part_q <= '0;
-    end else begin
-      common_q    <= c_q * x_plus_y_q + ROUND;
-      real_part_q <= y_q * c_plus_s_q;
-      imag_part_q <= x_q * s_minus_c_q;
-    end
+  always_ff @(posedge clk) begin
+    common_q    <= c_q * x_plus_y_q + ROUND;
+    real_part_q <= y_q * c_plus_s_q;
+    imag_part_q <= x_q * s_minus_c_q;
   end
 
   // ---------------------------------------------------------------
@@ -96,14 +82,9 @@ module complex_multiply #(
   assign shifted_re = sum_re[PRODUCT_WIDTH-1:SHIFT];
   assign shifted_im = sum_im[PRODUCT_WIDTH-1:SHIFT];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_re <= '0;
-      product_im <= '0;
-    end else begin
-      product_re <= saturate(shifted_re);
-      product_im <= saturate(shifted_im);
-    end
+  always_ff @(posedge clk) begin
+    product_re <= saturate(shifted_re);
+    product_im <= saturate(shifted_im);
   end
 
   // ---------------------------------------------------------------

@@ -77,14 +77,16 @@ module fft32 #(
     if (!rst_n) begin
       stage_valid[0]    <= 1'b0;
       stage_position[0] <= '0;
-      stage_re[0]       <= '0;
-      stage_im[0]       <= '0;
     end else begin
       stage_valid[0]    <= in_valid;
       stage_position[0] <= in_first ? 5'd0 : stage_position[0] + 5'(in_valid);
-      stage_re[0]       <= in_re;
-      stage_im[0]       <= in_im;
     end
+  end
+
+  // Data registers behind a valid go without reset
+  always_ff @(posedge datapath_clk) begin
+    stage_re[0] <= in_re;
+    stage_im[0] <= in_im;
   end
 
   // ---------------------------------------------------------------
@@ -219,14 +221,15 @@ module fft32 #(
         if (!rst_n) begin
           stage_valid[s+1]    <= 1'b0;
           stage_position[s+1] <= '0;
-          stage_re[s+1]       <= '0;
-          stage_im[s+1]       <= '0;
         end else begin
           stage_valid[s+1]    <= raw_valid;
           stage_position[s+1] <= raw_position;
-          stage_re[s+1]       <= saturate(round_re[17:1]);
-          stage_im[s+1]       <= saturate(round_im[17:1]);
         end
+      end
+
+      always_ff @(posedge datapath_clk) begin
+        stage_re[s+1] <= saturate(round_re[17:1]);
+        stage_im[s+1] <= saturate(round_im[17:1]);
       end
     end
   end

@@ -47,30 +47,19 @@ module fft_sdf_stage #(
   assign push_re       = butterfly ? difference_re : (DATA_WIDTH+1)'(in_re);
   assign push_im       = butterfly ? difference_im : (DATA_WIDTH+1)'(in_im);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < SPAN; i++) begin
-        delay_re[i] <= '0;
-        delay_im[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < SPAN - 1; i++) begin
-        delay_re[i] <= delay_re[i+1];
-        delay_im[i] <= delay_im[i+1];
-      end
-      delay_re[SPAN-1] <= push_re;
-      delay_im[SPAN-1] <= push_im;
+  // Data registers behind the valid go without reset
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SPAN - 1; i++) begin
+      delay_re[i] <= delay_re[i+1];
+      delay_im[i] <= delay_im[i+1];
     end
+    delay_re[SPAN-1] <= push_re;
+    delay_im[SPAN-1] <= push_im;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_re <= '0;
-      out_im <= '0;
-    end else begin
-      out_re <= butterfly ? sum_re : delay_re[0];
-      out_im <= butterfly ? sum_im : delay_im[0];
-    end
+  always_ff @(posedge clk) begin
+    out_re <= butterfly ? sum_re : delay_re[0];
+    out_im <= butterfly ? sum_im : delay_im[0];
   end
 
   // ---------------------------------------------------------------

@@ -84,16 +84,18 @@ module fft_w8_multiply #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_re <= '0;
-      operand_im <= '0;
-      multiply   <= 1'b0;
-      negated    <= 1'b0;
+      multiply <= 1'b0;
+      negated  <= 1'b0;
     end else begin
-      operand_re <= re_a + re_b + {17'd0, re_carry};
-      operand_im <= im_a + im_b + {17'd0, im_carry};
-      multiply   <= rotation[0];
-      negated    <= rotation == 2'd3;
+      multiply <= rotation[0];
+      negated  <= rotation == 2'd3;
     end
+  end
+
+  // Data registers behind the stage's valid go without reset
+  always_ff @(posedge clk) begin
+    operand_re <= re_a + re_b + {17'd0, re_carry};
+    operand_im <= im_a + im_b + {17'd0, im_carry};
   end
 
   // ---------------------------------------------------------------
@@ -124,28 +126,18 @@ module fft_w8_multiply #(
   assign shifted_re = scaled_re[TWIDDLE_WIDTH+17:TWIDDLE_WIDTH];
   assign shifted_im = scaled_im[TWIDDLE_WIDTH+17:TWIDDLE_WIDTH];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result_re <= '0;
-      result_im <= '0;
-    end else begin
-      result_re <= multiply ? shifted_re : operand_re >>> 1;
-      result_im <= multiply ? shifted_im : operand_im >>> 1;
-    end
+  always_ff @(posedge clk) begin
+    result_re <= multiply ? shifted_re : operand_re >>> 1;
+    result_im <= multiply ? shifted_im : operand_im >>> 1;
   end
 
   // ---------------------------------------------------------------
   // Saturate
   // ---------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_re <= '0;
-      product_im <= '0;
-    end else begin
-      product_re <= saturate(result_re);
-      product_im <= saturate(result_im);
-    end
+  always_ff @(posedge clk) begin
+    product_re <= saturate(result_re);
+    product_im <= saturate(result_im);
   end
 
   function automatic logic signed [15:0] saturate(input logic signed [17:0] value);
