@@ -660,7 +660,10 @@ buffer, ``fft32``, the sideband, ``ifft8``, ``field_combine``,
 ``phase_cordic`` and ``axis_streamer``. The gates stay open while their
 domain is in reset. In the partition each line-buffer pair register, each
 write queue entry, each bank output register and the settings registers have
-gates of their own. ``test_mode`` forces every gate open.
+gates of their own. The delay lines of the four ``fft32`` stages with a span
+of two or more are rings of entries behind gates of their own, which open in
+turn, one a cycle, so that a clock reaches one entry instead of the whole
+line. ``test_mode`` forces every gate open.
 
 5.3 Crossings
 -------------
@@ -740,6 +743,8 @@ line buffer pair register   in every cycle that does not write a valid pair into
                             the first after reset in half 0.
 ``fft32`` datapath          from the 49th cycle after the last input point to the next input point.
                             48 cycles after a point, its block has left the delay lines.
+``fft32`` ring entry        in every cycle of the datapath clock but one of each span (16, 8, 4 or 2
+(30 a partition)            cycles). The entries of a ring open in turn, one a cycle.
 ``ifft8`` datapath          from the 16th cycle after the last input point to the next one
 bank output register        in every cycle that does not follow a read command at its macro's pins
 (4 a partition)             (``A_MEN`` high, ``A_WEN`` low), except while BIST runs

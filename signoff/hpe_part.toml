@@ -97,6 +97,7 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # element 0 at its top bit, while synthesis names each element.
 
 [[retimed]]
-registers = ["u_banks.g_bank*.entry", "u_fft.g_stage*.u_butterfly.delay_re", "u_fft.g_stage*.u_butterfly.delay_im",
-             "u_fft.stage_valid", "u_fft.g_stage*.g_multiply.delay_valid"]
-reason    = "the write queue entries, the transform's delay lines and its valid flags are unpacked arrays, which the RTL and the netlist number differently, so they cannot be paired by name"
+registers = ["u_banks.g_bank*.entry", "u_fft.g_stage*.g_shift.u_butterfly.delay_re",
+             "u_fft.g_stage*.g_shift.u_butterfly.delay_im", "u_fft.g_stage*.g_ring.u_butterfly.entry_re",
+             "u_fft.g_stage*.g_ring.u_butterfly.entry_im", "u_fft.stage_valid", "u_fft.g_stage*.g_multiply.delay_valid"]
+reason    = "the write queue entries, the transform's delay lines and rings and its valid flags are unpacked arrays, which the RTL and the netlist number differently, so they cannot be paired by name"

@@ -103,22 +103,42 @@ module fft32 #(
     logic signed [16:0] raw_im;
     logic               raw_difference;
 
-    fft_sdf_stage #(
-      .SPAN           (SPAN),
-      .DATA_WIDTH     (16),
-      .POSITION_WIDTH (5)
-    ) u_butterfly (
-      .clk           (datapath_clk),
-      .rst_n         (rst_n),
-      .in_valid      (stage_valid[s]),
-      .in_position   (stage_position[s]),
-      .in_re         (stage_re[s]),
-      .in_im         (stage_im[s]),
-      .out_valid     (raw_valid),
-      .out_position  (raw_position),
-      .out_re        (raw_re),
-      .out_im        (raw_im)
-    );
+    if (SPAN > 1) begin : g_ring
+      fft_ring_stage #(
+        .SPAN           (SPAN),
+        .DATA_WIDTH     (16),
+        .POSITION_WIDTH (5)
+      ) u_butterfly (
+        .clk           (datapath_clk),
+        .rst_n         (rst_n),
+        .test_mode     (test_mode),
+        .in_valid      (stage_valid[s]),
+        .in_position   (stage_position[s]),
+        .in_re         (stage_re[s]),
+        .in_im         (stage_im[s]),
+        .out_valid     (raw_valid),
+        .out_position  (raw_position),
+        .out_re        (raw_re),
+        .out_im        (raw_im)
+      );
+    end else begin : g_shift
+      fft_sdf_stage #(
+        .SPAN           (SPAN),
+        .DATA_WIDTH     (16),
+        .POSITION_WIDTH (5)
+      ) u_butterfly (
+        .clk           (datapath_clk),
+        .rst_n         (rst_n),
+        .in_valid      (stage_valid[s]),
+        .in_position   (stage_position[s]),
+        .in_re         (stage_re[s]),
+        .in_im         (stage_im[s]),
+        .out_valid     (raw_valid),
+        .out_position  (raw_position),
+        .out_re        (raw_re),
+        .out_im        (raw_im)
+      );
+    end
 
     assign raw_difference = raw_position[SPAN_BIT];
 

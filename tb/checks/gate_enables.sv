@@ -35,6 +35,40 @@ module drain_gate_check #(
 endmodule
 
 // ---------------------------------------------------------------
+// Transform delay-line ring entries
+// ---------------------------------------------------------------
+module ring_gate_check #(
+  parameter int SPAN = 16
+) (
+  input logic            clk,
+  input logic            rst_n,
+  input logic [SPAN-1:0] enables
+);
+
+  // One entry a clock, taken in turn
+  logic [SPAN-1:0] previous;
+  logic            started;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous <= '0;
+      started  <= 1'b0;
+    end else begin
+      previous <= enables;
+      started  <= 1'b1;
+    end
+  end
+
+  int reports = 0;
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot(enables) && (!started || enables == {previous[SPAN-2:0], previous[SPAN-1]}))
+    else if (reports++ < 5)
+      $error("GATE fft32 ring of %0d entries opens %b after %b", SPAN, $sampled(enables), $sampled(previous));
+
+endmodule
+
+// ---------------------------------------------------------------
 // Line buffer pair registers
 // ---------------------------------------------------------------
 module line_buffer_gate_check (
@@ -389,6 +423,12 @@ bind line_buffer line_buffer_gate_check u_gate_check (
               g_half[0].g_pair[5].u_gate.enable,  g_half[0].g_pair[4].u_gate.enable,
               g_half[0].g_pair[3].u_gate.enable,  g_half[0].g_pair[2].u_gate.enable,
               g_half[0].g_pair[1].u_gate.enable,  g_half[0].g_pair[0].u_gate.enable})
+);
+
+bind fft_ring_stage ring_gate_check #(.SPAN(SPAN)) u_gate_check (
+  .clk     (clk),
+  .rst_n   (rst_n),
+  .enables (entry_enable)
 );
 
 bind bank_ctrl bank_output_gate_check u_gate_check (

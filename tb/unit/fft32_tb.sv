@@ -156,6 +156,8 @@ module fft32_tb #(
   // Check
   // ---------------------------------------------------------------
 
+  // With test_mode high every delay-line entry loads on every clock, so
+  // only the block framing and tags are checked then.
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n && out_valid) begin
@@ -165,7 +167,7 @@ module fft32_tb #(
         errors++;
         $display("BENCH FAIL: output %0d beyond the expected list", outputs);
       end else if (out_tag !== want[47:40] || {3'd0, out_index} !== want[39:32] ||
-                   out_re !== want[31:16] || out_im !== want[15:0] ||
+                   (!test_mode && (out_re !== want[31:16] || out_im !== want[15:0])) ||
                    out_first !== (want[36:32] == 5'd0)) begin
         errors++;
         if (errors <= 10) begin
