@@ -6,7 +6,8 @@ CHECKS_BUILD := build/checks
 CHECK_CASES  := tests/cases/checks
 
 .PHONY: checks check-scan check-reset check-reset-netlist check-gates check-cells check-spares \
-        check-decap check-ir check-flat-timing check-flat-timing-placed check-bad-inputs fill-timing
+        check-decap check-ir check-flat-timing check-flat-timing-placed check-bad-inputs fill-timing \
+        power-breakdown
 
 checks: check-scan check-reset check-reset-netlist check-gates check-cells check-spares check-decap \
         check-ir check-flat-timing
@@ -63,6 +64,22 @@ check-flat-timing-placed:
 # nor fails.
 fill-timing:
 	python3 scripts/fill_timing.py --work $(CHECKS_BUILD)/fill_timing
+
+# Power of each level by unit and class, from the sign-off's power
+# results. POWER_BASELINE names another run's sign-off folder (such as
+# a release's build/signoff) to compare with. It is a measurement and
+# fails only on results that it cannot read.
+POWER_SIGNOFF  ?= build/signoff
+POWER_BASELINE ?=
+POWER_DEPTH    ?= 1
+POWER_TOP_RUN  ?= hpe_top
+
+power-breakdown:
+	python3 scripts/power_breakdown.py --signoff $(POWER_SIGNOFF)/hpe_part --depth $(POWER_DEPTH) \
+	  $(if $(POWER_BASELINE),--baseline $(POWER_BASELINE)/hpe_part)
+	python3 scripts/power_breakdown.py --signoff $(POWER_SIGNOFF)/$(POWER_TOP_RUN) --depth $(POWER_DEPTH) \
+	  --block hpe_part=$(POWER_SIGNOFF)/hpe_part \
+	  $(if $(POWER_BASELINE),--baseline $(POWER_BASELINE)/$(POWER_TOP_RUN) --baseline-block hpe_part=$(POWER_BASELINE)/hpe_part)
 
 # ---------------------------------------------------------------
 # Bad inputs
@@ -123,5 +140,13 @@ check-bad-inputs:
 	  --out $(CHECKS_BUILD)/bad_handoff/block.v | grep -q "defines \['hpe_top'\], not hpe_part alone"
 	python3 scripts/ir_results.py --signoff $(CHECKS_BUILD)/bad_handoff --out $(CHECKS_BUILD)/bad_handoff/ir.txt \
 	  | grep -q 'missing $(CHECKS_BUILD)/bad_handoff/hpe_part/ir/VDD.log'
+	python3 scripts/power_breakdown.py --signoff $(CHECK_CASES)/power_no_column \
+	  | grep -q 'power/instances.tsv has no column switching_w'
+	python3 scripts/power_breakdown.py --signoff $(CHECK_CASES)/power_unparsed \
+	  | grep -q 'power/instances.tsv:3: unparsed line'
+	python3 scripts/power_breakdown.py --signoff $(CHECK_CASES)/power_totals \
+	  | grep -q 'power_mw sums to 0.0110 mW over the table, but the report gives 12.0000 mW'
+	python3 scripts/power_breakdown.py --signoff $(CHECKS_BUILD)/bad_power_missing \
+	  | grep -q 'missing $(CHECKS_BUILD)/bad_power_missing/power/instances.tsv'
 	@echo "BAD INPUTS: every check failed as it should"
 
