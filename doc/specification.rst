@@ -659,8 +659,8 @@ Every register group that idles is gated through ``clock_gate``: the line
 buffer, ``fft32``, the sideband, ``ifft8``, ``field_combine``,
 ``phase_cordic`` and ``axis_streamer``. The gates stay open while their
 domain is in reset. In the partition each line-buffer pair register, each
-write queue entry, each bank output register and the settings registers have
-gates of their own. The delay lines of the four ``fft32`` stages with a span
+write queue entry, each bank command and output register, both read select
+registers and the settings registers have gates of their own. The delay lines of the four ``fft32`` stages with a span
 of two or more are rings of entries behind gates of their own, which open in
 turn, one a cycle, so that a clock reaches one entry instead of the whole
 line. ``test_mode`` forces every gate open.
@@ -748,6 +748,10 @@ line buffer pair register   in every cycle that does not write a valid pair into
 ``ifft8`` datapath          from the 16th cycle after the last input point to the next one
 bank output register        in every cycle that does not follow a read command at its macro's pins
 (4 a partition)             (``A_MEN`` high, ``A_WEN`` low), except while BIST runs
+bank command register       in every cycle that is not followed by an access of its macro (``A_MEN``
+(4 a partition)             high)
+bank read select register   in every cycle that is not followed by a read result of its kind (column
+(column and sideband)       pass or sideband)
 bank write queue entry      in every cycle in which its bank's queue neither takes a write nor passes
                             one to the macro
 pair settings (2)           in every cycle without a window start. At a window start only the gate of

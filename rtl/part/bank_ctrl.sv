@@ -154,6 +154,8 @@ module bank_ctrl #(
     logic [COUNT_WIDTH-1:0] slot;
     logic                   command_enable;
     logic                   command_write;
+    logic                   command_load;
+    logic                   command_clk;
     logic [8:0]             command_address;
     logic [31:0]            command_data;
     logic                   output_clk;
@@ -218,16 +220,35 @@ module bank_ctrl #(
     // Command register at the macro pins
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        command_enable  <= 1'b0;
-        command_write   <= 1'b0;
-        command_address <= 9'd0;
-        command_data    <= 32'd0;
+        command_enable <= 1'b0;
+        command_write  <= 1'b0;
       end else begin
-        command_enable  <= read_hit | pop;
-        command_write   <= !read_hit;
-        command_address <= read_hit ? read_word : entry[0][40:32];
-        command_data    <= entry[0][31:0];
+        command_enable <= read_hit | pop;
+        command_write  <= !read_hit;
       end
+    end
+
+    // Address and data load only for an access, since the macro ignores
+    // them while its enable is low
+    assign command_load = read_hit | pop;
+
+    clock_gate u_command_gate (
+      .clk       (clk),
+      .enable    (command_load),
+      .test_mode (test_mode),
+      .gated_clk (command_clk)
+    );
+
+    always_ff @(posedge command_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        command_address <= 9'd0;
+      end else begin
+        command_address <= read_hit ? read_word : entry[0][40:32];
+      end
+    end
+
+    always_ff @(posedge command_clk) begin
+      command_data <= entry[0][31:0];
     end
 
     assign bank_enable[bank]              = command_enable;
@@ -251,12 +272,8 @@ module bank_ctrl #(
       .gated_clk (output_clk)
     );
 
-    always_ff @(posedge output_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        output_data <= 32'd0;
-      end else begin
-        output_data <= bank_read_data[32*bank +: 32];
-      end
+    always_ff @(posedge output_clk) begin
+      output_data <= bank_read_data[32*bank +: 32];
     end
 
     assign bank_output[32*bank +: 32] = output_data;
@@ -306,23 +323,44 @@ module bank_ctrl #(
   // Select stage
   logic [31:0] column_data;
   logic [31:0] sb_data;
+  logic        column_clk;
+  logic        sb_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       column_valid  <= 1'b0;
       column_first  <= 1'b0;
       column_tag    <= '0;
-      column_data   <= 32'd0;
       sb_read_valid <= 1'b0;
-      sb_data       <= 32'd0;
     end else begin
       column_valid  <= column_stage_valid[2];
       column_first  <= column_stage_first[2];
       column_tag    <= column_stage_tag[2];
-      column_data   <= bank_output[32*column_stage_bank[2] +: 32];
       sb_read_valid <= sb_stage_valid[2];
-      sb_data       <= bank_output[32*sb_stage_bank[2] +: 32];
     end
+  end
+
+  // Read data load only with a read result of their own kind
+  clock_gate u_column_gate (
+    .clk       (clk),
+    .enable    (column_stage_valid[2]),
+    .test_mode (test_mode),
+    .gated_clk (column_clk)
+  );
+
+  clock_gate u_sb_gate (
+    .clk       (clk),
+    .enable    (sb_stage_valid[2]),
+    .test_mode (test_mode),
+    .gated_clk (sb_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    column_data <= bank_output[32*column_stage_bank[2] +: 32];
+  end
+
+  always_ff @(posedge sb_clk) begin
+    sb_data <= bank_output[32*sb_stage_bank[2] +: 32];
   end
 
   assign column_re  = column_data[15:0];

@@ -139,6 +139,49 @@ module bank_output_gate_check (
 endmodule
 
 // ---------------------------------------------------------------
+// Bank command and read select registers
+// ---------------------------------------------------------------
+module bank_command_gate_check (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [3:0] bank_enable,
+  input logic       column_valid,
+  input logic       sb_read_valid,
+  input logic [3:0] command_enables,
+  input logic       column_enable,
+  input logic       sb_enable
+);
+
+  // Each gate must be followed by an access or read result of its own
+  logic [3:0] command_opened;
+  logic       column_opened;
+  logic       sb_opened;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_opened <= 4'b0;
+      column_opened  <= 1'b0;
+      sb_opened      <= 1'b0;
+    end else begin
+      command_opened <= command_enables;
+      column_opened  <= column_enable;
+      sb_opened      <= sb_enable;
+    end
+  end
+
+  int reports = 0;
+
+  assert property (@(posedge clk) disable iff (!rst_n) (command_opened & ~bank_enable) == 4'b0)
+    else if (reports++ < 5)
+      $error("GATE bank command gates %b opened, macro enables %b", $sampled(command_opened), $sampled(bank_enable));
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(column_opened && !column_valid) && !(sb_opened && !sb_read_valid))
+    else if (reports++ < 5)
+      $error("GATE bank read select gates opened without a read result");
+
+endmodule
+
+// ---------------------------------------------------------------
 // Window settings and crop settings
 // ---------------------------------------------------------------
 module settings_gate_check (
@@ -439,6 +482,18 @@ bind bank_ctrl bank_output_gate_check u_gate_check (
   .bank_write  (bank_write),
   .enables     ({g_bank[3].u_output_gate.enable, g_bank[2].u_output_gate.enable,
                  g_bank[1].u_output_gate.enable, g_bank[0].u_output_gate.enable})
+);
+
+bind bank_ctrl bank_command_gate_check u_command_gate_check (
+  .clk             (clk),
+  .rst_n           (rst_n),
+  .bank_enable     (bank_enable),
+  .column_valid    (column_valid),
+  .sb_read_valid   (sb_read_valid),
+  .command_enables ({g_bank[3].u_command_gate.enable, g_bank[2].u_command_gate.enable,
+                     g_bank[1].u_command_gate.enable, g_bank[0].u_command_gate.enable}),
+  .column_enable   (u_column_gate.enable),
+  .sb_enable       (u_sb_gate.enable)
 );
 
 bind part_ctrl settings_gate_check u_gate_check (
