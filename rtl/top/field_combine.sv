@@ -65,13 +65,15 @@ module field_combine (
       in_request <= '0;
       in_valid   <= '0;
       in_last    <= '0;
-      in_data    <= '0;
     end else begin
       in_request <= fld_request;
       in_valid   <= fld_valid;
       in_last    <= fld_last;
-      in_data    <= fld_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= fld_data;
   end
 
   // ---------------------------------------------------------------
@@ -84,21 +86,23 @@ module field_combine (
   logic [2:0]  tag_count;
   logic        tag_pop;
   logic [1:0]  combine_row;
-  logic [1:0]  group_done;
+  logic [3:0]  row_done;
+
+  always_ff @(posedge clk) begin
+    if (row_tag_valid) begin
+      tag_entry[tag_write] <= {row_tag_frame, row_tag_bad, row_tag_settings};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
-        tag_entry[i] <= '0;
-      end
       tag_write   <= '0;
       tag_read    <= '0;
       tag_count   <= '0;
       combine_row <= '0;
     end else begin
       if (row_tag_valid) begin
-        tag_entry[tag_write] <= {row_tag_frame, row_tag_bad, row_tag_settings};
-        tag_write            <= tag_write + 2'd1;
+        tag_write <= tag_write + 2'd1;
       end
       if (tag_pop) begin
         tag_read    <= tag_read + 2'd1;
@@ -112,40 +116,50 @@ module field_combine (
   // Grant
   // ---------------------------------------------------------------
 
-  // A group is granted only when both of its partitions request, so the
-  // two lanes run in step and one weight read serves both.
-  logic       group;
-  logic [1:0] lane_busy;
-  logic [1:0] eligible;
+  // One lane serves the four partitions in turn. Each partition is
+  // granted once a row, the lowest-numbered ready one first.
+  logic       lane_busy;
+  logic [1:0] channel;
+  logic [3:0] eligible;
   logic       grant_issue;
-  logic       grant_group;
-  logic [1:0] lane_valid;
-  logic [1:0] lane_last;
+  logic [1:0] grant_channel;
+  logic       lane_valid;
+  logic       lane_last;
   logic [6:0] beat;
 
-  assign eligible[0]  = in_request[0] & in_request[1] & ~group_done[0] & (tag_count != 3'd0);
-  assign eligible[1]  = in_request[2] & in_request[3] & ~group_done[1] & (tag_count != 3'd0);
-  assign grant_issue  = (lane_busy == 2'b00) & (eligible != 2'b00);
-  assign grant_group  = ~eligible[0];
-  assign lane_valid   = group ? in_valid[3:2] : in_valid[1:0];
-  assign lane_last    = group ? in_last[3:2] : in_last[1:0];
+  assign eligible    = in_request & ~row_done & {4{tag_count != 3'd0}};
+  assign grant_issue = ~lane_busy & (eligible != 4'd0);
+  assign lane_valid  = in_valid[channel];
+  assign lane_last   = in_last[channel];
+
+  always_comb begin
+    if (eligible[0]) begin
+      grant_channel = 2'd0;
+    end else if (eligible[1]) begin
+      grant_channel = 2'd1;
+    end else if (eligible[2]) begin
+      grant_channel = 2'd2;
+    end else begin
+      grant_channel = 2'd3;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fld_grant <= '0;
-      group     <= 1'b0;
-      lane_busy <= '0;
+      channel   <= '0;
+      lane_busy <= 1'b0;
       beat      <= '0;
     end else begin
       fld_grant <= '0;
       if (grant_issue) begin
-        fld_grant <= grant_group ? 4'b1100 : 4'b0011;
-        group     <= grant_group;
-        lane_busy <= 2'b11;
+        fld_grant <= 4'b0001 << grant_channel;
+        channel   <= grant_channel;
+        lane_busy <= 1'b1;
         beat      <= '0;
       end else begin
         lane_busy <= lane_busy & ~(lane_valid & lane_last);
-        if (lane_valid[0]) begin
+        if (lane_valid) begin
           beat <= beat + 7'd1;
         end
       end
@@ -162,12 +176,12 @@ module field_combine (
   logic        host_wait_low;
   logic [31:0] weight_word;
 
-  assign combine_read = lane_valid[0] & ~beat[6];
+  assign combine_read = lane_valid & ~beat[6];
   assign host_issue   = host_request & ~host_wait_low & ~host_stage1 & ~host_ack & ~combine_read;
 
   assign weights_enable     = combine_read | host_issue;
   assign weights_write      = host_issue & host_write;
-  assign weights_address    = combine_read ? {combine_row, group, beat[5:0]} : host_address;
+  assign weights_address    = combine_read ? {combine_row, channel[1], beat[5:0]} : host_address;
   assign weights_write_data = host_write_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -188,12 +202,8 @@ module field_combine (
 
   // Macro output lands here with no logic ahead. The macro holds its
   // output between reads, so the register loads on every cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      weight_word <= '0;
-    end else begin
-      weight_word <= weights_read_data;
-    end
+  always_ff @(posedge clk) begin
+    weight_word <= weights_read_data;
   end
 
   assign host_read_data = weight_word;
@@ -243,78 +253,60 @@ module field_combine (
   // Lanes
   // ---------------------------------------------------------------
 
-  logic [21:0] sum_re [2];
-  logic [21:0] sum_im [2];
+  logic [31:0] lane_sample;
+  logic [15:0] lane_weight;
+  logic [21:0] sum_re;
+  logic [21:0] sum_im;
 
-  for (genvar k = 0; k < 2; k++) begin : g_lane
-    logic [31:0] lane_sample;
+  assign lane_sample = in_data[32*channel +: 32];
+  assign lane_weight = channel[0] ? weight_word[31:16] : weight_word[15:0];
 
-    assign lane_sample = group ? in_data[32*(k+2) +: 32] : in_data[32*k +: 32];
-
-    field_combine_lane u_lane (
-      .clk              (gated_clk),
-      .rst_n            (rst_n),
-      .sample_load      (lane_valid[k]),
-      .sample           (lane_sample),
-      .weight           (weight_word[16*k +: 16]),
-      .accumulate_valid (stage_valid[3]),
-      .accumulate_first (stage_first[3]),
-      .accumulate_last  (stage_last[3]),
-      .sum_re           (sum_re[k]),
-      .sum_im           (sum_im[k])
-    );
-  end
+  field_combine_lane u_lane (
+    .clk              (gated_clk),
+    .sample_load      (lane_valid),
+    .sample           (lane_sample),
+    .weight           (lane_weight),
+    .accumulate_valid (stage_valid[3]),
+    .accumulate_first (stage_first[3]),
+    .accumulate_last  (stage_last[3]),
+    .sum_re           (sum_re),
+    .sum_im           (sum_im)
+  );
 
   // ---------------------------------------------------------------
-  // Peak records
+  // Peak record
   // ---------------------------------------------------------------
 
-  logic [4:0]  peak_u    [2];
-  logic [4:0]  peak_v    [2];
-  logic [1:0]  peak_dark;  // packed, so that peak_dark[k] is lane k in every tool
-  logic [4:0]  carrier_u [2];
-  logic [4:0]  carrier_v [2];
-  logic [31:0] peak_m    [2];
-  logic [20:0] den       [2];
-  logic [19:0] numx      [2];
-  logic [19:0] numy      [2];
+  logic [4:0]  peak_u;
+  logic [4:0]  peak_v;
+  logic        peak_dark;
+  logic [4:0]  carrier_u;
+  logic [4:0]  carrier_v;
+  logic [31:0] peak_m;
+  logic [20:0] den;
+  logic [19:0] numx;
+  logic [19:0] numy;
 
-  for (genvar k = 0; k < 2; k++) begin : g_peak
-    logic [31:0] word;
-
-    assign word = group ? in_data[32*(k+2) +: 32] : in_data[32*k +: 32];
-
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        peak_u[k]    <= '0;
-        peak_v[k]    <= '0;
-        peak_dark[k] <= 1'b0;
-        carrier_u[k] <= '0;
-        carrier_v[k] <= '0;
-        peak_m[k]    <= '0;
-        den[k]       <= '0;
-        numx[k]      <= '0;
-        numy[k]      <= '0;
-      end else if (lane_valid[k]) begin
-        if (beat == 7'd64) begin
-          peak_u[k]    <= word[4:0];
-          peak_v[k]    <= word[9:5];
-          peak_dark[k] <= word[10];
-          carrier_u[k] <= word[15:11];
-          carrier_v[k] <= word[20:16];
-        end
-        if (beat == 7'd65) begin
-          peak_m[k] <= word;
-        end
-        if (beat == 7'd66) begin
-          den[k] <= word[20:0];
-        end
-        if (beat == 7'd67) begin
-          numx[k] <= word[19:0];
-        end
-        if (beat == 7'd68) begin
-          numy[k] <= word[19:0];
-        end
+  always_ff @(posedge gated_clk) begin
+    if (lane_valid) begin
+      if (beat == 7'd64) begin
+        peak_u    <= lane_sample[4:0];
+        peak_v    <= lane_sample[9:5];
+        peak_dark <= lane_sample[10];
+        carrier_u <= lane_sample[15:11];
+        carrier_v <= lane_sample[20:16];
+      end
+      if (beat == 7'd65) begin
+        peak_m <= lane_sample;
+      end
+      if (beat == 7'd66) begin
+        den <= lane_sample[20:0];
+      end
+      if (beat == 7'd67) begin
+        numx <= lane_sample[19:0];
+      end
+      if (beat == 7'd68) begin
+        numy <= lane_sample[19:0];
       end
     end
   end
@@ -324,32 +316,33 @@ module field_combine (
   // ---------------------------------------------------------------
 
   logic        stream_end;
-  logic [1:0]  result_valid;
+  logic        result_valid;
   logic [1:0]  result_row;
-  logic        result_group;
+  logic [1:0]  result_channel;
   logic [11:0] result_frame;
   logic        result_bad;
   logic        result_settings;
   logic        result_update;
   logic [13:0] tag_head;
+  logic [3:0]  row_done_next;
 
-  assign stream_end = lane_valid[0] & lane_last[0];
-  assign tag_head   = tag_entry[tag_read];
-  assign tag_pop    = stream_end & (group_done[~group]);
+  assign stream_end    = lane_valid & lane_last;
+  assign tag_head      = tag_entry[tag_read];
+  assign row_done_next = row_done | (4'b0001 << channel);
+  assign tag_pop       = stream_end & (row_done_next == 4'b1111);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_done      <= '0;
-      result_row      <= '0;
-      result_group    <= 1'b0;
-      result_frame    <= '0;
-      result_bad      <= 1'b0;
-      result_settings <= 1'b0;
-      result_update   <= 1'b0;
+      row_done <= '0;
     end else if (stream_end) begin
-      group_done      <= tag_pop ? 2'b00 : (group_done | (2'b01 << group));
+      row_done <= tag_pop ? 4'b0000 : row_done_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_end) begin
       result_row      <= combine_row;
-      result_group    <= group;
+      result_channel  <= channel;
       result_frame    <= tag_head[13:2];
       result_bad      <= tag_head[1];
       result_settings <= tag_head[0];
@@ -362,56 +355,54 @@ module field_combine (
   // ---------------------------------------------------------------
 
   logic record_busy;
-  logic record_lane;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_valid <= '0;
+      result_valid <= 1'b0;
       record_busy  <= 1'b0;
-      record_lane  <= 1'b0;
       rec_start    <= 1'b0;
     end else begin
       rec_start <= 1'b0;
       if (stream_end) begin
-        result_valid <= 2'b11;
+        result_valid <= 1'b1;
       end else if (rec_done) begin
-        result_valid[record_lane] <= 1'b0;
+        result_valid <= 1'b0;
       end
       if (rec_done) begin
         record_busy <= 1'b0;
-      end else if (!record_busy && (result_valid != 2'b00) && !stream_end) begin
+      end else if (!record_busy && result_valid && !stream_end) begin
         record_busy <= 1'b1;
-        record_lane <= ~result_valid[0];
         rec_start   <= 1'b1;
       end
     end
   end
 
-  assign rec_x         = sum_re[record_lane];
-  assign rec_y         = sum_im[record_lane];
-  assign rec_peak_u    = peak_u[record_lane];
-  assign rec_peak_v    = peak_v[record_lane];
-  assign rec_carrier_u = carrier_u[record_lane];
-  assign rec_carrier_v = carrier_v[record_lane];
-  assign rec_den       = den[record_lane];
-  assign rec_numx      = numx[record_lane];
-  assign rec_numy      = numy[record_lane];
-  assign rec_peak_m    = peak_m[record_lane];
-  assign rec_channel   = {result_row, result_group, record_lane};
+  assign rec_x         = sum_re;
+  assign rec_y         = sum_im;
+  assign rec_peak_u    = peak_u;
+  assign rec_peak_v    = peak_v;
+  assign rec_carrier_u = carrier_u;
+  assign rec_carrier_v = carrier_v;
+  assign rec_den       = den;
+  assign rec_numx      = numx;
+  assign rec_numy      = numy;
+  assign rec_peak_m    = peak_m;
+  assign rec_channel   = {result_row, result_channel};
   assign rec_frame     = result_frame;
-  assign rec_flags     = {2'b00, result_settings, result_update, peak_dark[record_lane], result_bad};
+  assign rec_flags     = {2'b00, result_settings, result_update, peak_dark, result_bad};
 
-  assign combine_idle = (lane_busy == 2'b00) & (stage_valid == 4'd0) & (result_valid == 2'b00) & ~record_busy;
+  assign combine_idle = ~lane_busy & (stage_valid == 4'd0) & ~result_valid & ~record_busy;
 
   // ---------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------
 
+  // The record's sums and peak fields are overwritten from beat 64 of
+  // the next stream, so its record must be done by then.
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!row_tag_valid || (tag_count != 3'd4)) else $error("row tag queue overflow");
-      assert ((lane_busy != 2'b11) || (lane_valid[0] == lane_valid[1])) else $error("lanes out of step");
-      assert (!stream_end || (result_valid == 2'b00)) else $error("stream ended over a waiting record");
+      assert (!(lane_valid && (beat == 7'd64) && result_valid)) else $error("field stream over a waiting record");
     end
   end
 

@@ -4,7 +4,6 @@
 
 module field_combine_lane (
   input  logic        clk,
-  input  logic        rst_n,
 
   input  logic        sample_load,
   input  logic [31:0] sample,
@@ -24,16 +23,11 @@ module field_combine_lane (
   logic [31:0] sample_delay1;
   logic [31:0] sample_delay2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_delay1 <= '0;
-      sample_delay2 <= '0;
-    end else begin
-      if (sample_load) begin
-        sample_delay1 <= sample;
-      end
-      sample_delay2 <= sample_delay1;
+  always_ff @(posedge clk) begin
+    if (sample_load) begin
+      sample_delay1 <= sample;
     end
+    sample_delay2 <= sample_delay1;
   end
 
   // ---------------------------------------------------------------
@@ -56,18 +50,11 @@ module field_combine_lane (
   assign im_low        = {1'b0, sample_delay2[23:16]};
   assign im_high       = sample_delay2[31:24];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      re_low_product  <= '0;
-      re_high_product <= '0;
-      im_low_product  <= '0;
-      im_high_product <= '0;
-    end else begin
-      re_low_product  <= weight_signed * re_low;
-      re_high_product <= weight_signed * re_high;
-      im_low_product  <= weight_signed * im_low;
-      im_high_product <= weight_signed * im_high;
-    end
+  always_ff @(posedge clk) begin
+    re_low_product  <= weight_signed * re_low;
+    re_high_product <= weight_signed * re_high;
+    im_low_product  <= weight_signed * im_low;
+    im_high_product <= weight_signed * im_high;
   end
 
   // ---------------------------------------------------------------
@@ -77,14 +64,9 @@ module field_combine_lane (
   logic signed [31:0] re_product;
   logic signed [31:0] im_product;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      re_product <= '0;
-      im_product <= '0;
-    end else begin
-      re_product <= (32'(re_high_product) <<< 8) + 32'(re_low_product);
-      im_product <= (32'(im_high_product) <<< 8) + 32'(im_low_product);
-    end
+  always_ff @(posedge clk) begin
+    re_product <= (32'(re_high_product) <<< 8) + 32'(re_low_product);
+    im_product <= (32'(im_high_product) <<< 8) + 32'(im_low_product);
   end
 
   // ---------------------------------------------------------------
@@ -102,19 +84,12 @@ module field_combine_lane (
   assign re_sum_next = (accumulate_first ? 38'sd0 : re_sum) + 38'(re_product);
   assign im_sum_next = (accumulate_first ? 38'sd0 : im_sum) + 38'(im_product);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      re_sum <= '0;
-      im_sum <= '0;
-      sum_re <= '0;
-      sum_im <= '0;
-    end else begin
-      re_sum <= re_sum_next;
-      im_sum <= im_sum_next;
-      if (accumulate_valid & accumulate_last) begin
-        sum_re <= re_sum_next[37:16];
-        sum_im <= im_sum_next[37:16];
-      end
+  always_ff @(posedge clk) begin
+    re_sum <= re_sum_next;
+    im_sum <= im_sum_next;
+    if (accumulate_valid & accumulate_last) begin
+      sum_re <= re_sum_next[37:16];
+      sum_im <= im_sum_next[37:16];
     end
   end
 

@@ -298,7 +298,7 @@ module field_combine_tb;
   int ready_time [4][FRAMES*4];
   int request_time [4];
   int worst_wait = 0;
-  int grant_time [2];
+  int grant_time [4];
   logic [3:0] grant_pin = '0;
 
   always @(posedge clk) begin
@@ -345,12 +345,14 @@ module field_combine_tb;
     if (results_enable && results_write) begin
       slot_words[results_address] = results_write_data;
     end
-    if (|fld_grant) begin
-      grant_time[fld_grant[2]] = cycle;
+    for (int c = 0; c < 4; c++) begin
+      if (fld_grant[c]) begin
+        grant_time[c] = cycle;
+      end
     end
-    if (results_enable && results_write && results_address[2]) begin
-      if (cycle - grant_time[results_address[3]] > worst_grant_to_record) begin
-        worst_grant_to_record = cycle - grant_time[results_address[3]];
+    if (results_enable && results_write && (results_address[1:0] == 2'd3)) begin
+      if (cycle - grant_time[results_address[3:2]] > worst_grant_to_record) begin
+        worst_grant_to_record = cycle - grant_time[results_address[3:2]];
       end
     end
   end
