@@ -69,14 +69,15 @@ module ifft8 #(
     if (!rst_n) begin
       input_valid    <= 1'b0;
       input_position <= '0;
-      input_re       <= '0;
-      input_im       <= '0;
     end else begin
       input_valid    <= in_valid;
       input_position <= in_first ? 3'd0 : input_position + 3'(in_valid);
-      input_re       <= in_re;
-      input_im       <= in_im;
     end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    input_re <= in_re;
+    input_im <= in_im;
   end
 
   // ---------------------------------------------------------------
@@ -163,18 +164,19 @@ module ifft8 #(
     if (!rst_n) begin
       rotated0_valid    <= 1'b0;
       rotated0_position <= '0;
-      rotated0_re       <= '0;
-      rotated0_im       <= '0;
       multiply0         <= 1'b0;
       negated0          <= 1'b0;
     end else begin
       rotated0_valid    <= raw0_valid;
       rotated0_position <= raw0_position;
-      rotated0_re       <= operand_re_a + operand_re_b + {17'd0, carry_re};
-      rotated0_im       <= operand_im_a + operand_im_b + {17'd0, k3};
       multiply0         <= k1 | k3;
       negated0          <= k3;
     end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    rotated0_re <= operand_re_a + operand_re_b + {17'd0, carry_re};
+    rotated0_im <= operand_im_a + operand_im_b + {17'd0, k3};
   end
 
   // Constant multiply by c8 = cos 45 degrees, rounded. The stage output
@@ -206,14 +208,15 @@ module ifft8 #(
     if (!rst_n) begin
       stage1_valid    <= 1'b0;
       stage1_position <= '0;
-      stage1_re       <= '0;
-      stage1_im       <= '0;
     end else begin
       stage1_valid    <= rotated0_valid;
       stage1_position <= rotated0_position;
-      stage1_re       <= multiply0 ? product0_re[SHIFT+16:SHIFT] : rotated0_re[16:0];
-      stage1_im       <= multiply0 ? product0_im[SHIFT+16:SHIFT] : rotated0_im[16:0];
     end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    stage1_re <= multiply0 ? product0_re[SHIFT+16:SHIFT] : rotated0_re[16:0];
+    stage1_im <= multiply0 ? product0_im[SHIFT+16:SHIFT] : rotated0_im[16:0];
   end
 
   // ---------------------------------------------------------------
@@ -254,14 +257,15 @@ module ifft8 #(
     if (!rst_n) begin
       stage2_valid    <= 1'b0;
       stage2_position <= '0;
-      stage2_re       <= '0;
-      stage2_im       <= '0;
     end else begin
       stage2_valid    <= raw1_valid;
       stage2_position <= raw1_position;
-      stage2_re       <= rotate1 ? -raw1_im : raw1_re;
-      stage2_im       <= rotate1 ? raw1_re : raw1_im;
     end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    stage2_re <= rotate1 ? -raw1_im : raw1_re;
+    stage2_im <= rotate1 ? raw1_re : raw1_im;
   end
 
   // ---------------------------------------------------------------
@@ -300,15 +304,16 @@ module ifft8 #(
       out_valid <= 1'b0;
       out_first <= 1'b0;
       out_index <= '0;
-      out_re    <= '0;
-      out_im    <= '0;
     end else begin
       out_valid <= raw2_valid;
       out_first <= raw2_valid & (raw2_position == 3'd0);
       out_index <= raw2_position;
-      out_re    <= saturate(round2_re[18:1]);
-      out_im    <= saturate(round2_im[18:1]);
     end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    out_re <= saturate(round2_re[18:1]);
+    out_im <= saturate(round2_im[18:1]);
   end
 
   // ---------------------------------------------------------------
@@ -322,12 +327,15 @@ module ifft8 #(
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_store[0]      <= '0;
-      tag_store[1]      <= '0;
       tag_write_pointer <= 1'b0;
     end else if (in_valid & in_first) begin
+      tag_write_pointer <= ~tag_write_pointer;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (in_valid & in_first) begin
       tag_store[tag_write_pointer] <= in_tag;
-      tag_write_pointer            <= ~tag_write_pointer;
     end
   end
 

@@ -69,12 +69,8 @@ module line_buffer #(
         .gated_clk (gated_clk)
       );
 
-      always_ff @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          store[half][pair] <= 24'd0;
-        end else begin
-          store[half][pair] <= in_data;
-        end
+      always_ff @(posedge gated_clk) begin
+        store[half][pair] <= in_data;
       end
     end
   end
@@ -165,14 +161,16 @@ module line_buffer #(
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
-      pixel     <= 12'd0;
       out_tag   <= '0;
     end else begin
       out_valid <= read_active;
       out_first <= read_active & (read_index == 5'd0);
-      pixel     <= read_pixel;
       out_tag   <= read_tag;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    pixel <= read_pixel;
   end
 
   assign out_re = {1'b0, pixel, 3'b000};

@@ -109,12 +109,8 @@ module axis_streamer (
   logic [5:0] out_word;
   logic filler_load;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
-        buffer[i] <= '0;
-      end
-    end else if (push) begin
+  always_ff @(posedge gated_clk) begin
+    if (push) begin
       buffer[write_pointer] <= stream_read_data;
     end
   end

@@ -52,13 +52,15 @@ module pixel_capture (
       pin_frame <= 1'b0;
       pin_line  <= 1'b0;
       pin_valid <= 1'b0;
-      pin_data  <= '0;
     end else begin
       pin_frame <= pix_frame;
       pin_line  <= pix_line;
       pin_valid <= pix_valid;
-      pin_data  <= pix_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_data <= pix_data;
   end
 
   // ---------------------------------------------------------------
@@ -67,8 +69,8 @@ module pixel_capture (
 
   // The previous levels reset high and edges wait for the first real
   // sample, so a frame or line already running at reset release gives no
-  // rising edge and is ignored until it ends. The pin registers themselves
-  // reset low to keep every gate out of the capture path.
+  // rising edge and is ignored until it ends. The strobe pin registers
+  // themselves reset low to keep every gate out of the capture path.
   logic prev_frame;
   logic prev_line;
   logic sampled;
@@ -351,7 +353,6 @@ module pixel_capture (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid     <= 1'b0;
-      pair_data      <= '0;
       pair_index     <= '0;
       pair_line      <= '0;
       frame_accepted <= 1'b0;
@@ -370,13 +371,18 @@ module pixel_capture (
       framer_idle    <= (state_next == IDLE);
       row_tag_valid  <= tag_now;
       if (out_valid_next) begin
-        pair_data  <= out_data_next;
         pair_index <= out_index_next;
         pair_line  <= out_line_next;
       end
       if (tag_now) begin
         row_tag_bad <= tag_bad_now;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_valid_next) begin
+      pair_data <= out_data_next;
     end
   end
 

@@ -188,12 +188,8 @@ module result_store (
 
   // Macro output lands here with no logic ahead. The macro holds its
   // output between reads, so the register loads on every cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stream_read_data <= '0;
-    end else begin
-      stream_read_data <= results_read_data;
-    end
+  always_ff @(posedge clk) begin
+    stream_read_data <= results_read_data;
   end
 
   // ---------------------------------------------------------------

@@ -58,21 +58,20 @@ module tilt_unit (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step        <= '0;
-      busy        <= 1'b0;
-      offset_u    <= '0;
-      offset_v    <= '0;
-      sign_x      <= 1'b0;
-      sign_y      <= 1'b0;
-      den_zero    <= 1'b0;
-      remainder_x <= '0;
-      remainder_y <= '0;
-      divisor     <= '0;
-      quotient_x  <= '0;
-      quotient_y  <= '0;
+      step <= '0;
+      busy <= 1'b0;
     end else if (start) begin
-      step        <= STEPS;
-      busy        <= 1'b1;
+      step <= STEPS;
+      busy <= 1'b1;
+    end else if (step != 4'd0) begin
+      step <= step - 4'd1;
+    end else begin
+      busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
       offset_u    <= peak_u - carrier_u;
       offset_v    <= peak_v - carrier_v;
       sign_x      <= numx[19];
@@ -84,7 +83,6 @@ module tilt_unit (
       quotient_x  <= '0;
       quotient_y  <= '0;
     end else if (step != 4'd0) begin
-      step       <= step - 4'd1;
       divisor    <= divisor >> 1;
       quotient_x <= {quotient_x[7:0], ~difference_x[29]};
       quotient_y <= {quotient_y[7:0], ~difference_y[29]};
@@ -94,8 +92,6 @@ module tilt_unit (
       if (!difference_y[29]) begin
         remainder_y <= difference_y[28:0];
       end
-    end else begin
-      busy <= 1'b0;
     end
   end
 
@@ -111,15 +107,16 @@ module tilt_unit (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      done   <= 1'b0;
-      tilt_x <= '0;
-      tilt_y <= '0;
+      done <= 1'b0;
     end else begin
       done <= busy & (step == 4'd0) & ~start;
-      if (busy && (step == 4'd0)) begin
-        tilt_x <= {{3{offset_u[4]}}, offset_u, 8'd0} + fraction_x;
-        tilt_y <= {{3{offset_v[4]}}, offset_v, 8'd0} + fraction_y;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (busy && (step == 4'd0)) begin
+      tilt_x <= {{3{offset_u[4]}}, offset_u, 8'd0} + fraction_x;
+      tilt_y <= {{3{offset_v[4]}}, offset_v, 8'd0} + fraction_y;
     end
   end
 

@@ -34,16 +34,20 @@ module window_router (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
-      stage_data  <= '0;
       stage_index <= '0;
       stage_line  <= '0;
     end else begin
       stage_valid <= pair_valid;
       if (pair_valid) begin
-        stage_data  <= pair_data;
         stage_index <= pair_index;
         stage_line  <= pair_line;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_valid) begin
+      stage_data <= pair_data;
     end
   end
 
@@ -72,20 +76,22 @@ module window_router (
 
     assign selected = stage_valid & (column == c);
 
+    always_ff @(posedge clk) begin
+      if (selected) begin
+        win_data[24*c +: 24] <= stage_data;
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        win_valid[c]           <= 1'b0;
-        win_sol[c]             <= 1'b0;
-        win_sow[c]             <= 1'b0;
-        win_data[24*c +: 24]   <= '0;
+        win_valid[c]            <= 1'b0;
+        win_sol[c]              <= 1'b0;
+        win_sow[c]              <= 1'b0;
         cfg_carrier[10*c +: 10] <= '0;
       end else begin
         win_valid[c] <= selected;
         win_sol[c]   <= selected & line_first;
         win_sow[c]   <= selected & window_first;
-        if (selected) begin
-          win_data[24*c +: 24] <= stage_data;
-        end
         // Loaded at the row's first pair, ahead of every partition's win_sow
         if (row_first) begin
           cfg_carrier[10*c +: 10] <= committed_carriers[10*(4*row + c) +: 10];
