@@ -21,9 +21,9 @@
 #   7. column_done follows the last column result in the same way, and
 #      the sideband holds the pair until sideband_done.
 #   8. The sideband needs SIDEBAND_PREP cycles from column_done to field
-#      ready; the top grants partitions 0 and 1 together, then 2 and 3,
-#      each pair of lanes busy for COMBINE_CYCLES. The pair is released
-#      when the 69-beat stream has left (grant + 3 + 69).
+#      ready. The top's one lane grants the lowest-numbered ready
+#      partition, once a row, and is busy for COMBINE_CYCLES. The pair is
+#      released when the 69-beat stream has left (grant + 3 + 69).
 
 import argparse
 import sys
@@ -238,8 +238,8 @@ def run(frames, line_cycles, fft_latency, sideband_prep, combine_cycles, depth):
     ready_at = [[] for _ in range(4)]
     done_at = {}
     lane_free = 0
-    next_group = 0
-    group_index = [0, 0]
+    granted = [0, 0, 0, 0]
+    waits = [0, 0, 0, 0]
     end = frames * LINES * line_cycles + 4000
     for t in range(end):
         for c, part in enumerate(parts):
@@ -248,16 +248,16 @@ def run(frames, line_cycles, fft_latency, sideband_prep, combine_cycles, depth):
             column_done = part.step(t, pins[c], done)
             if column_done is not None:
                 ready_at[c].append(t + 1 + sideband_prep)
-        # grant a group of two partitions when both fields are ready
-        group = (0, 1) if next_group == 0 else (2, 3)
-        index = group_index[next_group]
-        if all(len(ready_at[c]) > index and ready_at[c][index] <= t for c in group) and t >= lane_free:
-            for c in group:
-                done_at[(c, t + 1 + 3 + 69)] = True
+        # one grant a row for each partition, the lowest-numbered first
+        row = min(granted)
+        ready = [c for c in range(4) if granted[c] == row and len(ready_at[c]) > row and ready_at[c][row] <= t]
+        if ready and t >= lane_free:
+            c = ready[0]
+            done_at[(c, t + 1 + 3 + 69)] = True
+            waits[c] = max(waits[c], t - ready_at[c][row])
             lane_free = t + combine_cycles
-            group_index[next_group] += 1
-            next_group ^= 1
-    return parts
+            granted[c] += 1
+    return parts, waits
 
 
 # ---------------------------------------------------------------
@@ -310,7 +310,7 @@ def main(argv=None):
 
     prep = args.sideband - 3 - 69 - 1
     try:
-        parts = run(args.frames, args.line_cycles, args.fft_latency, prep, args.combine, args.depth)
+        parts, waits = run(args.frames, args.line_cycles, args.fft_latency, prep, args.combine, args.depth)
     except RuntimeError as error:
         print(error)
         print("CYCLE MODEL FAIL")
@@ -332,6 +332,7 @@ def main(argv=None):
     print(f"column pass, first grant to column_done : {max(durations)} cycles beside rows, "
           f"{min(durations)} alone")
     print(f"row block wait after ready, max : {max(p.row_wait_max for p in parts)} cycles")
+    print(f"field grant wait after ready, max per partition : {waits} cycles")
 
     for p in parts:
         margins = deadline_margins(p)
