@@ -84,31 +84,59 @@ module ifft8 #(
   // Stage 0, span 4
   // ---------------------------------------------------------------
 
-  logic               raw0_valid;
-  logic [2:0]         raw0_position;
+  // Written out here, not as fft_sdf_stage, because the product for the
+  // imaginary part is started from the head of the delay line, a cycle
+  // before the difference reaches the stage output.
+  logic signed [16:0] delay0_re [4];
+  logic signed [16:0] delay0_im [4];
+  logic               butterfly0;
+  logic signed [16:0] sum0_re;
+  logic signed [16:0] sum0_im;
+  logic signed [16:0] difference0_re;
+  logic signed [16:0] difference0_im;
+
+  assign butterfly0     = input_valid & input_position[2];
+  assign sum0_re        = delay0_re[0] + 17'(input_re);
+  assign sum0_im        = delay0_im[0] + 17'(input_im);
+  assign difference0_re = delay0_re[0] - 17'(input_re);
+  assign difference0_im = delay0_im[0] - 17'(input_im);
+
   logic signed [16:0] raw0_re;
   logic signed [16:0] raw0_im;
 
-  fft_sdf_stage #(
-    .SPAN           (4),
-    .DATA_WIDTH     (16),
-    .POSITION_WIDTH (3)
-  ) u_stage0 (
-    .clk          (datapath_clk),
-    .rst_n        (rst_n),
-    .in_valid     (input_valid),
-    .in_position  (input_position),
-    .in_re        (input_re),
-    .in_im        (input_im),
-    .out_valid    (raw0_valid),
-    .out_position (raw0_position),
-    .out_re       (raw0_re),
-    .out_im       (raw0_im)
-  );
+  always_ff @(posedge datapath_clk) begin
+    for (int i = 0; i < 3; i++) begin
+      delay0_re[i] <= delay0_re[i+1];
+      delay0_im[i] <= delay0_im[i+1];
+    end
+    delay0_re[3] <= butterfly0 ? difference0_re : 17'(input_re);
+    delay0_im[3] <= butterfly0 ? difference0_im : 17'(input_im);
+    raw0_re      <= butterfly0 ? sum0_re : delay0_re[0];
+    raw0_im      <= butterfly0 ? sum0_im : delay0_im[0];
+  end
+
+  logic       raw0_valid;
+  logic [2:0] raw0_position;
+  logic       start0;
+  logic [2:0] next0_position;
+
+  assign start0         = input_valid & (input_position == 3'd4);
+  assign next0_position = start0 ? 3'd0 : raw0_position + 3'(raw0_valid);
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw0_valid    <= 1'b0;
+      raw0_position <= '0;
+    end else begin
+      raw0_valid    <= start0 | (raw0_valid & (raw0_position != 3'd7));
+      raw0_position <= next0_position;
+    end
+  end
 
   // Rotation operands: k = 1 takes (re - im, re + im), k = 3 takes
   // (-re - im - 1, re - im) and adds c8 back in the product, k = 2 is a
-  // rotation by +i, sums and k = 0 pass.
+  // rotation by +i, sums and k = 0 pass. The imaginary operand of k = 1
+  // and k = 3 is formed a cycle early, below.
   logic               pass0;
   logic               rotate0;
   logic               k1;
@@ -117,8 +145,6 @@ module ifft8 #(
   logic signed [17:0] im0;
   logic signed [17:0] operand_re_a;
   logic signed [17:0] operand_re_b;
-  logic signed [17:0] operand_im_a;
-  logic signed [17:0] operand_im_b;
   logic               carry_re;
 
   assign pass0    = ~raw0_position[2] | (raw0_position[1:0] == 2'd0);
@@ -133,23 +159,15 @@ module ifft8 #(
     if (pass0) begin
       operand_re_a = re0;
       operand_re_b = '0;
-      operand_im_a = im0;
-      operand_im_b = '0;
     end else if (rotate0) begin
       operand_re_a = '0;
       operand_re_b = ~im0;
-      operand_im_a = re0;
-      operand_im_b = '0;
     end else if (k1) begin
       operand_re_a = re0;
       operand_re_b = ~im0;
-      operand_im_a = re0;
-      operand_im_b = im0;
     end else begin
       operand_re_a = ~re0;
       operand_re_b = ~im0;
-      operand_im_a = re0;
-      operand_im_b = ~im0;
     end
   end
 
@@ -176,7 +194,22 @@ module ifft8 #(
 
   always_ff @(posedge datapath_clk) begin
     rotated0_re <= operand_re_a + operand_re_b + {17'd0, carry_re};
-    rotated0_im <= operand_im_a + operand_im_b + {17'd0, k3};
+    rotated0_im <= pass0 ? im0 : re0;
+  end
+
+  // Early imaginary operand, from the difference that the stage output
+  // takes next (positions 5 and 7 leave the delay line head)
+  logic               early_k3;
+  logic signed [17:0] early_re;
+  logic signed [17:0] early_im;
+  logic signed [17:0] early_operand;
+
+  assign early_k3 = next0_position[1];
+  assign early_re = 18'(delay0_re[0]);
+  assign early_im = 18'(delay0_im[0]);
+
+  always_ff @(posedge datapath_clk) begin
+    early_operand <= early_re + (early_k3 ? ~early_im : early_im) + {17'd0, early_k3};
   end
 
   // Constant multiply by c8 = cos 45 degrees, rounded. The stage output
@@ -184,8 +217,6 @@ module ifft8 #(
   // full-scale difference can reach about 92,700.
   logic signed [TWIDDLE_WIDTH-1:0] c8;
   logic signed [PRODUCT_WIDTH-1:0] c8_wide;
-  logic signed [PRODUCT_WIDTH-1:0] product0_re;
-  logic signed [PRODUCT_WIDTH-1:0] product0_im;
 
   twiddle_rom #(
     .TWIDDLE_WIDTH (TWIDDLE_WIDTH)
@@ -195,9 +226,20 @@ module ifft8 #(
     .twiddle_im ()
   );
 
-  assign c8_wide     = PRODUCT_WIDTH'(c8);
-  assign product0_re = rotated0_re * c8_wide + (negated0 ? ROUND + c8_wide : ROUND);
-  assign product0_im = rotated0_im * c8_wide + ROUND;
+  // One multiplier serves both parts. The imaginary product of position
+  // 5 or 7 is made while the stage before still holds position 4 or 6,
+  // and waits a cycle in held_im.
+  logic signed [17:0]              multiplicand;
+  logic signed [PRODUCT_WIDTH-1:0] product0;
+  logic signed [16:0]              held_im;
+
+  assign c8_wide      = PRODUCT_WIDTH'(c8);
+  assign multiplicand = multiply0 ? rotated0_re : early_operand;
+  assign product0     = multiplicand * c8_wide + ((multiply0 & negated0) ? ROUND + c8_wide : ROUND);
+
+  always_ff @(posedge datapath_clk) begin
+    held_im <= product0[SHIFT+16:SHIFT];
+  end
 
   logic               stage1_valid;
   logic [2:0]         stage1_position;
@@ -215,8 +257,8 @@ module ifft8 #(
   end
 
   always_ff @(posedge datapath_clk) begin
-    stage1_re <= multiply0 ? product0_re[SHIFT+16:SHIFT] : rotated0_re[16:0];
-    stage1_im <= multiply0 ? product0_im[SHIFT+16:SHIFT] : rotated0_im[16:0];
+    stage1_re <= multiply0 ? product0[SHIFT+16:SHIFT] : rotated0_re[16:0];
+    stage1_im <= multiply0 ? held_im : rotated0_im[16:0];
   end
 
   // ---------------------------------------------------------------
