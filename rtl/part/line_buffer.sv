@@ -55,7 +55,9 @@ module line_buffer #(
     end
   end
 
-  // Pair storage, one clock gate per 24-bit pair register
+  // Pair storage, one clock gate per 24-bit pair register. Each pair is
+  // a register of its own block, since an array without reset written
+  // under 32 clocks would be inferred as a memory.
   logic [23:0] store [2][16];
 
   for (genvar half = 0; half < 2; half++) begin : g_half
@@ -69,9 +71,13 @@ module line_buffer #(
         .gated_clk (gated_clk)
       );
 
+      logic [23:0] pair_data;
+
       always_ff @(posedge gated_clk) begin
-        store[half][pair] <= in_data;
+        pair_data <= in_data;
       end
+
+      assign store[half][pair] = pair_data;
     end
   end
 
