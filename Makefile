@@ -134,10 +134,12 @@ $(PART)/7_stream.gds: $(PART)/7_eco.def flow/common/stream_gds.py
 # TopMetal2 supply straps, 8 um wide, cross the partition on lanes
 # that are symmetric about its mid-height, so every orientation sees
 # them at the same place. Fill keeps 3 um from each strap (TM2Fil.c)
-# and 1 um more.
-PART_STRAP_LANES := TopMetal2 54.205 39.465 8.0
+# and 1 um more. The lanes follow the partition's height, so they are
+# read from the top's settings once the abstract gives the outline.
+PART_STRAP_LANES = $(shell printf '%s\n' 'source flow/hpe_top/settings.tcl' \
+  'puts [format "TopMetal2 %.3f %.3f %.1f" [expr {$$top2_pitch / 2}] $$top2_part_offset [expr {$$top2_width / 2 + 4}]]' | tclsh)
 
-$(PART)/7_final.gds: $(PART)/7_stream.gds flow/common/fill_gds.py
+$(PART)/7_final.gds: $(PART)/7_stream.gds $(PART)/hpe_part.lef flow/hpe_top/settings.tcl flow/common/fill_gds.py
 	$(call fill_gds,$<,$@,$(FILL_LAYERS),Metal5 TopMetal1 TopMetal2,$(SRAM_1P),,$(PART_STRAP_LANES))
 
 $(PART)/3_place_mbist_slack.rpt: $(PART)/3_place.odb constraints/hpe_part/mbist.sdc flow/common/timing.tcl

@@ -110,6 +110,8 @@ def parse_statement(design, section, statement):
             "use": use.group(1) if use else "SIGNAL",
             "layer": layer.group(1) if layer else None,
             "at": (int(place.group(2)) / units, int(place.group(3)) / units) if place else None,
+            "ports": [(int(x) / units, int(y) / units)
+                      for x, y in re.findall(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", statement)],
         })
     elif section == "NETS":
         pins = re.findall(r"\( (\S+) (\S+)(?: \+ SYNTHESIZED)? \)", statement)
@@ -146,12 +148,14 @@ def grow(box, margin):
     return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
 
 
-def core_box(level, settings):
+def core_box(level, settings, die):
+    # The floorplan sizes the core from the netlist, so the core is the
+    # die less the settings' margins.
     if level == "hpe_part":
-        llx, lly = float(settings["margin_x"]), float(settings["margin_y"])
+        margin_x, margin_y = float(settings["margin_x"]), float(settings["margin_y"])
     else:
-        llx, lly = float(settings["ring_margin_x"]), float(settings["ring_margin_y"])
-    return (llx, lly, llx + float(settings["core_width"]), lly + float(settings["core_height"]))
+        margin_x, margin_y = float(settings["ring_margin_x"]), float(settings["ring_margin_y"])
+    return (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
 
 
 def pin_side(pin, die):
@@ -190,6 +194,43 @@ def check_utilization(report, level, settings, design, sizes, core):
         report.check(abs(utilization - target) <= 2.0, "utilization", detail + ", target %.0f%% +-2" % target)
     else:
         report.check(True, "utilization", detail + ", no target")
+
+
+def check_outline(report, level, settings, design, sizes, core):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    detail = "die %.2f x %.2f um, %.4g um2" % (width, height, width * height)
+    if level == "hpe_part":
+        ratio = (core[2] - core[0]) / (core[3] - core[1])
+        report.check(abs(ratio - 1.5) <= 0.02, "outline", "%s, core %.3f:1, wants 3:2" % (detail, ratio))
+        return
+    ratio = width / height
+    report.check(abs(ratio * 0.75 - 1.0) <= 0.05, "outline", "%s, %.3f:1, wants 4:3 within 5%%" % (detail, ratio))
+
+    # Channels between the partitions, from their placed boxes
+    masters = settings["block_masters"].split()
+    boxes = [box_of(c, sizes) for c in design["components"].values()
+             if c["master"] in masters and c["place"]]
+    gaps = []
+    for a in boxes:
+        for b in boxes:
+            if a[2] <= b[0] and a[1] < b[3] and b[1] < a[3]:
+                gaps.append(b[0] - a[2])
+            if a[3] <= b[1] and a[0] < b[2] and b[0] < a[2]:
+                gaps.append(b[1] - a[3])
+    widest = max(gaps) if gaps else None
+    report.check(len(boxes) == 4 and widest is not None and widest <= 30.0, "channels",
+                 "%d partitions, widest channel %s um, limit 30" % (
+                     len(boxes), "none" if widest is None else "%.2f" % widest))
+
+    # Six taps on each rail, three on the north edge and three on the south
+    middle = (die[1] + die[3]) / 2
+    for net in ("VDD", "VSS"):
+        taps = [at for pins in design["pins"].values() for p in pins
+                if p["net"] == net and p["use"] in ("POWER", "GROUND") for at in p["ports"]]
+        north = sum(1 for at in taps if at[1] > middle)
+        south = len(taps) - north
+        report.check(north == 3 and south == 3, "taps %s" % net, "%d north, %d south, wants 3 and 3" % (north, south))
 
 
 def check_macros(report, level, settings, design, sizes, core):
@@ -288,7 +329,7 @@ def check_pins(report, level, settings, design):
     if level == "hpe_part":
         rules = [("*", "west")]
         bank_height = float(settings["bank_height"])
-        core = core_box(level, settings)
+        core = core_box(level, settings, die)
         low = core[1] + bank_height + float(settings["bank_halo"])
         high_y = core[3] - bank_height - float(settings["bank_halo"])
         outside_band = [n for n, p in signal_pins.items() if not low <= p[0]["at"][1] <= high_y]
@@ -476,7 +517,8 @@ def main():
         return 1
 
     report = Report()
-    core = core_box(args.level, settings)
+    core = core_box(args.level, settings, design["die"])
+    check_outline(report, args.level, settings, design, sizes, core)
     check_utilization(report, args.level, settings, design, sizes, core)
     check_macros(report, args.level, settings, design, sizes, core)
     check_pins(report, args.level, settings, design)

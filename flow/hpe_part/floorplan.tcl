@@ -6,6 +6,33 @@ source flow/common/setup.tcl
 source flow/common/report.tcl
 
 # ---------------------------------------------------------------
+# Core size
+# ---------------------------------------------------------------
+set block [ord::get_db_block]
+set cell_area  0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match sg13g2_*df* [$master getName]]} { incr flop_count }
+}
+
+set placed_area [expr {$cell_area * (1 + $layout_growth) + $flop_count * $scan_growth_um2}]
+set core_area   [expr {($placed_area + $macro_area) / $target_util}]
+set core_sites  [expr {int(round(sqrt($core_area * $aspect_ratio) / $site_width))}]
+set core_rows   [expr {int(ceil($core_area / ($core_sites * $site_width) / $row_height))}]
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+puts [format "outline: %.0f um2 of cells with %d flip-flops, %.0f um2 of banks, core %.2f x %.2f um" \
+  $cell_area $flop_count $macro_area $core_width $core_height]
+
+# ---------------------------------------------------------------
 # Outline and rows
 # ---------------------------------------------------------------
 set core_llx $margin_x
@@ -21,7 +48,6 @@ source flow/common/tracks.tcl
 # ---------------------------------------------------------------
 # Banks
 # ---------------------------------------------------------------
-set block [ord::get_db_block]
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $sram_masters} {

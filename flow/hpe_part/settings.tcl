@@ -11,29 +11,21 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # ---------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------
-# The core is sized for 52% on the final database, counted as
-# standard cells (no fill, decap or taps) plus the four banks over
-# the core area. The synthesized netlist holds 417,905 um2 of cells
-# with 4,861 flip-flops, and each scan twin adds 14.5 um2. Trees,
-# repair and spares add about 30,000 um2.
+# The core is sized at the floorplan from the synthesized netlist, for
+# 52% on the final database: standard cells without fill, decap and
+# taps, plus the four banks, over the core area. Each flip-flop's scan
+# twin adds 14.5 um2. Trees, repair, spares and diodes added 57,200 um2
+# to release 1.1's 412,700 um2 of synthesized cells, so the cells are
+# taken 14% larger again.
 set site_width        0.48
 set row_height        3.78
 set target_util       0.52
 set aspect_ratio      1.5
-set synth_area_um2    417905.0
-set flop_count        4861
 set scan_growth_um2   14.5
-set cell_area_um2     [expr {$synth_area_um2 + $flop_count * $scan_growth_um2}]
-set tree_area_um2     30000.0
+set layout_growth     0.14
 set bank_width        416.64
 set bank_height       191.34
 set bank_count        4
-set macro_area_um2    [expr {$bank_count * $bank_width * $bank_height}]
-set core_area_um2     [expr {($cell_area_um2 + $tree_area_um2 + $macro_area_um2) / $target_util}]
-set core_sites        [expr {int(round(sqrt($core_area_um2 * $aspect_ratio) / $site_width))}]
-set core_rows         [expr {int(ceil($core_area_um2 / ($core_sites * $site_width) / $row_height))}]
-set core_width        [expr {$core_sites * $site_width}]
-set core_height       [expr {$core_rows * $row_height}]
 
 # Ring-free block: the top reaches the grid from above, so the
 # margin only holds the pins.

@@ -6,6 +6,31 @@ source flow/common/setup.tcl
 source flow/common/report.tcl
 
 # ---------------------------------------------------------------
+# Strip size
+# ---------------------------------------------------------------
+set block [ord::get_db_block]
+set cell_area  0.0
+set sram_area  0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master getName] in $sram_masters} {
+    set sram_area [expr {$sram_area + $area}]
+  } elseif {![$master isBlock]} {
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match sg13g2_*df* [$master getName]]} { incr flop_count }
+  }
+}
+
+set strip_area   [expr {$cell_area + $flop_count * $scan_growth_um2 + $sram_area}]
+set strip_rows   [expr {int(ceil($strip_area / $strip_util / $core_width / $row_height))}]
+set strip_height [expr {$strip_rows * $row_height}]
+set core_height  [expr {$strip_height + 2 * $part_height + $channel_y}]
+puts [format "outline: %.0f um2 of cells with %d flip-flops, %.0f um2 of SRAMs, strip of %d rows, core %.2f x %.2f um" \
+  $cell_area $flop_count $sram_area $strip_rows $core_width $core_height]
+
+# ---------------------------------------------------------------
 # Outline and rows
 # ---------------------------------------------------------------
 set core_llx $ring_margin_x
@@ -18,7 +43,6 @@ initialize_floorplan -site CoreSite \
 
 source flow/common/tracks.tcl
 
-set block [ord::get_db_block]
 proc place_fixed {inst x y orient} {
   $inst setOrient $orient
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]

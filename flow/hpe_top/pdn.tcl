@@ -18,6 +18,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---------------------------------------------------------------
+# Strap offset
+# ---------------------------------------------------------------
+# The TopMetal2 straps are counted from the core's south edge, so
+# their offset follows the strip, which ends at the partitions.
+set block [ord::get_db_block]
+set strip_top ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $block_masters} { continue }
+  set y [[$inst getBBox] yMin]
+  if {$strip_top eq "" || $y < $strip_top} { set strip_top $y }
+}
+set strip_height [ord::dbu_to_microns [expr {$strip_top - [[$block getCoreArea] yMin]}]]
+set top2_offset  [expr {round(fmod($strip_height + $top2_part_offset, $top2_pitch) / 0.005) * 0.005}]
+
+# ---------------------------------------------------------------
 # Core grid
 # ---------------------------------------------------------------
 # The ring and the TopMetal2 straps span the die; TopMetal2 is for
@@ -52,7 +67,6 @@ add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 
 pdngen
 
-set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set top1  [$tech findLayer TopMetal1]
 set top2  [$tech findLayer TopMetal2]

@@ -10,26 +10,34 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # ---------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------
-# The partition's outline follows from its own settings, read in an
-# interpreter of their own so that no name is shared.
+# The partition's outline is read from its abstract, and its strap
+# positions from its own settings, read in an interpreter of their own
+# so that no name is shared.
+set part_lef          [open build/hpe_part/hpe_part.lef]
+if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [read $part_lef] -> part_width part_height]} {
+  error "no SIZE in build/hpe_part/hpe_part.lef"
+}
+close $part_lef
 set partition         [interp create]
 $partition eval {source flow/hpe_part/settings.tcl}
-set part_width        [$partition eval {expr {$core_width + 2 * $margin_x}}]
-set part_height       [$partition eval {expr {$core_height + 2 * $margin_y}}]
+set part_margin_x     [$partition eval {set margin_x}]
 set part_strap_pitch  [$partition eval {set top1_pitch}]
-set part_first_strap  [$partition eval {expr {$margin_x + $top1_pitch / 2}}]
-set part_last_strap   [$partition eval {expr {$margin_x + $top1_pitch / 2 + \
-                         int(($core_width - $top1_pitch / 2) / $top1_pitch) * $top1_pitch}}]
 interp delete $partition
+set part_core_width   [expr {$part_width - 2 * $part_margin_x}]
+set part_first_strap  [expr {$part_margin_x + $part_strap_pitch / 2}]
+set part_last_strap   [expr {$part_first_strap + \
+                         int(($part_core_width - $part_strap_pitch / 2) / $part_strap_pitch) * $part_strap_pitch}]
 
-# Four partitions stand in a 2 x 2 array with channels of 29.76 um
-# (62 sites) between the columns and 29.48 um between the rows, and 120 um side margins, above a strip for the top's own
-# logic and its two SRAMs. The synthesized top holds 365,168 um2 of
-# cells with 3,437 scan flip-flops (14.5 um2 each for the twin), and
-# placement adds about 35,000 um2; with the SRAMs (175,987 um2) at
-# 52% that sets the strip's rows across the core. The ring sits in
-# a margin of about 24 um outside the core, rounded to whole sites
-# and rows.
+# Four partitions stand in a 2 x 2 array with 120 um side margins,
+# above a strip for the top's own logic and its two SRAMs. The
+# floorplan sizes the strip from the synthesized netlist: its cells,
+# 14.5 um2 for each scan twin and the SRAMs, at 50% across the core.
+# Trees and repair add about as much as the side margins take (85,700
+# um2 of release 1.1's 468,100 um2 of placed cells), so they are left
+# out. At 52% the strip was three rows lower, and the router left an open
+# on TopMetal1 beside the results SRAM and 211 antenna violations
+# uncured. The ring sits in a margin of about 24 um outside the core,
+# rounded to whole sites and rows.
 set site_width        0.48
 set row_height        3.78
 # The window router in the middle channel drives every partition's
@@ -37,20 +45,18 @@ set row_height        3.78
 # east end. Global routing overflowed there at 22.68 and 26.46 um, so
 # the channel takes the whole 30 um that the floorplan allows.
 set channel_x         29.76
-set channel_y         29.48
+# The row channel is the widest up to 30 um that brings a partition and
+# a channel to a multiple of 0.1 um, so that the TopMetal2 pitch below
+# and its half lie on the manufacturing grid.
+set channel_y         [expr {(30000 - (round($part_height * 1000) + 30000) % 100) / 1000.0}]
 # Each side margin carries both partitions of its column past each
 # other, about 280 wires: at 80 um global routing found 196 tracks.
 set side_margin       120.0
-set strip_util        0.52
-set top_cell_area_um2 [expr {365168.0 + 3437 * 14.5 + 35000.0}]
-set sram_area_um2     175987.0
+set strip_util        0.50
+set scan_growth_um2   14.5
 set core_width        [expr {2 * $side_margin + 2 * $part_width + $channel_x}]
-set strip_rows        [expr {int(ceil(($top_cell_area_um2 + $sram_area_um2) / $strip_util \
-                         / $core_width / $row_height))}]
-set strip_height      [expr {$strip_rows * $row_height}]
 set ring_margin_x     24.0
 set ring_margin_y     22.68
-set core_height       [expr {$strip_height + 2 * $part_height + $channel_y}]
 
 # Partitions by row and column, each pin edge towards a side margin
 set part_places {
@@ -116,9 +122,9 @@ set top2_width        8.0
 # either orientation, so that the partition's own TopMetal2 fill can
 # leave lanes for them. Ten pitches span a partition and a channel,
 # and the straps stand symmetric about the partition's mid-height.
+# The grid derives their offset from the strip's height.
 set top2_pitch        [expr {($part_height + $channel_y) / 10.0}]
 set top2_part_offset  [expr {fmod($part_height, $top2_pitch) / 2.0}]
-set top2_offset       [expr {round(fmod($strip_height + $top2_part_offset, $top2_pitch) / 0.005) * 0.005}]
 set tap_fractions     {0.25 0.5 0.75}
 set tap_length        20.0
 
