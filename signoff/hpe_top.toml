@@ -196,13 +196,13 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # ---------------------------------------------------------------
 # Each rail is fed at six taps on the TopMetal2 ring, at a quarter,
 # half and three quarters of the die's width on the north and south
-# sides (the supply pins of the routed top, die 3,464.64 x 2,539.40 um).
+# sides (the supply pins of the routed top, die 3,504.96 x 2,536.08 um).
 
 [power]
-sources.VDD = [["TopMetal2",  866.16,    7.68], ["TopMetal2", 1732.32,    7.68], ["TopMetal2", 2598.48,    7.68],
-               ["TopMetal2",  866.16, 2528.70], ["TopMetal2", 1732.32, 2528.70], ["TopMetal2", 2598.48, 2528.70]]
-sources.VSS = [["TopMetal2",  866.16,   15.68], ["TopMetal2", 1732.32,   15.68], ["TopMetal2", 2598.48,   15.68],
-               ["TopMetal2",  866.16, 2520.70], ["TopMetal2", 1732.32, 2520.70], ["TopMetal2", 2598.48, 2520.70]]
+sources.VDD = [["TopMetal2",  876.24,    6.68], ["TopMetal2", 1752.48,    6.68], ["TopMetal2", 2628.72,    6.68],
+               ["TopMetal2",  876.24, 2525.92], ["TopMetal2", 1752.48, 2525.92], ["TopMetal2", 2628.72, 2525.92]]
+sources.VSS = [["TopMetal2",  876.24,   17.68], ["TopMetal2", 1752.48,   17.68], ["TopMetal2", 2628.72,   17.68],
+               ["TopMetal2",  876.24, 2514.92], ["TopMetal2", 1752.48, 2514.92], ["TopMetal2", 2628.72, 2514.92]]
 
 # ---------------------------------------------------------------
 # Structure

@@ -100,9 +100,13 @@ set signal_layers     Metal2-TopMetal1
 set top_signal_layer  TopMetal1
 set supply_pin_layer  TopMetal2
 set rail_width        0.44
+# The ring's two sides on each edge are wide lines on a parallel run
+# of the whole die, so they stand 5 um apart (TM2.bR). The kit's deck
+# passed them at the LEF's 2 um only because it shields the pair. The
+# ring stands 2 um from the core, which keeps the margins as they were.
 set ring_width        6.0
-set ring_spacing      2.0
-set ring_offset       4.0
+set ring_spacing      5.0
+set ring_offset       2.0
 set strap5_width      2.2
 set strap5_sram_pitch 30.24
 set top1_width        4.0
