@@ -15,7 +15,9 @@ set spare_cells {
 # whose last point leaves more than half a pitch to the core edge
 # gets one more point at the edge. A point that falls on a macro
 # moves out across its nearest edge that faces the core, or is
-# dropped when that edge is farther than $reach.
+# dropped when that edge is farther than $reach. With
+# spare_grid_strip set, the grid stops at the lowest of the level's
+# blocks, so that the top's grid covers its strip alone.
 proc spare_grid_points {row_pitch group_pitch reach halo} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -27,6 +29,9 @@ proc spare_grid_points {row_pitch group_pitch reach halo} {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} { continue }
     set box [$inst getBBox]
+    if {$::spare_grid_strip && [[$inst getMaster] getName] in $::block_masters} {
+      set ury [expr {min($ury, [ord::dbu_to_microns [$box yMin]])}]
+    }
     lappend boxes [list [expr {[ord::dbu_to_microns [$box xMin]] - $halo}] \
                         [expr {[ord::dbu_to_microns [$box yMin]] - $halo}] \
                         [expr {[ord::dbu_to_microns [$box xMax]] + $halo}] \
@@ -77,27 +82,65 @@ proc spare_grid_points {row_pitch group_pitch reach halo} {
   return $points
 }
 
-# A flip-flop that global placement left farther than $limit from
+# Flip-flops that global placement left farther than $limit from
 # every point, as in the side margins or at the core edge beside a
-# macro, gets a point of its own at its place.
+# macro, get points of their own. Each new point stands on one of
+# them: of those that reach the lowest one left, the one that reaches
+# the most of the rest.
 proc spare_gap_points {points limit} {
   set block [ord::get_db_block]
   set limit_squared [expr {$limit * $limit}]
-  set added {}
+  set far {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential]} { continue }
     lassign [$inst getLocation] x y
     set x [ord::dbu_to_microns $x]
     set y [ord::dbu_to_microns $y]
     set near 0
-    foreach point [concat $points $added] {
+    foreach point $points {
       lassign $point px py
       if {($px - $x) * ($px - $x) + ($py - $y) * ($py - $y) <= $limit_squared} {
         set near 1
         break
       }
     }
-    if {!$near} { lappend added [list $x $y] }
+    if {!$near} { lappend far [list $x $y] }
+  }
+
+  set added {}
+  set far [lsort -real -index 1 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] low_x low_y
+    set nearby {}
+    foreach flop $far {
+      lassign $flop x y
+      if {($x - $low_x) * ($x - $low_x) + ($y - $low_y) * ($y - $low_y) <= 4 * $limit_squared} {
+        lappend nearby $flop
+      }
+    }
+    set best ""
+    set best_count 0
+    foreach candidate $nearby {
+      lassign $candidate cx cy
+      if {($cx - $low_x) * ($cx - $low_x) + ($cy - $low_y) * ($cy - $low_y) > $limit_squared} { continue }
+      set count 0
+      foreach flop $nearby {
+        lassign $flop x y
+        if {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy) <= $limit_squared} { incr count }
+      }
+      if {$count > $best_count} {
+        set best $candidate
+        set best_count $count
+      }
+    }
+    lappend added $best
+    lassign $best bx by
+    set left {}
+    foreach flop $far {
+      lassign $flop x y
+      if {($x - $bx) * ($x - $bx) + ($y - $by) * ($y - $by) > $limit_squared} { lappend left $flop }
+    }
+    set far $left
   }
   return $added
 }

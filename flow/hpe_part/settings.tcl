@@ -81,6 +81,7 @@ set clock_port        clk
 set spare_row_pitch   100.0
 set spare_group_pitch 115.0
 set spare_reach       80.0
+set spare_grid_strip  0
 # Flip-flops still farther from a grid point than this after global
 # placement get a group beside them; the margin to 80 um allows for
 # legalization and repair.

@@ -148,13 +148,15 @@ set scan_exclude      {u_tap.* u_tap_reset.*}
 # ---------------------------------------------------------------
 # Spares
 # ---------------------------------------------------------------
-# The same staggered grid as in the partitions, without the points
-# that fall on a partition. The registers in the margins and channels
-# get groups of their own from the far flip-flop pass, about 80.
+# The partitions' staggered grid, over the strip alone. The
+# flip-flops in the side margins, about 870 after global placement,
+# get groups from the far flip-flop pass, which covers them with
+# fewer groups than the grid's points there.
 set clock_port        clk
-set spare_row_pitch   120.0
-set spare_group_pitch 138.0
+set spare_row_pitch   100.0
+set spare_group_pitch 115.0
 set spare_reach       0.0
+set spare_grid_strip  1
 # Flip-flops still farther from a grid point than this after global
 # placement get a group beside them; the margin to 80 um allows for
 # legalization and repair.
