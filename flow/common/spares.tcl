@@ -235,9 +235,11 @@ proc hold_spare_groups {} {
   puts "spares: $count instances held in place"
 }
 
-# One sg13g2_antennanp beside each input pin, since the block's
-# abstract carries no antenna figures and the top's wires into it
-# would otherwise go unprotected.
+# One sg13g2_antennanp beside each input pin, so that the top's wires
+# into the block are protected whatever their length. The clock pin
+# gets none, because the tree builder takes a diode on its net for a
+# sink and moves it to a leaf. The abstract's antenna figures stand in
+# for it at the top.
 proc insert_input_diodes {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -248,7 +250,7 @@ proc insert_input_diodes {} {
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} { continue }
     set net [$bterm getNet]
-    if {$net eq "NULL"} { continue }
+    if {$net eq "NULL" || [$bterm getName] eq $::clock_port} { continue }
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
     set y [expr {max([$core yMin], min([$core yMax] - $row_height, [$box yMin]))}]

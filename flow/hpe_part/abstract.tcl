@@ -20,4 +20,20 @@ write_timing_model -library_name hpe_part_$corner $build_dir/hpe_part_$corner.li
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/hpe_part.lef
+
+  # The clock pin has no diode inside, so the top's router protects its
+  # wire into the pin from the pin's gate area and the partition's own
+  # ratios. The view is refused without them.
+  set lef [open $build_dir/hpe_part.lef]
+  set text [read $lef]
+  close $lef
+  if {![regexp "\n  PIN $clock_port\n(.*?)\n  END $clock_port\n" $text -> pin]} {
+    error "no pin $clock_port in $build_dir/hpe_part.lef"
+  }
+  foreach figure {ANTENNAGATEAREA ANTENNAPARTIALMETALAREA ANTENNAMAXAREACAR} {
+    if {![regexp "$figure (\\S+) LAYER (\\S+)" $pin -> value layer]} {
+      error "pin $clock_port of $build_dir/hpe_part.lef has no $figure"
+    }
+    puts "abstract: $clock_port $figure $value on $layer"
+  }
 }
