@@ -42,3 +42,6 @@ eco1_port_nets,hpe_top_eco1,layout checks failed (port buffers),0.405,0.000,0.04
 eco1_branch_hidden,hpe_top_eco1,layout checks failed (routing),0.405,0.000,0.042,,,468142
 eco1_router_diode,hpe_top_eco1,layout checks failed (routing),,,,,,
 eco1_signoff,hpe_top_eco1,signoff,0.236,0.000,0.042,0,0,468142
+outline_strip52,hpe_top,route failed (1 open),0.644,0.000,0.059,0,1,
+outline_netlist,hpe_part,route,1.077,0.000,0.080,0,0,540294
+outline_netlist,hpe_top,route,0.518,0.000,0.098,0,0,464994
