@@ -879,32 +879,33 @@ a 3:2 rectangle at 52%. The plan's estimate of 18,000 cells
 (430,000 um2) gave a core of about 1,500 x 1,000 um, and the measured
 areas below replace it.
 
-The final database of the partition, which the whole sign-off run of
-``hpe_part`` from ``make signoff`` at commit 1f41928 read, holds
-539,965 um2 of standard cells (28,157 cells) and four banks of
-416.64 x 191.34 um (318,880 um2). The core that 52% gives in whole sites
-(0.48 um) and rows (3.78 um) is derived below.
+The floorplan stage sizes the core from the synthesized netlist that it
+reads, so the outline follows the RTL. The standard cells are taken 14%
+larger for the trees, repair, spares and diodes that layout adds, which
+is what release 1.1's final database held beyond its synthesized cells
+and scan twins (57,200 um2 on 412,700 um2). Each flip-flop adds 14.5 um2
+for its scan twin, and the four banks of 416.64 x 191.34 um add
+318,880 um2. The derivation for the synthesized netlist of the current
+RTL (412,691 um2 of cells, 4,834 flip-flops) follows, in whole sites
+(0.48 um) and rows (3.78 um).
 
 =====================================  ==================================================
 Dimension                              Derivation
 =====================================  ==================================================
-core area                              (539,965 + 318,880) / 0.52 = 1,651,625 um2
-core width at 3:2                      sqrt(1.5 x 1,651,625) = 1,573.99 um,
-                                       3,279 sites = 1,573.92 um
-core height                            1,651,625 / 1,573.92 = 1,049.37 um,
+placed cells                           412,691 x 1.14 + 4,834 x 14.5 = 540,561 um2
+core area                              (540,561 + 318,880) / 0.52 = 1,652,771 um2
+core width at 3:2                      sqrt(1.5 x 1,652,771) = 1,574.53 um,
+                                       3,280 sites = 1,574.40 um
+core height                            1,652,771 / 1,574.40 = 1,049.78 um,
                                        278 rows = 1,050.84 um
 outline                                pin margins of 9.60 um and 7.56 um on each side,
-                                       1,593.12 x 1,065.96 um
+                                       1,593.60 x 1,065.96 um
 =====================================  ==================================================
 
-The built core is 1,554.24 x 1,039.50 um (3,238 sites by 275 rows,
-1,615,632 um2), and with the pin margins the partition is
-1,573.44 x 1,054.62 um. It is sized in the same way from the synthesized
-netlist, whose 417,905 um2 of cells, 14.5 um2 for each of the 4,861 scan
-twins and an estimated 30,000 um2 for trees, repair and spares fall
-21,600 um2 short of the final database. The built core is therefore
-2.2% smaller than the derived one and measures 53.2% utilization, 1.2
-points over the target.
+The routed partition of commit 86ab5ba (``make gds-part``) holds
+540,294 um2 of standard cells (28,093 cells) and measures 51.93%.
+Releases 1.0 and 1.1 were sized from fixed estimates and built at
+1,573.44 x 1,054.62 um, 53.2%.
 
 The banks sit at the four corners, flush with the core edges. Pair A
 (``u_bank0``, ``u_bank1``) is the north pair with its pins facing south,
@@ -922,7 +923,10 @@ The top places the partitions in a 2 x 2 array: ``u_part0`` (R0) and
 ``u_part1`` (MY) in the south row, ``u_part2`` (MX) and ``u_part3``
 (R180) in the north row, so that every partition's pin edge faces a side
 margin. The channels are 29.76 um between the columns (62 sites) and
-29.48 um between the rows, against the limit of 30 um. Both channels are
+29.94 um between the rows, against the limit of 30 um. The row channel
+is the widest up to 30 um that brings a partition height and the
+channel to a multiple of 0.1 um, so that the TopMetal2 pitch and its
+half (section 8.1) lie on the manufacturing grid. Both channels are
 hard placement blockages and carry wires only, because logic placed in
 them draws the partitions' wires along the middle channel, whose global
 route then overflows.
@@ -931,7 +935,7 @@ The west and east margins are 120 um wide. Each carries the wires of
 both partitions of its column past each other, about 280 wires. The
 register stages of the window router stand in both margins and in the
 strip, beside the pin edges of the partitions that they drive. A strip
-of 94 rows along the south edge holds the rest of the top's logic and
+along the south edge holds the rest of the top's logic and
 both SRAMs. Field combine and the weights SRAM are in the middle, and the
 results SRAM, streamer and APB at the east end. TAP, BIST, reset and
 test control are near the south-edge test pins. Both SRAMs face south
@@ -944,48 +948,38 @@ margin 40.32 um deep beside them. AXI4-Stream and APB pins are on the
 east edge of the strip, and test, JTAG, clock and reset pins on the
 south edge.
 
-The block outline at 52% follows from the partition outline of section
-7.1 and the top's final database, which the whole sign-off run of
-``hpe_top`` from ``make signoff`` at commit 1f41928 read. That database
-holds 468,142 um2 of standard cells (27,397 cells) besides the two SRAMs
-(175,987 um2). The margins of 120 um are set by routing, not by area.
+The floorplan stage sizes the strip from the top's synthesized netlist:
+its cells, 14.5 um2 for each scan twin and the two SRAMs (175,987 um2),
+at 50% across the core. Trees and repair are left out, since they add
+about as much as the side margins take (85,700 um2 of release 1.1's
+468,100 um2 of placed cells). At 52% the strip was three rows lower,
+and the router left an open beside the results SRAM (run record
+*Outlines from the netlists and a new ring*). The partition's size is
+read from its abstract, and the margins of 120 um are set by routing,
+not by area. The derivation for the current RTL (335,822 um2 of cells,
+3,536 flip-flops) follows.
 
 =====================================  ==================================================
 Dimension                              Derivation
 =====================================  ==================================================
-core width                             120 + 1,593.12 + 29.76 + 1,593.12 + 120
-                                       = 3,456.00 um
-strip                                  (468,142 + 175,987) / 0.52 = 1,238,709 um2,
-                                       over 3,456.00 um 358.42 um, 95 rows = 359.10 um
-core height                            359.10 + 1,065.96 + 29.48 + 1,065.96
-                                       = 2,520.50 um
+core width                             120 + 1,593.60 + 29.76 + 1,593.60 + 120
+                                       = 3,456.96 um
+strip                                  (335,822 + 3,536 x 14.5 + 175,987) / 0.50
+                                       = 1,126,162 um2, over 3,456.96 um 325.77 um,
+                                       87 rows = 328.86 um
+core height                            328.86 + 1,065.96 + 29.94 + 1,065.96
+                                       = 2,490.72 um
 die                                    ring margins of 24 um and 22.68 um on each side,
-                                       3,504.00 x 2,565.86 um
-aspect                                 1.37 (4:3 is 1.33)
+                                       3,504.96 x 2,536.08 um (8.89e6 um2)
+aspect                                 1.38 (4:3 is 1.33)
 =====================================  ==================================================
 
-The built outline is compared with the derivation below. Its partitions
-and strip are sized from the synthesized netlists (the top's strip from
-365,168 um2 of cells, 3,437 scan twins, an estimated 35,000 um2 of
-placement growth and the SRAMs at 52%).
-
-=====================================  ======================  ======================
-Dimension                              Derived at 52%          Built
-=====================================  ======================  ======================
-partition outline (um)                 1,593.12 x 1,065.96     1,573.44 x 1,054.62
-partition utilization                  52.0%                   53.2%
-strip                                  95 rows, 359.10 um      94 rows, 355.32 um
-top core (um)                          3,456.00 x 2,520.50     3,416.64 x 2,491.02
-die (um)                               3,504.00 x 2,565.86     3,464.64 x 2,539.40
-aspect                                 1.37                    1.36
-=====================================  ======================  ======================
-
-The built die is 39.36 um narrower and 26.46 um lower than the
-derivation, 2.3% over 4:3 in aspect. The built top core ends at a whole
-row, 3.02 um below the north edge of the north partitions. The strip
-holds the top's measured cells and SRAMs at 53.1% of its area, and
-since some of those cells stand in the margins, the whole area outside
-the partitions is at 34.4%.
+The routed top of commit 86ab5ba (``make eco-top``) has this outline.
+Its core ends at a whole row, 3.48 um below the north edge of the north
+partitions. It holds 464,994 um2 of standard cells (27,307 cells), and
+the area outside the partitions is at 35.5%. Releases 1.0 and 1.1 were
+built at 3,464.64 x 2,539.40 um (8.80e6 um2, aspect 1.36) around the
+smaller partition.
 
 7.3 Layers
 ----------
@@ -1018,13 +1012,13 @@ meet them at its edge. The plan had Metal5 straps over the whole core,
 but over the standard-cell rows they block the via stacks from the
 Metal1 rails, so they are kept to the banks.
 
-The top has a core ring on TopMetal1 and TopMetal2 (6 um wide, 2 um
-apart), Metal1 rails, TopMetal1 straps (4.0 um at 75.6 um) over the
+The top has a core ring on TopMetal1 and TopMetal2 (6 um wide, 5 um
+apart, 2 um from the core), Metal1 rails, TopMetal1 straps (4.0 um at 75.6 um) over the
 strip, the margins and the channels, and Metal5 straps over its two
 SRAMs as in the partition. The TopMetal1 straps lie on the lines of the
 partitions' own straps: the west column's set starts at 16.2 um from the
 core's west edge and runs to the middle channel, and the mirrored east
-column's set starts at 1,737.24 um and runs to the east margin, VSS
+column's set starts at 1,777.56 um and runs to the east margin, VSS
 first in both. TopMetal1 feeds on these lines join each partition pin
 to the top's strap below it in the strip, each south-row pin to the
 north-row pin across the middle channel, and each north-row pin to its
@@ -1032,14 +1026,21 @@ own net's side of the ring, with TopVia2 arrays where a feed meets
 TopMetal2 of its net. The channels hold no rows, so no via stacks cut
 their signal tracks. TopMetal2 straps run east to west over the whole die and
 cross the partitions' TopMetal1 pins. They are 8 um wide, and a VDD and
-VSS pair repeats every 108.41 um, a tenth of a partition height and a
-row channel ((1,054.62 + 29.48) / 10). The straps are placed symmetric
+VSS pair repeats every 109.59 um, a tenth of a partition height and a
+row channel ((1,065.96 + 29.94) / 10). The straps are placed symmetric
 about each partition's mid-height, so every partition instance, mirrored
 or not, sees them at the same heights. Their centres lie at
-39.465 + k x 54.205 um (k = 0 to 18) above the partition's lower edge,
+39.825 + k x 54.795 um (k = 0 to 18) above the partition's lower edge,
 and the partition can fill TopMetal2 in the lanes between them. The
 partition's GDS fills TopMetal2 between those lanes, 5 um and more from
 the straps, and the top's fill stays clear of the partitions.
+
+The ring's sides on each edge are lines wider than 5 um on a parallel
+run of the whole die, so TM2.bR asks 5 um between them. The kit's deck
+runs that rule shielded and passed them at 2 um in releases 1.0 and
+1.1, where the same separation without shielding reports 4 edge pairs.
+At 5 um neither form reports any (``scripts/tm2_wide_space.drc`` on the
+stream of commit 86ab5ba).
 
 Current enters only at the north and south edges, at six taps per rail
 on the TopMetal2 ring, three on each edge at a quarter, half and three
@@ -1141,36 +1142,41 @@ triangle of three neighbouring groups. The partition, which has about
 28,000 placed cells, uses rows 100 um apart and groups 115 um apart,
 so every point is within 66.5 um of a group. The plan's grid of
 120 x 138 um (every point within 79.8 um) was sized for 18,000 cells and
-gave 1.38% in the partition. The top keeps the 120 x 138 um grid over
-the strip and the margins. A grid point on a bank moves out across the
-bank's nearest edge when that edge is within 80 um, and the top drops its
-points on partitions, SRAMs and blockages.
+gave 1.38% in the partition. The top takes the partition's grid over its
+strip alone, up to the partitions. A grid point on a bank moves out
+across the bank's nearest edge when that edge is within 80 um, and the
+top drops its points on SRAMs and blockages.
 
-Two further rules hold the distance. Every flip-flop left farther than
-72 um from a point after global placement gets a group beside it, and
-every one left farther than 72 um from a group after legalization gets
-one more. The groups are held in place once legalized, so the clock tree
-and routing do not move them. The final databases of the whole sign-off
-runs of ``make signoff`` at commit 1f41928 hold the groups below. The
-counts by origin are those that the placement stage reports, and the
-rest is read by the project's spare check, which passes.
+Two further rules hold the distance. Flip-flops left farther than 72 um
+from every point after global placement get groups of their own, and
+so do those left farther than 72 um from a group after legalization.
+Each such group stands on one of them: of those within 72 um of the
+lowest one left, the one that has the most of the others within 72 um.
+This covers the top's side margins, which hold about 870 flip-flops,
+with fewer groups than a grid there. The groups are held in place once
+legalized, so the clock tree and routing do not move them. The routed
+databases of commit 86ab5ba hold the groups below. The counts by origin
+are those that the placement stage reports, and the rest is read by
+the project's spare check, which passes.
 
 ========================  ============  ============
 Figure                    Partition     Top
 ========================  ============  ============
-grid (um)                 100 x 115     120 x 138
-grid groups               131           105
-added at placement        6             86
-added after legalization  2             12
-groups                    139           203
-spare instances           556           812
-placed cells              28,157        27,397
-share                     1.97%         2.96%
-farthest flip-flop        70.2 um       74.4 um
+grid (um)                 100 x 115     100 x 115
+grid groups               139           73
+added at placement        1             56
+added after legalization  3             14
+groups                    143           143
+spare instances           572           572
+placed cells              28,093        27,307
+share                     2.04%         2.09%
+farthest flip-flop        72.0 um       76.1 um
 ========================  ============  ============
 
-The top's share is above 2% because its flip-flops in the side margins
-need groups of their own. The project's check accepts 1.5 to 3.0%.
+In release 1.1 the top kept the plan's grid of 120 x 138 um over its
+strip and margins and placed each added group at the first far
+flip-flop, which gave 203 groups and 2.96%. The project's check accepts
+1.5 to 3.0%.
 
 8.5 Fill
 --------
