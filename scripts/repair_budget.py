@@ -7,7 +7,7 @@ cause, from the tables that scripts/repair_buffers.tcl writes in a
 layout session of the stage (FLOW_LEVEL, FLOW_BUILD, FLOW_SDC,
 FLOW_CORNERS='slow fast' and FLOW_STAGE, as for flow/common/timing.tcl).
 
-Usage: scripts/repair_budget.py --level hpe_part [--stage 6_final]"""
+Usage: scripts/repair_budget.py --level hpe_part [--stage 6_final] [--list FILE]"""
 
 import argparse
 import collections
@@ -57,6 +57,7 @@ def main():
     parser.add_argument("--level", required=True, choices=["hpe_part", "hpe_top"])
     parser.add_argument("--stage", default="6_final")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--list", help="table of every added cell with its cause")
     args = parser.parse_args()
 
     folder = os.path.join(args.build, args.level)
@@ -92,6 +93,19 @@ def main():
     members = collections.defaultdict(list)
     for name, root in roots.items():
         members[root].append(name)
+
+    # Levels: repair buffers in series from the root's net down
+    depths = {}
+    for name in roots:
+        chain = []
+        current = name
+        while current in repair and current not in depths and len(chain) < 200:
+            chain.append(current)
+            current = buffers[current]["driver"]
+        depth = depths.get(current, 0)
+        for member in reversed(chain):
+            depth += 1
+            depths[member] = depth
     sinks = {}
     for root, group in members.items():
         count = 0
@@ -125,6 +139,7 @@ def main():
         return ends
 
     causes = collections.Counter()
+    listing = []
     for name, master in inserted.items():
         root = roots.get(name, "")
         if name.startswith("spare"):
@@ -139,7 +154,7 @@ def main():
             cause = "clock trees"
         elif re.match(r"(input|output)", name):
             cause = "port buffers"
-        elif not re.match(r"(rebuffer|fanout|hold|load_slew|max_|wire|split)", name):
+        elif not re.match(r"(rebuffer|fanout|hold|load_slew|max_|wire|split|control_tree)", name):
             cause = "rebuilt logic"
         elif root in ("port:scan_en", "port:test_mode") or sinks.get(root, 0) > TREE_SINKS:
             cause = "reset, scan-enable and test-mode trees"
@@ -166,6 +181,7 @@ def main():
             else:
                 cause = "setup repair, under 2 ns of slack"
         causes[cause] += 1
+        listing.append((name, master, cause, buffers.get(name, {}).get("setup_ns", "NA")))
 
     kept = len(standard) - len(inserted)
     print(f"{args.level} {args.stage}: {len(standard)} cells, {kept} from synthesis, "
@@ -174,8 +190,14 @@ def main():
         print(f"  {cause:46s} {count:6d}")
     for root, count in sorted(sinks.items(), key=lambda item: -item[1]):
         if count > TREE_SINKS or root in ("port:scan_en", "port:test_mode"):
+            levels = max(depths.get(name, 0) for name in members[root])
             print(f"  tree {root:41s} {len(members[root]):6d} buffers, {count} sinks, "
-                  f"{minimum_tree(count)} at fanout {FANOUT_LIMIT}")
+                  f"{levels} levels, {minimum_tree(count)} at fanout {FANOUT_LIMIT}")
+    if args.list:
+        with open(args.list, "w") as out:
+            out.write("cell\tmaster\tcause\tsetup_ns\n")
+            for row in sorted(listing):
+                out.write("\t".join(row) + "\n")
     return 0
 
 
