@@ -100,13 +100,13 @@ $(PART)/1_floorplan.odb: $(PART)/synth.v $(PART_COMMON) flow/common/tracks.tcl f
 $(PART)/2_pdn.odb: $(PART)/1_floorplan.odb flow/hpe_part/pdn.tcl
 	$(call run_layout,hpe_part,flow/hpe_part/pdn.tcl,$(PART)/2_pdn.log,$(PART_FLOW))
 
-$(PART)/3_place.odb: $(PART)/2_pdn.odb flow/common/scan.tcl flow/common/spares.tcl flow/hpe_part/place.tcl
+$(PART)/3_place.odb: $(PART)/2_pdn.odb flow/common/scan.tcl flow/common/spares.tcl flow/common/buffering.tcl flow/hpe_part/place.tcl
 	$(call run_layout,hpe_part,flow/hpe_part/place.tcl,$(PART)/3_place.log,$(PART_FLOW))
 
 $(PART)/4_cts.odb: $(PART)/3_place.odb flow/hpe_part/cts.tcl
 	$(call run_layout,hpe_part,flow/hpe_part/cts.tcl,$(PART)/4_cts.log,$(PART_REPAIR))
 
-$(PART)/5_route.odb: $(PART)/4_cts.odb flow/common/decap.tcl flow/common/route.tcl
+$(PART)/5_route.odb: $(PART)/4_cts.odb flow/common/decap.tcl flow/common/route.tcl flow/common/buffering.tcl
 	$(call run_layout,hpe_part,flow/common/route.tcl,$(PART)/5_route.log,$(PART_REPAIR))
 
 $(PART)/6_final.odb: $(PART)/5_route.odb flow/common/final.tcl
@@ -180,13 +180,13 @@ $(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP_COMMON) flow/common/tracks.tcl flow
 $(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb flow/hpe_top/pdn.tcl
 	$(call run_layout,hpe_top,flow/hpe_top/pdn.tcl,$(TOP)/2_pdn.log,$(TOP_FLOW))
 
-$(TOP)/3_place.odb: $(TOP)/2_pdn.odb flow/common/scan.tcl flow/common/spares.tcl flow/hpe_top/place.tcl
+$(TOP)/3_place.odb: $(TOP)/2_pdn.odb flow/common/scan.tcl flow/common/spares.tcl flow/common/buffering.tcl flow/hpe_top/place.tcl
 	$(call run_layout,hpe_top,flow/hpe_top/place.tcl,$(TOP)/3_place.log,$(TOP_FLOW))
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/hpe_top/cts.tcl
 	$(call run_layout,hpe_top,flow/hpe_top/cts.tcl,$(TOP)/4_cts.log,$(TOP_REPAIR))
 
-$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/common/decap.tcl flow/common/route.tcl
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/common/decap.tcl flow/common/route.tcl flow/common/buffering.tcl
 	$(call run_layout,hpe_top,flow/common/route.tcl,$(TOP)/5_route.log,$(TOP_REPAIR))
 
 $(TOP)/6_final.odb: $(TOP)/5_route.odb flow/common/final.tcl

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 source flow/common/setup.tcl
 source flow/common/report.tcl
 source flow/common/decap.tcl
+source flow/common/buffering.tcl
 
 unset_case_analysis [get_ports $scan_enable_port]
 
@@ -63,92 +64,11 @@ repair_timing -hold -hold_margin $hold_margin
 # ---------------------------------------------------------------
 # Idle repair buffers
 # ---------------------------------------------------------------
-# Placement and the clock tree stage leave repair buffers on paths
-# that keep ample slack and in series on one net. One goes when its
-# output keeps 2 ns of setup slack and more hold slack than its own
-# delay, and when the net it merges into stays under the fanout limit
-# of 8 and within 400 um. Buffers at ports stay, since sign-off wants
-# one between every port and its logic, and so do buffers into macros,
-# because the SRAMs' pins have a slew limit of 0.6 ns and their own
-# hold. The routed repair counts a pin at its limit as a miss, so the
-# merged loads stay one under it. The level's remove_idle_buffers
-# decides whether they go. remove_buffers with no names strips every
-# buffer, clock trees too, so it is called only with a list.
-set idle_setup_slack 2.0
-set idle_hold_slack  {sg13g2_buf 0.3 sg13g2_dlygate 1.0}
-set idle_fanout      7
-set idle_span        400.0
-
-set candidates {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {![regexp {^(rebuffer|fanout|load_slew|max_length|wire|hold)[0-9_]+$} $name]} { continue }
-  if {![regexp {^(sg13g2_buf|sg13g2_dlygate)} [[$inst getMaster] getName] -> family]} { continue }
-  if {[$inst isDoNotTouch]} { continue }
-  set input ""
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { set input [$iterm getNet] }
-    if {[$iterm isOutputSignal]} { set output $iterm }
-  }
-  if {$input eq "" || $input eq "NULL" || $output eq "" || [$output getNet] eq "NULL"} { continue }
-  if {[$input getSigType] ne "SIGNAL"} { continue }
-  if {[llength [$input getBTerms]] || [llength [[$output getNet] getBTerms]]} { continue }
-  set into_macro 0
-  foreach iterm [[$output getNet] getITerms] {
-    if {[[$iterm getInst] isBlock]} { set into_macro 1 }
-  }
-  if {$into_macro} { continue }
-  set pin [get_pins -quiet $name/[[$output getMTerm] getName]]
-  if {$pin eq ""} { continue }
-  set setup [get_property $pin slack_max]
-  set hold [get_property $pin slack_min]
-  if {$setup < $idle_setup_slack || $hold < [dict get $idle_hold_slack $family]} { continue }
-  lappend candidates [list $setup $name $input [$output getNet]]
-}
-
-# Most slack first. Each removal merges the output net into the
-# input net, so later candidates count the merged loads.
-set merged_into {}
-set net_loads {}
-set net_boxes {}
-set idle_buffers {}
-foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-  lassign $candidate setup name input output
-  foreach net [list $input $output] {
-    set key [$net getName]
-    if {![dict exists $net_loads $key]} {
-      set loads [llength [$net getBTerms]]
-      set xs {}
-      set ys {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { incr loads }
-        lassign [$iterm getAvgXY] found x y
-        if {$found} {
-          lappend xs $x
-          lappend ys $y
-        }
-      }
-      dict set net_loads $key [expr {max($loads, 1)}]
-      dict set net_boxes $key [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-                                    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-    }
-  }
-  set root [$input getName]
-  while {[dict exists $merged_into $root]} { set root [dict get $merged_into $root] }
-  set leaf [$output getName]
-  set loads [expr {[dict get $net_loads $root] - 1 + [dict get $net_loads $leaf]}]
-  lassign [dict get $net_boxes $root] x1 y1 x2 y2
-  lassign [dict get $net_boxes $leaf] u1 v1 u2 v2
-  set box [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] [expr {max($y2, $v2)}]]
-  set span [ord::dbu_to_microns [expr {[lindex $box 2] - [lindex $box 0] + [lindex $box 3] - [lindex $box 1]}]]
-  if {$loads > $idle_fanout || $span > $idle_span} { continue }
-  dict set merged_into $leaf $root
-  dict set net_loads $root $loads
-  dict set net_boxes $root $box
-  lappend idle_buffers $name
-}
-puts "route: [llength $idle_buffers] idle repair buffers of [llength $candidates] with slack to spare"
+# The clock tree stage adds repair buffers of its own, so the
+# placement's pass is repeated here. The level's remove_idle_buffers
+# decides whether they go.
+set idle_buffers [find_idle_buffers $idle_setup_slack $idle_hold_slack $idle_fanout $idle_span \
+                    $build_dir/5_route_idle_buffers.tsv]
 
 global_route -start_incremental
 detailed_placement

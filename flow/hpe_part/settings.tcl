@@ -71,6 +71,17 @@ set scan_enable_port  scan_en
 set scan_in_port      scan_in
 set scan_out_port     scan_out
 
+# Reset, scan-enable and test-mode nets get planned trees before
+# repair: groups of at most 8 sinks by placement, one buffer at each
+# group's centroid, level by level up to one root buffer. 4,832 reset
+# pins take 604 + 76 + 10 + 2 + 1 buffers in 5 levels. The buffers
+# grow with the wire that each level spans.
+set tree_ports        {scan_en test_mode}
+set tree_fanout       8
+set tree_levels       6
+set tree_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tie_fanout        8
+
 # ---------------------------------------------------------------
 # Spares
 # ---------------------------------------------------------------
@@ -103,6 +114,16 @@ set setup_margin         0.05
 set hold_margin          0.1
 set routed_hold_margin   0.08
 set remove_idle_buffers  1
+# A repair buffer goes after placement repair, and after the routed
+# repair where remove_idle_buffers is set, when its output keeps 2 ns
+# of setup slack and more hold slack than its own delay, and the net
+# it merges into stays within 7 loads and 400 um. The routed repair
+# counts a pin at the fanout limit of 8 as a miss, so the merged loads
+# stay one under it.
+set idle_setup_slack     2.0
+set idle_hold_slack      {sg13g2_buf 0.3 sg13g2_dlygate 1.0}
+set idle_fanout          7
+set idle_span            400.0
 
 # ---------------------------------------------------------------
 # Decap and routing

@@ -7,6 +7,7 @@ source flow/common/setup.tcl
 source flow/common/report.tcl
 source flow/common/scan.tcl
 source flow/common/spares.tcl
+source flow/common/buffering.tcl
 
 # ---------------------------------------------------------------
 # Netlist preparation
@@ -56,12 +57,25 @@ keep_port_buffers
 buffer_ports -inputs -outputs
 
 # ---------------------------------------------------------------
+# Reset, scan-enable and test-mode trees
+# ---------------------------------------------------------------
+# Repair grows these nets buffer by buffer into deep chains, so they
+# get planned trees first and are kept from every later repair.
+set tree_nets {}
+foreach net [control_nets $tree_ports $tree_fanout] {
+  lappend tree_nets {*}[build_control_tree $net $tree_buffers $tree_fanout $tree_levels]
+}
+foreach net $tree_nets {
+  $net setDoNotTouch 1
+}
+
+# ---------------------------------------------------------------
 # Repair and legalization
 # ---------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+share_tie_cells sg13g2_tielo $tie_fanout
+share_tie_cells sg13g2_tiehi $tie_fanout
 
 # ---------------------------------------------------------------
 # Spares
@@ -72,6 +86,13 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+
+estimate_parasitics -placement
+set idle_buffers [find_idle_buffers $idle_setup_slack $idle_hold_slack $idle_fanout $idle_span \
+                    $build_dir/3_place_idle_buffers.tsv]
+if {[llength $idle_buffers]} {
+  remove_buffers {*}$idle_buffers
+}
 detailed_placement
 optimize_mirroring
 insert_gap_groups $clock_port

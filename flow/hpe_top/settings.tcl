@@ -142,6 +142,17 @@ set scan_chain_limit  250
 set scan_enable_port  scan_en
 set scan_in_port      scan_in
 set scan_out_port     scan_out
+
+# Reset, scan-enable and test-mode nets get planned trees before
+# repair: groups of at most 8 sinks by placement, one buffer at each
+# group's centroid, level by level up to one root buffer. The 3,365
+# pins of the core reset take 421 + 53 + 7 + 1 buffers in 4 levels.
+# The buffers grow with the wire that each level spans.
+set tree_ports        {scan_en test_mode}
+set tree_fanout       8
+set tree_levels       6
+set tree_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tie_fanout        8
 # The TAP's flip-flops and its reset synchronizer stay out of the chains.
 set scan_exclude      {u_tap.* u_tap_reset.*}
 
@@ -176,6 +187,16 @@ set routed_hold_margin   0.08
 # the extracted routes stopped on legalization beside the decap of the
 # bottom row and was undone, which left 0.074 ns of hold at sign-off.
 set remove_idle_buffers  0
+# A repair buffer goes after placement repair, and after the routed
+# repair where remove_idle_buffers is set, when its output keeps 2 ns
+# of setup slack and more hold slack than its own delay, and the net
+# it merges into stays within 7 loads and 400 um. The routed repair
+# counts a pin at the fanout limit of 8 as a miss, so the merged loads
+# stay one under it.
+set idle_setup_slack     2.0
+set idle_hold_slack      {sg13g2_buf 0.3 sg13g2_dlygate 1.0}
+set idle_fanout          7
+set idle_span            400.0
 
 # ---------------------------------------------------------------
 # Decap and routing
