@@ -68,48 +68,16 @@ proc place_at {inst point} {
 # ---------------------------------------------------------------
 # Reset, scan-enable and test-mode nets
 # ---------------------------------------------------------------
-# Timing-driven global placement already buffers these nets. Its
-# buffers and inverter pairs are told from the netlist's own cells by
-# name; port buffers stay.
-proc repair_cell {inst} {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} { return 0 }
-  if {[string match sg13g2_buf* $master]} { return 1 }
-  if {[string match sg13g2_inv* $master]} {
-    return [regexp {^(rebuffer|fanout|load_slew|max_length|wire|split)[0-9_]+$} [$inst getName]]
-  }
-  return 0
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
-}
-
-# The net above any repair cells that drive $net
-proc source_net {net} {
-  while {1} {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![repair_cell $driver]} { return $net }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
-    }
-  }
-}
-
-# Nets of the synchronized resets: every net whose cone of repair
-# cells reaches more reset pins than the fanout limit. The port nets
-# of scan enable and test mode follow, each behind its port buffer
-# where it has one.
+# Nets of the synchronized resets: every net that drives more reset
+# pins than the fanout limit. The port nets of scan enable and test
+# mode follow, each behind its port buffer where it has one.
 proc control_nets {ports fanout} {
   set block [ord::get_db_block]
   set resets {}
   foreach inst [$block getInsts] {
     set iterm [$inst findITerm RESET_B]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
-    dict incr resets [source_net [$iterm getNet]]
+    dict incr resets [$iterm getNet]
   }
   set nets {}
   dict for {net count} $resets {
@@ -129,63 +97,16 @@ proc control_nets {ports fanout} {
   return $nets
 }
 
-# Every repair cell below $net goes, and its sinks join $net. Each
-# sink must lie behind an even number of inverters.
-proc strip_net_buffers {net} {
-  set sinks {}
-  set cells {}
-  set level [list $net 0]
-  while {[llength $level]} {
-    set next {}
-    foreach {current parity} $level {
-      foreach iterm [$current getITerms] {
-        if {![$iterm isInputSignal]} { continue }
-        set inst [$iterm getInst]
-        if {![repair_cell $inst]} {
-          if {$parity} { error "trees: [[$iterm getInst] getName] sees [$net getName] inverted" }
-          lappend sinks $iterm
-          continue
-        }
-        lappend cells $inst
-        set inverts [string match sg13g2_inv* [[$inst getMaster] getName]]
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet] [expr {$parity ^ $inverts}]
-          }
-        }
-      }
-    }
-    set level $next
-  }
-  foreach iterm $sinks {
-    if {[$iterm getNet] ne $net} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  foreach inst $cells {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
-    }
-    odb::dbInst_destroy $inst
-    foreach cell_net $nets {
-      if {[llength [$cell_net getITerms]] == 0 && [llength [$cell_net getBTerms]] == 0} {
-        odb::dbNet_destroy $cell_net
-      }
-    }
-  }
-  return [llength $cells]
-}
-
 # The sinks are grouped by placement, a buffer goes to each group's
 # centroid, and the buffers are grouped the same way, level by level,
-# up to a single root buffer that the original driver keeps. The nets
-# below the root are returned, so that repair can be kept off them.
+# up to a single root buffer that the original driver keeps. The root
+# stands beside the driver, because the reset synchronizers and the
+# ports lie at the edge, and repair would else buffer the long wire
+# between them. The nets below the root are returned, so that repair
+# can be kept off them.
 proc build_control_tree {net buffers fanout max_levels} {
   set block [ord::get_db_block]
   set root_name [$net getName]
-  set stripped [strip_net_buffers $net]
   set points {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { lappend points [pin_point $iterm] }
@@ -194,6 +115,15 @@ proc build_control_tree {net buffers fanout max_levels} {
   if {$sinks <= $fanout} {
     puts "trees: $root_name has $sinks sinks and keeps its driver"
     return {}
+  }
+
+  set driver_point ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver_point [lrange [pin_point $iterm] 1 2] }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set driver_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 
   set tree [incr ::control_tree_count]
@@ -210,6 +140,9 @@ proc build_control_tree {net buffers fanout max_levels} {
       set buffer [odb::dbInst_create $block $master $name]
       set group_net [odb::dbNet_create $block $name]
       set location [centroid $group]
+      if {[llength $points] <= $fanout && $driver_point ne ""} {
+        set location $driver_point
+      }
       place_at $buffer $location
       foreach point $group {
         set iterm [lindex $point 0]
@@ -228,8 +161,8 @@ proc build_control_tree {net buffers fanout max_levels} {
   }
   [lindex $points 0 0] connect $net
 
-  puts [format "trees: %s %d sinks, %d placement buffers taken out, buffers by level %s, %d levels, longest wire %.0f um" \
-          $root_name $sinks $stripped [join $counts " + "] [llength $counts] $longest]
+  puts [format "trees: %s %d sinks, buffers by level %s, %d levels, longest wire %.0f um" \
+          $root_name $sinks [join $counts " + "] [llength $counts] $longest]
   if {[llength $counts] > $max_levels} {
     error "trees: $root_name needs [llength $counts] levels, more than $max_levels"
   }
@@ -313,47 +246,124 @@ proc share_tie_cells {master_name fanout} {
 # ---------------------------------------------------------------
 # Idle repair buffers
 # ---------------------------------------------------------------
-# Repair leaves buffers on paths that keep ample slack and in series
-# on one net. One goes when its output keeps $setup_slack of setup
-# slack and more hold slack than its own delay, and when the net it
-# merges into stays within $fanout loads and $span um. Buffers at
-# ports stay, since sign-off wants one between every port and its
-# logic, and so do buffers into macros, because the SRAMs' pins have a
-# slew limit of 0.6 ns and their own hold. Every repair buffer with
-# that slack is written to $report with the limit that keeps it, or
-# "removed". The names are returned for remove_buffers, which strips
-# every buffer, clock trees too, when it is given no names.
+proc repair_name {name} {
+  return [regexp {^(rebuffer|fanout|load_slew|max_length|wire|split|hold)[0-9_]+$} $name]
+}
+
+proc cell_pins {inst} {
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { set input $iterm }
+    if {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  return [list $input $output]
+}
+
+proc pin_slack {iterm} {
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {$pin eq ""} { return {} }
+  return [list [get_property $pin slack_max] [get_property $pin slack_min]]
+}
+
+proc net_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  return [expr {max($loads, 1)}]
+}
+
+proc net_box {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+               [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Repair leaves buffers, and pairs of inverters, on paths that keep
+# ample slack and in series on one net. A buffer goes when its output
+# keeps $setup_slack of setup slack and more hold slack than its own
+# delay, and when the net it merges into stays within $fanout loads
+# and $span um. An inverter goes together with the inverters that are
+# its only loads, and counts as a buffer. Cells at ports stay, since
+# sign-off wants a buffer between every port and its logic, and so do
+# cells into macros, because the SRAMs' pins have a slew limit of
+# 0.6 ns and their own hold. Every repair cell with that slack is
+# written to $report with the limit that keeps it, or "removed". The
+# cells to remove are returned in groups for remove_idle_cells.
 proc find_idle_buffers {setup_slack hold_slack fanout span report} {
   set block [ord::get_db_block]
   set candidates {}
   set kept {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp {^(rebuffer|fanout|load_slew|max_length|wire|split|hold)[0-9_]+$} $name]} { continue }
-    if {![regexp {^(sg13g2_buf|sg13g2_dlygate)} [[$inst getMaster] getName] -> family]} { continue }
-    set input ""
-    set output ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { set input [$iterm getNet] }
-      if {[$iterm isOutputSignal]} { set output $iterm }
-    }
-    if {$input eq "" || $input eq "NULL" || $output eq "" || [$output getNet] eq "NULL"} { continue }
-    if {[$input getSigType] ne "SIGNAL"} { continue }
-    set pin [get_pins -quiet $name/[[$output getMTerm] getName]]
-    if {$pin eq ""} { continue }
-    set setup [get_property $pin slack_max]
-    if {$setup < $setup_slack} { continue }
-    set hold [get_property $pin slack_min]
-
-    set limit ""
-    if {[$inst isDoNotTouch]} {
-      set limit dont_touch
-    } elseif {[llength [$input getBTerms]] || [llength [[$output getNet] getBTerms]]} {
-      set limit port
-    } elseif {$hold < [dict get $hold_slack $family]} {
-      set limit [format "hold %.3f ns" $hold]
+    if {![repair_name $name]} { continue }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(sg13g2_buf|sg13g2_dlygate)} $master -> family]} {
+      set inverter 0
+    } elseif {[string match sg13g2_inv* $master]} {
+      set inverter 1
+      set family sg13g2_buf
     } else {
+      continue
+    }
+    lassign [cell_pins $inst] input output
+    if {$input eq "" || $output eq "" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} { continue }
+    if {[[$input getNet] getSigType] ne "SIGNAL"} { continue }
+    set slacks [pin_slack $output]
+    if {$slacks eq "" || [lindex $slacks 0] < $setup_slack} { continue }
+    lassign $slacks setup hold
+
+    # An inverter is judged with the inverters behind it
+    set cells [list $name]
+    set outputs [list [$output getNet]]
+    set limit ""
+    if {$inverter} {
+      set outputs {}
       foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set load [$iterm getInst]
+        if {![string match sg13g2_inv* [[$load getMaster] getName]] || ![repair_name [$load getName]]} {
+          set limit "inverted loads"
+          break
+        }
+        lassign [cell_pins $load] load_input load_output
+        if {[$load_output getNet] eq "NULL"} { continue }
+        lappend cells [$load getName]
+        lappend outputs [$load_output getNet]
+        set load_slacks [pin_slack $load_output]
+        if {$load_slacks ne ""} {
+          set setup [expr {min($setup, [lindex $load_slacks 0])}]
+          set hold [expr {min($hold, [lindex $load_slacks 1])}]
+        }
+      }
+      if {$limit eq "" && [llength $outputs] == 0} { set limit "inverted loads" }
+      if {$limit eq "" && [llength [[$output getNet] getBTerms]]} { set limit port }
+    }
+
+    if {$limit eq ""} {
+      if {[$inst isDoNotTouch]} {
+        set limit dont_touch
+      } elseif {$setup < $setup_slack} {
+        set limit [format "setup %.3f ns behind" $setup]
+      } elseif {[llength [[$input getNet] getBTerms]]} {
+        set limit port
+      } elseif {$hold < [dict get $hold_slack $family]} {
+        set limit [format "hold %.3f ns" $hold]
+      }
+    }
+    foreach net $outputs {
+      if {$limit ne ""} { break }
+      if {[llength [$net getBTerms]]} { set limit port }
+      foreach iterm [$net getITerms] {
         if {[[$iterm getInst] isBlock]} { set limit macro }
       }
     }
@@ -361,43 +371,45 @@ proc find_idle_buffers {setup_slack hold_slack fanout span report} {
       lappend kept [list $name $setup $limit]
       continue
     }
-    lappend candidates [list $setup $name $input [$output getNet]]
+    lappend candidates [list $setup $cells [$input getNet] $outputs]
   }
 
-  # Most slack first. Each removal merges the output net into the
+  # Most slack first. Each removal merges the output nets into the
   # input net, so later candidates count the merged loads.
   set merged_into {}
-  set net_loads {}
-  set net_boxes {}
+  set loads_of {}
+  set box_of {}
   set idle {}
+  set removed 0
+  set claimed {}
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-    lassign $candidate setup name input output
-    foreach net [list $input $output] {
+    lassign $candidate setup cells input outputs
+    set taken 0
+    foreach cell $cells {
+      if {[dict exists $claimed $cell]} { set taken 1 }
+    }
+    if {$taken} { continue }
+    foreach net [list $input {*}$outputs] {
       set key [$net getName]
-      if {[dict exists $net_loads $key]} { continue }
-      set loads [llength [$net getBTerms]]
-      set xs {}
-      set ys {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { incr loads }
-        lassign [$iterm getAvgXY] found x y
-        if {$found} {
-          lappend xs $x
-          lappend ys $y
-        }
+      if {![dict exists $loads_of $key]} {
+        dict set loads_of $key [net_loads $net]
+        dict set box_of $key [net_box $net]
       }
-      dict set net_loads $key [expr {max($loads, 1)}]
-      dict set net_boxes $key [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-                                    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
     }
     set root [$input getName]
     while {[dict exists $merged_into $root]} { set root [dict get $merged_into $root] }
-    set leaf [$output getName]
-    set loads [expr {[dict get $net_loads $root] - 1 + [dict get $net_loads $leaf]}]
-    lassign [dict get $net_boxes $root] x1 y1 x2 y2
-    lassign [dict get $net_boxes $leaf] u1 v1 u2 v2
-    set box [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] [expr {max($y2, $v2)}]]
-    set wire [ord::dbu_to_microns [expr {[lindex $box 2] - [lindex $box 0] + [lindex $box 3] - [lindex $box 1]}]]
+    set loads [expr {[dict get $loads_of $root] - 1}]
+    lassign [dict get $box_of $root] x1 y1 x2 y2
+    foreach net $outputs {
+      incr loads [dict get $loads_of [$net getName]]
+      lassign [dict get $box_of [$net getName]] u1 v1 u2 v2
+      set x1 [expr {min($x1, $u1)}]
+      set y1 [expr {min($y1, $v1)}]
+      set x2 [expr {max($x2, $u2)}]
+      set y2 [expr {max($y2, $v2)}]
+    }
+    set wire [ord::dbu_to_microns [expr {$x2 - $x1 + $y2 - $y1}]]
+    set name [lindex $cells 0]
     if {$loads > $fanout} {
       lappend kept [list $name $setup "fanout $loads loads"]
       continue
@@ -406,20 +418,62 @@ proc find_idle_buffers {setup_slack hold_slack fanout span report} {
       lappend kept [list $name $setup [format "wire %.0f um" $wire]]
       continue
     }
-    dict set merged_into $leaf $root
-    dict set net_loads $root $loads
-    dict set net_boxes $root $box
-    lappend idle $name
+    foreach net $outputs {
+      dict set merged_into [$net getName] $root
+    }
+    foreach cell $cells {
+      dict set claimed $cell 1
+    }
+    dict set loads_of $root $loads
+    dict set box_of $root [list $x1 $y1 $x2 $y2]
+    lappend idle $cells
+    incr removed [llength $cells]
     lappend kept [list $name $setup removed]
   }
 
   set out [open $report w]
-  puts $out [join {buffer setup_ns limit} \t]
+  puts $out [join {cell setup_ns limit} \t]
   foreach entry [lsort -index 0 $kept] {
     lassign $entry name setup limit
     puts $out [format "%s\t%.3f\t%s" $name $setup $limit]
   }
   close $out
-  puts "buffers: [llength $idle] idle repair buffers of [llength $kept] with $setup_slack ns of setup slack"
+  puts "buffers: $removed idle repair cells in [llength $idle] groups, of [llength $kept] with $setup_slack ns of setup slack"
   return $idle
+}
+
+# Buffers go by remove_buffers, which strips every buffer, clock
+# trees too, when it is given no names. An inverter's loads move to
+# its input net, and the inverters behind it go with it.
+proc remove_idle_cells {groups} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach group $groups {
+    if {[llength $group] == 1} {
+      lappend buffers [lindex $group 0]
+      continue
+    }
+    set first [$block findInst [lindex $group 0]]
+    lassign [cell_pins $first] input output
+    set source [$input getNet]
+    set middle [$output getNet]
+    foreach name [lrange $group 1 end] {
+      set inst [$block findInst $name]
+      lassign [cell_pins $inst] load_input load_output
+      set net [$load_output getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $source
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $middle
+  }
+  if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+  }
 }

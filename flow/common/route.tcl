@@ -67,8 +67,8 @@ repair_timing -hold -hold_margin $hold_margin
 # The clock tree stage adds repair buffers of its own, so the
 # placement's pass is repeated here. The level's remove_idle_buffers
 # decides whether they go.
-set idle_buffers [find_idle_buffers $idle_setup_slack $idle_hold_slack $idle_fanout $idle_span \
-                    $build_dir/5_route_idle_buffers.tsv]
+set idle_cells [find_idle_buffers $idle_routed_setup_slack $idle_hold_slack $idle_fanout $idle_span \
+                  $build_dir/5_route_idle_buffers.tsv]
 
 global_route -start_incremental
 detailed_placement
@@ -76,9 +76,9 @@ global_route -end_incremental -congestion_report_file $build_dir/5_route_congest
 
 # Removal leaves every other cell where it stands, so no legalization
 # follows it.
-if {$remove_idle_buffers && [llength $idle_buffers]} {
+if {$remove_idle_buffers && [llength $idle_cells]} {
   global_route -start_incremental
-  remove_buffers {*}$idle_buffers
+  remove_idle_cells $idle_cells
   global_route -end_incremental
 }
 

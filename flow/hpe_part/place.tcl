@@ -20,7 +20,11 @@ remove_buffers
 # ---------------------------------------------------------------
 # Global placement and scan chains
 # ---------------------------------------------------------------
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# Placement's own buffers stay out of the netlist. Kept, they lay 300
+# buffers and inverters on paths that ended with 2 ns of slack in the
+# partition, and deep chains on the reset and scan-enable nets.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density \
+  -pad_left 1 -pad_right 1
 
 stitch_scan_chains $scan_chains 0 $scan_chain_limit $scan_in_port $scan_out_port \
   [expr {8 * $row_height}]
@@ -63,11 +67,9 @@ estimate_parasitics -placement
 repair_timing -setup
 
 estimate_parasitics -placement
-set idle_buffers [find_idle_buffers $idle_setup_slack $idle_hold_slack $idle_fanout $idle_span \
-                    $build_dir/3_place_idle_buffers.tsv]
-if {[llength $idle_buffers]} {
-  remove_buffers {*}$idle_buffers
-}
+set idle_cells [find_idle_buffers $idle_setup_slack $idle_hold_slack $idle_fanout $idle_span \
+                  $build_dir/3_place_idle_buffers.tsv]
+remove_idle_cells $idle_cells
 detailed_placement
 optimize_mirroring
 insert_gap_groups $clock_port

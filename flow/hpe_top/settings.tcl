@@ -194,6 +194,9 @@ set remove_idle_buffers  0
 # counts a pin at the fanout limit of 8 as a miss, so the merged loads
 # stay one under it.
 set idle_setup_slack     2.0
+# Global routes read setup up to 0.6 ns worse than the extracted
+# wires, so the routed pass takes 1.5 ns there.
+set idle_routed_setup_slack 1.5
 set idle_hold_slack      {sg13g2_buf 0.3 sg13g2_dlygate 1.0}
 set idle_fanout          7
 set idle_span            400.0
