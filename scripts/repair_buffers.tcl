@@ -8,7 +8,7 @@ source flow/common/setup.tcl
 
 # Repairs see the shift paths too
 unset_case_analysis [get_ports $scan_enable_port]
-if {$stage_input in {5_route 6_final}} {
+if {$stage_input in {5_route 6_final 7_eco}} {
   set_extraction_rules_file $platform/rcx_patterns.rules
   extract_parasitics -for_timing
 } else {

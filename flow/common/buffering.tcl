@@ -28,6 +28,21 @@ proc group_by_place {points size} {
                  [group_by_place [lrange $sorted $first end] $size]]
 }
 
+# Groups that span more than $span um are cut further, down to
+# single points.
+proc group_within {points size span} {
+  set groups {}
+  foreach group [group_by_place $points $size] {
+    if {[llength $group] > 1 && [box_span [centroid $group] $group] > $span} {
+      set half [expr {([llength $group] + 1) / 2}]
+      lappend groups {*}[group_within $group $half $span]
+    } else {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
 proc pin_point {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -69,8 +84,12 @@ proc place_at {inst point} {
 # Reset, scan-enable and test-mode nets
 # ---------------------------------------------------------------
 # Nets of the synchronized resets: every net that drives more reset
-# pins than the fanout limit. The port nets of scan enable and test
-# mode follow, each behind its port buffer where it has one.
+# pins than the fanout limit, but for those of flip-flops without
+# reset, whose pins are tied. The port nets of scan enable and test
+# mode follow, each behind its port buffer where it has one, and so
+# do the nets up to three inverters or buffers behind a port net that
+# drive more loads than the fanout limit (the top's clock gates take
+# test mode through two inverters).
 proc control_nets {ports fanout} {
   set block [ord::get_db_block]
   set resets {}
@@ -81,7 +100,14 @@ proc control_nets {ports fanout} {
   }
   set nets {}
   dict for {net count} $resets {
-    if {$count > $fanout} { lappend nets $net }
+    if {$count <= $fanout} { continue }
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} { lappend nets $net }
   }
   foreach port $ports {
     set net [[$block findBTerm $port] getNet]
@@ -93,6 +119,26 @@ proc control_nets {ports fanout} {
       set net [[[lindex $loads 0] getInst] findITerm X] getNet]
     }
     if {$net ni $nets} { lappend nets $net }
+    set level [list $net]
+    for {set depth 0} {$depth < 3} {incr depth} {
+      set next {}
+      foreach current $level {
+        foreach iterm [$current getITerms] {
+          if {![$iterm isInputSignal]} { continue }
+          set inst [$iterm getInst]
+          if {![regexp {^sg13g2_(inv|buf)} [[$inst getMaster] getName]]} { continue }
+          set output [lindex [cell_pins $inst] 1]
+          if {$output eq "" || [$output getNet] eq "NULL"} { continue }
+          set loads 0
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal]} { incr loads }
+          }
+          if {$loads > $fanout && [$output getNet] ni $nets} { lappend nets [$output getNet] }
+          lappend next [$output getNet]
+        }
+      }
+      set level $next
+    }
   }
   return $nets
 }
@@ -174,11 +220,12 @@ proc build_control_tree {net buffers fanout max_levels} {
 # ---------------------------------------------------------------
 # Placement gives each tied pin a tie cell of its own. The pins of
 # every cell of $master_name are pooled, grouped by placement into
-# groups of $fanout, and each group gets one cell at its centroid. The
+# groups of $fanout that span $span um at most, and each group gets
+# one cell at its centroid. The
 # cells already there are reused first. Ties that drive a port keep
 # their nets as they are. Repair gives every tied pin its own cell
 # again unless the net is under dont_touch.
-proc share_tie_cells {master_name fanout} {
+proc share_tie_cells {master_name fanout span} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set output_pin ""
@@ -199,7 +246,7 @@ proc share_tie_cells {master_name fanout} {
   }
   if {[llength $points] == 0} { return }
 
-  set groups [group_by_place $points $fanout]
+  set groups [group_within $points $fanout $span]
   set tie_nets {}
   set index 0
   foreach group $groups {

@@ -80,7 +80,9 @@ set tree_ports        {scan_en test_mode}
 set tree_fanout       8
 set tree_levels       6
 set tree_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Tied pins share a tie cell, 8 at most on a net of 100 um or less.
 set tie_fanout        8
+set tie_span          100.0
 
 # ---------------------------------------------------------------
 # Spares

@@ -78,8 +78,8 @@ foreach net $tree_nets {
 # ---------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
-share_tie_cells sg13g2_tielo $tie_fanout
-share_tie_cells sg13g2_tiehi $tie_fanout
+share_tie_cells sg13g2_tielo $tie_fanout $tie_span
+share_tie_cells sg13g2_tiehi $tie_fanout $tie_span
 
 # ---------------------------------------------------------------
 # Spares

@@ -152,7 +152,9 @@ set tree_ports        {scan_en test_mode}
 set tree_fanout       8
 set tree_levels       6
 set tree_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Tied pins share a tie cell, 8 at most on a net of 100 um or less.
 set tie_fanout        8
+set tie_span          100.0
 # The TAP's flip-flops and its reset synchronizer stay out of the chains.
 set scan_exclude      {u_tap.* u_tap_reset.*}
 
@@ -183,10 +185,7 @@ set cts_max_skew         0.3
 set setup_margin         0.05
 set hold_margin          0.1
 set routed_hold_margin   0.08
-# Idle repair buffers stay in the top. With them removed, the repair on
-# the extracted routes stopped on legalization beside the decap of the
-# bottom row and was undone, which left 0.074 ns of hold at sign-off.
-set remove_idle_buffers  0
+set remove_idle_buffers  1
 # A repair buffer goes after placement repair, and after the routed
 # repair where remove_idle_buffers is set, when its output keeps 2 ns
 # of setup slack and more hold slack than its own delay, and the net
