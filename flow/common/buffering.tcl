@@ -221,10 +221,10 @@ proc build_control_tree {net buffers fanout max_levels} {
 # Placement gives each tied pin a tie cell of its own. The pins of
 # every cell of $master_name are pooled, grouped by placement into
 # groups of $fanout that span $span um at most, and each group gets
-# one cell at its centroid. The
-# cells already there are reused first. Ties that drive a port keep
-# their nets as they are. Repair gives every tied pin its own cell
-# again unless the net is under dont_touch.
+# one cell at its centroid. The cells already there are reused first.
+# Ties that drive a port keep their nets as they are. Repair gives
+# every tied pin its own cell again unless the net is under
+# dont_touch.
 proc share_tie_cells {master_name fanout span} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
