@@ -184,7 +184,7 @@ proc build_control_tree {net buffers fanout max_levels} {
     foreach group [group_by_place $points $fanout] {
       set name control_tree_${tree}_${level}_$index
       set buffer [odb::dbInst_create $block $master $name]
-      set group_net [odb::dbNet_create $block $name]
+      set group_net [odb::dbNet_create $block ${name}_net]
       set location [centroid $group]
       if {[llength $points] <= $fanout && $driver_point ne ""} {
         set location $driver_point
@@ -254,13 +254,13 @@ proc share_tie_cells {master_name fanout span} {
       set tie [lindex $ties $index]
       set tie_net [[$tie findITerm $output_pin] getNet]
       if {$tie_net eq "NULL"} {
-        set tie_net [odb::dbNet_create $block tie_share_[incr ::tie_share_count]]
+        set tie_net [odb::dbNet_create $block tie_share_[incr ::tie_share_count]_net]
         [$tie findITerm $output_pin] connect $tie_net
       }
     } else {
       set name tie_share_[incr ::tie_share_count]
       set tie [odb::dbInst_create $block $master $name]
-      set tie_net [odb::dbNet_create $block $name]
+      set tie_net [odb::dbNet_create $block ${name}_net]
       [$tie findITerm $output_pin] connect $tie_net
     }
     place_at $tie [centroid $group]
