@@ -20,9 +20,10 @@ remove_buffers
 # ---------------------------------------------------------------
 # Global placement and scan chains
 # ---------------------------------------------------------------
-# Placement's own buffers stay out of the netlist. Kept, they lay 300
-# buffers and inverters on paths that ended with 2 ns of slack in the
-# partition, and deep chains on the reset and scan-enable nets.
+# Placement's own buffers stay out of the netlist. Kept, they left the
+# placed partition with 306 buffers and inverters on paths of 2 ns of
+# slack or more (44 without), and with chains up to 14 deep on the
+# reset and scan-enable nets.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density \
   -pad_left 1 -pad_right 1
 
