@@ -78,7 +78,7 @@ Unit                Function
 ==================  ==========================================================================
 ``pixel_capture``   input flip-flops with no logic ahead, framing checks and padding
 ``window_router``   two register stages that broadcast pairs and settings to the partitions
-``field_combine``   field grants and two complex multiply-accumulate lanes
+``field_combine``   field grants and one complex multiply-accumulate lane
 ``u_weights``       RM_IHPSG13_1P_512x32_c2_bm_bist, combine weights
 ``phase_cordic``    folded vectoring CORDIC for piston and magnitude, one iteration a cycle
 ``tilt_unit``       peak offset and centroid quotient by a sequential divider
@@ -270,9 +270,11 @@ Each channel's 64 field samples are weighted and summed exactly::
 
 The weight of sample ``s`` of channel ``ch = 4*row + c`` is in word
 ``64*(2*row + (c >> 1)) + s`` of ``u_weights``, bits [15:0] for even ``c``
-and bits [31:16] for odd ``c``. One read therefore feeds both lanes of the
-combine, which serve ``u_part0`` with ``u_part1`` and then ``u_part2`` with
-``u_part3``.
+and bits [31:16] for odd ``c``. The combine has one multiply-accumulate
+lane, which takes the four partitions of a row one stream at a time
+(section 4.4). It reads the word of sample ``s`` as that sample arrives and
+uses the half selected by ``c[0]``, so the two channels that share a word
+read it in streams of their own.
 
 2.10 CORDIC
 -----------
@@ -542,12 +544,17 @@ as a new request in the two cycles after its grant. The pair is released
 an immediate grant the last beat leaves 246 cycles after ``column_done``
 (partition testbench).
 
-The top grants ``u_part0`` with ``u_part1`` on the two lanes, then ``u_part2``
-with ``u_part3``. A group is granted only when both of its partitions
-request and both lanes are free, and the group of ``u_part0`` and
-``u_part1`` wins a tie. A grant therefore waits at most 76 cycles, one whole
-stream of the other group and the handshake (61 cycles measured in the top
-testbench).
+The top's combine lane serves one partition at a time. When the lane is
+free and the row's tag has arrived from the router, it grants the
+lowest-numbered partition that requests and has not yet been served in the
+current window row. Every partition is served once a row, and the next row
+begins when all four streams of the row have ended. Successive grants are at
+least 74 cycles apart (beat 0 four cycles after the grant, 68 more beats,
+and the next grant two cycles after the stream end). A partition therefore
+waits for at most three streams of the others, 224 cycles with the two
+cycles of the request register. The combine's unit testbench measures a
+longest wait of 204 cycles, with partitions that become ready in reverse
+order.
 
 4.5 Pair deadline
 -----------------
