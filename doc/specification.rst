@@ -562,20 +562,27 @@ order.
 A window's pair is written again by the row pass of the window two
 intervals later. The column pass, sideband and field stream of window k must
 therefore end before the first row write of window k+2, about 2,350 cycles
-after window k+1's interval starts. The minimum margins are listed below,
-from the cycle model with the sideband time of 246 cycles and the wait for
-the lane group. The model holds the pair until the last beat, a few cycles
-longer than the RTL. The budget is the longest sideband time that still meets
-the deadline, from the same model.
+after window k+1's interval starts. The one lane makes the margin fall with
+the partition number, because a higher-numbered partition that is ready
+later also loses every tie. The minimum margins are listed below, from the
+cycle model with the sideband time of 246 cycles and the lane held for 72
+cycles a stream (``model/cycle_model.py --sideband 246`` at commit 1522dbd,
+72-cycle lines, six frames back to back). The model holds the pair until
+the last beat, a few cycles longer than the RTL. The budget is the longest
+sideband time that still meets the deadline, from the same run.
 
-=============  ============  ==============  ================
-Partition      Pixel offset  Minimum margin  Sideband budget
-=============  ============  ==============  ================
-``u_part0``    0             216 cycles      461 cycles
-``u_part1``    16            232 cycles      477 cycles
-``u_part2``    32            176 cycles      421 cycles
-``u_part3``    48            192 cycles      437 cycles
-=============  ============  ==============  ================
+=============  ============  ==============  ================  ================
+Partition      Pixel offset  Longest wait    Minimum margin    Sideband budget
+=============  ============  ==============  ================  ================
+``u_part0``    0             0 cycles        232 cycles        477 cycles
+``u_part1``    16            56 cycles       176 cycles        421 cycles
+``u_part2``    32            112 cycles      120 cycles        365 cycles
+``u_part3``    48            168 cycles      64 cycles         309 cycles
+=============  ============  ==============  ================  ================
+
+The RTL's grants are 74 cycles apart (section 4.4). With the lane held for
+76 cycles a stream (``--combine 76``), which covers this, ``u_part3`` keeps
+a margin of 52 cycles and a sideband budget of 297 cycles.
 
 4.6 Result store and stream
 ---------------------------
