@@ -613,9 +613,9 @@ Step                                                   Cycles  Ends at  Basis
 capture, routing, last row block, column pass beside   1,958   1,958    cycle model
 the next frame's rows, queue drain
 crop and two inverse passes, to ``fld_request``        172     2,130    partition testbench
-wait for the lanes (at most 76)                        61      2,191    top testbench
-field stream, combine, CORDIC, tilt, record write      110     2,301    top testbench
-prefetch and 64-word packet after the last record      67      2,368    top testbench
+wait of ``u_part3`` for the lane (at most 224)         168     2,298    cycle model
+field stream, combine, CORDIC, tilt, record write      91      2,389    derived below
+prefetch and 64-word packet after the last record      67      2,456    top testbench
 =====================================================  ======  =======  ====================
 
 A record is complete when both the CORDIC and the tilt divider have given
@@ -624,20 +624,21 @@ cycle and ``out_valid`` of the CORDIC in the 16th. ``rec_done`` follows in
 the next cycle, and ``field_combine`` raises the next ``rec_start`` two
 cycles later, so a record takes 19 cycles. In release 1.1 the divider was
 the later of the two and a record took 14 cycles. Each stream end leaves
-two records, whose last word is written in the 37th cycle after it. The
-next stream end of either group is at least 74 cycles later (the grant two
-cycles after the stream end, beat 0 four cycles after the grant and 68 more
-beats), so a stream never ends over a waiting record, as ``field_combine``
-asserts, with at least 35 cycles to spare. The grants do not wait for
-records, so the pair deadline of section 4.5 is unchanged. The last record
-of a frame is written 10 cycles later than in release 1.1, which the table
-row above includes.
+one record, whose last word is written in the 18th cycle after it. The
+table row counts the 72 cycles from the grant to the stream end, those 18
+cycles and the cycle of the write. The next stream reaches beat 64, where
+it overwrites the record's peak fields, at least 70 cycles after the
+stream end, so a record is always done by then, as ``field_combine``
+asserts, with at least 50 cycles to spare. The grants do not wait for
+records, so the record time does not enter the pair deadline of section
+4.5.
 
 The workload run of the top testbench, in the sign-off's bench check at
-commit 66c95e3, measures 2,353 cycles from a frame's last pixel to its last
-result word, 447 cycles (16%) under the limit, and within 15 cycles of the
-sum above. With the longest lane wait the
-sum is 2,383 cycles. The same run measures a mean interval of 9,216 cycles
+commit 1522dbd, measures 2,468 cycles from a frame's last pixel to its last
+result word, 332 cycles (12%) under the limit and 12 cycles above the sum
+in the table. Six of these come from the grant spacing of 74 cycles
+against the 72 of the cycle model. With the longest lane wait the sum is
+2,512 cycles. The same run measures a mean interval of 9,216 cycles
 between packets, which is the required throughput.
 
 5 Clocks and resets
