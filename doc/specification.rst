@@ -1339,10 +1339,30 @@ block, four partitions and the top          85,000    113,519     140,025
 ==========================================  ========  ==========  ========  ========
 
 The final counts are 56% above the plan in a partition and 111% above it
-in the top. Most of the excess over the plan is in the combine (two full
-complex lanes with their accumulators) and the CORDIC, whose 14
-iterations on 24 bits are unrolled. The transforms are already at their
-smallest with ``TWIDDLE_WIDTH`` 14 (section 2.2).
+in the top. The transforms are already at their smallest with
+``TWIDDLE_WIDTH`` 14 (section 2.2).
+
+The units over their plan were examined for release 1.2, with the unit
+synthesis figures of the commits named here. In the combine the second
+lane was the whole excess. A lane takes about 3,175 cells (344
+flip-flops, four 16x8 partial products, two 32-bit and two 38-bit
+adders), and folding the unit onto one lane (section 4.4) brought it from
+8,085 to 4,334 cells at commit 8f505c9, with 751 flip-flops, 693 of them
+without reset. The CORDIC was folded in the same way (section 2.10). The
+inverse transform now shares one constant multiplier between the real and
+imaginary products, which took it from 3,164 to 3,027 cells at commit
+08a3752. A transform at half rate would save more, but it doubles the
+time of both passes and gives a sideband time of 374 cycles, over the
+budgets of ``u_part2`` and ``u_part3`` on one lane (section 4.5), and the
+cycle model run at that time misses the pair deadline. The line buffer
+keeps both lines (1,793 cells at commit 8aeab49). With one line, the next
+line's pairs arrive one a cycle from 48 cycles after the line is ready,
+while the row read can start up to 29 cycles after ready and takes one
+pixel a cycle, so the write of pair 15 would follow its read by only 3
+cycles in the closest legal timing, and any longer wait for the transform
+would corrupt the row. A shift-register layout, which moves every stored
+pixel at each read, would clock each storage flip-flop 32 times a line
+instead of once.
 
 The partition is 22% under its ceiling. The top's own logic is 1,397
 cells (5.4%) over its ceiling of 26,000 on the final database. The
