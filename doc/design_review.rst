@@ -358,7 +358,9 @@ to one buffer. First drafts of the folded CORDIC, the combine and the
 partition's datapath registers were written while the review ran, and
 none of them entered the design before it. Every fix below is for the
 plan and the specification, and the test or run that covers each one is
-named in the column at the right.
+named in the column at the right. The later change of the combine to one
+lane was reviewed in the same way, from the same documents and the cycle
+model of the partition schedule (A16 and A17).
 
 The findings are listed below.
 
@@ -564,6 +566,38 @@ The findings are listed below.
 |       | partition and the CORDIC's gate is open 144  |           |                                          |                                          |
 |       | of the 9,216 cycles of a frame.              |           |                                          |                                          |
 +-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| A16   | Lane period in the quoted figures. The       | lesser    | The specification's table of section 4.5 | ``python3 model/cycle_model.py           |
+|       | plan's margins (232, 176, 120 and 64 cycles) |           | is given from the model at the lane      | --sideband 246 --combine 76`` (PASS,     |
+|       | and budgets (477, 421, 365 and 309) come     |           | period of section 4.4 (``--combine       | ``u_part3`` 52 cycles) and ``--sideband  |
+|       | from the model's default of 72 cycles from   |           | 76``), with the budget of each partition | 298 --combine 76`` (FAIL at ``u_part3``) |
+|       | grant to grant. The lane cannot grant again  |           | and the first failing sideband time. At  |                                          |
+|       | earlier than 74 cycles after a grant         |           | the RTL's least period of 74 cycles      |                                          |
+|       | (specification, section 4.7), and a wait is  |           | ``u_part3`` keeps 58.                    |                                          |
+|       | bounded by 76 cycles a stream (section 4.4). |           |                                          |                                          |
+|       | At 76 cycles the margins are 232, 172, 112   |           |                                          |                                          |
+|       | and 52 and the budgets 477, 417, 357 and     |           |                                          |                                          |
+|       | 297. The first sideband time that misses is  |           |                                          |                                          |
+|       | 298 cycles at ``u_part3``, not the 374       |           |                                          |                                          |
+|       | cycles of the plan.                          |           |                                          |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| A17   | Bound of the grant wait. The 204 cycles      | lesser    | Section 4.4 states the bound of three    | ``field_combine_tb`` with four requests  |
+|       | measured by the unit bench are less than     |           | lane periods (228 cycles) and the        | in one cycle, checking the grant order   |
+|       | three streams of 69 beats, so that bench     |           | lowest-numbered-first order. Section 4.7 | and a wait of at most 228 cycles at      |
+|       | never had all four partitions requesting in  |           | takes that wait for the last partition.  | ``u_part3``: planned                     |
+|       | one cycle. It matches the model with the     |           | The earlier held case is replaced by the |                                          |
+|       | partitions' inputs 8 cycles apart instead of |           | figures of A16.                          |                                          |
+|       | 16. With all four in one cycle, ``u_part3``  |           |                                          |                                          |
+|       | waits three lane periods, 228 cycles, and a  |           |                                          |                                          |
+|       | copy of the model with equal input offsets   |           |                                          |                                          |
+|       | keeps 4 cycles at ``u_part3``. The           |           |                                          |                                          |
+|       | specification still bounds a wait by 76      |           |                                          |                                          |
+|       | cycles (section 4.4), puts 61 cycles of lane |           |                                          |                                          |
+|       | wait in the latency table (section 4.7), and |           |                                          |                                          |
+|       | the held case of this section relies on the  |           |                                          |                                          |
+|       | grant waiting only for the other group, with |           |                                          |                                          |
+|       | 176 cycles kept at ``u_part2``. All three    |           |                                          |                                          |
+|       | are false with one lane.                     |           |                                          |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
 
 The cases that hold were these. The folded CORDIC keeps a latency of 9
 cycles with two iterations a cycle and takes 16 with one. The two
@@ -610,3 +644,52 @@ follow the die width. TopMetal2 ring sides 5 um apart passed TM2.bR with
 and without shielding on a copy of the top (run record *Fill faults and
 the TM2.bR marker*), and the ring then needs 21 um outside the core,
 within the present ring margins of 24 and 22.68 um.
+
+With one combine lane the following cases hold. A partition's window
+lines end at least 16 cycles after those of the partition before it,
+because pair ``p`` goes to partition ``p >> 4``, so the grants come in
+partition order and the four requests of A17 never meet in one cycle.
+Gaps inside lines do not change that. On a copy of the cycle model whose
+pin schedule takes one ``pix_valid`` gap a line, of 0 to 7 cycles before
+a pair drawn at random from 0, 1, 8, 15, 16, 17, 31, 32, 33, 47, 48, 49
+and 63, 40 stimuli at 72-cycle lines kept at least 45 cycles at
+``u_part3`` (52 without gaps), and 24 stimuli each at 73, 76, 80 and 88
+cycles with gaps of up to the line's idle time less one kept at least 76,
+all with a 246-cycle sideband and 76-cycle lane periods. None of these
+runs overran a line buffer or a write queue. Seven cycles is the longest
+gap, because a line start needs one cycle of ``pix_line`` low. The
+repository's model has no gap option, so these runs are not repeatable
+from the checkout.
+
+The weight of channel ``4*row + c`` stays in word
+``64*(2*row + (c >> 1)) + s``, with the half selected by ``c``, so every
+weight word is read twice a row instead of once and the weight map is
+unchanged. Between two streams at least ten cycles (beats 64 to 68 and
+the handshake) read no weight, so an APB weight access still completes
+in the next gap, and the longest run of reads is still one stream of 64
+cycles. The wait states given in *Thaw-HPE ports and registers*, section
+4.3, are testbench figures and must be measured again. Each record's
+``weight_update`` flag covers its own 64 cycles of accumulation, so a
+weight written between two streams of one row flags both records
+whenever the bit was set, as the rule requires. Records still reach the
+slot in channel order within a row, at the fixed words ``4*ch`` to
+``4*ch+3``, and ``COMPLETED`` still waits for all 64 words, so no
+register, word order or timing promise of the ports changes for the APB
+reader or the stream.
+
+A stream end now leaves one record of 19 cycles, and the next stream end
+is at least 74 cycles later, so ``field_combine``'s assertion that no
+stream ends over a waiting record holds with 55 cycles to spare. At the
+worst arrival the last ``fld_request`` comes at 2,130 cycles, the wait is
+at most 228 cycles (A17), the stream and one record take 91 and the
+packet 67, which gives 2,516 cycles, under the limit of 2,800. Dark
+windows and empty regions keep the sideband's fixed time and 69 beats,
+and a padded window row is generated at one pair a cycle on 72-cycle
+line starts, which is the regular case of A16 (52 cycles at
+``u_part3``). BIST waits for every record's ``rec_done``, which with one
+lane comes at most four lane periods and one record after the last
+request. A reset of ``rst_n`` in mid-stream clears the partitions and
+the combine together, so the next accepted frame starts at row 0 on
+every partition. This holds only if the accumulator and the
+``weight_update`` flag of the lane, which keep no reset, are loaded
+rather than added to at beat 0.
