@@ -101,3 +101,25 @@ registers = ["u_banks.g_bank*.entry", "u_fft.g_stage*.g_shift.u_butterfly.delay_
              "u_fft.g_stage*.g_shift.u_butterfly.delay_im", "u_fft.g_stage*.g_ring.u_butterfly.entry_re",
              "u_fft.g_stage*.g_ring.u_butterfly.entry_im", "u_fft.stage_valid", "u_fft.g_stage*.g_multiply.delay_valid"]
 reason    = "the write queue entries, the transform's delay lines and rings and its valid flags are unpacked arrays, which the RTL and the netlist number differently, so they cannot be paired by name"
+
+# ---------------------------------------------------------------
+# Release 1.2 targets
+# ---------------------------------------------------------------
+# Cells on the final database and power at the workload, from the
+# area and power recovery of release 1.2, with its timing margins.
+
+[[goal]]
+figure = "placed_cells"
+max    = 26500
+
+[[goal]]
+figure = "power_mw"
+max    = 28.5
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.25
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.05

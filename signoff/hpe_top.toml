@@ -212,3 +212,25 @@ sources.VSS = [["TopMetal2",  876.24,   17.68], ["TopMetal2", 1752.48,   17.68],
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word-wide, so the byte-lane address bits select nothing"
+
+# ---------------------------------------------------------------
+# Release 1.2 targets
+# ---------------------------------------------------------------
+# Cells on the final database and power at the workload, from the
+# area and power recovery of release 1.2, with its timing margins.
+
+[[goal]]
+figure = "placed_cells"
+max    = 22000
+
+[[goal]]
+figure = "power_mw"
+max    = 128
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.25
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.05
