@@ -86,12 +86,15 @@ proc clock_root {inst} {
   return ""
 }
 
-# Chains are cut from one serpentine walk over bands of rows, so each
-# chain stays local, and each chain holds one clock domain. Domains
-# share the chains by their sizes. Scan outputs lose the tie cells
-# that the RTL's constant left on them.
+# Chains are cut from one walk per clock domain, and each chain holds
+# one domain. The walk takes the flip-flops of one clock net (a clock
+# gate's output or the free clock) together, in a serpentine over bands
+# of rows, and then goes on to the nearest end of another such group.
+# The tree builder balances gated and free branches only coarsely, so
+# a link between two branches is where a chain needs hold cells in
+# shift or a lock-up latch. Domains share the chains by their sizes.
+# Scan outputs lose the tie cells that the RTL's constant left on them.
 proc stitch_scan_chains {chain_count first_chain chain_limit in_port out_port band_height {exclude {}}} {
-  global sync_first_stage
   set block [ord::get_db_block]
   set band [ord::microns_to_dbu $band_height]
   set domains {}
@@ -105,43 +108,80 @@ proc stitch_scan_chains {chain_count first_chain chain_limit in_port out_port ba
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
-    dict lappend domains [clock_root $inst] [list $row $key $inst]
+    set branch [[[$inst findITerm CLK] getNet] getName]
+    dict set domains [clock_root $inst] $branch [list $row $key $inst] {}
   }
 
+  set sizes {}
   set total 0
-  dict for {clock flops} $domains { incr total [llength $flops] }
+  dict for {clock branches} $domains {
+    set count 0
+    dict for {branch flops} $branches { incr count [dict size $flops] }
+    dict set sizes $clock $count
+    incr total $count
+  }
   set shares {}
   set given 0
-  dict for {clock flops} $domains {
-    set share [expr {max(1, int(round(double([llength $flops]) / $total * $chain_count)))}]
+  dict for {clock count} $sizes {
+    set share [expr {max(1, int(round(double($count) / $total * $chain_count)))}]
     dict set shares $clock $share
     incr given $share
   }
   # Rounding can give one chain too many or too few; the largest
   # domain takes the difference.
-  set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 [dict map {clock flops} $domains {llength $flops}]] 0]
+  set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 $sizes] 0]
   dict set shares $largest [expr {[dict get $shares $largest] + $chain_count - $given}]
 
   set chain $first_chain
-  dict for {clock flops} $domains {
-    # lsort is stable, so the row sort keeps the order along each band
-    set flops [lsort -integer -index 1 $flops]
-    set flops [lsort -integer -index 0 $flops]
+  dict for {clock branches} $domains {
+    set flops [branch_walk $branches]
     set count [dict get $shares $clock]
     set length [expr {int(ceil(double([llength $flops]) / $count))}]
-    puts "scan: clock $clock has [llength $flops] flip-flops in $count chains of up to $length"
+    puts "scan: clock $clock has [llength $flops] flip-flops on [dict size $branches] clock nets\
+          in $count chains of up to $length"
     if {$length > $chain_limit} {
       puts "scan: warning, chains of $length on $clock, over the limit of $chain_limit"
     }
     for {set index 0} {$index < $count} {incr index} {
-      set members [lmap item [lrange $flops [expr {$index * $length}] [expr {($index + 1) * $length - 1}]] {
-        lindex $item 2
-      }]
+      set members [lrange $flops [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
       if {![llength $members]} { break }
       stitch_chain $chain $members $in_port $out_port
       incr chain
     }
   }
+}
+
+# One domain's walk: each clock net's flip-flops in a serpentine, the
+# nets taken in turn from the nearest end of the ones left, so the
+# jumps between groups stay short.
+proc branch_walk {branches} {
+  set walks {}
+  dict for {branch flops} $branches {
+    # lsort is stable, so the row sort keeps the order along each band
+    set order [lsort -integer -index 1 [dict keys $flops]]
+    set order [lsort -integer -index 0 $order]
+    dict set walks $branch [lmap item $order { lindex $item 2 }]
+  }
+  set start [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+                       [dict map {branch members} $walks { llength $members }]] 0]
+  set walk [dict get $walks $start]
+  dict unset walks $start
+  while {[dict size $walks]} {
+    lassign [[lindex $walk end] getLocation] x y
+    set best ""
+    dict for {branch members} $walks {
+      foreach end {0 1} {
+        lassign [[lindex $members [expr {$end ? "end" : 0}]] getLocation] u v
+        set distance [expr {abs($u - $x) + abs($v - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $branch $end] }
+      }
+    }
+    lassign $best distance branch end
+    set members [dict get $walks $branch]
+    lappend walk {*}[expr {$end ? [lreverse $members] : $members}]
+    dict unset walks $branch
+  }
+  return $walk
 }
 
 proc stitch_chain {chain members in_port out_port} {
