@@ -90,6 +90,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latches, open while clk is low, sit on chain links between clock-tree leaves whose skew would need hold cells in shift, and feed only scan data inputs"
+
 # ---------------------------------------------------------------
 # RTL comparison
 # ---------------------------------------------------------------

@@ -224,3 +224,141 @@ proc stitch_chain {chain members in_port out_port} {
   $out connect $previous
   puts "scan: chain $chain holds [llength $members] flip-flops"
 }
+
+# ---------------------------------------------------------------
+# Lock-up latches
+# ---------------------------------------------------------------
+# Buffers and inverters of the clock tree, which a trace passes
+proc tree_cell {inst} {
+  regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+# Whether the clock tree inverts between its start (a clock gate's
+# output or the clock port) and a register
+proc clock_inverted {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inverted 0
+  while {![llength [$net getBTerms]]} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![tree_cell [$driver getInst]]} { break }
+    if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} { set inverted [expr {!$inverted}] }
+    set net [input_net [$driver getInst]]
+  }
+  return $inverted
+}
+
+# The flip-flop ahead of a scan input through repair buffers, and the
+# pin on its output net that leads to the scan input
+proc scan_launch {inst} {
+  set load [$inst findITerm SCD]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set net [$load getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return {} }
+    set driver [net_driver $net]
+    if {$driver eq ""} { return {} }
+    set source [$driver getInst]
+    if {[$source findITerm CLK] ne "NULL" && [[$source getMaster] isSequential]} {
+      return [list $source $load]
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$source getMaster] getName]]} { return {} }
+    set load ""
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set load $iterm }
+    }
+    if {$load eq ""} { return {} }
+  }
+  return {}
+}
+
+# A latch goes into every chain link whose flip-flops lie in different
+# clock domains, on opposite clock edges, or on different leaves of the
+# built tree with less hold slack than the repair's margin. It is
+# clocked from the launching flip-flop's branch and is open while that
+# clock is low, so the capturing flip-flop sees the data half a cycle
+# late. Its clock pin takes the first net up that branch with a free
+# load under the fanout limit.
+proc insert_lockup_latches {latch_master tie_master hold_margin fanout_limit} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set links {}
+  set reasons {domain 0 edge 0 skew 0}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} { continue }
+    set launch [scan_launch $inst]
+    if {![llength $launch]} { continue }
+    lassign $launch source load
+    set source_leaf [[$source findITerm CLK] getNet]
+    set leaf [[$inst findITerm CLK] getNet]
+    if {[clock_root $source] ne [clock_root $inst]} {
+      set reason domain
+    } elseif {[clock_inverted $source] != [clock_inverted $inst]} {
+      set reason edge
+    } elseif {$source_leaf ne $leaf && [get_property [get_pins [$inst getName]/SCD] slack_min] < $hold_margin} {
+      set reason skew
+    } else {
+      continue
+    }
+    dict incr reasons $reason
+    lappend links [list $source $load]
+  }
+
+  set latch_cell [$db findMaster $latch_master]
+  set tie_cell [$db findMaster $tie_master]
+  set index 0
+  foreach link $links {
+    lassign $link source load
+    set data [$load getNet]
+    set clock [[$source findITerm CLK] getNet]
+    while {[loads_of $clock] >= $fanout_limit} {
+      set driver [net_driver $clock]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { break }
+      set clock [input_net [$driver getInst]]
+    }
+    if {[loads_of $clock] >= $fanout_limit} {
+      puts "scan: warning, no clock net with a free load for the latch after [$source getName]"
+    }
+    lassign [$source getLocation] x y
+
+    set latch [odb::dbInst_create $block $latch_cell scan_lockup_$index]
+    set tie [odb::dbInst_create $block $tie_cell tie_lockup_$index]
+    set output [odb::dbNet_create $block scan_lockup_${index}_q]
+    set high [odb::dbNet_create $block tie_lockup_${index}_high]
+    $load disconnect
+    $load connect $output
+    [$latch findITerm D] connect $data
+    [$latch findITerm Q] connect $output
+    [$latch findITerm GATE_N] connect $clock
+    [$latch findITerm RESET_B] connect $high
+    [$tie findITerm L_HI] connect $high
+    foreach cell [list $latch $tie] {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+    incr index
+  }
+  puts "scan: $index lock-up latches, [dict get $reasons domain] between domains,\
+        [dict get $reasons edge] between edges, [dict get $reasons skew] for skew"
+  return $index
+}
+
+proc loads_of {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}

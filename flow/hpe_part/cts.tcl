@@ -5,6 +5,7 @@
 set stage_input 3_place
 source flow/common/setup.tcl
 source flow/common/report.tcl
+source flow/common/scan.tcl
 
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm $clock_port] getNet]
@@ -74,6 +75,11 @@ unset_case_analysis [get_ports $scan_enable_port]
 source $platform/setRC.tcl
 
 estimate_parasitics -placement
+
+# Lock-up latches on chain links
+insert_lockup_latches $scan_lockup_cell $scan_lockup_tie $hold_margin $max_fanout
+estimate_parasitics -placement
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

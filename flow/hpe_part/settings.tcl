@@ -70,6 +70,9 @@ set scan_chain_limit  250
 set scan_enable_port  scan_en
 set scan_in_port      scan_in
 set scan_out_port     scan_out
+# Lock-up latches open while their clock is low, with the reset pin tied high
+set scan_lockup_cell  sg13g2_dllrq_1
+set scan_lockup_tie   sg13g2_tiehi
 
 # Reset, scan-enable and test-mode nets get planned trees before
 # repair: groups of at most 8 sinks by placement, one buffer at each
@@ -108,6 +111,8 @@ set spare_gap_limit   72.0
 set cts_root_buffer      sg13g2_buf_16
 set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size     8
+# The library's fanout limit, which sign-off checks
+set max_fanout           8
 # A skew limit of 0.15 ns made the builder chain the leaves in twos
 # and fours, 26 levels and 3.2 ns deep; 0.3 ns gives 8 levels.
 set cts_max_skew         0.3
