@@ -93,6 +93,12 @@ GATE_FAULTS := gate_line_buffer_pair gate_fft32_busy gate_ifft8_drain gate_bank_
 check-bad-inputs:
 	python3 scripts/scan_shift_sim.py --level hpe_part --netlist $(CHECK_CASES)/scan_inverted_link.v \
 	  --chains 0-1 --work $(CHECKS_BUILD)/bad_scan 2>&1 | grep -q 'FAIL  chain 1 is broken'
+	python3 scripts/scan_shift_sim.py --level hpe_part --netlist $(CHECK_CASES)/scan_lockup_latches.v \
+	  --chains 0-2 --work $(CHECKS_BUILD)/bad_lockup > $(CHECKS_BUILD)/bad_lockup.txt 2>&1; \
+	  grep -q 'FAIL  chain 1: lock-up latch scan_lockup_b (sg13g2_dlhq_1) is open while its clock is high' \
+	    $(CHECKS_BUILD)/bad_lockup.txt && \
+	  grep -q 'FAIL  chain 2: lock-up latch scan_lockup_c is clocked from clk' $(CHECKS_BUILD)/bad_lockup.txt && \
+	  grep -q '^    0       2        1  clk        pass' $(CHECKS_BUILD)/bad_lockup.txt
 	python3 scripts/scan_shift_sim.py --level hpe_part --netlist build/hpe_part/synth.v \
 	  --work $(CHECKS_BUILD)/bad_scan_synth 2>&1 | grep -q 'are not stitched'
 	rm -rf $(CHECKS_BUILD)/bad_reset

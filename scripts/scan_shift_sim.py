@@ -5,6 +5,11 @@
 """Shift a pattern through each chain of a stitched netlist and check
 its length, its contents at scan_out and its clock domain.
 
+Each chain is also traced through the netlist from scan_out back to
+scan_in. A lock-up latch on the way must open while its clock is low
+and take that clock from the same branch as the flip-flop ahead of it,
+and the traced flip-flops must number what the shift measured.
+
 With --changes, a list of changed instances and nets (one a line),
 each chain is also traced through the netlist and said to observe the
 change when one of its flip-flops has a listed instance or net in the
@@ -134,8 +139,10 @@ def cell_pins():
             if direction in pins:
                 pins[direction].add(pin)
         state = re.search(r"\b(ff|latch|statetable)\s*\(|clock_gating_integrated_cell", block)
+        enable = re.search(r'\blatch\s*\([^)]*\)\s*\{[^{}]*?\benable\s*:\s*"([^"]+)"', block)
         cells[name] = {"inputs": pins["input"], "outputs": pins["output"], "state": bool(state),
-                       "flop": re.search(r"\bff\s*\(", block) is not None}
+                       "flop": re.search(r"\bff\s*\(", block) is not None,
+                       "enable": enable.group(1).replace(" ", "") if enable else None}
     return cells
 
 
@@ -201,7 +208,8 @@ class Level:
         return net in self.wires or net in self.directions or net in self.loads or net in self.drivers
 
 
-def read_levels(netlist, partition):
+def read_levels(netlist, module, partition):
+    """The checked module as "top", and the partition's where it is given."""
     cells = cell_pins()
     levels = {}
     block_buses = {}
@@ -209,24 +217,27 @@ def read_levels(netlist, partition):
         part_text = module_text(partition, "hpe_part")
         levels["hpe_part"] = Level(part_text, cells, {})
         block_buses["hpe_part"] = (levels["hpe_part"].directions, levels["hpe_part"].buses)
-    levels["hpe_top"] = Level(module_text(netlist, "hpe_top"), cells, block_buses)
+    levels["top"] = Level(module_text(netlist, module), cells, block_buses)
     return cells, levels
 
 
 def top_net(levels, instance, bit):
     """Net of the top that a partition instance's port bit connects to."""
-    pins = levels["hpe_top"].instances[instance][1]
+    pins = levels["top"].instances[instance][1]
     port = bit.split("[")[0]
     nets = pins.get(port, [])
     bits = levels["hpe_part"].buses.get(port, [])
     return nets[bits.index(bit)] if len(nets) == len(bits) else None
 
 
-def trace_chain(chain, cells, levels):
-    """Flip-flops of one chain from scan_out back to scan_in, as (place, instance)."""
+def trace_chain(chain, cells, levels, latches=None):
+    """Flip-flops of one chain from scan_out back to scan_in, as (place, instance).
+
+    Each latch passed on the way is added to latches with the number
+    of flip-flops traced before it, counted from scan_out."""
     place, net, flops = "", f"scan_out[{chain}]", []
     for _ in range(100000):
-        level = levels["hpe_part" if place else "hpe_top"]
+        level = levels["hpe_part" if place else "top"]
         if not place and level.directions.get(net) == "input":
             if net != f"scan_in[{chain}]":
                 return flops, f"ends at {net}"
@@ -247,6 +258,8 @@ def trace_chain(chain, cells, levels):
             flops.append((place, instance))
             net = pins["SCD"][0]
         elif cells[master]["state"] and "D" in pins:
+            if latches is not None:
+                latches.append((place, instance, len(flops)))
             net = pins["D"][0]
         elif not cells[master]["state"] and len(data) == 1:
             net = pins[data[0]][0]
@@ -255,13 +268,60 @@ def trace_chain(chain, cells, levels):
     return flops, "does not end"
 
 
+def clock_source(level, cells, net):
+    """The net where a clock pin's tree starts, through buffers and
+    inverters, and whether it arrives inverted."""
+    inverted = False
+    for _ in range(1000):
+        drivers = level.drivers.get(net, [])
+        if len(drivers) != 1:
+            return net, inverted
+        master, pins = level.instances[drivers[0][0]]
+        if master not in cells or cells[master]["state"]:
+            return net, inverted
+        data = [name for name in cells[master]["inputs"] if pins.get(name)]
+        if len(data) != 1:
+            return net, inverted
+        if "inv" in master:
+            inverted = not inverted
+        net = pins[data[0]][0]
+    return net, inverted
+
+
+def check_latches(chain, flops, latches, cells, levels):
+    """Problems of the lock-up latches of one traced chain."""
+    problems = []
+    order = flops[::-1]
+    for place, instance, after in latches:
+        level = levels["hpe_part" if place else "top"]
+        master, pins = level.instances[instance]
+        enable = cells[master]["enable"] or ""
+        if not re.fullmatch(r"!\w+", enable):
+            problems.append(f"lock-up latch {instance} ({master}) is open while its clock is high")
+            continue
+        if after >= len(order):
+            problems.append(f"lock-up latch {instance} has no flip-flop ahead of it")
+            continue
+        launch_place, launch = order[after]
+        launch_pins = levels["hpe_part" if launch_place else "top"].instances[launch][1]
+        if launch_place != place or not launch_pins.get("CLK") or not pins.get(enable[1:]):
+            problems.append(f"lock-up latch {instance} and flip-flop {launch} have no clock to compare")
+            continue
+        latch_clock = clock_source(level, cells, pins[enable[1:]][0])
+        launch_clock = clock_source(level, cells, launch_pins["CLK"][0])
+        if latch_clock != launch_clock:
+            problems.append(f"lock-up latch {instance} is clocked from {latch_clock[0]}, "
+                            f"flip-flop {launch} ahead of it from {launch_clock[0]}")
+    return problems
+
+
 def capture_cone(start, cells, levels):
     """Flip-flops whose D input has the nets in start in its fan-in."""
     seen, captured = set(start), set()
     queue = list(start)
     while queue:
         place, net = queue.pop()
-        level = levels["hpe_part" if place else "hpe_top"]
+        level = levels["hpe_part" if place else "top"]
         following = []
         if place and level.directions.get(net) == "output":
             following.append(("", top_net(levels, place, net)))
@@ -287,7 +347,7 @@ def read_changes(path, cells, levels):
     """Starting nets of each listed instance or net of the top."""
     if not os.path.isfile(path):
         sys.exit(f"FAIL  missing change list {path}")
-    top = levels["hpe_top"]
+    top = levels["top"]
     starts, listed, unknown = {}, {}, []
     for line in open(path):
         words = line.split("#", 1)[0].split()
@@ -322,14 +382,22 @@ def read_changes(path, cells, levels):
     return starts, listed
 
 
-def observation(chains, cells, levels, changes):
-    """Chain flip-flops, and the flip-flops that capture each change."""
-    traced = {}
+def trace_chains(chains, cells, levels):
+    """Flip-flops and lock-up latches of every chain, and the latches' problems."""
+    traced, latches, problems = {}, {}, {}
     for chain in chains:
-        flops, problem = trace_chain(chain, cells, levels)
+        found = []
+        flops, problem = trace_chain(chain, cells, levels, found)
         if problem:
             sys.exit(f"FAIL  chain {chain} cannot be traced in the netlist: {problem}")
         traced[chain] = flops
+        latches[chain] = found
+        problems[chain] = check_latches(chain, flops, found, cells, levels)
+    return traced, latches, problems
+
+
+def observation(cells, levels, changes):
+    """The flip-flops that capture each change."""
     starts, listed = read_changes(changes, cells, levels)
 
     # A listed flip-flop counts as capturing its own change, since the
@@ -339,10 +407,10 @@ def observation(chains, cells, levels, changes):
         captures[name] = capture_cone(start, cells, levels)
         if name in listed:
             captures[name].add(listed[name])
-    return traced, captures
+    return captures
 
 
-def report_observation(chains, traced, captures, lengths):
+def report_observation(chains, traced, captures):
     in_chain = {flop: chain for chain in chains for flop in traced[chain]}
     print(f"{'chain':>5}  {'flops':>6}  observes the change")
     observing = 0
@@ -356,8 +424,6 @@ def report_observation(chains, traced, captures, lengths):
                   f" into {count} flip-flop{'s' if count > 1 else ''}")
         else:
             print(f"{chain:>5}  {len(members):>6}  no")
-        if chain in lengths and lengths[chain] != len(members):
-            fail(f"chain {chain} traces to {len(members)} flip-flops but shifts through {lengths[chain]}")
     print(f"the change is observed by {observing} of {len(chains)} chains")
     for name in sorted(captures):
         outside = sorted(f"{place + '/' if place else ''}{instance}" for place, instance in captures[name]
@@ -502,13 +568,14 @@ def main():
         flops += copies * len(scan_flops(part_text))
         sources.append(args.partition)
 
-    # Chains that observe the change, traced before the runs so that a
-    # bad list fails at once
+    # Chains traced through the netlist before the runs, so that a bad
+    # change list fails at once
+    if args.changes and (args.level != "hpe_top" or not args.partition):
+        sys.exit("FAIL  --changes goes with --level hpe_top and --partition")
+    cells, levels = read_levels(netlist, args.level, args.partition if args.level == "hpe_top" else None)
+    traced, latches, latch_problems = trace_chains(chains, cells, levels)
     if args.changes:
-        if args.level != "hpe_top" or not args.partition:
-            sys.exit("FAIL  --changes goes with --level hpe_top and --partition")
-        cells, levels = read_levels(netlist, args.partition)
-        traced, captures = observation(chains, cells, levels, args.changes)
+        captures = observation(cells, levels, args.changes)
 
     # Models and testbench
     macro_libs = [os.path.join(KIT, "sg13g2_sram", "lib", f"{sram}_typ_1p20V_25C.lib") for sram in SRAMS]
@@ -542,7 +609,7 @@ def main():
         results[clock] = traces
 
     # Judgement
-    print(f"{'chain':>5}  {'length':>6}  {'clock':<9}  result")
+    print(f"{'chain':>5}  {'length':>6}  {'latches':>7}  {'clock':<9}  result")
     total = 0
     lengths = {}
     for chain in chains:
@@ -562,23 +629,30 @@ def main():
             verdict = "pass" if length <= args.max_length else f"longer than {args.max_length}"
             if clock in FORBIDDEN_CLOCKS:
                 verdict = f"shifts on {clock}"
-            print(f"{chain:>5}  {length:>6}  {clock:<9}  {verdict}")
+            print(f"{chain:>5}  {length:>6}  {len(latches[chain]):>7}  {clock:<9}  {verdict}")
             if length > args.max_length:
                 fail(f"chain {chain} holds {length} flip-flops, over {args.max_length}")
             if clock in FORBIDDEN_CLOCKS:
                 fail(f"chain {chain} holds flip-flops clocked by {clock}")
         elif passed:
-            print(f"{chain:>5}  {passed[0][1]:>6}  {'mixed':<9}  shifts only with several clocks")
+            print(f"{chain:>5}  {passed[0][1]:>6}  {len(latches[chain]):>7}  {'mixed':<9}  shifts only with several clocks")
             fail(f"chain {chain} spans clock domains")
         else:
-            print(f"{chain:>5}  {'-':>6}  {'-':<9}  {'; '.join(f'{c}: {n}' for c, n in notes.items())}")
+            print(f"{chain:>5}  {'-':>6}  {len(latches[chain]):>7}  {'-':<9}  {'; '.join(f'{c}: {n}' for c, n in notes.items())}")
             fail(f"chain {chain} is broken")
 
-    print(f"scan flip-flops in the netlist {flops}, in the chains {total}")
+    for chain in chains:
+        for problem in latch_problems[chain]:
+            fail(f"chain {chain}: {problem}")
+        if chain in lengths and lengths[chain] != len(traced[chain]):
+            fail(f"chain {chain} traces to {len(traced[chain])} flip-flops but shifts through {lengths[chain]}")
+
+    print(f"scan flip-flops in the netlist {flops}, in the chains {total}, "
+          f"lock-up latches {sum(len(found) for found in latches.values())}")
     if total != flops and not failures:
         fail(f"{flops - total} scan flip-flops are in no chain")
     if args.changes:
-        report_observation(chains, traced, captures, lengths)
+        report_observation(chains, traced, captures)
     print("SCAN SHIFT " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 
