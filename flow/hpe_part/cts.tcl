@@ -93,4 +93,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_placed_timing 4_cts
 report_clock_skew > $build_dir/4_cts_skew.rpt
+
+# Mean clock arrival at the registers, late and at slow, which the
+# top's tree is balanced to
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} { continue }
+  lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+set out [open $build_dir/4_cts_latency.rpt w]
+puts $out [format "register_mean_ns %.4f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+close $out
 save_stage 4_cts

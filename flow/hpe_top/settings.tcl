@@ -190,6 +190,9 @@ set cts_max_skew         0.3
 set setup_margin         0.05
 set hold_margin          0.1
 set routed_hold_margin   0.08
+# Buffers that move a partition's registers onto the top's mean arrival
+set clock_balance_buffer sg13g2_buf_2
+set clock_balance_limit  6
 set remove_idle_buffers  1
 # A repair buffer goes after placement repair, and after the routed
 # repair where remove_idle_buffers is set, when its output keeps 2 ns
