@@ -106,8 +106,6 @@ set spare_gap_limit   72.0
 # ---------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------
-# The SRAMs ask 0.85 ns of input hold at slow, so hold is repaired
-# to 0.1 ns with both corners loaded.
 set cts_root_buffer      sg13g2_buf_16
 set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size     8
@@ -118,7 +116,12 @@ set max_fanout           8
 set cts_max_skew         0.3
 set bank_clock_wire      400.0
 set setup_margin         0.05
-set hold_margin          0.1
+# The SRAMs ask 0.85 ns of input hold at slow, so hold is repaired with
+# both corners loaded. The repair on the extracted routes is undone on a
+# legalization failure, so the margin of the earlier stages is what
+# sign-off sees; at 0.1 ns the bank inputs read +0.076 ns alone and
+# +0.061 ns in the flat block.
+set hold_margin          0.13
 set routed_hold_margin   0.08
 set remove_idle_buffers  1
 # A repair buffer goes after placement repair, and after the routed
