@@ -826,7 +826,7 @@ Mode         Purpose and clocking
 --------
 
 The design has full scan with chains of at most 250 flip-flops, each chain in
-one clock domain and without lockup latches. A partition has 20 chains
+one clock domain. A partition has 20 chains
 (``scan_in[19:0]``, ``scan_out[19:0]``), enough for 5,000 flip-flops against
 the 4,834 of its latest synthesis. The top's own 3,535 flip-flops, less the
 TAP's and its reset synchronizer's, take fifteen chains on ``clk`` and one
@@ -839,6 +839,18 @@ the clock gates open. The chains are inserted by the flow, and the RTL ties
 its ``scan_out`` to 0. Register groups that hold their data through a
 closed clock gate load every cycle while ``test_mode`` is high, so the
 datapath works only with ``test_mode`` low.
+
+Within a domain, a chain takes the flip-flops of one clock net (a clock
+gate's output or the free clock) in a serpentine over bands of eight rows,
+and then moves to the nearest end of the next such group. After the clock
+tree is built, a lock-up latch (``sg13g2_dllrq_1``, named ``scan_lockup_<n>``,
+with ``RESET_B`` tied high) is placed on every chain link whose flip-flops
+sit on different leaves of the tree and have less hold slack than the hold
+repair's margin, and on any link between domains or clock edges. The latch
+is clocked from the launching flip-flop's branch and is open while that
+clock is low, so the capturing flip-flop receives the data half a cycle
+later and needs no hold cell. The latches are not counted in the chain
+length.
 
 6.3 Memory BIST
 ---------------
@@ -1550,7 +1562,14 @@ top ``jtag_tck``           20        4 to 5    0.536 to 0.543       0.007
 
 The top's ``clk`` tree reaches the partitions' clock pins early, by
 about the latency of each partition's own tree, and its clock gates
-about 1.1 ns before its last register. The builder reports 0.239 ns as
+about 1.1 ns before its last register. The tree builder takes a view's
+latest register as that latency, which leaves the top's registers about
+0.25 ns late at slow against the partitions' registers on average. The
+top's tree stage therefore puts one or two buffers in front of each
+partition clock pin until the mean clock arrival of the partition's
+registers, written by the partition's own tree stage, meets that of the
+top's registers on ``clk`` (run record "Scan order, lock-up latches and
+hold"). The builder reports 0.239 ns as
 the skew of the tree itself. The router's skew report of each level's
 final stage gives the widest setup pair of ``clk``, uncertainty included:
 2.01 ns in the partition, from a bank command register at 2.04 ns to

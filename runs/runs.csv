@@ -45,3 +45,9 @@ eco1_signoff,hpe_top_eco1,signoff,0.236,0.000,0.042,0,0,468142
 outline_strip52,hpe_top,route failed (1 open),0.644,0.000,0.059,0,1,
 outline_netlist,hpe_part,route,1.077,0.000,0.080,0,0,540294
 outline_netlist,hpe_top,route,0.518,0.000,0.098,0,0,464994
+scan_order_trial,hpe_part,signoff timing subset,1.199,0.000,0.074,,,
+scan_order_trial,hpe_top,signoff timing subset,0.477,0.000,0.109,,,
+scan_lockup_balance,hpe_part,signoff timing subset,1.215,0.000,0.076,,,
+scan_lockup_balance,hpe_top,signoff timing subset,0.376,0.000,0.098,,,
+scan_hold_margin,hpe_part,signoff timing subset,1.313,0.000,0.090,,,
+scan_hold_margin,hpe_top,signoff timing subset,0.359,0.000,0.094,,,
