@@ -103,9 +103,8 @@ reason = "lock-up latches, open while clk is low, sit on chain links between clo
 
 [[retimed]]
 registers = ["u_banks.g_bank*.entry", "u_fft.g_stage*.g_shift.u_butterfly.delay_re",
-             "u_fft.g_stage*.g_shift.u_butterfly.delay_im", "u_fft.g_stage*.g_ring.u_butterfly.entry_re",
-             "u_fft.g_stage*.g_ring.u_butterfly.entry_im", "u_fft.stage_valid", "u_fft.g_stage*.g_multiply.delay_valid"]
-reason    = "the write queue entries, the transform's delay lines and rings and its valid flags are unpacked arrays, which the RTL and the netlist number differently, so they cannot be paired by name"
+             "u_fft.g_stage*.g_shift.u_butterfly.delay_im", "u_fft.stage_valid", "u_fft.g_stage*.g_multiply.delay_valid"]
+reason    = "the write queue entries, the transform's delay lines and its valid flags are unpacked arrays, which the RTL and the netlist number differently, so they cannot be paired by name"
 
 # ---------------------------------------------------------------
 # Release 1.2 targets

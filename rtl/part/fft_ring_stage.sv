@@ -65,11 +65,19 @@ module fft_ring_stage #(
       .gated_clk (entry_clk)
     );
 
-    // Data registers behind the valid go without reset
+    // Data registers behind the valid go without reset. Each entry is a
+    // register of its own block, since an array written under SPAN
+    // clocks would be inferred as a memory.
+    logic signed [DATA_WIDTH:0] value_re;
+    logic signed [DATA_WIDTH:0] value_im;
+
     always_ff @(posedge entry_clk) begin
-      entry_re[e] <= push_re;
-      entry_im[e] <= push_im;
+      value_re <= push_re;
+      value_im <= push_im;
     end
+
+    assign entry_re[e] = value_re;
+    assign entry_im[e] = value_im;
   end
 
   assign oldest_re = entry_re[pointer];
