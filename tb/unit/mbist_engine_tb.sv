@@ -169,6 +169,31 @@ module mbist_engine_tb;
     if (sp_men && sp_write) writes <= writes + 1;
   end
 
+  // Memory enable only with an access
+  int enable_errors = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && (sp_men !== (sp_read | sp_write) || dp_men !== (dp_read | dp_write))) begin
+      if (enable_errors == 0) begin
+        $error("memory enable without an access: sp men %b read %b write %b, dp men %b read %b write %b",
+               sp_men, sp_read, sp_write, dp_men, dp_read, dp_write);
+      end
+      enable_errors++;
+      errors++;
+    end
+  end
+
+  // The fault below appears after the last write of the March, so only
+  // the final reads of element 5 see it, the last one at word 0. Done
+  // must not rise before the compare of that read.
+  logic late_fault = 1'b0;
+
+  always @(negedge clk) begin
+    if (late_fault && writes == 5 * 512) begin
+      fault_enable = 2'b01;
+    end
+  end
+
   task automatic run_sp(input logic [1:0] expected, input string name);
     reads  = 0;
     writes = 0;
@@ -246,6 +271,14 @@ module mbist_engine_tb;
     fault_bit     = 5'd0;
     fault_value   = 1'b1;
     run_sp(2'b01, "port 0 word 511 bit 0 stuck at 1");
+
+    fault_enable  = 2'b00;
+    fault_address = 9'd0;
+    fault_bit     = 5'd0;
+    fault_value   = 1'b1;
+    late_fault    = 1'b1;
+    run_sp(2'b01, "port 0 word 0 bit 0 stuck at 1 after the last write");
+    late_fault    = 1'b0;
 
     fault_enable = 2'b00;
     run_sp(2'b00, "clean again");
