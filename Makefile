@@ -299,7 +299,7 @@ include handoff.mk
 # unless set) and UNIT_RUNS_<bench> its runs. A run is "default", or
 # plusargs (+name=value) and parameters of the bench (NAME=value)
 # joined by commas.
-UNIT_BENCHES ?= apb_reg jtag_tap bist_apb_reset mbist_engine fft32 ifft8 sideband hpe_part \
+UNIT_BENCHES ?= apb_reg jtag_tap bist_apb_reset bist_sequencer mbist_engine fft32 ifft8 sideband hpe_part \
                 pixel_capture field_combine phase_cordic axis_streamer
 UNIT_OUT     ?= build/unit
 UNIT_MODELS  := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -314,6 +314,7 @@ UNIT_FILES_mbist_engine := tb/unit/sram_fault_inject.sv tb/unit/mbist_engine_tb.
 UNIT_RUNS_apb_reg        := default
 UNIT_RUNS_jtag_tap       := default
 UNIT_RUNS_bist_apb_reset := default +apb_running
+UNIT_RUNS_bist_sequencer := default
 UNIT_RUNS_mbist_engine   := default
 UNIT_RUNS_fft32          := default +reset_at=300 +test_mode=1 TWIDDLE_WIDTH=12 TWIDDLE_WIDTH=16
 UNIT_RUNS_ifft8          := default +reset_at=300 +test_mode=1 TWIDDLE_WIDTH=12 TWIDDLE_WIDTH=16
