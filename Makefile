@@ -300,7 +300,7 @@ include handoff.mk
 # plusargs (+name=value) and parameters of the bench (NAME=value)
 # joined by commas.
 UNIT_BENCHES ?= apb_reg jtag_tap bist_apb_reset bist_sequencer mbist_engine fft32 ifft8 sideband hpe_part \
-                pixel_capture field_combine phase_cordic axis_streamer clock_mux
+                pixel_capture field_combine phase_cordic axis_streamer clock_mux window_router
 UNIT_OUT     ?= build/unit
 UNIT_MODELS  := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -326,6 +326,7 @@ UNIT_RUNS_field_combine  := default
 UNIT_RUNS_phase_cordic   := default
 UNIT_RUNS_axis_streamer  := default
 UNIT_RUNS_clock_mux      := default
+UNIT_RUNS_window_router  := default
 
 unit_files = $(or $(UNIT_FILES_$(1)),tb/unit/$(1)_tb.sv)
 

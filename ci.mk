@@ -16,11 +16,13 @@ CI_CHECKS_PART ?= lock,design,bench,coverage
 CI_CHECKS_TOP  ?= lock,design,bench,coverage,mutants
 CI_MAKE    = $(MAKE) --no-print-directory -f Makefile -f ci.mk \
              SYNTH_THREADS=$(CI_JOBS) LAYOUT_THREADS=$(CI_JOBS)
-# Unit benches of the units that release 1.2 changes, of the BIST units
-# and of the clock multiplexer. The partition bench covers the line buffer, and the TAP-started
-# BIST with the APB side in reset covers the reset tree of the top.
+# Unit benches of the units that release 1.2 changes, of the BIST units,
+# the clock multiplexer and the window router. The partition bench
+# covers the line buffer, and the TAP-started BIST with the APB side in
+# reset covers the reset tree of the top.
 CI_UNIT_BENCHES ?= apb_reg jtag_tap phase_cordic field_combine ifft8 fft32 sideband pixel_capture \
-                   axis_streamer hpe_part bist_apb_reset bist_sequencer mbist_engine clock_mux
+                   axis_streamer hpe_part bist_apb_reset bist_sequencer mbist_engine clock_mux \
+                   window_router
 
 # Each step appends its name, time and exit status to the times file.
 # Every step runs, so that one failure does not hide the next, and the
