@@ -212,3 +212,155 @@ specification can catch.
 * Mutant 14 has no test, for the reasons of section 5.
 * ``make check-bad-inputs`` was run for the gate faults alone. Its other
   cases need built layouts, which this work did not change.
+
+7 Release 1.2
+=============
+
+The RTL of release 1.2 folds the CORDIC, combines the fields on one
+lane, drops the reset of datapath registers behind a valid, writes the
+FFT delay lines as gated rings, gates the bank commands and shares the
+inverse transform's multiplier. The mutation check was run on it at
+commit 3e188ed, on the default draw, at each level:
+
+.. code-block:: text
+
+   signoff run signoff/hpe_part.toml --only lock,design,bench,mutants --out build/so_mut_part -j 4
+   signoff run signoff/hpe_top.toml --only lock,design,bench,mutants --out build/so_mut_top -j 4
+
+The top passed and the partition failed its draw over all modules. Both
+runs note that no survivor was tried for equivalence, because the prover
+cannot model the FFT's delay-line rings, which Yosys reads as memories
+(``$mem_v2``) written under one gated clock per entry.
+
+.. code-block:: text
+
+   hpe_part  FAIL  mutants  1 of 2 items passed, 298 s
+     all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+     control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+   hpe_top   PASS  mutants  2 of 2 items passed, 210 s
+     all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+     control: 70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
+
+7.1 Survivors
+-------------
+
+Each survivor was traced to the behaviour it changes and answered with a
+unit bench, a bad case of the gate check or a reason why no port shows
+it. The survivors are listed below by level and number.
+
+=====  ======  ===============================  =========================================  ==========================
+Level  Mutant  Place                            Change                                     Answer
+=====  ======  ===============================  =========================================  ==========================
+part   4       ``fft_w8_multiply.sv:61``        rotation 2 takes ``im_a`` of the default   equivalent (7.4)
+part   5       ``ifft8.sv:40``                  drain count bit 2 held at 1                ``gate_ifft8_drain``
+part   9       ``line_buffer.sv:69``            pair 11, half 1 gate open at every write   ``gate_line_buffer_pair``
+part   15      ``sram_sp_512x32.sv:21``         ``A_REN`` high in write cycles             ``gate_sram_read``
+part   22      ``sideband.sv:282``              bit 3 of the next state in PASS1 at 0      equivalent (7.4)
+part   24      ``ifft8.sv:181``                 ``rotated0_valid`` without reset           no port change (7.4)
+part   103     ``fft32.sv:58``                  ``busy`` held at 1                         ``gate_fft32_busy``
+part   104     ``mbist_engine.sv:159``          ``mem_men`` held at 1                      ``mbist_engine_tb``
+part   107     ``fft32.sv:209``                 stage 1 multiplier valids without reset    no port change (7.4)
+top    6       ``sideband.sv:136``              ``first_write`` also at pass-1 sample 32   no port change (7.4)
+top    15      ``bist_sequencer.sv:186``        settle count starts at 2                   ``bist_sequencer_tb``
+top    27      ``clock_mux.sv:45``              port B clock gate ignores test mode        ``clock_mux_tb``
+top    92      ``sideband.sv:241``              sideband sequencer gate always open        ``gate_sideband_crop``
+top    99      ``tilt_unit.sv:85``              ``remainder_y`` updated after the last     equivalent (7.4)
+                                                step
+top    101     ``window_router.sv:97``          carriers reloaded in every cycle           ``window_router_tb``
+top    102     ``mbist_engine.sv:134``          drain count counts in every state          ``mbist_engine_tb``
+top    105     ``sideband.sv:286``              ``pass_written`` cleared whenever drained  no port change (7.4)
+top    107     ``bank_ctrl.sv:385``             ``result_end`` at indices 0 to 30          no port change (7.4)
+=====  ======  ===============================  =========================================  ==========================
+
+7.2 New tests
+-------------
+
+The unit benches below were added or extended. ``make unit-benches``
+runs them with the others, and CI's unit step runs all of them. Each was
+seen to pass on the design and to fail with its mutant planted by hand
+in a copy of the RTL under ``build/``.
+
+=====================  ==========================================================  =======
+Bench                  Rule                                                        Mutants
+=====================  ==========================================================  =======
+``mbist_engine_tb``    a stuck bit that appears after the March's last write is    top 102
+                       failed at ``done``, so ``done`` waits for the compare of
+                       the last read (word 0)
+``mbist_engine_tb``    ``mem_men`` is high only with ``mem_read`` or               part 104
+                       ``mem_write``
+``bist_sequencer_tb``  ``part_start`` comes 8 cycles after port B's answer to the  top 15
+                       select rises, and ``status_done`` 7 cycles after it falls
+``clock_mux_tb``       the output follows the selected clock, and ``clk0`` alone   top 27
+                       in test mode while the enables still hold ``clk1``
+``window_router_tb``   each column's outputs follow the pair two cycles later,     top 101
+                       and region and carriers are those committed at a row's
+                       first pair, held until the next row, with the settings
+                       changed inside a row and after the last line
+=====================  ==========================================================  =======
+
+The 8 cycles of the sequencer are the two synchronizer stages on
+``portb_select_seen``, the select state, the four settle cycles and the
+launch. The mutants failed the benches as follows:
+
+.. code-block:: text
+
+   ERROR: tb/unit/mbist_engine_tb.sv:214: port 0 word 0 bit 0 stuck at 1 after the last write: fail 00, expected 01
+   ERROR: tb/unit/mbist_engine_tb.sv:178: memory enable without an access: sp men 1 read 0 write 0, dp men 1 read 0 write 0
+   ERROR: tb/unit/bist_sequencer_tb.sv:138: part_start 6 cycles after the select was seen, expected 8
+   ERROR: tb/unit/clock_mux_tb.sv:66: test mode, select 1: 30 of 119 samples differ from clk0
+   cycle 2: region 00000 carriers 1363681fe2, want 00000 0000000000
+
+All 31 unit runs of ``make unit-benches`` passed in 9.4 s from an empty
+output folder at commit c7ee8de.
+
+7.3 Power only
+--------------
+
+Five survivors leave a clock gate or an SRAM read enable open in cycles in
+which it must be closed. Each is planted by an existing case of
+``tests/cases/checks`` (section 3), and the gate check on the workload run
+fails on each with its expected report, in about 6 s per case. The same
+check passed on the design (``GATE ENABLES PASS``).
+
+.. code-block:: text
+
+   gate_ifft8_drain       GATE ifft8 open more than 15 cycles after the last input
+   gate_line_buffer_pair  GATE line buffer pair gates 08000800 open
+   gate_sram_read         read enable high in a write cycle
+   gate_fft32_busy        GATE fft32 open more than 48 cycles after the last input
+   gate_sideband_crop     GATE sideband sequencer gate open outside a crop
+
+7.4 No change at the ports
+--------------------------
+
+The remaining survivors change nothing at any port, for the reasons
+below.
+
+* Partition 4 is equivalent, because rotation 2 and the default branch
+  both give ``im_a`` the value ``~x``.
+* Partition 22 is equivalent, because PASS1 (2) and DRAIN1 (3), the two
+  values of the next state in PASS1, both have bit 3 low.
+* Top 99 is equivalent, because ``remainder_y`` is read only while
+  ``step`` is not 0, and every start loads it first.
+* Partition 24 and 107 give the first stage behind the register a stale
+  valid at position 0 before the first block, which neither starts that
+  stage's output (at position ``SPAN``) nor reaches a butterfly before
+  the block's own entries replace it. The ``ifft8`` and ``fft32`` unit
+  benches pass with each mutant in four states and in two states from
+  zeros, ones and two random starts.
+* Top 6, 105 and 107 are the mutants 5, 105 and 107 of section 5 on the
+  same lines, with the same reasons. The sideband and partition unit
+  benches pass with each of them.
+
+7.5 Open
+--------
+
+* Every survivor above stays a survivor of the mutation check, whose
+  benches do not include the unit benches or the gate check.
+* The partition's draw over all modules stays below its bar (80%, bar
+  85%). Of its six survivors there, two are equivalent, three are power
+  only and one changes no port. The equivalent ones cannot be replaced
+  while the prover cannot model the FFT's rings.
+* The top's control draw is caught at exactly its bar (70%).
+* The reasons of section 7.4 rest on the RTL and on the unit benches, not
+  on a proof.
