@@ -322,7 +322,7 @@ UNIT_RUNS_sideband       := +case=mixed +case=lit +overlap=1 +overlap=2 +grant_d
                             +reset_window=3,+reset_delay=40
 UNIT_RUNS_hpe_part       := default +gaps +offset=5,+line_cycles=80
 UNIT_RUNS_pixel_capture  := default
-UNIT_RUNS_field_combine  := default
+UNIT_RUNS_field_combine  := default +same_cycle
 UNIT_RUNS_phase_cordic   := default
 UNIT_RUNS_axis_streamer  := default
 UNIT_RUNS_clock_mux      := default

@@ -401,6 +401,67 @@ module field_combine_tb;
   end
 
   // ---------------------------------------------------------------
+  // Four requests in one cycle
+  // ---------------------------------------------------------------
+
+  // With +same_cycle every partition requests in the same cycle of each
+  // row, so the grants must come in partition order and the last one
+  // within three lane periods of 76 cycles.
+  localparam int WAIT_BOUND = 228;
+
+  bit         same_cycle = 1'b0;
+  int         rise_time [4];
+  int         order_wait [4];
+  int         same_cycle_rows = 0;
+  int         same_cycle_worst = 0;
+  logic [1:0] next_grant = '0;
+  logic [3:0] request_seen = '0;
+
+  initial begin
+    same_cycle = $test$plusargs("same_cycle");
+  end
+
+  always @(posedge clk) begin
+    if (same_cycle && rst_n) begin
+      for (int c = 0; c < 4; c++) begin
+        if (fld_request[c] && !request_seen[c]) begin
+          rise_time[c] = cycle;
+        end
+      end
+      request_seen <= fld_request;
+
+      if (fld_grant != 4'd0) begin
+        if (fld_grant != (4'b0001 << next_grant)) begin
+          errors++;
+          $display("cycle %0d: grant %b, expected partition %0d next", cycle, fld_grant, next_grant);
+        end
+        for (int c = 0; c < 4; c++) begin
+          if (fld_grant[c]) begin
+            order_wait[c] = cycle - rise_time[c];
+            if (order_wait[c] > same_cycle_worst) begin
+              same_cycle_worst = order_wait[c];
+            end
+            if (order_wait[c] > WAIT_BOUND) begin
+              errors++;
+              $display("cycle %0d: partition %0d waited %0d cycles, bound %0d", cycle, c, order_wait[c],
+                       WAIT_BOUND);
+            end
+          end
+        end
+        if (next_grant == 2'd3) begin
+          if ((rise_time[1] != rise_time[0]) || (rise_time[2] != rise_time[0]) || (rise_time[3] != rise_time[0])) begin
+            errors++;
+            $display("cycle %0d: requests of the row rose at %0d, %0d, %0d and %0d", cycle, rise_time[0],
+                     rise_time[1], rise_time[2], rise_time[3]);
+          end
+          same_cycle_rows++;
+        end
+        next_grant <= next_grant + 2'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------
 
@@ -430,7 +491,11 @@ module field_combine_tb;
     start = cycle + 20;
     for (int w = 0; w < FRAMES * 4; w++) begin
       for (int c = 0; c < 4; c++) begin
-        ready_time[c][w] = start + w * ROW_PERIOD + 16 * c + ((w % 3 == 1) ? 40 * (3 - c) : 0);
+        if (same_cycle) begin
+          ready_time[c][w] = start + w * ROW_PERIOD;
+        end else begin
+          ready_time[c][w] = start + w * ROW_PERIOD + 16 * c + ((w % 3 == 1) ? 40 * (3 - c) : 0);
+        end
       end
     end
     traffic_on = 1'b1;
@@ -464,6 +529,14 @@ module field_combine_tb;
              worst_wait, worst_grant_to_record, host_reads);
     $display("FIGURE grant_wait_cycles %0d", worst_wait);
     $display("FIGURE grant_to_record_cycles %0d", worst_grant_to_record);
+    if (same_cycle) begin
+      if (same_cycle_rows != FRAMES * 4) begin
+        errors++;
+        $display("%0d of %0d rows granted with four requests in one cycle", same_cycle_rows, FRAMES * 4);
+      end
+      $display("FIGURE same_cycle_rows %0d", same_cycle_rows);
+      $display("FIGURE same_cycle_grant_wait_cycles %0d", same_cycle_worst);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
