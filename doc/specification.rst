@@ -550,11 +550,17 @@ lowest-numbered partition that requests and has not yet been served in the
 current window row. Every partition is served once a row, and the next row
 begins when all four streams of the row have ended. Successive grants are at
 least 74 cycles apart (beat 0 four cycles after the grant, 68 more beats,
-and the next grant two cycles after the stream end). A partition therefore
-waits for at most three streams of the others, 224 cycles with the two
-cycles of the request register. The combine's unit testbench measures a
-longest wait of 204 cycles, with partitions that become ready in reverse
-order.
+and the next grant two cycles after the stream end). The lane period is
+taken as 76 cycles, which covers this spacing and the request register.
+
+A partition waits for at most three streams of the others. The bound is
+reached when all four partitions request in one cycle, so that ``u_part3``
+is granted last, and it is 228 cycles (three lane periods). The combine's
+unit testbench checks both the order and the bound with four requests in
+one cycle in each of 40 rows (run ``+same_cycle`` of
+``make unit-benches UNIT_BENCHES=field_combine``). It measures a longest
+wait of 228 cycles from request to grant at the partition's pin, and it
+fails on a copy of ``field_combine`` whose grant order is reversed.
 
 4.5 Pair deadline
 -----------------
@@ -564,25 +570,28 @@ intervals later. The column pass, sideband and field stream of window k must
 therefore end before the first row write of window k+2, about 2,350 cycles
 after window k+1's interval starts. The one lane makes the margin fall with
 the partition number, because a higher-numbered partition that is ready
-later also loses every tie. The minimum margins are listed below, from the
-cycle model with the sideband time of 246 cycles and the lane held for 72
-cycles a stream (``model/cycle_model.py --sideband 246`` at commit 1522dbd,
-72-cycle lines, six frames back to back). The model holds the pair until
-the last beat, a few cycles longer than the RTL. The budget is the longest
-sideband time that still meets the deadline, from the same run.
+later also loses every tie.
+
+The minimum margins are listed below. They come from the cycle model with
+the sideband time of 246 cycles and the lane period of section 4.4
+(``python3 model/cycle_model.py --sideband 246 --combine 76`` at commit
+5b7711c, 72-cycle lines, six frames back to back). The model holds the
+pair until the last beat, a few cycles longer than the RTL. The budget is
+the longest sideband time that still meets the deadline, from the same
+run.
 
 =============  ============  ==============  ================  ================
 Partition      Pixel offset  Longest wait    Minimum margin    Sideband budget
 =============  ============  ==============  ================  ================
 ``u_part0``    0             0 cycles        232 cycles        477 cycles
-``u_part1``    16            56 cycles       176 cycles        421 cycles
-``u_part2``    32            112 cycles      120 cycles        365 cycles
-``u_part3``    48            168 cycles      64 cycles         309 cycles
+``u_part1``    16            60 cycles       172 cycles        417 cycles
+``u_part2``    32            120 cycles      112 cycles        357 cycles
+``u_part3``    48            180 cycles      52 cycles         297 cycles
 =============  ============  ==============  ================  ================
 
-The RTL's grants are 74 cycles apart (section 4.4). With the lane held for
-76 cycles a stream (``--combine 76``), which covers this, ``u_part3`` keeps
-a margin of 52 cycles and a sideband budget of 297 cycles.
+The first sideband time that misses the deadline is 298 cycles, at
+``u_part3`` (``--sideband 298 --combine 76`` ends in ``CYCLE MODEL
+FAIL``). At 297 cycles ``u_part3`` keeps a margin of 1 cycle.
 
 4.6 Result store and stream
 ---------------------------
@@ -605,7 +614,8 @@ Gray counts through two-flop synchronizers.
 The latency is counted from a frame's last pixel at the camera to its last
 result word on the stream, with ``axis_tready`` high. The last window's
 column pass shares the transform with the next frame's row pass. The table
-gives the derivation against the limit of 2,800 cycles.
+gives the derivation at the worst arrival against the limit of 2,800
+cycles, with the longest lane wait, and leaves 284 cycles.
 
 =====================================================  ======  =======  ====================
 Step                                                   Cycles  Ends at  Basis
@@ -613,9 +623,9 @@ Step                                                   Cycles  Ends at  Basis
 capture, routing, last row block, column pass beside   1,958   1,958    cycle model
 the next frame's rows, queue drain
 crop and two inverse passes, to ``fld_request``        172     2,130    partition testbench
-wait of ``u_part3`` for the lane (at most 224)         168     2,298    cycle model
-field stream, combine, CORDIC, tilt, record write      91      2,389    derived below
-prefetch and 64-word packet after the last record      67      2,456    top testbench
+wait of ``u_part3`` for the lane                       228     2,358    bound of section 4.4
+field stream, combine, CORDIC, tilt, record write      91      2,449    derived below
+prefetch and 64-word packet after the last record      67      2,516    top testbench
 =====================================================  ======  =======  ====================
 
 A record is complete when both the CORDIC and the tilt divider have given
@@ -635,11 +645,11 @@ records, so the record time does not enter the pair deadline of section
 
 The workload run of the top testbench, in the sign-off's bench check at
 commit 1522dbd, measures 2,468 cycles from a frame's last pixel to its last
-result word, 332 cycles (12%) under the limit and 12 cycles above the sum
-in the table. Six of these come from the grant spacing of 74 cycles
-against the 72 of the cycle model. With the longest lane wait the sum is
-2,512 cycles. The same run measures a mean interval of 9,216 cycles
-between packets, which is the required throughput.
+result word, 332 cycles (12%) under the limit and 48 cycles under the sum
+in the table. In the workload the partitions request 16 cycles apart, so
+``u_part3`` waits less than the bound. The same run measures a mean
+interval of 9,216 cycles between packets, which is the required
+throughput.
 
 5 Clocks and resets
 ===================
@@ -723,8 +733,7 @@ transfer while the logic behind it is in reset.
 ================  ===============================================================================
 Reset             Effect of this reset alone
 ================  ===============================================================================
-``rst_n``         Every ``clk`` register is reset: framer, partitions, combine, CORDIC, tilt,
-                  counters, control and settings registers, slot counts and streamer. SRAM
+``rst_n``         The ``clk`` registers that carry a reset are reset, as given below. SRAM
                   contents are kept and ``CTRL.weight_update`` is set. The APB side sees the
                   reset through a synchronizer and refuses accesses. The TAP is not affected.
                   After the release the framer waits for ``pix_frame`` low.
@@ -737,6 +746,38 @@ Reset             Effect of this reset alone
 
 The outcome at the ports, during each reset and at the first access after
 it, is given in *Thaw-HPE ports and registers*, section 7.3.
+
+Control state, valids, counters and every register that drives a port or a
+control output keep the asynchronous reset. This covers the framer, the
+settings and slot counts, the sequencers and flags, and the output
+registers of the stream, the bridge and the TAP. A datapath register that
+loads only behind a valid has no reset, because no output takes its value
+until the valid has been reset and set again. The units with such
+registers are listed below.
+
+=====================  ==============================================================
+Unit                   Registers without reset
+=====================  ==============================================================
+``line_buffer``        pair registers
+``fft32``              delay lines and ring entries, stage data, multiplier pipelines
+``bank_ctrl``          macro address and write data, read select data, bank output
+                       data
+``ifft8``              datapath, including the first stage
+``pixel_capture``      pin data and pair data
+``window_router``      pixel data of both stages
+``field_combine``      pin data, row tags, lane, peak and record fields, weight word
+``phase_cordic``       iteration datapath
+``tilt_unit``          offsets, divider datapath and tilt results
+``result_store``       stream read data
+``axis_streamer``      prefetch buffer entries
+=====================  ==============================================================
+
+The valids, positions, counts and flags of these units keep their reset.
+The four-state reset check (``make check-reset``) holds the rule. It
+simulates the top in four states through the three resets, with the
+registers above unknown, and fails if any output but ``scan_out`` is
+unknown after them. It passes at commit 5b7711c, with every control and
+data output known.
 
 The partition's own ``reset_sync`` takes two rising edges of ``clk`` after
 its ``rst_n`` rises. Its pin registers therefore ignore the inputs at those
