@@ -569,8 +569,8 @@ The findings are listed below.
 | A16   | Lane period in the quoted figures. The       | lesser    | The specification's table of section 4.5 | ``python3 model/cycle_model.py           |
 |       | plan's margins (232, 176, 120 and 64 cycles) |           | is given from the model at the lane      | --sideband 246 --combine 76`` (PASS,     |
 |       | and budgets (477, 421, 365 and 309) come     |           | period of section 4.4 (``--combine       | ``u_part3`` 52 cycles) and ``--sideband  |
-|       | from the model's default of 72 cycles from   |           | 76``), with the budget of each partition | 298 --combine 76`` (FAIL at ``u_part3``) |
-|       | grant to grant. The lane cannot grant again  |           | and the first failing sideband time. At  |                                          |
+|       | from the model's default of 72 cycles from   |           | 76``), with the budget of each partition | 298 --combine 76`` (FAIL at              |
+|       | grant to grant. The lane cannot grant again  |           | and the first failing sideband time. At  | ``u_part3``), at 5b7711c                 |
 |       | earlier than 74 cycles after a grant         |           | the RTL's least period of 74 cycles      |                                          |
 |       | (specification, section 4.7), and a wait is  |           | ``u_part3`` keeps 58.                    |                                          |
 |       | bounded by 76 cycles a stream (section 4.4). |           |                                          |                                          |
@@ -580,14 +580,14 @@ The findings are listed below.
 |       | 298 cycles at ``u_part3``, not the 374       |           |                                          |                                          |
 |       | cycles of the plan.                          |           |                                          |                                          |
 +-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
-| A17   | Bound of the grant wait. The 204 cycles      | lesser    | Section 4.4 states the bound of three    | ``field_combine_tb`` with four requests  |
-|       | measured by the unit bench are less than     |           | lane periods (228 cycles) and the        | in one cycle, checking the grant order   |
-|       | three streams of 69 beats, so that bench     |           | lowest-numbered-first order. Section 4.7 | and a wait of at most 228 cycles at      |
-|       | never had all four partitions requesting in  |           | takes that wait for the last partition.  | ``u_part3``: planned                     |
-|       | one cycle. It matches the model with the     |           | The earlier held case is replaced by the |                                          |
-|       | partitions' inputs 8 cycles apart instead of |           | figures of A16.                          |                                          |
-|       | 16. With all four in one cycle, ``u_part3``  |           |                                          |                                          |
-|       | waits three lane periods, 228 cycles, and a  |           |                                          |                                          |
+| A17   | Bound of the grant wait. The 204 cycles      | lesser    | Section 4.4 states the bound of three    | ``make unit-benches                      |
+|       | measured by the unit bench are less than     |           | lane periods (228 cycles) and the        | UNIT_BENCHES=field_combine``, run        |
+|       | three streams of 69 beats, so that bench     |           | lowest-numbered-first order. Section 4.7 | ``+same_cycle``: four requests in one    |
+|       | never had all four partitions requesting in  |           | takes that wait for the last partition.  | cycle in 40 rows, grants lowest-numbered |
+|       | one cycle. It matches the model with the     |           | The earlier held case is replaced by the | first, longest wait 228 cycles at        |
+|       | partitions' inputs 8 cycles apart instead of |           | figures of A16.                          | ``u_part3``. Fails on a copy of          |
+|       | 16. With all four in one cycle, ``u_part3``  |           |                                          | ``field_combine`` with the order         |
+|       | waits three lane periods, 228 cycles, and a  |           |                                          | reversed                                 |
 |       | copy of the model with equal input offsets   |           |                                          |                                          |
 |       | keeps 4 cycles at ``u_part3``. The           |           |                                          |                                          |
 |       | specification still bounds a wait by 76      |           |                                          |                                          |
