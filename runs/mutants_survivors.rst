@@ -357,10 +357,15 @@ below.
 
 * Every survivor above stays a survivor of the mutation check, whose
   benches do not include the unit benches or the gate check.
-* The partition's draw over all modules stays below its bar (80%, bar
-  85%). Of its six survivors there, two are equivalent, three are power
-  only and one changes no port. The equivalent ones cannot be replaced
-  while the prover cannot model the FFT's rings.
+* The partition's draw over all modules was below its bar (80%, bar
+  85%) in the runs above, since the prover could not model the FFT's
+  rings. Once each ring entry became a register of its own generate
+  block (commit 8f2cd74), ``signoff run signoff/hpe_part.toml --only
+  lock,design,bench,mutants`` passed: 86.7% of the draw over all modules
+  and 85% of the control draw by the design's own bench, with survivors
+  5, 9, 15, 29 and 103. Survivor 29 (``bank_ctrl.sv:264``, the read
+  capture gate opened by writes too) is power only and has no gate case
+  of its own yet.
 * The top's control draw is caught at exactly its bar (70%).
 * The reasons of section 7.4 rest on the RTL and on the unit benches, not
   on a proof.
