@@ -16,10 +16,12 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # taps, plus the four banks, over the core area. Each flip-flop's scan
 # twin adds 14.5 um2. Trees, repair, spares and diodes added 57,200 um2
 # to release 1.1's 412,700 um2 of synthesized cells, so the cells are
-# taken 14% larger again.
+# taken 14% larger again. At 52% the ring multiplexers of release 1.2
+# took the die to 1.723e6 um2, over the specification's goal of 1.7e6,
+# so the core is sized for 52.9%, which keeps it at about 1.694e6.
 set site_width        0.48
 set row_height        3.78
-set target_util       0.52
+set target_util       0.529
 set aspect_ratio      1.5
 set scan_growth_um2   14.5
 set layout_growth     0.14

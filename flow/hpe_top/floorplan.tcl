@@ -25,6 +25,12 @@ foreach inst [$block getInsts] {
 
 set strip_area   [expr {$cell_area + $flop_count * $scan_growth_um2 + $sram_area}]
 set strip_rows   [expr {int(ceil($strip_area / $strip_util / $core_width / $row_height))}]
+
+# A strip sized for its cells alone leaves the die too flat for 4:3
+set die_width    [expr {$core_width + 2 * $ring_margin_x}]
+set aspect_rows  [expr {int(ceil(($die_width / $die_aspect_limit - 2 * $ring_margin_y - 2 * $part_height \
+                   - $channel_y) / $row_height))}]
+set strip_rows   [expr {max($strip_rows, $aspect_rows)}]
 set strip_height [expr {$strip_rows * $row_height}]
 set core_height  [expr {$strip_height + 2 * $part_height + $channel_y}]
 puts [format "outline: %.0f um2 of cells with %d flip-flops, %.0f um2 of SRAMs, strip of %d rows, core %.2f x %.2f um" \

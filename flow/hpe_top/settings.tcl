@@ -53,6 +53,9 @@ set channel_y         [expr {(30000 - (round($part_height * 1000) + 30000) % 100
 # other, about 280 wires: at 80 um global routing found 196 tracks.
 set side_margin       120.0
 set strip_util        0.50
+# The die is held within 4:3 and 3.5%. Release 1.2's smaller top logic
+# would give 1.42:1 at 50%, so the strip is grown to this bound.
+set die_aspect_limit  1.38
 set scan_growth_um2   14.5
 set core_width        [expr {2 * $side_margin + 2 * $part_width + $channel_x}]
 set ring_margin_x     24.0
