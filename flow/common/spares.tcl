@@ -146,7 +146,10 @@ proc spare_gap_points {points limit} {
 }
 
 proc insert_spare_groups {clock_port row_pitch group_pitch reach halo} {
-  set points [spare_grid_points $row_pitch $group_pitch $reach $halo]
+  set points {}
+  if {$::spare_grid} {
+    set points [spare_grid_points $row_pitch $group_pitch $reach $halo]
+  }
   set gaps [spare_gap_points $points $::spare_gap_limit]
   puts "spares: [llength $points] grid points, [llength $gaps] added beside far flip-flops"
   return [place_spare_groups $clock_port [concat $points $gaps] 0]

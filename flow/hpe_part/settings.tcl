@@ -96,6 +96,7 @@ set tie_span          100.0
 # 120 x 138 um grid gave 96 groups, 1.38% of the 27,900 placed cells
 # (the plan counted 18,000); this one gives about 2%.
 set clock_port        clk
+set spare_grid        1
 set spare_row_pitch   100.0
 set spare_group_pitch 115.0
 set spare_reach       80.0

@@ -167,11 +167,12 @@ set scan_exclude      {u_tap.* u_tap_reset.*}
 # ---------------------------------------------------------------
 # Spares
 # ---------------------------------------------------------------
-# The partitions' staggered grid, over the strip alone. The
-# flip-flops in the side margins, about 870 after global placement,
-# get groups from the far flip-flop pass, which covers them with
-# fewer groups than the grid's points there.
+# No grid: every group comes from the far flip-flop pass, which
+# covers the flip-flops with the fewest groups it finds. Release 1.2's
+# strip is grown for the die's aspect, and the partitions' staggered
+# grid over it gave 201 groups, 4.7% of the top's 17,081 cells.
 set clock_port        clk
+set spare_grid        0
 set spare_row_pitch   100.0
 set spare_group_pitch 115.0
 set spare_reach       0.0
