@@ -1363,37 +1363,41 @@ stricter copy.
 ---------------
 
 The cell counts are listed below: the plan, the synthesis of each unit at
-``TWIDDLE_WIDTH`` 14, the synthesis of each level and its final
-database. The targets count cells on the final database with its clock
-tree, without fill, decap and taps. Unit figures come from each unit's
-own synthesis and do not add up exactly to their level's. The level
-figures are those of the netlists and databases that the whole sign-off
-runs of ``hpe_part`` and of ``hpe_top`` from ``make signoff`` at commit
-1f41928 read.
+``TWIDDLE_WIDTH`` 14 in release 1.0 and in release 1.2, the synthesis of
+each level and its final database, against the limits' ceiling and
+release 1.2's target. The counts take cells on the final database with
+its clock tree, without fill, decap and taps. Unit figures come from
+each unit's own synthesis with a clock-only constraint and do not add up
+exactly to their level's. Release 1.0's level figures are those of the
+whole run at commit 1f41928, and release 1.2's those of the whole run of
+release 1.2 (run record *Area and power recovery, release 1.2*).
 
-==========================================  ========  ==========  ========  ========
-Group                                       Planned   Synthesis   Final     Ceiling
-==========================================  ========  ==========  ========  ========
-FFT with multipliers                        10,000    11,934
-line buffer                                 1,100     1,877
-bank control                                1,800     1,858
-sideband                                    2,500     3,028
-inverse transform                           1,800     3,168
-BIST and control                            800       768
-partition                                   18,000    23,228      28,157    36,000
-combine                                     4,000     8,099
-CORDIC, one iteration a cycle               2,500     1,194
-tilt                                        1,500     1,009
-APB and registers                           2,200     1,754
-capture, routing, results and streamer      1,400     2,478
-TAP, BIST, resets                           1,400     1,050
-top's own logic                             13,000    20,607      27,397    26,000
-block, four partitions and the top          85,000    113,519     140,025
-==========================================  ========  ==========  ========  ========
+==========================================  ========  ========  ========  ========  ========  ========
+Group                                       Planned   1.0       1.2       1.2       Ceiling   1.2
+                                                      synth.    synth.    final               target
+==========================================  ========  ========  ========  ========  ========  ========
+FFT with multipliers                        10,000    11,934    13,738
+line buffer                                 1,100     1,877     1,793
+bank control                                1,800     1,858     1,883
+sideband, without the inverse transform     2,500     3,028     2,943
+inverse transform                           1,800     3,168     3,027
+BIST and control                            800       768       768
+partition                                   18,000    23,228    23,200    28,448    36,000    26,500
+combine                                     4,000     8,099     4,334
+CORDIC                                      2,500     5,076     1,194
+tilt                                        1,500     1,009     1,108
+APB and registers                           2,200     1,754     1,754
+capture, routing, results and streamer      1,400     2,478     2,486
+TAP, BIST, resets                           1,400     1,050     1,050
+top's own logic                             13,000    20,607    11,709    17,081    26,000    22,000
+block, four partitions and the top          85,000    113,519   104,509   130,873             128,000
+==========================================  ========  ========  ========  ========  ========  ========
 
-The final counts are 56% above the plan in a partition and 111% above it
-in the top. The transforms are already at their smallest with
-``TWIDDLE_WIDTH`` 14 (section 2.2).
+The top's own logic is 34% under its release 1.2 target, and the
+partition is 7% over its target of 26,500, which keeps the block 2% over
+128,000. The transform grew by 1,800 cells when its delay lines became
+gated rings (section 5.2), which cut 3.8 mW of the partition's power at
+the workload. The partition's miss stands in ``signoff/pending``.
 
 The units over their plan were examined for release 1.2, with the unit
 synthesis figures of the commits named here. In the combine the second
@@ -1417,88 +1421,57 @@ would corrupt the row. A shift-register layout, which moves every stored
 pixel at each read, would clock each storage flip-flop 32 times a line
 instead of once.
 
-The partition is 22% under its ceiling. The top's own logic is 1,397
-cells (5.4%) over its ceiling of 26,000 on the final database. The
-sign-off's size check counts the synthesized netlist without buffers and
-ties and passed at both levels, and the project's cell count holds only
-the partition's utilization to a band, so no check fails on this miss.
-
 The layout adds cells to the synthesized netlist and takes some out. The
-table below counts them by cause on the final databases of the last
-whole run at a3d2544. Each inserted cell is assigned by the net it
-drives. The trees of the reset, scan-enable and test-mode nets are
-counted whole, hold cells by the pin at the end of their chain, and the
-other buffers by the fanout of the net that they split or else by the
-setup slack at their output at slow.
+table below counts them by cause on the final databases of release 1.0
+(whole run at a3d2544) and of release 1.2. Each inserted cell is
+assigned by the net it drives. The trees of the reset, scan-enable and
+test-mode nets are counted whole, hold cells by the pin at the end of
+their chain, and the other buffers by the fanout of the net that they
+split or else by the setup slack at their output at slow.
 
-============================================  ==========  ==========
-Cause, last whole run at a3d2544              Partition   Top
-============================================  ==========  ==========
-synthesized netlist                           23,228      20,573
-synthesis buffers and logic taken out         -911        -1,121
-clock trees                                   880         725
-reset, scan-enable and test-mode trees        1,798       1,585
-fanout of other nets over 8 loads             966         1,235
-long wires, slew and load limits              15          223
-setup repair, under 2 ns of slack             197         302
-buffers on paths with 2 ns of slack or more   532         1,085
-hold into SRAM inputs                         180         152
-hold behind partition outputs                 0           137
-hold on scan data                             52          450
-hold at ports and other registers             28          226
-buffers behind tie cells                      1           47
-port buffers                                  140         262
-tie cells                                     269         231
-spare groups                                  560         820
-antenna diodes                                83          5
-rebuilt logic                                 111         503
-final database                                28,129      27,440
-============================================  ==========  ==========
+============================================  ==========  ==========  ==========  ==========
+Cause                                         Part 1.0    Part 1.2    Top 1.0     Top 1.2
+============================================  ==========  ==========  ==========  ==========
+synthesized netlist                           23,228      23,200      20,573      11,709
+clock trees                                   880         952         725         618
+reset, scan-enable and test-mode trees        1,798       906         1,585       557
+fanout of other nets over 8 loads             966         891         1,235       1,028
+long wires, slew and load limits              15          294         223         655
+setup repair, under 2 ns of slack             197         202         302         151
+buffers on paths with 2 ns of slack or more   532         212         1,085       334
+hold into SRAM inputs                         180         30          152         149
+hold behind partition outputs                 0           0           137         7
+hold on scan data                             52          14          450         4
+hold at ports and other registers             28          175         226         127
+port buffers                                  140         140         262         340
+tie cells                                     269         573         231         345
+spare groups                                  560         572         820         708
+antenna diodes                                83          82          5           23
+rebuilt logic                                 111         205         503         230
+final database                                28,129      28,448      27,440      17,081
+============================================  ==========  ==========  ==========  ==========
 
-The repair buffers, from the reset trees down to the buffers behind tie
-cells, number 3,769 in a partition and 5,442 in the top. The trees take
-the largest share. In a partition the reset and scan-enable nets each
-reach about 4,830 flip-flops, which a tree of fanout 8 serves with 694
-buffers in five levels. The built trees hold 885 and 899 buffers in up
-to 21 and 15 levels, since repair grew them buffer by buffer during
-placement. The top's trees hold 801 and 772 buffers for 3,368 and 3,466
-flip-flops, against 482 and 497 for a tree of fanout 8, and its reset
-tree is up to 37 levels deep. Hold cells into the SRAMs follow
-from their input hold of 0.85 ns at slow (section 9.2).
+In release 1.2 the reset, scan-enable and test-mode trees are built by a
+step of their own before placement repair (``flow/common/buffering.tcl``):
+the sinks are grouped by placement into groups of at most 8, one buffer
+stands at each group's centroid, and the levels repeat up to a root
+beside the driver. The nets are then held from repair. The partition's
+trees are each at the minimum of a fanout-8 tree for their sinks: 700
+buffers in 5 levels for 4,878 scan-enable pins, 191 in 4 for the 1,324
+reset pins that remain and 15 for 92 test-mode pins, 906 in all against
+the target of 900. Registers whose state no output shows after reset
+have none (section 5.4), and their reset pins share tie cells, 8 at most
+within 100 um. The top's trees hold 557 buffers in at most 4 levels.
 
-The partition's route stage removes, after its repair on the global
-routes, every repair buffer whose output keeps 2 ns of setup slack and
-more hold slack than its own delay, where the merged net stays under 8
-loads and within 400 um and touches no port or macro. The top keeps its
-repair buffers, because removing them cost hold slack at sign-off. Both
-were tried on copies of the databases of the last whole run at a3d2544,
-with the route and final stages run again. The results are given below
-against the last whole run at a3d2544 itself, whose stages the copies
-reproduced exactly without the removal.
-
-==========================  ==========  ==========  ==========  ==========
-Final database              Partition   Partition   Top         Top
-                            kept        removed     kept        removed
-==========================  ==========  ==========  ==========  ==========
-cells                       28,129      27,924      27,440      26,627
-router setup, slow (ns)     +0.986      +0.998      +0.707      +0.726
-router hold, fast (ns)      +0.078      +0.076      +0.103      +0.068
-sign-off setup (ns)         +1.267      +1.287      +0.619      +0.648
-sign-off hold (ns)          +0.093      +0.090      +0.103      +0.074
-==========================  ==========  ==========  ==========  ==========
-
-The sign-off figures are the worst over the three modes and corners, from
-the sign-off's slack check alone for the databases with buffers removed.
-In the top, 349 buffers were removed. The repair on the extracted routes
-then could not place its hold cells beside the decap of the bottom row
-and undid its round, so the top's database with buffers removed also
-lacks the 465 hold cells that this repair adds without the removal.
-
-The whole sign-off runs of ``make signoff`` at commit 1f41928, with the
-removal set in the partition alone, end with 28,157 cells in the
-partition and 27,397 in the top, from synthesized netlists of 23,228 and
-20,607 cells. The partition's route stage removed 276 idle repair
-buffers there. These databases were not counted by cause.
+After placement repair and again after the repair on the global routes,
+every repair buffer whose output keeps 2 ns of setup slack at
+placement, 1.5 ns on the global routes, and more hold slack than its own
+delay is removed, where the merged net stays within 7 loads and 400 um
+and touches no port or macro. Those kept are listed with the limit that
+kept them in ``build/<level>/5_route_idle_buffers.tsv``. 212 remain in
+the partition and 334 in the top, against the targets of 150 and 300.
+Hold cells on scan data fell from 52 and 450 to 14 and 4 with the chain
+order and lock-up latches of section 6.2.
 
 9.2 Timing budgets
 ------------------
