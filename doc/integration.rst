@@ -27,13 +27,16 @@ matched to the run that judged them.
 1.1 Figures and runs
 --------------------
 
-Unless a table names another run, the figures of this document come from
+Unless a table names another run, the figures of sections 2, 3 and 7.1
+come from the whole run of release 1.2, ``make signoff`` at commit
+COMMIT12, and from the final databases that it built. The timing and
+test figures of sections 4 to 6 are still release 1.1's. They come from
 the whole sign-off runs of ``make signoff`` at commit 1f41928, which gave
 SIGNOFF PASS at both levels (run record *Closure: both levels signed
-off*), and from ``make handoff`` on their databases. The run at commit
-d006d0f rebuilt the same databases, and the figures of ECO 1 (sections
-1.3 and 7.3) come from it. The generated files of ``build/handoff`` give the same figures
-for the databases handed off.
+off*). The run at commit d006d0f rebuilt release 1.1's databases, and
+the figures of ECO 1 (sections 1.3 and 7.3) come from it. The generated
+files of ``build/handoff`` give the same figures for the databases
+handed off.
 
 1.2 Hand-off views
 ------------------
@@ -76,7 +79,7 @@ Release  Commit        Revision  ``ID``         ``IDCODE``     Layout
 1.0      81b172c       1         0x4850_4501    32'h1485_0001  from the RTL frozen at commit 3880fb4
 1.1      bd634a1       2         0x4850_4502    32'h2485_0001  release 1.0 with ECO 1 (section 7.3),
                                                                metal and via layers only
-1.2      not released  2         0x4850_4502    32'h2485_0001  revision 2 laid out anew for area and
+1.2      COMMIT12      2         0x4850_4502    32'h2485_0001  revision 2 laid out anew for area and
                                                                power, every layer
 =======  ============  ========  =============  =============  =========================================
 
@@ -84,16 +87,21 @@ Releases 1.1 and 1.2 have the same function and report the same
 revision, so no register tells them apart. They are told apart by their
 layout and their hand-off:
 
-* Release 1.1 keeps the die of release 1.0 (section 2.1), since ECO 1
-  moved no cell. Release 1.2 is laid out anew, with an outline derived
-  from its own cell area, which its ``outline_hpe_top.txt`` gives.
+* Release 1.1 keeps the die of release 1.0, 3,464.64 x 2,539.40 um,
+  since ECO 1 moved no cell. Release 1.2 is laid out anew, with an
+  outline derived from its own cell area (3,500.16 x 2,539.86 um,
+  section 2.1), which its ``outline_hpe_top.txt`` gives.
+* The supply taps of release 1.2 stand at a quarter, half and three
+  quarters of its own die width (section 3.2), and its ring's two
+  TopMetal2 sides stand 5 um apart instead of 2 um.
 * The manifest of each hand-off names the release, the commit of the
   checkout that built the views and the SHA-256 of its ``hpe_top.gds``.
   Release 1.1's names commit 17a6a6b, the run of ``make signoff`` at
   d006d0f and ``44964037a21371793e5d6cafac0d00fc329d4266073561dd6b64a426950a821b``.
   A GDS rebuilt from the same commit differs from the one handed off in
   the dates of its library and cell headers alone, so the checksum names
-  the file handed off, not a rebuild.
+  the file handed off, not a rebuild. A hand-off of release 1.2 names
+  commit COMMIT12 and the checksum of its own ``hpe_top.gds``.
 * Only the hand-off of release 1.1 contains ``changed_masks.txt`` and the
   partition GDS of release 1.0, as listed below.
 
@@ -141,40 +149,44 @@ them for the databases handed off.
 ======================  ========================  ============================================
 Dimension               Value (um)                Set by
 ======================  ========================  ============================================
-die                     3,464.64 x 2,539.40       ``outline_hpe_top.txt``, die
-core                    3,416.64 x 2,491.02       ``outline_hpe_top.txt``, core
-partition               1,573.44 x 1,054.62       ``outline_hpe_part.txt``, die
+die                     3,500.16 x 2,539.86       ``outline_hpe_top.txt``, die
+core                    3,452.16 x 2,491.02       ``outline_hpe_top.txt``, core
+partition               1,591.20 x 1,065.96       ``outline_hpe_part.txt``, die
 vertical channel        29.76                     ``channel_x``, ``flow/hpe_top/settings.tcl``
-horizontal channel      29.48                     ``channel_y``
+horizontal channel      29.94                     ``channel_y``, from the partition height
 side margins            120.00                    ``side_margin``
-strip                   94 rows, 355.32           ``strip_rows`` from the top's cell area
+strip                   88 rows, 332.64           ``die_aspect_limit``
 ring margin             24.00 x 22.68             ``ring_margin_x``, ``ring_margin_y``
 ======================  ========================  ============================================
 
 The die width is the sum of the two ring margins, the two side margins,
 two partition widths and the vertical channel. Its height is the sum of
 the two ring margins, the strip, two partition heights and the
-horizontal channel. The core's rows end at a whole row, 3.02 um below
-the north edge of the north partitions.
+horizontal channel. The die is 1.378:1. The top's cells, scan twins and
+SRAMs at 50% would fill a strip of 67 rows, which would make the die
+1.42:1, so the strip is grown until the die is within the aspect limit
+of 1.38. The core's rows end at a whole row, 3.48 um below the north
+edge of the north partitions.
 
 2.2 Signal pins
 ---------------
 
-Every signal pin lies on the die edge and is listed below by edge. No
-pin is on the north edge.
+Every signal pin lies on the die edge and is listed below by edge, with
+the span of the pin centres. No pin is on the north edge.
 
 =======  =======  ================================================  =====================  ======
 Edge     Layer    Ports                                             Span along the edge    Pins
 =======  =======  ================================================  =====================  ======
-west     Metal3   ``pix_frame``, ``pix_line``, ``pix_valid``,       y 1,387.68 to          27
-                  ``pix_data[23:0]``                                1,442.28
+west     Metal3   ``pix_frame``, ``pix_line``, ``pix_valid``,       y 1,377.18 to          27
+                  ``pix_data[23:0]``                                1,431.78
 east     Metal3   ``axis_*``, ``apb_*`` with ``apb_pclk``           y 22.68 to 354.48      118
-south    Metal2   ``clk``, ``rst_n``, ``jtag_*``, ``test_mode``,    x 1.92 to 3,462.72     202
+south    Metal2   ``clk``, ``rst_n``, ``jtag_*``, ``test_mode``,    x 1.92 to 3,496.32     202
                   ``scan_en``, ``scan_in[95:0]``,
                   ``scan_out[95:0]``
 =======  =======  ================================================  =====================  ======
 
-The camera pins face the middle channel. Their capture flip-flops are
+The camera pins lie next to the middle channel (y 1,421.28 to
+1,451.22 um). Their capture flip-flops are
 held in a region of the west margin 40.32 um deep beside them, and the
 receiver must meet the input delay of 5.5 ns at 8.47 ns given in
 *Thaw-HPE ports and registers*, section 1.
@@ -201,10 +213,10 @@ and grid inside the block are listed below.
 ========================  ==========  ========  ==========================================
 Element                   Layer       Width     Placement
 ========================  ==========  ========  ==========================================
-ring                      TopMetal1,  6.00      VSS 4.00 um outside the core, VDD 2.00 um
+ring                      TopMetal1,  6.00      VSS 2.00 um outside the core, VDD 5.00 um
                           TopMetal2             outside VSS
 straps over the die       TopMetal2   8.00      horizontal, a VDD and VSS pair every
-                                                108.41 um
+                                                109.59 um
 straps over the strip,    TopMetal1   4.00      vertical, 75.60 um pitch, on the lines of
 margins and channels                            the partitions' supply pins, one set a
                                                 column
@@ -230,18 +242,21 @@ TopVia2 arrays join a feed to TopMetal2 of its net where they cross. The
 channels hold no cell rows, so their signal tracks are free of via
 stacks.
 
-The TopMetal2 straps stand symmetric about each partition's mid-height,
-so that every orientation of a partition sees them at the same place.
+The TopMetal2 pitch is a tenth of a partition height and the
+horizontal channel. The straps stand symmetric about each partition's
+mid-height, so that every orientation of a partition sees them at the
+same place.
 The partition's GDS leaves lanes free of TopMetal2 fill for them
 (``PART_STRAP_LANES`` in the Makefile), so a change of their pitch or
 width needs a new partition GDS.
 
-The ring's two TopMetal2 sides, VDD and VSS, each 6 um wide, stand 2 um
-apart all round the block. The kit's DRC deck does not report that pair,
-because both lines are wide, but the same TM2.bR separation check run
-without shielding does (run record *Fill faults and the TM2.bR
-marker*). The GDS handed off keeps the ring as it is, so a chip-level
-check of TM2.bR without shielding will report it (section 8).
+The ring's two sides stand 5 um apart all round the block, as TM2.bR
+asks of lines wider than 5 um on a parallel run of the whole die. The
+kit's DRC deck runs that rule shielded. The same separation without
+shielding (``scripts/tm2_wide_space.drc``) finds no pair on the filled
+top GDS of release 1.2, where it found 4 edge pairs on release 1.1's,
+whose sides stood 2 um apart (run record *Outlines from the netlists
+and a new ring*).
 
 3.2 Supply taps
 ---------------
@@ -251,18 +266,24 @@ ring, three on the north side and three on the south side, at a quarter,
 half and three quarters of the die width. Each tap is a 20 x 6 um pin
 shape on TopMetal2. The chip grid must join every tap from above or from
 the outside of the ring and must not feed the block elsewhere. The taps
-of the databases handed off are listed in ``outline_hpe_top.txt`` and in
-``[power]`` of ``signoff/hpe_top.toml``, which the block's drop analysis
-uses. Their centres are listed below.
+of the databases handed off are listed in ``outline_hpe_top.txt``, and
+their centres are listed below.
 
 =======  =====================  ==============  ==============
 Rail     x (um)                 y south (um)    y north (um)
 =======  =====================  ==============  ==============
-VDD      866.16, 1,732.32,      7.68            2,528.70
-         2,598.48
-VSS      866.16, 1,732.32,      15.68           2,520.70
-         2,598.48
+VDD      875.04, 1,750.08,      6.68            2,529.70
+         2,625.12
+VSS      875.04, 1,750.08,      17.68           2,518.70
+         2,625.12
 =======  =====================  ==============  ==============
+
+The block's drop analysis feeds each rail at the points of ``[power]``
+in ``signoff/hpe_top.toml``. These still stand at the taps of the
+previous outline, a die of 3,504.96 x 2,536.08 um (x 876.24, 1,752.48
+and 2,628.72 um, north y 2,525.92 um for VDD and 2,514.92 um for VSS).
+They lie 1.20 to 3.60 um east of the centres above, and on the north
+side 3.78 um south of them (section 8).
 
 3.3 Static drop
 ---------------
@@ -355,14 +376,18 @@ in the constraints, and the datapath works only with ``test_mode`` low.
 5.1 Abstract
 ------------
 
-``hpe_part.lef`` gives the partition's outline (1,573.44 x 1,054.62 um),
-its 143 signal pins on Metal3 along the west edge (y 230.58 to 824.88 um)
-and its supply pins, the TopMetal1 straps (20 for VDD and 21 for VSS,
-4 um wide at 75.6 um pitch) that the top's TopMetal2 straps cross. The
-straps run from the south edge to the north edge, where the top's feeds
-meet them. Metal1 to TopMetal1 are blocked over the whole outline. Each
-of the 83 input pins carries its gate area for the antenna rules, and
-has an antenna diode at the pin inside.
+``hpe_part.lef`` gives the partition's outline (section 2.1), its 143
+signal pins on Metal3 along the west edge (y 230.58 to 833.28 um) and
+its supply pins, the TopMetal1 straps (20 for VDD and 21 for VSS, 4 um
+wide at 75.6 um pitch) that the top's TopMetal2 straps cross. The straps
+run from the south edge to the north edge, where the top's feeds meet
+them. Metal1 to TopMetal1 are blocked over the whole outline. Each of
+the 83 input pins carries its gate area and its cumulative antenna
+ratio inside the partition, which the top's router counts on. Every
+input but ``clk`` has an antenna diode at the pin inside. The clock pin
+has none, because the clock tree builder moved such a diode onto a leaf
+net, and the LEF gives its gate area of 2.90 um2 and a cumulative ratio
+of 14.67 on Metal5.
 
 5.2 Timing model
 ----------------
@@ -494,17 +519,29 @@ two-input NOR (``sg13g2_nor2_2``) and a tie-low cell (``sg13g2_tielo``).
 Every input is tied to the group's tie cell (net ``spare_<group>_low``),
 and the flip-flop's clock is on a leaf of the clock tree. The spare maps
 list every group with its centre, its cells, their placement and the
-source of each input. Their figures are listed below, and the project's
-spare check reads the same figures on the same databases.
+source of each input. Their figures are listed below, from the project's
+spare check (``scripts/check_spares.py``) on the final databases.
 
 ======================  ============  ============
 Figure                  Partition     Top
 ======================  ============  ============
-groups                  139           203
-spare instances         556           812
-share of placed cells   1.97%         2.96%
-farthest flip-flop      70.2 um       74.4 um
+groups                  143           177
+spare instances         572           708
+placed cells            28,448        16,955
+share of placed cells   2.01%         4.18%
+farthest flip-flop      68.0 um       75.6 um
 ======================  ============  ============
+
+The partition's groups stand on a staggered grid of rows 100 um apart
+and groups 115 um apart (139 groups), and 4 more stand beside
+flip-flops that the grid leaves farther than 72 um away. The top has no
+grid, and the same rule for far flip-flops places all of its groups,
+162 after global placement and 15 after legalization, over the strip
+and the side margins (block specification, section 8.4). Every
+flip-flop lies within 80 um of a group at both levels. The top's share
+is over the project's window of 1.5 to 3% (section 8), while over the
+block's instances, four partitions and the top, the spares make up
+2.29% (2,996 of 130,747).
 
 A partition's groups are in its own coordinates. The top's map gives
 each partition's placement, and a point (x, y) of the partition lies at
@@ -639,34 +676,48 @@ farther than 80 um from a group with an unused gate.
 8 Open items
 ============
 
-The whole sign-off runs of ``make signoff`` at commit 1f41928 gave
-SIGNOFF PASS at both levels (``hpe_part`` 29 checks passed, ``hpe_top``
-30), and every project check that ``make signoff`` runs after them passed:
-scan shift through every chain, the four-state reset on RTL and netlists,
-gate enables, cell count, spares, decap, static drop and flat timing. The
-block is signed off. The run at commit d006d0f rebuilt the same databases
-and signed off ECO 1 too (``hpe_top_eco1``, 31 checks), with the project's
-checks on its database and the GDS comparison passing. One item stands
-in ``signoff/pending`` and fails no check.
+The whole run of release 1.2 is ``make signoff`` at commit COMMIT12.
+The items that it leaves open stand in ``signoff/pending`` and are listed
+below, with their figures from the final databases of that run.
 
-========================  ===============================================================
-Item                      State
-========================  ===============================================================
-surviving mutants         5 in the partition and 8 at the top, the same 8 in ECO 1's
-                          draw (run records *Surviving mutants* and *ECO 1, metal
-                          only*). The six that change only a clock gate or an SRAM
-                          read enable are held by the gate checks, six change no port,
-                          and one (a BIST settle two cycles shorter) has no test. The
-                          mutation check passes at every level.
-========================  ===============================================================
+=========================  ==============================================================
+Item                       State
+=========================  ==============================================================
+partition cell goal        28,448 placed cells against the goal of 26,500. The planned
+                           trees, shared ties and buffer removal took about 700 cells
+                           out, but the FFT's delay lines as gated rings added about
+                           1,250 cells of read multiplexer and the ties of registers
+                           without reset about 300 (run record *Area and power
+                           recovery*).
+cell count                 ``make check-cells`` fails on the partition's 28,448 cells
+                           (ceiling 26,500) and on the block's 130,747 (ceiling
+                           128,000). The top's own logic holds 16,955 against 22,000.
+control trees              the partition's reset, scan-enable and test-mode trees hold
+                           906 buffers against 900, each at the fanout-8 minimum for its
+                           sinks: 700 for 4,878 scan-enable pins, 191 for 1,324 reset
+                           pins and 15 for 92 test-mode pins. The top's hold 557
+                           against 790.
+idle buffers               buffers on paths with 2 ns of setup slack or more: 212 in
+                           the partition against 150 and 333 at the top against 300,
+                           each kept for a limit that the layout's idle-buffer report
+                           names.
+spare share                ``make check-spares`` fails on the top's share of 4.18%
+                           (section 7.1), while every flip-flop lies within 80 um of a
+                           group.
+surviving mutants          5 in the partition and 9 at the top (run record *Surviving
+                           mutants*, section 7). Each has a unit bench, a gate check
+                           case or a reason why no port shows it, but all stay
+                           survivors of the mutation check, whose benches run neither
+                           the unit benches nor the gate check. The top's control draw
+                           is caught at exactly its bar of 70%.
+=========================  ==============================================================
 
 The hand-off itself leaves these points open:
 
-* The ring's two TopMetal2 sides stand 2 um apart (section 3.1). The
-  kit's deck passes them, a TM2.bR check without shielding reports them,
-  and the block is handed off with them as they are.
-* Hold at fast passes with little margin, +0.042 ns in the top's
-  sign-off and +0.028 ns flat (section 5.3).
+* The timing, scan and test figures of sections 4 to 6 are release
+  1.1's and have not been taken from the whole run of release 1.2.
+* The drop analysis feeds the top at the taps of the previous outline
+  (section 3.2), not at the taps of the GDS.
 * No abstract or timing model of ``hpe_top`` as a whole is part of the
   hand-off. The chip places the block from ``outline_hpe_top.txt`` and the
   GDS, and times it from its netlist.
