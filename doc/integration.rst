@@ -27,16 +27,16 @@ matched to the run that judged them.
 1.1 Figures and runs
 --------------------
 
-Unless a table names another run, the figures of sections 2, 3 and 7.1
-come from the whole run of release 1.2, ``make signoff`` at commit
-COMMIT12, and from the final databases that it built. The timing and
-test figures of sections 4 to 6 are still release 1.1's. They come from
-the whole sign-off runs of ``make signoff`` at commit 1f41928, which gave
-SIGNOFF PASS at both levels (run record *Closure: both levels signed
-off*). The run at commit d006d0f rebuilt release 1.1's databases, and
-the figures of ECO 1 (sections 1.3 and 7.3) come from it. The generated
-files of ``build/handoff`` give the same figures for the databases
-handed off.
+Unless a table names another run, the figures of sections 2, 3.1, 3.2
+and 7.1 come from the whole run of release 1.2, ``make signoff`` at
+commit COMMIT12, and from the final databases that it built. The static
+drop of section 3.3 and the timing and test figures of sections 4 to 6
+are still release 1.1's. They come from the whole sign-off runs of
+``make signoff`` at commit 1f41928, which gave SIGNOFF PASS at both
+levels (run record *Closure: both levels signed off*). The run at
+commit d006d0f rebuilt release 1.1's databases, and the figures of ECO 1
+(sections 1.3 and 7.3) come from it. The generated files of
+``build/handoff`` give the same figures for the databases handed off.
 
 1.2 Hand-off views
 ------------------
@@ -186,10 +186,10 @@ south    Metal2   ``clk``, ``rst_n``, ``jtag_*``, ``test_mode``,    x 1.92 to 3,
 =======  =======  ================================================  =====================  ======
 
 The camera pins lie next to the middle channel (y 1,421.28 to
-1,451.22 um). Their capture flip-flops are
-held in a region of the west margin 40.32 um deep beside them, and the
-receiver must meet the input delay of 5.5 ns at 8.47 ns given in
-*Thaw-HPE ports and registers*, section 1.
+1,451.22 um). Their capture flip-flops are held in a region of the west
+margin 40.32 um deep beside them, and the receiver must meet the input
+delay of 5.5 ns at 8.47 ns given in *Thaw-HPE ports and registers*,
+section 1.
 
 2.3 Layers
 ----------
@@ -245,10 +245,9 @@ stacks.
 The TopMetal2 pitch is a tenth of a partition height and the
 horizontal channel. The straps stand symmetric about each partition's
 mid-height, so that every orientation of a partition sees them at the
-same place.
-The partition's GDS leaves lanes free of TopMetal2 fill for them
-(``PART_STRAP_LANES`` in the Makefile), so a change of their pitch or
-width needs a new partition GDS.
+same place. The partition's GDS leaves lanes free of TopMetal2 fill for
+them (``PART_STRAP_LANES`` in the Makefile), so a change of their pitch
+or width needs a new partition GDS.
 
 The ring's two sides stand 5 um apart all round the block, as TM2.bR
 asks of lines wider than 5 um on a parallel run of the whole die. The
@@ -385,9 +384,9 @@ them. Metal1 to TopMetal1 are blocked over the whole outline. Each of
 the 83 input pins carries its gate area and its cumulative antenna
 ratio inside the partition, which the top's router counts on. Every
 input but ``clk`` has an antenna diode at the pin inside. The clock pin
-has none, because the clock tree builder moved such a diode onto a leaf
-net, and the LEF gives its gate area of 2.90 um2 and a cumulative ratio
-of 14.67 on Metal5.
+has none, because the clock tree builder had moved the diode once
+placed there onto a leaf net. Its gate area is 2.90 um2 and its
+cumulative ratio 14.67 on Metal5.
 
 5.2 Timing model
 ----------------
@@ -539,9 +538,9 @@ grid, and the same rule for far flip-flops places all of its groups,
 162 after global placement and 15 after legalization, over the strip
 and the side margins (block specification, section 8.4). Every
 flip-flop lies within 80 um of a group at both levels. The top's share
-is over the project's window of 1.5 to 3% (section 8), while over the
-block's instances, four partitions and the top, the spares make up
-2.29% (2,996 of 130,747).
+is over the project's window of 1.5 to 3% (section 8), while the
+spares of all four partitions and the top make up 2.29% of the block's
+placed cells.
 
 A partition's groups are in its own coordinates. The top's map gives
 each partition's placement, and a point (x, y) of the partition lies at
@@ -683,21 +682,22 @@ below, with their figures from the final databases of that run.
 =========================  ==============================================================
 Item                       State
 =========================  ==============================================================
-partition cell goal        28,448 placed cells against the goal of 26,500. The planned
-                           trees, shared ties and buffer removal took about 700 cells
-                           out, but the FFT's delay lines as gated rings added about
-                           1,250 cells of read multiplexer and the ties of registers
-                           without reset about 300 (run record *Area and power
-                           recovery*).
-cell count                 ``make check-cells`` fails on the partition's 28,448 cells
-                           (ceiling 26,500) and on the block's 130,747 (ceiling
-                           128,000). The top's own logic holds 16,955 against 22,000.
-control trees              the partition's reset, scan-enable and test-mode trees hold
+partition cell goal        The partition's placed cells (section 7.1) are over the
+                           sign-off goal of 26,500. The planned trees, shared ties and
+                           buffer removal took about 700 cells out, but the FFT's
+                           delay lines as gated rings added about 1,250 cells of read
+                           multiplexer and the ties of registers without reset about
+                           300 (run record *Area and power recovery*).
+cell count                 ``make check-cells`` fails on the partition's count, against
+                           the same ceiling, and on the block's 130,747 cells (ceiling
+                           128,000). The top's own logic is within its ceiling of
+                           22,000.
+control trees              The partition's reset, scan-enable and test-mode trees hold
                            906 buffers against 900, each at the fanout-8 minimum for its
                            sinks: 700 for 4,878 scan-enable pins, 191 for 1,324 reset
                            pins and 15 for 92 test-mode pins. The top's hold 557
                            against 790.
-idle buffers               buffers on paths with 2 ns of setup slack or more: 212 in
+idle buffers               Buffers on paths with 2 ns of setup slack or more: 212 in
                            the partition against 150 and 333 at the top against 300,
                            each kept for a limit that the layout's idle-buffer report
                            names.
@@ -714,8 +714,9 @@ surviving mutants          5 in the partition and 9 at the top (run record *Surv
 
 The hand-off itself leaves these points open:
 
-* The timing, scan and test figures of sections 4 to 6 are release
-  1.1's and have not been taken from the whole run of release 1.2.
+* The static drop of section 3.3 and the timing, scan and test figures
+  of sections 4 to 6 are release 1.1's and have not been taken from the
+  whole run of release 1.2.
 * The drop analysis feeds the top at the taps of the previous outline
   (section 3.2), not at the taps of the GDS.
 * No abstract or timing model of ``hpe_top`` as a whole is part of the
