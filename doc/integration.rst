@@ -676,8 +676,8 @@ farther than 80 um from a group with an unused gate.
 ============
 
 The whole run of release 1.2 is ``make signoff`` at commit COMMIT12.
-The items that it leaves open stand in ``signoff/pending`` and are listed
-below, with their figures from the final databases of that run.
+The items of ``signoff/pending`` are listed below, with their figures
+from the final databases of that run.
 
 =========================  ==============================================================
 Item                       State
