@@ -201,13 +201,13 @@ reason = "lock-up latches, open while clk is low, sit on chain links between clo
 # ---------------------------------------------------------------
 # Each rail is fed at six taps on the TopMetal2 ring, at a quarter,
 # half and three quarters of the die's width on the north and south
-# sides (the supply pins of the routed top, die 3,504.96 x 2,536.08 um).
+# sides (the supply pins of the routed top, die 3,500.16 x 2,539.86 um).
 
 [power]
-sources.VDD = [["TopMetal2",  876.24,    6.68], ["TopMetal2", 1752.48,    6.68], ["TopMetal2", 2628.72,    6.68],
-               ["TopMetal2",  876.24, 2525.92], ["TopMetal2", 1752.48, 2525.92], ["TopMetal2", 2628.72, 2525.92]]
-sources.VSS = [["TopMetal2",  876.24,   17.68], ["TopMetal2", 1752.48,   17.68], ["TopMetal2", 2628.72,   17.68],
-               ["TopMetal2",  876.24, 2514.92], ["TopMetal2", 1752.48, 2514.92], ["TopMetal2", 2628.72, 2514.92]]
+sources.VDD = [["TopMetal2",  875.04,    6.68], ["TopMetal2", 1750.08,    6.68], ["TopMetal2", 2625.12,    6.68],
+               ["TopMetal2",  875.04, 2529.70], ["TopMetal2", 1750.08, 2529.70], ["TopMetal2", 2625.12, 2529.70]]
+sources.VSS = [["TopMetal2",  875.04,   17.68], ["TopMetal2", 1750.08,   17.68], ["TopMetal2", 2625.12,   17.68],
+               ["TopMetal2",  875.04, 2518.70], ["TopMetal2", 1750.08, 2518.70], ["TopMetal2", 2625.12, 2518.70]]
 
 # ---------------------------------------------------------------
 # Structure

@@ -127,15 +127,18 @@ set_output_delay {*}$at_tck -min 0.0  [get_ports {jtag_tdo jtag_tdo_en}]
 # Scan ports (clk, apb_pclk)
 # ---------------------------------------------------------------
 
-set_input_delay  {*}$at_clk -max [expr {$clk_period * 0.5}] [get_ports scan_in*]
-set_input_delay  {*}$at_clk -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$at_clk -max [expr {$clk_period * 0.5}] [get_ports scan_out*]
-set_output_delay {*}$at_clk -min 0.0 [get_ports scan_out*]
-
 # The layout stitches the apb_pclk flip-flops into the last chain, so
 # its two ports are timed against apb_pclk. Timed against clk, its scan
 # input was a crossing that counted the top's clock latency against
-# the capture edge.
+# the capture edge. A delay with a reference pin cannot be replaced, so
+# the clk ports are named without them.
+set clk_scan_in  [lsearch -all -inline -not -exact [get_ports scan_in*] [get_ports {scan_in[95]}]]
+set clk_scan_out [lsearch -all -inline -not -exact [get_ports scan_out*] [get_ports {scan_out[95]}]]
+set_input_delay  {*}$at_clk -max [expr {$clk_period * 0.5}] $clk_scan_in
+set_input_delay  {*}$at_clk -min 0.0 $clk_scan_in
+set_output_delay {*}$at_clk -max [expr {$clk_period * 0.5}] $clk_scan_out
+set_output_delay {*}$at_clk -min 0.0 $clk_scan_out
+
 set_input_delay  {*}$at_apb -max [expr {$apb_period * 0.5}] [get_ports {scan_in[95]}]
 set_input_delay  {*}$at_apb -min 0.0 [get_ports {scan_in[95]}]
 set_output_delay {*}$at_apb -max [expr {$apb_period * 0.5}] [get_ports {scan_out[95]}]
