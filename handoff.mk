@@ -22,10 +22,9 @@ HANDOFF_VIEWS   := $(PART)/hpe_part.lef $(PART)/hpe_part_slow.lib $(PART)/hpe_pa
 # ---------------------------------------------------------------
 # Release handed off
 # ---------------------------------------------------------------
-# Inputs of release 1.0. A later release of the top gives its own on
-# the command line of make handoff (the ECO's hand-off in eco.mk) and
-# keeps the partition's.
-HANDOFF_VERSION       := 1.0
+# Inputs of the release that this tree builds, 1.2. Releases 1.0 and
+# 1.1 are handed off from their own commits (make release).
+HANDOFF_VERSION       := 1.2
 HANDOFF_TOP_GDS       := $(TOP)/7_final.gds
 HANDOFF_TOP_DEF       := $(TOP)/7_eco.def
 HANDOFF_TOP_NETLIST   := $(TOP)/7_eco.v
