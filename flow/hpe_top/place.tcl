@@ -66,8 +66,86 @@ buffer_ports -inputs -outputs
 # ---------------------------------------------------------------
 # Repair grows these nets buffer by buffer into deep chains, so they
 # get planned trees first and are kept from every later repair.
+#
+# A partition's pin on one of these nets is a sink with no buffer of
+# its own behind it in the top, and its model limits the slew at it to
+# 2.507 ns at slow. Grouped with the strip's clock gates, the test-mode
+# pins of u_part0 and u_part2 hung on one 3,300 um net, 2.72 ns at the
+# sign-off's slow corner. Each partition pin farther from the net's
+# driver than $chain_step um is therefore reached by a repeater chain
+# that runs from the driver along the strip and up the side margin,
+# one buffer every $chain_step um, and the chain's first buffer takes
+# the pin's place among the tree's sinks.
+proc chain_block_pins {net master_name step offset} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [lrange [pin_point $iterm] 1 2] }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {$driver eq ""} { error "chains: [$net getName] has no driver" }
+  lassign $driver dx dy
+  set step_dbu [ord::microns_to_dbu $step]
+  set offset_dbu [ord::microns_to_dbu $offset]
+  set chain_nets {}
+  set chains 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ni $::block_masters} { continue }
+    lassign [pin_point $iterm] - px py
+    set box [$inst getBBox]
+    # The chain's vertical leg runs in the side margin beside the pin's
+    # edge of the partition.
+    if {abs($px - [$box xMin]) <= abs($px - [$box xMax])} {
+      set leg [expr {[$box xMin] - $offset_dbu}]
+    } else {
+      set leg [expr {[$box xMax] + $offset_dbu}]
+    }
+    if {min(abs($px - [$box xMin]), abs($px - [$box xMax])) > $offset_dbu} {
+      error "chains: [$inst getName]/[[$iterm getMTerm] getName] is not on a side edge"
+    }
+    set length [expr {abs($leg - $dx) + abs($py - $dy)}]
+    if {$length <= $step_dbu} { continue }
+    set count [expr {int(ceil(double($length) / $step_dbu))}]
+    set name control_chain_[incr ::control_chain_count]
+    set previous ""
+    for {set index 0} {$index < $count} {incr index} {
+      set along [expr {$index * $step_dbu}]
+      set horizontal [expr {abs($leg - $dx)}]
+      if {$along <= $horizontal} {
+        set point [list [expr {$dx + ($leg >= $dx ? $along : -$along)}] $dy]
+      } else {
+        set up [expr {$along - $horizontal}]
+        set point [list $leg [expr {$dy + ($py >= $dy ? $up : -$up)}]]
+      }
+      set buffer [odb::dbInst_create $block $master ${name}_$index]
+      place_at $buffer $point
+      if {$previous eq ""} {
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+      } else {
+        [$buffer findITerm A] connect $previous
+      }
+      set previous [odb::dbNet_create $block ${name}_${index}_net]
+      [$buffer findITerm X] connect $previous
+      lappend chain_nets $previous
+    }
+    $iterm connect $previous
+    incr chains
+    puts [format "chains: %s/%s from %s, %d buffers over %.0f um" [$inst getName] \
+            [[$iterm getMTerm] getName] [$net getName] $count [ord::dbu_to_microns $length]]
+  }
+  return $chain_nets
+}
+
 set tree_nets {}
 foreach net [control_nets $tree_ports $tree_fanout] {
+  lappend tree_nets {*}[chain_block_pins $net $chain_buffer $chain_step $chain_offset]
   lappend tree_nets {*}[build_control_tree $net $tree_buffers $tree_fanout $tree_levels]
 }
 foreach net $tree_nets {

@@ -158,6 +158,11 @@ set tree_ports        {scan_en test_mode}
 set tree_fanout       8
 set tree_levels       6
 set tree_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Repeaters to the partitions' pins on those nets: one every 600 um,
+# with the vertical leg in the middle of the 120 um side margin.
+set chain_buffer      sg13g2_buf_4
+set chain_step        600
+set chain_offset      60
 # Tied pins share a tie cell, 8 at most on a net of 100 um or less.
 set tie_fanout        8
 set tie_span          100.0
