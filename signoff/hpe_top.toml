@@ -172,15 +172,6 @@ from   = ["u_bist.status_fail"]
 to     = ["u_tap.fail_tck"]
 reason = "the fail bits are held from done until the next start, and the TAP copies them on the synchronized rising edge of done"
 
-# Scan outputs
-
-[[crossing]]
-scheme = "other"
-from   = ["u_apb.held_write_data"]
-to     = ["scan_out"]
-modes  = ["func", "mbist"]
-reason = "this flip-flop ends the apb_pclk chain, whose output carries data only in shift"
-
 # ---------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------
