@@ -72,11 +72,13 @@ buffer_ports -inputs -outputs
 # 2.507 ns at slow. Grouped with the strip's clock gates, the test-mode
 # pins of u_part0 and u_part2 hung on one 3,300 um net, 2.72 ns at the
 # sign-off's slow corner. Each partition pin farther from the net's
-# driver than $chain_step um is therefore reached by a repeater chain
-# that runs from the driver along the strip and up the side margin,
-# one buffer every $chain_step um, and the chain's first buffer takes
-# the pin's place among the tree's sinks.
-proc chain_block_pins {net master_name step offset} {
+# driver than $reach um is therefore reached by a repeater chain that
+# runs from the driver along the strip and up the side margin, one
+# buffer every $step um at most, and the chain's first buffer takes
+# the pin's place among the tree's sinks. Strong repeaters keep the
+# chain to two stages, so that the pin lies at most two levels below
+# its tree (a chain of buf_4 every 600 um took the paths to 12).
+proc chain_block_pins {net master_name reach step offset} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set driver ""
@@ -110,7 +112,7 @@ proc chain_block_pins {net master_name step offset} {
       error "chains: [$inst getName]/[[$iterm getMTerm] getName] is not on a side edge"
     }
     set length [expr {abs($leg - $dx) + abs($py - $dy)}]
-    if {$length <= $step_dbu} { continue }
+    if {$length <= [ord::microns_to_dbu $reach]} { continue }
     set count [expr {int(ceil(double($length) / $step_dbu))}]
     set name control_chain_[incr ::control_chain_count]
     set previous ""
@@ -145,7 +147,7 @@ proc chain_block_pins {net master_name step offset} {
 
 set tree_nets {}
 foreach net [control_nets $tree_ports $tree_fanout] {
-  lappend tree_nets {*}[chain_block_pins $net $chain_buffer $chain_step $chain_offset]
+  lappend tree_nets {*}[chain_block_pins $net $chain_buffer $chain_reach $chain_step $chain_offset]
   lappend tree_nets {*}[build_control_tree $net $tree_buffers $tree_fanout $tree_levels]
 }
 foreach net $tree_nets {

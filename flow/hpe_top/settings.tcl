@@ -158,10 +158,13 @@ set tree_ports        {scan_en test_mode}
 set tree_fanout       8
 set tree_levels       6
 set tree_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-# Repeaters to the partitions' pins on those nets: one every 600 um,
-# with the vertical leg in the middle of the 120 um side margin.
-set chain_buffer      sg13g2_buf_4
-set chain_step        600
+# Repeaters to the partitions' pins on those nets, for pins over
+# 600 um from the driver: buf_16 at most 2,400 um apart (about 0.5 pF
+# of wire), so that no chain has more than two stages, with the
+# vertical leg in the middle of the 120 um side margin.
+set chain_buffer      sg13g2_buf_16
+set chain_reach       600
+set chain_step        2400
 set chain_offset      60
 # Tied pins share a tie cell, 8 at most on a net of 100 um or less.
 set tie_fanout        8
