@@ -1,38 +1,38 @@
 name,figure,value
 hpe_part,bench_frame_cycles,9216
-hpe_part,bench_latency_cycles,2343
-hpe_part,bench_power_from_ns,203485
-hpe_part,bench_power_to_ns,515664
-hpe_part,cell_area_um2,539965
-hpe_part,core_area_um2,1.61563e+06
-hpe_part,die_area_um2,1.65938e+06
-hpe_part,excepted_endpoints,9686
+hpe_part,bench_latency_cycles,2468
+hpe_part,bench_power_from_ns,203045
+hpe_part,bench_power_to_ns,515224
+hpe_part,cell_area_um2,551371
+hpe_part,core_area_um2,1.65192e+06
+hpe_part,die_area_um2,1.69616e+06
+hpe_part,excepted_endpoints,2670
 hpe_part,exceptions,6
-hpe_part,hold_slack_ns,0.102837
+hpe_part,hold_slack_ns,0.129776
 hpe_part,max_delays_ns,48.47
 hpe_part,period_ns,8.47
-hpe_part,power_mw,30.506
-hpe_part,setup_slack_ns,1.26773
-hpe_part,synth_cells,23228
-hpe_part,timed_endpoints,44882
-hpe_part,wire_length_um,1.47978e+06
+hpe_part,power_mw,25.7822
+hpe_part,setup_slack_ns,1.1253
+hpe_part,synth_cells,24080
+hpe_part,timed_endpoints,34826
+hpe_part,wire_length_um,1.64623e+06
 hpe_top,bench_frame_cycles,9216
-hpe_top,bench_latency_cycles,2343
-hpe_top,bench_power_from_ns,203485
-hpe_top,bench_power_to_ns,515664
-hpe_top,cell_area_um2,468142
-hpe_top,core_area_um2,8.51092e+06
-hpe_top,die_area_um2,8.79811e+06
-hpe_top,excepted_endpoints,9568
+hpe_top,bench_latency_cycles,2468
+hpe_top,bench_power_from_ns,203045
+hpe_top,bench_power_to_ns,515224
+hpe_top,cell_area_um2,318188
+hpe_top,core_area_um2,8.5994e+06
+hpe_top,die_area_um2,8.88992e+06
+hpe_top,excepted_endpoints,5312
 hpe_top,exceptions,16
-hpe_top,hold_slack_ns,0.041774
+hpe_top,hold_slack_ns,0.100865
 hpe_top,max_delays_ns,118.47
 hpe_top,period_ns,8.47
-hpe_top,power_mw,135.396
-hpe_top,setup_slack_ns,0.405021
-hpe_top,synth_cells,20607
-hpe_top,timed_endpoints,33644
-hpe_top,wire_length_um,2.69614e+06
+hpe_top,power_mw,116.275
+hpe_top,setup_slack_ns,0.739983
+hpe_top,synth_cells,12478
+hpe_top,timed_endpoints,22022
+hpe_top,wire_length_um,2.57308e+06
 hpe_top_eco1,bench_frame_cycles,9216
 hpe_top_eco1,bench_latency_cycles,2343
 hpe_top_eco1,bench_power_from_ns,203045
