@@ -139,7 +139,9 @@ check-bad-inputs:
 	  SPARE_OUT=$(CHECKS_BUILD)/bad_handoff/spare_map.txt openroad -no_splash -exit scripts/spare_map.tcl > /dev/null 2>&1
 	grep -q 'flip-flops beyond 80 um    1' $(CHECKS_BUILD)/bad_handoff/spare_map.txt
 	klayout -zz -r scripts/check_handoff_gds.py -rd gds=$(TOP)/7_stream.gds -rd part_gds=$(PART)/7_final.gds \
-	  -rd top=hpe_top -rd block=hpe_part -rd copies=4 -rd layers='$(FILL_LAYERS)' | grep -q 'FAIL  no Activ fill in hpe_top'
+	  -rd top=hpe_top -rd block=hpe_part -rd copies=4 -rd layers='$(FILL_LAYERS)' \
+	  -rd top_fill_log=$(TOP)/7_final_fill.log -rd part_fill_log=$(PART)/7_final_fill.log \
+	  | grep -q 'FAIL  Activ fill in hpe_top: 0 shapes, its fill step laid'
 	python3 scripts/check_timing_views.py slow=$(PART)/hpe_part_slow.lib typ=$(PART)/hpe_part_slow.lib \
 	  fast=$(PART)/hpe_part_fast.lib | grep -q 'delays do not fall from slow to typ to fast'
 	python3 scripts/block_netlist.py --part $(TOP)/7_eco.v --top $(TOP)/7_eco.v --module hpe_part \

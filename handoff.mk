@@ -82,7 +82,8 @@ handoff-gds:
 	mkdir -p $(HANDOFF)
 	$(HANDOFF_PIN) klayout -zz -r scripts/check_handoff_gds.py -rd gds=$(HANDOFF_TOP_GDS) \
 	  -rd part_gds=$(PART)/7_final.gds -rd top=hpe_top -rd block=hpe_part -rd copies=4 \
-	  -rd layers='$(FILL_LAYERS)' > $(HANDOFF)/hpe_top_gds_check.txt 2>&1 \
+	  -rd layers='$(FILL_LAYERS)' -rd top_fill_log=$(basename $(HANDOFF_TOP_GDS))_fill.log \
+	  -rd part_fill_log=$(PART)/7_final_fill.log > $(HANDOFF)/hpe_top_gds_check.txt 2>&1 \
 	  || { cat $(HANDOFF)/hpe_top_gds_check.txt; exit 1; }
 	cp $(HANDOFF_TOP_GDS) $(HANDOFF)/hpe_top.gds
 	$(if $(HANDOFF_COPY_PART_GDS),cp $(PART)/7_final.gds $(HANDOFF)/hpe_part.gds)

@@ -4,7 +4,15 @@
 # klayout -zz -r scripts/check_handoff_gds.py -rd gds=TOP.gds
 #   -rd part_gds=PART.gds -rd top=hpe_top -rd block=hpe_part
 #   -rd copies=4 -rd layers="Activ ... TopMetal2"
+#   -rd top_fill_log=TOP_FILL.log -rd part_fill_log=PART_FILL.log
+#
+# Each level's fill must be in the GDS as its fill step reports it,
+# shape for shape on every layer, and neither level may be unfilled.
+# A layer that the step could not fill (the partition's Activ, where
+# cells and decap cover the core) then passes, while a GDS streamed
+# before fill, or a level filled by another run, fails.
 
+import re
 import sys
 
 import pya
@@ -77,15 +85,38 @@ else:
     if block_cell.bbox() != part_cell.bbox():
         failures.append(f"{block} box {block_cell.bbox()} merged, {part_cell.bbox()} in {part_gds}")
 
-# Fill at both levels
+# Fill at both levels, against each fill step's own report
+def logged_fill(path):
+    counts = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError:
+        failures.append(f"no fill report {path}")
+        return counts
+    for line in lines:
+        match = re.fullmatch(r"fill: (\w+)\s+(\d+) shapes,\s+(\d+) um2", line.strip())
+        if match:
+            counts[match.group(1)] = int(match.group(2))
+        elif line.strip():
+            failures.append(f"{path}: unparsed line {line.strip()!r}")
+    return counts
+
+
+logs = {top: logged_fill(top_fill_log), block: logged_fill(part_fill_log)}
+totals = {top: 0, block: 0}
 for layer in layers.split():
-    top_fill = own_fill(layout, top_cell, layer)
-    block_fill = own_fill(layout, block_cell, layer)
-    print(f"fill {layer:<10} {top_fill:8d} in {top}, {block_fill:8d} in {block}")
-    if not top_fill:
-        failures.append(f"no {layer} fill in {top}")
-    if not block_fill:
-        failures.append(f"no {layer} fill in {block}")
+    found = {top: own_fill(layout, top_cell, layer), block: own_fill(layout, block_cell, layer)}
+    print(f"fill {layer:<10} {found[top]:8d} in {top}, {found[block]:8d} in {block}")
+    for level in (top, block):
+        totals[level] += found[level]
+        if layer not in logs[level]:
+            failures.append(f"the fill report of {level} gives no {layer}")
+        elif logs[level][layer] != found[level]:
+            failures.append(f"{layer} fill in {level}: {found[level]} shapes, "
+                            f"its fill step laid {logs[level][layer]}")
+for level, total in totals.items():
+    if not total:
+        failures.append(f"no fill in {level}")
 
 for failure in failures:
     print(f"FAIL  {failure}")
