@@ -369,3 +369,15 @@ below.
 * The top's control draw is caught at exactly its bar (70%).
 * The reasons of section 7.4 rest on the RTL and on the unit benches, not
   on a proof.
+
+7.6 Whole run
+-------------
+
+The whole ``make signoff`` of release 1.2 at commit 79253c6 drew again
+at each level and passed both. The partition caught 86.7% of its draw
+over all modules (bar 85%) and 85% of its control draw (bar 70%), with
+survivors 5, 9, 15 and 29 over all modules and 103 in the control draw.
+The top caught 93.3% (28 of 30) and 75% (15 of 20), with survivors 6 and
+15 over all modules and 92, 101, 102, 105 and 107 in the control draw.
+Every one of them is in the table of section 7.1 or, for partition 29,
+in section 7.5, with the same place and change.

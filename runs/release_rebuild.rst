@@ -168,3 +168,38 @@ address in both cases (*Thaw-HPE ports and registers*, section 4.3),
 and the "no effect" checks pass on it because revision 1 ignored those
 writes. Both benches pass on the current RTL, and every other bench of
 ``tb/unit`` passes on it unchanged (28 of 28 runs).
+
+5 Second rebuild, for power
+===========================
+
+On a new machine, with no build kept, release 1.1 was rebuilt once more
+from commit bd634a1 by ``make release`` of commit 77a58e5, on four
+cores of their own while the whole run of release 1.2 ran on the
+others::
+
+   make release RELEASE=bd634a1 RELEASE_GOAL='gds-part abstract-part gds-top eco1 gds-eco1' \
+     LAYOUT_CPUS=8-11 LAYOUT_THREADS=4 SYNTH_THREADS=4
+   release bd634a1c6d43, make gds-part abstract-part gds-top eco1 gds-eco1: exit 0 after 585 s
+   make release RELEASE=bd634a1 RELEASE_GOAL=eco1-sources
+   release bd634a1c6d43, make eco1-sources: exit 0 after 0 s
+
+``make release-checks RELEASE_CHECKS=power,ir`` then ran the power and
+drop checks on the partition and on the ECO's top, for the power
+breakdown of run record *Area and power recovery, release 1.2*,
+section 6.3:
+
+.. code-block:: text
+
+   release bd634a1c6d43, hpe_part --only power,ir: SIGNOFF PARTIAL hpe_part (not signed off): 2 passed; ... exit 0 after 230 s
+   release bd634a1c6d43, hpe_top_eco1 --only power,ir: SIGNOFF FAIL hpe_top_eco1 (not signed off): 0 passed; failed: power, ir; ... exit 1 after 26 s
+   release bd634a1c6d43, hpe_top_eco1 --only power,ir: SIGNOFF PARTIAL hpe_top_eco1 (not signed off): 2 passed; ... exit 0 after 215 s
+
+The first try of the top failed because the ECO's bench sources had
+not been made (``eco1-sources``). The partition read 30.506 mW, as
+release 1.1's record gives. The top's run found no whole run of the
+partition under ``build/signoff`` and counted the four partitions at
+their Liberty power, 0 mW, so it gave the top's own 13.375 mW; with the
+partition's 30.506 mW four times, the block's 135.40 mW of the record.
+A third run of the top, with the partition's partial run copied to
+``build/signoff/hpe_part``, gave the same 13.375 mW.
+The lock check was not run on this rebuild.
