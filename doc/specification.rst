@@ -1140,19 +1140,20 @@ activity of the testbench's workload run (``test=workload``, mode
 ``func``, typical corner). The partition is fed at its TopMetal1 pins
 (20 VDD and 21 VSS straps, drawn as 60 and 63 pin shapes) and the top at
 its six taps per rail. The results of the whole sign-off runs of
-``make signoff`` at commit 1f41928 are listed below.
+``make signoff`` at commit 1f41928 (release 1.0) and at commit 79253c6
+(release 1.2) are listed below.
 
-===================  ========================  ========================
-Figure               Partition                 Top
-===================  ========================  ========================
-run                  ``hpe_part`` at 1f41928   ``hpe_top`` at 1f41928
-power                30.51 mW                  135.4 mW with partitions
-VDD drop             0.052% (0.62 mV)          0.535% (6.42 mV)
-VSS drop             0.032% (0.38 mV)          0.373% (4.47 mV)
-limit                0.4% (4.8 mV)             1.2% (14.4 mV)
-===================  ========================  ========================
+===================  ========================  ========================  ========================  ========================
+Figure               Partition, 1.0            Top, 1.0                  Partition, 1.2            Top, 1.2
+===================  ========================  ========================  ========================  ========================
+power                30.51 mW                  135.4 mW with partitions  25.78 mW                  116.28 mW with partitions
+VDD drop             0.052% (0.62 mV)          0.535% (6.42 mV)          0.061% (0.74 mV)          0.401% (4.81 mV)
+VSS drop             0.032% (0.38 mV)          0.373% (4.47 mV)          0.030% (0.37 mV)          0.307% (3.69 mV)
+limit                0.4% (4.8 mV)             1.2% (14.4 mV)            0.4% (4.8 mV)             1.2% (14.4 mV)
+===================  ========================  ========================  ========================  ========================
 
-The ``ir`` check passes at both levels. The partition's power is 24.2 mW
+The ``ir`` check passes at both levels in both releases. In release
+1.0 the partition's power is 24.2 mW
 internal, 6.3 mW switching and 0.03 mW leakage, and 5.5 mW of it is in
 the clock tree and 5.3 mW in the banks. The top's analysis counts the
 four partitions' 122 mW at their TopMetal1 pins. The current enters at
@@ -1167,16 +1168,20 @@ pins*).
 
 The project's drop check adds the worst drops of the two levels and
 scales them to 1.25 times the power. In ``make signoff`` at commit
-1f41928 it read the figures below and passed.
+1f41928 (release 1.0) and at commit 79253c6 (release 1.2) it read the
+figures below and passed.
 
-=====  ==========  ========  ========  ===========  ========
-Rail   Partition   Top       Sum       At 1.25      Limit
-=====  ==========  ========  ========  ===========  ========
-VDD    0.052%      0.535%    0.587%    0.733%       2.0%
-VSS    0.032%      0.373%    0.404%    0.505%       2.0%
-=====  ==========  ========  ========  ===========  ========
+=====  =======  ==========  ========  ========  ===========  ========
+Rail   Release  Partition   Top       Sum       At 1.25      Limit
+=====  =======  ==========  ========  ========  ===========  ========
+VDD    1.0      0.052%      0.535%    0.587%    0.733%       2.0%
+VSS    1.0      0.032%      0.373%    0.404%    0.505%       2.0%
+VDD    1.2      0.061%      0.401%    0.462%    0.578%       2.0%
+VSS    1.2      0.030%      0.307%    0.338%    0.422%       2.0%
+=====  =======  ==========  ========  ========  ===========  ========
 
-At 1.25 times the power the drops are 8.8 mV on VDD and 6.1 mV on VSS.
+At 1.25 times the power the drops are 8.8 mV on VDD and 6.1 mV on VSS
+in release 1.0, and 6.9 mV and 5.1 mV in release 1.2.
 
 8.3 Decap
 ---------
@@ -1187,14 +1192,17 @@ are placed where fill cells would stand, since they carry 0.50 um2 of
 Activ per um2 of row against 0.37 for fill cells, and before detailed
 routing they take 80% of the placed standard-cell area. On the final
 databases of the whole sign-off runs of ``make signoff`` at commit
-1f41928 the project's decap check reads the figures below, with decap
-counted in the standard-cell area, and passes.
+1f41928 (release 1.0) and at 79253c6 (release 1.2) the project's decap
+check reads the figures below, with decap counted in the standard-cell
+area, and passes.
 
 ===============  ===========  ================  ========
 Level            Decap        Standard cells    Share
 ===============  ===========  ================  ========
-partition        429,630 um2  969,595 um2       44.3%
-top              363,002 um2  831,144 um2       43.7%
+partition, 1.0   429,630 um2  969,595 um2       44.3%
+top, 1.0         363,002 um2  831,144 um2       43.7%
+partition, 1.2   441,200 um2  992,571 um2       44.5%
+top, 1.2         250,805 um2  568,992 um2       44.1%
 ===============  ===========  ================  ========
 
 8.4 Spares
@@ -1245,6 +1253,13 @@ In release 1.1 the top kept the plan's grid of 120 x 138 um over its
 strip and margins and placed each added group at the first far
 flip-flop, which gave 203 groups and 2.96%. The project's check accepts
 1.5 to 3.0%.
+
+In release 1.2 the partition keeps the grid above (143 groups, 2.01% of
+28,448 cells, farthest flip-flop 68.0 um), and the top has no grid: the
+far flip-flop rule alone places its 177 groups over the strip and the
+margins, every flip-flop within 75.6 um of one. With the top's own logic
+down to 16,894 cells, they are 4.19% of it, over the project's window,
+and 2.29% of the block's placed cells (whole run at commit 79253c6).
 
 8.5 Fill
 --------
@@ -1389,11 +1404,11 @@ tilt                                        1,500     1,009     1,108
 APB and registers                           2,200     1,754     1,754
 capture, routing, results and streamer      1,400     2,478     2,486
 TAP, BIST, resets                           1,400     1,050     1,050
-top's own logic                             13,000    20,607    11,709    17,081    26,000    22,000
-block, four partitions and the top          85,000    113,519   104,509   130,873             128,000
+top's own logic                             13,000    20,607    11,709    16,894    26,000    22,000
+block, four partitions and the top          85,000    113,519   104,509   130,686             128,000
 ==========================================  ========  ========  ========  ========  ========  ========
 
-The top's own logic is 34% under its release 1.2 target, and the
+The top's own logic is 23% under its release 1.2 target, and the
 partition is 7% over its target of 26,500, which keeps the block 2% over
 128,000. The transform grew by 1,800 cells when its delay lines became
 gated rings (section 5.2), which cut 3.8 mW of the partition's power at
@@ -1432,23 +1447,23 @@ split or else by the setup slack at their output at slow.
 ============================================  ==========  ==========  ==========  ==========
 Cause                                         Part 1.0    Part 1.2    Top 1.0     Top 1.2
 ============================================  ==========  ==========  ==========  ==========
-synthesized netlist                           23,228      23,200      20,573      11,709
-clock trees                                   880         952         725         618
+synthesized netlist                           23,228      23,200      20,573      11,761
+clock trees                                   880         952         725         645
 reset, scan-enable and test-mode trees        1,798       906         1,585       557
-fanout of other nets over 8 loads             966         891         1,235       1,028
-long wires, slew and load limits              15          294         223         655
-setup repair, under 2 ns of slack             197         202         302         151
-buffers on paths with 2 ns of slack or more   532         212         1,085       334
-hold into SRAM inputs                         180         30          152         149
-hold behind partition outputs                 0           0           137         7
+fanout of other nets over 8 loads             966         891         1,235       917
+long wires, slew and load limits              15          294         223         644
+setup repair, under 2 ns of slack             197         202         302         100
+buffers on paths with 2 ns of slack or more   532         212         1,085       335
+hold into SRAM inputs                         180         30          152         141
+hold behind partition outputs                 0           0           137         20
 hold on scan data                             52          14          450         4
-hold at ports and other registers             28          175         226         127
+hold at ports and other registers             28          175         226         170
 port buffers                                  140         140         262         340
-tie cells                                     269         573         231         345
+tie cells                                     269         573         231         347
 spare groups                                  560         572         820         708
-antenna diodes                                83          82          5           23
-rebuilt logic                                 111         205         503         230
-final database                                28,129      28,448      27,440      17,081
+antenna diodes                                83          82          5           22
+rebuilt logic                                 111         205         503         183
+final database                                28,129      28,448      27,440      16,894
 ============================================  ==========  ==========  ==========  ==========
 
 In release 1.2 the reset, scan-enable and test-mode trees are built by a
@@ -1461,7 +1476,11 @@ buffers in 5 levels for 4,878 scan-enable pins, 191 in 4 for the 1,324
 reset pins that remain and 15 for 92 test-mode pins, 906 in all against
 the target of 900. Registers whose state no output shows after reset
 have none (section 5.4), and their reset pins share tie cells, 8 at most
-within 100 um. The top's trees hold 557 buffers in at most 4 levels.
+within 100 um. The top's trees hold 557 buffers in at most 4 levels,
+and each partition pin on those nets over 600 um from the net's driver
+is reached by a chain of one or two ``sg13g2_buf_16`` repeaters along
+the strip and the side margin, 22 in all, so that the deepest path has 6
+levels and 579 buffers serve the three nets.
 
 After placement repair and again after the repair on the global routes,
 every repair buffer whose output keeps 2 ns of setup slack at
@@ -1469,7 +1488,7 @@ placement, 1.5 ns on the global routes, and more hold slack than its own
 delay is removed, where the merged net stays within 7 loads and 400 um
 and touches no port or macro. Those kept are listed with the limit that
 kept them in ``build/<level>/5_route_idle_buffers.tsv``. 212 remain in
-the partition and 334 in the top, against the targets of 150 and 300.
+the partition and 335 in the top, against the targets of 150 and 300.
 Hold cells on scan data fell from 52 and 450 to 14 and 4 with the chain
 order and lock-up latches of section 6.2.
 
