@@ -27,16 +27,18 @@ matched to the run that judged them.
 1.1 Figures and runs
 --------------------
 
-Unless a table names another run, the figures of sections 2, 3.1, 3.2
-and 7.1 come from the whole run of release 1.2, ``make signoff`` at
-commit COMMIT12, and from the final databases that it built. The static
-drop of section 3.3 and the timing and test figures of sections 4 to 6
-are still release 1.1's. They come from the whole sign-off runs of
-``make signoff`` at commit 1f41928, which gave SIGNOFF PASS at both
-levels (run record *Closure: both levels signed off*). The run at
+Unless a table names another run, the figures of sections 2, 3, 5.3,
+6.1 and 7.1 come from the whole run of release 1.2, ``make signoff`` at
+commit 79253c6, from a clean clone, and from the final databases that it
+built. That run gave ``SIGNOFF OPEN`` at both levels: the partition
+misses its cell goal, and the top passes every check but the levels
+check, which follows the partition's verdict (section 8). The clock
+latencies of section 4.1 and the view delays of section 5.2 are still
+release 1.1's, from the whole sign-off runs of ``make signoff`` at commit
+1f41928 (run record *Closure: both levels signed off*). The run at
 commit d006d0f rebuilt release 1.1's databases, and the figures of ECO 1
-(sections 1.3 and 7.3) come from it. The generated files of
-``build/handoff`` give the same figures for the databases handed off.
+(section 7.3) come from it. The generated files of ``build/handoff``
+give the same figures for the databases handed off.
 
 1.2 Hand-off views
 ------------------
@@ -79,8 +81,8 @@ Release  Commit        Revision  ``ID``         ``IDCODE``     Layout
 1.0      81b172c       1         0x4850_4501    32'h1485_0001  from the RTL frozen at commit 3880fb4
 1.1      bd634a1       2         0x4850_4502    32'h2485_0001  release 1.0 with ECO 1 (section 7.3),
                                                                metal and via layers only
-1.2      COMMIT12      2         0x4850_4502    32'h2485_0001  revision 2 laid out anew for area and
-                                                               power, every layer
+1.2      not made      2         0x4850_4502    32'h2485_0001  revision 2 laid out anew for area and
+                                                               power, every layer; layout of 79253c6
 =======  ============  ========  =============  =============  =========================================
 
 Releases 1.1 and 1.2 have the same function and report the same
@@ -100,8 +102,10 @@ layout and their hand-off:
   d006d0f and ``44964037a21371793e5d6cafac0d00fc329d4266073561dd6b64a426950a821b``.
   A GDS rebuilt from the same commit differs from the one handed off in
   the dates of its library and cell headers alone, so the checksum names
-  the file handed off, not a rebuild. A hand-off of release 1.2 names
-  commit COMMIT12 and the checksum of its own ``hpe_top.gds``.
+  the file handed off, not a rebuild. The hand-off built for release
+  1.2 names the clean checkout that built it, the run at 79253c6 and the
+  checksum of its own ``hpe_top.gds``; release 1.2 itself is not made
+  while its sign-off is open (section 8).
 * Only the hand-off of release 1.1 contains ``changed_masks.txt`` and the
   partition GDS of release 1.0, as listed below.
 
@@ -278,11 +282,9 @@ VSS      875.04, 1,750.08,      17.68           2,518.70
 =======  =====================  ==============  ==============
 
 The block's drop analysis feeds each rail at the points of ``[power]``
-in ``signoff/hpe_top.toml``. These still stand at the taps of the
-previous outline, a die of 3,504.96 x 2,536.08 um (x 876.24, 1,752.48
-and 2,628.72 um, north y 2,525.92 um for VDD and 2,514.92 um for VSS).
-They lie 1.20 to 3.60 um east of the centres above, and on the north
-side 3.78 um south of them (section 8).
+in ``signoff/hpe_top.toml``, which are the centres above. Until commit
+226486b they stood at the taps of an earlier outline (3,504.96 x
+2,536.08 um), up to 3.78 um from these.
 
 3.3 Static drop
 ---------------
@@ -295,23 +297,26 @@ comes on top. ``ir_results.txt`` collects each level's worst drop per
 rail from its sign-off run, without recomputing it, and adds both levels.
 Its figures are listed below. The power is that of the testbench's
 workload run (``test=workload``, mode ``func``, typical corner),
-30.51 mW per partition and 135.40 mW for the block with its partitions.
+25.78 mW per partition and 116.28 mW for the block with its partitions
+(release 1.1: 30.51 and 135.40 mW).
 
 =====  ==========  =========  ========  ===========  ========================================
 Rail   Level       Drop (mV)  Drop (%)  At 1.25 (%)  Worst terminal (level's coordinates, um)
 =====  ==========  =========  ========  ===========  ========================================
-VDD    partition   0.621      0.052     0.065        filler cell at (11.52, 593.46)
-VDD    top         6.420      0.535     0.669        filler cell at (141.60, 1,447.74)
-VDD    both        7.041      0.587     0.733        limit 2.0 at 1.25 times the power
-VSS    partition   0.379      0.032     0.039        clock buffer at (707.40, 135.70)
-VSS    top         4.473      0.373     0.466        decap at (3,329.05, 1,073.06)
-VSS    both        4.852      0.404     0.505        limit 2.0 at 1.25 times the power
+VDD    partition   0.738      0.061     0.077        decap at (22.81, 594.06)
+VDD    top         4.808      0.401     0.501        filler cell at (141.12, 1,319.22)
+VDD    both        5.546      0.462     0.578        limit 2.0 at 1.25 times the power
+VSS    partition   0.365      0.030     0.038        filler cell at (765.84, 642.60)
+VSS    top         3.689      0.307     0.384        decap at (3,409.21, 672.38)
+VSS    both        4.054      0.338     0.422        limit 2.0 at 1.25 times the power
 =====  ==========  =========  ========  ===========  ========================================
 
 Each level meets its share, and both together meet the limit.
-``drop_map_hpe_top.png`` shows where the top's drop lies. It is highest
-in the side margins at the height of the middle channel, the points
-farthest from a feed, VDD in the west margin and VSS in the east margin.
+``drop_map_hpe_top.png`` shows where the top's drop lies. The worst
+points lie in the side margins, VDD in the west margin and VSS in the
+east margin, the points farthest from a feed. Release 1.1's top read
+0.535% and 0.373%: the lower power and the taps on the new ring's own
+centres account for the change.
 
 4 Clocks, resets and modes
 ==========================
@@ -396,7 +401,8 @@ the parasitics of the router's extraction, one corner a session, because
 with several corners loaded every view would take the slow clock-to-output
 and hide hold misses at the top. ``hpe_part_views_check.txt`` shows that
 each view is at its own corner and that its delays fall from slow to fast
-(median cell delay 3.124, 2.010 and 1.368 ns). The views are written
+(median cell delay 3.363, 2.164 and 1.475 ns in release 1.2's views,
+3.124, 2.010 and 1.368 ns in release 1.1's). The views are written
 from the ``func`` constraints with ``sdc_no_driver`` set, under which the
 constraints apply no ``set_driving_cell``, so no arc counts a port
 driver. The views hold no source latency. The partition's own clock tree
@@ -423,19 +429,19 @@ views less the flat slack.
 ======================  ============  ==============  ======================
 Worst slack (ns)        Flat          With the views  Difference
 ======================  ============  ==============  ======================
-setup, slow, ``func``   +0.470        +0.405          -0.065
-hold, slow              +0.200        +0.223          +0.023
-hold, fast              +0.028        +0.042          +0.014
-setup, slow, ``shift``  +14.322       +14.324         +0.002
+setup, slow, ``func``   +0.597        +0.740          +0.143
+hold, slow              +0.269        +0.293          +0.024
+hold, fast              +0.085        +0.101          +0.016
+setup, slow, ``shift``  +14.322       +14.323         +0.001
 ======================  ============  ==============  ======================
 
-The worst setup path with the views runs from ``scan_in[95]`` into an APB
-synchronizer, which flat timing reads at +0.625 ns, and the worst flat
-setup path is a register stage of the window router. Both analyses find
-the worst hold path at the same place, a register of ``u_regs`` into the
-data input of ``u_weights``. Hold with the views is thus up to 23 ps
-better than flat. A chip that times the block through the views must
-keep that margin, and the flat figures are the reference.
+With the views, the worst setup path runs from the weights SRAM's read
+data into ``u_capture_weights`` and the worst hold path from the BIST's
+write data register into that SRAM's BIST input. Setup with the views
+is 143 ps and hold 24 ps better than flat, so a chip that times the
+block through the views must keep that margin, and the flat figures are
+the reference. In release 1.1 flat timing read +0.470 / +0.028 ns
+against +0.405 / +0.042 ns with the views.
 
 5.4 Timing the block
 --------------------
@@ -469,17 +475,26 @@ in that file.
 --------
 
 The block has full scan with 96 chains, each in one clock domain, of at
-most 250 flip-flops and without lockup latches. They shift at 25 MHz in
-``shift``. The chains and their lengths are listed below, as the
-project's scan shift simulation reads them on the final netlists.
+most 250 flip-flops. They shift at 25 MHz in ``shift``. Each chain takes
+the flip-flops of one clock net (a clock gate's output or the free
+clock) together and is ordered by placement. A lock-up latch
+(``scan_lockup_*``, open while its clock is low) stands on each link
+between flip-flops on different clock-tree leaves that would otherwise
+need hold cells in shift: 32 in each partition and 4 at the top. The
+chains are listed below, as the project's scan shift simulation reads
+them on the final netlists of release 1.2.
 
-===================  ==========================  ============  ==================
-Chains               Ports                       Clock         Flip-flops a chain
-===================  ==========================  ============  ==================
-``u_part<c>``, 20    ``scan_in[20c+19:20c]``     ``clk``       236 to 242
-top, 15              ``scan_in[94:80]``          ``clk``       220 to 223
-top, 1               ``scan_in[95]``             ``apb_pclk``  120
-===================  ==========================  ============  ==================
+===================  ==========================  ============  ==================  ==================
+Chains               Ports                       Clock         Flip-flops a chain  Lock-up latches
+===================  ==========================  ============  ==================  ==================
+``u_part<c>``, 20    ``scan_in[20c+19:20c]``     ``clk``       242 to 244          0 to 8 a chain
+top, 15              ``scan_in[94:80]``          ``clk``       160 to 164          0 or 1 a chain
+top, 1               ``scan_in[95]``             ``apb_pclk``  120                 none
+===================  ==========================  ============  ==================  ==================
+
+The shift passes through every chain, latches included, in the
+project's simulation (``make check-scan``): 4,878 flip-flops in a
+partition and 22,088 in the block.
 
 ``scan_out`` uses the same bits. The TAP's flip-flops and its reset
 synchronizer are not in the chains, and no chain ends on the first stage
@@ -526,8 +541,8 @@ Figure                  Partition     Top
 ======================  ============  ============
 groups                  143           177
 spare instances         572           708
-placed cells            28,448        16,955
-share of placed cells   2.01%         4.18%
+placed cells            28,448        16,894
+share of placed cells   2.01%         4.19%
 farthest flip-flop      68.0 um       75.6 um
 ======================  ============  ============
 
@@ -675,50 +690,55 @@ farther than 80 um from a group with an unused gate.
 8 Open items
 ============
 
-The whole run of release 1.2 is ``make signoff`` at commit COMMIT12.
-The items of ``signoff/pending`` are listed below, with their figures
-from the final databases of that run.
+The whole run of release 1.2 is ``make signoff`` at commit 79253c6,
+from a clean clone. The items of ``signoff/pending`` are listed below,
+with their figures from the final databases of that run.
 
 =========================  ==============================================================
 Item                       State
 =========================  ==============================================================
-partition cell goal        The partition's placed cells (section 7.1) are over the
-                           sign-off goal of 26,500. The planned trees, shared ties and
-                           buffer removal took about 700 cells out, but the FFT's
-                           delay lines as gated rings added about 1,250 cells of read
-                           multiplexer and the ties of registers without reset about
-                           300 (run record *Area and power recovery*).
+partition cell goal        The partition's 28,448 placed cells (section 7.1) are over the
+                           sign-off goal of 26,500, so its run is ``SIGNOFF OPEN`` and
+                           the top's levels check with it. The planned trees, shared
+                           ties and buffer removal took about 700 cells out, but the
+                           FFT's delay lines as gated rings added about 1,250 cells of
+                           read multiplexer and the ties of registers without reset
+                           about 300 (run record *Area and power recovery*).
 cell count                 ``make check-cells`` fails on the partition's count, against
-                           the same ceiling, and on the block's 130,747 cells (ceiling
-                           128,000). The top's own logic is within its ceiling of
-                           22,000.
+                           the same ceiling, and on the block's 130,686 cells (ceiling
+                           128,000). The top's own 16,894 are within 22,000.
 control trees              The partition's reset, scan-enable and test-mode trees hold
                            906 buffers against 900, each at the fanout-8 minimum for its
                            sinks: 700 for 4,878 scan-enable pins, 191 for 1,324 reset
-                           pins and 15 for 92 test-mode pins. The top's hold 557
-                           against 790.
+                           pins and 15 for 92 test-mode pins. The top's hold 579,
+                           repeater chains to the partition pins included, against 790,
+                           in at most 6 levels.
 idle buffers               Buffers on paths with 2 ns of setup slack or more: 212 in
-                           the partition against 150 and 333 at the top against 300,
+                           the partition against 150 and 335 at the top against 300,
                            each kept for a limit that the layout's idle-buffer report
                            names.
-spare share                ``make check-spares`` fails on the top's share of 4.18%
+spare share                ``make check-spares`` fails on the top's share of 4.19%
                            (section 7.1), while every flip-flop lies within 80 um of a
-                           group.
-surviving mutants          5 in the partition and 9 at the top (run record *Surviving
-                           mutants*, section 7). Each has a unit bench, a gate check
-                           case or a reason why no port shows it, but all stay
-                           survivors of the mutation check, whose benches run neither
-                           the unit benches nor the gate check. The top's control draw
-                           is caught at exactly its bar of 70%.
+                           group, so ``make handoff`` ends ``HANDOFF INCOMPLETE``
+                           after writing every view.
+surviving mutants          5 in the partition and 7 at the top in the whole run (run
+                           record *Surviving mutants*, sections 7 and 7.6). Each but the
+                           partition's 29 has a unit bench, a gate check case or a
+                           reason why no port shows it, and all stay survivors of the
+                           mutation check, whose benches run neither the unit benches
+                           nor the gate check.
+Liberty revisions          The layout flow times with the kit's standard-cell Liberty
+                           (revision 0.1.4), the sign-off with the flow platform's
+                           (0.1.3), whose buffers give slower edges at large loads. The
+                           top's repeater chains and its ECO stage's capacitance factor
+                           cover the nets that the sign-off showed.
 =========================  ==============================================================
 
 The hand-off itself leaves these points open:
 
-* The static drop of section 3.3 and the timing, scan and test figures
-  of sections 4 to 6 are release 1.1's and have not been taken from the
-  whole run of release 1.2.
-* The drop analysis feeds the top at the taps of the previous outline
-  (section 3.2), not at the taps of the GDS.
+* The clock latencies of section 4.1 and the view figures of section 5.2
+  other than the median delays are release 1.1's and have not been taken
+  from the whole run of release 1.2.
 * No abstract or timing model of ``hpe_top`` as a whole is part of the
   hand-off. The chip places the block from ``outline_hpe_top.txt`` and the
   GDS, and times it from its netlist.
