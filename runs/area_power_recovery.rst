@@ -238,6 +238,10 @@ at commit 226486b, whose partition is unchanged) gave ``SIGNOFF FAIL``
 on the goals check alone, with 29 checks passed and the record among
 them, since a release allows nothing open.
 
+The rows ``release12_*`` of ``runs/runs.csv`` give the sign-off slack
+of this run and of the run at 226486b, and the flow's own timing of the
+first chain trial.
+
 6.2 Faults found by the whole runs
 ----------------------------------
 

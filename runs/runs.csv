@@ -51,3 +51,8 @@ scan_lockup_balance,hpe_part,signoff timing subset,1.215,0.000,0.076,,,
 scan_lockup_balance,hpe_top,signoff timing subset,0.376,0.000,0.098,,,
 scan_hold_margin,hpe_part,signoff timing subset,1.313,0.000,0.090,,,
 scan_hold_margin,hpe_top,signoff timing subset,0.359,0.000,0.094,,,
+release12_226486b,hpe_part,signoff,1.125,0.000,0.130,,0,551371
+release12_226486b,hpe_top,signoff failed (crossings; electrical: test-mode slew 2.723 ns),,,,,,
+release12_chains_buf4,hpe_top,eco (flow timer),0.696,0.000,0.090,,0,
+release12_79253c6,hpe_part,signoff,1.125,0.000,0.130,,0,551371
+release12_79253c6,hpe_top,signoff,0.740,0.000,0.101,,0,318188
