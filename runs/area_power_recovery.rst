@@ -236,7 +236,22 @@ flat timing                 pass: setup +0.597 ns at slow, hold +0.085 ns at fas
 ``signoff run --release`` on the partition (the same databases, built
 at commit 226486b, whose partition is unchanged) gave ``SIGNOFF FAIL``
 on the goals check alone, with 29 checks passed and the record among
-them, since a release allows nothing open.
+them, since a release allows nothing open. On the top of the run above
+it gave ``SIGNOFF FAIL`` on the levels check alone (30 passed, the
+record among them): ``build/signoff/hpe_part/report.json says OPEN``.
+
+The stricter copy of the kit's antenna deck (run record *Antennas
+across the partition's edge*) ran on the filled GDS of both levels of the run above, one core
+each: no marker at the partition (424 s) or the top (944 s).
+
+``make handoff HANDOFF_RELEASE=1 HANDOFF_RUN='make signoff at 79253c6'``
+ran from a clean checkout of commit 9e69b0d with the run's build linked
+in. It wrote every view and a manifest naming that commit, the run and
+both levels' ``SIGNOFF OPEN``, and ended ``HANDOFF INCOMPLETE`` because
+its spare check fails on the top's share. Its GDS check passed once it
+compared each level's fill with its fill step's report: the partition's
+fill step laid no Activ square, which the earlier rule of some fill on
+every layer refused.
 
 The rows ``release12_*`` of ``runs/runs.csv`` give the sign-off slack
 of this run and of the run at 226486b, and the flow's own timing of the
