@@ -722,11 +722,10 @@ spare share                ``make check-spares`` fails on the top's share of 4.1
                            group, so ``make handoff`` ends ``HANDOFF INCOMPLETE``
                            after writing every view.
 surviving mutants          5 in the partition and 7 at the top in the whole run (run
-                           record *Surviving mutants*, sections 7 and 7.6). Each but the
-                           partition's 29 has a unit bench, a gate check case or a
-                           reason why no port shows it, and all stay survivors of the
-                           mutation check, whose benches run neither the unit benches
-                           nor the gate check.
+                           record *Surviving mutants*, sections 7 and 7.6). Each has a
+                           unit bench, a gate check case or a reason why no port shows
+                           it, and all stay survivors of the mutation check, whose
+                           benches run neither the unit benches nor the gate check.
 Liberty revisions          The layout flow times with the kit's standard-cell Liberty
                            (revision 0.1.4), the sign-off with the flow platform's
                            (0.1.3), whose buffers give slower edges at large loads. The

@@ -364,8 +364,12 @@ below.
   lock,design,bench,mutants`` passed: 86.7% of the draw over all modules
   and 85% of the control draw by the design's own bench, with survivors
   5, 9, 15, 29 and 103. Survivor 29 (``bank_ctrl.sv:264``, the read
-  capture gate opened by writes too) is power only and has no gate case
-  of its own yet.
+  capture gate opened by writes too) is power only. It is the change
+  that the gate check's case ``gate_bank_output`` plants (``capture``
+  loaded from ``command_enable`` alone): run on the RTL of commit
+  68e1a0f, that case's patch applied 21 lines lower and the check failed
+  with ``GATE bank output gates 0001 open, reads one cycle earlier
+  0000``, 20 reports in the workload run.
 * The top's control draw is caught at exactly its bar (70%).
 * The reasons of section 7.4 rest on the RTL and on the unit benches, not
   on a proof.
@@ -380,4 +384,5 @@ survivors 5, 9, 15 and 29 over all modules and 103 in the control draw.
 The top caught 93.3% (28 of 30) and 75% (15 of 20), with survivors 6 and
 15 over all modules and 92, 101, 102, 105 and 107 in the control draw.
 Every one of them is in the table of section 7.1 or, for partition 29,
-in section 7.5, with the same place and change.
+in section 7.5, with the same place and change, and each is answered
+there.
