@@ -103,9 +103,11 @@ layout and their hand-off:
   A GDS rebuilt from the same commit differs from the one handed off in
   the dates of its library and cell headers alone, so the checksum names
   the file handed off, not a rebuild. The hand-off built for release
-  1.2 names the clean checkout that built it, the run at 79253c6 and the
-  checksum of its own ``hpe_top.gds``; release 1.2 itself is not made
-  while its sign-off is open (section 8).
+  1.2 names commit 9e69b0d, a clean checkout, the run of ``make signoff``
+  at 79253c6 and
+  ``8acbf651857520aad9258f6f76ea69bf8a2f5f82620db1f483fa45312b7f3a31``;
+  it ended ``HANDOFF INCOMPLETE`` on the top's spare share, and release
+  1.2 itself is not made while its sign-off is open (section 8).
 * Only the hand-off of release 1.1 contains ``changed_masks.txt`` and the
   partition GDS of release 1.0, as listed below.
 
