@@ -184,6 +184,14 @@ The attempts that failed or were left out are listed below.
   1.12 capacitance factor at slow is over its driver's limit as a miss;
   run on the database of 226486b it flagged that scan link (0.272 pF,
   0.305 pF with the factor) and no other unheld net.
+* A third try at the top's spare share, after the partitions' grid (201
+  groups) and the far flip-flop pass (177): a greedy cover that takes,
+  at each step, the point of a 12 um lattice outside the partitions that
+  reaches the most flip-flops not yet within 72 um. At global placement
+  it took 157 groups, but legalization moved the strip's flip-flops so
+  that 23 more followed, 180 in all (4.19% of 17,174 cells), and 5
+  flip-flops ended beyond 80 um. It was left out (trial at commit
+  96aacb6, not committed).
 
 6 Whole run
 ===========
