@@ -52,6 +52,12 @@ def rom_text():
         if not (tw_im[4] == -c8 and tw_re[12] == -c8 and tw_im[12] == -c8):
             raise SystemExit(f"twiddle width {width}: k = 4 and 12 are not (+-c8, +-c8)")
 
+        # The W16 multiplier of fft32 stage 1 relies on this symmetry
+        c1, s1 = tw_re[2], -tw_im[2]
+        w16 = {2: (c1, -s1), 4: (c8, -c8), 6: (s1, -c1), 10: (-s1, -c1), 12: (-c8, -c8), 14: (-c1, -s1)}
+        if any((tw_re[k], tw_im[k]) != value for k, value in w16.items()):
+            raise SystemExit(f"twiddle width {width}: even k are not built of c1, s1 and c8")
+
         keyword = "if" if position == 0 else "end else if"
         lines.append(f"  {keyword} (TWIDDLE_WIDTH == {width}) begin : g_width{width}")
         for name, table in (("twiddle_re", tw_re), ("twiddle_im", tw_im)):

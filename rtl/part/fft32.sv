@@ -27,7 +27,8 @@ module fft32 #(
 );
 
   localparam int STAGES      = 5;
-  localparam int GENERAL     = 2;
+  localparam int GENERAL     = 1;
+  localparam int SIXTEENTH   = 2;
   localparam int MULTIPLIED  = 3;
   localparam int COEFF_WIDTH = TWIDDLE_WIDTH + 1;
 
@@ -188,6 +189,20 @@ module fft32 #(
           .data_im    (raw_im),
           .coeff_re   (coeff_re),
           .coeff_im   (coeff_im),
+          .product_re (stage_re[s+1]),
+          .product_im (stage_im[s+1])
+        );
+      end else if (s < SIXTEENTH) begin : g_sixteenth
+        // Stage 1 takes W32^(2j) = W16^j, whose parts are three constants
+        // and the unit, so constant products replace the general multiply.
+        fft_w16_multiply #(
+          .TWIDDLE_WIDTH (TWIDDLE_WIDTH)
+        ) u_multiply (
+          .clk        (datapath_clk),
+          .rst_n      (rst_n),
+          .rotation   (raw_difference ? raw_position[SPAN_BIT-1:0] : 3'd0),
+          .data_re    (raw_re),
+          .data_im    (raw_im),
           .product_re (stage_re[s+1]),
           .product_im (stage_im[s+1])
         );
