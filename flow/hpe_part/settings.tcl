@@ -85,9 +85,11 @@ set tree_ports        {scan_en test_mode}
 set tree_fanout       8
 set tree_levels       6
 set tree_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-# Tied pins share a tie cell, 8 at most on a net of 100 um or less.
+# Tied pins share a tie cell, 8 at most on a net of 250 um or less. At
+# 100 um, 174 of the partition's 567 ties held 4 pins or fewer (3,455
+# tied pins need 432 at least).
 set tie_fanout        8
-set tie_span          100.0
+set tie_span          250.0
 
 # ---------------------------------------------------------------
 # Spares

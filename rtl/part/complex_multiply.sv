@@ -55,32 +55,30 @@ module complex_multiply #(
   end
 
   // ---------------------------------------------------------------
-  // Products
+  // Products and sums
   // ---------------------------------------------------------------
 
-  logic signed [PRODUCT_WIDTH-1:0] common_q;
-  logic signed [PRODUCT_WIDTH-1:0] real_part_q;
-  logic signed [PRODUCT_WIDTH-1:0] imag_part_q;
-
-  always_ff @(posedge clk) begin
-    common_q    <= c_q * x_plus_y_q + ROUND;
-    real_part_q <= y_q * c_plus_s_q;
-    imag_part_q <= x_q * s_minus_c_q;
-  end
-
-  // ---------------------------------------------------------------
-  // Sum, shift, saturate
-  // ---------------------------------------------------------------
-
+  // The three products and their two sums are built as one tree with
+  // one carry network, so only the shifted sums are registered (40 bits
+  // in place of three 34-bit products).
+  logic signed [PRODUCT_WIDTH-1:0] common;
   logic signed [PRODUCT_WIDTH-1:0] sum_re;
   logic signed [PRODUCT_WIDTH-1:0] sum_im;
   logic signed [SHIFTED_WIDTH-1:0] shifted_re;
   logic signed [SHIFTED_WIDTH-1:0] shifted_im;
 
-  assign sum_re     = common_q - real_part_q;
-  assign sum_im     = common_q + imag_part_q;
-  assign shifted_re = sum_re[PRODUCT_WIDTH-1:SHIFT];
-  assign shifted_im = sum_im[PRODUCT_WIDTH-1:SHIFT];
+  assign common = c_q * x_plus_y_q + ROUND;
+  assign sum_re = common - y_q * c_plus_s_q;
+  assign sum_im = common + x_q * s_minus_c_q;
+
+  always_ff @(posedge clk) begin
+    shifted_re <= sum_re[PRODUCT_WIDTH-1:SHIFT];
+    shifted_im <= sum_im[PRODUCT_WIDTH-1:SHIFT];
+  end
+
+  // ---------------------------------------------------------------
+  // Saturate
+  // ---------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     product_re <= saturate(shifted_re);

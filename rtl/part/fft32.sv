@@ -104,7 +104,12 @@ module fft32 #(
     logic signed [16:0] raw_im;
     logic               raw_difference;
 
-    if (SPAN > 1) begin : g_ring
+    // Stage 3's line of two entries is a gated ring, whose read multiplexer
+    // is a single 2:1 choice. The longer lines of stages 0 to 2 shift, with
+    // a clock gate of their own that closes once the line has drained: a
+    // ring there costs a read multiplexer of SPAN inputs on 36 bits, which
+    // the partition's cell budget does not hold.
+    if (SPAN == 2) begin : g_ring
       fft_ring_stage #(
         .SPAN           (SPAN),
         .DATA_WIDTH     (16),
@@ -130,6 +135,7 @@ module fft32 #(
       ) u_butterfly (
         .clk           (datapath_clk),
         .rst_n         (rst_n),
+        .test_mode     (test_mode),
         .in_valid      (stage_valid[s]),
         .in_position   (stage_position[s]),
         .in_re         (stage_re[s]),

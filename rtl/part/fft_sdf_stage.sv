@@ -9,6 +9,7 @@ module fft_sdf_stage #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_mode,
   input  logic                         in_valid,
   input  logic [POSITION_WIDTH-1:0]    in_position,
   input  logic signed [DATA_WIDTH-1:0] in_re,
@@ -26,9 +27,13 @@ module fft_sdf_stage #(
   // Butterfly
   // ---------------------------------------------------------------
 
-  // The delay line shifts on every clock, valid or not. An input taken in a
-  // gap only pushes out differences that are still due, so the output block
-  // keeps its fixed offset of SPAN + 1 cycles from the input block.
+  // The delay line shifts on every clock from a block's first input until
+  // the last difference that the block pushed has reached its head, and
+  // is gated off after that. A difference pushed at the block's last input
+  // is read SPAN cycles later, so SPAN - 1 more shifts bring it there.
+  // Within that window the line shifts on every clock, valid or not, so
+  // the output block keeps its fixed offset of SPAN + 1 cycles from the
+  // input block; outside it the line holds nothing that is read.
   logic signed [DATA_WIDTH:0] delay_re [SPAN];
   logic signed [DATA_WIDTH:0] delay_im [SPAN];
   logic                       butterfly;
@@ -38,6 +43,8 @@ module fft_sdf_stage #(
   logic signed [DATA_WIDTH:0] difference_im;
   logic signed [DATA_WIDTH:0] push_re;
   logic signed [DATA_WIDTH:0] push_im;
+  logic [SPAN_BIT:0]          drain_count;
+  logic                       line_clk;
 
   assign butterfly     = in_valid & in_position[SPAN_BIT];
   assign sum_re        = delay_re[0] + (DATA_WIDTH+1)'(in_re);
@@ -47,8 +54,25 @@ module fft_sdf_stage #(
   assign push_re       = butterfly ? difference_re : (DATA_WIDTH+1)'(in_re);
   assign push_im       = butterfly ? difference_im : (DATA_WIDTH+1)'(in_im);
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_count <= '0;
+    end else if (in_valid) begin
+      drain_count <= (SPAN_BIT+1)'(SPAN - 1);
+    end else if (drain_count != '0) begin
+      drain_count <= drain_count - (SPAN_BIT+1)'(1);
+    end
+  end
+
+  clock_gate u_line_gate (
+    .clk       (clk),
+    .enable    (in_valid | (drain_count != '0)),
+    .test_mode (test_mode),
+    .gated_clk (line_clk)
+  );
+
   // Data registers behind the valid go without reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge line_clk) begin
     for (int i = 0; i < SPAN - 1; i++) begin
       delay_re[i] <= delay_re[i+1];
       delay_im[i] <= delay_im[i+1];
