@@ -42,9 +42,10 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width \
   -spacings $ring_spacing -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-foreach {offset count} [list $top1_west_offset $top1_west_count $top1_east_offset $top1_east_count] {
+foreach {offset count first} [list $top1_west_offset $top1_west_count GROUND \
+                                   $top1_east_offset $top1_east_count $top1_east_first] {
   add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch \
-    -offset $offset -number_of_straps $count -starts_with GROUND -extend_to_core_ring
+    -offset $offset -number_of_straps $count -starts_with $first -extend_to_core_ring
 }
 add_pdn_stripe -grid core -layer TopMetal2 -width $top2_width -pitch $top2_pitch \
   -offset $top2_offset -extend_to_core_ring

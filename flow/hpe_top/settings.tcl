@@ -14,10 +14,11 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # positions from its own settings, read in an interpreter of their own
 # so that no name is shared.
 set part_lef          [open build/hpe_part/hpe_part.lef]
-if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [read $part_lef] -> part_width part_height]} {
+set part_lef_text     [read $part_lef]
+close $part_lef
+if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $part_lef_text -> part_width part_height]} {
   error "no SIZE in build/hpe_part/hpe_part.lef"
 }
-close $part_lef
 set partition         [interp create]
 $partition eval {source flow/hpe_part/settings.tcl}
 set part_margin_x     [$partition eval {set margin_x}]
@@ -25,8 +26,24 @@ set part_strap_pitch  [$partition eval {set top1_pitch}]
 interp delete $partition
 set part_core_width   [expr {$part_width - 2 * $part_margin_x}]
 set part_first_strap  [expr {$part_margin_x + $part_strap_pitch / 2}]
-set part_last_strap   [expr {$part_first_strap + \
-                         int(($part_core_width - $part_strap_pitch / 2) / $part_strap_pitch) * $part_strap_pitch}]
+# The partition's TopMetal1 supply pins are its straps, VSS on the pitch
+# and VDD half a pitch east of each. The row ends on whichever of the two
+# last fitted its core, and the east column, mirrored, starts with it.
+set part_last_strap   ""
+foreach {net_name first_net} {VSS GROUND VDD POWER} {
+  if {![regexp "\n  PIN $net_name\n(.*?)\n  END $net_name\n" $part_lef_text -> pin_text]} {
+    error "no pin $net_name in build/hpe_part/hpe_part.lef"
+  }
+  foreach {-> x1 y1 x2 y2} [regexp -all -inline {RECT\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)} $pin_text] {
+    if {$y1 != 0 || abs($y2 - $part_height) > 0.001} { continue }
+    set centre [expr {($x1 + $x2) / 2.0}]
+    if {$part_last_strap eq "" || $centre > $part_last_strap} {
+      set part_last_strap $centre
+      set part_last_net   $first_net
+    }
+  }
+}
+if {$part_last_strap eq ""} { error "no TopMetal1 supply straps in build/hpe_part/hpe_part.lef" }
 
 # Four partitions stand in a 2 x 2 array with 120 um side margins,
 # above a strip for the top's own logic and its two SRAMs. The
@@ -117,11 +134,13 @@ set top1_width        4.0
 # into the margins, the channels and the strip, so the two columns get
 # a set each: the west one from the west margin to the middle channel,
 # the mirrored east one from there to the east margin. Offsets count
-# from the core's west edge, VSS first.
+# from the core's west edge; the west set starts with VSS, the east set
+# with the net of the partition's last strap.
 set top1_pitch        $part_strap_pitch
 set top1_west_offset  [expr {fmod($side_margin + $part_first_strap, $top1_pitch)}]
 set top1_west_count   [expr {int(($side_margin + $part_last_strap - $top1_west_offset) / $top1_pitch) + 1}]
 set top1_east_offset  [expr {$side_margin + 2 * $part_width + $channel_x - $part_last_strap}]
+set top1_east_first   $part_last_net
 set top1_east_count   [expr {int(($core_width - $top1_east_offset - $top1_pitch / 2 - $top1_width) \
                          / $top1_pitch) + 1}]
 set top2_width        8.0
