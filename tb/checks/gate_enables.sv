@@ -468,6 +468,15 @@ bind line_buffer line_buffer_gate_check u_gate_check (
               g_half[0].g_pair[1].u_gate.enable,  g_half[0].g_pair[0].u_gate.enable})
 );
 
+// A delay line that shifts drains SPAN - 1 cycles after its stage's last
+// input, once the last difference has reached its head
+bind fft_sdf_stage drain_gate_check #(.NAME("fft32 delay line"), .DRAIN(SPAN - 1)) u_gate_check (
+  .clk      (clk),
+  .rst_n    (rst_n),
+  .in_valid (in_valid),
+  .enable   (u_line_gate.enable)
+);
+
 bind fft_ring_stage ring_gate_check #(.SPAN(SPAN)) u_gate_check (
   .clk     (clk),
   .rst_n   (rst_n),
