@@ -278,6 +278,7 @@ module ifft8 #(
   ) u_stage1 (
     .clk          (datapath_clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .in_valid     (stage1_valid),
     .in_position  (stage1_position),
     .in_re        (stage1_re),
@@ -328,6 +329,7 @@ module ifft8 #(
   ) u_stage2 (
     .clk          (datapath_clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .in_valid     (stage2_valid),
     .in_position  (stage2_position),
     .in_re        (stage2_re),
