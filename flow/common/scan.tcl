@@ -263,16 +263,24 @@ proc clock_inverted {inst} {
 
 # The flip-flop ahead of a scan input through repair buffers, and the
 # pin on its output net that leads to the scan input
+# The pin returned with the launching flip-flop is where a lock-up latch
+# may go: the farthest pin up the buffers of the link below which every
+# net feeds the link alone. A buffer whose output also feeds logic (a
+# flip-flop's Q buffered to a macro pin and to the next scan input)
+# keeps the latch below it, or the logic would see the data late.
 proc scan_launch {inst} {
   set load [$inst findITerm SCD]
+  set insert $load
+  set shared 0
   for {set depth 0} {$depth < 100} {incr depth} {
     set net [$load getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]]} { return {} }
+    if {[loads_of $net] > 1} { set shared 1 }
     set driver [net_driver $net]
     if {$driver eq ""} { return {} }
     set source [$driver getInst]
     if {[$source findITerm CLK] ne "NULL" && [[$source getMaster] isSequential]} {
-      return [list $source $load]
+      return [list $source $insert]
     }
     if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$source getMaster] getName]]} { return {} }
     set load ""
@@ -280,6 +288,7 @@ proc scan_launch {inst} {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set load $iterm }
     }
     if {$load eq ""} { return {} }
+    if {!$shared} { set insert $load }
   }
   return {}
 }
