@@ -13,6 +13,7 @@
     "rtl/part/fft_w8_multiply.sv",
     "rtl/part/fft_w16_multiply.sv",
     "rtl/part/fft_sdf_stage.sv",
+    "rtl/part/fft_bank_stage.sv",
     "rtl/part/fft_ring_stage.sv",
     "rtl/part/fft32.sv",
     "rtl/part/ifft8.sv",

@@ -103,7 +103,9 @@ reason = "lock-up latches, open while clk is low, sit on chain links between clo
 
 [[retimed]]
 registers = ["u_banks.g_bank*.entry", "u_fft.g_stage*.g_shift.u_butterfly.delay_re",
-             "u_fft.g_stage*.g_shift.u_butterfly.delay_im", "u_fft.stage_valid", "u_fft.g_stage*.g_multiply.delay_valid"]
+             "u_fft.g_stage*.g_shift.u_butterfly.delay_im", "u_fft.g_stage*.g_bank.u_butterfly.g_half*.delay_re",
+             "u_fft.g_stage*.g_bank.u_butterfly.g_half*.delay_im", "u_fft.stage_valid",
+             "u_fft.g_stage*.g_multiply.delay_valid"]
 reason    = "the write queue entries, the transform's delay lines and its valid flags are unpacked arrays, which the RTL and the netlist number differently, so they cannot be paired by name"
 
 # ---------------------------------------------------------------

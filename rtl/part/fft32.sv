@@ -105,12 +105,32 @@ module fft32 #(
     logic               raw_difference;
 
     // Stage 3's line of two entries is a gated ring, whose read multiplexer
-    // is a single 2:1 choice. The longer lines of stages 0 to 2 shift, with
-    // a clock gate of their own that closes once the line has drained: a
-    // ring there costs a read multiplexer of SPAN inputs on 36 bits, which
-    // the partition's cell budget does not hold.
+    // is a single 2:1 choice. Stage 0's line of 16 is two shift registers
+    // of 8 taken in turn, with a 2:1 read, so that a clock reaches 8 of
+    // its entries a cycle. Stages 1, 2 and 4 shift. Every line has gates
+    // that close once it has drained. A ring of SPAN entries costs a read
+    // multiplexer of SPAN inputs on 36 bits, which the partition's cell
+    // budget does not hold.
     if (SPAN == 2) begin : g_ring
       fft_ring_stage #(
+        .SPAN           (SPAN),
+        .DATA_WIDTH     (16),
+        .POSITION_WIDTH (5)
+      ) u_butterfly (
+        .clk           (datapath_clk),
+        .rst_n         (rst_n),
+        .test_mode     (test_mode),
+        .in_valid      (stage_valid[s]),
+        .in_position   (stage_position[s]),
+        .in_re         (stage_re[s]),
+        .in_im         (stage_im[s]),
+        .out_valid     (raw_valid),
+        .out_position  (raw_position),
+        .out_re        (raw_re),
+        .out_im        (raw_im)
+      );
+    end else if (SPAN == 16) begin : g_bank
+      fft_bank_stage #(
         .SPAN           (SPAN),
         .DATA_WIDTH     (16),
         .POSITION_WIDTH (5)
