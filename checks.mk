@@ -88,7 +88,7 @@ power-breakdown:
 # gate fault names the report it must give on its own line.
 GATE_FAULTS := gate_line_buffer_pair gate_fft32_busy gate_ifft8_drain gate_bank_output gate_sram_read \
                gate_sideband_crop gate_write_queue gate_combine gate_region gate_bist_capture \
-               gate_fft32_ring gate_fft32_line gate_bank_command
+               gate_fft32_ring gate_fft32_line gate_fft32_bank gate_bank_command
 
 check-bad-inputs:
 	python3 scripts/scan_shift_sim.py --level hpe_part --netlist $(CHECK_CASES)/scan_inverted_link.v \

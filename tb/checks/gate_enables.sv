@@ -422,6 +422,36 @@ module sram_read_enable_check #(
 endmodule
 
 // ---------------------------------------------------------------
+// Transform delay lines of two banks
+// ---------------------------------------------------------------
+// A bank opens only while the line runs, one bank a clock, in turn
+module bank_turn_check (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       line_enable,
+  input logic [1:0] enables
+);
+
+  logic [1:0] previous;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      previous <= '0;
+    else
+      previous <= enables;
+  end
+
+  int reports = 0;
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(enables) && ((enables != '0) == line_enable) && !((enables & previous) != '0))
+    else if (reports++ < 5)
+      $error("GATE fft32 delay-line banks open %b after %b, line %b", $sampled(enables),
+             $sampled(previous), $sampled(line_enable));
+
+endmodule
+
+// ---------------------------------------------------------------
 // Bindings
 // ---------------------------------------------------------------
 bind fft32 drain_gate_check #(.NAME("fft32"), .DRAIN(48)) u_gate_check (
@@ -470,11 +500,26 @@ bind line_buffer line_buffer_gate_check u_gate_check (
 
 // A delay line that shifts drains SPAN - 1 cycles after its stage's last
 // input, once the last difference has reached its head
-bind fft_sdf_stage drain_gate_check #(.NAME("fft32 delay line"), .DRAIN(SPAN - 1)) u_gate_check (
+bind fft_sdf_stage drain_gate_check #(.NAME("shifting delay line"), .DRAIN(SPAN - 1)) u_gate_check (
   .clk      (clk),
   .rst_n    (rst_n),
   .in_valid (in_valid),
   .enable   (u_line_gate.enable)
+);
+
+// A line of two banks drains SPAN - 2 cycles after its stage's last input
+bind fft_bank_stage drain_gate_check #(.NAME("fft32 two-bank delay line"), .DRAIN(SPAN - 2)) u_gate_check (
+  .clk      (clk),
+  .rst_n    (rst_n),
+  .in_valid (in_valid),
+  .enable   (line_enable)
+);
+
+bind fft_bank_stage bank_turn_check u_turn_check (
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .line_enable (line_enable),
+  .enables     ({g_half[1].u_bank_gate.enable, g_half[0].u_bank_gate.enable})
 );
 
 bind fft_ring_stage ring_gate_check #(.SPAN(SPAN)) u_gate_check (
