@@ -192,13 +192,13 @@ reason = "lock-up latches, open while clk is low, sit on chain links between clo
 # ---------------------------------------------------------------
 # Each rail is fed at six taps on the TopMetal2 ring, at a quarter,
 # half and three quarters of the die's width on the north and south
-# sides (the supply pins of the routed top, die 3,500.16 x 2,539.86 um).
+# sides (the supply pins of the routed top, die 3,444.48 x 2,498.28 um).
 
 [power]
-sources.VDD = [["TopMetal2",  875.04,    6.68], ["TopMetal2", 1750.08,    6.68], ["TopMetal2", 2625.12,    6.68],
-               ["TopMetal2",  875.04, 2529.70], ["TopMetal2", 1750.08, 2529.70], ["TopMetal2", 2625.12, 2529.70]]
-sources.VSS = [["TopMetal2",  875.04,   17.68], ["TopMetal2", 1750.08,   17.68], ["TopMetal2", 2625.12,   17.68],
-               ["TopMetal2",  875.04, 2518.70], ["TopMetal2", 1750.08, 2518.70], ["TopMetal2", 2625.12, 2518.70]]
+sources.VDD = [["TopMetal2",  861.12,    6.68], ["TopMetal2", 1722.24,    6.68], ["TopMetal2", 2583.36,    6.68],
+               ["TopMetal2",  861.12, 2488.12], ["TopMetal2", 1722.24, 2488.12], ["TopMetal2", 2583.36, 2488.12]]
+sources.VSS = [["TopMetal2",  861.12,   17.68], ["TopMetal2", 1722.24,   17.68], ["TopMetal2", 2583.36,   17.68],
+               ["TopMetal2",  861.12, 2477.12], ["TopMetal2", 1722.24, 2477.12], ["TopMetal2", 2583.36, 2477.12]]
 
 # ---------------------------------------------------------------
 # Structure
