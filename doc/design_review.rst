@@ -598,6 +598,17 @@ The findings are listed below.
 |       | 176 cycles kept at ``u_part2``. All three    |           |                                          |                                          |
 |       | are false with one lane.                     |           |                                          |                                          |
 +-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
+| A18   | Cells of the transform's delay lines. The    | serious   | Stage 1 multiplies by constant products  | fft32, ifft8, sideband and hpe_part unit |
+|       | whole run at 79253c6 placed 28,448 cells in  |           | (fft_w16_multiply); stages 1 and 2 shift | benches at widths 12, 14, 16; make       |
+|       | the partition against 26,500. Its gated      |           | under drain gates, and stage 0 is two    | check-gates with bad cases               |
+|       | rings read a multiplexer of SPAN inputs on   |           | shift registers of 8 taken in turn with  | gate_fft32_bank and gate_fft32_line;     |
+|       | 36 bits, about 1,250 cells, and stage 1's    |           | a 2:1 read (fft_bank_stage). Function,   | whole run at 3904f57 (run record Area    |
+|       | general multiplier (3,645 cells by unit      |           | latency and rounding unchanged.          | and power recovery, sections 7 and 8)    |
+|       | synthesis) multiplies only by the unit and   |           |                                          |                                          |
+|       | three constants. Going back to lines that    |           |                                          |                                          |
+|       | shift on every clock costs about 1.6 mW for  |           |                                          |                                          |
+|       | stage 0 alone, against a margin of 2.7 mW.   |           |                                          |                                          |
++-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
 
 The cases that hold were these. The folded CORDIC keeps a latency of 9
 cycles with two iterations a cycle and takes 16 with one. The two

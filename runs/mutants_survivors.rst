@@ -386,3 +386,66 @@ The top caught 93.3% (28 of 30) and 75% (15 of 20), with survivors 6 and
 Every one of them is in the table of section 7.1 or, for partition 29,
 in section 7.5, with the same place and change, and each is answered
 there.
+
+7.7 Second pass of release 1.2
+------------------------------
+
+The second pass changed the transform's text (``fft_w16_multiply``,
+``fft_bank_stage``, the drain gates of ``fft_sdf_stage``) and
+``ifft8``'s, and the sign-off drew the partition's mutants again.
+``signoff run signoff/hpe_part.toml --only power,rtl,equiv,mutants`` on
+the partition of commit b29cc74 caught 24 of 30 over all modules (80%,
+bar 85%; 3 more proved equivalent) and 16 of 20 in control logic (80%,
+bar 70%). The survivors and their answers are below. Each enable change
+was written into a copy of the RTL and ``scripts/gate_enables.py`` run
+on it with all twelve runs; each copy failed with the report given.
+
+=====  ==============================================  ==========================================================
+Draw   Change                                          Answer
+=====  ==============================================  ==========================================================
+1      ``fft_bank_stage.sv:63``: the drain count of    power only; gate check: ``GATE fft32 two-bank delay line
+       stage 0 never counts down                       open more than 14 cycles after the last input``
+6      ``ifft8.sv:40``: drain count bit 2 stuck at 1   power only; gate check: ``GATE ifft8 open more than 15
+                                                       cycles after the last input``
+8      ``fft_sdf_stage.sv:57``: stage 4's drain count  power only; gate check: ``GATE shifting delay line open
+       inverted                                        more than 0 cycles after the last input`` (written as the
+                                                       gate held open, the one-bit count's effect)
+11     ``line_buffer.sv:69``: one pair gate's write    power only; gate check: ``GATE line buffer pair gates
+       term stuck at 1                                 08000800 open, pair written 00000800``
+17     ``sram_sp_512x32.sv:21``: ``A_REN`` stuck at 1  power only; gate check: ``GATE SRAM ... port A: read
+                                                       enable high in a write cycle``
+27     ``ifft8.sv:181``: ``rotated0_valid`` without    not answered: with the change (and draw 106's) in one
+       reset                                           copy, the ``ifft8`` unit bench passed with its reset put
+                                                       before each of input lines 50 to 700 (651 runs), as did
+                                                       the ``fft32``, ``sideband`` and ``hpe_part`` unit
+                                                       benches. A valid left high through a reset is not seen
+                                                       at any output by these runs; no proof was made
+102    ``fft32.sv:59``: ``busy`` stuck at 1            power only; gate check bad case ``gate_fft32_busy``
+                                                       (the same change) gives ``GATE fft32 open more than 48
+                                                       cycles``
+106    ``fft32.sv:250``: stage 1's ``delay_valid``     not answered: the ``fft32`` unit bench with the change
+       without reset                                   passed with its reset put before each of input lines 130
+                                                       to 700 (571 runs); no proof was made
+=====  ==============================================  ==========================================================
+
+The first five were also run as copies before this commit's RTL (draw
+30 of that RTL, the bank output capture loaded from ``command_enable``
+alone, failed the gate check with ``GATE bank output gates 0001 open,
+reads one cycle earlier 0000``). Every one stays a survivor of the
+sign-off's check, whose benches do not run the gate check, so the
+partition's draw over all modules is listed in ``signoff/pending``
+(``hpe_part:mutants:all``).
+
+The whole run at commit 9a7c04d drew the same partition mutants, with
+the same verdicts. At the top it caught 28 of 30 over all modules (bar
+26) and 15 of 20 in control logic (bar 14), so the top's check passed.
+Its survivors were 8 (``sideband.sv:136``, a bit of the inverse
+transform's sample count in ``first_write``) and 16
+(``bist_sequencer.sv:186``, a bit of ``wait_count``) over all modules,
+and 91 (``sideband.sv:241``, the crop gate's enable), 100
+(``window_router.sv:97``), 101 (``mbist_engine.sv:134``), 105
+(``sideband.sv:286``) and 107 (``bank_ctrl.sv:385``) in the control
+draw. Survivor 91 is an enable that the gate check binds
+(``sideband_gate_check``); the others were not examined again in this
+pass, and those on the lines of earlier draws keep the answers of
+sections 7.1 to 7.6.
