@@ -30,16 +30,19 @@ FILL_DATATYPE = 22
 # offset of the first grid, in um. Each pass after a size's first
 # lets the grid shift per free polygon, and each size fills what the
 # larger ones left, so squares of 1 um still reach between the routes.
-# Activ and GatPoly squares interleave so that each keeps 1.2 um from
-# the other, and both stay out of every cell, which holds the wells
-# and devices. Metal4 and Metal5 are open over the banks and between
+# Activ squares of 5 um keep 1.6 um apart, which lays 57% of the open
+# ground: the top's open ground is small beside its strip of cells
+# and SRAMs, and at 9.4 um apart (28%) the die held 34.9% Activ
+# against the 35% minimum of AFil.g. GatPoly squares go where they keep
+# 1.1 um from every Activ shape, fill included (GFil.d), and both stay
+# out of every cell, which holds the wells and devices. Metal4 and Metal5 are open over the banks and between
 # the straps, so their shapes keep 1 um apart to hold the layers under
 # the 60% density maximum. Top metal fill keeps the 3 um of TM1Fil.c
 # and TM2Fil.c from drawn wires.
 METAL = [(5.0, 5.0, 2), (2.0, 2.0, 2), (1.0, 1.0, 3)]
 TOP_METAL = [(10.0, 10.0, 2), (5.0, 5.0, 2)]
 PATTERNS = {
-    "Activ":     ([(5.0, 5.0, 1)], 4.4,  1.1,  0.0),
+    "Activ":     ([(5.0, 5.0, 2)], 1.6,  1.1,  0.0),
     "GatPoly":   ([(2.0, 2.0, 1)], 7.4,  1.1,  6.2),
     "Metal1":    (METAL,           0.42, 0.42, 0.0),
     "Metal2":    (METAL,           0.42, 0.42, 0.5),
@@ -158,7 +161,13 @@ def fill(area, name, shapes, space, offset):
     return count, area
 
 
-for name in layers.split():
+# GatPoly's fill keeps its space from Activ's, so Activ comes first
+order = layers.split()
+if "Activ" in order and "GatPoly" in order and order.index("GatPoly") < order.index("Activ"):
+    print("fill: Activ must be filled before GatPoly")
+    sys.exit(1)
+
+for name in order:
     shapes, space, clearance, offset = PATTERNS[name]
     over_macros_here = name in over_macros.split()
     skipped = block_patterns + ([] if over_macros_here else macro_patterns)
@@ -169,6 +178,10 @@ for name in layers.split():
         free -= macro_boxes.sized(um(clearance))
     if name in FRONT_END:
         free -= cell_boxes.sized(um(clearance))
+    if name == "GatPoly":
+        activ = drawn("Activ", skipped)
+        activ.insert(top.shapes(layout.layer(LAYERS["Activ"][0], FILL_DATATYPE)))
+        free -= activ.sized(um(clearance))
     if name in lanes:
         free -= lanes[name]
     count, area = fill(free, name, shapes, space, offset)
