@@ -56,3 +56,7 @@ release12_226486b,hpe_top,signoff failed (crossings; electrical: test-mode slew 
 release12_chains_buf4,hpe_top,eco (flow timer),0.696,0.000,0.090,,0,
 release12_79253c6,hpe_part,signoff,1.125,0.000,0.130,,0,551371
 release12_79253c6,hpe_top,signoff,0.740,0.000,0.101,,0,318188
+release12_9a7c04d,hpe_part,signoff,1.223,0.000,0.126,,0,523175
+release12_9a7c04d,hpe_top,signoff failed (drc: AFil.g global Activ 34.9% against 35%),0.681,0.000,0.099,,1,314256
+release12_0943c51,hpe_part,signoff,1.223,0.000,0.126,,0,523175
+release12_0943c51,hpe_top,signoff,0.681,0.000,0.099,,0,314256

@@ -3,36 +3,36 @@ hpe_part,bench_frame_cycles,9216
 hpe_part,bench_latency_cycles,2468
 hpe_part,bench_power_from_ns,203045
 hpe_part,bench_power_to_ns,515224
-hpe_part,cell_area_um2,551371
-hpe_part,core_area_um2,1.65192e+06
-hpe_part,die_area_um2,1.69616e+06
-hpe_part,excepted_endpoints,2670
+hpe_part,cell_area_um2,523175
+hpe_part,core_area_um2,1.59348e+06
+hpe_part,die_area_um2,1.63693e+06
+hpe_part,excepted_endpoints,2692
 hpe_part,exceptions,6
-hpe_part,hold_slack_ns,0.129776
+hpe_part,hold_slack_ns,0.125837
 hpe_part,max_delays_ns,48.47
 hpe_part,period_ns,8.47
-hpe_part,power_mw,25.7822
-hpe_part,setup_slack_ns,1.1253
-hpe_part,synth_cells,24080
-hpe_part,timed_endpoints,34826
-hpe_part,wire_length_um,1.64623e+06
+hpe_part,power_mw,27.126
+hpe_part,setup_slack_ns,1.2227
+hpe_part,synth_cells,22329
+hpe_part,timed_endpoints,33713
+hpe_part,wire_length_um,1.48296e+06
 hpe_top,bench_frame_cycles,9216
 hpe_top,bench_latency_cycles,2468
 hpe_top,bench_power_from_ns,203045
 hpe_top,bench_power_to_ns,515224
-hpe_top,cell_area_um2,318188
-hpe_top,core_area_um2,8.5994e+06
-hpe_top,die_area_um2,8.88992e+06
+hpe_top,cell_area_um2,314256
+hpe_top,core_area_um2,8.31947e+06
+hpe_top,die_area_um2,8.60528e+06
 hpe_top,excepted_endpoints,5312
 hpe_top,exceptions,16
-hpe_top,hold_slack_ns,0.100865
+hpe_top,hold_slack_ns,0.099035
 hpe_top,max_delays_ns,118.47
 hpe_top,period_ns,8.47
-hpe_top,power_mw,116.275
-hpe_top,setup_slack_ns,0.739983
-hpe_top,synth_cells,12478
-hpe_top,timed_endpoints,22022
-hpe_top,wire_length_um,2.57308e+06
+hpe_top,power_mw,121.996
+hpe_top,setup_slack_ns,0.681059
+hpe_top,synth_cells,12457
+hpe_top,timed_endpoints,22064
+hpe_top,wire_length_um,2.5785e+06
 hpe_top_eco1,bench_frame_cycles,9216
 hpe_top_eco1,bench_latency_cycles,2343
 hpe_top_eco1,bench_power_from_ns,203045
