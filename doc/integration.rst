@@ -29,10 +29,11 @@ matched to the run that judged them.
 
 Unless a table names another run, the figures of sections 2, 3, 5.3,
 6.1 and 7.1 come from the whole run of release 1.2, ``make signoff`` at
-commit 79253c6, from a clean clone, and from the final databases that it
-built. That run gave ``SIGNOFF OPEN`` at both levels: the partition
-misses its cell goal, and the top passes every check but the levels
-check, which follows the partition's verdict (section 8). The clock
+commit 0943c51, from a clean clone, and from the final databases that it
+built. That run gave ``SIGNOFF OPEN`` at both levels: the partition's
+mutation draw is caught at 80% against 85%, and the top passes every
+check but the levels check, which follows the partition's verdict
+(section 8). The clock
 latencies of section 4.1 and the view delays of section 5.2 are still
 release 1.1's, from the whole sign-off runs of ``make signoff`` at commit
 1f41928 (run record *Closure: both levels signed off*). The run at
@@ -82,7 +83,7 @@ Release  Commit        Revision  ``ID``         ``IDCODE``     Layout
 1.1      bd634a1       2         0x4850_4502    32'h2485_0001  release 1.0 with ECO 1 (section 7.3),
                                                                metal and via layers only
 1.2      not made      2         0x4850_4502    32'h2485_0001  revision 2 laid out anew for area and
-                                                               power, every layer; layout of 79253c6
+                                                               power, every layer; layout of 0943c51
 =======  ============  ========  =============  =============  =========================================
 
 Releases 1.1 and 1.2 have the same function and report the same
@@ -91,7 +92,7 @@ layout and their hand-off:
 
 * Release 1.1 keeps the die of release 1.0, 3,464.64 x 2,539.40 um,
   since ECO 1 moved no cell. Release 1.2 is laid out anew, with an
-  outline derived from its own cell area (3,500.16 x 2,539.86 um,
+  outline derived from its own cell area (3,444.48 x 2,498.28 um,
   section 2.1), which its ``outline_hpe_top.txt`` gives.
 * The supply taps of release 1.2 stand at a quarter, half and three
   quarters of its own die width (section 3.2), and its ring's two
@@ -103,9 +104,9 @@ layout and their hand-off:
   A GDS rebuilt from the same commit differs from the one handed off in
   the dates of its library and cell headers alone, so the checksum names
   the file handed off, not a rebuild. The hand-off built for release
-  1.2 names commit 9e69b0d, a clean checkout, the run of ``make signoff``
-  at 79253c6 and
-  ``8acbf651857520aad9258f6f76ea69bf8a2f5f82620db1f483fa45312b7f3a31``;
+  1.2 names commit 592fa05, a clean checkout, the run of ``make signoff``
+  at 0943c51 and
+  ``52be7d40cdc2674b8f5a7b7d23534648ca61e67bec784f2d3b907268c961ac16``;
   it ended ``HANDOFF INCOMPLETE`` on the top's spare share, and release
   1.2 itself is not made while its sign-off is open (section 8).
 * Only the hand-off of release 1.1 contains ``changed_masks.txt`` and the
@@ -155,21 +156,21 @@ them for the databases handed off.
 ======================  ========================  ============================================
 Dimension               Value (um)                Set by
 ======================  ========================  ============================================
-die                     3,500.16 x 2,539.86       ``outline_hpe_top.txt``, die
-core                    3,452.16 x 2,491.02       ``outline_hpe_top.txt``, core
-partition               1,591.20 x 1,065.96       ``outline_hpe_part.txt``, die
+die                     3,444.48 x 2,498.28       ``outline_hpe_top.txt``, die
+core                    3,396.48 x 2,449.44       ``outline_hpe_top.txt``, core
+partition               1,563.36 x 1,047.06       ``outline_hpe_part.txt``, die
 vertical channel        29.76                     ``channel_x``, ``flow/hpe_top/settings.tcl``
 horizontal channel      29.94                     ``channel_y``, from the partition height
 side margins            120.00                    ``side_margin``
-strip                   88 rows, 332.64           ``die_aspect_limit``
+strip                   87 rows, 328.86           ``die_aspect_limit``
 ring margin             24.00 x 22.68             ``ring_margin_x``, ``ring_margin_y``
 ======================  ========================  ============================================
 
 The die width is the sum of the two ring margins, the two side margins,
 two partition widths and the vertical channel. Its height is the sum of
 the two ring margins, the strip, two partition heights and the
-horizontal channel. The die is 1.378:1. The top's cells, scan twins and
-SRAMs at 50% would fill a strip of 67 rows, which would make the die
+horizontal channel. The die is 1.379:1. The top's cells, scan twins and
+SRAMs at 50% would fill a strip of 68 rows, which would make the die
 1.42:1, so the strip is grown until the die is within the aspect limit
 of 1.38. The core's rows end at a whole row, 3.48 um below the north
 edge of the north partitions.
@@ -277,16 +278,17 @@ their centres are listed below.
 =======  =====================  ==============  ==============
 Rail     x (um)                 y south (um)    y north (um)
 =======  =====================  ==============  ==============
-VDD      875.04, 1,750.08,      6.68            2,529.70
-         2,625.12
-VSS      875.04, 1,750.08,      17.68           2,518.70
-         2,625.12
+VDD      861.12, 1,722.24,      6.68            2,488.12
+         2,583.36
+VSS      861.12, 1,722.24,      17.68           2,477.12
+         2,583.36
 =======  =====================  ==============  ==============
 
 The block's drop analysis feeds each rail at the points of ``[power]``
 in ``signoff/hpe_top.toml``, which are the centres above. Until commit
-226486b they stood at the taps of an earlier outline (3,504.96 x
-2,536.08 um), up to 3.78 um from these.
+9a7c04d they stood at the taps of the first pass's outline (3,500.16 x
+2,539.86 um), where the smaller die has no wire, and the sign-off's ir
+check stopped on them.
 
 3.3 Static drop
 ---------------
@@ -299,26 +301,25 @@ comes on top. ``ir_results.txt`` collects each level's worst drop per
 rail from its sign-off run, without recomputing it, and adds both levels.
 Its figures are listed below. The power is that of the testbench's
 workload run (``test=workload``, mode ``func``, typical corner),
-25.78 mW per partition and 116.28 mW for the block with its partitions
+27.13 mW per partition and 122.00 mW for the block with its partitions
 (release 1.1: 30.51 and 135.40 mW).
 
 =====  ==========  =========  ========  ===========  ========================================
 Rail   Level       Drop (mV)  Drop (%)  At 1.25 (%)  Worst terminal (level's coordinates, um)
 =====  ==========  =========  ========  ===========  ========================================
-VDD    partition   0.738      0.061     0.077        decap at (22.81, 594.06)
-VDD    top         4.808      0.401     0.501        filler cell at (141.12, 1,319.22)
-VDD    both        5.546      0.462     0.578        limit 2.0 at 1.25 times the power
-VSS    partition   0.365      0.030     0.038        filler cell at (765.84, 642.60)
-VSS    top         3.689      0.307     0.384        decap at (3,409.21, 672.38)
-VSS    both        4.054      0.338     0.422        limit 2.0 at 1.25 times the power
+VDD    partition   0.438      0.036     0.046        decap at (1,118.65, 178.26)
+VDD    top         4.570      0.381     0.476        filler cell at (132.96, 858.06)
+VDD    both        5.008      0.417     0.522        limit 2.0 at 1.25 times the power
+VSS    partition   0.451      0.038     0.047        filler cell at (819.84, 264.60)
+VSS    top         4.137      0.345     0.431        clock buffer at (1,715.00, 309.66)
+VSS    both        4.588      0.382     0.478        limit 2.0 at 1.25 times the power
 =====  ==========  =========  ========  ===========  ========================================
 
 Each level meets its share, and both together meet the limit.
-``drop_map_hpe_top.png`` shows where the top's drop lies. The worst
-points lie in the side margins, VDD in the west margin and VSS in the
-east margin, the points farthest from a feed. Release 1.1's top read
-0.535% and 0.373%: the lower power and the taps on the new ring's own
-centres account for the change.
+``drop_map_hpe_top.png`` shows where the top's drop lies. The worst VDD
+point lies in the west margin beside ``u_part0``, and the worst VSS
+point in the strip near the die's middle, below the channel between
+``u_part0`` and ``u_part1``. Release 1.1's top read 0.535% and 0.373%.
 
 4 Clocks, resets and modes
 ==========================
@@ -431,19 +432,22 @@ views less the flat slack.
 ======================  ============  ==============  ======================
 Worst slack (ns)        Flat          With the views  Difference
 ======================  ============  ==============  ======================
-setup, slow, ``func``   +0.597        +0.740          +0.143
-hold, slow              +0.269        +0.293          +0.024
-hold, fast              +0.085        +0.101          +0.016
-setup, slow, ``shift``  +14.322       +14.323         +0.001
+setup, slow, ``func``   +0.526        +0.681          +0.155
+hold, slow              +0.233        +0.254          +0.021
+hold, fast              +0.089        +0.099          +0.010
+setup, slow, ``shift``  +14.333       +14.336         +0.003
 ======================  ============  ==============  ======================
 
-With the views, the worst setup path runs from the weights SRAM's read
-data into ``u_capture_weights`` and the worst hold path from the BIST's
-write data register into that SRAM's BIST input. Setup with the views
-is 143 ps and hold 24 ps better than flat, so a chip that times the
-block through the views must keep that margin, and the flat figures are
-the reference. In release 1.1 flat timing read +0.470 / +0.028 ns
-against +0.405 / +0.042 ns with the views.
+With the views, the worst setup path runs from the core reset
+synchronizer's last stage into ``u_capture_weights`` and the worst hold
+path from the APB side's synchronized reset into its request register.
+Flat, the worst setup path lies inside ``u_router`` (its stage index into
+the carrier settings) and the worst hold path runs from the register
+bus's write data into the weights SRAM. Setup with the views is 155 ps
+and hold 10 ps better than flat, so a chip that times the block through
+the views must keep that margin, and the flat figures are the
+reference. In release 1.0 flat timing read +0.470 / +0.028 ns against
++0.405 / +0.042 ns with the views.
 
 5.4 Timing the block
 --------------------
@@ -482,21 +486,21 @@ the flip-flops of one clock net (a clock gate's output or the free
 clock) together and is ordered by placement. A lock-up latch
 (``scan_lockup_*``, open while its clock is low) stands on each link
 between flip-flops on different clock-tree leaves that would otherwise
-need hold cells in shift: 32 in each partition and 4 at the top. The
+need hold cells in shift: 23 in each partition and 18 at the top. The
 chains are listed below, as the project's scan shift simulation reads
 them on the final netlists of release 1.2.
 
 ===================  ==========================  ============  ==================  ==================
 Chains               Ports                       Clock         Flip-flops a chain  Lock-up latches
 ===================  ==========================  ============  ==================  ==================
-``u_part<c>``, 20    ``scan_in[20c+19:20c]``     ``clk``       242 to 244          0 to 8 a chain
-top, 15              ``scan_in[94:80]``          ``clk``       160 to 164          0 or 1 a chain
+``u_part<c>``, 20    ``scan_in[20c+19:20c]``     ``clk``       235                 0 to 5 a chain
+top, 15              ``scan_in[94:80]``          ``clk``       160 to 164          0 to 8 a chain
 top, 1               ``scan_in[95]``             ``apb_pclk``  120                 none
 ===================  ==========================  ============  ==================  ==================
 
 The shift passes through every chain, latches included, in the
-project's simulation (``make check-scan``): 4,878 flip-flops in a
-partition and 22,088 in the block.
+project's simulation (``make check-scan``): 4,700 flip-flops in a
+partition and 21,376 in the block.
 
 ``scan_out`` uses the same bits. The TAP's flip-flops and its reset
 synchronizer are not in the chains, and no chain ends on the first stage
@@ -541,23 +545,23 @@ spare check (``scripts/check_spares.py``) on the final databases.
 ======================  ============  ============
 Figure                  Partition     Top
 ======================  ============  ============
-groups                  143           177
-spare instances         572           708
-placed cells            28,448        16,894
-share of placed cells   2.01%         4.19%
-farthest flip-flop      68.0 um       75.6 um
+groups                  133           141
+spare instances         532           564
+placed cells            26,479        16,654
+share of placed cells   2.01%         3.39%
+farthest flip-flop      68.6 um       77.0 um
 ======================  ============  ============
 
 The partition's groups stand on a staggered grid of rows 100 um apart
-and groups 115 um apart (139 groups), and 4 more stand beside
-flip-flops that the grid leaves farther than 72 um away. The top has no
+and groups 115 um apart (126 groups), 4 more stand beside flip-flops
+that the grid leaves farther than 72 um away after global placement and
+3 beside those still beyond 80 um after legalization. The top has no
 grid, and the same rule for far flip-flops places all of its groups,
-162 after global placement and 15 after legalization, over the strip
-and the side margins (block specification, section 8.4). Every
-flip-flop lies within 80 um of a group at both levels. The top's share
-is over the project's window of 1.5 to 3% (section 8), while the
-spares of all four partitions and the top make up 2.29% of the block's
-placed cells.
+132 after global placement and 9 after legalization, over the strip and
+the side margins (block specification, section 8.4). Every flip-flop
+lies within 80 um of a group at both levels. The top's share is over the
+project's window of 1.5 to 3% (section 8), while the spares of all four
+partitions and the top make up 2.20% of the block's placed cells.
 
 A partition's groups are in its own coordinates. The top's map gives
 each partition's placement, and a point (x, y) of the partition lies at
@@ -692,42 +696,31 @@ farther than 80 um from a group with an unused gate.
 8 Open items
 ============
 
-The whole run of release 1.2 is ``make signoff`` at commit 79253c6,
+The whole run of release 1.2 is ``make signoff`` at commit 0943c51,
 from a clean clone. The items of ``signoff/pending`` are listed below,
 with their figures from the final databases of that run.
 
 =========================  ==============================================================
 Item                       State
 =========================  ==============================================================
-partition cell goal        The partition's 28,448 placed cells (section 7.1) are over the
-                           sign-off goal of 26,500, so its run is ``SIGNOFF OPEN`` and
-                           the top's levels check with it. The planned trees, shared
-                           ties and buffer removal took about 700 cells out, but the
-                           FFT's delay lines as gated rings added about 1,250 cells of
-                           read multiplexer and the ties of registers without reset
-                           about 300 (run record *Area and power recovery*).
-cell count                 ``make check-cells`` fails on the partition's count, against
-                           the same ceiling, and on the block's 130,686 cells (ceiling
-                           128,000). The top's own 16,894 are within 22,000.
-control trees              The partition's reset, scan-enable and test-mode trees hold
-                           906 buffers against 900, each at the fanout-8 minimum for its
-                           sinks: 700 for 4,878 scan-enable pins, 191 for 1,324 reset
-                           pins and 15 for 92 test-mode pins. The top's hold 579,
-                           repeater chains to the partition pins included, against 790,
-                           in at most 6 levels.
-idle buffers               Buffers on paths with 2 ns of setup slack or more: 212 in
-                           the partition against 150 and 335 at the top against 300,
-                           each kept for a limit that the layout's idle-buffer report
-                           names.
-spare share                ``make check-spares`` fails on the top's share of 4.19%
+partition mutation draw    The sign-off's mutation check catches 24 of the partition's
+                           30 mutants over all modules, against 26, so the partition's
+                           run is ``SIGNOFF OPEN`` and the top's levels check with it.
+                           Five survivors change only a clock gate's or read enable,
+                           which the gate check catches on a copy with each change;
+                           the sixth drops the reset of a valid inside the inverse
+                           transform, which no bench run showed (run record *Surviving
+                           mutants*, section 7.7).
+idle buffers               Buffers on paths with 2 ns of setup slack or more: 160 in
+                           the partition against 150 (98 at the top against 300), each
+                           kept for a limit that the layout's idle-buffer report names.
+spare share                ``make check-spares`` fails on the top's share of 3.39%
                            (section 7.1), while every flip-flop lies within 80 um of a
                            group, so ``make handoff`` ends ``HANDOFF INCOMPLETE``
                            after writing every view.
-surviving mutants          5 in the partition and 7 at the top in the whole run (run
-                           record *Surviving mutants*, sections 7 and 7.6). Each has a
-                           unit bench, a gate check case or a reason why no port shows
-                           it, and all stay survivors of the mutation check, whose
-                           benches run neither the unit benches nor the gate check.
+surviving mutants          The survivors of both levels' draws are answered, where they
+                           can be, by a unit bench or the gate check, and all stay
+                           survivors of the mutation check, whose benches run neither.
 Liberty revisions          The layout flow times with the kit's standard-cell Liberty
                            (revision 0.1.4), the sign-off with the flow platform's
                            (0.1.3), whose buffers give slower edges at large loads. The

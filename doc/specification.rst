@@ -685,10 +685,13 @@ buffer, ``fft32``, the sideband, ``ifft8``, ``field_combine``,
 ``phase_cordic`` and ``axis_streamer``. The gates stay open while their
 domain is in reset. In the partition each line-buffer pair register, each
 write queue entry, each bank command and output register, both read select
-registers and the settings registers have gates of their own. The delay lines of the four ``fft32`` stages with a span
-of two or more are rings of entries behind gates of their own, which open in
-turn, one a cycle, so that a clock reaches one entry instead of the whole
-line. ``test_mode`` forces every gate open.
+registers and the settings registers have gates of their own. Each ``fft32`` and ``ifft8``
+delay line has a gate of its own, which closes once the last difference of
+a block has reached the line's head. Stage 0's line of 16 is two shift
+registers of 8 behind gates that open in turn, one a cycle, so that a clock
+reaches half its entries; stage 3's line of two is a ring of two entries
+that open in turn; the other lines shift. ``test_mode`` forces every gate
+open.
 
 5.3 Crossings
 -------------
@@ -799,8 +802,13 @@ line buffer pair register   in every cycle that does not write a valid pair into
                             the first after reset in half 0.
 ``fft32`` datapath          from the 49th cycle after the last input point to the next input point.
                             48 cycles after a point, its block has left the delay lines.
-``fft32`` ring entry        in every cycle of the datapath clock but one of each span (16, 8, 4 or 2
-(30 a partition)            cycles). The entries of a ring open in turn, one a cycle.
+``fft32`` ring entry        in every cycle of the datapath clock but one of each two. The two entries
+(2 a partition)             of stage 3's ring open in turn, one a cycle.
+``fft32`` stage 0 bank      in every cycle in which the line does not run (below), and in every other
+(2 a partition)             cycle while it runs: the two banks open in turn, one a cycle.
+delay line                  from the SPAN-th cycle after its stage's last input point to the next one
+(``fft32`` stages 0, 1, 2,  (the (SPAN - 1)-th for stage 0's two banks): by then the last difference
+4; ``ifft8`` stages 1, 2)   of the block has reached the head.
 ``ifft8`` datapath          from the 16th cycle after the last input point to the next one
 bank output register        in every cycle that does not follow a read command at its macro's pins
 (4 a partition)             (``A_MEN`` high, ``A_WEN`` low), except while BIST runs
@@ -1140,15 +1148,15 @@ activity of the testbench's workload run (``test=workload``, mode
 ``func``, typical corner). The partition is fed at its TopMetal1 pins
 (20 VDD and 21 VSS straps, drawn as 60 and 63 pin shapes) and the top at
 its six taps per rail. The results of the whole sign-off runs of
-``make signoff`` at commit 1f41928 (release 1.0) and at commit 79253c6
+``make signoff`` at commit 1f41928 (release 1.0) and at commit 0943c51
 (release 1.2) are listed below.
 
 ===================  ========================  ========================  ========================  ========================
 Figure               Partition, 1.0            Top, 1.0                  Partition, 1.2            Top, 1.2
 ===================  ========================  ========================  ========================  ========================
-power                30.51 mW                  135.4 mW with partitions  25.78 mW                  116.28 mW with partitions
-VDD drop             0.052% (0.62 mV)          0.535% (6.42 mV)          0.061% (0.74 mV)          0.401% (4.81 mV)
-VSS drop             0.032% (0.38 mV)          0.373% (4.47 mV)          0.030% (0.37 mV)          0.307% (3.69 mV)
+power                30.51 mW                  135.4 mW with partitions  27.13 mW                  122.0 mW with partitions
+VDD drop             0.052% (0.62 mV)          0.535% (6.42 mV)          0.036% (0.44 mV)          0.381% (4.57 mV)
+VSS drop             0.032% (0.38 mV)          0.373% (4.47 mV)          0.038% (0.45 mV)          0.345% (4.14 mV)
 limit                0.4% (4.8 mV)             1.2% (14.4 mV)            0.4% (4.8 mV)             1.2% (14.4 mV)
 ===================  ========================  ========================  ========================  ========================
 
@@ -1168,7 +1176,7 @@ pins*).
 
 The project's drop check adds the worst drops of the two levels and
 scales them to 1.25 times the power. In ``make signoff`` at commit
-1f41928 (release 1.0) and at commit 79253c6 (release 1.2) it read the
+1f41928 (release 1.0) and at commit 0943c51 (release 1.2) it read the
 figures below and passed.
 
 =====  =======  ==========  ========  ========  ===========  ========
@@ -1176,12 +1184,12 @@ Rail   Release  Partition   Top       Sum       At 1.25      Limit
 =====  =======  ==========  ========  ========  ===========  ========
 VDD    1.0      0.052%      0.535%    0.587%    0.733%       2.0%
 VSS    1.0      0.032%      0.373%    0.404%    0.505%       2.0%
-VDD    1.2      0.061%      0.401%    0.462%    0.578%       2.0%
-VSS    1.2      0.030%      0.307%    0.338%    0.422%       2.0%
+VDD    1.2      0.036%      0.381%    0.417%    0.522%       2.0%
+VSS    1.2      0.038%      0.345%    0.382%    0.478%       2.0%
 =====  =======  ==========  ========  ========  ===========  ========
 
 At 1.25 times the power the drops are 8.8 mV on VDD and 6.1 mV on VSS
-in release 1.0, and 6.9 mV and 5.1 mV in release 1.2.
+in release 1.0, and 6.3 mV and 5.7 mV in release 1.2.
 
 8.3 Decap
 ---------
@@ -1192,7 +1200,7 @@ are placed where fill cells would stand, since they carry 0.50 um2 of
 Activ per um2 of row against 0.37 for fill cells, and before detailed
 routing they take 80% of the placed standard-cell area. On the final
 databases of the whole sign-off runs of ``make signoff`` at commit
-1f41928 (release 1.0) and at 79253c6 (release 1.2) the project's decap
+1f41928 (release 1.0) and at 0943c51 (release 1.2) the project's decap
 check reads the figures below, with decap counted in the standard-cell
 area, and passes.
 
@@ -1201,8 +1209,8 @@ Level            Decap        Standard cells    Share
 ===============  ===========  ================  ========
 partition, 1.0   429,630 um2  969,595 um2       44.3%
 top, 1.0         363,002 um2  831,144 um2       43.7%
-partition, 1.2   441,200 um2  992,571 um2       44.5%
-top, 1.2         250,805 um2  568,992 um2       44.1%
+partition, 1.2   417,069 um2  940,244 um2       44.4%
+top, 1.2         248,912 um2  563,168 um2       44.2%
 ===============  ===========  ================  ========
 
 8.4 Spares
@@ -1254,12 +1262,12 @@ strip and margins and placed each added group at the first far
 flip-flop, which gave 203 groups and 2.96%. The project's check accepts
 1.5 to 3.0%.
 
-In release 1.2 the partition keeps the grid above (143 groups, 2.01% of
-28,448 cells, farthest flip-flop 68.0 um), and the top has no grid: the
-far flip-flop rule alone places its 177 groups over the strip and the
-margins, every flip-flop within 75.6 um of one. With the top's own logic
-down to 16,894 cells, they are 4.19% of it, over the project's window,
-and 2.29% of the block's placed cells (whole run at commit 79253c6).
+In release 1.2 the partition keeps the grid above (133 groups, 2.01% of
+26,479 cells, farthest flip-flop 68.6 um), and the top has no grid: the
+far flip-flop rule alone places its 141 groups over the strip and the
+margins, every flip-flop within 77.0 um of one. With the top's own logic
+down to 16,654 cells, they are 3.39% of it, over the project's window,
+and 2.20% of the block's placed cells (whole run at commit 0943c51).
 
 8.5 Fill
 --------
@@ -1391,28 +1399,35 @@ release 1.2 (run record *Area and power recovery, release 1.2*).
 Group                                       Planned   1.0       1.2       1.2       Ceiling   1.2
                                                       synth.    synth.    final               target
 ==========================================  ========  ========  ========  ========  ========  ========
-FFT with multipliers                        10,000    11,934    13,738
+FFT with multipliers                        10,000    11,934    11,884
 line buffer                                 1,100     1,877     1,793
 bank control                                1,800     1,858     1,883
-sideband, without the inverse transform     2,500     3,028     2,943
-inverse transform                           1,800     3,168     3,027
+sideband, without the inverse transform     2,500     3,028     2,961
+inverse transform                           1,800     3,168     3,058
 BIST and control                            800       768       768
-partition                                   18,000    23,228    23,200    28,448    36,000    26,500
+partition                                   18,000    23,228    21,754    26,479    36,000    26,500
 combine                                     4,000     8,099     4,334
 CORDIC                                      2,500     5,076     1,194
 tilt                                        1,500     1,009     1,108
 APB and registers                           2,200     1,754     1,754
 capture, routing, results and streamer      1,400     2,478     2,486
 TAP, BIST, resets                           1,400     1,050     1,050
-top's own logic                             13,000    20,607    11,709    16,894    26,000    22,000
-block, four partitions and the top          85,000    113,519   104,509   130,686             128,000
+top's own logic                             13,000    20,607    11,949    16,654    26,000    22,000
+block, four partitions and the top          85,000    113,519   98,965    122,570             128,000
 ==========================================  ========  ========  ========  ========  ========  ========
 
-The top's own logic is 23% under its release 1.2 target, and the
-partition is 7% over its target of 26,500, which keeps the block 2% over
-128,000. The transform grew by 1,800 cells when its delay lines became
-gated rings (section 5.2), which cut 3.8 mW of the partition's power at
-the workload. The partition's miss stands in ``signoff/pending``.
+The level figures of release 1.2 are those of its second pass (run
+record *Area and power recovery, release 1.2*, sections 7 and 8): the
+level's synthesis without its buffers, which placement removes, and the
+final database. The top's own logic is 24% under its release 1.2 target,
+the partition 21 cells under its target of 26,500 and the block 4% under
+128,000. In the first pass the transform had grown by 1,800 cells when
+its delay lines became gated rings, and the partition stood at 28,448.
+The second pass gave stage 1 a multiplier of constant products for its
+W16 powers (2,395 cells for 3,645), made stages 1 and 2 shift again and
+stage 0 two shift registers taken in turn (section 5.2), which took the
+transform to 11,884 cells and the partition to 27.13 mW at the workload,
+within its 28.5 mW.
 
 The units over their plan were examined for release 1.2, with the unit
 synthesis figures of the commits named here. In the combine the second
@@ -1447,23 +1462,23 @@ split or else by the setup slack at their output at slow.
 ============================================  ==========  ==========  ==========  ==========
 Cause                                         Part 1.0    Part 1.2    Top 1.0     Top 1.2
 ============================================  ==========  ==========  ==========  ==========
-synthesized netlist                           23,228      23,200      20,573      11,761
-clock trees                                   880         952         725         645
-reset, scan-enable and test-mode trees        1,798       906         1,585       557
-fanout of other nets over 8 loads             966         891         1,235       917
-long wires, slew and load limits              15          294         223         644
-setup repair, under 2 ns of slack             197         202         302         100
-buffers on paths with 2 ns of slack or more   532         212         1,085       335
-hold into SRAM inputs                         180         30          152         141
-hold behind partition outputs                 0           0           137         20
-hold on scan data                             52          14          450         4
-hold at ports and other registers             28          175         226         170
+synthesized netlist                           23,228      20,627      20,573      11,782
+clock trees                                   880         916         725         591
+reset, scan-enable and test-mode trees        1,798       879         1,585       557
+fanout of other nets over 8 loads             966         830         1,235       846
+long wires, slew and load limits              15          294         223         809
+setup repair, under 2 ns of slack             197         241         302         80
+buffers on paths with 2 ns of slack or more   532         160         1,085       98
+hold into SRAM inputs                         180         70          152         149
+hold behind partition outputs                 0           0           137         15
+hold on scan data                             52          17          450         19
+hold at ports and other registers             28          124         226         254
 port buffers                                  140         140         262         340
-tie cells                                     269         573         231         347
-spare groups                                  560         572         820         708
-antenna diodes                                83          82          5           22
-rebuilt logic                                 111         205         503         183
-final database                                28,129      28,448      27,440      16,894
+tie cells                                     269         492         231         350
+spare groups                                  560         532         820         564
+antenna diodes                                83          82          5           17
+rebuilt logic                                 111         1,075       503         183
+final database                                28,129      26,479      27,440      16,654
 ============================================  ==========  ==========  ==========  ==========
 
 In release 1.2 the reset, scan-enable and test-mode trees are built by a
@@ -1471,12 +1486,12 @@ step of their own before placement repair (``flow/common/buffering.tcl``):
 the sinks are grouped by placement into groups of at most 8, one buffer
 stands at each group's centroid, and the levels repeat up to a root
 beside the driver. The nets are then held from repair. The partition's
-trees are each at the minimum of a fanout-8 tree for their sinks: 700
-buffers in 5 levels for 4,878 scan-enable pins, 191 in 4 for the 1,324
-reset pins that remain and 15 for 92 test-mode pins, 906 in all against
+trees are each at the minimum of a fanout-8 tree for their sinks: 675
+buffers in 5 levels for 4,700 scan-enable pins, 192 in 4 for the 1,335
+reset pins that remain and 12 for 71 test-mode pins, 879 in all against
 the target of 900. Registers whose state no output shows after reset
 have none (section 5.4), and their reset pins share tie cells, 8 at most
-within 100 um. The top's trees hold 557 buffers in at most 4 levels,
+on a net of 250 um or less in the partition and 100 um at the top. The top's trees hold 557 buffers in at most 4 levels,
 and each partition pin on those nets over 600 um from the net's driver
 is reached by a chain of one or two ``sg13g2_buf_16`` repeaters along
 the strip and the side margin, 22 in all, so that the deepest path has 6
@@ -1487,9 +1502,9 @@ every repair buffer whose output keeps 2 ns of setup slack at
 placement, 1.5 ns on the global routes, and more hold slack than its own
 delay is removed, where the merged net stays within 7 loads and 400 um
 and touches no port or macro. Those kept are listed with the limit that
-kept them in ``build/<level>/5_route_idle_buffers.tsv``. 212 remain in
-the partition and 335 in the top, against the targets of 150 and 300.
-Hold cells on scan data fell from 52 and 450 to 14 and 4 with the chain
+kept them in ``build/<level>/5_route_idle_buffers.tsv``. 160 remain in
+the partition and 98 in the top, against the targets of 150 and 300.
+Hold cells on scan data fell from 52 and 450 to 17 and 19 with the chain
 order and lock-up latches of section 6.2.
 
 9.2 Timing budgets
