@@ -436,9 +436,13 @@ sign-off's check, whose benches do not run the gate check, so the
 partition's draw over all modules is listed in ``signoff/pending``
 (``hpe_part:mutants:all``).
 
-The whole run at commit 9a7c04d drew the same partition mutants, with
-the same verdicts. At the top it caught 28 of 30 over all modules (bar
-26) and 15 of 20 in control logic (bar 14), so the top's check passed.
+The whole runs at commits 9a7c04d and 0943c51 drew the same partition
+mutants. At 0943c51 the partition's check caught 24 of 30 over all
+modules and 18 of 20 in control logic (90%; 80% by the design's bench
+alone, without the reset bench), with 103 set aside as a RAM's idle
+pins, and its survivors were those of the table. At the top it caught
+28 of 30 over all modules (bar 26) and 15 of 20 in control logic (bar
+14) in both runs, so the top's check passed.
 Its survivors were 8 (``sideband.sv:136``, a bit of the inverse
 transform's sample count in ``first_write``) and 16
 (``bist_sequencer.sv:186``, a bit of ``wait_count``) over all modules,
