@@ -428,6 +428,14 @@ Draw   Change                                          Answer
                                                        to 700 (571 runs); no proof was made
 =====  ==============================================  ==========================================================
 
+Draws 27 and 106 were also read against the RTL, without a run. In
+function mode the partition's ``reset_sync`` holds the internal reset for
+two rising edges after ``rst_n`` rises, and the gated datapath clocks run
+in reset, so each of these valids loads its cleared source at the first
+edge while the registers that it feeds are still in reset. Only a reset
+in ``test_mode``, which takes the raw reset, with no clock edge while it
+is low could carry a stale valid one stage on, and no bench runs that.
+
 The first five were also run as copies before this commit's RTL (draw
 30 of that RTL, the bank output capture loaded from ``command_enable``
 alone, failed the gate check with ``GATE bank output gates 0001 open,
