@@ -1312,6 +1312,27 @@ TopMetal1   536,700              468,100
 TopMetal2   582,250              689,050
 ==========  ===================  ===================
 
+In release 1.2 the Activ squares keep 1.6 um apart instead of 4.4 um,
+since the smaller top die held 34.9% Activ against the 35% minimum of
+AFil.g, and GatPoly squares keep 1.1 um from every Activ shape, fill
+included. The whole run at commit 0943c51 added the fill below, and its
+DRC passed at both levels (the die holds 36.7% Activ and 24.7% GatPoly).
+
+==========  ===================  ===================
+Layer       Partition (um2)      Top, outside the
+                                 partitions (um2)
+==========  ===================  ===================
+Activ       17,250               164,650
+GatPoly     4                    1,844
+Metal1      143,802              670,425
+Metal2      508,613              991,993
+Metal3      491,088              949,392
+Metal4      494,889              718,042
+Metal5      628,761              691,964
+TopMetal1   535,000              452,975
+TopMetal2   542,825              621,975
+==========  ===================  ===================
+
 Sign-off times each level without the GDS fill. ``make fill-timing``
 measures its effect: it adds every metal fill shape of the level's GDS
 to the database as a VSS wire, extracts the layout with and without it
@@ -1345,6 +1366,25 @@ router along the middle channel (``u_router.cfg_carrier[1]`` into
 times the partitions by their views, which are written without fill, so
 a path through a partition pin misses the partition's share of the
 effect.
+
+On the final databases and GDS of the whole run of release 1.2 at commit
+0943c51, ``make fill-timing`` gave the worst slacks below.
+
+===============  ============  ========  ========  ======================
+Level            Check         Routed    Filled    Worst 20 paths change
+===============  ============  ========  ========  ======================
+partition        setup, slow   +1.223    +0.845    -0.378 to -0.007
+partition        hold, slow    +0.303    +0.379    -0.001 to +0.150
+partition        hold, fast    +0.126    +0.126    0.000 to +0.046
+top              setup, slow   +0.681    +0.483    -0.372 to -0.016
+top              hold, slow    +0.254    +0.270    -0.039 to +0.043
+top              hold, fast    +0.099    +0.105    +0.001 to +0.042
+===============  ============  ========  ========  ======================
+
+Every slack stays above the setup margin of +0.25 ns and the hold margin
+of +0.05 ns with grounded fill, which bounds the fill's capacitance from
+above. The largest loss at any endpoint is 0.487 ns in the partition and
+0.586 ns at the top.
 
 8.6 Antennas
 ------------

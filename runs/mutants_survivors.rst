@@ -434,7 +434,15 @@ two rising edges after ``rst_n`` rises, and the gated datapath clocks run
 in reset, so each of these valids loads its cleared source at the first
 edge while the registers that it feeds are still in reset. Only a reset
 in ``test_mode``, which takes the raw reset, with no clock edge while it
-is low could carry a stale valid one stage on, and no bench runs that.
+is low could carry a stale valid one stage on. That case was tried on
+copies of the ``ifft8`` and ``fft32`` unit benches, whose clock was held
+low while ``rst_n`` was low in ``test_mode``, with the change of draw 27
+(reset at each of input lines 200 to 330) and of draw 106 (lines 280 to
+330) in copies of the RTL. Every run passed. In the ``ifft8`` copy a
+display showed the stale valid reach the next stage at the first edge
+after the reset, but the lone sample that it carries is not seen at the
+outputs. The bench copies were not kept, since they catch neither
+change.
 
 The first five were also run as copies before this commit's RTL (draw
 30 of that RTL, the bank output capture loaded from ``command_enable``
