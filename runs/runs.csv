@@ -60,3 +60,5 @@ release12_9a7c04d,hpe_part,signoff,1.223,0.000,0.126,,0,523175
 release12_9a7c04d,hpe_top,signoff failed (drc: AFil.g global Activ 34.9% against 35%),0.681,0.000,0.099,,1,314256
 release12_0943c51,hpe_part,signoff,1.223,0.000,0.126,,0,523175
 release12_0943c51,hpe_top,signoff,0.681,0.000,0.099,,0,314256
+release12_0943c51_release,hpe_part,signoff --release failed (mutants: 80% by the design's bench),1.223,0.000,0.126,,0,523175
+release12_0943c51_release,hpe_top,signoff --release failed (levels: partition OPEN),0.681,0.000,0.099,,0,314256
