@@ -9,6 +9,10 @@ include tools/equiv.mk
 
 CI_OUT    ?= build/ci
 CI_JOBS   ?= 4
+# The sign-off's simulations repeat exactly at any job count, so its
+# steps take up to 8 cores where the machine has them. The layout keeps
+# CI_JOBS threads, whose count its results depend on.
+CI_SIGNOFF_JOBS ?= $(shell n=$$(nproc); echo $$(( n < 8 ? n : 8 )))
 # Mutants are drawn at the top only: its draw spans the partition's
 # modules too, and a second draw would double the step's time. Coverage
 # joins both levels from RTL freeze on.
@@ -40,13 +44,13 @@ ci:
 	@mkdir -p $(CI_OUT) && : > $(CI_OUT)/times.txt
 	$(call ci_step,model,python3 -m pytest -q model/test_model.py)
 	$(call ci_step,unit,$(CI_MAKE) unit-benches UNIT_BENCHES='$(CI_UNIT_BENCHES)' UNIT_OUT=$(CI_OUT)/unit)
-	$(call ci_step,bench-part,signoff run -j $(CI_JOBS) signoff/hpe_part.toml --only $(CI_CHECKS_PART) --out $(CI_OUT)/hpe_part_bench)
-	$(call ci_step,bench-top,signoff run -j $(CI_JOBS) signoff/hpe_top.toml --only $(CI_CHECKS_TOP) --out $(CI_OUT)/hpe_top_bench)
+	$(call ci_step,bench-part,signoff run -j $(CI_SIGNOFF_JOBS) signoff/hpe_part.toml --only $(CI_CHECKS_PART) --out $(CI_OUT)/hpe_part_bench)
+	$(call ci_step,bench-top,signoff run -j $(CI_SIGNOFF_JOBS) signoff/hpe_top.toml --only $(CI_CHECKS_TOP) --out $(CI_OUT)/hpe_top_bench)
 	$(call ci_step,place-part,$(CI_MAKE) place-part check-placed-part)
 	$(call ci_step,equiv-part,$(CI_MAKE) equiv-part EQUIV_PART=$(CI_OUT)/equiv_part)
-	$(call ci_step,early-part,signoff run -j $(CI_JOBS) signoff/hpe_part.toml --early $(PART)/3_place.def --out $(CI_OUT)/hpe_part_early)
+	$(call ci_step,early-part,signoff run -j $(CI_SIGNOFF_JOBS) signoff/hpe_part.toml --early $(PART)/3_place.def --out $(CI_OUT)/hpe_part_early)
 	$(call ci_step,synth-top,$(CI_MAKE) abstract-part synth-top)
-	$(call ci_step,early-top,signoff run -j $(CI_JOBS) signoff/hpe_top.toml --early $(TOP)/synth.v --out $(CI_OUT)/hpe_top_early)
+	$(call ci_step,early-top,signoff run -j $(CI_SIGNOFF_JOBS) signoff/hpe_top.toml --early $(TOP)/synth.v --out $(CI_OUT)/hpe_top_early)
 	$(call ci_step,floorplan,$(CI_MAKE) check-floorplan)
 	@echo "=== steps"; cat $(CI_OUT)/times.txt; ! grep -q 'exit [1-9]' $(CI_OUT)/times.txt
 
