@@ -87,6 +87,7 @@ proc spare_grid_points {row_pitch group_pitch reach halo} {
 # macro, get points of their own. Each new point stands on one of
 # them: of those that reach the lowest one left, the one that reaches
 # the most of the rest.
+# Every sequential master counts here, the SRAMs too.
 proc spare_gap_points {points limit} {
   set block [ord::get_db_block]
   set limit_squared [expr {$limit * $limit}]
@@ -145,7 +146,193 @@ proc spare_gap_points {points limit} {
   return $added
 }
 
+# With no grid, a greedy cover places the groups. Candidate points lie
+# on a square grid $step apart, on a row, outside every block (widened
+# by $halo) and hard placement blockage, within $limit of some flip-flop (the
+# kit's flip-flop cells, not the blocks or latches) that no point of
+# $points reaches yet. Each round takes the candidate that reaches the
+# most flip-flops not yet reached (lazily: a candidate's count is
+# recomputed only when it heads the list), until every flip-flop is
+# reached. A flip-flop that global placement left over a block counts
+# at the block's nearest edge, where legalization puts it. Flip-flops
+# are binned by $limit so that a candidate looks only at the nine bins
+# around it. A $reach below $limit makes a candidate reach only that
+# far, so that its group still reaches after legalization moves it.
+proc spare_cover_points {points limit step halo {reach ""}} {
+  if {$reach eq ""} { set reach $limit }
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set llx [ord::dbu_to_microns [$core xMin]]
+  set lly [ord::dbu_to_microns [$core yMin]]
+  set urx [ord::dbu_to_microns [$core xMax]]
+  set ury [ord::dbu_to_microns [$core yMax]]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[ord::dbu_to_microns [$box xMin]] - $halo}] \
+                        [expr {[ord::dbu_to_microns [$box yMin]] - $halo}] \
+                        [expr {[ord::dbu_to_microns [$box xMax]] + $halo}] \
+                        [expr {[ord::dbu_to_microns [$box yMax]] + $halo}]]
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { continue }
+    set box [$blockage getBBox]
+    lappend boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  }
+
+  # Row spans by row index, so that a candidate stands where cells go
+  set rows [$block getRows]
+  set row_height [ord::dbu_to_microns [[[lindex $rows 0] getSite] getHeight]]
+  set spans [dict create]
+  foreach row $rows {
+    set box [$row getBBox]
+    set index [expr {int(floor(([ord::dbu_to_microns [$box yMin]] - $lly) / $row_height + 0.5))}]
+    dict lappend spans $index [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+  }
+
+  set limit_squared [expr {$limit * $limit}]
+  set flops {}
+  set bins [dict create]
+  set projected 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} { continue }
+    if {[string match spare_* [$inst getName]]} { continue }
+    lassign [$inst getLocation] x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    # Over a block (repeated, for abutting boxes): to its nearest edge
+    for {set pass 0} {$pass < 3} {incr pass} {
+      set moved 0
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} { continue }
+        set best ""
+        foreach {distance mx my} [list [expr {$x - $x1}] [expr {$x1 - 0.5}] $y \
+                                       [expr {$x2 - $x}] [expr {$x2 + 0.5}] $y \
+                                       [expr {$y - $y1}] $x [expr {$y1 - 0.5}] \
+                                       [expr {$y2 - $y}] $x [expr {$y2 + 0.5}]] {
+          if {$mx < $llx || $mx > $urx || $my < $lly || $my > $ury} { continue }
+          if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $mx $my] }
+        }
+        if {$best ne ""} {
+          lassign $best - x y
+          set moved 1
+        }
+        break
+      }
+      if {!$moved} { break }
+      if {$pass == 0} { incr projected }
+    }
+    set near 0
+    foreach point $points {
+      lassign $point px py
+      if {($px - $x) * ($px - $x) + ($py - $y) * ($py - $y) <= $limit_squared} {
+        set near 1
+        break
+      }
+    }
+    if {$near} { continue }
+    set index [llength $flops]
+    lappend flops [list $x $y]
+    dict lappend bins "[expr {int(floor($x / $limit))}],[expr {int(floor($y / $limit))}]" $index
+  }
+
+  # Candidates: grid points around each flip-flop, kept once
+  set reach_squared [expr {$reach * $reach}]
+  set span [expr {int(ceil($reach / $step))}]
+  set seen [dict create]
+  foreach flop $flops {
+    lassign $flop x y
+    set gx [expr {int(round($x / $step))}]
+    set gy [expr {int(round($y / $step))}]
+    for {set i [expr {$gx - $span}]} {$i <= $gx + $span} {incr i} {
+      for {set j [expr {$gy - $span}]} {$j <= $gy + $span} {incr j} {
+        dict set seen "$i,$j" 1
+      }
+    }
+  }
+  set candidates {}
+  foreach key [dict keys $seen] {
+    lassign [split $key ,] i j
+    set cx [expr {$i * $step}]
+    set cy [expr {$j * $step}]
+    if {$cx < $llx || $cx > $urx || $cy < $lly || $cy > $ury} { continue }
+    set inside 0
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {$cx > $x1 && $cx < $x2 && $cy > $y1 && $cy < $y2} { set inside 1; break }
+    }
+    if {$inside} { continue }
+    set index [expr {int(floor(($cy - $lly) / $row_height))}]
+    if {![dict exists $spans $index]} { continue }
+    set on_row 0
+    foreach span [dict get $spans $index] {
+      lassign $span x1 x2
+      if {$cx >= $x1 && $cx <= $x2} { set on_row 1; break }
+    }
+    if {!$on_row} { continue }
+    set reached {}
+    set bx [expr {int(floor($cx / $limit))}]
+    set by [expr {int(floor($cy / $limit))}]
+    for {set i [expr {$bx - 1}]} {$i <= $bx + 1} {incr i} {
+      for {set j [expr {$by - 1}]} {$j <= $by + 1} {incr j} {
+        if {![dict exists $bins "$i,$j"]} { continue }
+        foreach index [dict get $bins "$i,$j"] {
+          lassign [lindex $flops $index] x y
+          if {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy) <= $reach_squared} {
+            lappend reached $index
+          }
+        }
+      }
+    }
+    if {[llength $reached]} { lappend candidates [list [llength $reached] $cx $cy $reached] }
+  }
+
+  # Lazy greedy cover
+  set left [dict create]
+  for {set index 0} {$index < [llength $flops]} {incr index} { dict set left $index 1 }
+  set candidates [lsort -integer -decreasing -index 0 $candidates]
+  set added {}
+  while {[dict size $left] && [llength $candidates]} {
+    lassign [lindex $candidates 0] count cx cy reached
+    set still {}
+    foreach index $reached {
+      if {[dict exists $left $index]} { lappend still $index }
+    }
+    set candidates [lrange $candidates 1 end]
+    if {![llength $still]} { continue }
+    set next [expr {[llength $candidates] ? [lindex $candidates 0 0] : 0}]
+    if {[llength $still] >= $next} {
+      lappend added [list $cx $cy]
+      foreach index $still { dict unset left $index }
+    } else {
+      set entry [list [llength $still] $cx $cy $still]
+      set at [lsearch -bisect -integer -decreasing -index 0 $candidates [llength $still]]
+      set candidates [linsert $candidates [expr {$at + 1}] $entry]
+    }
+  }
+  puts "spares: [llength $added] cover points for [llength $flops] flip-flops out of reach\
+        ($projected over a block), from [dict size $seen] grid points"
+  if {[dict size $left]} {
+    set first [lindex $flops [lindex [dict keys $left] 0]]
+    puts "spares: [dict size $left] flip-flops reached by no candidate point (first at $first)"
+  }
+  return $added
+}
+
+# Whether the greedy cover places the groups
+proc spare_cover {} {
+  return [expr {!$::spare_grid && [info exists ::spare_cover_step] && $::spare_cover_step > 0}]
+}
+
 proc insert_spare_groups {clock_port row_pitch group_pitch reach halo} {
+  if {[spare_cover]} {
+    set ::spare_cover_halo $halo
+    set points [spare_cover_points {} $::spare_cover_limit $::spare_cover_step $halo]
+    return [place_spare_groups $clock_port $points 0]
+  }
   set points {}
   if {$::spare_grid} {
     set points [spare_grid_points $row_pitch $group_pitch $reach $halo]
@@ -174,7 +361,12 @@ proc insert_gap_groups {clock_port} {
     }
     lappend centres [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
   }
-  set gaps [spare_gap_points $centres $::spare_gap_limit]
+  if {[spare_cover]} {
+    set gaps [spare_cover_points $centres $::spare_gap_limit $::spare_cover_step $::spare_cover_halo \
+                $::spare_gap_reach]
+  } else {
+    set gaps [spare_gap_points $centres $::spare_gap_limit]
+  }
   puts "spares: [llength $gaps] groups added after legalization"
   set first [expr {[lindex [lsort -integer [dict keys $members]] end] + 1}]
   return [place_spare_groups $clock_port $gaps $first]

@@ -178,8 +178,12 @@ set idle_cells [find_idle_buffers $idle_setup_slack $idle_hold_slack $idle_fanou
 remove_idle_cells $idle_cells
 detailed_placement
 optimize_mirroring
-insert_gap_groups $clock_port
-detailed_placement
+# Legalization may move a new group away from its point: up to three
+# rounds, until every flip-flop is in reach.
+for {set round 0} {$round < 3} {incr round} {
+  if {[insert_gap_groups $clock_port] == 0} { break }
+  detailed_placement
+}
 check_placement
 hold_spare_groups
 

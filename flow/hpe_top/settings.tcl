@@ -194,12 +194,26 @@ set scan_exclude      {u_tap.* u_tap_reset.*}
 # ---------------------------------------------------------------
 # Spares
 # ---------------------------------------------------------------
-# No grid: every group comes from the far flip-flop pass, which
-# covers the flip-flops with the fewest groups it finds. Release 1.2's
-# strip is grown for the die's aspect, and the partitions' staggered
-# grid over it gave 201 groups, 4.7% of the top's 17,081 cells.
+# No grid: the groups come from a greedy cover of the flip-flops,
+# with candidate points on a grid $spare_cover_step apart. Release
+# 1.2's strip is grown for the die's aspect, and the partitions'
+# staggered grid over it gave 201 groups, 4.7% of the top's 17,081
+# cells. The far flip-flop pass alone, which stands each group on a
+# flip-flop and counted the partitions as flip-flops, gave 141 groups,
+# 3.39% of 16,654. The cover's first pass, after global placement,
+# reaches $spare_cover_limit, so that legalization and repair leave
+# most flip-flops within $spare_gap_limit, and the pass after
+# legalization covers the rest. Place runs gave 91 + 38 groups at a
+# first reach of 72 um, 97 + 15 at 68, 99 + 6 at 64 and 110 + 4 at 60.
 set clock_port        clk
 set spare_grid        0
+set spare_cover_step  8.0
+set spare_cover_limit 64.0
+# A group of the pass after legalization stands within this of the
+# flip-flops it is placed for, since legalizing it in the full rows of
+# the strip moved groups up to 30 um (four flip-flops then lay 80 to
+# 85 um from every group).
+set spare_gap_reach   36.0
 set spare_row_pitch   100.0
 set spare_group_pitch 115.0
 set spare_reach       0.0
