@@ -410,8 +410,9 @@ Draw   Change                                          Answer
 8      ``fft_sdf_stage.sv:57``: stage 4's drain count  power only; gate check: ``GATE shifting delay line open
        inverted                                        more than 0 cycles after the last input`` (written as the
                                                        gate held open, the one-bit count's effect)
-11     ``line_buffer.sv:69``: one pair gate's write    power only; gate check: ``GATE line buffer pair gates
-       term stuck at 1                                 08000800 open, pair written 00000800``
+11     ``line_buffer.sv:69``: one pair gate's write    function, shown only by a late row read (section 7.8);
+       term stuck at 1                                 gate check: ``GATE line buffer pair gates 08000800 open,
+                                                       pair written 00000800``
 17     ``sram_sp_512x32.sv:21``: ``A_REN`` stuck at 1  power only; gate check: ``GATE SRAM ... port A: read
                                                        enable high in a write cycle``
 27     ``ifft8.sv:181``: ``rotated0_valid`` without    not answered: with the change (and draw 106's) in one
@@ -469,3 +470,45 @@ draw. Survivor 91 is an enable that the gate check binds
 (``sideband_gate_check``); the others were not examined again in this
 pass, and those on the lines of earlier draws keep the answers of
 sections 7.1 to 7.6.
+
+7.8 Reach of the partition's draw
+---------------------------------
+
+The partition's draw over all modules needs 26 of 30 and its benches
+catch 24. The six survivors of section 7.7 were read again against the
+RTL, without new runs, for what any bench at the partition's or the
+block's pins could show:
+
+* 1, 6 and 8 keep a delay line's gate open past its drain. The line
+  then holds nothing that is read (``fft_bank_stage`` and
+  ``fft_sdf_stage`` comments, and the gate table of the specification,
+  section 5.5), so no output changes.
+* 17 raises ``A_REN`` in write cycles, so the macro writes through onto
+  ``A_DOUT``. The bank's output register loads from ``A_DOUT`` only in
+  the cycle after a read command (``capture``), or in BIST, where the
+  macro takes its BIST pins, so the written word is never captured.
+* 27 leaves a valid without reset; section 7.7 gives the runs in which
+  its stale sample was absorbed.
+* 11 changes function, not only power (the table of section 7.7 said
+  "power only" until this reading): the pair register has no enable of
+  its own, so with the change pair 11 of half 1 loads whenever the line
+  buffer's write pointer stands at pair 11, in either half and valid or
+  not. Its stored pair is still right when it is read, as long as half
+  1's row read passes pair 11 before the next line reaches its pair 11,
+  at least 67 cycles after the line completes with lines 72 cycles or
+  more apart (specification, section 4). A bench could show it only by
+  holding a row read back that long, which the partition's schedule
+  does not do.
+
+By this reading no bench reaches more than 25 of the 30, and the
+design's bench, which alone counts at a release, is locked. The draw
+and the design are not changed to move the count, so
+``hpe_part:mutants:all`` stays in ``signoff/pending``. This is reasoning
+from the RTL, not a proof.
+
+One further run tried the sign-off's own proof time: ``patience = 10``
+in a scratch copy of the partition's configuration, ``signoff run
+signoff/hpe_part.toml --only mutants`` into a folder of its own. Its
+proofs still ran under CPU limits of 12 s (spread) and 20 s (proof),
+as without it, so the run was stopped before its verdict and the
+setting was not kept.
