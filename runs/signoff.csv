@@ -20,19 +20,19 @@ hpe_top,bench_frame_cycles,9216
 hpe_top,bench_latency_cycles,2468
 hpe_top,bench_power_from_ns,203045
 hpe_top,bench_power_to_ns,515224
-hpe_top,cell_area_um2,314256
+hpe_top,cell_area_um2,309127
 hpe_top,core_area_um2,8.31947e+06
 hpe_top,die_area_um2,8.60528e+06
 hpe_top,excepted_endpoints,5312
 hpe_top,exceptions,16
-hpe_top,hold_slack_ns,0.099035
+hpe_top,hold_slack_ns,0.111681
 hpe_top,max_delays_ns,118.47
 hpe_top,period_ns,8.47
-hpe_top,power_mw,121.996
-hpe_top,setup_slack_ns,0.681059
+hpe_top,power_mw,121.52
+hpe_top,setup_slack_ns,0.795169
 hpe_top,synth_cells,12457
-hpe_top,timed_endpoints,22064
-hpe_top,wire_length_um,2.5785e+06
+hpe_top,timed_endpoints,22046
+hpe_top,wire_length_um,2.57703e+06
 hpe_top_eco1,bench_frame_cycles,9216
 hpe_top_eco1,bench_latency_cycles,2343
 hpe_top_eco1,bench_power_from_ns,203045
