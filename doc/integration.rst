@@ -27,16 +27,14 @@ matched to the run that judged them.
 1.1 Figures and runs
 --------------------
 
-Unless a table names another run, the figures of sections 2, 3, 5.3,
-6.1 and 7.1 come from the whole run of release 1.2, ``make signoff`` at
-commit 0943c51, from a clean clone, and from the final databases that it
-built. That run gave ``SIGNOFF OPEN`` at both levels: the partition's
-mutation draw is caught at 80% against 85%, and the top passes every
-check but the levels check, which follows the partition's verdict
-(section 8). The clock
-latencies of section 4.1 and the view delays of section 5.2 are still
-release 1.1's, from the whole sign-off runs of ``make signoff`` at commit
-1f41928 (run record *Closure: both levels signed off*). The run at
+Unless a table names another run, the figures of sections 2 to 7 come
+from the whole run of release 1.2, ``make signoff`` at commit 2a960f1,
+from a clean clone, and from the final databases that it built. Its
+partition is that of the run at commit 0943c51 bit for bit, which gave
+the partition's figures first. That run gave ``SIGNOFF OPEN`` at both
+levels: the partition's mutation draw is caught at 80% against 85%, and
+the top passes every check but the levels check, which follows the
+partition's verdict (section 8). The run at
 commit d006d0f rebuilt release 1.1's databases, and the figures of ECO 1
 (section 7.3) come from it. The generated files of ``build/handoff``
 give the same figures for the databases handed off.
@@ -83,7 +81,7 @@ Release  Commit        Revision  ``ID``         ``IDCODE``     Layout
 1.1      bd634a1       2         0x4850_4502    32'h2485_0001  release 1.0 with ECO 1 (section 7.3),
                                                                metal and via layers only
 1.2      not made      2         0x4850_4502    32'h2485_0001  revision 2 laid out anew for area and
-                                                               power, every layer; layout of 0943c51
+                                                               power, every layer; layout of 2a960f1
 =======  ============  ========  =============  =============  =========================================
 
 Releases 1.1 and 1.2 have the same function and report the same
@@ -104,11 +102,13 @@ layout and their hand-off:
   A GDS rebuilt from the same commit differs from the one handed off in
   the dates of its library and cell headers alone, so the checksum names
   the file handed off, not a rebuild. The hand-off built for release
-  1.2 names commit 592fa05, a clean checkout, the run of ``make signoff``
-  at 0943c51 and
-  ``52be7d40cdc2674b8f5a7b7d23534648ca61e67bec784f2d3b907268c961ac16``;
-  it ended ``HANDOFF INCOMPLETE`` on the top's spare share, and release
-  1.2 itself is not made while its sign-off is open (section 8).
+  1.2 names commit 0046601, a clean checkout, the run of ``make signoff``
+  at 2a960f1 and
+  ``615ffb87c0a86f1cb74ded088a0e344d5725d665a66f2199a072cf006feb2c15``;
+  it ended ``HANDOFF DONE`` with both levels' ``SIGNOFF OPEN`` in its
+  manifest, and release 1.2 itself is not made while its sign-off is
+  open (section 8). The one built before, from commit 592fa05 on the run
+  at 0943c51, ended ``HANDOFF INCOMPLETE`` on the top's spare share.
 * Only the hand-off of release 1.1 contains ``changed_masks.txt`` and the
   partition GDS of release 1.0, as listed below.
 
@@ -301,18 +301,18 @@ comes on top. ``ir_results.txt`` collects each level's worst drop per
 rail from its sign-off run, without recomputing it, and adds both levels.
 Its figures are listed below. The power is that of the testbench's
 workload run (``test=workload``, mode ``func``, typical corner),
-27.13 mW per partition and 122.00 mW for the block with its partitions
+27.13 mW per partition and 121.52 mW for the block with its partitions
 (release 1.1: 30.51 and 135.40 mW).
 
 =====  ==========  =========  ========  ===========  ========================================
 Rail   Level       Drop (mV)  Drop (%)  At 1.25 (%)  Worst terminal (level's coordinates, um)
 =====  ==========  =========  ========  ===========  ========================================
 VDD    partition   0.438      0.036     0.046        decap at (1,118.65, 178.26)
-VDD    top         4.570      0.381     0.476        filler cell at (132.96, 858.06)
-VDD    both        5.008      0.417     0.522        limit 2.0 at 1.25 times the power
+VDD    top         4.553      0.379     0.474        clock buffer at (138.68, 895.41)
+VDD    both        4.991      0.416     0.520        limit 2.0 at 1.25 times the power
 VSS    partition   0.451      0.038     0.047        filler cell at (819.84, 264.60)
-VSS    top         4.137      0.345     0.431        clock buffer at (1,715.00, 309.66)
-VSS    both        4.588      0.382     0.478        limit 2.0 at 1.25 times the power
+VSS    top         3.963      0.330     0.413        slew buffer at (138.90, 877.27)
+VSS    both        4.414      0.368     0.460        limit 2.0 at 1.25 times the power
 =====  ==========  =========  ========  ===========  ========================================
 
 Each level meets its share, and both together meet the limit.
@@ -341,9 +341,10 @@ Clock         ``func``    ``mbist``   ``shift``   Use
 
 Each clock has its own tree inside the block. The port budgets count
 from the mean arrival of that tree at the block's port registers. In
-``func`` at slow these are 3.183 ns after the ``clk`` pin, 0.631 ns after
-``apb_pclk`` and 0.509 ns after ``jtag_tck``, and 1.389 ns, 0.269 ns and
-0.221 ns at fast. The chip's registers on the camera, stream and bus
+``func`` at slow these are 3.327 ns after the ``clk`` pin, 0.956 ns after
+``apb_pclk`` and 0.443 ns after ``jtag_tck``, and 1.444 ns, 0.407 ns and
+0.191 ns at fast, in the top's sign-off run at commit 2a960f1 (release
+1.1: 3.183, 0.631 and 0.509 ns at slow). The chip's registers on the camera, stream and bus
 interfaces must therefore be clocked at that latency, or the budgets
 shift by the difference.
 
@@ -409,9 +410,12 @@ each view is at its own corner and that its delays fall from slow to fast
 from the ``func`` constraints with ``sdc_no_driver`` set, under which the
 constraints apply no ``set_driving_cell``, so no arc counts a port
 driver. The views hold no source latency. The partition's own clock tree
-(1.809 ns of mean latency at its port registers at slow in its sign-off
-run) is counted in the arcs from ``clk``, which read 2.28 ns from ``clk``
-to ``fld_valid`` at slow with the smallest input slew and load.
+(1.913 ns of mean latency at its port registers at slow, 0.811 ns at
+fast, in the sign-off run at commit 0943c51; 1.809 ns at slow in release
+1.1) is counted in the arcs from ``clk``, which read 2.58 ns (rising) and
+2.53 ns (falling) from ``clk`` to ``fld_valid`` at slow and 1.10 and
+1.08 ns at fast with the smallest input slew and load, in the views of
+that run's database (2.28 ns at slow in release 1.1).
 
 Every partition input is captured at its pin and every output leaves a
 register, so the top's paths to and from a partition are register to
@@ -432,21 +436,24 @@ views less the flat slack.
 ======================  ============  ==============  ======================
 Worst slack (ns)        Flat          With the views  Difference
 ======================  ============  ==============  ======================
-setup, slow, ``func``   +0.526        +0.681          +0.155
-hold, slow              +0.233        +0.254          +0.021
-hold, fast              +0.089        +0.099          +0.010
-setup, slow, ``shift``  +14.333       +14.336         +0.003
+setup, slow, ``func``   +0.645        +0.795          +0.150
+hold, slow              +0.268        +0.333          +0.065
+hold, fast              +0.096        +0.112          +0.016
+setup, slow, ``shift``  +14.328       +14.333         +0.005
 ======================  ============  ==============  ======================
 
-With the views, the worst setup path runs from the core reset
-synchronizer's last stage into ``u_capture_weights`` and the worst hold
-path from the APB side's synchronized reset into its request register.
-Flat, the worst setup path lies inside ``u_router`` (its stage index into
-the carrier settings) and the worst hold path runs from the register
-bus's write data into the weights SRAM. Setup with the views is 155 ps
-and hold 10 ps better than flat, so a chip that times the block through
-the views must keep that margin, and the flat figures are the
-reference. In release 1.0 flat timing read +0.470 / +0.028 ns against
+With the views, the worst setup path runs from ``scan_in[78]`` to the
+scan input pin ``scan_in[18]`` of ``u_part3`` (timed in ``func`` too),
+and the worst hold path between the two stages of the TAP's request
+synchronizer. Flat, the worst setup path is the same port into the
+flip-flop behind that pin (a delay-line register of the transform's
+stage 1), the worst hold path at fast runs from the BIST sequencer's TAP
+request synchronizer into ``tap_request_last``, and the worst at slow
+from a bank command register into ``u_bank3``'s SRAM. Setup with the
+views is 150 ps and hold at fast 16 ps better than flat, so a chip that
+times the block through the views must keep that margin, and the flat
+figures are the reference. At commit 0943c51 flat timing read +0.526 /
++0.089 ns against +0.681 / +0.099 ns with the views. In release 1.0 flat timing read +0.470 / +0.028 ns against
 +0.405 / +0.042 ns with the views.
 
 5.4 Timing the block
@@ -486,7 +493,8 @@ the flip-flops of one clock net (a clock gate's output or the free
 clock) together and is ordered by placement. A lock-up latch
 (``scan_lockup_*``, open while its clock is low) stands on each link
 between flip-flops on different clock-tree leaves that would otherwise
-need hold cells in shift: 23 in each partition and 18 at the top. The
+need hold cells in shift: 23 in each partition and 12 at the top (18 at
+commit 0943c51). The
 chains are listed below, as the project's scan shift simulation reads
 them on the final netlists of release 1.2.
 
@@ -494,7 +502,7 @@ them on the final netlists of release 1.2.
 Chains               Ports                       Clock         Flip-flops a chain  Lock-up latches
 ===================  ==========================  ============  ==================  ==================
 ``u_part<c>``, 20    ``scan_in[20c+19:20c]``     ``clk``       235                 0 to 5 a chain
-top, 15              ``scan_in[94:80]``          ``clk``       160 to 164          0 to 8 a chain
+top, 15              ``scan_in[94:80]``          ``clk``       160 to 164          0 to 7 a chain
 top, 1               ``scan_in[95]``             ``apb_pclk``  120                 none
 ===================  ==========================  ============  ==================  ==================
 
@@ -545,23 +553,23 @@ spare check (``scripts/check_spares.py``) on the final databases.
 ======================  ============  ============
 Figure                  Partition     Top
 ======================  ============  ============
-groups                  133           141
-spare instances         532           564
-placed cells            26,479        16,654
-share of placed cells   2.01%         3.39%
-farthest flip-flop      68.6 um       77.0 um
+groups                  133           106
+spare instances         532           424
+placed cells            26,479        16,284
+share of placed cells   2.01%         2.60%
+farthest flip-flop      68.6 um       76.6 um
 ======================  ============  ============
 
 The partition's groups stand on a staggered grid of rows 100 um apart
 and groups 115 um apart (126 groups), 4 more stand beside flip-flops
 that the grid leaves farther than 72 um away after global placement and
 3 beside those still beyond 80 um after legalization. The top has no
-grid, and the same rule for far flip-flops places all of its groups,
-132 after global placement and 9 after legalization, over the strip and
-the side margins (block specification, section 8.4). Every flip-flop
-lies within 80 um of a group at both levels. The top's share is over the
-project's window of 1.5 to 3% (section 8), while the spares of all four
-partitions and the top make up 2.20% of the block's placed cells.
+grid: a greedy cover of its flip-flops places 99 groups after global
+placement and 7 after legalization over the strip and the side margins
+(block specification, section 8.4). Every flip-flop lies within 80 um
+of a group at both levels, both shares lie in the project's window of
+1.5 to 3%, and the spares of all four partitions and the top make up
+2.09% of the block's 122,200 placed cells.
 
 A partition's groups are in its own coordinates. The top's map gives
 each partition's placement, and a point (x, y) of the partition lies at
@@ -696,7 +704,7 @@ farther than 80 um from a group with an unused gate.
 8 Open items
 ============
 
-The whole run of release 1.2 is ``make signoff`` at commit 0943c51,
+The whole run of release 1.2 is ``make signoff`` at commit 2a960f1,
 from a clean clone. The items of ``signoff/pending`` are listed below,
 with their figures from the final databases of that run.
 
@@ -706,18 +714,15 @@ Item                       State
 partition mutation draw    The sign-off's mutation check catches 24 of the partition's
                            30 mutants over all modules, against 26, so the partition's
                            run is ``SIGNOFF OPEN`` and the top's levels check with it.
-                           Five survivors change only a clock gate's or read enable,
-                           which the gate check catches on a copy with each change;
-                           the sixth drops the reset of a valid inside the inverse
-                           transform, which no bench run showed (run record *Surviving
-                           mutants*, section 7.7).
+                           Four survivors change only an enable or a read enable that
+                           no output uses, one changes a stored pair that is rewritten
+                           before it is read, and one drops the reset of a valid whose
+                           stale sample is absorbed; by a reading of the RTL no bench
+                           catches more than 25 (run record *Surviving mutants*,
+                           sections 7.7 and 7.8).
 idle buffers               Buffers on paths with 2 ns of setup slack or more: 160 in
-                           the partition against 150 (98 at the top against 300), each
+                           the partition against 150 (99 at the top against 300), each
                            kept for a limit that the layout's idle-buffer report names.
-spare share                ``make check-spares`` fails on the top's share of 3.39%
-                           (section 7.1), while every flip-flop lies within 80 um of a
-                           group, so ``make handoff`` ends ``HANDOFF INCOMPLETE``
-                           after writing every view.
 surviving mutants          The survivors of both levels' draws are answered, where they
                            can be, by a unit bench or the gate check, and all stay
                            survivors of the mutation check, whose benches run neither.
@@ -730,9 +735,6 @@ Liberty revisions          The layout flow times with the kit's standard-cell Li
 
 The hand-off itself leaves these points open:
 
-* The clock latencies of section 4.1 and the view figures of section 5.2
-  other than the median delays are release 1.1's and have not been taken
-  from the whole run of release 1.2.
 * No abstract or timing model of ``hpe_top`` as a whole is part of the
   hand-off. The chip places the block from ``outline_hpe_top.txt`` and the
   GDS, and times it from its netlist.

@@ -1148,15 +1148,15 @@ activity of the testbench's workload run (``test=workload``, mode
 ``func``, typical corner). The partition is fed at its TopMetal1 pins
 (20 VDD and 21 VSS straps, drawn as 60 and 63 pin shapes) and the top at
 its six taps per rail. The results of the whole sign-off runs of
-``make signoff`` at commit 1f41928 (release 1.0) and at commit 0943c51
+``make signoff`` at commit 1f41928 (release 1.0) and at commit 2a960f1
 (release 1.2) are listed below.
 
 ===================  ========================  ========================  ========================  ========================
 Figure               Partition, 1.0            Top, 1.0                  Partition, 1.2            Top, 1.2
 ===================  ========================  ========================  ========================  ========================
-power                30.51 mW                  135.4 mW with partitions  27.13 mW                  122.0 mW with partitions
-VDD drop             0.052% (0.62 mV)          0.535% (6.42 mV)          0.036% (0.44 mV)          0.381% (4.57 mV)
-VSS drop             0.032% (0.38 mV)          0.373% (4.47 mV)          0.038% (0.45 mV)          0.345% (4.14 mV)
+power                30.51 mW                  135.4 mW with partitions  27.13 mW                  121.5 mW with partitions
+VDD drop             0.052% (0.62 mV)          0.535% (6.42 mV)          0.036% (0.44 mV)          0.379% (4.55 mV)
+VSS drop             0.032% (0.38 mV)          0.373% (4.47 mV)          0.038% (0.45 mV)          0.330% (3.96 mV)
 limit                0.4% (4.8 mV)             1.2% (14.4 mV)            0.4% (4.8 mV)             1.2% (14.4 mV)
 ===================  ========================  ========================  ========================  ========================
 
@@ -1176,7 +1176,7 @@ pins*).
 
 The project's drop check adds the worst drops of the two levels and
 scales them to 1.25 times the power. In ``make signoff`` at commit
-1f41928 (release 1.0) and at commit 0943c51 (release 1.2) it read the
+1f41928 (release 1.0) and at commit 2a960f1 (release 1.2) it read the
 figures below and passed.
 
 =====  =======  ==========  ========  ========  ===========  ========
@@ -1184,12 +1184,12 @@ Rail   Release  Partition   Top       Sum       At 1.25      Limit
 =====  =======  ==========  ========  ========  ===========  ========
 VDD    1.0      0.052%      0.535%    0.587%    0.733%       2.0%
 VSS    1.0      0.032%      0.373%    0.404%    0.505%       2.0%
-VDD    1.2      0.036%      0.381%    0.417%    0.522%       2.0%
-VSS    1.2      0.038%      0.345%    0.382%    0.478%       2.0%
+VDD    1.2      0.036%      0.379%    0.416%    0.520%       2.0%
+VSS    1.2      0.038%      0.330%    0.368%    0.460%       2.0%
 =====  =======  ==========  ========  ========  ===========  ========
 
 At 1.25 times the power the drops are 8.8 mV on VDD and 6.1 mV on VSS
-in release 1.0, and 6.3 mV and 5.7 mV in release 1.2.
+in release 1.0, and 6.2 mV and 5.5 mV in release 1.2.
 
 8.3 Decap
 ---------
@@ -1200,7 +1200,7 @@ are placed where fill cells would stand, since they carry 0.50 um2 of
 Activ per um2 of row against 0.37 for fill cells, and before detailed
 routing they take 80% of the placed standard-cell area. On the final
 databases of the whole sign-off runs of ``make signoff`` at commit
-1f41928 (release 1.0) and at 0943c51 (release 1.2) the project's decap
+1f41928 (release 1.0) and at 2a960f1 (release 1.2) the project's decap
 check reads the figures below, with decap counted in the standard-cell
 area, and passes.
 
@@ -1210,7 +1210,7 @@ Level            Decap        Standard cells    Share
 partition, 1.0   429,630 um2  969,595 um2       44.3%
 top, 1.0         363,002 um2  831,144 um2       43.7%
 partition, 1.2   417,069 um2  940,244 um2       44.4%
-top, 1.2         248,912 um2  563,168 um2       44.2%
+top, 1.2         245,178 um2  554,305 um2       44.2%
 ===============  ===========  ================  ========
 
 8.4 Spares
@@ -1263,11 +1263,18 @@ flip-flop, which gave 203 groups and 2.96%. The project's check accepts
 1.5 to 3.0%.
 
 In release 1.2 the partition keeps the grid above (133 groups, 2.01% of
-26,479 cells, farthest flip-flop 68.6 um), and the top has no grid: the
-far flip-flop rule alone places its 141 groups over the strip and the
-margins, every flip-flop within 77.0 um of one. With the top's own logic
-down to 16,654 cells, they are 3.39% of it, over the project's window,
-and 2.20% of the block's placed cells (whole run at commit 0943c51).
+26,479 cells, farthest flip-flop 68.6 um), and the top has no grid. At
+first the far flip-flop rule alone placed the top's groups, 141 of them,
+3.39% of its 16,654 cells and over the project's window (whole run at
+commit 0943c51). The top's groups now come from a greedy cover of its
+flip-flops: candidate points lie on an 8 um grid, on a row and outside
+the partitions and blockages, and each round takes the point that
+reaches the most flip-flops not yet reached, 64 um after global
+placement (a flip-flop over a partition counted at its nearest edge)
+and 36 um for those that legalization leaves beyond 72 um. The whole
+run at commit 2a960f1 holds 106 groups at the top, 424 cells, 2.60% of
+its 16,284 cells, every flip-flop within 76.6 um of one, and 2.09% of
+the block's 122,200 placed cells.
 
 8.5 Fill
 --------
@@ -1315,21 +1322,22 @@ TopMetal2   582,250              689,050
 In release 1.2 the Activ squares keep 1.6 um apart instead of 4.4 um,
 since the smaller top die held 34.9% Activ against the 35% minimum of
 AFil.g, and GatPoly squares keep 1.1 um from every Activ shape, fill
-included. The whole run at commit 0943c51 added the fill below, and its
-DRC passed at both levels (the die holds 36.7% Activ and 24.7% GatPoly).
+included. The whole run at commit 2a960f1 added the fill below, and its
+DRC passed at both levels (at 0943c51, with nearly the same fill, the
+die held 36.7% Activ and 24.7% GatPoly).
 
 ==========  ===================  ===================
 Layer       Partition (um2)      Top, outside the
                                  partitions (um2)
 ==========  ===================  ===================
-Activ       17,250               164,650
-GatPoly     4                    1,844
-Metal1      143,802              670,425
-Metal2      508,613              991,993
-Metal3      491,088              949,392
-Metal4      494,889              718,042
-Metal5      628,761              691,964
-TopMetal1   535,000              452,975
+Activ       17,250               164,575
+GatPoly     4                    1,848
+Metal1      143,802              674,448
+Metal2      508,613              999,727
+Metal3      491,088              955,634
+Metal4      494,889              718,368
+Metal5      628,761              692,794
+TopMetal1   535,000              467,950
 TopMetal2   542,825              621,975
 ==========  ===================  ===================
 
@@ -1368,7 +1376,8 @@ a path through a partition pin misses the partition's share of the
 effect.
 
 On the final databases and GDS of the whole run of release 1.2 at commit
-0943c51, ``make fill-timing`` gave the worst slacks below.
+2a960f1, ``make fill-timing`` gave the worst slacks below (the
+partition's database and GDS are those of 0943c51).
 
 ===============  ============  ========  ========  ======================
 Level            Check         Routed    Filled    Worst 20 paths change
@@ -1376,15 +1385,16 @@ Level            Check         Routed    Filled    Worst 20 paths change
 partition        setup, slow   +1.223    +0.845    -0.378 to -0.007
 partition        hold, slow    +0.303    +0.379    -0.001 to +0.150
 partition        hold, fast    +0.126    +0.126    0.000 to +0.046
-top              setup, slow   +0.681    +0.483    -0.372 to -0.016
-top              hold, slow    +0.254    +0.270    -0.039 to +0.043
-top              hold, fast    +0.099    +0.105    +0.001 to +0.042
+top              setup, slow   +0.795    +0.461    -0.350 to +0.015
+top              hold, slow    +0.333    +0.336    -0.004 to +0.027
+top              hold, fast    +0.112    +0.113    -0.001 to +0.017
 ===============  ============  ========  ========  ======================
 
 Every slack stays above the setup margin of +0.25 ns and the hold margin
 of +0.05 ns with grounded fill, which bounds the fill's capacitance from
 above. The largest loss at any endpoint is 0.487 ns in the partition and
-0.586 ns at the top.
+0.619 ns at the top (0.586 ns at 0943c51, where the top's setup read
++0.681 ns routed and +0.483 ns filled).
 
 8.6 Antennas
 ------------
@@ -1452,16 +1462,18 @@ tilt                                        1,500     1,009     1,108
 APB and registers                           2,200     1,754     1,754
 capture, routing, results and streamer      1,400     2,478     2,486
 TAP, BIST, resets                           1,400     1,050     1,050
-top's own logic                             13,000    20,607    11,949    16,654    26,000    22,000
-block, four partitions and the top          85,000    113,519   98,965    122,570             128,000
+top's own logic                             13,000    20,607    11,949    16,284    26,000    22,000
+block, four partitions and the top          85,000    113,519   98,965    122,200             128,000
 ==========================================  ========  ========  ========  ========  ========  ========
 
 The level figures of release 1.2 are those of its second pass (run
 record *Area and power recovery, release 1.2*, sections 7 and 8): the
 level's synthesis without its buffers, which placement removes, and the
-final database. The top's own logic is 24% under its release 1.2 target,
-the partition 21 cells under its target of 26,500 and the block 4% under
-128,000. In the first pass the transform had grown by 1,800 cells when
+final database, the top's from the whole run at commit 2a960f1, whose
+spare cover took its groups from 141 to 106 (section 8.4). The top's own
+logic is 26% under its release 1.2 target,
+the partition 21 cells under its target of 26,500 and the block 4.5%
+under 128,000. In the first pass the transform had grown by 1,800 cells when
 its delay lines became gated rings, and the partition stood at 28,448.
 The second pass gave stage 1 a multiplier of constant products for its
 W16 powers (2,395 cells for 3,645), made stages 1 and 2 shift again and
@@ -1493,7 +1505,8 @@ instead of once.
 
 The layout adds cells to the synthesized netlist and takes some out. The
 table below counts them by cause on the final databases of release 1.0
-(whole run at a3d2544) and of release 1.2. Each inserted cell is
+(whole run at a3d2544) and of release 1.2 (the partition at 0943c51 and
+the top at 2a960f1). Each inserted cell is
 assigned by the net it drives. The trees of the reset, scan-enable and
 test-mode nets are counted whole, hold cells by the pin at the end of
 their chain, and the other buffers by the fanout of the net that they
@@ -1502,23 +1515,23 @@ split or else by the setup slack at their output at slow.
 ============================================  ==========  ==========  ==========  ==========
 Cause                                         Part 1.0    Part 1.2    Top 1.0     Top 1.2
 ============================================  ==========  ==========  ==========  ==========
-synthesized netlist                           23,228      20,627      20,573      11,782
+synthesized netlist                           23,228      20,627      20,573      11,797
 clock trees                                   880         916         725         591
 reset, scan-enable and test-mode trees        1,798       879         1,585       557
-fanout of other nets over 8 loads             966         830         1,235       846
-long wires, slew and load limits              15          294         223         809
-setup repair, under 2 ns of slack             197         241         302         80
-buffers on paths with 2 ns of slack or more   532         160         1,085       98
-hold into SRAM inputs                         180         70          152         149
-hold behind partition outputs                 0           0           137         15
-hold on scan data                             52          17          450         19
-hold at ports and other registers             28          124         226         254
+fanout of other nets over 8 loads             966         830         1,235       823
+long wires, slew and load limits              15          294         223         805
+setup repair, under 2 ns of slack             197         241         302         84
+buffers on paths with 2 ns of slack or more   532         160         1,085       99
+hold into SRAM inputs                         180         70          152         139
+hold behind partition outputs                 0           0           137         0
+hold on scan data                             52          17          450         13
+hold at ports and other registers             28          124         226         96
 port buffers                                  140         140         262         340
-tie cells                                     269         492         231         350
-spare groups                                  560         532         820         564
+tie cells                                     269         492         231         340
+spare groups                                  560         532         820         424
 antenna diodes                                83          82          5           17
-rebuilt logic                                 111         1,075       503         183
-final database                                28,129      26,479      27,440      16,654
+rebuilt logic                                 111         1,075       503         159
+final database                                28,129      26,479      27,440      16,284
 ============================================  ==========  ==========  ==========  ==========
 
 In release 1.2 the reset, scan-enable and test-mode trees are built by a
@@ -1543,9 +1556,9 @@ placement, 1.5 ns on the global routes, and more hold slack than its own
 delay is removed, where the merged net stays within 7 loads and 400 um
 and touches no port or macro. Those kept are listed with the limit that
 kept them in ``build/<level>/5_route_idle_buffers.tsv``. 160 remain in
-the partition and 98 in the top, against the targets of 150 and 300.
-Hold cells on scan data fell from 52 and 450 to 17 and 19 with the chain
-order and lock-up latches of section 6.2.
+the partition and 99 in the top, against the targets of 150 and 300.
+Hold cells on scan data fell from 52 and 450 to 17 and 13 with the chain
+order and lock-up latches of section 6.2 (19 at the top at 0943c51).
 
 9.2 Timing budgets
 ------------------
