@@ -10,7 +10,7 @@ CHECK_CASES  := tests/cases/checks
         power-breakdown
 
 checks: check-scan check-reset check-reset-netlist check-gates check-cells check-spares check-decap \
-        check-ir check-flat-timing
+        check-ir check-flat-timing equiv-final
 
 # ---------------------------------------------------------------
 # Simulation
@@ -138,6 +138,7 @@ check-bad-inputs:
 	! SPARE_LEFS='$(TECH_LEF) $(CELL_LEF)' SPARE_DEF=$(CHECK_CASES)/spares_far_flop.def SPARE_LEVEL=hpe_part \
 	  SPARE_OUT=$(CHECKS_BUILD)/bad_handoff/spare_map.txt openroad -no_splash -exit scripts/spare_map.tcl > /dev/null 2>&1
 	grep -q 'flip-flops beyond 80 um    1' $(CHECKS_BUILD)/bad_handoff/spare_map.txt
+	$(MAKE) --no-print-directory equiv-bad
 	klayout -zz -r scripts/check_handoff_gds.py -rd gds=$(TOP)/7_stream.gds -rd part_gds=$(PART)/7_final.gds \
 	  -rd top=hpe_top -rd block=hpe_part -rd copies=4 -rd layers='$(FILL_LAYERS)' \
 	  -rd top_fill_log=$(TOP)/7_final_fill.log -rd part_fill_log=$(PART)/7_final_fill.log \
