@@ -512,3 +512,43 @@ signoff/hpe_part.toml --only mutants`` into a folder of its own. Its
 proofs still ran under CPU limits of 12 s (spread) and 20 s (proof),
 as without it, so the run was stopped before its verdict and the
 setting was not kept.
+
+7.9 The sign-off's proof without its time limit
+-----------------------------------------------
+
+Section 7.8 left open whether a longer proof would replace some of the
+six survivors as changing no output. To see this, ``signoff run
+signoff/hpe_part.toml --only mutants`` ran again at commit 3137327 into
+a folder of its own (481 s, 8 cores): it drew the same 30 mutants and
+gave the same verdict, 24 caught. While it ran, a copy was taken of
+each proof's input netlist, which the run deletes afterwards. The
+command line of each survivor's proof, as its ``.cmd`` file gives it,
+was then repeated on those copies without the 20 s CPU limit, one
+process each:
+
+========  ==========================================================  ==========
+Survivor  Result of the same proof, without the limit                 CPU
+========  ==========================================================  ==========
+1         undecided: the proof's own steps ended on their time-outs   364 s
+6         not equivalent: a compared point differs in cycle 0         30 s
+8         not equivalent: a compared point differs in cycle 0         30 s
+11        not equivalent: a compared point differs in cycle 12        376 s
+17        not equivalent: a compared point differs in cycle 1         31 s
+27        undecided: the proof's own steps ended on their time-outs   1,486 s
+========  ==========================================================  ==========
+
+A bounded search on the same inputs (``bmc3`` on a miter with one
+output for each compared point, 800 s each) found the same for 11 and
+17 and no difference for 1 and 27 within 33 cycles. The proof compares
+300 points, far more than the partition's 60 output bits; by the
+sign-off's description, which cuts out latches and instances, the rest
+are the pins of the cut-out instances, the SRAMs and clock-gate cells
+among them. That would explain why 6, 8 and 17, which change only a
+gate's enable or a macro pin, differ from the first cycles. Which
+points differ was not traced to names.
+
+So a longer limit would not have replaced 6, 8, 11 or 17, and the
+count would stay at 24 of 30 with at most two more undecided. The
+20 s limit is not what keeps the partition under its bar, and no
+'tool:' row is raised. The copies and logs lie outside the repository
+and are not committed; the run can be repeated as described.
