@@ -34,7 +34,10 @@ partition is that of the run at commit 0943c51 bit for bit, which gave
 the partition's figures first. That run gave ``SIGNOFF OPEN`` at both
 levels: the partition's mutation draw is caught at 80% against 85%, and
 the top passes every check but the levels check, which follows the
-partition's verdict (section 8). The run at
+partition's verdict (section 8). The same command at commit 0e1875d
+built the same databases and gave the same figures, and proved both
+final netlists equal to the RTL (``make equiv-final``, with scan enable
+held at 0). The run at
 commit d006d0f rebuilt release 1.1's databases, and the figures of ECO 1
 (section 7.3) come from it. The generated files of ``build/handoff``
 give the same figures for the databases handed off.
@@ -53,7 +56,9 @@ File                               Content
 ``hpe_part_slow.lib``,             timing model of the partition at 1.08 V and 125 C,
 ``hpe_part_typ.lib``,              1.20 V and 25 C, and 1.32 V and -40 C; copied once
 ``hpe_part_fast.lib``              ``hpe_part_views_check.txt`` passes
-``hpe_part.v``, ``hpe_top.v``      final netlist of each level, fill and decap included
+``hpe_part.v``, ``hpe_top.v``      final netlist of each level, fill and decap included;
+                                   ``make equiv-final`` proves the same netlists equal to
+                                   the RTL with scan enable held at 0
 ``hpe_block.v``                    ``hpe_part`` module followed by ``hpe_top``, the partition
                                    defined once
 ``spef/<level>_<corner>.spef``     parasitics of each level at the three sign-off corners

@@ -67,3 +67,5 @@ release12_2a960f1,hpe_part,signoff,1.223,0.000,0.126,,0,523175
 release12_2a960f1,hpe_top,signoff,0.795,0.000,0.112,,0,309127
 release12_2a960f1_release,hpe_part,signoff --release failed (mutants: 80% by the design's bench),1.223,0.000,0.126,,0,523175
 release12_2a960f1_release,hpe_top,signoff --release failed (levels: partition OPEN),0.795,0.000,0.112,,0,309127
+release12_0e1875d,hpe_part,signoff,1.223,0.000,0.126,,0,523175
+release12_0e1875d,hpe_top,signoff,0.795,0.000,0.112,,0,309127
