@@ -46,6 +46,18 @@ files     = ["tb/part_reset_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=reset"]
 
+# Clock gates and SRAM read enables are judged at the cells' own pins,
+# to which this bench binds its checkers by module name: the cells keep
+# their instances in the RTL and in the flattened designs of the
+# mutation check, where the rules of "Closed gates and read enables"
+# would otherwise go unseen at the partition's outputs.
+
+[[extra_bench]]
+top       = "part_gates_tb"
+files     = ["tb/part_gates_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=gates"]
+
 # ---------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------
