@@ -37,7 +37,10 @@ the top passes every check but the levels check, which follows the
 partition's verdict (section 8). The same command at commit 0e1875d
 built the same databases and gave the same figures, and proved both
 final netlists equal to the RTL (``make equiv-final``, with scan enable
-held at 0). The run at
+held at 0). The same command at commit 90c83bb, which adds a partition
+bench of the clock-gate and read-enable rules, built the same databases
+again and gave ``SIGNOFF PASS`` at both levels, with the same figures;
+release 1.2 is handed off from it. The run at
 commit d006d0f rebuilt release 1.1's databases, and the figures of ECO 1
 (section 7.3) come from it. The generated files of ``build/handoff``
 give the same figures for the databases handed off.
@@ -111,8 +114,12 @@ layout and their hand-off:
   at 2a960f1 and
   ``615ffb87c0a86f1cb74ded088a0e344d5725d665a66f2199a072cf006feb2c15``;
   it ended ``HANDOFF DONE`` with both levels' ``SIGNOFF OPEN`` in its
-  manifest, and release 1.2 itself is not made while its sign-off is
-  open (section 8). The one built before, from commit 592fa05 on the run
+  manifest. The hand-off of release 1.2 names commit 90c83bb, a clean
+  checkout, the run of ``make signoff`` at 90c83bb, both levels'
+  ``SIGNOFF PASS`` and
+  ``b08b7ba589ec4dd58d973459759d2dd4e3129c603c2830bc7a4f2234cb6c02d1``;
+  its release run fails at the partition's mutation check, which counts
+  the design's bench alone (section 8). The one built before, from commit 592fa05 on the run
   at 0943c51, ended ``HANDOFF INCOMPLETE`` on the top's spare share.
 * Only the hand-off of release 1.1 contains ``changed_masks.txt`` and the
   partition GDS of release 1.0, as listed below.
@@ -709,28 +716,30 @@ farther than 80 um from a group with an unused gate.
 8 Open items
 ============
 
-The whole run of release 1.2 is ``make signoff`` at commit 2a960f1,
-from a clean clone. The items of ``signoff/pending`` are listed below,
-with their figures from the final databases of that run.
+The whole run of release 1.2 is ``make signoff`` at commit 90c83bb,
+from a clean clone, on the databases of the run at 2a960f1. The items
+of ``signoff/pending`` are listed below, with their figures from the
+final databases of that run.
 
 =========================  ==============================================================
 Item                       State
 =========================  ==============================================================
-partition mutation draw    The sign-off's mutation check catches 24 of the partition's
-                           30 mutants over all modules, against 26, so the partition's
-                           run is ``SIGNOFF OPEN`` and the top's levels check with it.
-                           Four survivors change only an enable or a read enable that
-                           no output uses, one changes a stored pair that is rewritten
-                           before it is read, and one drops the reset of a valid whose
-                           stale sample is absorbed; by a reading of the RTL no bench
-                           catches more than 25 (run record *Surviving mutants*,
-                           sections 7.7 and 7.8).
+release mutation draw      A release counts the design's own bench alone, which catches
+                           24 of the partition's 30 mutants over all modules, against
+                           26, so ``signoff run --release`` fails at the partition.
+                           In a sign-off run, with the partition's cell-pin bench among
+                           its benches, the check catches 29; the five that only that
+                           bench catches change a gate's or a read
+                           enable's cycles, or a stored pair that is rewritten before
+                           it is read, and no output of the block shows them (run
+                           record *Surviving mutants*, sections 7.8 to 7.10).
 idle buffers               Buffers on paths with 2 ns of setup slack or more: 160 in
                            the partition against 150 (99 at the top against 300), each
                            kept for a limit that the layout's idle-buffer report names.
-surviving mutants          The survivors of both levels' draws are answered, where they
-                           can be, by a unit bench or the gate check, and all stay
-                           survivors of the mutation check, whose benches run neither.
+surviving mutants          The partition's draws leave two lost resets of valids, which
+                           the unit benches absorbed. The top's survivors are answered,
+                           where they can be, by a unit bench or the gate check, and
+                           stay survivors of its mutation check.
 Liberty revisions          The layout flow times with the kit's standard-cell Liberty
                            (revision 0.1.4), the sign-off with the flow platform's
                            (0.1.3), whose buffers give slower edges at large loads. The

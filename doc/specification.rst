@@ -854,6 +854,16 @@ except ``axis_streamer`` over all runs of the top testbench. The
 streamer's gate follows the fill of its prefetch buffer, which its ports do
 not show, so that row is not checked.
 
+A partition bench (``tb/part_gates_tb.sv``) also judges four rules at the
+pins of the partition's clock-gate cells and SRAMs, to which its checkers
+are bound by cell name, so that they hold on any design in which those
+cells keep their instances: a gate whose own clock is stopped has its
+enable low (the ring entries aside), no gate passes an edge once every
+field stream has left and no window input has come for 200 cycles, at
+most one line buffer pair gate opens in a cycle and the pair gates open
+once for each beat, and outside BIST each bank's ``A_REN`` is the
+inverse of its ``A_WEN`` at every rising edge of ``A_CLK``.
+
 6 Modes, scan and BIST
 ======================
 

@@ -500,8 +500,10 @@ block's pins could show:
   holding a row read back that long, which the partition's schedule
   does not do.
 
-By this reading no bench reaches more than 25 of the 30, and the
-design's bench, which alone counts at a release, is locked. The draw
+By this reading no bench that judges the ports reaches more than 25
+of the 30, and the design's bench, which alone counts at a release, is
+locked. Section 7.10 shows that a bench judging the pins of the gate
+cells and SRAMs reaches 29. The draw
 and the design are not changed to move the count, so
 ``hpe_part:mutants:all`` stays in ``signoff/pending``. This is reasoning
 from the RTL, not a proof.
@@ -552,3 +554,115 @@ count would stay at 24 of 30 with at most two more undecided. The
 20 s limit is not what keeps the partition under its bar, and no
 'tool:' row is raised. The copies and logs lie outside the repository
 and are not committed; the run can be repeated as described.
+
+7.10 Gate and read-enable rules at the cells' pins
+--------------------------------------------------
+
+Section 3 held that the gate checkers cannot stand in the sign-off's
+benches, because those do not reach inside the design and the mutated
+design is flattened. The mutated design of the partition's check
+(``mutants/mutated.v`` of a sign-off run) was read again: flattening
+keeps every leaf cell that the RTL instantiates as an instance of its
+own, with its hierarchical name, so its 70 clock-gate cells
+(``sg13g2_slgcp_1``) and 4 SRAMs stand there as in the RTL. A checker
+bound to those cells by module name therefore runs alike on the RTL and
+on each mutant.
+
+``tb/part_gates_tb.sv`` is such a bench, run as a second extra bench of
+the partition's sign-off configuration. It drives the partition's pins
+with windows 0 to 3 of the partition case (0 and 1 back to back, 2 and 3
+with two gaps of 3 cycles inside each line), compares every field beat
+with the case's, and judges four rules of the specification, section 5.5,
+at the cells' pins:
+
+===================  ==================================================================
+Rule                 Judged
+===================  ==================================================================
+gated clock          in the middle of each cycle: a gate whose own clock did not rise
+                     in the cycle has its enable low, the two ring entries aside
+                     (their enables alternate on the datapath clock)
+idle                 from 200 cycles after the last field beat, for 300 cycles, with no
+                     window input: no gate passes an edge
+line buffer          at most one of the 32 pair gates open in a cycle, and as many
+                     openings as beats (2,048)
+SRAM port A          outside BIST, ``A_REN`` is the inverse of ``A_WEN`` at each rising
+                     edge of ``A_CLK``
+===================  ==================================================================
+
+The bench fails if it binds to no gate cell, to other than 32 pair gates
+or 4 SRAMs, or if no cycle with a stopped clock or no SRAM edge was
+judged. A run takes 0.18 s.
+
+Runs before the commit. The bench was built, with the sign-off's own
+cell and SRAM models, against the RTL and against the mutated design of
+the whole run at 0e1875d (same RTL, same draw), and each mutant was
+switched on with the sign-off's ``+signoff_mutant=N``. The RTL and the
+mutated design with no mutant on passed. Survivors 1, 6, 8, 11 and 17
+of the draw over all modules, and 102 of the control draw, failed:
+
+.. code-block:: text
+
+   1    ...g_stage[0].g_bank.u_butterfly.g_half[0].u_bank_gate.u_cell...: enable 1 while its clock is stopped
+   6    ...u_sideband.u_ifft8.u_clock_gate.u_cell...: enable 1 in idle
+   8    ...g_stage[4].g_shift.u_butterfly.u_line_gate.u_cell...: enable 1 while its clock is stopped
+   11   cycle 25: 2 line buffer pair gates open
+   17   ...u_bank0.u_sram.u_part_sram_check: A_REN 1 with A_WEN 1 (A_MEN 0)
+   102  ...u_fft.u_clock_gate.u_cell...: enable 1 in idle
+
+Survivors 27 and 106, the two lost resets of valids, passed. Built
+against the flattened final netlist of the gate simulation, in which
+the gate cells are written as logic, the bench failed with ``bound to 0
+gates`` (its field stream matched). The sign-off's gate simulation runs
+the design's bench alone, so it does not run this bench.
+
+Sign-off. ``signoff run signoff/hpe_part.toml --only
+lock,design,bench,coverage,mutants`` with the bench and configuration
+of commit 90c83bb, before its change to ``signoff/pending`` (610 s for
+the mutation check, 8 cores), passed the bench (15 of 15 items) and
+coverage, and drew the same 30 and 20 mutants:
+
+.. code-block:: text
+
+   all: 96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent)
+   control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside)
+   note: all: 80.0% by the design's own bench alone, which is what binds at a release
+   note: control: 80.0% by the design's own bench alone, which is what binds at a release
+
+Its only failure was the pending row of the draw, under which nothing
+failed any more; the row was removed. Mutants 1, 6, 8, 11, 17 and 102
+are caught by ``part_gates_tb.test=gates``. A release counts the
+design's own bench alone, so ``signoff run --release`` still fails at
+the partition's mutation check; ``signoff/pending`` lists that as
+``release-mutants``.
+
+The whole ``make signoff`` at commit 90c83bb drew the same mutants at
+both levels. The partition caught 29 of 30 over all modules and 19 of 20
+in control logic (survivors 27 and 106) and its run ended ``SIGNOFF
+PASS``; the top caught 28 of 30 and 15 of 20, as at 0943c51, and its
+run ended ``SIGNOFF PASS``, its levels check reading the partition's
+pass. ``signoff run signoff/hpe_part.toml --release`` on the same
+databases failed on the mutation check alone: 24 of 30 by the design's
+bench (*Area and power recovery, release 1.2*, section 12).
+
+Unchecked and weak:
+
+* The bench judges the rules of section 5.5 that the cells' pins show.
+  The rows that need a unit's own state (for example the fft32 datapath's
+  49 cycles, the bank output register after a read command) are judged
+  only by the gate check of section 3, in the top's bench.
+* The rules find their cells by name (``g_pair``, ``g_ring`` in the
+  instance path) and by cell name; a renamed generate block would move a
+  gate out of its rule, which the count of 32 pair gates catches for the
+  line buffer only.
+* From fully random power-up values (``+verilator+rand+reset+2``) the
+  bench failed at 6 of 11 seeds (2, 4, 5, 8, 9, 10): window 0's field
+  is cropped at a wrong peak. When the reset synchronizer's output starts
+  at 0, the falling ``rst_n`` gives the partition's internal reset no
+  edge, so registers behind a closed gate keep their power-up values in
+  the simulation (seed 4: ``best_seen`` 1, ``best_key`` 13 before the
+  first edge, latched as peak (13, 0)). An asynchronous reset acts on its
+  level in the circuit, so this is read as a property of the event-driven
+  simulation, not of the design; it was not run on a netlist. The
+  sign-off runs the bench from zeros and, for mutants, from all ones,
+  where every start passed (seeds 1, 2, 3 and 7).
+* Mutants 27 and 106 stay survivors (section 7.7).

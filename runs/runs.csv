@@ -69,3 +69,5 @@ release12_2a960f1_release,hpe_part,signoff --release failed (mutants: 80% by the
 release12_2a960f1_release,hpe_top,signoff --release failed (levels: partition OPEN),0.795,0.000,0.112,,0,309127
 release12_0e1875d,hpe_part,signoff,1.223,0.000,0.126,,0,523175
 release12_0e1875d,hpe_top,signoff,0.795,0.000,0.112,,0,309127
+release12_90c83bb,hpe_part,signoff,1.223,0.000,0.126,,0,523175
+release12_90c83bb,hpe_top,signoff,0.795,0.000,0.112,,0,309127
