@@ -53,10 +53,10 @@ module hpe_tb;
   localparam int          PISTON_STEP_MAX = 4096;
 
   // Weights loaded under traffic start this many cycles ahead of the first
-  // frame. Row r of the weights (128 words at about 26 cycles each) then
+  // frame. Row r of the weights (128 words at about 28 cycles each) then
   // lands before the row's column pass can have ended, 1024 cycles after
   // its last line; load_weights_under_traffic checks this.
-  localparam int          WEIGHT_LEAD     = 4500;
+  localparam int          WEIGHT_LEAD     = 5800;
   localparam int          COLUMN_PASS_MIN = 1024;
 
   localparam int          READY_ALWAYS    = 0;

@@ -27,7 +27,7 @@ $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 LIST
-ls tb/*.sv | grep -v 'sram_1p_fault_model\|part_reset_tb' >> $sources
+ls tb/*.sv | grep -v 'sram_1p_fault_model\|part_reset_tb\|part_gates_tb' >> $sources
 
 # A run passes when its last bench line is BENCH PASS, nothing reported an
 # error and the simulator exited with 0.

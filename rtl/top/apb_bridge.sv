@@ -162,6 +162,7 @@ module apb_bridge (
     IDLE,
     CROSS_REQUEST,
     CROSS_RELEASE,
+    CROSS_END,
     RESULTS_READ,
     RESULTS_CAPTURE,
     RESPOND
@@ -229,6 +230,13 @@ module apb_bridge (
           end
         end
 
+        // rst_n reaches this side through clk_side_ready, whose
+        // synchronizer may resolve one edge after those of the
+        // acknowledge and the busy flag, which the reset clears too. A
+        // transfer therefore ends one cycle after the handshake is seen
+        // idle, and with an error if clk_side_ready fell before then.
+        // The read data loaded on the acknowledge is dropped then, as
+        // rst_n may have cleared it.
         CROSS_REQUEST: begin
           if (!clk_side_ready) begin
             apb_prdata  <= '0;
@@ -242,11 +250,25 @@ module apb_bridge (
         end
 
         CROSS_RELEASE: begin
-          if (!acknowledge_apb && !clk_side_busy) begin
+          if (!clk_side_ready) begin
+            apb_prdata  <= '0;
             apb_pready  <= 1'b1;
-            apb_pslverr <= 1'b0;
+            apb_pslverr <= 1'b1;
             state       <= RESPOND;
+          end else if (!acknowledge_apb && !clk_side_busy) begin
+            state <= CROSS_END;
           end
+        end
+
+        CROSS_END: begin
+          if (!clk_side_ready) begin
+            apb_prdata  <= '0;
+            apb_pslverr <= 1'b1;
+          end else begin
+            apb_pslverr <= 1'b0;
+          end
+          apb_pready <= 1'b1;
+          state      <= RESPOND;
         end
 
         RESULTS_READ: begin
@@ -356,6 +378,8 @@ module apb_bridge (
 
   // The register file holds its read data from reg_ack until the next
   // request, which covers the apb_pclk sample after the acknowledge.
+  // Under rst_n it clears them, and the transfer then ends with an
+  // error and zero data.
   assign held_read_data = reg_read_data;
   assign reg_write      = held_write;
   assign reg_address    = {held_address, 2'b00};

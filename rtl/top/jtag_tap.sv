@@ -109,11 +109,19 @@ module jtag_tap #(
   // BIST status from clk
   // ---------------------------------------------------------------
   // done and busy are synchronized. The fail bits are copied when done
-  // is seen rising, as they are held from then until the next start, and
-  // done is reported one edge later, together with the copy.
+  // is seen rising, as they are held from then until the next start.
+  // The sequencer changes done and busy in one clk cycle, and their two
+  // synchronizers may resolve one edge apart, so a copy with both set,
+  // or a first copy with both clear, is a transition's midpoint. The
+  // reported pair takes every other copy, one edge after the
+  // synchronizers and together with the fail copy; both clear is taken
+  // once it is seen at two edges in a row.
   logic        done_tck;
   logic        done_tck_last;
   logic        busy_tck;
+  logic        clear_seen;
+  logic        status_done;
+  logic        status_busy;
   logic [17:0] fail_tck;
 
   sync_2ff u_done_sync (
@@ -133,11 +141,19 @@ module jtag_tap #(
   always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       done_tck_last <= 1'b0;
+      clear_seen    <= 1'b0;
+      status_done   <= 1'b0;
+      status_busy   <= 1'b0;
       fail_tck      <= '0;
     end else begin
       done_tck_last <= done_tck;
+      clear_seen    <= !done_tck && !busy_tck;
       if (done_tck && !done_tck_last) begin
         fail_tck <= bist_fail;
+      end
+      if ((done_tck != busy_tck) || (clear_seen && !done_tck && !busy_tck)) begin
+        status_done <= done_tck;
+        status_busy <= busy_tck;
       end
     end
   end
@@ -155,7 +171,7 @@ module jtag_tap #(
     end else if (state == CAPTURE_DR) begin
       case (instruction)
         INSTR_IDCODE:      data_shift <= IDCODE;
-        INSTR_BIST_STATUS: data_shift <= {12'b0, done_tck_last, busy_tck, fail_tck & {18{done_tck_last}}};
+        INSTR_BIST_STATUS: data_shift <= {12'b0, status_done, status_busy, fail_tck & {18{status_done}}};
         default:           data_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin

@@ -145,9 +145,23 @@ module pixel_capture (
   logic [6:0]  count;
   logic [6:0]  current_line;
   logic        spacing_ok;
+  logic        pad_tail;
+  logic        pad_over;
+  logic        starting;
+  logic        hold_start;
+  logic        start_pending;
 
-  assign accept_now   = (state == IDLE) & frame_rise & ctrl_enable & ~camera_hold;
-  assign refuse_now   = frame_rise & ~accept_now;
+  // The padding ends when a line start is legal again, 72 cycles after
+  // the last generated line start. A frame start after the last
+  // generated pair is held until then and accepted, unless its first
+  // line starts earlier, when it is refused.
+  assign pad_tail     = (state == PAD) & ~filling & (zero_line == 8'd128);
+  assign pad_over     = pad_tail & spacing_ok;
+  assign starting     = frame_rise | start_pending;
+  assign hold_start   = pad_tail & ~spacing_ok & starting & ~line_rise & pin_frame;
+  assign accept_now   = ctrl_enable & ~camera_hold &
+                        (((state == IDLE) & frame_rise) | (pad_over & starting & pin_frame));
+  assign refuse_now   = starting & ~accept_now & ~hold_start;
   assign receiving    = (state == RECEIVE) | accept_now;
   assign lines        = accept_now ? 8'd0 : line_count;
   assign open         = accept_now ? 1'b0 : line_open;
@@ -273,7 +287,10 @@ module pixel_capture (
           tag_bad_now  = 1'b1;
         end
       end else if (zero_line == 8'd128) begin
-        state_next = IDLE;
+        // The padding ends once a line start is legal again
+        if (spacing_ok) begin
+          state_next = IDLE;
+        end
       end else if (spacing_ok) begin
         start_line     = 1'b1;
         out_valid_next = 1'b1;
@@ -308,6 +325,14 @@ module pixel_capture (
       fill_line  <= fill_line_next;
       fill_pair  <= fill_pair_next;
       zero_line  <= zero_line_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+    end else begin
+      start_pending <= hold_start;
     end
   end
 
