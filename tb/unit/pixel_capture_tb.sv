@@ -445,6 +445,14 @@ module pixel_capture_tb;
     send_frame(1, 128, 3, 0, 0, 0, 72);
     wait_idle();
 
+    // Counts before the reset in mid-frame
+    wait (frames_checked == 9);
+    repeat (10) tick();
+    if (accepted_count != 9) fail($sformatf("%0d frames accepted, expected 9", accepted_count));
+    if (refused_count != 3)  fail($sformatf("%0d frames refused, expected 3", refused_count));
+    if (error_count != 6)    fail($sformatf("%0d frame errors, expected 6", error_count));
+    if (extra_count != 1)    fail($sformatf("%0d extra lines, expected 1", extra_count));
+
     // Reset in mid-frame restarts the frame count. This frame is accepted
     // and then cut by the reset, so its output is not checked.
     ignore_output = 1'b1;
@@ -482,16 +490,6 @@ module pixel_capture_tb;
       $display("BENCH FAIL");
     end
     $finish;
-  end
-
-  // Counts before the reset in mid-frame
-  initial begin
-    wait (frames_expected == 9 && framer_idle && frames_checked == 9);
-    repeat (10) tick();
-    if (accepted_count != 9) fail($sformatf("%0d frames accepted, expected 9", accepted_count));
-    if (refused_count != 3)  fail($sformatf("%0d frames refused, expected 3", refused_count));
-    if (error_count != 6)    fail($sformatf("%0d frame errors, expected 6", error_count));
-    if (extra_count != 1)    fail($sformatf("%0d extra lines, expected 1", extra_count));
   end
 
 endmodule
