@@ -6,11 +6,11 @@ CHECKS_BUILD := build/checks
 CHECK_CASES  := tests/cases/checks
 
 .PHONY: checks check-scan check-reset check-reset-netlist check-gates check-cells check-spares \
-        check-decap check-ir check-flat-timing check-flat-timing-placed check-bad-inputs fill-timing \
-        power-breakdown
+        check-decap check-ir check-flat-timing check-flat-timing-placed check-scan-enable check-bad-inputs \
+        fill-timing power-breakdown
 
 checks: check-scan check-reset check-reset-netlist check-gates check-cells check-spares check-decap \
-        check-ir check-flat-timing equiv-final
+        check-ir check-flat-timing check-scan-enable equiv-final
 
 # ---------------------------------------------------------------
 # Simulation
@@ -58,6 +58,11 @@ check-flat-timing:
 
 check-flat-timing-placed:
 	python3 scripts/flat_timing.py --source placed --work $(CHECKS_BUILD)/flat_timing_placed
+
+# scan_en in shift, freed from its case analysis and given the scan
+# ports' budget, at the partition, the top and flat
+check-scan-enable:
+	python3 scripts/scan_enable_timing.py --work $(CHECKS_BUILD)/scan_enable
 
 # Slack with the GDS's metal fill against the routed database, which
 # sign-off times without it. It is a measurement and neither passes
@@ -134,6 +139,8 @@ check-bad-inputs:
 	  --report hpe_top=$(CHECK_CASES)/ir_top_over_report.json | grep -q 'VDD drops 1.250% in hpe_top'
 	python3 scripts/flat_timing.py --source placed --modes test --work $(CHECKS_BUILD)/bad_flat \
 	  | grep -q 'missing constraints/hpe_top/test.sdc'
+	python3 scripts/scan_enable_timing.py --levels hpe_part --corners slow --extra-ns 41 \
+	  --work $(CHECKS_BUILD)/bad_scan_enable | grep -q 'FAIL  hpe_part slow: scan_en setup -[0-9.]* ns, [0-9]* pins negative'
 	mkdir -p $(CHECKS_BUILD)/bad_handoff
 	! SPARE_LEFS='$(TECH_LEF) $(CELL_LEF)' SPARE_DEF=$(CHECK_CASES)/spares_far_flop.def SPARE_LEVEL=hpe_part \
 	  SPARE_OUT=$(CHECKS_BUILD)/bad_handoff/spare_map.txt openroad -no_splash -exit scripts/spare_map.tcl > /dev/null 2>&1
