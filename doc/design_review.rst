@@ -570,7 +570,7 @@ The findings are listed below.
 |       | plan's margins (232, 176, 120 and 64 cycles) |           | is given from the model at the lane      | --sideband 246 --combine 76`` (PASS,     |
 |       | and budgets (477, 421, 365 and 309) come     |           | period of section 4.4 (``--combine       | ``u_part3`` 52 cycles) and ``--sideband  |
 |       | from the model's default of 72 cycles from   |           | 76``), with the budget of each partition | 298 --combine 76`` (FAIL at              |
-|       | grant to grant. The lane cannot grant again  |           | and the first failing sideband time. At  | ``u_part3``), at 5b7711c                 |
+|       | grant to grant. The lane cannot grant again  |           | and the first failing sideband time. At  | ``u_part3``), at 86b1539                 |
 |       | earlier than 74 cycles after a grant         |           | the RTL's least period of 74 cycles      |                                          |
 |       | (specification, section 4.7), and a wait is  |           | ``u_part3`` keeps 58.                    |                                          |
 |       | bounded by 76 cycles a stream (section 4.4). |           |                                          |                                          |

@@ -119,7 +119,7 @@ lines of exactly 16 pairs, ``win_valid`` has gaps inside a line only where
 and windows follow each other in order with no further gap. The partition
 does not see frame boundaries.
 
-After ``fld_grant``, beat 0 appears on ``fld_valid`` exactly three cycles
+After ``fld_grant``, beat 0 appears on ``fld_valid`` exactly four cycles
 after the cycle in which ``fld_grant`` is high. The beats carry the field
 and the peak record as listed below. Fields leave in window order.
 
@@ -157,7 +157,8 @@ Address        Name                  Access  Reset          Content
 0x008          ``STATUS``            W1C     0              sticky events (section 4.2)
 0x00C          ``FRAMES_ACCEPTED``   RO      0              accepted frame starts
 0x010          ``FRAMES_REFUSED``    RO      0              refused frame starts
-0x014          ``FRAMES_DROPPED``    RO      0              frames whose records were discarded
+0x014          ``FRAMES_DROPPED``    RO      0              frames that found no free slot, and frames
+                                                            drained at a BIST start (section 7.4)
 0x018          ``FRAME_ERRORS``      RO      0              accepted frames with a framing error
 0x01C          ``SLOTS``             RO      0              result slot counts (section 4.2)
 0x020          ``BIST_STATUS``       RO      0              BIST done, busy and fail (section 4.2)
@@ -185,7 +186,7 @@ Register            Bits      Access  Field
                     [3]       W1      ``bist_start``: start memory BIST, reads 0
 ``STATUS``          [0]       W1C     ``frame_error``: an accepted frame had a framing error
                     [1]       W1C     ``refused``: a frame start was refused
-                    [2]       W1C     ``dropped``: a frame's records were discarded
+                    [2]       W1C     ``dropped``: a frame was counted in ``FRAMES_DROPPED``
                     [3]       W1C     ``extra_line``: a line start came after 128 lines
                     [4]       RO      ``bist_done``, copy of ``BIST_STATUS`` [31]
                     [5]       RO      ``bist_fail``, any bit of ``BIST_STATUS`` [17:0]
@@ -220,11 +221,14 @@ two wait states, because the port's address comes from a flip-flop and its
 read data lands in another before it is driven on ``apb_prdata``. All other accesses cross to ``clk`` by a four-phase request
 and acknowledge and take a variable number of wait states. In the top
 testbench (``clk`` at 118 MHz, ``apb_pclk`` at 50 MHz) register accesses
-took 7 to 9 wait states and weight accesses 8 to 10, and up to 19 while the
-combine read ``u_weights``, because a weight access waits for a cycle in
-which the combine does not read. A refused transfer ends at once, with
-``apb_pready`` high in the first cycle of the access phase and no wait
-state, with ``apb_pslverr`` high and ``apb_prdata`` 0, and has no effect.
+took 7 to 9 wait states and weight accesses 8 to 10. A weight access also
+waits for a cycle in which the combine does not read ``u_weights``, and the
+combine reads it in every cycle of beats 0 to 63 of a field stream, so a
+weight access can take up to 64 ``clk`` cycles longer than one that meets
+no combine read (36 to 37 wait states at 50 MHz). A refused transfer ends
+at once, with ``apb_pready`` high in the first cycle of the access phase and
+no wait state, with ``apb_pslverr`` high and ``apb_prdata`` 0, and has no
+effect.
 Only the two cycles after ``apb_presetn`` differ (section 7.3). A transfer is
 refused in the cases below.
 
@@ -303,9 +307,13 @@ is low. ``axis_tvalid`` therefore rises without waiting for ``axis_tready``,
 and once high it stays high with the word unchanged until the word is
 accepted. Only ``rst_n`` withdraws a word. A four-word prefetch buffer
 behind the output flip-flops covers the SRAM read, so with ``axis_tready``
-held high a packet leaves at one word a cycle. It holds four words rather
-than three because ``axis_tready`` reaches only the output stage, so the
-read credit cannot count a word taken in the current cycle.
+held high a packet leaves at one word a cycle while no records are written.
+It holds four words rather than three because ``axis_tready`` reaches only
+the output stage, so the read credit cannot count a word taken in the
+current cycle. The record writer has priority on port A (specification,
+section 4.6), so a packet that streams late behind a slow sink, while
+records of a later frame are written, can have cycles without a word even
+with ``axis_tready`` high.
 
 7 Concurrent requests and special cases
 =======================================
@@ -323,7 +331,12 @@ APB read of ``RESULTS`` and the result writer    Every slot that has been taken 
 on one slot                                      written. A read of it returns ``apb_pslverr``. Because frames
                                                  overlap in the pipeline, this can be two slots. The slots are
                                                  judged from ``TAKEN`` and ``COMPLETED`` as synchronized to
-                                                 ``apb_pclk``.
+                                                 ``apb_pclk``, which lag by two ``apb_pclk`` edges. After
+                                                 ``apb_pclk`` has stopped, no ``RESULTS`` read may be set up
+                                                 within two ``apb_pclk`` cycles of the restart, because such a
+                                                 read is judged on the counts from before the stop and can
+                                                 return a slot being written without an error. Reading
+                                                 ``SLOTS`` first (section 5.2) keeps this rule.
 APB read of ``RESULTS`` and the streamer         Order free. Both only read. Port A serves the streamer and port B
                                                  the APB.
 APB read of a slot not yet written since reset   Returns the SRAM content, without an error.
@@ -399,7 +412,7 @@ specification, section 6.3.
   runs to its end. The stream of frames stops at a frame boundary.
 * Frames accepted before the request are drained through the pipeline, and
   their records are discarded and counted in ``FRAMES_DROPPED``.
-* All slots are emptied, so ``TAKEN``, ``COMPLETED`` and ``SENT`` read equal.
+* All slots are emptied, with ``COMPLETED`` and ``SENT`` set to ``TAKEN``.
 * A packet that is open on the stream is completed. The word on the port is
   held until accepted, and the remaining words up to word 63 are filler
   words with ``bad`` and ``filler`` set (section 5.1). ``axis_tlast`` comes
@@ -407,8 +420,12 @@ specification, section 6.3.
 * ``CTRL.weight_update`` is set by hardware, and every later record carries
   the ``weight_update`` flag until software has reloaded the weights and
   cleared the bit.
-* ``RESULTS`` reads return ``apb_pslverr`` from the start until done.
-  Register accesses, including ``BIST_STATUS``, work throughout.
+* ``RESULTS`` reads return ``apb_pslverr`` from the start until done. For a
+  start from the TAP the refusal begins once the request has crossed to
+  ``clk`` and the block back to ``apb_pclk``, at most four ``clk`` cycles
+  and then three ``apb_pclk`` cycles after the rising edge of ``jtag_tck``
+  that ends Update-DR (94 ns at 118 MHz and 50 MHz). Register accesses,
+  including ``BIST_STATUS``, work throughout.
 * ``WEIGHTS`` accesses complete without an error while the March runs, but
   the macro then takes only its BIST port, so a write is lost and a read
   returns undefined data. Software reloads the weights after done.
@@ -449,7 +466,8 @@ The TAP sees done and busy through synchronizers, about three ``jtag_tck``
 cycles after ``BIST_STATUS`` on APB, and its fail bits read 0 until done is
 seen. The BIST start from ``BIST_CTRL`` crosses to ``clk`` as a level held
 until its acknowledge returns, so a ``jtag_trst_n`` pulse never starts a
-BIST. The TAP's flip-flops are not in the scan chains.
+BIST. A start given while ``rst_n`` is low is kept, and BIST runs after the
+release. The TAP's flip-flops are not in the scan chains.
 
 9 Revisions
 ===========

@@ -327,10 +327,14 @@ The quotient is formed by a restoring divider, one bit a cycle, and
 
 A window is dark when the peak's ``m`` is 0, which sets the dark flag of its
 record. A dark window still gives defined outputs. Its peak is
-``(u_min, v_min)``, the crop is taken there, ``den`` is 0, so the tilt is
-exactly ``du * 256``, and the field is computed as usual. A dark window is
-not forced to zero. Only an all-zero window gives piston 0 and magnitude 0,
-since a flat window's crop may still reach the DC bin. An empty region
+``(u_min, v_min)``, the crop is taken there, and ``den``, ``numx`` and
+``numy`` are summed over the 3x3 bins around it as for any window (section
+2.6). Those bins may lie outside the region. With the reset region they
+include the DC bin, so a flat bright window reports ``den`` from it. When
+``m`` is below 2^14 in all nine bins, ``den`` is 0 and the tilt is exactly
+``du * 256`` and ``dv * 256``. The field is computed as usual, and a dark
+window is not forced to zero. Only an all-zero window gives piston 0 and
+magnitude 0, since a flat window's crop may still reach the DC bin. An empty region
 (``u_min > u_max`` or ``v_min > v_max``) makes every window dark, reports
 ``m = 0`` and still takes the crop and centroid around ``(u_min, v_min)``.
 
@@ -353,7 +357,8 @@ ports and registers*, section 5.
 the pairs of a line, and ``pix_valid`` qualifies each pair. A pair is taken
 when the captured ``pix_valid``, ``pix_line`` and ``pix_frame`` are all high.
 A frame start is the first cycle of ``pix_frame`` high after it was low, and a
-line start is a rising edge of ``pix_line``. A frame has 128 lines of 64
+line start is a rising edge of ``pix_line``. ``pix_line`` may rise in the same
+cycle as ``pix_frame``, and that line is line 0. A frame has 128 lines of 64
 pairs, and a line start must come at least 72 cycles after the previous one
 (64 pairs and at least 8 idle cycles). The previous line may be the last line
 of the previous accepted frame. ``pix_valid`` may drop inside a line, which
@@ -397,13 +402,15 @@ In cases a to d the framer stops taking camera data for the frame. The rest
 of a line that was cut short is filled with zero pairs, and every later line
 up to line 127 is generated as a zero line of 64 pairs at one pair a cycle.
 Each generated line starts 72 cycles after the previous line start, or later
-when the fill of a cut line is still running then or when the fall of
-``pix_frame`` is seen later. In case b the extra pair is dropped and line L
-keeps its 64 pairs. In case c the early line is not forwarded, and line L,
-which is complete, is kept. The window row that contains the first affected
-line and every later window row are marked bad (flag ``bad``). The frame
-then ends, and the framer waits for ``pix_frame`` low before it can accept a
-new frame start.
+when the fill of a cut line is still running then. In cases a to c the
+generated lines follow the error at once at this pace, while the camera's
+frame may still be running. Only in case d does the first generated line
+start no earlier than the fall of ``pix_frame``. In case b the extra pair is
+dropped and line L keeps its 64 pairs. In case c the early line is not
+forwarded, and line L, which is complete, is kept. The window row that
+contains the first affected line and every later window row are marked bad
+(flag ``bad``). The frame then ends, and the framer waits for ``pix_frame``
+low before it can accept a new frame start.
 
 While the framer pads, every frame start is refused and counted. A padded
 frame therefore runs through the pipeline at the legal pace of section 3.1,
@@ -424,7 +431,8 @@ shadow set is copied into the committed set, ``SETTINGS_INDEX`` toggles and
 the pending bit clears. Each window row uses the committed set in force at
 its frame's start, and its records carry that set's index in flag bit 3. A
 commit request that arrives in the same ``clk`` cycle as a frame acceptance
-takes effect at the following accepted frame.
+takes effect at the following accepted frame. At ``rst_n`` the committed
+set takes the shadow registers' reset values and ``SETTINGS_INDEX`` is 0.
 
 The weights cannot be double-buffered. Software sets ``CTRL.weight_update``
 while it rewrites them and clears it afterwards, and every record whose
@@ -539,7 +547,7 @@ On ``fld_grant`` the sideband reads the field samples from the bank again
 and sends the 69 beats at a fixed delay after the grant (*Thaw-HPE ports and
 registers*, section 3), with the five record beats from registers.
 ``fld_request`` stays high until beat 0 is sent, so the top must not take it
-as a new request in the two cycles after its grant. The pair is released
+as a new request in the three cycles after its grant. The pair is released
 (``sideband_done``) at beat 63, once the last bank read has returned. With
 an immediate grant the last beat leaves 246 cycles after ``column_done``
 (partition testbench).
@@ -575,7 +583,7 @@ later also loses every tie.
 The minimum margins are listed below. They come from the cycle model with
 the sideband time of 246 cycles and the lane period of section 4.4
 (``python3 model/cycle_model.py --sideband 246 --combine 76`` at commit
-5b7711c, 72-cycle lines, six frames back to back). The model holds the
+86b1539, 72-cycle lines, six frames back to back). The model holds the
 pair until the last beat, a few cycles longer than the RTL. The budget is
 the longest sideband time that still meets the deadline, from the same
 run.
@@ -779,7 +787,7 @@ The valids, positions, counts and flags of these units keep their reset.
 The four-state reset check (``make check-reset``) holds the rule. It
 simulates the top in four states through the three resets, with the
 registers above unknown, and fails if any output but ``scan_out`` is
-unknown after them. It passes at commit 5b7711c, with every control and
+unknown after them. It passes at commit 08a3752, with every control and
 data output known.
 
 The partition's own ``reset_sync`` takes two rising edges of ``clk`` after
@@ -927,10 +935,11 @@ The start hands the traffic over in this order:
    continues to its end.
 2. The top waits until every accepted frame has been combined. The records
    of these frames are discarded and counted in ``FRAMES_DROPPED``.
-3. All slots are emptied (``TAKEN``, ``COMPLETED`` and ``SENT`` set equal).
-   An open packet is completed: the word on the port is held until accepted,
-   and the remaining words are filler words, generated without reading
-   ``u_results``. Filler may still be draining while the March runs.
+3. All slots are emptied (``COMPLETED`` and ``SENT`` set to ``TAKEN``). The
+   records of completed slots not yet sent are lost without being counted in
+   ``FRAMES_DROPPED``. An open packet is completed: the word on the port is
+   held until accepted, and the remaining words are filler words, generated
+   without reading ``u_results``. Filler may still be draining while the March runs.
 4. ``CTRL.weight_update`` is set by hardware, in the same cycle as the
    slots are emptied.
 5. Port B of ``u_results`` is blocked on the APB side. Once the ``clk`` side
