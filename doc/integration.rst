@@ -433,7 +433,13 @@ Every partition input is captured at its pin and every output leaves a
 register, so the top's paths to and from a partition are register to
 register with 65% of the period outside the partition. ``scan_en`` and
 ``test_mode`` have no arcs, because the ``func`` constraints hold them;
-in ``shift`` they are held high and are static.
+in ``shift`` they are held high and are static. The change of ``scan_en``
+between shift and capture is timed by the project's scan-enable check
+(``make check-scan-enable``): in ``shift``, freed from its case analysis,
+from its port with half the 40 ns period against ``clk`` and ``apb_pclk``,
+setup and hold at every scan flip-flop's scan-enable pin of the partition,
+the top and the flat block, at the slow and the fast corner. The
+partition's pins are timed in the flat run, as its views hold no arc.
 
 5.3 Flat timing
 ---------------

@@ -439,7 +439,10 @@ A frame with a framing error still gives a complete packet of 16 records.
 The window rows from the first affected line on carry the ``bad`` flag,
 ``STATUS.frame_error`` is set and ``FRAME_ERRORS`` counts the frame. While
 the framer pads the frame at the legal pace, every frame start is refused,
-counted in ``FRAMES_REFUSED`` and marks ``STATUS.refused``. The cases and the
+counted in ``FRAMES_REFUSED`` and marks ``STATUS.refused``. The padding lasts
+until 72 cycles after the last generated line start. A frame start in the
+8 cycles after the last generated pair is held until then and accepted,
+unless its line 0 starts earlier, when it is refused. The cases and the
 padding rule are given in the specification, section 3.3.
 
 8 JTAG
@@ -462,9 +465,13 @@ Instruction        Code     DR length  Data register
 The version field of ``IDCODE`` (bits [31:28]) is 2 in revision 2. Revision 1
 (release 1.0) captured 32'h1485_0001.
 
-The TAP sees done and busy through synchronizers, about three ``jtag_tck``
-cycles after ``BIST_STATUS`` on APB, and its fail bits read 0 until done is
-seen. The BIST start from ``BIST_CTRL`` crosses to ``clk`` as a level held
+The TAP sees done and busy through synchronizers, three to four
+``jtag_tck`` cycles after ``BIST_STATUS`` on APB, and its fail bits read 0
+until done is seen. The sequencer changes done and busy in one ``clk``
+cycle, and the TAP reports them as a pair: a capture reads busy until the
+capture that reads done, and no capture reads both set or, after a start,
+both clear. Both clear is reported only once the synchronizers have shown it
+for two ``jtag_tck`` cycles, as after ``rst_n`` in mid-run. The BIST start from ``BIST_CTRL`` crosses to ``clk`` as a level held
 until its acknowledge returns, so a ``jtag_trst_n`` pulse never starts a
 BIST. A start given while ``rst_n`` is low is kept, and BIST runs after the
 release. The TAP's flip-flops are not in the scan chains.

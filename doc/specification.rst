@@ -371,7 +371,8 @@ further gap. There is no backpressure on the camera.
 
 A frame start is accepted when ``CTRL.enable`` is 1, no BIST is requested or
 running, and the framer is idle, neither inside a frame nor padding one.
-Otherwise the frame is refused. A refused frame is counted in
+A frame start held at the end of the padding is judged when the padding
+ends (section 3.3). Otherwise the frame is refused. A refused frame is counted in
 ``FRAMES_REFUSED``, sets ``STATUS.refused`` and is ignored until
 ``pix_frame`` falls. The frame number is a 12-bit count of accepted frames,
 0 for the first frame accepted after ``rst_n``. After ``rst_n`` is released,
@@ -412,8 +413,15 @@ contains the first affected line and every later window row are marked bad
 (flag ``bad``). The frame then ends, and the framer waits for ``pix_frame``
 low before it can accept a new frame start.
 
-While the framer pads, every frame start is refused and counted. A padded
-frame therefore runs through the pipeline at the legal pace of section 3.1,
+The padding ends 72 cycles after the last generated line start, when a
+line start is legal again for the partitions. While the framer pads, every
+frame start is refused and counted. A frame start that comes after the last
+generated pair, in the last 8 cycles of the padding, is held until the
+padding ends and is then accepted, or refused if its line 0 starts before
+then. A frame whose line 0 keeps 72 cycles from the camera's line 127 is
+refused only where the generated lines run later than the camera's, as
+after an early line, and is never taken as an early line. A padded frame
+therefore runs through the pipeline at the legal pace of section 3.1,
 and the pair that its last windows hold is released before the next accepted
 frame can write into it. Without this rule a frame that ends after line 100
 and is followed at once by a legal frame would let the old column pass write

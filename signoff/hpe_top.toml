@@ -113,7 +113,7 @@ reason = "the write flag, address and write data are held from the request until
 scheme = "qualified"
 from   = ["u_regs.reg_read_data"]
 to     = ["u_apb.apb_prdata"]
-reason = "the register file holds its read data from the acknowledge until the next request, and the APB side loads it on the synchronized acknowledge"
+reason = "the register file holds its read data from the acknowledge until the next request, and the APB side loads it on the synchronized acknowledge; rst_n clears it, and the bridge then ends the transfer with an error and zero data"
 
 [[crossing]]
 scheme = "synchroniser"
