@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 36000            # ceiling: twice the planned 18,000
+cells = 18000            # planned synthesized cells; the size check allows 1.5 times
 
 # Clocks
 

@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 26000            # ceiling: twice the planned 13,000 of the top's own logic
+cells = 13000            # planned synthesized cells of the top's own logic; the size check allows 1.5 times
 
 # Clocks
 
