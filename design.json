@@ -88,12 +88,12 @@
       "+test=backpressure",
       "+test=tvalid_wait",
       "+test=settings",
-      "+test=reset_core",
+      "+test=reset_core +then=apb_reset_cross",
       "+test=reset_apb +then=unmapped",
       "+test=reset_jtag +then=ident",
       "+test=apb_results",
-      "+test=bist",
-      "+test=bad_frames",
+      "+test=bist +then=bist_poll",
+      "+test=bad_frames +then=pad_spacing",
       "+test=tilt_sweep",
       "+test=dark_jtag"
     ]

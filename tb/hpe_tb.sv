@@ -59,6 +59,10 @@ module hpe_tb;
   localparam int          WEIGHT_LEAD     = 5800;
   localparam int          COLUMN_PASS_MIN = 1024;
 
+  // bist_poll asks for each BIST start this many jtag_tck cycles after its
+  // run's origin
+  localparam int          BIST_START_TCK  = 20;
+
   localparam int          READY_ALWAYS    = 0;
   localparam int          READY_HOLD      = 1;
   localparam int          READY_WAIT      = 2;
@@ -468,6 +472,7 @@ module hpe_tb;
   int cam_long_line   = -1;
   int cam_early_line  = -1;
   int cam_fall_delay  = 0;
+  int cam_frame_lead  = 2;
   int cam_gaps        = GAPS_NONE;
   int cam_frames_sent = 0;
   longint column_pair_cycle [4];
@@ -507,7 +512,8 @@ module hpe_tb;
 
   // One frame: pix_frame rises two cycles ahead of line 0 and falls at
   // the first idle cycle of the last line, so back-to-back calls give
-  // lines exactly 72 cycles apart.
+  // lines exactly 72 cycles apart. cam_frame_lead 0 raises pix_frame with
+  // the first pair of line 0, in the first cycle after the call.
   task automatic camera_frame(input int image, input bit accept, output int number);
     int     pairs;
     int     idle;
@@ -528,19 +534,23 @@ module hpe_tb;
     if (cam_early_line >= 0 && cam_early_line < error_line)
       error_line = cam_early_line;
 
-    @(posedge clk);
-    pix_frame <= 1'b1;
-    pix_line  <= 1'b0;
-    pix_valid <= 1'b0;
-    pix_data  <= idle_data();
+    if (cam_frame_lead > 0) begin
+      @(posedge clk);
+      pix_frame <= 1'b1;
+      pix_line  <= 1'b0;
+      pix_valid <= 1'b0;
+      pix_data  <= idle_data();
+    end
     if (accept) begin
       number = register_frame(image);
       for (int row = 0; row < 4; row++)
         if (error_line < 32 * row + 32)
           frame_bad[number][row] = 1'b1;
     end
-    @(posedge clk);
-    pix_data <= idle_data();
+    for (int i = 1; i < cam_frame_lead; i++) begin
+      @(posedge clk);
+      pix_data <= idle_data();
+    end
 
     previous_start = cycle;
     for (int line = 0; line < cam_lines; line++) begin
@@ -575,6 +585,7 @@ module hpe_tb;
             column_pitch_min[p / 16] = int'(cycle - column_pair_cycle[p / 16]);
           column_pair_cycle[p / 16] = cycle;
         end
+        pix_frame <= 1'b1;
         pix_line  <= 1'b1;
         pix_valid <= 1'b1;
         pix_data  <= pixels[image * 8192 + (line % FRAME_LINES) * 64 + (p % 64)][23:0];
@@ -617,6 +628,7 @@ module hpe_tb;
     cam_long_line  = -1;
     cam_early_line = -1;
     cam_fall_delay = 0;
+    cam_frame_lead = 2;
     cam_frames_sent++;
   endtask
 
@@ -2352,6 +2364,410 @@ module hpe_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Test: pad_spacing
+  // ---------------------------------------------------------------
+  // Idle cycles that put line 0 of the next camera_frame the given number
+  // of cycles after the start of the last generated line of a padded frame
+  task automatic camera_after_padding(input int previous, input int line_gap, input int lead);
+    longint idle;
+    idle = frame_last_pair[previous] - (LINE_PAIRS - 1) + line_gap - lead - cycle - 1;
+    if (idle < 0)
+      fail($sformatf("bench: frame %0d ended too late for a line 0 %0d cycles after its last line", previous,
+                     line_gap));
+    camera_idle(int'(idle));
+    cam_frame_lead = lead;
+  endtask
+
+  task automatic test_pad_spacing();
+    // checks: frames at the full rate after an early line (case c at line
+    // 29): the next frame start, which comes after the last generated pair
+    // with line 0 before the padding ends, refused, and the frame after it
+    // accepted and not taken as an early line at line 0; after a frame cut
+    // in line 126 and padded to line 127, a frame with line 0 in its first
+    // cycle 65 or 71 cycles after the last generated line start refused, a
+    // frame start in the first cycle after the last generated pair held and
+    // accepted with line 0 at 72 cycles, where the padding ends, and a
+    // frame with line 0 in its first cycle at 72 cycles processed; good
+    // rows exact, 16 records per accepted frame, FRAMES_ACCEPTED,
+    // FRAMES_REFUSED, FRAME_ERRORS, STATUS bits
+    int number;
+    int previous;
+    int sent;
+
+    watchdog_end = cycle + 85000;
+    ready_mode   = READY_ALWAYS;
+    cam_gaps     = GAPS_NONE;
+    load_case("workload", 4);
+    power_up();
+    weights_loaded = 1'b0;
+    sent           = cam_frames_sent;
+    configure(1'b0, 32'h7);
+
+    // The weights load while the first frames run. Frames accepted before
+    // the last word are checked without piston and magnitude.
+    fork
+      begin
+        write_weights();
+        write_ctrl(32'h1);
+      end
+    join_none
+
+    fork
+      begin
+        // early line, then frames at the full rate
+        cam_early_line = 29;
+        camera_frame(0, 1'b1, number);
+        camera_frame(1, 1'b0, number);
+        cam_lines = 127;
+        camera_frame(2, 1'b1, previous);
+
+        // line 0 in the first cycle, inside the padding
+        camera_after_padding(previous, 65, 0);
+        cam_lines = 3;
+        camera_frame(3, 1'b0, number);
+        check_counts(2, 2, 0, 2);
+        cam_lines = 127;
+        camera_frame(0, 1'b1, previous);
+        camera_after_padding(previous, 71, 0);
+        cam_lines = 3;
+        camera_frame(1, 1'b0, number);
+        check_counts(3, 3, 0, 3);
+        cam_lines = 127;
+        camera_frame(2, 1'b1, previous);
+
+        // frame start held from the first cycle after the last pair
+        camera_after_padding(previous, 72, 8);
+        cam_lines = 127;
+        camera_frame(3, 1'b1, previous);
+
+        // line 0 in the first cycle, where the padding ends
+        camera_after_padding(previous, 72, 0);
+        camera_frame(0, 1'b1, number);
+        camera_idle(4);
+      end
+      begin
+        check_errors_at(sent + 1, 1, 1, 1, 32'h3);
+        check_errors_at(sent + 2, 2, 1, 1, 32'h3);
+      end
+    join
+    wait_all_delivered(LATENCY_LIMIT + 2000);
+    check_counts(6, 3, 0, 5);
+    apb_expect(ADDR_STATUS, 32'h3, 32'h3F);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: apb_reset_cross
+  // ---------------------------------------------------------------
+  task automatic test_apb_reset_cross();
+    // checks: reads of ID, CTRL and a WEIGHTS word and writes of REGION
+    // and of a WEIGHTS word complete normally, and each of them with rst_n
+    // falling 40 to 130 ns after the edge that starts its setup phase
+    // (2 ns steps), while it waits in the register crossing, ends with
+    // pslverr and prdata 0 within five apb_pclk cycles of the fall; ID and
+    // REGION at their values after each release, the written weight word
+    // old or new and its neighbour unchanged
+    logic [11:0] address     [5];
+    bit          write       [5];
+    logic [31:0] expected    [5];
+    logic [31:0] weight_word;
+    logic [31:0] data_in;
+    logic [31:0] data;
+    bit          error;
+    int          tries;
+    realtime     offset;
+    realtime     fall_time;
+    realtime     longest;
+    int          cut;
+    int          missed      [5];
+
+    watchdog_end = cycle + 40000;
+    ready_mode   = READY_ALWAYS;
+    power_up();
+    address     = '{ADDR_ID, ADDR_CTRL, ADDR_WEIGHTS + 12'h134, ADDR_REGION, ADDR_WEIGHTS + 12'h138};
+    write       = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1};
+    expected    = '{ID_VALUE, 32'h4, 32'h6A5C_3E91, 32'h0, 32'h0};
+    weight_word = 32'h13C7_A0F5;
+    apb_write(address[2], expected[2]);
+    apb_write(address[4], weight_word);
+
+    // without reset
+    for (int kind = 0; kind < 5; kind++) begin
+      apb_access(write[kind], address[kind], 32'h0004_B5D3, data, error);
+      if (error || (!write[kind] && data !== expected[kind]))
+        fail($sformatf("%0s of %03h without reset: pslverr %b, prdata %08h", write[kind] ? "write" : "read",
+                       address[kind], error, data));
+    end
+    apb_write(address[4], weight_word);
+    write_region(REGION_RESET);
+
+    // The fall never meets an apb_pclk edge. Falls up to 130 ns come at
+    // least 70 ns before the earliest normal end (eight wait states), and
+    // the weight accesses, one wait state longer, are acknowledged by the
+    // clk side only from about 95 ns.
+    longest = 0.0;
+    cut     = 0;
+    missed  = '{default: 0};
+    for (int kind = 0; kind < 5; kind++)
+      for (int step = 0; step <= 45; step++) begin
+        offset  = 40.25 + 2.0 * step;
+        data_in = (kind == 4) ? weight_word ^ 32'(32'h0101_0101 * (step + 1)) : 32'h0004_B5D3;
+        @(negedge apb_pclk);
+        fork
+          apb_access(write[kind], address[kind], data_in, data, error);
+          begin
+            @(posedge apb_pclk);
+            #(offset);
+            core_reset_assert();
+            fall_time = $realtime;
+          end
+        join
+
+        if (apb_end_time <= fall_time)
+          fail($sformatf("bench: %0s of %03h ended before rst_n fell", write[kind] ? "write" : "read",
+                         address[kind]));
+        else if (!error || data !== 32'h0) begin
+          fail($sformatf("%0s of %03h with rst_n falling %0.2f ns after the setup edge ended with pslverr %b and prdata %08h, expected pslverr and prdata 0",
+                         write[kind] ? "write" : "read", address[kind], offset, error, data));
+          missed[kind]++;
+        end
+        else if (apb_end_time - fall_time > 100.0)
+          fail($sformatf("%0s of %03h with rst_n falling %0.2f ns after the setup edge ended %0.1f ns after the fall",
+                         write[kind] ? "write" : "read", address[kind], offset, apb_end_time - fall_time));
+        if (apb_end_time - fall_time > longest)
+          longest = apb_end_time - fall_time;
+        cut++;
+
+        #(clk_period * 0.6);
+        rst_n = 1'b1;
+        apb_until_idle(ADDR_ID, data, tries);
+        check_equal("ID after rst_n", data, ID_VALUE);
+        if (kind == 3)
+          apb_expect(ADDR_REGION, REGION_RESET, 32'hFFFF_FFFF);
+        if (kind == 4) begin
+          apb_read(address[4], data);
+          if (data !== weight_word && data !== data_in)
+            fail($sformatf("weight word at %03h holds %08h after a write cut by rst_n, expected %08h or %08h",
+                           address[4], data, weight_word, data_in));
+          weight_word = data;
+          apb_expect(address[2], expected[2], 32'hFFFF_FFFF);
+        end
+      end
+    $display("apb_reset_cross: %0d transfers cut by rst_n, the longest ended %0.1f ns after the fall", cut, longest);
+    $display("apb_reset_cross: without pslverr and prdata 0 ended %0d reads of ID, %0d of CTRL, %0d of WEIGHTS, %0d writes of REGION and %0d of WEIGHTS, of %0d each",
+             missed[0], missed[1], missed[2], missed[3], missed[4], cut / 5);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: bist_poll
+  // ---------------------------------------------------------------
+  // Select-DR to Run-Test/Idle, 25 jtag_tck cycles
+  task automatic jtag_status_capture(output logic [19:0] status, output realtime captured_at);
+    bit          unused;
+    logic [63:0] data_out;
+    jtag_step(1'b1, 1'b0, unused);
+    jtag_step(1'b0, 1'b0, unused);
+    jtag_step(1'b0, 1'b0, unused);
+    captured_at = $realtime;
+    jtag_shift(20, 64'h0, data_out);
+    jtag_step(1'b1, 1'b0, unused);
+    jtag_step(1'b0, 1'b0, unused);
+    status = data_out[19:0];
+  endtask
+
+  // jtag_tck cycles from a BIST run's origin to an edge
+  function automatic int tck_position(input realtime origin, input realtime at);
+    return int'(longint'((at - origin) * 1000.0) / 50000);
+  endfunction
+
+  // Back-to-back BIST_STATUS scans from origin until done, delayed once
+  // before each probe so that a capture falls on it. Returns the capture
+  // positions last without busy and first with it at the start, and last
+  // with busy and first without it at the end.
+  task automatic poll_bist_run(input int run, input bit done_before, input realtime origin,
+                               input int probe_start, input int probe_end,
+                               output int busy_seen_low, output int busy_seen_high,
+                               output int fall_seen_high, output int fall_seen_low);
+    logic [19:0] status;
+    realtime     captured_at;
+    int          probes [2];
+    int          next_probe;
+    int          position;
+    int          last_edge;
+    int          gap;
+    int          polls;
+    bit          busy_seen;
+    bit          done_seen;
+    bit          unused;
+
+    probes         = '{probe_start, probe_end};
+    next_probe     = 0;
+    busy_seen      = 1'b0;
+    done_seen      = 1'b0;
+    busy_seen_low  = -1;
+    busy_seen_high = -1;
+    fall_seen_high = -1;
+    fall_seen_low  = -1;
+    polls          = 0;
+    jtag_step(1'b0, 1'b0, unused);
+    last_edge = tck_position(origin, $realtime);
+
+    while (!done_seen && polls < 1200) begin
+      while (next_probe < 2 && probes[next_probe] < 0)
+        next_probe++;
+      gap = 0;
+      if (next_probe < 2 && probes[next_probe] < last_edge + 3) begin
+        fail($sformatf("bench: BIST run %0d missed the probe at jtag_tck %0d", run, probes[next_probe]));
+        next_probe++;
+      end else if (next_probe < 2 && probes[next_probe] < last_edge + 28) begin
+        gap = probes[next_probe] - last_edge - 3;
+        next_probe++;
+      end
+      repeat (gap) jtag_step(1'b0, 1'b0, unused);
+      jtag_status_capture(status, captured_at);
+      position  = tck_position(origin, captured_at);
+      last_edge = position + 22;
+      polls++;
+
+      if (status[17:0] != 18'h0)
+        fail($sformatf("BIST run %0d: capture at jtag_tck %0d reads fail bits %05h", run, position, status[17:0]));
+      if (done_before && position < BIST_START_TCK && status[19:18] != 2'b10)
+        fail($sformatf("BIST run %0d: capture at jtag_tck %0d, before the start, reads done %b and busy %b", run,
+                       position, status[19], status[18]));
+      if (status[19] && status[18])
+        fail($sformatf("BIST run %0d: capture at jtag_tck %0d reads done and busy together", run, position));
+      else if (busy_seen && !status[19] && !status[18])
+        fail($sformatf("BIST run %0d: capture at jtag_tck %0d reads neither busy nor done after busy", run,
+                       position));
+
+      if (!busy_seen && status[18]) begin
+        busy_seen      = 1'b1;
+        busy_seen_high = position;
+      end else if (!busy_seen) begin
+        busy_seen_low = position;
+      end else if (!status[18]) begin
+        done_seen = status[19];
+        if (fall_seen_low < 0)
+          fall_seen_low = position;
+      end else begin
+        fall_seen_high = position;
+      end
+    end
+    if (!done_seen)
+      fail($sformatf("BIST run %0d: TAP BIST status never done", run));
+  endtask
+
+  task automatic test_bist_poll();
+    // checks: BIST_STATUS through the TAP, polled by back-to-back 25-cycle
+    // DR scans through BIST runs started by CTRL.bist_start with the
+    // pipeline idle: fail bits 0, never done and busy together, busy in
+    // every capture from the first that sees the start until the first
+    // that reads done, which is the first without busy; the capture
+    // positions that first see the start and busy's fall are searched over
+    // repeated runs, which start where all three clocks come back in phase,
+    // until the first capture that sees each change has been taken in a
+    // run after one that left done set; done without fails at the end on
+    // the TAP and on APB
+    logic [3:0]  captured;
+    logic [19:0] tap_status;
+    realtime     captured_at;
+    longint      clk_ps;
+    longint      remainder;
+    longint      a;
+    longint      b;
+    realtime     slot;
+    realtime     origin;
+    int          low       [2];
+    int          high      [2];
+    int          low_run   [2];
+    int          high_run  [2];
+    int          probe     [2];
+    int          seen      [4];
+    int          runs;
+
+    watchdog_end = cycle + 100000;
+    power_up();
+    jtag_reset_tms();
+    jtag_ir(IR_BIST_STATUS, captured);
+    check_equal("IR capture", {28'h0, captured}, 32'h1);
+
+    // clk, apb_pclk (20 ns) and jtag_tck (50 ns) return to the same phases
+    // after the least common multiple of their periods, 84.7 us at 8.47 ns,
+    // so runs that start that far apart repeat each other exactly
+    clk_ps = 2 * longint'(clk_period * 500.0);
+    a      = clk_ps;
+    b      = 100000;
+    while (b != 0) begin
+      remainder = a % b;
+      a         = b;
+      b         = remainder;
+    end
+    slot   = real'(clk_ps / a * 100000) / 1000.0;
+    origin = $realtime + 1.0;
+
+    // low reads the old state and high the new one: busy 0 and 1 at the
+    // start, busy 1 and 0 at the fall
+    runs = 0;
+    while (runs < 9) begin
+      for (int change = 0; change < 2; change++) begin
+        probe[change] = -1;
+        if (runs > 0 && high[change] - low[change] > 1)
+          probe[change] = (low[change] + high[change]) / 2;
+        else if (runs > 0 && low_run[change] == 0)
+          probe[change] = low[change];
+        else if (runs > 0 && high_run[change] == 0)
+          probe[change] = high[change];
+      end
+      if (runs > 0 && probe[0] < 0 && probe[1] < 0)
+        break;
+
+      #(origin - $realtime);
+      fork
+        begin
+          #(50.0 * BIST_START_TCK);
+          apb_write(ADDR_CTRL, 32'hC);
+        end
+        poll_bist_run(runs, runs > 0, origin, probe[0], probe[1], seen[0], seen[1], seen[2], seen[3]);
+      join
+
+      for (int change = 0; change < 2; change++) begin
+        if (runs == 0) begin
+          low[change]      = seen[2 * change];
+          high[change]     = seen[2 * change + 1];
+          low_run[change]  = 0;
+          high_run[change] = 0;
+          if (low[change] < 0 || high[change] < 0)
+            fail($sformatf("bench: BIST run 0 did not bracket its %0s", change ? "end" : "start"));
+        end else begin
+          if (seen[2 * change] >= low[change]) begin
+            low[change]     = seen[2 * change];
+            low_run[change] = runs;
+          end
+          if (seen[2 * change + 1] >= 0 && seen[2 * change + 1] <= high[change]) begin
+            high[change]     = seen[2 * change + 1];
+            high_run[change] = runs;
+          end
+        end
+        if (low[change] >= high[change])
+          fail($sformatf("bench: BIST run %0d moved its %0s to jtag_tck %0d..%0d", runs, change ? "end" : "start",
+                         low[change], high[change]));
+      end
+      runs++;
+      while (origin <= $realtime)
+        origin += slot;
+    end
+    if (high[0] - low[0] != 1 || high[1] - low[1] != 1 || low_run[0] == 0 || high_run[0] == 0
+        || low_run[1] == 0 || high_run[1] == 0)
+      fail($sformatf("bench: search left the start at %0d..%0d and the end at %0d..%0d after %0d runs", low[0],
+                     high[0], low[1], high[1], runs));
+    $display("bist_poll: %0d runs, start first seen at jtag_tck %0d and busy's fall at %0d after the run's origin",
+             runs, high[0], high[1]);
+
+    jtag_status_capture(tap_status, captured_at);
+    check_equal("TAP BIST status at the end", {12'h0, tap_status}, 32'h8_0000);
+    apb_expect(ADDR_BIST, 32'h8000_0000, 32'hFFFF_FFFF);
+  endtask
+
+  // ---------------------------------------------------------------
   // Test selection
   // ---------------------------------------------------------------
   task automatic run_test(input string name);
@@ -2371,6 +2787,9 @@ module hpe_tb;
       "dark_jtag":    test_dark_jtag();
       "unmapped":     test_unmapped();
       "ident":        test_ident();
+      "pad_spacing":     test_pad_spacing();
+      "apb_reset_cross": test_apb_reset_cross();
+      "bist_poll":       test_bist_poll();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask

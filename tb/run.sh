@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-runs=${*:-workload backpressure tvalid_wait settings reset_core reset_apb reset_jtag apb_results bist bad_frames tilt_sweep dark_jtag}
+runs=${*:-workload backpressure tvalid_wait settings reset_core reset_apb reset_jtag apb_results bist bad_frames tilt_sweep dark_jtag pad_spacing apb_reset_cross bist_poll}
 period_ns=8.47
 build=${TB_BUILD:-build/tb}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
