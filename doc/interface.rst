@@ -220,12 +220,14 @@ Reads of ``RESULTS`` use port B of ``u_results`` on ``apb_pclk`` and take
 two wait states, because the port's address comes from a flip-flop and its
 read data lands in another before it is driven on ``apb_prdata``. All other accesses cross to ``clk`` by a four-phase request
 and acknowledge and take a variable number of wait states. In the top
-testbench (``clk`` at 118 MHz, ``apb_pclk`` at 50 MHz) register accesses
-took 7 to 9 wait states and weight accesses 8 to 10. A weight access also
-waits for a cycle in which the combine does not read ``u_weights``, and the
-combine reads it in every cycle of beats 0 to 63 of a field stream, so a
-weight access can take up to 64 ``clk`` cycles longer than one that meets
-no combine read (36 to 37 wait states at 50 MHz). A refused transfer ends
+testbench (``clk`` at 118 MHz, ``apb_pclk`` at 50 MHz, runs ``workload`` and
+``settings`` at commit 6eeaeee) register accesses took 8 or 9 wait states
+and weight accesses 9 to 11, and up to 37 while the combine read
+``u_weights``. A weight access waits for a cycle in which the combine does
+not read ``u_weights``, and the combine reads it in every cycle of beats 0
+to 63 of a field stream, so a weight access can take up to 64 ``clk``
+cycles longer than one that meets no combine read. At these clocks that is
+about 27 ``apb_pclk`` cycles, or 39 wait states at most. A refused transfer ends
 at once, with ``apb_pready`` high in the first cycle of the access phase and
 no wait state, with ``apb_pslverr`` high and ``apb_prdata`` 0, and has no
 effect.
@@ -379,12 +381,13 @@ section 5.4. The outcome at the ports is listed below.
 =================  ==========================================================================================
 Reset              Outcome at the ports, during the reset and at the first access after it
 =================  ==========================================================================================
-``rst_n``          ``axis_tvalid`` drops and an open packet is abandoned. Every APB access, including one
-                   already waiting in the crossing, completes at once with ``apb_pslverr`` while ``rst_n``
-                   is low and for about four ``apb_pclk`` cycles after its release, until the release has
-                   crossed and the handshake is idle. The first access after that completes normally and
-                   sees reset values. The camera is ignored until ``pix_frame`` has been low. The TAP is
-                   not affected.
+``rst_n``          ``axis_tvalid`` drops and an open packet is abandoned. Every APB access completes at
+                   once with ``apb_pslverr`` while ``rst_n`` is low and for about four ``apb_pclk`` cycles
+                   after its release, until the release has crossed and the handshake is idle. An access
+                   already waiting in the crossing, acknowledged by the ``clk`` side or not, ends with
+                   ``apb_pslverr`` and ``apb_prdata`` 0 within five ``apb_pclk`` cycles of the fall. The
+                   first access after the release has crossed completes normally and sees reset values.
+                   The camera is ignored until ``pix_frame`` has been low. The TAP is not affected.
 ``apb_presetn``    The bridge returns to idle and ``apb_pready`` and ``apb_pslverr`` go low. The bridge
                    stays in reset for two ``apb_pclk`` edges after the release, through its synchronizer,
                    so a transfer whose setup phase falls in those cycles is taken as left open and ends
