@@ -445,13 +445,13 @@ The findings are listed below.
 |       | launching leaf, over the fanout limit that   |           | partition's edge, so no latch is needed  |                                          |
 |       | sign-off checks.                             |           | at either end.                           |                                          |
 +-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
-| A6    | Scan enable in shift is not timed. The shift | lesser    | A project check times ``scan_en`` in     | New project check of ``scan_en`` in      |
-|       | constraints hold ``scan_en`` and             |           | ``shift`` as an input from its port      | shift, seen to fail once on a copy with  |
-|       | ``test_mode`` high as constants (integration |           | against ``clk`` and ``apb_pclk`` at 40   | the tree's delay over the period:        |
-|       | notes, section 5.2), and the layout's        |           | ns, setup and hold at every scan-enable  | planned                                  |
-|       | constraints give the ``scan_en`` tree no     |           | pin of both levels and flat.             |                                          |
-|       | timing (run record *Repair buffers by        |           |                                          |                                          |
-|       | cause*), so no analysis measures the target  |           |                                          |                                          |
+| A6    | Scan enable in shift is not timed. The shift | lesser    | A project check times ``scan_en`` in     | ``make check-scan-enable`` (run record   |
+|       | constraints hold ``scan_en`` and             |           | ``shift`` as an input from its port      | *Port repairs and scan enable, 1.3*,     |
+|       | ``test_mode`` high as constants (integration |           | against ``clk`` and ``apb_pclk`` at 40   | section 5), which fails in               |
+|       | notes, section 5.2), and the layout's        |           | ns, setup and hold at every scan-enable  | ``make check-bad-inputs`` with 41 ns on  |
+|       | constraints give the ``scan_en`` tree no     |           | pin of both levels and flat.             | the first cells of the partition's tree: |
+|       | timing (run record *Repair buffers by        |           |                                          | passes on release 1.3, least setup       |
+|       | cause*), so no analysis measures the target  |           |                                          | +12.704 ns and least hold +0.177 ns      |
 |       | that scan enable is met in shift. A check    |           |                                          |                                          |
 |       | that cannot run fails.                       |           |                                          |                                          |
 +-------+----------------------------------------------+-----------+------------------------------------------+------------------------------------------+
