@@ -1,8 +1,8 @@
 name,figure,value
 hpe_part,bench_frame_cycles,9216
 hpe_part,bench_latency_cycles,2468
-hpe_part,bench_power_from_ns,203045
-hpe_part,bench_power_to_ns,515224
+hpe_part,bench_power_from_ns,212752
+hpe_part,bench_power_to_ns,524930
 hpe_part,cell_area_um2,523175
 hpe_part,core_area_um2,1.59348e+06
 hpe_part,die_area_um2,1.63693e+06
@@ -11,28 +11,28 @@ hpe_part,exceptions,6
 hpe_part,hold_slack_ns,0.125837
 hpe_part,max_delays_ns,48.47
 hpe_part,period_ns,8.47
-hpe_part,power_mw,27.126
+hpe_part,power_mw,26.7464
 hpe_part,setup_slack_ns,1.2227
 hpe_part,synth_cells,22329
 hpe_part,timed_endpoints,33713
 hpe_part,wire_length_um,1.48296e+06
 hpe_top,bench_frame_cycles,9216
 hpe_top,bench_latency_cycles,2468
-hpe_top,bench_power_from_ns,203045
-hpe_top,bench_power_to_ns,515224
-hpe_top,cell_area_um2,309127
+hpe_top,bench_power_from_ns,212752
+hpe_top,bench_power_to_ns,524930
+hpe_top,cell_area_um2,312723
 hpe_top,core_area_um2,8.31947e+06
 hpe_top,die_area_um2,8.60528e+06
-hpe_top,excepted_endpoints,5312
+hpe_top,excepted_endpoints,5320
 hpe_top,exceptions,16
-hpe_top,hold_slack_ns,0.111681
+hpe_top,hold_slack_ns,0.110488
 hpe_top,max_delays_ns,118.47
 hpe_top,period_ns,8.47
-hpe_top,power_mw,121.52
-hpe_top,setup_slack_ns,0.795169
-hpe_top,synth_cells,12457
-hpe_top,timed_endpoints,22046
-hpe_top,wire_length_um,2.57703e+06
+hpe_top,power_mw,119.718
+hpe_top,setup_slack_ns,0.425444
+hpe_top,synth_cells,12489
+hpe_top,timed_endpoints,22058
+hpe_top,wire_length_um,2.51843e+06
 hpe_top_eco1,bench_frame_cycles,9216
 hpe_top_eco1,bench_latency_cycles,2343
 hpe_top_eco1,bench_power_from_ns,203045
