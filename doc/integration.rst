@@ -27,8 +27,31 @@ matched to the run that judged them.
 1.1 Figures and runs
 --------------------
 
-Unless a table names another run, the figures of sections 2 to 7 come
-from the whole run of release 1.2, ``make signoff`` at commit 2a960f1,
+Release 1.3 is handed off from the whole run of ``make signoff`` at
+commit eb447d6, from a clean clone, which gave ``SIGNOFF PASS`` at
+both levels. Its partition is release 1.2's bit for bit, and its top is
+laid out anew from the repaired RTL on release 1.2's outline, pins and
+supply taps. The figures that release 1.3 changes are listed below from
+that run. The partition's power moves because the bench's workload
+window starts 9,707 ns later. The partition's other figures hold for
+both releases. The top's other figures in sections 2 to 7 are release
+1.2's and were not read again from the run of release 1.3.
+
+=================================  ==================  ==================
+Figure                             Release 1.2         Release 1.3
+=================================  ==================  ==================
+top, setup at slow / hold at fast  +0.795 / +0.112 ns  +0.425 / +0.110 ns
+flat, setup / hold                 +0.645 / +0.096 ns  +0.410 / +0.107 ns
+block power at the workload        121.52 mW           119.72 mW
+partition power at the workload    27.13 mW            26.75 mW
+static drop VDD, top               0.379%              0.389%
+drop of both, x1.25                0.520%              0.531%
+top's placed cells                 16,284              16,820
+top's spare groups                 106                 119
+=================================  ==================  ==================
+
+Unless a table names another run, the other figures of sections 2 to 7
+come from the whole run of release 1.2, ``make signoff`` at commit 2a960f1,
 from a clean clone, and from the final databases that it built. Its
 partition is that of the run at commit 0943c51 bit for bit, which gave
 the partition's figures first. That run gave ``SIGNOFF OPEN`` at both
@@ -88,13 +111,21 @@ Release  Commit        Revision  ``ID``         ``IDCODE``     Layout
 1.0      81b172c       1         0x4850_4501    32'h1485_0001  from the RTL frozen at commit 3880fb4
 1.1      bd634a1       2         0x4850_4502    32'h2485_0001  release 1.0 with ECO 1 (section 7.3),
                                                                metal and via layers only
-1.2      not made      2         0x4850_4502    32'h2485_0001  revision 2 laid out anew for area and
+1.2      bd66e4f       2         0x4850_4502    32'h2485_0001  revision 2 laid out anew for area and
                                                                power, every layer; layout of 2a960f1
+1.3      tag v1.3      2         0x4850_4502    32'h2485_0001  release 1.2 with three repairs at the
+                                                               top's ports, the top laid out anew
 =======  ============  ========  =============  =============  =========================================
 
-Releases 1.1 and 1.2 have the same function and report the same
-revision, so no register tells them apart. They are told apart by their
-layout and their hand-off:
+Releases 1.1, 1.2 and 1.3 report the same revision, so no register tells
+them apart. Release 1.3 differs from 1.2 at the ports in the three
+repairs of *Thaw-HPE ports and registers* (sections 4.3, 7.3, 7.5 and 8)
+and has the same outline, pins and taps; its hand-off's manifest names
+commit f3819b8, the run of ``make signoff`` at eb447d6 and the SHA-256
+``0cdce01d6844711e9f9e7d6cd025e68fff34e97400b7046981c84cbf47a7c4f9`` of
+its ``hpe_top.gds``.
+Releases 1.1 and 1.2 have the same function. They are told apart by
+their layout and their hand-off:
 
 * Release 1.1 keeps the die of release 1.0, 3,464.64 x 2,539.40 um,
   since ECO 1 moved no cell. Release 1.2 is laid out anew, with an

@@ -721,7 +721,8 @@ register and weight access             ``apb_pclk``        four-phase request an
                                        to ``clk``          data held in flip-flops that ``apb_presetn`` does
                                                            not reset
 read data                              ``clk`` to          held by ``reg_file`` from acknowledge until the
-                                       ``apb_pclk``        next request
+                                       ``apb_pclk``        next request; a transfer cut by ``rst_n``, which
+                                                           clears it, ends with an error and zero data
 ``TAKEN``, ``COMPLETED`` counts        ``clk`` to          3-bit Gray counts, two-flop synchronizers
                                        ``apb_pclk``
 reset state of each side               both ways           two-flop synchronizers
@@ -729,8 +730,9 @@ results read                           ``apb_pclk``        port B of ``u_results
                                                            refused (ports and registers, section 7.1)
 TAP BIST request                       ``jtag_tck`` to     level held until its synchronized copy returns
                                        ``clk``
-BIST done and busy                     ``clk`` to          two-flop synchronizers, fail bits copied once
-                                       ``jtag_tck``        done is seen
+BIST done and busy                     ``clk`` to          two-flop synchronizers, reported as a pair that
+                                       ``jtag_tck``        skips a copy with both set or a first copy with
+                                                           both clear, fail bits copied once done is seen
 port B clock select                    ``clk`` and         glitch-free multiplexer with two-flop enable
                                        ``apb_pclk``        chains in each domain
 =====================================  ==================  =================================================
@@ -955,7 +957,8 @@ The start hands the traffic over in this order:
    four cycles after the switch has been seen. After the March, port B is
    switched back to ``apb_pclk`` in the same way.
 6. Done and a fail bit per memory are reported in ``BIST_STATUS`` and through
-   the TAP. Done stays set until the next start or reset.
+   the TAP, whose captures read busy until the one that reads done. Done
+   stays set until the next start or reset.
 7. New frames are accepted again after done, when ``CTRL.enable`` is 1.
 
 No packet therefore carries March data, and every record combined from the
@@ -1496,17 +1499,19 @@ tilt                                        1,500     1,009     1,108
 APB and registers                           2,200     1,754     1,754
 capture, routing, results and streamer      1,400     2,478     2,486
 TAP, BIST, resets                           1,400     1,050     1,050
-top's own logic                             13,000    20,607    11,949    16,284    12,489    16,820    19,500    22,000
-block, four partitions and the top          85,000    113,519   98,965    122,200   99,505    122,736             128,000
+top's own logic                             13,000    20,607    11,949    16,284    12,033    16,820    19,500    22,000
+block, four partitions and the top          85,000    113,519   98,965    122,200   99,049    122,736             128,000
 ==========================================  ========  ========  ========  ========  ========  ========  ========  ========
 
-Both levels are within their size bars. The placed block is 44% above the
-requirements' estimate of about 85,000 cells, and this miss stands in
-``signoff/pending`` as ``placed-cells``. Of it, the synthesized logic is
-99,505 cells, 17% over the estimate, mostly in the partition's FFT,
-line buffer and inverse transform, and layout adds 4,725 cells a
-partition and 4,331 at the top in trees, hold cells, repair buffers,
-lock-up latches, tie cells and spares.
+The synthesis figures leave out the buffers that placement removes. The
+size check counts them too, 22,329 cells for the partition and 12,489 for
+the top's own logic in release 1.3, and both are within their bars. The
+placed block is 44% above the requirements' estimate of about 85,000
+cells, and this miss stands in ``signoff/pending`` as ``placed-cells``.
+Of it, the synthesized logic is 99,049 cells, 17% over the estimate,
+mostly in the partition's FFT, line buffer and inverse transform, and
+layout adds 4,725 cells a partition and 4,787 at the top in trees, hold
+cells, repair buffers, lock-up latches, tie cells and spares.
 
 The level figures of release 1.2 are those of its second pass (run
 record *Area and power recovery, release 1.2*, sections 7 and 8): the

@@ -71,3 +71,6 @@ release12_0e1875d,hpe_part,signoff,1.223,0.000,0.126,,0,523175
 release12_0e1875d,hpe_top,signoff,0.795,0.000,0.112,,0,309127
 release12_90c83bb,hpe_part,signoff,1.223,0.000,0.126,,0,523175
 release12_90c83bb,hpe_top,signoff,0.795,0.000,0.112,,0,309127
+release13_eb447d6,hpe_part,signoff,1.223,0.000,0.126,,0,523175
+release13_eb447d6,hpe_top,signoff,0.425,0.000,0.110,,0,312723
+release13_eb447d6_release,hpe_part,signoff --release failed (mutants 24 of 30),1.223,0.000,0.126,,0,523175
