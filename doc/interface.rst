@@ -237,7 +237,8 @@ refused in the cases below.
 =======================================================  ==============================
 Condition                                                Applies to
 =======================================================  ==============================
-the ``clk`` side is in reset                             every address
+the ``clk`` side is in reset, from the third             every address
+``apb_pclk`` edge after ``rst_n`` falls (section 7.3)
 the handshake is not idle on both sides                  every address
 (for example after ``apb_presetn``, section 7.3)
 a write                                                  ``RESULTS``
@@ -381,13 +382,21 @@ section 5.4. The outcome at the ports is listed below.
 =================  ==========================================================================================
 Reset              Outcome at the ports, during the reset and at the first access after it
 =================  ==========================================================================================
-``rst_n``          ``axis_tvalid`` drops and an open packet is abandoned. Every APB access completes at
-                   once with ``apb_pslverr`` while ``rst_n`` is low and for about four ``apb_pclk`` cycles
-                   after its release, until the release has crossed and the handshake is idle. An access
-                   already waiting in the crossing, acknowledged by the ``clk`` side or not, ends with
-                   ``apb_pslverr`` and ``apb_prdata`` 0 within five ``apb_pclk`` cycles of the fall. The
-                   first access after the release has crossed completes normally and sees reset values.
-                   The camera is ignored until ``pix_frame`` has been low. The TAP is not affected.
+``rst_n``          ``axis_tvalid`` drops and an open packet is abandoned. The fall reaches the APB side
+                   through a two-flop synchronizer. Every other APB access completes at once with
+                   ``apb_pslverr`` from the third ``apb_pclk`` edge after the fall, while ``rst_n`` is low
+                   and for about four ``apb_pclk`` cycles after its release, until the release has crossed
+                   and the handshake is idle. An access already waiting in the crossing, acknowledged by the
+                   ``clk`` side or not, and a register or weight access set up at the first or second
+                   ``apb_pclk`` edge after the fall end with ``apb_pslverr`` and ``apb_prdata`` 0 within five
+                   ``apb_pclk`` cycles of the fall. An access that the block has carried out before the fall,
+                   a register or weight access whose handshake the ``clk`` side has ended or a ``RESULTS``
+                   read already set up, still completes normally with its data, up to three ``apb_pclk``
+                   cycles after the fall. A ``RESULTS`` read set up at the first or second ``apb_pclk`` edge
+                   after the fall also completes normally, with the slot's content, within five ``apb_pclk``
+                   cycles of the fall. The first access after the release has crossed completes normally and
+                   sees reset values. The camera is ignored until ``pix_frame`` has been low. The TAP is not
+                   affected.
 ``apb_presetn``    The bridge returns to idle and ``apb_pready`` and ``apb_pslverr`` go low. The bridge
                    stays in reset for two ``apb_pclk`` edges after the release, through its synchronizer,
                    so a transfer whose setup phase falls in those cycles is taken as left open and ends

@@ -721,8 +721,11 @@ register and weight access             ``apb_pclk``        four-phase request an
                                        to ``clk``          data held in flip-flops that ``apb_presetn`` does
                                                            not reset
 read data                              ``clk`` to          held by ``reg_file`` from acknowledge until the
-                                       ``apb_pclk``        next request; a transfer cut by ``rst_n``, which
-                                                           clears it, ends with an error and zero data
+                                       ``apb_pclk``        next request; a transfer whose handshake has not
+                                                           ended when ``rst_n`` clears it ends with an error
+                                                           and zero data, one whose handshake the ``clk``
+                                                           side has ended completes with its data (ports
+                                                           and registers, section 7.3)
 ``TAKEN``, ``COMPLETED`` counts        ``clk`` to          3-bit Gray counts, two-flop synchronizers
                                        ``apb_pclk``
 reset state of each side               both ways           two-flop synchronizers
