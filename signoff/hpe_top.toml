@@ -196,9 +196,9 @@ reason = "lock-up latches, open while clk is low, sit on chain links between clo
 
 [power]
 sources.VDD = [["TopMetal2",  861.12,    6.68], ["TopMetal2", 1722.24,    6.68], ["TopMetal2", 2583.36,    6.68],
-               ["TopMetal2",  861.12, 2488.12], ["TopMetal2", 1722.24, 2488.12], ["TopMetal2", 2583.36, 2488.12]]
+               ["TopMetal2",  861.12, 2491.60], ["TopMetal2", 1722.24, 2491.60], ["TopMetal2", 2583.36, 2491.60]]
 sources.VSS = [["TopMetal2",  861.12,   17.68], ["TopMetal2", 1722.24,   17.68], ["TopMetal2", 2583.36,   17.68],
-               ["TopMetal2",  861.12, 2477.12], ["TopMetal2", 1722.24, 2477.12], ["TopMetal2", 2583.36, 2477.12]]
+               ["TopMetal2",  861.12, 2480.60], ["TopMetal2", 1722.24, 2480.60], ["TopMetal2", 2583.36, 2480.60]]
 
 # ---------------------------------------------------------------
 # Structure

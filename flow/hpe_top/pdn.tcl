@@ -38,9 +38,25 @@ set top2_offset  [expr {round(fmod($strip_height + $top2_part_offset, $top2_pitc
 # The ring and the TopMetal2 straps span the die; TopMetal2 is for
 # supply only. TopMetal1 straps feed the rows of the strip, the
 # margins and the channels.
+# The grid counts the ring's offsets from the rows, which end below the
+# core's north edge since the core holds whole rows, while the north
+# partitions reach that edge. The north side's offset counts from the
+# partitions' north edge, so that the ring stands $ring_offset outside
+# every partition and draws no TopMetal2 over a partition's fill. The
+# offsets are given west, south, east, north.
+set core_box   [$block getCoreArea]
+set north_edge [$core_box yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $block_masters} { continue }
+  set north_edge [expr {max($north_edge, [[$inst getBBox] yMax])}]
+}
+set ring_north [expr {$ring_offset + [ord::dbu_to_microns [expr {$north_edge - [$core_box yMax]}]]}]
+puts [format "ring: north side %.2f um above the rows, %.2f um above the partitions" \
+  $ring_north [expr {$ring_north - [ord::dbu_to_microns [expr {$north_edge - [$core_box yMax]}]]}]]
+
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width \
-  -spacings $ring_spacing -core_offsets $ring_offset
+  -spacings $ring_spacing -core_offsets [list $ring_offset $ring_offset $ring_offset $ring_north]
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 foreach {offset count first} [list $top1_west_offset $top1_west_count GROUND \
                                    $top1_east_offset $top1_east_count $top1_east_first] {
