@@ -65,8 +65,85 @@ proc near_cap_limit {limits factor scene} {
 set slow_limits [cap_limits $kit_libs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set slow_scene [sta::find_scene slow]
 
+# Weak repeaters on long wires. The sign-off's slow views give
+# sg13g2_buf_1 and sg13g2_buf_2 slower edges at large loads than the
+# kit's Liberty that the flow times with: the router's path from
+# stage_data[5] to win_data[77], through seven of them at 0.19 to
+# 0.38 pF, read +0.847 ns here and +0.105 ns at sign-off, while the
+# weights SRAM's read paths, which have none, agree within 0.02 ns.
+# On every path under weak_slack at slow, each such buffer that drives
+# more than weak_load becomes a sg13g2_buf_4; the cells are legalized
+# and the nets of every changed or moved cell are routed again. The
+# first session (func) does it.
+set weak_cells  {sg13g2_buf_1 sg13g2_buf_2}
+set weak_target sg13g2_buf_4
+set weak_load   0.15
+set weak_slack  1.5
+proc weak_repeaters {cells load_limit slack_limit scene} {
+  set found [dict create]
+  foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $slack_limit] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} { continue }
+      set inst [get_full_name [get_property $pin instance]]
+      set db_inst [[ord::get_db_block] findInst $inst]
+      if {$db_inst eq "NULL" || [[$db_inst getMaster] getName] ni $cells} { continue }
+      set net [[$db_inst findITerm X] getNet]
+      if {$net eq "NULL" || [$net isDoNotTouch] || [$db_inst isDoNotTouch]} { continue }
+      set load [expr {[[get_nets [$net getName]] capacitance $scene max] * 1e12}]
+      if {$load > $load_limit} { dict set found $inst $load }
+    }
+  }
+  return $found
+}
+proc upsize_weak_repeaters {weak target drc_report time_limit fill} {
+  set block [ord::get_db_block]
+  set target_master [[ord::get_db] findMaster $target]
+  remove_fillers
+  set before [dict create]
+  foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+  global_route -start_incremental
+  dict for {name load} $weak {
+    set inst [$block findInst $name]
+    puts [format "eco: %s %s drives %.3f pF, now %s" $name [[$inst getMaster] getName] $load $target]
+    $inst swapMaster $target_master
+  }
+  detailed_placement
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $weak $name] && (![dict exists $before $name] || [dict get $before $name] eq [$inst getLocation])} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  puts "eco: [dict size $weak] repeaters resized, [dict size $nets] nets routed again"
+  route_details $drc_report $time_limit
+  filler_placement $fill
+  check_placement
+}
+
 set extraction_rules $platform/rcx_patterns.rules
 extract_routed $extraction_rules
+if {$mode eq "func"} {
+  set weak [weak_repeaters $weak_cells $weak_load $weak_slack $slow_scene]
+  if {[dict size $weak]} {
+    upsize_weak_repeaters $weak $weak_target $build_dir/7_eco_weak_drc.rpt $route_time_limit $fill_cells
+    check_antennas
+    extract_routed $extraction_rules
+  } else {
+    puts "eco: no weak repeater on a path under $weak_slack ns"
+  }
+}
 set misses [eco_misses $mode]
 set near [near_cap_limit $slow_limits $cap_factor $slow_scene]
 if {$near > 0} {
