@@ -6,11 +6,11 @@ CHECKS_BUILD := build/checks
 CHECK_CASES  := tests/cases/checks
 
 .PHONY: checks check-scan check-reset check-reset-netlist check-gates check-cells check-spares \
-        check-decap check-ir check-flat-timing check-flat-timing-placed check-scan-enable check-bad-inputs \
-        fill-timing power-breakdown
+        check-decap check-ir check-flat-timing check-flat-timing-placed check-scan-enable check-fill-drc \
+        check-bad-inputs fill-timing power-breakdown
 
 checks: check-scan check-reset check-reset-netlist check-gates check-cells check-spares check-decap \
-        check-ir check-flat-timing check-scan-enable equiv-final
+        check-ir check-flat-timing check-scan-enable check-fill-drc equiv-final
 
 # ---------------------------------------------------------------
 # Simulation
@@ -63,6 +63,16 @@ check-flat-timing-placed:
 # ports' budget, at the partition, the top and flat
 check-scan-enable:
 	python3 scripts/scan_enable_timing.py --work $(CHECKS_BUILD)/scan_enable
+
+# The kit's fill rules on each level's filled GDS, the partitions merged
+# into the top's: every fill table of the kit's DRC runner on the whole
+# GDS, failing on any marker. Sign-off's drc at the top does not count a
+# marker inside a hardened partition's outline, where the top's wires
+# meet the partition's own fill, so this check stands in for it there
+# (signoff/pending, fill-drc).
+check-fill-drc:
+	python3 scripts/fill_drc.py --gds $(PART)/7_final.gds --top hpe_part --work $(CHECKS_BUILD)/fill_drc/hpe_part
+	python3 scripts/fill_drc.py --gds $(TOP)/7_final.gds --top hpe_top --work $(CHECKS_BUILD)/fill_drc/hpe_top
 
 # Slack with the GDS's metal fill against the routed database, which
 # sign-off times without it. It is a measurement and neither passes
@@ -164,5 +174,11 @@ check-bad-inputs:
 	  | grep -q 'power_mw sums to 0.0110 mW over the table, but the report gives 12.0000 mW'
 	python3 scripts/power_breakdown.py --signoff $(CHECKS_BUILD)/bad_power_missing \
 	  | grep -q 'missing $(CHECKS_BUILD)/bad_power_missing/power/instances.tsv'
+	mkdir -p $(CHECKS_BUILD)/bad_fill
+	klayout -zz -r $(CHECK_CASES)/tm2_over_fill.py -rd gds_in=$(PART)/7_final.gds \
+	  -rd gds_out=$(CHECKS_BUILD)/bad_fill/tm2_over_fill.gds > /dev/null
+	python3 scripts/fill_drc.py --gds $(CHECKS_BUILD)/bad_fill/tm2_over_fill.gds --top hpe_part \
+	  --tables topmetal2filler --jobs 1 --work $(CHECKS_BUILD)/bad_fill/run \
+	  | grep -q 'FAIL  TM2Fil.c: 1 markers in hpe_part'
 	@echo "BAD INPUTS: every check failed as it should"
 
