@@ -74,27 +74,34 @@ def main():
     with open(os.path.join(work, "runner.log"), "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
 
-    stem = os.path.splitext(os.path.basename(args.gds))[0]
+    # Each table writes its log and report; with several tables the
+    # runner merges the reports into one (NAME_TOP_full.lyrdb) and
+    # removes the tables' own.
+    stem = os.path.join(work, "%s_%s" % (os.path.splitext(os.path.basename(args.gds))[0], args.top))
     errors = 0
-    markers = []
     for table in tables:
-        base = os.path.join(work, "%s_%s_%s" % (stem, args.top, table))
-        if not os.path.isfile(base + ".log"):
-            errors += fail("%s: no log %s.log" % (table, base))
+        log_file = "%s_%s.log" % (stem, table)
+        if not os.path.isfile(log_file):
+            errors += fail("%s: no log %s" % (table, log_file))
             continue
-        with open(base + ".log") as log:
+        with open(log_file) as log:
             if not re.search(r"KLayout DRC run for tables '%s' completed in" % table, log.read()):
-                errors += fail("%s: the run did not end (%s.log)" % (table, base))
-                continue
-        if not os.path.isfile(base + ".lyrdb"):
-            errors += fail("%s: no report %s.lyrdb" % (table, base))
+                errors += fail("%s: the run did not end (%s)" % (table, log_file))
+    if os.path.isfile(stem + "_full.lyrdb"):
+        reports = [stem + "_full.lyrdb"]
+    else:
+        reports = ["%s_%s.lyrdb" % (stem, table) for table in tables]
+    markers = []
+    for report in reports:
+        if not os.path.isfile(report):
+            errors += fail("no report %s" % report)
             continue
         try:
-            found = read_report(base + ".lyrdb")
+            found = read_report(report)
         except (ET.ParseError, ValueError) as error:
-            errors += fail("%s: report %s.lyrdb unread: %s" % (table, base, error))
+            errors += fail("report %s unread: %s" % (report, error))
             continue
-        print("%-16s %6d markers" % (table, len(found)))
+        print("%-60s %6d markers" % (os.path.basename(report), len(found)))
         markers += found
 
     rules = {}
