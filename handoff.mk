@@ -22,9 +22,9 @@ HANDOFF_VIEWS   := $(PART)/hpe_part.lef $(PART)/hpe_part_slow.lib $(PART)/hpe_pa
 # ---------------------------------------------------------------
 # Release handed off
 # ---------------------------------------------------------------
-# Inputs of the release that this tree builds, 1.2. Releases 1.0 and
-# 1.1 are handed off from their own commits (make release).
-HANDOFF_VERSION       := 1.2
+# Inputs of the release that this tree builds, 1.4. Earlier releases
+# are handed off from their own commits (make release).
+HANDOFF_VERSION       := 1.4
 HANDOFF_TOP_GDS       := $(TOP)/7_final.gds
 HANDOFF_TOP_DEF       := $(TOP)/7_eco.def
 HANDOFF_TOP_NETLIST   := $(TOP)/7_eco.v
