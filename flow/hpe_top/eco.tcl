@@ -97,10 +97,19 @@ proc weak_repeaters {cells load_limit slack_limit scene} {
   }
   return $found
 }
+# The fill cells alone are taken out ahead of legalization: the
+# placer's own filler removal takes the decap cells too.
 proc upsize_weak_repeaters {weak target drc_report time_limit fill} {
   set block [ord::get_db_block]
   set target_master [[ord::get_db] findMaster $target]
-  remove_fillers
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "eco: $removed fill cells taken out"
   set before [dict create]
   foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
   global_route -start_incremental
