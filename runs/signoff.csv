@@ -20,19 +20,19 @@ hpe_top,bench_frame_cycles,9216
 hpe_top,bench_latency_cycles,2468
 hpe_top,bench_power_from_ns,212752
 hpe_top,bench_power_to_ns,524930
-hpe_top,cell_area_um2,312723
+hpe_top,cell_area_um2,310527
 hpe_top,core_area_um2,8.31947e+06
 hpe_top,die_area_um2,8.60528e+06
 hpe_top,excepted_endpoints,5320
 hpe_top,exceptions,16
-hpe_top,hold_slack_ns,0.110488
+hpe_top,hold_slack_ns,0.104929
 hpe_top,max_delays_ns,118.47
 hpe_top,period_ns,8.47
-hpe_top,power_mw,119.718
-hpe_top,setup_slack_ns,0.425444
+hpe_top,power_mw,119.682
+hpe_top,setup_slack_ns,0.773261
 hpe_top,synth_cells,12489
-hpe_top,timed_endpoints,22058
-hpe_top,wire_length_um,2.51843e+06
+hpe_top,timed_endpoints,22046
+hpe_top,wire_length_um,2.50456e+06
 hpe_top_eco1,bench_frame_cycles,9216
 hpe_top_eco1,bench_latency_cycles,2343
 hpe_top_eco1,bench_power_from_ns,203045
