@@ -27,28 +27,33 @@ matched to the run that judged them.
 1.1 Figures and runs
 --------------------
 
-Release 1.3 is handed off from the whole run of ``make signoff`` at
-commit eb447d6, from a clean clone, which gave ``SIGNOFF PASS`` at
-both levels. Its partition is release 1.2's bit for bit, and its top is
-laid out anew from the repaired RTL on release 1.2's outline, pins and
-supply taps. The figures that release 1.3 changes are listed below from
-that run. The partition's power moves because the bench's workload
-window starts 9,707 ns later. The partition's other figures hold for
-both releases. The top's other figures in sections 2 to 7 are release
-1.2's and were not read again from the run of release 1.3.
+Release 1.4 is handed off from the run described in the run record
+*Ring clearance at the north partitions, 1.4*: a clean clone of commit
+2a8eeb8 built both levels from the RTL to filled GDS, the top's ECO,
+stream and fill ran again at commit 8209cc0, and each level's sign-off
+run gave ``SIGNOFF PASS``. Its partition is release 1.2's
+bit for bit (its ``7_eco.def``), and its top is release 1.3's RTL laid
+out again from the grid, with the ring 2 um clear of the north
+partitions and the ECO's resized repeaters. The figures that releases
+1.3 and 1.4 change are listed below from their runs. The partition's
+power moved in release 1.3 because the bench's workload window starts
+9,707 ns later. The partition's other figures hold for all three
+releases. The top's other figures in sections 2 to 7 are release 1.2's
+and were not read again from the runs of releases 1.3 and 1.4, except
+the supply taps (section 3.2).
 
-=================================  ==================  ==================
-Figure                             Release 1.2         Release 1.3
-=================================  ==================  ==================
-top, setup at slow / hold at fast  +0.795 / +0.112 ns  +0.425 / +0.110 ns
-flat, setup / hold                 +0.645 / +0.096 ns  +0.410 / +0.107 ns
-block power at the workload        121.52 mW           119.72 mW
-partition power at the workload    27.13 mW            26.75 mW
-static drop VDD, top               0.379%              0.389%
-drop of both, x1.25                0.520%              0.531%
-top's placed cells                 16,284              16,820
-top's spare groups                 106                 119
-=================================  ==================  ==================
+=================================  ==================  ==================  ==================
+Figure                             Release 1.2         Release 1.3         Release 1.4
+=================================  ==================  ==================  ==================
+top, setup at slow / hold at fast  +0.795 / +0.112 ns  +0.425 / +0.110 ns  +0.773 / +0.105 ns
+flat, setup / hold                 +0.645 / +0.096 ns  +0.410 / +0.107 ns  +0.721 / +0.091 ns
+block power at the workload        121.52 mW           119.72 mW           119.68 mW
+partition power at the workload    27.13 mW            26.75 mW            26.75 mW
+static drop VDD, top               0.379%              0.389%              0.445%
+drop of both, x1.25                0.520%              0.531%              0.601%
+top's placed cells                 16,284              16,820              16,580
+top's spare groups                 106                 119                 114
+=================================  ==================  ==================  ==================
 
 Unless a table names another run, the other figures of sections 2 to 7
 come from the whole run of release 1.2, ``make signoff`` at commit 2a960f1,
@@ -115,10 +120,17 @@ Release  Commit        Revision  ``ID``         ``IDCODE``     Layout
                                                                power, every layer; layout of 2a960f1
 1.3      tag v1.3      2         0x4850_4502    32'h2485_0001  release 1.2 with three repairs at the
                                                                top's ports, the top laid out anew
+1.4      tag v1.4      2         0x4850_4502    32'h2485_0001  release 1.3 with the ring clear of the
+                                                               north partitions, the top laid out anew
+                                                               from its grid
 =======  ============  ========  =============  =============  =========================================
 
-Releases 1.1, 1.2 and 1.3 report the same revision, so no register tells
-them apart. Release 1.3 differs from 1.2 at the ports in the three
+Releases 1.1 to 1.4 report the same revision, so no register tells
+them apart. Release 1.4 has the function, ports, outline and signal pins
+of release 1.3. Its ring's north side and its north supply taps stand
+3.48 um higher (section 3.2), its top's cells and wires differ, and its
+hand-off's manifest names commit 9f6f196, the run of release 1.4
+and the SHA-256 ``d523a815b51c1d84deb010286a05a428f49c6f09ac7561ceb22ed18cd7abca9b`` of its ``hpe_top.gds``. Release 1.3 differs from 1.2 at the ports in the three
 repairs of *Thaw-HPE ports and registers* (sections 4.3, 7.3, 7.5 and 8)
 and has the same outline, pins and taps; its hand-off's manifest names
 commit f3819b8, the run of ``make signoff`` at eb447d6 and the SHA-256
@@ -263,8 +275,8 @@ and grid inside the block are listed below.
 ========================  ==========  ========  ==========================================
 Element                   Layer       Width     Placement
 ========================  ==========  ========  ==========================================
-ring                      TopMetal1,  6.00      VSS 2.00 um outside the core, VDD 5.00 um
-                          TopMetal2             outside VSS
+ring                      TopMetal1,  6.00      VSS 2.00 um outside the core and the
+                          TopMetal2             north partitions, VDD 5.00 um outside VSS
 straps over the die       TopMetal2   8.00      horizontal, a VDD and VSS pair every
                                                 109.59 um
 straps over the strip,    TopMetal1   4.00      vertical, 75.60 um pitch, on the lines of
@@ -321,9 +333,9 @@ their centres are listed below.
 =======  =====================  ==============  ==============
 Rail     x (um)                 y south (um)    y north (um)
 =======  =====================  ==============  ==============
-VDD      861.12, 1,722.24,      6.68            2,488.12
+VDD      861.12, 1,722.24,      6.68            2,491.60
          2,583.36
-VSS      861.12, 1,722.24,      17.68           2,477.12
+VSS      861.12, 1,722.24,      17.68           2,480.60
          2,583.36
 =======  =====================  ==============  ==============
 

@@ -1470,7 +1470,7 @@ stricter copy.
 
 The cell counts are listed below: the plan, the synthesis of each unit at
 ``TWIDDLE_WIDTH`` 14 in release 1.0 and in release 1.2, the synthesis and
-the final database of each level in releases 1.2 and 1.3, the size bar
+the final database of each level in releases 1.2 to 1.4, the size bar
 that the sign-off's size check applies and the project's own target for
 placed cells. The plan's figures are the requirements' estimates (about
 18,000 cells a partition, 13,000 in the top's own logic and 85,000
@@ -1483,38 +1483,41 @@ not add up exactly to their level's. Release 1.0's level figures are
 those of the whole run at commit 1f41928, release 1.2's those of the
 whole run of release 1.2 (run record *Area and power recovery, release
 1.2*) and release 1.3's those of the whole run of release 1.3 (run record
-*Port repairs and scan enable, 1.3*). Release 1.3 changes the top alone.
+*Port repairs and scan enable, 1.3*), and release 1.4's those of its
+runs (run record *Ring clearance at the north partitions, 1.4*). Releases
+1.3 and 1.4 change the top alone.
 
-==========================================  ========  ========  ========  ========  ========  ========  ========  ========
-Group                                       Planned   1.0       1.2       1.2       1.3       1.3       Size      Placed
-                                                      synth.    synth.    final     synth.    final     bar       target
-==========================================  ========  ========  ========  ========  ========  ========  ========  ========
+==========================================  ========  ========  ========  ========  ========  ========  ========  ========  ========
+Group                                       Planned   1.0       1.2       1.2       1.3       1.3       1.4       Size      Placed
+                                                      synth.    synth.    final     synth.    final     final     bar       target
+==========================================  ========  ========  ========  ========  ========  ========  ========  ========  ========
 FFT with multipliers                        10,000    11,934    11,884
 line buffer                                 1,100     1,877     1,793
 bank control                                1,800     1,858     1,883
 sideband, without the inverse transform     2,500     3,028     2,961
 inverse transform                           1,800     3,168     3,058
 BIST and control                            800       768       768
-partition                                   18,000    23,228    21,754    26,479    21,754    26,479    27,000    26,500
+partition                                   18,000    23,228    21,754    26,479    21,754    26,479    26,479    27,000    26,500
 combine                                     4,000     8,099     4,334
 CORDIC                                      2,500     5,076     1,194
 tilt                                        1,500     1,009     1,108
 APB and registers                           2,200     1,754     1,754
 capture, routing, results and streamer      1,400     2,478     2,486
 TAP, BIST, resets                           1,400     1,050     1,050
-top's own logic                             13,000    20,607    11,949    16,284    12,033    16,820    19,500    22,000
-block, four partitions and the top          85,000    113,519   98,965    122,200   99,049    122,736             128,000
-==========================================  ========  ========  ========  ========  ========  ========  ========  ========
+top's own logic                             13,000    20,607    11,949    16,284    12,033    16,820    16,580    19,500    22,000
+block, four partitions and the top          85,000    113,519   98,965    122,200   99,049    122,736   122,496             128,000
+==========================================  ========  ========  ========  ========  ========  ========  ========  ========  ========
 
 The synthesis figures leave out the buffers that placement removes. The
 size check counts them too, 22,329 cells for the partition and 12,489 for
-the top's own logic in release 1.3, and both are within their bars. The
-placed block is 44% above the requirements' estimate of about 85,000
-cells, and this miss stands in ``signoff/pending`` as ``placed-cells``.
-Of it, the synthesized logic is 99,049 cells, 17% over the estimate,
-mostly in the partition's FFT, line buffer and inverse transform, and
-layout adds 4,725 cells a partition and 4,787 at the top in trees, hold
-cells, repair buffers, lock-up latches, tie cells and spares.
+the top's own logic in releases 1.3 and 1.4, and both are within their
+bars. The placed block of release 1.4 is 44% above the requirements'
+estimate of about 85,000 cells, and this miss stands in
+``signoff/pending`` as ``placed-cells``. Of it, the synthesized logic is
+99,049 cells, 17% over the estimate, mostly in the partition's FFT, line
+buffer and inverse transform, and layout adds 4,725 cells a partition
+and 4,547 at the top in trees, hold cells, repair buffers, lock-up
+latches, tie cells and spares.
 
 The level figures of release 1.2 are those of its second pass (run
 record *Area and power recovery, release 1.2*, sections 7 and 8): the

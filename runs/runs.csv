@@ -74,3 +74,7 @@ release12_90c83bb,hpe_top,signoff,0.795,0.000,0.112,,0,309127
 release13_eb447d6,hpe_part,signoff,1.223,0.000,0.126,,0,523175
 release13_eb447d6,hpe_top,signoff,0.425,0.000,0.110,,0,312723
 release13_eb447d6_release,hpe_part,signoff --release failed (mutants 24 of 30),1.223,0.000,0.126,,0,523175
+release14_7255764,hpe_part,signoff,1.223,0.000,0.126,,0,523175
+release14_7255764,hpe_top,signoff failed (goal setup_slack_ns 0.105),0.105,0.000,0.105,,0,310150
+release14_2a8eeb8,hpe_part,signoff,1.223,0.000,0.126,,0,523175
+release14_8209cc0,hpe_top,signoff,0.773,0.000,0.105,,0,310527
